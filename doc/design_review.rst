@@ -1,0 +1,160 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst
+.. Faults found in the plan and their coverage
+.. ---------------------------------------------------------------------------
+
+========================
+Jizera-SME Design Review
+========================
+
+1. Scope
+========
+
+The plan of the block was reviewed against the requirements before any design
+work, by reviewers who had no part in it and saw only the requirements and the
+plan. Each fault below was shown with a failing case. The plan was then
+fixed, and every fix is part of the *Jizera-SME Block Specification* and the
+*Jizera-SME Interface*. The last column names the test or run that covers the
+fault. Bench runs are named by their plusargs.
+
+2. Findings
+===========
+
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 8 30 30 29
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 1
+     - serious
+     - Seed A at cycle 0 and seed B at cycle 3, the next bunch crossing,
+       with tiles 1 to 3 idle: B is dropped because A's four-cycle readout
+       is in progress. At the rated random rate 15 to 24% of seeds are lost
+       with tiles free, and at 3 lanes with a seed every 4 cycles every
+       second seed is lost.
+     - A one-entry seed queue in front of the readout. The seed carries its
+       wait (0 to 3) and its result is padded by 3 minus the wait, so the
+       latency stays fixed at exactly 60 (52 at 3 lanes). A third seed
+       inside one readout window is dropped, which is part of the busy
+       condition (Interface, section 4.3).
+     - Bench run ``test=spacing``: seed pairs and triples at spacings 1 to 4
+       and at bunch-crossing spacing, with acceptance, dropped flag and
+       exact latency of every result. Model test of the acceptance rule.
+   * - 2
+     - serious
+     - Crossing 100 leaves three hits in bucket 36, crossing 164 has none in
+       that multilayer, and the seed for 164 reads bucket 36 and receives
+       the hits of crossing 100. At the orbit wrap (3564 = 55 x 64 + 44)
+       buckets 0 to 43 are reused after 44 crossings.
+     - Every stored word keeps its full crossing and the readout discards a
+       mismatch. Fill counts are cleared as the newest crossing seen moves
+       into a bucket, with the orbit wrap handled (Specification,
+       section 2.2).
+     - Bench run ``test=sparse``: crossings 64 apart and across the orbit
+       wrap, checked against the model. Model tests of the clear rule.
+   * - 3
+     - moderate
+     - A seed's readout reads slot 2 of its bucket in the cycle in which
+       port A writes a late hit to that slot. The two-port macro has no
+       conflict handling, while its model returns the old word, so a bench
+       would pass.
+     - The fill count is sampled when the readout starts and slots at or
+       above it are discarded. A clear of the bucket during the readout
+       discards the slots not yet read (Interface, section 4.4).
+     - Bench run ``test=sparse``: a late hit written into a bucket during
+       its readout. The model applies the same cut-off.
+   * - 4
+     - serious
+     - A station with three hits (z 0, 1664, 2496, tube positions 140, -169,
+       354, radii 402, 447, 229, in 1/32 mm): with a truncated mean z the
+       key keeps the line of chi-square 350 over the one of 126. About 0.5%
+       of random three-hit stations choose wrongly.
+     - Exact integer centering ``z' = n z - sum(z)`` and the key
+       ``K = A (n sum(y^2) - sum(y)^2) - n B^2``, which is ``n^3 Szz``
+       times the chi-square. The slope is ``n B / A`` (Specification,
+       section 2.6).
+     - Model tests of both cases and a random sweep over 1 to 4 hits
+       against a floating-point fit. Bench run ``test=threehit``.
+   * - 5
+     - moderate
+     - Any register access: ``reg_write``, ``reg_addr`` and ``reg_wdata``
+       went straight into clk flops and ``reg_rdata`` came from clk flops,
+       so the 10 ns budgets against cfg_clk could be neither met nor shown.
+     - Every register-port input and output is registered on cfg_clk. Only
+       the handshake crosses, and the held data is qualified by it
+       (Specification, section 5.2).
+     - Sign-off timing of the top: the ``reg_*`` budgets judged against
+       cfg_clk in mode ``func``. The crossings check of the top.
+   * - 6
+     - moderate
+     - A table write with ``run_hold`` low is refused, but the host sees the
+       same acknowledge as for a completed write, and a read answered with
+       an error cannot be told from data.
+     - Every write acknowledge returns a status word. A refused access sets
+       a sticky error register with its reason and address, and no
+       acknowledge is given while the clk domain is in reset (Interface,
+       section 5.3).
+     - Bench run ``test=registers``: a table write without the hold, an
+       unknown address and other refusals, then readback of the status and
+       error registers.
+   * - 7
+     - moderate
+     - After ``rst_n`` alone is released, a write in the first cfg_clk
+       cycle is both answered with an error and carried out. A
+       ``cfg_rst_n`` alone in mid-handshake leaves a table write done but
+       never acknowledged.
+     - The clk side alone decides readiness, after it has seen the request
+       low following its reset, acts only on a rising request, and gives no
+       acknowledge while it is not ready. The outcome of each reset alone is
+       stated (Interface, section 6).
+     - Bench runs ``test=reset_clk`` and ``test=reset_cfg``: each reset
+       alone in mid-traffic, each followed by an access in the first cycle
+       after the reset ends.
+   * - 8
+     - moderate
+     - Every flop is on a scan chain, so shifting a 0 into a reset
+       synchronizer's last stage resets its whole domain in the middle of
+       the shift.
+     - The reset synchronizer wrapper passes the reset pin while
+       ``test_mode`` is high, and both reset pins are held inactive in
+       shift mode (Specification, section 5.4).
+     - Scan shift simulation through every chain of both levels. Crossing
+       entries by mode in the sign-off configuration.
+   * - 9
+     - serious
+     - A short leg of 1,500 x 950 um cannot hold the ten SRAMs with their
+       halos (1.38 mm2) and about 12,700 cells at 52%. The cells alone would
+       fill what is left at 100%, and the 1,152 fill-count flops alone take
+       0.073 mm2.
+     - The short leg is sized from a drawn macro placement (first estimate
+       1,650 x 1,060 um, bounding box about 3,250 x 1,950 um), 52% holds
+       over the whole top level, and logic not tied to a macro sits in the
+       spine's left part (Specification, section 6).
+     - First top floorplan and placement: the project's utilization check
+       at 52% over the top's own area, and global route without overflow.
+   * - 10
+     - moderate
+     - At 3 lanes, the 16 combinations of a station do not divide by 3, so
+       issuing one station at a time takes 18 cycles per seed, one seed per
+       4.5 cycles and not per 4.
+     - Combination issue runs across station boundaries, with a station
+       tag in every lane slot and one running minimum per station
+       (Specification, section 3.1).
+     - Model test of the issue schedule at 3 lanes. If ``LANES`` were set
+       to 3, the sustained workload at one seed every 4 cycles with no drop.
+   * - 11
+     - moderate
+     - The farthest broadcast bit runs about 4.2 mm from the top row of
+       hit-buffer registers to ``u_tile3``, not 2.5 mm, so a tile budget
+       derived from 2.5 mm understates the top's share by about 0.85 ns.
+     - The hit buffers sit at the foot of the short leg nearest the spine,
+       and the ``bcast_*`` and ``hold`` budgets are taken from the drawn
+       placement to ``u_tile3`` (Specification, section 7).
+     - Flat timing report of worst slack on the broadcast and hold paths
+       into each tile instance. Tile sign-off with those budgets.

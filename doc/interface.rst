@@ -1,0 +1,396 @@
+.. ---------------------------------------------------------------------------
+.. interface.rst
+.. Jizera-SME ports, words, registers and timing rules
+.. ---------------------------------------------------------------------------
+
+============================
+Jizera-SME Interface
+============================
+
+1. Overview
+===========
+
+Jizera-SME takes three hit streams and a seed stream on ``clk`` and returns one
+result word for every seed, at a fixed latency of 60 un-held cycles. Tables
+and configuration are loaded over a four-phase register port on ``cfg_clk``.
+All clk-side inputs and outputs are registered at the pins. The arithmetic
+behind the result is given in the *Jizera-SME Block Specification*.
+
+2. Ports
+========
+
+The block's ports are listed in the following table, grouped by interface.
+Input and output delays are against the mean clock arrival at the port
+registers.
+
+=====================  =====  =====  ========  ==================================  ===========
+Port                   Dir    Width  Clock     Function                            Budget
+=====================  =====  =====  ========  ==================================  ===========
+clk                    in     1                compute clock, 137.5 MHz
+cfg_clk                in     1                register port clock, 40 MHz
+rst_n                  in     1      async     clk domain reset, active low
+cfg_rst_n              in     1      async     cfg_clk domain reset, active low
+hit0_valid             in     1      clk       station 0 hit valid                 2.6 ns in
+hit0_data              in     32     clk       station 0 hit word                  2.6 ns in
+hit1_valid, hit1_data  in     1, 32  clk       station 1 hit                       2.6 ns in
+hit2_valid, hit2_data  in     1, 32  clk       station 2 hit                       2.6 ns in
+seed_valid             in     1      clk       seed valid                          3.6 ns in
+seed_data              in     64     clk       seed word                           3.6 ns in
+run_hold               in     1      clk       global hold request                 3.6 ns in
+result_valid           out    1      clk       result valid                        3.3 ns out
+result_data            out    32     clk       result word                         3.3 ns out
+reg_req                in     1      cfg_clk   access request                      10 ns in
+reg_write              in     1      cfg_clk   1 write, 0 read                     10 ns in
+reg_addr               in     16     cfg_clk   register address                    10 ns in
+reg_wdata              in     32     cfg_clk   write data                          10 ns in
+reg_ack                out    1      cfg_clk   access acknowledge                  10 ns out
+reg_rdata              out    32     cfg_clk   read data or write status           10 ns out
+scan_en                in     1      static    scan shift enable                   shift only
+test_mode              in     1      static    test mode, reset bypass             shift only
+scan_in                in     32     clk/cfg   scan chain inputs                   shift only
+scan_out               out    32     clk/cfg   scan chain outputs                  shift only
+=====================  =====  =====  ========  ==================================  ===========
+
+The streams are valid-only. A word is taken in every cycle in which its valid
+is high, with no back-pressure.
+
+3. Words
+========
+
+3.1 Hit word
+------------
+
+The hit word of ``hitS_data`` is given in the following table.
+
+=======  ==========  ========================================================
+Bits     Field       Meaning
+=======  ==========  ========================================================
+31:20    bcid        bunch crossing, 0 to 3563
+19:12    drift_idx   drift time, radius table index
+11:9     drift_frac  drift time, fraction in eighths of a table step
+8        ml          multilayer, 0 or 1
+7:6      layer       layer within the multilayer
+5:0      tube        tube within the layer, 0 to 63
+=======  ==========  ========================================================
+
+3.2 Seed word
+-------------
+
+The seed word of ``seed_data`` is given in the following table. Bits 63:60
+and the reserved road bits are ignored.
+
+=======  ==========  ========================================================
+Bits     Field       Meaning
+=======  ==========  ========================================================
+59:48    bcid        bunch crossing of the seed
+47:32    road2       road of station 2
+31:16    road1       road of station 1
+15:0     road0       road of station 0
+=======  ==========  ========================================================
+
+Each 16-bit road holds the first tube in bits 5:0 and the width minus one in
+bits 7:6. A road accepts tubes ``first`` to ``first + width - 1``.
+
+3.3 Result word
+---------------
+
+The result word of ``result_data`` is given in the following table.
+
+=======  ==========  ========================================================
+Bits     Field       Meaning
+=======  ==========  ========================================================
+31:20    bcid        bunch crossing of the seed
+19       dropped     the seed was not fitted (busy)
+18       nofit       a station had no segment
+17       charge      the sagitta is negative
+16       reserved    0
+15:0     pt          pT code from the pT table
+=======  ==========  ========================================================
+
+A dropped seed returns its crossing with ``dropped`` set and every other field
+0. A seed marked ``nofit`` returns ``charge`` 0 and ``pt`` 0.
+
+3.4 Table entries
+-----------------
+
+A radius table entry holds the radius ``r0`` (9 bits, unsigned, 1/32 mm) in
+bits 8:0 and the step ``delta`` to the next entry (10 bits, signed) in bits
+25:16. The other bits are stored and ignored. A pT table entry holds the pT
+code in bits 15:0.
+
+4. Timing Rules on clk
+======================
+
+4.1 Held cycles
+---------------
+
+``run_hold`` is sampled by the hold register at every rising edge of ``clk``.
+A cycle is held when ``run_hold`` was high at the rising edge that starts it.
+The un-held cycles are numbered in order, and every rule below counts in that
+number. Inputs that are valid in a held cycle are ignored and counted in
+``HELD_INPUTS``, one count for each valid hit and each valid seed.
+
+4.2 Hits
+--------
+
+A hit on the pins in un-held cycle ``h`` reads its radius table at the end of
+un-held cycle ``h + 1``, and is counted in its bucket's fill count at the end
+of un-held cycle ``h + 3``. A clear of buckets by a newer crossing takes effect
+at the same point, before the hit's own count.
+
+4.3 Seed acceptance
+-------------------
+
+A seed on the pins in un-held cycle ``s`` would start its readout in cycle
+``R = max(s + 1, Rp + 4)``, where ``Rp`` is the readout start of the last
+accepted seed. Its wait is ``w = R - s - 1``. The seed is dropped (busy) when
+either of these holds:
+
+* ``w`` is greater than 3, which means that the one-entry queue is occupied;
+* no tile is free at ``R``. Tile ``t`` is free when it has had no seed since
+  reset, or when ``R`` is at least ``Rt + 48 / LANES``, with ``Rt`` the
+  readout start of its last seed.
+
+Otherwise the seed is accepted by the lowest-numbered free tile. A dropped
+seed is counted in ``DROPPED`` and changes neither ``Rp`` nor any ``Rt``.
+Seeds at a spacing of 4 or more are never dropped for the queue. A seed one
+cycle after another waits 3 cycles, and a third seed inside one readout window
+is dropped.
+
+4.4 Bucket cut-off
+------------------
+
+The fill counts of the seed's bucket are sampled at the end of cycle ``R``.
+The sample holds exactly the hits that were on the pins up to cycle ``R - 4``.
+Slot ``j`` (0 to 3) is read at the end of cycle ``R + 1 + j``. A station's
+slot ``j`` words are discarded when that station's bucket is cleared by a
+newer crossing at the end of any cycle from ``R`` to ``R + j``, which is by a
+hit on the pins in cycles ``R - 3`` to ``R - 3 + j``.
+
+4.5 Results
+-----------
+
+The result of a seed on the pins in un-held cycle ``s`` is on the pins in the
+cycle that directly follows un-held cycle ``s + 59``, for one cycle.
+``result_valid`` is low in every other cycle. The pT table is read for the
+seed at the end of un-held cycle ``R + 52``.
+
+4.6 Table writes and the pipeline
+---------------------------------
+
+Table writes are carried out only while the hold register is set, so they
+fall between two un-held cycles ``P - 1`` and ``P``. A hit on the pins in
+un-held cycle ``h`` sees the written radius entry when ``h + 1 >= P``. A seed
+sees a written pT entry when ``R + 52 >= P``.
+
+The geometry registers, ``SAGITTA_RATIO`` and ``PT_CONFIG`` must be written
+only while ``STATUS.busy`` is 0. A seed in flight during such a write may use
+a mix of old and new values.
+
+5. Register Port
+================
+
+5.1 Handshake
+-------------
+
+The port is a four-phase handshake on ``cfg_clk``. Every input is registered
+at the pins and every output comes from a register.
+
+1. The host drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises
+   ``reg_req``. It holds them until it sees ``reg_ack`` high.
+2. The block carries out the access in the clk domain and raises ``reg_ack``
+   with ``reg_rdata`` valid. For a read, ``reg_rdata`` is the register value.
+   For a write, it is the status word of section 5.3.
+3. The host lowers ``reg_req``.
+4. The block lowers ``reg_ack``. The host may start the next access once it
+   has seen ``reg_ack`` low.
+
+The clk side acts only on a rising request. It decides alone when it is ready,
+after it has seen the internal request low following its own reset, and no
+acknowledge is given while it is not ready. The time from request to
+acknowledge is not fixed, because the handshake crosses clock domains.
+
+5.2 Register map
+----------------
+
+The registers are listed in the following table. RO is read-only, RW is read
+and write, WO is write-only, HW is written only while the hold register is
+set, and W1C clears the bits written as 1. A write to a counter clears it,
+whatever the data.
+
+===============  ===============  ======  ==========  ===========================================
+Address          Name             Access  Reset       Contents
+===============  ===============  ======  ==========  ===========================================
+0x0000           ID               RO      0x4A5A0100  block identifier and version
+0x0001           STATUS           RO      live        [0] hold, [1] error, [7:4] LANES, [8] busy
+0x0002           ERROR            W1C     0           [0] valid, [3:1] reason, [31:16] address
+0x0003           DROPPED          RO, W   0           [15:0] dropped seeds, saturating
+0x0004           HELD_INPUTS      RO, W   0           [15:0] inputs ignored under hold, saturating
+0x0005           HIT_OVERFLOW     RO, W   0           [15:0] hits dropped on a full bucket
+0x0006           HIT_INVALID      RO, W   0           [15:0] hits with a crossing of 3564 or more
+0x0010           PT_CONFIG        RW      0           [3:0] SAG_SHIFT, [7:4] DEFL_SHIFT
+0x0011           SAGITTA_RATIO    RW      0x8000      [15:0] R, 2^-16 units
+0x0100-0x0117    LAYER_Z          WO      0           [15:0] z of station s, layer l at 8s + l
+0x0120-0x0137    LAYER_Y          WO      0           [15:0] y of tube 0, station s, layer l
+0x1000-0x10FF    RADIUS_TABLE_0   HW      undefined   station 0 radius table entry
+0x1100-0x11FF    RADIUS_TABLE_1   HW      undefined   station 1 radius table entry
+0x1200-0x12FF    RADIUS_TABLE_2   HW      undefined   station 2 radius table entry
+0x2000-0x20FF    PT_TABLE         HW      undefined   [15:0] pT code
+===============  ===============  ======  ==========  ===========================================
+
+Unused bits read as 0. ``STATUS.busy`` is set while any accepted or dropped
+seed is waiting for its result. Tables are write-only, because a read would
+change the data on an SRAM output that a held pipeline still has to take.
+
+5.3 Refused accesses and the status word
+----------------------------------------
+
+An access is refused for one of the reasons in the following table. A refused
+write changes nothing. A refused read returns 0.
+
+======  ====================================================
+Reason  Cause
+======  ====================================================
+1       unknown address
+2       table write while the hold register is clear
+3       read of a write-only address
+4       write to a read-only address (ID, STATUS)
+======  ====================================================
+
+Every write acknowledge returns a status word on ``reg_rdata``, with the
+address in bits 31:16, the reason in bits 3:1 and bit 0 set when the write was
+refused. The first refused access since ``ERROR`` was last cleared is kept in
+``ERROR`` with its reason and address, and ``STATUS.error`` is set. Later
+refusals do not overwrite it. Writing ``ERROR`` with bit 0 set clears it.
+
+6. Resets
+=========
+
+6.1 Reset of the clk domain
+---------------------------
+
+While ``rst_n`` is low, the clk domain of the top and of all tiles is held in
+reset. When ``rst_n`` has been high at three rising edges of ``clk``, the
+block takes inputs again, starting with the cycle that ends at the third
+edge. Inputs before that are ignored and not counted.
+
+A reset of the clk domain alone has the following effects:
+
+* every seed and hit in flight is lost, and no result is given for it;
+* fill counts are cleared and every station's newest crossing becomes 0;
+* configuration registers and counters return to their reset values;
+* SRAM contents are kept, so the tables stay loaded;
+* ``result_valid`` is low until the first new result.
+
+A register access in flight is not acknowledged while the clk domain is in
+reset. The cfg_clk side keeps the host's request pending and passes it again
+once the clk side is ready, so the access is carried out after the reset and
+acknowledged once. An access that starts in the first cycle after the reset
+ends is treated the same way. An acknowledge already given stays high until
+the host lowers ``reg_req``, as usual.
+
+6.2 Reset of the cfg_clk domain
+-------------------------------
+
+While ``cfg_rst_n`` is low, ``reg_ack`` is low and the register-port inputs
+are ignored. The clk side sees the internal request fall. An access that it
+has already carried out stays done, and it then lowers its done flag. An
+access interrupted by ``cfg_rst_n`` is therefore carried out or not, and never
+acknowledged, so the host must treat its outcome as unknown. The cfg_clk side
+takes inputs again at the third rising edge of ``cfg_clk`` with ``cfg_rst_n``
+high. An access started then is carried out and acknowledged once. Traffic on
+``clk`` is not affected.
+
+7. Conflicts
+============
+
+The outcome wherever two requests can meet on one address or resource is
+given in the following table.
+
+=====================================================  ===========================================================
+Meeting                                                Outcome
+=====================================================  ===========================================================
+readout and hit write on one word                      the word is discarded by the cut-off of section 4.4
+hit write and bucket clear in one cycle                the clear comes first, then the write
+two stations writing in one cycle                      no conflict, each station has its own buffers
+late hit into a bucket reused by a newer crossing      written if there is room, never delivered to the wrong seed
+table write and pipeline table read                    no conflict, table writes are refused unless held
+register read of a table                               refused, reason 3
+register access during a clk domain reset              carried out after the reset, acknowledged once
+register access during a cfg_clk domain reset          ignored, see section 6.2
+register access under hold                             carried out as usual
+hold cleared before a table write is carried out       refused, reason 2
+two seeds in one readout window                        the second waits, see section 4.3
+third seed in one readout window                       dropped, flagged and counted
+seed with every tile busy                              dropped, flagged and counted
+seed or hit in a held cycle                            ignored and counted in HELD_INPUTS
+seed or hit during a reset                             ignored and not counted
+configuration write while STATUS.busy is set           seeds in flight may use a mix of values
+=====================================================  ===========================================================
+
+8. Tile Interface
+=================
+
+8.1 Ports
+---------
+
+The fit tile ``jizera_tile`` has the ports in the following table, all on its
+top edge. All inputs come from top-level registers and all outputs go to
+top-level registers, on ``clk``.
+
+================  =====  =====  ====================================================
+Port              Dir    Width  Function
+================  =====  =====  ====================================================
+clk               in     1      compute clock
+rst_n             in     1      the top's synchronized clk-domain reset
+hold              in     1      the hold register, high in held cycles
+bcast_valid       in     1      broadcast beat valid
+bcast_own         in     1      the beat belongs to this tile's seed
+bcast_beat        in     2      beat number, equal to the slot read
+bcast_road        in     48     the seed's roads, as seed bits 47:0
+bcast_hit_valid   in     6      word k delivered
+bcast_hit         in     102    six hit words of 17 bits
+conf_valid        in     1      configuration write strobe
+conf_addr         in     6      configuration register
+conf_data         in     16     configuration data
+fit_valid         out    1      fit result valid
+fit_nofit         out    1      a station had no segment
+fit_sagitta       out    16     S, signed
+fit_deflection    out    16     D, signed
+scan_en           in     1      scan shift enable
+test_mode         in     1      test mode
+scan_in           in     6      scan chain inputs
+scan_out          out    6      scan chain outputs
+================  =====  =====  ====================================================
+
+Word ``k`` of ``bcast_hit`` is bits ``17k + 16`` to ``17k`` and comes from
+station ``k / 2``, multilayer ``k mod 2``. It holds the radius in bits 16:8,
+the layer in bits 7:6 and the tube in bits 5:0.
+
+8.2 Broadcast
+-------------
+
+A seed is broadcast in four consecutive un-held cycles, beats 0 to 3, with
+``bcast_valid`` high, ``bcast_beat`` equal to the beat, ``bcast_own`` high at
+the owning tile only and ``bcast_road`` unchanged. Broadcasts to one tile start
+at least ``48 / LANES`` un-held cycles apart. Broadcasts to different tiles
+may follow each other directly.
+
+8.3 Configuration bus
+---------------------
+
+A cycle with ``conf_valid`` high writes ``conf_data`` to configuration
+register ``conf_addr``: 0 to 23 is ``LAYER_Z`` (``8s + l``), 24 to 47 is
+``LAYER_Y`` and 48 is ``SAGITTA_RATIO``. Other addresses are ignored. The
+configuration registers are not held and reset to 0, except
+``SAGITTA_RATIO``, which resets to 0x8000.
+
+8.4 Fit result
+--------------
+
+If beat 0 of a seed is on the tile's pins in un-held cycle ``b``, its fit
+result is on the tile's pins in un-held cycle ``b + 47`` at 2 lanes
+(``b + 39`` at 3 lanes). The ``fit_*`` outputs are registers of the held
+pipeline, so they keep their value through held cycles. Every ``fit_*``
+output is 0 while ``fit_valid`` is low, so the top can merge the four tiles
+by OR.

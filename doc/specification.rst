@@ -1,0 +1,434 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst
+.. Jizera-SME block specification
+.. ---------------------------------------------------------------------------
+
+==================================
+Jizera-SME Block Specification
+==================================
+
+1. Design
+=========
+
+Jizera-SME is the sagitta momentum estimator of the Level-0 muon trigger
+processor. It is a hard block on IHP SG13G2 that runs at 137.5 MHz and serves
+one detector sector. Three hit streams, one per station (0 inner, 1 middle,
+2 outer), are converted from drift time to radius and stored by bunch
+crossing. Each seed from the barrel trigger is given to a free fit tile, which
+receives the seed's hits, fits a straight segment in every station and forms
+the sagitta and the inner-to-middle deflection. The top level maps these to a
+pT code and emits one result word per seed, at a fixed latency.
+
+The block is built as two levels. The top level ``jizera_sme`` holds the hit
+intake, the bucket store, seed dispatch, the broadcast feeder, result merge
+with the pT map, the register port and ten SRAMs. The hardened partition
+``jizera_tile`` is one fit tile, placed four times as ``u_tile0`` to
+``u_tile3``. The package constant ``LANES`` (combination lanes per tile) is
+the only sizing parameter. It is set to 2 (see section 8.1).
+
+Ports, word formats, registers and the outcome of every conflict seen at the
+ports are given in the document *Jizera-SME Interface*. This document gives
+the arithmetic, the pipeline, the clocking and the floorplan.
+
+2. Function
+===========
+
+2.1 Hit intake
+--------------
+
+Each hit stream is registered at the pins. The drift time selects an entry of
+the station's radius table and is interpolated linearly between that entry and
+the next. A table entry holds the radius ``r0`` at the start of its interval
+and the signed step ``delta`` to the next entry. With the drift time split into
+an 8-bit index and a 3-bit fraction ``f``, the radius is::
+
+    radius = clamp(r0 + trunc(delta * f / 8), 0, 511)
+
+where ``trunc`` rounds toward zero. The hit is then written into the hit
+buffer of its multilayer, at the bucket of its bunch crossing.
+
+2.2 Bucket store
+----------------
+
+Each of the six hit buffers (one per multilayer per station) holds 64 buckets
+of four slots. The word address is ``{bucket, slot}`` with ``bucket`` equal to
+the low six bits of the bunch crossing. Every stored word keeps the full
+12-bit crossing number.
+
+Every bucket has a fill count from 0 to 4. A hit is written at slot ``fill``
+and the count is incremented. A hit that finds its bucket full is dropped and
+counted. A hit with a crossing number of 3564 or more is dropped and counted
+as invalid, and changes nothing else.
+
+Each station keeps the newest crossing ``N`` seen on its stream (0 after
+reset). For a hit of crossing ``b``, the distance is
+``d = (b - N) mod 3564``. A distance from 1 to 1781 makes the hit newer: every
+crossing from ``N + 1`` to ``b`` (modulo 3564) is entered, the fill count of
+each entered crossing's bucket is cleared in both buffers of the station, and
+``N`` becomes ``b``. With a distance of 64 or more every bucket of the station
+is cleared. A distance of 0 or of 1782 and more leaves ``N`` and the counts
+as they are. The clear comes before the hit's own write in the same cycle.
+Because the orbit of 3564 crossings is not a multiple of 64, buckets 0 to 43
+are reused 44 crossings after the last crossing of an orbit, and the clear
+rule applies across the orbit wrap without any special case.
+
+A late hit, whose bucket already holds a newer crossing, is still written if
+the bucket has room. Its word is never delivered to a seed of another
+crossing, because readout compares crossings.
+
+2.3 Readout cut-off
+-------------------
+
+A seed's readout reads slots 0 to 3 of its bucket from all six buffers, one
+slot per cycle. The fill counts of the bucket are sampled once, in the cycle
+in which the readout starts. A word is delivered only if all of the following
+hold:
+
+* its slot is below the sampled fill count of its buffer;
+* its stored crossing equals the seed's crossing;
+* the station's bucket was not cleared between the fill-count sample and the
+  read of that slot.
+
+A hit written during its bucket's readout therefore never belongs to that
+seed, and a read that meets a write on the same word is always discarded. The
+exact cycle rules at the pins are given in the Interface document, section
+"Bucket cut-off".
+
+2.4 Seed dispatch and broadcast
+-------------------------------
+
+A seed is given to the lowest-numbered free tile. A one-entry queue in front of
+the readout lets a seed that arrives during another seed's readout wait up to
+three cycles. The seed carries its wait, and its result is padded by three
+cycles minus the wait, so every result leaves at the same latency. The
+acceptance and drop rules are stated in the Interface document, section
+"Seed acceptance".
+
+The readout delivers six words per cycle over four cycles, tagged for the
+owning tile and sent to all four tiles with the seed's three roads. The
+owning tile keeps, for each station, the first four delivered words whose
+tube lies in the station's road, in the order slot 0 to 3, and within a slot
+multilayer 0 before multilayer 1. A road of first tube ``t0`` and width ``w``
+(1 to 4) accepts tubes ``t0`` to ``t0 + w - 1``.
+
+2.5 Station positions
+---------------------
+
+Each kept hit ``i`` of station ``s`` has its layer ``l`` (0 to 7, multilayer
+times 4 plus layer), its tube ``t`` and its radius ``r``. Its positions come
+from the station geometry registers::
+
+    z(i)  = LAYER_Z[s][l]
+    yt(i) = (LAYER_Y[s][l] + 960 * t) mod 2**16      (16-bit signed)
+
+Positions are in 1/32 mm. The tube pitch is 960 (30 mm). The hit's
+coordinate across the tubes is ``y(i) = yt(i) + r(i)`` or ``yt(i) - r(i)``.
+
+2.6 Fit
+-------
+
+With ``n`` kept hits (0 to 4) a station has 16 left-right combinations ``c``.
+Bit ``i`` of ``c`` set places hit ``i`` at ``yt + r``, clear places it at
+``yt - r``. Bits of absent hits have no effect, so such combinations tie.
+
+The fit uses exact integer centering, so no divide by ``n`` is needed. The
+positions along the station are centered as ``z'(i) = n z(i) - sum(z)``, and
+the coordinates across the tubes are taken relative to the first kept hit,
+``u(i) = yt(i) - yt(0) +/- r(i)``. For each combination::
+
+    A  = sum(z'^2)
+    X  = n * sum(u^2) - sum(u)^2
+    B  = sum(z' * u)
+    K  = A * X - n * B^2
+
+``K`` equals ``n^3 Szz`` times the chi-square of the combination's line, and
+neither the centering of ``z`` nor the reference ``yt(0)`` changes it. ``A``
+and ``n`` are the same for all combinations of a station, so the lowest ``K``
+is exactly the lowest chi-square. Ties go to the lowest combination index.
+
+Every quantity is held at the width in the following table, as a two's
+complement or unsigned integer. Each is exact for the geometry domain stated
+below the table. Outside that domain each quantity is taken modulo its width,
+so the model and the RTL still agree bit for bit, but the result is no longer
+a least-squares fit.
+
+==========  ==============================  ========  ========
+Quantity    Definition                      Width     Sign
+==========  ==============================  ========  ========
+n           kept hits                       3         unsigned
+z           LAYER_Z                         16        signed
+sum(z)      sum of z                        18        signed
+z'          n z - sum(z)                    17        signed
+A           sum of z'^2                     32        unsigned
+yt          tube position                   16        signed
+d           yt(i) - yt(0)                   14        signed
+u           d +/- r                         14        signed
+Su          sum of u                        16        signed
+Suu         sum of u^2                      27        unsigned
+X           n Suu - Su^2                    29        unsigned
+B           sum of z' u                     31        signed
+K           A X - n B^2                     61        unsigned
+==========  ==============================  ========  ========
+
+The domain is: within one station, layer positions ``LAYER_Z`` differ by less
+than 2^14 (512 mm), and for every kept hit ``|yt(i) - yt(0)|`` is below 4096
+(128 mm). The second condition holds for roads of up to four tubes when the
+``LAYER_Y`` values of a station differ by less than 1216.
+
+A station has a segment when ``n >= 2`` and ``A`` is not zero. For the best
+combination the segment gives its slope and its mean coordinate::
+
+    slope = sat16(trunc(n * B * 4096 / A))       (16-bit signed, 2^-12 units)
+    Y     = yt(0) + trunc(Su / n)                (17-bit signed, 1/32 mm)
+
+``sat16`` clamps to -32768 to 32767. The slope is computed only for stations
+0 and 1. A station without a segment has slope 0 and ``Y`` 0.
+
+2.7 Sagitta and deflection
+--------------------------
+
+The sagitta is the distance of the middle station's point from the straight
+line through the inner and outer points, with the geometric ratio of the
+stations given by the register ``SAGITTA_RATIO`` (``R``, unsigned, 2^-16
+units, the ratio of the middle to the outer station's distance from the inner
+station)::
+
+    S = sat16(Y1 - Y0 - trunc((Y2 - Y0) * R / 65536))
+    D = sat16(slope1 - slope0)
+
+``D`` is the inner-to-middle deflection in slope units. If any station has no
+segment, the fit is marked ``nofit`` and both ``S`` and ``D`` are 0.
+
+2.8 pT map and result
+---------------------
+
+The top forms an 8-bit pT index from the magnitudes of ``S`` and ``D``, with
+the shifts of register ``PT_CONFIG``::
+
+    sbin  = min(15, |S| >> SAG_SHIFT)
+    dbin  = min(15, |D| >> DEFL_SHIFT)
+    index = 16 * sbin + dbin
+
+The pT code is the pT table entry at ``index``. The result word carries the
+seed's crossing, the dropped and nofit flags, the charge (set when ``S`` is
+negative) and the pT code. A dropped seed, or one marked nofit, has charge 0
+and pT code 0.
+
+3. Pipeline, Latency and Throughput
+===================================
+
+3.1 Throughput
+--------------
+
+A tile fits three stations of 16 combinations, so it issues 48 combinations
+per seed, ``LANES`` per cycle. Combination issue runs across station
+boundaries, with a station tag in every lane slot and one running minimum per
+station, so a tile is busy for exactly ``48 / LANES`` cycles per seed (24 at
+2 lanes, 16 at 3). It captures its next seed while the current one is fitted.
+Four tiles therefore take one seed every 6 cycles at 2 lanes and every 4 at
+3 lanes. The readout takes four cycles per seed, and the one-entry queue keeps
+seeds that arrive at bunch-crossing spacing (3 or 4 cycles) from being dropped
+while tiles are free.
+
+3.2 Latency
+-----------
+
+Latency is counted in un-held clk cycles, from the cycle in which the seed is
+on the pins to the cycle in which its result is on the pins. It is fixed for
+every seed, accepted or dropped. The following table gives the budget.
+
+===========================================================  =======  =======
+Stage                                                        2 lanes  3 lanes
+===========================================================  =======  =======
+seed pin register, tile select, readout address              2        2
+seed queue wait and its result pad                           3        3
+hit buffer reads of four slots and read data register        5        5
+broadcast to the tile pin registers                          1        1
+road match and capture                                       2        2
+first station setup                                          6        6
+combination issue (48/LANES) and lane pipeline (5)           29       21
+best select and slope                                        3        3
+sagitta and deflection                                       3        3
+tile result register to the top                              1        1
+pT index, table read and read data register                  3        3
+result output register                                       2        2
+total (limits 60 and 52)                                     60       52
+===========================================================  =======  =======
+
+The total meets the limits with no cycle to spare. The tile's own share,
+from the cycle in which broadcast beat 0 is at its pins to the cycle in which
+its result is at its pins, is 47 cycles at 2 lanes and 39 at 3 lanes.
+
+3.3 Global hold
+---------------
+
+The hold comes from run control on ``run_hold``. It is sampled by one top
+register, the hold register. In the cycle after the hold register is set (a
+held cycle), every pipeline register of the top and of all tiles keeps its
+value. The hold is applied through the enables of the clock gates, so it fans
+out to the gates and not to every flop. All SRAM enables are gated by the
+hold. Table writes are done with the read enable low, so read data already on
+an SRAM output is unchanged when the pipeline resumes.
+
+Configuration registers, status counters, the register port and the table
+load path are not pipeline registers and keep running under hold. The result
+output register is not held either. Its valid bit is loaded as zero at the end
+of a held cycle, so each result is presented for exactly one cycle.
+
+4. Memories
+===========
+
+All SRAMs are kit macros behind wrappers, clocked by ``clk``, with the BIST
+inputs tied inactive and ``A_DLY`` and ``B_DLY`` tied high. Read data goes
+straight into a register placed at the macro's pins, because the slow-corner
+access time (about 5.4 ns) leaves about 1.1 ns of the period once OCV and the
+scan flop's setup are counted. The following table lists the instances.
+
+======================  ===============================  =============================================
+Instance                Macro                            Use
+======================  ===============================  =============================================
+u_hbuf_s{0,1,2}_m{0,1}  RM_IHPSG13_2P_256x32_c2_bm_bist  hit buffer, port A writes, port B reads
+u_rtab_s{0,1,2}         RM_IHPSG13_1P_256x32_c2_bm_bist  drift-time-to-radius table
+u_pttab                 RM_IHPSG13_1P_256x16_c2_bm_bist  pT table
+======================  ===============================  =============================================
+
+The two-port macro has no conflict handling between its ports. The readout
+cut-off of section 2.3 keeps every delivered word clear of a write in the
+same cycle.
+
+5. Clocks, Resets, Modes and Test
+=================================
+
+5.1 Clocks
+----------
+
+The following table gives the clocks. They are asynchronous to each other.
+Only the top has ``cfg_clk``.
+
+=========  ==========  =========  ===================  ======================
+Clock      Frequency   Period     Setup uncertainty    Hold uncertainty
+=========  ==========  =========  ===================  ======================
+clk        137.5 MHz   7.2727 ns  0.2182 ns (3%)       0.05 ns
+cfg_clk    40 MHz      25 ns      0.75 ns (3%)         0.05 ns
+=========  ==========  =========  ===================  ======================
+
+5.2 Crossings
+-------------
+
+All configuration and status registers live in the clk domain. The cfg_clk
+side registers every register-port input at the pins and drives ``reg_rdata``
+and ``reg_ack`` from its own registers, so the 10 ns budgets are timed against
+cfg_clk. Only the handshake crosses: the internal request and the clk side's
+ready and done flags, each through a two-flop synchronizer. The held address
+and write data are qualified by the synchronized request, and the read data by
+the synchronized done flag.
+
+5.3 Resets
+----------
+
+Each domain has its own active-low reset (``rst_n`` for clk, ``cfg_rst_n`` for
+cfg_clk), asserted asynchronously and released through a two-flop reset
+synchronizer. The synchronized clk reset also resets the tiles. What each
+reset alone does to traffic in flight is stated in the Interface document,
+section "Resets".
+
+5.4 Modes and scan
+------------------
+
+The two sign-off modes are ``func`` (``scan_en`` 0, ``test_mode`` 0) and
+``shift`` (``scan_en`` 1, ``test_mode`` 1, both clocks at 25 MHz). Every flop
+is a scan flop, the reset synchronizers included. While ``test_mode`` is high
+the reset synchronizer wrapper passes the reset pin instead of its
+synchronized output, so shifting never resets a domain, and both reset pins
+are held inactive in shift mode. Clock gates are kit cells with a test enable,
+driven by ``scan_en``, instantiated through one wrapper module.
+
+Scan is inserted after synthesis by the project's own scripts and stitched by
+location. Chains hold at most 1,000 flops, never leave a tile instance and
+never mix the two clocks. Each tile has six chains. The top's clk flops have
+seven and its cfg_clk flops one. The 32 chains are brought out as
+``scan_in[31:0]`` and ``scan_out[31:0]`` (tile ``k`` on bits ``6k`` to
+``6k + 5``, the top's clk chains on bits 24 to 30 and its cfg_clk chain on
+bit 31).
+
+6. Floorplan
+============
+
+6.1 Outline
+-----------
+
+The outline is an L. Its long leg runs along the bottom and holds the four
+tiles in a row, ``u_tile0`` at the left and ``u_tile3`` past the notch corner,
+with plain channels of at most 40 um between them. Above the tile row runs the
+spine, a strip of top-level area that carries the broadcast, the hold tree,
+the configuration bus and the result OR chain with their repeaters. The short
+leg rises at the left above ``u_tile0`` and ``u_tile1`` and holds the SRAMs
+and feeders. The link receiver fills the notch at the upper right. Hit pins
+are on the two notch edges near the inner corner. Seeds, run control and the
+register port are on the left edge, and results on the bottom edge at the foot
+of a narrow top-level strip to the left of ``u_tile0``.
+
+6.2 Sizes
+---------
+
+The tile and top sizes are derived from the first synthesis in the run
+records and replace the planning estimates below. The planning estimate for a
+tile of 17,000 cells at an average of 17 um2 after scan, plus 15% for the
+clock tree and repair, is about 0.57 mm2 at 58%, so about 760 um square. The
+top holds about 3,000 flops and 11,000 other cells, about 0.35 mm2 after scan
+and repair, and 0.754 mm2 of SRAM, so it needs about 2.1 mm2 at 52%. The 52%
+holds over the whole top level, which is the short leg, the spine and the left
+strip together.
+
+The ten SRAMs with their halos fill most of the short leg, so the logic that
+does not belong at a macro (seed dispatch and queue, result merge, pad and pT
+map, register port and control, hold register) sits in the spine's left part.
+In the short leg the hit buffers sit at the foot, nearest the spine, in rows
+whose pin edges face shared logic channels. Halos are 40 um on pin edges and
+20 um elsewhere. The radius tables sit above them next to the hit pins, and
+the pT table sits at the foot of the short leg near the left strip. Every
+SRAM read-data register is placed at its macro.
+
+6.3 Power
+---------
+
+Tiles route on Metal1 to Metal5 and have their supply pins on Metal5. The top
+routes signals on Metal1 to Metal5 as well and adds TopMetal1 for its grid,
+which crosses the tiles and joins their Metal5 straps. TopMetal2 belongs to the
+chip. The static IR-drop limit of 3% per rail is shared out as 1.5% in each
+tile and 1.5% in the top. The top's analysis is fed at the points where the
+chip's TopMetal2 straps cross the top's TopMetal1.
+
+6.4 Clock
+---------
+
+The clock enters on the left edge. The top builds a trunk along the spine with
+one tap per tile, advanced by the tile's own insertion delay, so that tile
+registers and top registers are balanced in flat timing. SRAM clock pins are
+balanced with the registers that capture their read data.
+
+7. Critical Paths
+=================
+
+Two paths set the floorplan, and neither can be pipelined away, because the
+hold acts in one cycle and the latency is fixed. The broadcast path runs from
+the hit buffer read-data registers to the pin registers of ``u_tile3``. The
+hold path runs from the hold register through the spine to the farthest tile's
+``hold`` pin and through the tile's tree to its clock gates. With repeaters at
+a regular pitch along the spine and the hold register placed near the middle
+of its loads, both are expected to fit in the 7.05 ns left after setup
+uncertainty (about 3.3 ns and 4.0 ns at 0.5 ns/mm). The tile's ``bcast_*`` and
+``hold`` budgets are taken from the drawn placement, from the farthest driver
+to the pins of ``u_tile3``, because one abstract and one set of port budgets
+serve all four instances. Flat timing across both levels is the measure, and
+the worst slack of both paths into each tile instance is reported.
+
+8. Sizing
+=========
+
+8.1 Lanes
+---------
+
+``LANES`` is set after the first synthesis to the value, 2 or 3, whose placed
+cell count comes nearest 82,000 for the whole block. The figures and the
+choice are recorded in the run records.
