@@ -11,7 +11,7 @@ Jizera-SME Interface
 ===========
 
 Jizera-SME takes three hit streams and a seed stream on ``clk`` and returns one
-result word for every seed, at a fixed latency of 60 un-held cycles. Tables
+result word for every seed, at a fixed latency of 60 un-held cycles (52 at 3 lanes). Tables
 and configuration are loaded over a four-phase register port on ``cfg_clk``.
 All clk-side inputs and outputs are registered at the pins. The arithmetic
 behind the result is given in the *Jizera-SME Block Specification*.
@@ -89,7 +89,10 @@ Bits     Field       Meaning
 =======  ==========  ========================================================
 
 Each 16-bit road holds the first tube in bits 5:0 and the width minus one in
-bits 7:6. A road accepts tubes ``first`` to ``first + width - 1``.
+bits 7:6. A road accepts tubes ``first`` to ``first + width - 1``, compared
+without wrap, so a road that reaches past tube 63 ends at 63. A seed with a
+crossing of 3564 or more is processed as any other. No stored word can match
+it, so its result is marked ``nofit``.
 
 3.3 Result word
 ---------------
@@ -136,7 +139,8 @@ number. Inputs that are valid in a held cycle are ignored and counted in
 A hit on the pins in un-held cycle ``h`` reads its radius table at the end of
 un-held cycle ``h + 1``, and is counted in its bucket's fill count at the end
 of un-held cycle ``h + 3``. A clear of buckets by a newer crossing takes effect
-at the same point, before the hit's own count.
+at the same point, before the hit's own count. The hit is written into its hit
+buffer at the end of un-held cycle ``h + 4``.
 
 4.3 Seed acceptance
 -------------------
@@ -171,9 +175,10 @@ hit on the pins in cycles ``R - 3`` to ``R - 3 + j``.
 -----------
 
 The result of a seed on the pins in un-held cycle ``s`` is on the pins in the
-cycle that directly follows un-held cycle ``s + 59``, for one cycle.
-``result_valid`` is low in every other cycle. The pT table is read for the
-seed at the end of un-held cycle ``R + 52``.
+cycle that directly follows un-held cycle ``s + 59`` at 2 lanes (``s + 51`` at
+3 lanes), for one cycle. ``result_valid`` is low in every other cycle. The pT
+table is read for the seed at the end of un-held cycle ``R + 52`` at 2 lanes
+(``R + 44`` at 3 lanes).
 
 4.6 Table writes and the pipeline
 ---------------------------------
@@ -181,7 +186,8 @@ seed at the end of un-held cycle ``R + 52``.
 Table writes are carried out only while the hold register is set, so they
 fall between two un-held cycles ``P - 1`` and ``P``. A hit on the pins in
 un-held cycle ``h`` sees the written radius entry when ``h + 1 >= P``. A seed
-sees a written pT entry when ``R + 52 >= P``.
+sees a written pT entry when its pT table read (section 4.5) is at the end of
+un-held cycle ``P`` or later.
 
 The geometry registers, ``SAGITTA_RATIO`` and ``PT_CONFIG`` must be written
 only while ``STATUS.busy`` is 0. A seed in flight during such a write may use

@@ -1,0 +1,350 @@
+# ----------------------------------------------------------------------------
+# test_top.py
+# Cycle rules of the block model
+# ----------------------------------------------------------------------------
+
+import random
+
+import pytest
+
+import jizera
+
+ENTRY     = 10
+SPARE     = 12
+ROAD      = (10, 1)
+PT_OFFSET = 52
+
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+
+def configured(lanes=2):
+    writes = []
+    for station in range(3):
+        for layer in range(8):
+            writes.append((jizera.ADDRESS_LAYER_Z + 8 * station + layer, 832 * layer))
+            writes.append((jizera.ADDRESS_LAYER_Y + 8 * station + layer, 480 * (layer % 2)))
+        writes.append((jizera.ADDRESS_RADIUS_TABLE + 0x100 * station + ENTRY,
+                       jizera.radius_entry(100, 16)))
+        writes.append((jizera.ADDRESS_RADIUS_TABLE + 0x100 * station + SPARE,
+                       jizera.radius_entry(100, 0)))
+    for index in range(256):
+        writes.append((jizera.ADDRESS_PT_TABLE + index, 0x1000 + index))
+    block = jizera.Block(lanes)
+    block.configure(writes)
+    return block
+
+
+def hit(bcid, layer=0, tube=ROAD[0], fraction=0, index=ENTRY):
+    return jizera.encode_hit(bcid, index, fraction, layer // 4, layer % 4, tube)
+
+
+def seed(bcid, first=ROAD[0], width=ROAD[1]):
+    return jizera.encode_seed(bcid, [jizera.encode_road(first, width)] * 3)
+
+
+def run(block, length, hits=(), seeds=(), holds=None, reload_writes=()):
+    """Drive un-held cycles 0 to length - 1; holds[u] lists held lines after u."""
+    holds = holds or {}
+    hits_at = {}
+    for cycle, station, word in hits:
+        hits_at.setdefault(cycle, {})[station] = word
+    seeds_at = dict(seeds)
+    for cycle in range(length):
+        entry = hits_at.get(cycle, {})
+        burst = holds.get(cycle, [])
+        block.clock(jizera.Line(
+            hit_valid  = tuple(station in entry for station in range(3)),
+            hit_data   = tuple(entry.get(station, 0) for station in range(3)),
+            seed_valid = cycle in seeds_at,
+            seed_data  = seeds_at.get(cycle, 0),
+            run_hold   = bool(burst),
+        ), reload_writes)
+        for index, line in enumerate(burst):
+            block.clock(line._replace(run_hold=index < len(burst) - 1), reload_writes)
+    block.finish()
+    return block
+
+
+def full_station(bcid, station=0, first_cycle=0):
+    """Four in-road hits of one crossing in multilayer 0, slots 0 to 3."""
+    return [(first_cycle + k, station, hit(bcid, layer=k)) for k in range(4)]
+
+
+def record(block, arrival):
+    return next(r for r in block.seeds if r.arrival == arrival)
+
+
+# ----------------------------------------------------------------------------
+# Seed acceptance
+# ----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("spacing, wait", [(1, 3), (2, 2), (3, 1), (4, 0), (5, 0)])
+def test_seed_pairs(spacing, wait):
+    block = run(configured(), 20, seeds=[(0, seed(100)), (spacing, seed(101))])
+    first, second = block.seeds
+    assert (first.start, first.wait, first.drop) == (1, 0, None)
+    assert (second.start, second.wait, second.drop) == (spacing + 1 + wait, wait, None)
+    assert [stamp for stamp, _ in block.results] == [60, spacing + 60]
+
+
+@pytest.mark.parametrize("offsets, waits", [
+    ((0, 1, 2), (0, 3, None)),
+    ((0, 1, 4), (0, 3, None)),
+    ((0, 1, 5), (0, 3, 3)),
+    ((0, 2, 4), (0, 2, None)),
+    ((0, 2, 5), (0, 2, 3)),
+    ((0, 3, 6), (0, 1, 2)),
+    ((0, 3, 7), (0, 1, 1)),
+    ((0, 4, 8), (0, 0, 0)),
+])
+def test_seed_triples(offsets, waits):
+    seeds = [(offset, seed(200 + k)) for k, offset in enumerate(offsets)]
+    block = run(configured(), 20, seeds=seeds)
+    for entry, wait in zip(block.seeds, waits):
+        if wait is None:
+            assert entry.drop == "queue"
+        else:
+            assert (entry.wait, entry.drop) == (wait, None)
+    assert block.counters["DROPPED"] == waits.count(None)
+    for (stamp, word), entry in zip(block.results, block.seeds):
+        assert stamp == entry.arrival + 60
+        assert bool(word >> 19 & 1) == (entry.drop is not None)
+
+
+def test_dropped_seed_leaves_readout_start():
+    offsets = (0, 1, 2, 3, 5)
+    block = run(configured(), 20, seeds=[(offset, seed(300 + offset)) for offset in offsets])
+    assert [r.drop for r in block.seeds] == [None, None, "queue", "queue", None]
+    assert record(block, 5).start == 9
+
+
+def test_busy_drop_and_tile_reuse():
+    offsets = (0, 4, 8, 12, 23, 24)
+    block = run(configured(), 30, seeds=[(offset, seed(400 + offset)) for offset in offsets])
+    assert [r.tile for r in block.seeds] == [0, 1, 2, 3, None, 0]
+    assert record(block, 23).drop == "busy"
+    assert record(block, 24).start == 25
+    assert block.results[4] == (83, jizera.encode_result(423, dropped=True))
+
+
+def test_three_lanes_reuse_tiles_after_16_cycles():
+    offsets = (0, 4, 8, 12, 16)
+    block = run(configured(3), 30, seeds=[(offset, seed(400 + offset)) for offset in offsets])
+    assert [r.tile for r in block.seeds] == [0, 1, 2, 3, 0]
+    assert [stamp for stamp, _ in block.results] == [offset + 52 for offset in offsets]
+
+
+def test_latency_is_fixed_under_random_holds():
+    rng = random.Random(3)
+    holds = {cycle: [jizera.Line()] * rng.randint(1, 5) for cycle in range(200) if rng.random() < 0.2}
+    seeds = [(cycle, seed(500 + cycle)) for cycle in range(0, 200, 3)]
+    block = run(configured(), 200, seeds=seeds, holds=holds)
+    assert [stamp for stamp, _ in block.results] == [cycle + 60 for cycle, _ in seeds]
+
+
+# ----------------------------------------------------------------------------
+# Held inputs
+# ----------------------------------------------------------------------------
+
+def test_inputs_in_held_cycles_are_ignored_and_counted():
+    held = jizera.Line(hit_valid=(True, True, False), hit_data=(hit(100, layer=1), hit(164), 0),
+                       seed_valid=True, seed_data=seed(100))
+    block = run(configured(), 20, hits=[(0, 0, hit(100))], seeds=[(10, seed(100))],
+                holds={5: [held, jizera.Line()]})
+    assert block.counters["HELD_INPUTS"] == 3
+    assert len(block.seeds) == 1
+    assert block.seeds[0].captured[0] == [(0, 10, 100)]
+    assert block.newest[1] == 0
+
+
+def test_counters_saturate():
+    held = jizera.Line(hit_valid=(True, True, True), seed_valid=True)
+    block = configured()
+    block.clock(jizera.Line(run_hold=True))
+    for _ in range(16400):
+        block.clock(held._replace(run_hold=True))
+    assert block.counters["HELD_INPUTS"] == 0xFFFF
+    assert block.write_register(jizera.ADDRESS_HELD_INPUTS, 0) == jizera.ADDRESS_HELD_INPUTS << 16
+    assert block.counters["HELD_INPUTS"] == 0
+
+
+# ----------------------------------------------------------------------------
+# Bucket store
+# ----------------------------------------------------------------------------
+
+def test_stale_words_of_crossing_64_earlier_are_masked():
+    hits = full_station(100)[:3] + [(5, 1, hit(164))]
+    block = run(configured(), 40, hits=hits, seeds=[(20, seed(164))])
+    entry = block.seeds[0]
+    assert entry.sample[0][0][0] == 3
+    assert entry.delivered[0] == []
+    assert entry.delivered[1] == [(0, 0, 0, 10, 100)]
+    assert block.events["stale_word_masked"] == 3
+
+
+@pytest.mark.parametrize("newer, delivered", [(163, 3), (164, 0)])
+def test_distance_63_keeps_bucket_and_64_clears(newer, delivered):
+    hits = full_station(100)[:3] + [(5, 0, hit(newer, tube=40))]
+    block = run(configured(), 40, hits=hits, seeds=[(20, seed(100))])
+    assert len(block.seeds[0].delivered[0]) == delivered
+    assert block.newest[0] == newer
+
+
+def test_clears_cross_the_orbit_wrap():
+    hits = [(0, 0, hit(1700, tube=40)), (1, 0, hit(3400, tube=40)), (2, 0, hit(3520)),
+            (3, 0, hit(3563, tube=40)), (4, 0, hit(0, layer=1))]
+    block = run(configured(), 40, hits=hits, seeds=[(20, seed(3520)), (30, seed(0))])
+    assert block.events["clear_across_wrap"] == 1
+    assert record(block, 20).delivered[0] == []
+    assert record(block, 30).captured[0] == [(1, 10, 100)]
+
+
+def test_wrap_clear_covers_entered_buckets_only():
+    hits = [(0, 0, hit(1700, tube=40)), (1, 0, hit(3400, tube=40)), (2, 0, hit(3530)),
+            (3, 0, hit(3531)), (4, 0, hit(3563, tube=40)), (5, 0, hit(10, tube=40))]
+    block = run(configured(), 40, hits=hits, seeds=[(20, seed(3530)), (30, seed(3531))])
+    assert record(block, 20).delivered[0] == []
+    assert len(record(block, 30).delivered[0]) == 1
+
+
+def test_late_hit_is_written_without_clear():
+    hits = [(0, 0, hit(1000, tube=40)), (1, 0, hit(990)), (2, 0, hit(2782, tube=40))]
+    block = run(configured(), 30, hits=hits, seeds=[(10, seed(990))])
+    assert block.newest[0] == 1000
+    assert block.events["late_hit"] == 2
+    assert block.seeds[0].captured[0] == [(0, 10, 100)]
+
+
+def test_full_bucket_counts_overflow():
+    hits = [(k, 0, hit(100, layer=k % 4, fraction=k)) for k in range(6)]
+    block = run(configured(), 30, hits=hits, seeds=[(20, seed(100))])
+    assert block.counters["HIT_OVERFLOW"] == 2
+    assert [radius for _, _, radius in block.seeds[0].captured[0]] == [100, 102, 104, 106]
+
+
+def test_invalid_crossing_changes_nothing():
+    hits = full_station(100)[:2] + [(5, 0, hit(3584 + 100 % 64, layer=3)), (6, 1, hit(3564))]
+    block = run(configured(), 30, hits=hits, seeds=[(20, seed(100))])
+    assert block.counters["HIT_INVALID"] == 2
+    assert block.newest == [100, 0, 0]
+    assert [layer for layer, _, _ in block.seeds[0].captured[0]] == [0, 1]
+
+
+# ----------------------------------------------------------------------------
+# Readout cut-off and capture
+# ----------------------------------------------------------------------------
+
+def test_fill_sample_holds_hits_up_to_r_minus_4():
+    start = 11
+    hits = [(0, 0, hit(100, layer=0)), (start - 4, 0, hit(100, layer=1)),
+            (start - 3, 0, hit(100, layer=2)), (start - 1, 0, hit(100, layer=3))]
+    block = run(configured(), 30, hits=hits, seeds=[(start - 1, seed(100))])
+    assert [layer for layer, _, _ in block.seeds[0].captured[0]] == [0, 1]
+    assert block.events["late_word_cut_off"] == 2
+
+
+def test_waiting_seed_samples_at_its_own_start():
+    hits = [(0, 0, hit(101, layer=0)), (1, 0, hit(101, layer=1)), (2, 0, hit(101, layer=2))]
+    block = run(configured(), 30, hits=hits, seeds=[(0, seed(100)), (1, seed(101))])
+    late = record(block, 1)
+    assert (late.start, late.wait) == (5, 3)
+    assert [layer for layer, _, _ in late.captured[0]] == [0, 1]
+
+
+@pytest.mark.parametrize("offset, slots", [
+    (-4, set()),
+    (-3, set()),
+    (-2, {0}),
+    (-1, {0, 1}),
+    (0, {0, 1, 2}),
+    (1, {0, 1, 2, 3}),
+])
+def test_clear_during_readout_discards_later_slots(offset, slots):
+    start = 11
+    hits = full_station(100) + [(start + offset, 0, hit(164, tube=40))]
+    block = run(configured(), 30, hits=hits, seeds=[(start - 1, seed(100))])
+    assert {entry[0] for entry in block.seeds[0].delivered[0]} == slots
+
+
+def test_capture_order_and_road():
+    words = [
+        (0, hit(100, layer=4)),
+        (1, hit(100, layer=0)),
+        (2, hit(100, layer=1, tube=12)),
+        (3, hit(100, layer=5, tube=11)),
+        (4, hit(100, layer=2)),
+        (5, hit(100, layer=6)),
+        (6, hit(100, layer=3, tube=9)),
+        (7, hit(100, layer=7)),
+    ]
+    hits = [(cycle, 0, word) for cycle, word in words]
+    block = run(configured(), 30, hits=hits,
+                seeds=[(20, jizera.encode_seed(100, [jizera.encode_road(10, 2)] * 3))])
+    captured = [layer for layer, _, _ in block.seeds[0].captured[0]]
+    assert captured == [0, 4, 5, 2]
+    assert block.events["word_out_of_road"] == 2
+    assert block.events["capture_full"] == 2
+
+
+# ----------------------------------------------------------------------------
+# Tables and registers
+# ----------------------------------------------------------------------------
+
+def reload_burst():
+    return [jizera.Line(), jizera.Line(reload=True), jizera.Line()]
+
+
+def test_radius_write_is_seen_from_h_plus_1_equal_p():
+    p = 20
+    rewrite = [(jizera.ADDRESS_RADIUS_TABLE + SPARE, jizera.radius_entry(200, 0))]
+    hits = [(p - 2, 0, hit(100, layer=0, index=SPARE)), (p - 1, 0, hit(100, layer=1, index=SPARE))]
+    block = run(configured(), 40, hits=hits, seeds=[(p + 5, seed(100))],
+                holds={p - 1: reload_burst()}, reload_writes=rewrite)
+    assert [radius for _, _, radius in block.seeds[0].captured[0]] == [100, 200]
+
+
+@pytest.mark.parametrize("reload_cycle, code", [(59, 0x1000), (58, 0x0BAD)])
+def test_pt_write_is_seen_from_r_plus_52_equal_p(reload_cycle, code):
+    hits = [(cycle, s, hit(100, layer=layer)) for cycle, layer in ((0, 0), (1, 2)) for s in range(3)]
+    block = run(configured(), 80, hits=hits, seeds=[(5, seed(100))],
+                holds={reload_cycle - 1: reload_burst()},
+                reload_writes=[(jizera.ADDRESS_PT_TABLE, 0x0BAD)])
+    entry = block.seeds[0]
+    assert entry.start + PT_OFFSET == 58
+    assert entry.result == jizera.encode_result(100, pt=code)
+
+
+def test_table_write_without_hold_is_refused():
+    block = configured()
+    status = block.write_register(jizera.ADDRESS_PT_TABLE + 3, 0x55)
+    assert status == (jizera.ADDRESS_PT_TABLE + 3) << 16 | 2 << 1 | 1
+    assert block.pt_table[3] == 0x1003
+    assert block.write_register(0x0050, 1) & 1
+    assert block.error == (jizera.ADDRESS_PT_TABLE + 3) << 16 | 2 << 1 | 1
+    assert block.write_register(jizera.ADDRESS_ERROR, 1) == jizera.ADDRESS_ERROR << 16
+    assert block.write_register(jizera.ADDRESS_ID, 1) == 4 << 1 | 1
+
+
+def test_configuration_rejects_refused_write():
+    with pytest.raises(jizera.ModelError):
+        jizera.Block().configure([(0x0050, 0)])
+
+
+def test_reload_line_must_be_held():
+    block = configured()
+    with pytest.raises(jizera.ModelError):
+        block.clock(jizera.Line(reload=True, run_hold=True))
+
+
+def test_unloaded_radius_entry_is_an_error():
+    with pytest.raises(jizera.ModelError):
+        run(configured(), 10, hits=[(0, 0, hit(100, index=99))])
+
+
+def test_stimulus_must_end_unheld():
+    block = configured()
+    block.clock(jizera.Line(run_hold=True))
+    with pytest.raises(jizera.ModelError):
+        block.finish()
