@@ -129,8 +129,9 @@ code in bits 15:0.
 
 ``run_hold`` is sampled by the hold register at every rising edge of ``clk``.
 A cycle is held when ``run_hold`` was high at the rising edge that starts it.
-The un-held cycles are numbered in order, and every rule below counts in that
-number. Inputs that are valid in a held cycle are ignored and counted in
+The first cycle after a reset of the clk domain is un-held, because the hold
+register is still in reset at the edge that starts it. The un-held cycles are
+numbered in order, and every rule below counts in that number. Inputs that are valid in a held cycle are ignored and counted in
 ``HELD_INPUTS``, one count for each valid hit and each valid seed.
 
 4.2 Hits
@@ -176,7 +177,8 @@ hit on the pins in cycles ``R - 3`` to ``R - 3 + j``.
 
 The result of a seed on the pins in un-held cycle ``s`` is on the pins in the
 cycle that directly follows un-held cycle ``s + 59`` at 2 lanes (``s + 51`` at
-3 lanes), for one cycle. ``result_valid`` is low in every other cycle. The pT
+3 lanes), for one cycle. ``result_valid`` is low in every other cycle. ``result_data`` keeps the last
+result word while ``result_valid`` is low, and is 0 after reset. The pT
 table is read for the seed at the end of un-held cycle ``R + 52`` at 2 lanes
 (``R + 44`` at 3 lanes).
 
@@ -232,8 +234,8 @@ Address          Name             Access  Reset       Contents
 0x0002           ERROR            W1C     0           [0] valid, [3:1] reason, [31:16] address
 0x0003           DROPPED          RO, W   0           [15:0] dropped seeds, saturating
 0x0004           HELD_INPUTS      RO, W   0           [15:0] inputs ignored under hold, saturating
-0x0005           HIT_OVERFLOW     RO, W   0           [15:0] hits dropped on a full bucket
-0x0006           HIT_INVALID      RO, W   0           [15:0] hits with a crossing of 3564 or more
+0x0005           HIT_OVERFLOW     RO, W   0           [15:0] full-bucket hits, saturating
+0x0006           HIT_INVALID      RO, W   0           [15:0] crossing 3564 or more, saturating
 0x0010           PT_CONFIG        RW      0           [3:0] SAG_SHIFT, [7:4] DEFL_SHIFT
 0x0011           SAGITTA_RATIO    RW      0x8000      [15:0] R, 2^-16 units
 0x0100-0x0117    LAYER_Z          WO      0           [15:0] z of station s, layer l at 8s + l
@@ -288,10 +290,13 @@ A reset of the clk domain alone has the following effects:
 * SRAM contents are kept, so the tables stay loaded;
 * ``result_valid`` is low until the first new result.
 
-A register access in flight is not acknowledged while the clk domain is in
-reset. The cfg_clk side keeps the host's request pending and passes it again
-once the clk side is ready, so the access is carried out after the reset and
-acknowledged once. An access that starts in the first cycle after the reset
+A register access that is not completed before ``rst_n`` falls is
+acknowledged only after the reset ends. The cfg_clk side keeps the host's
+request pending and passes it again once the clk side is ready, so the access
+is carried out after the reset and acknowledged once. Because the handshake
+crosses through synchronizers, an access completed just before ``rst_n`` falls
+can still be acknowledged while ``rst_n`` is low, with the data or status of
+that completed access. An access that starts in the first cycle after the reset
 ends is treated the same way. An acknowledge already given stays high until
 the host lowers ``reg_req``, as usual.
 
@@ -332,6 +337,7 @@ seed with every tile busy                              dropped, flagged and coun
 seed or hit in a held cycle                            ignored and counted in HELD_INPUTS
 seed or hit during a reset                             ignored and not counted
 configuration write while STATUS.busy is set           seeds in flight may use a mix of values
+counter clear and count in one cycle                   the clear wins, the count is lost
 =====================================================  ===========================================================
 
 8. Tile Interface
@@ -341,8 +347,9 @@ configuration write while STATUS.busy is set           seeds in flight may use a
 ---------
 
 The fit tile ``jizera_tile`` has the ports in the following table, all on its
-top edge. All inputs come from top-level registers and all outputs go to
-top-level registers, on ``clk``.
+top edge. All inputs come from top-level registers, ``bcast_hit_valid``
+through a crossing compare, and all outputs go to top-level registers, on
+``clk``.
 
 ================  =====  =====  ====================================================
 Port              Dir    Width  Function

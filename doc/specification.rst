@@ -266,9 +266,10 @@ The hold comes from run control on ``run_hold``. It is sampled by one top
 register, the hold register. In the cycle after the hold register is set (a
 held cycle), every pipeline register of the top and of all tiles keeps its
 value. The hold is applied through the enables of the clock gates, so it fans
-out to the gates and not to every flop. All SRAM enables are gated by the
-hold. Table writes are done with the read enable low, so read data already on
-an SRAM output is unchanged when the pipeline resumes.
+out to the gates and not to every flop. All SRAM enables of the pipeline are
+gated by the hold. Table writes are the only SRAM accesses in held cycles, and
+they are done with the read enable low, so read data already on an SRAM output
+is unchanged when the pipeline resumes.
 
 Configuration registers, status counters, the register port and the table
 load path are not pipeline registers and keep running under hold. The result
