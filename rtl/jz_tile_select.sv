@@ -1,0 +1,248 @@
+// ----------------------------------------------------------------------------
+// jz_tile_select.sv
+// Running minimum key per station
+// ----------------------------------------------------------------------------
+
+module jz_tile_select
+  import jz_pkg::*;
+(
+  input  logic                                   clk,
+  input  logic                                   rst_n,
+  input  logic                                   hold,
+  input  logic                                   scan_en,
+
+  // compare stage slot and lane results
+  input  logic                                   compare_valid,
+  input  logic [4:0]                             compare_cycle,
+  input  logic [1:0]                             compare_set,
+  input  logic [LANES*KEY_WIDTH-1:0]             key,
+  input  logic [LANES*SUM_U_WIDTH-1:0]           sum_u,
+  input  logic [LANES*B_WIDTH-1:0]               b,
+
+  // term sets, read at the close of a station
+  input  logic [STATION_SETS*COUNT_WIDTH-1:0]    station_hits,
+  input  logic [STATION_SETS*POSITION_WIDTH-1:0] station_origin,
+  input  logic [STATION_SETS*A_WIDTH-1:0]        station_spread,
+  input  logic [STATION_SETS*(A_WIDTH+2)-1:0]    station_spread_triple,
+
+  // the station whose last combination was compared, one clock later
+  output logic                                   close_valid,
+  output logic [1:0]                             close_station,
+  output logic [COUNT_WIDTH-1:0]                 close_hits,
+  output logic [POSITION_WIDTH-1:0]              close_origin,
+  output logic [A_WIDTH-1:0]                     close_spread,
+  output logic [A_WIDTH+1:0]                     close_spread_triple,
+
+  // best combination of each station
+  output logic [STATIONS*SUM_U_WIDTH-1:0]        best_sum_u,
+  output logic [2*B_WIDTH-1:0]                   best_b
+);
+
+  // Lane l compares combination 16 s + c = LANES * cycle + l. The lanes of one
+  // cycle cover at most two stations; those of the lower station form the
+  // low group. Ties go to the lower combination, which is the earlier cycle
+  // or the lower lane.
+
+  localparam int BEST_WIDTH = KEY_WIDTH + SUM_U_WIDTH + B_WIDTH;
+
+  // --------------------------------------------------------------------------
+  // Slots
+  // --------------------------------------------------------------------------
+
+  logic [1:0]            tag          [LANES];
+  logic [3:0]            combination  [LANES];
+  logic [KEY_WIDTH-1:0]  lane_key     [LANES];
+  logic [BEST_WIDTH-1:0] lane_best    [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_slot
+    logic [5:0] slot;
+
+    assign slot              = 6'(compare_cycle * LANES + lane);
+    assign tag[lane]         = slot[5:4];
+    assign combination[lane] = slot[3:0];
+    assign lane_key[lane]    = key[lane*KEY_WIDTH +: KEY_WIDTH];
+    assign lane_best[lane]   = {key[lane*KEY_WIDTH +: KEY_WIDTH],
+                                sum_u[lane*SUM_U_WIDTH +: SUM_U_WIDTH],
+                                b[lane*B_WIDTH +: B_WIDTH]};
+  end
+
+  // --------------------------------------------------------------------------
+  // Comparisons
+  // --------------------------------------------------------------------------
+
+  logic [KEY_WIDTH-1:0] minimum_key [STATIONS];
+  logic [LANES-1:0]     win;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_compare
+    logic [KEY_WIDTH-1:0] running;
+    logic                 fresh;
+    logic                 below;
+    logic [LANES-1:0]     beats;
+
+    assign running = tag[lane] == 2'd0 ? minimum_key[0]
+                   : tag[lane] == 2'd1 ? minimum_key[1]
+                   :                     minimum_key[2];
+
+    // The station's first combination is in this cycle, so its running
+    // minimum still belongs to the previous seed.
+    assign fresh = combination[lane] <= 4'(lane);
+    assign below = lane_key[lane] < running;
+
+    for (genvar other = 0; other < LANES; other++) begin : g_other
+      if (other < lane) begin : g_lower
+        assign beats[other] = tag[other] != tag[lane] || lane_key[lane] < lane_key[other];
+      end else if (other > lane) begin : g_higher
+        assign beats[other] = tag[other] != tag[lane] || !(lane_key[other] < lane_key[lane]);
+      end else begin : g_self
+        assign beats[other] = 1'b1;
+      end
+    end
+
+    assign win[lane] = compare_valid && (fresh || below) && &beats;
+  end
+
+  // --------------------------------------------------------------------------
+  // Winners
+  // --------------------------------------------------------------------------
+
+  logic                  split;
+  logic [BEST_WIDTH-1:0] low_best;
+  logic [BEST_WIDTH-1:0] high_best;
+  logic [STATIONS-1:0]   load;
+
+  assign split = tag[LANES-1] != tag[0];
+
+  always_comb begin
+    low_best  = '0;
+    high_best = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (win[lane] && tag[lane] == tag[0]) begin
+        low_best = low_best | lane_best[lane];
+      end
+      if (win[lane] && tag[lane] != tag[0]) begin
+        high_best = high_best | lane_best[lane];
+      end
+    end
+  end
+
+  always_comb begin
+    load = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (win[lane]) begin
+        load[tag[lane]] = 1'b1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Running minima
+  // --------------------------------------------------------------------------
+
+  for (genvar station = 0; station < STATIONS; station++) begin : g_minimum
+    logic                   gated_clk;
+    logic                   high;
+    logic [KEY_WIDTH-1:0]   running_key;
+    logic [SUM_U_WIDTH-1:0] running_sum_u;
+
+    jz_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!hold && load[station]),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    assign high = split && tag[LANES-1] == 2'(station);
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        running_key   <= '0;
+        running_sum_u <= '0;
+      end else begin
+        running_key   <= high ? high_best[BEST_WIDTH-1 -: KEY_WIDTH] : low_best[BEST_WIDTH-1 -: KEY_WIDTH];
+        running_sum_u <= high ? high_best[B_WIDTH +: SUM_U_WIDTH] : low_best[B_WIDTH +: SUM_U_WIDTH];
+      end
+    end
+
+    assign minimum_key[station]                           = running_key;
+    assign best_sum_u[station*SUM_U_WIDTH +: SUM_U_WIDTH] = running_sum_u;
+
+    // The outer station needs no slope, so its B is not kept.
+    if (station < 2) begin : g_slope
+      logic [B_WIDTH-1:0] running_b;
+
+      always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          running_b <= '0;
+        end else begin
+          running_b <= high ? high_best[B_WIDTH-1:0] : low_best[B_WIDTH-1:0];
+        end
+      end
+
+      assign best_b[station*B_WIDTH +: B_WIDTH] = running_b;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Station close
+  // --------------------------------------------------------------------------
+
+  logic       gated_clk;
+  logic       close_clk;
+  logic       closing;
+  logic [1:0] closing_station;
+  logic [1:0] closing_set;
+
+  always_comb begin
+    closing         = 1'b0;
+    closing_station = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (combination[lane] == 4'(COMBINATIONS - 1)) begin
+        closing         = compare_valid;
+        closing_station = tag[lane];
+      end
+    end
+  end
+
+  assign closing_set = station_set(compare_set, closing_station);
+
+  jz_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (!hold),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_valid <= 1'b0;
+    end else begin
+      close_valid <= closing;
+    end
+  end
+
+  // The closed station's terms stay until the next close, so a slope
+  // division may start later than the close.
+  jz_clock_gate u_close_gate (
+    .clk         (clk),
+    .enable      (!hold && closing),
+    .test_enable (scan_en),
+    .gated_clk   (close_clk)
+  );
+
+  always_ff @(posedge close_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_station       <= '0;
+      close_hits          <= '0;
+      close_origin        <= '0;
+      close_spread        <= '0;
+      close_spread_triple <= '0;
+    end else begin
+      close_station       <= closing_station;
+      close_hits          <= station_hits[closing_set*COUNT_WIDTH +: COUNT_WIDTH];
+      close_origin        <= station_origin[closing_set*POSITION_WIDTH +: POSITION_WIDTH];
+      close_spread        <= station_spread[closing_set*A_WIDTH +: A_WIDTH];
+      close_spread_triple <= station_spread_triple[closing_set*(A_WIDTH+2) +: A_WIDTH+2];
+    end
+  end
+
+endmodule
