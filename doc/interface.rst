@@ -223,7 +223,7 @@ acknowledge is not fixed, because the handshake crosses clock domains.
 
 The registers are listed in the following table. RO is read-only, RW is read
 and write, WO is write-only, HW is written only while the hold register is
-set, and W1C clears the bits written as 1. A write to a counter clears it,
+set, and W1C clears the register when bit 0 is written as 1. A write to a counter clears it,
 whatever the data.
 
 ===============  ===============  ======  ==========  ===========================================
@@ -254,7 +254,8 @@ change the data on an SRAM output that a held pipeline still has to take.
 ----------------------------------------
 
 An access is refused for one of the reasons in the following table. A refused
-write changes nothing. A refused read returns 0.
+write changes nothing. A refused read returns 0. A read or write of an unknown
+address has reason 1.
 
 ======  ====================================================
 Reason  Cause
@@ -267,9 +268,11 @@ Reason  Cause
 
 Every write acknowledge returns a status word on ``reg_rdata``, with the
 address in bits 31:16, the reason in bits 3:1 and bit 0 set when the write was
-refused. The first refused access since ``ERROR`` was last cleared is kept in
+refused. Bits 15:4 are 0, and so are bits 3:0 of an accepted write. The first
+refused access, read or write, since ``ERROR`` was last cleared is kept in
 ``ERROR`` with its reason and address, and ``STATUS.error`` is set. Later
-refusals do not overwrite it. Writing ``ERROR`` with bit 0 set clears it.
+refusals do not overwrite it. Writing ``ERROR`` with bit 0 set clears the
+whole register. The other bits of that write are ignored.
 
 6. Resets
 =========
@@ -309,7 +312,8 @@ has already carried out stays done, and it then lowers its done flag. An
 access interrupted by ``cfg_rst_n`` is therefore carried out or not, and never
 acknowledged, so the host must treat its outcome as unknown. The cfg_clk side
 takes inputs again at the third rising edge of ``cfg_clk`` with ``cfg_rst_n``
-high. An access started then is carried out and acknowledged once. Traffic on
+high. An access whose request is raised in the first cycle after the reset
+ends, or later, and held is carried out and acknowledged once. Traffic on
 ``clk`` is not affected.
 
 7. Conflicts

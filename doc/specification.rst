@@ -257,7 +257,19 @@ total (limits 60 and 52)                                     60       52
 
 The total meets the limits with no cycle to spare. The tile's own share,
 from the cycle in which broadcast beat 0 is at its pins to the cycle in which
-its result is at its pins, is 47 cycles at 2 lanes and 39 at 3 lanes.
+its result is at its pins, is 47 cycles at 2 lanes and 39 at 3 lanes. Inside
+the tile these cycles are spent as 5 on the beats and capture, 8 on the setup
+of the first station, ``48 / LANES`` on combination issue, 4 in the lanes and 6
+on best select, slope, sagitta and the tile's result register. Only the total
+is seen at the tile's pins.
+
+The hit store of a tile is single. Station setup has read every hit of a seed
+before the next broadcast to the same tile can write the store (at 2 lanes the
+last read is 24 cycles after beat 0 and the next write 25 cycles after it),
+and two sets of per-station terms, used in turn, let the next seed's setup run
+while the current seed is issued. Broadcasts to one tile must therefore start
+at least ``48 / LANES`` un-held cycles apart, which the seed dispatch
+guarantees.
 
 3.3 Global hold
 ---------------

@@ -1,0 +1,1395 @@
+// ----------------------------------------------------------------------------
+// jizera_sme_tb.sv
+// Self-checking testbench of the Jizera-SME top level
+// ----------------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module jizera_sme_tb;
+
+  // --------------------------------------------------------------------------
+  // Constants
+  // --------------------------------------------------------------------------
+
+  localparam string CASE_DIR        = "tests/cases/";
+  localparam int    STIM_DEPTH      = 65536;
+  localparam int    RESULT_DEPTH    = 16384;
+  localparam int    COUNTERS        = 4;
+  localparam int    WATCHDOG_CYCLES = 200000;
+  localparam int    ACK_TIMEOUT     = 256;
+  localparam int    MISMATCH_LIMIT  = 32;
+  localparam int    RESULT_MARGIN   = 16;
+  localparam int    RESET_CYCLES    = 12;
+  localparam real   CFG_PERIOD_NS   = 25.0;
+  localparam real   CFG_PHASE_NS    = 3.37;
+  localparam real   DRIVE_DELAY_NS  = 1.0;
+
+  // register map
+  localparam logic [15:0] ADDR_ID            = 16'h0000;
+  localparam logic [15:0] ADDR_STATUS        = 16'h0001;
+  localparam logic [15:0] ADDR_ERROR         = 16'h0002;
+  localparam logic [15:0] ADDR_DROPPED       = 16'h0003;
+  localparam logic [15:0] ADDR_HELD_INPUTS   = 16'h0004;
+  localparam logic [15:0] ADDR_HIT_OVERFLOW  = 16'h0005;
+  localparam logic [15:0] ADDR_HIT_INVALID   = 16'h0006;
+  localparam logic [15:0] ADDR_PT_CONFIG     = 16'h0010;
+  localparam logic [15:0] ADDR_SAGITTA_RATIO = 16'h0011;
+  localparam logic [15:0] ADDR_LAYER_Z       = 16'h0100;
+  localparam logic [15:0] ADDR_LAYER_Y       = 16'h0120;
+  localparam logic [15:0] ADDR_RADIUS_TABLE  = 16'h1000;
+  localparam logic [15:0] ADDR_PT_TABLE      = 16'h2000;
+
+  localparam logic [31:0] ID_VALUE           = 32'h4A5A_0100;
+  localparam logic [31:0] RATIO_RESET        = 32'h0000_8000;
+
+  // refusal reasons
+  localparam logic [2:0] REASON_NONE       = 3'd0;
+  localparam logic [2:0] REASON_UNKNOWN    = 3'd1;
+  localparam logic [2:0] REASON_UNHELD     = 3'd2;
+  localparam logic [2:0] REASON_WRITE_ONLY = 3'd3;
+  localparam logic [2:0] REASON_READ_ONLY  = 3'd4;
+
+  // stimulus line fields
+  localparam int LINE_RELOAD     = 172;
+  localparam int LINE_HOLD       = 171;
+  localparam int LINE_SEED_VALID = 71;
+
+  // --------------------------------------------------------------------------
+  // Clocks and resets
+  // --------------------------------------------------------------------------
+
+  real  period_ns = 7.2727;
+  logic clk       = 1'b0;
+  logic cfg_clk   = 1'b0;
+  logic rst_n     = 1'b0;
+  logic cfg_rst_n = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The cfg_clk phase is off the clk grid so that the two edges never coincide.
+  initial begin
+    #(CFG_PHASE_NS);
+    forever #(CFG_PERIOD_NS / 2.0) cfg_clk = ~cfg_clk;
+  end
+
+  // --------------------------------------------------------------------------
+  // Design under test
+  // --------------------------------------------------------------------------
+
+  logic        hit0_valid = 1'b0;
+  logic [31:0] hit0_data  = '0;
+  logic        hit1_valid = 1'b0;
+  logic [31:0] hit1_data  = '0;
+  logic        hit2_valid = 1'b0;
+  logic [31:0] hit2_data  = '0;
+  logic        seed_valid = 1'b0;
+  logic [63:0] seed_data  = '0;
+  logic        run_hold   = 1'b0;
+  logic        result_valid;
+  logic [31:0] result_data;
+  logic        reg_req    = 1'b0;
+  logic        reg_write  = 1'b0;
+  logic [15:0] reg_addr   = '0;
+  logic [31:0] reg_wdata  = '0;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic        scan_en    = 1'b0;
+  logic        test_mode  = 1'b0;
+  logic [31:0] scan_in    = '0;
+  logic [31:0] scan_out;
+
+  jizera_sme dut (
+    .clk          (clk),
+    .cfg_clk      (cfg_clk),
+    .rst_n        (rst_n),
+    .cfg_rst_n    (cfg_rst_n),
+    .hit0_valid   (hit0_valid),
+    .hit0_data    (hit0_data),
+    .hit1_valid   (hit1_valid),
+    .hit1_data    (hit1_data),
+    .hit2_valid   (hit2_valid),
+    .hit2_data    (hit2_data),
+    .seed_valid   (seed_valid),
+    .seed_data    (seed_data),
+    .run_hold     (run_hold),
+    .result_valid (result_valid),
+    .result_data  (result_data),
+    .reg_req      (reg_req),
+    .reg_write    (reg_write),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // --------------------------------------------------------------------------
+  // Verdict
+  // --------------------------------------------------------------------------
+
+  int    mismatches = 0;
+  string first_mismatch;
+
+  function automatic void fail(input string reason);
+    $display("BENCH FAIL %s", reason);
+    $error("%s", reason);
+    $finish;
+  endfunction
+
+  function automatic void mismatch(input string reason);
+    $display("MISMATCH %s", reason);
+    if (mismatches == 0)
+      first_mismatch = reason;
+    mismatches++;
+    if (mismatches >= MISMATCH_LIMIT)
+      fail($sformatf("%0d mismatches, first: %s", mismatches, first_mismatch));
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Result monitor
+  // --------------------------------------------------------------------------
+
+  typedef enum {RESULTS_IGNORED, RESULTS_FORBIDDEN, RESULTS_EXPECTED} result_mode_t;
+
+  result_mode_t result_mode     = RESULTS_IGNORED;
+  int unsigned  clk_cycles      = 0;
+  int unsigned  unheld_total    = 0;
+  int unsigned  stamp_base      = 0;
+  logic         cycle_held      = 1'b0;
+  bit           record_seeds    = 1'b0;
+  int unsigned  seed_stamps[$];
+  int           current_line    = -1;
+
+  logic [63:0]  expected_results [RESULT_DEPTH];
+  int           expected_count   = 0;
+  int           results_seen     = 0;
+  int           dropped_results  = 0;
+  int           expected_latency = 60;
+  int           measured_latency = -1;
+  bit           latency_uniform  = 1'b1;
+
+  function automatic void judge_result(input int unsigned stamp, input logic [31:0] word);
+    string       place;
+    logic [63:0] expected;
+    int          latency;
+
+    place = $sformatf("line %0d, clk cycle %0d, stamp %0d", current_line, clk_cycles, stamp);
+    if (result_mode == RESULTS_FORBIDDEN) begin
+      mismatch($sformatf("result %08h where none may appear, %s", word, place));
+      return;
+    end
+    if (results_seen >= expected_count) begin
+      mismatch($sformatf("extra result %08h after %0d expected, %s", word, expected_count, place));
+      return;
+    end
+
+    expected = expected_results[results_seen];
+    if ($isunknown(word) || expected !== {stamp, word})
+      mismatch($sformatf("result %0d is stamp %0d word %08h, expected stamp %0d word %08h, %s",
+                         results_seen, stamp, word, expected[63:32], expected[31:0], place));
+
+    if (results_seen < seed_stamps.size()) begin
+      latency = int'(stamp - seed_stamps[results_seen]);
+      if (results_seen == 0)
+        measured_latency = latency;
+      else if (latency != measured_latency)
+        latency_uniform = 1'b0;
+      if (latency != expected_latency)
+        mismatch($sformatf("result %0d has latency %0d, expected %0d, %s",
+                           results_seen, latency, expected_latency, place));
+    end else begin
+      mismatch($sformatf("result %0d has no seed driven before it, %s", results_seen, place));
+    end
+
+    if (word[19])
+      dropped_results++;
+    results_seen++;
+  endfunction
+
+  // Outputs are judged with their value before the edge, inputs are driven
+  // DRIVE_DELAY_NS after it, so nothing races.
+  always @(posedge clk) begin
+    int unsigned stamp;
+
+    clk_cycles++;
+    if (clk_cycles > WATCHDOG_CYCLES)
+      fail($sformatf("watchdog after %0d clk cycles, line %0d", clk_cycles, current_line));
+
+    stamp = unheld_total - stamp_base;
+    if (result_mode != RESULTS_IGNORED) begin
+      if ($isunknown(result_valid))
+        fail($sformatf("result_valid unknown at clk cycle %0d, line %0d", clk_cycles, current_line));
+      if (result_valid)
+        judge_result(stamp, result_data);
+    end
+
+    if (!cycle_held) begin
+      if (record_seeds && seed_valid)
+        seed_stamps.push_back(stamp);
+      unheld_total++;
+    end
+    cycle_held = run_hold;
+  end
+
+  // --------------------------------------------------------------------------
+  // Register port monitor
+  // --------------------------------------------------------------------------
+
+  bit          cfg_judged      = 1'b0;
+  int unsigned ack_rises       = 0;
+  logic        ack_before      = 1'b0;
+  logic        clk_reset_seen  = 1'b0;
+  bit          sweeping        = 1'b0;
+  int unsigned acks_under_reset = 0;
+  int unsigned cfg_reset_edges = 0;
+
+  always @(posedge cfg_clk) begin
+    cfg_reset_edges = cfg_rst_n ? 0 : cfg_reset_edges + 1;
+    if (cfg_judged) begin
+      if ($isunknown(reg_ack))
+        fail($sformatf("reg_ack unknown at %0t", $realtime));
+      if (reg_ack && !ack_before) begin
+        ack_rises++;
+        if (!reg_req)
+          fail($sformatf("reg_ack rose with reg_req low at %0t", $realtime));
+        if (clk_reset_seen && !sweeping)
+          fail($sformatf("reg_ack was raised at a cfg_clk edge with rst_n asserted, seen at %0t", $realtime));
+        if (clk_reset_seen)
+          acks_under_reset++;
+      end
+      if (reg_ack && cfg_reset_edges >= 1)
+        fail($sformatf("reg_ack high while cfg_rst_n is asserted at %0t", $realtime));
+    end
+    ack_before     = reg_ack;
+    clk_reset_seen = !rst_n;
+  end
+
+  // --------------------------------------------------------------------------
+  // Compute clock driver
+  // --------------------------------------------------------------------------
+
+  task automatic next_cycle();
+    @(posedge clk);
+    #(DRIVE_DELAY_NS);
+  endtask
+
+  task automatic drive_idle(input logic hold);
+    run_hold   = hold;
+    hit0_valid = 1'b0;
+    hit0_data  = '0;
+    hit1_valid = 1'b0;
+    hit1_data  = '0;
+    hit2_valid = 1'b0;
+    hit2_data  = '0;
+    seed_valid = 1'b0;
+    seed_data  = '0;
+  endtask
+
+  task automatic drive_line(input logic [175:0] line);
+    run_hold   = line[LINE_HOLD];
+    hit2_valid = line[170];
+    hit1_valid = line[169];
+    hit0_valid = line[168];
+    hit2_data  = line[167:136];
+    hit1_data  = line[135:104];
+    hit0_data  = line[103:72];
+    seed_valid = line[LINE_SEED_VALID];
+    seed_data  = line[63:0];
+  endtask
+
+  function automatic logic [31:0] hit_word(input int bcid, input int ml, input int layer, input int tube);
+    return {bcid[11:0], 8'd0, 3'd0, ml[0], layer[1:0], tube[5:0]};
+  endfunction
+
+  function automatic logic [63:0] seed_word(input int bcid);
+    return {4'd0, bcid[11:0], 48'd0};
+  endfunction
+
+  function automatic logic [31:0] nofit_word(input int bcid);
+    return {bcid[11:0], 1'b0, 1'b1, 2'b00, 16'd0};
+  endfunction
+
+  function automatic logic [31:0] dropped_word(input int bcid);
+    return {bcid[11:0], 1'b1, 1'b0, 2'b00, 16'd0};
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Register port driver
+  // --------------------------------------------------------------------------
+
+  realtime     cfg_drive_time = -1.0;
+  int unsigned request_rises  = 0;
+  int          ack_cycles     = 0;
+  int          ack_latency    = 0;
+
+  task automatic cfg_cycle();
+    @(posedge cfg_clk);
+    #(DRIVE_DELAY_NS);
+    cfg_drive_time = $realtime;
+  endtask
+
+  task automatic cfg_align();
+    if ($realtime != cfg_drive_time)
+      cfg_cycle();
+  endtask
+
+  task automatic reg_request(input logic write, input logic [15:0] address, input logic [31:0] data);
+    cfg_align();
+    reg_write     = write;
+    reg_addr      = address;
+    reg_wdata     = data;
+    reg_req       = 1'b1;
+    request_rises = ack_rises;
+  endtask
+
+  task automatic reg_wait(input logic level, input int timeout, output bit seen, output logic [31:0] data);
+    seen       = 1'b0;
+    data       = 'x;
+    ack_cycles = 0;
+    while (!seen && ack_cycles < timeout) begin
+      @(posedge cfg_clk);
+      ack_cycles++;
+      if (reg_ack === level) begin
+        seen = 1'b1;
+        data = reg_rdata;
+      end
+      #(DRIVE_DELAY_NS);
+      cfg_drive_time = $realtime;
+    end
+  endtask
+
+  function automatic string access_name(input logic write);
+    return write ? "write" : "read";
+  endfunction
+
+  task automatic reg_complete(input int timeout, output logic [31:0] response);
+    bit          seen;
+    logic [31:0] ignored;
+
+    reg_wait(1'b1, timeout, seen, response);
+    if (!seen)
+      fail($sformatf("no reg_ack within %0d cfg_clk cycles for %s 0x%04h",
+                     timeout, access_name(reg_write), reg_addr));
+    ack_latency = ack_cycles;
+    reg_req     = 1'b0;
+    reg_wait(1'b0, ACK_TIMEOUT, seen, ignored);
+    if (!seen)
+      fail($sformatf("reg_ack still high %0d cfg_clk cycles after reg_req fell, address 0x%04h",
+                     ACK_TIMEOUT, reg_addr));
+    if (ack_rises != request_rises + 1)
+      fail($sformatf("access to 0x%04h acknowledged %0d times", reg_addr, ack_rises - request_rises));
+  endtask
+
+  task automatic reg_access(input logic write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] response);
+    reg_request(write, address, data);
+    reg_complete(ACK_TIMEOUT, response);
+  endtask
+
+  function automatic logic [31:0] status_word(input logic [15:0] address, input logic [2:0] reason);
+    return {address, 12'h000, reason, reason != REASON_NONE};
+  endfunction
+
+  task automatic write_expect(input logic [15:0] address, input logic [31:0] data, input logic [2:0] reason);
+    logic [31:0] status;
+
+    reg_access(1'b1, address, data, status);
+    if (status !== status_word(address, reason))
+      fail($sformatf("write 0x%08h to 0x%04h returned status 0x%08h, expected 0x%08h",
+                     data, address, status, status_word(address, reason)));
+  endtask
+
+  task automatic read_expect(input logic [15:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+
+    reg_access(1'b0, address, 32'h0, value);
+    if (value !== expected)
+      fail($sformatf("%s: read of 0x%04h gave 0x%08h, expected 0x%08h", what, address, value, expected));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Case files
+  // --------------------------------------------------------------------------
+
+  logic [176:0] file_lines      [STIM_DEPTH];
+  logic [175:0] stim_lines      [STIM_DEPTH];
+  int unsigned  line_unheld     [STIM_DEPTH + 1];
+  logic [47:0]  cfg_writes[$];
+  logic [47:0]  reload_writes[$];
+  logic [31:0]  counts_expected [COUNTERS];
+  int           stim_count      = 0;
+  string        case_name;
+
+  function automatic void require_file(input string path);
+    int fd;
+
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      fail($sformatf("cannot open %s", path));
+    $fclose(fd);
+  endfunction
+
+  // Entries filled from the file have bit 176 clear. The end line is the
+  // value of all F digits, and the entry after it must be untouched.
+  task automatic load_file(input string path, input int digits, output int count);
+    logic [176:0] end_line;
+
+    require_file(path);
+    foreach (file_lines[i])
+      file_lines[i] = '1;
+    $readmemh(path, file_lines);
+    end_line = (177'(1) << (4 * digits)) - 177'(1);
+    count    = -1;
+    for (int i = 0; i < STIM_DEPTH - 1; i++) begin
+      if (file_lines[i][176])
+        break;
+      if (file_lines[i] > end_line)
+        fail($sformatf("%s line %0d is wider than %0d digits", path, i, digits));
+      if (file_lines[i] == end_line) begin
+        count = i;
+        break;
+      end
+    end
+    if (count < 0)
+      fail($sformatf("%s has no end line of %0d F digits", path, digits));
+    if (!file_lines[count + 1][176])
+      fail($sformatf("%s has lines after its end line", path));
+  endtask
+
+  task automatic load_writes(input string path, output logic [47:0] writes[$]);
+    int count;
+
+    load_file(path, 12, count);
+    writes.delete();
+    for (int i = 0; i < count; i++)
+      writes.push_back(file_lines[i][47:0]);
+  endtask
+
+  task automatic load_case(input string name);
+    int count;
+    bit reload_flagged;
+
+    case_name = name;
+
+    // stimulus
+    load_file({CASE_DIR, name, ".stim"}, 44, stim_count);
+    if (stim_count == 0)
+      fail($sformatf("%s.stim has no lines", name));
+    for (int k = 0; k < stim_count; k++)
+      stim_lines[k] = file_lines[k][175:0];
+
+    // un-held line numbers
+    line_unheld[0] = 0;
+    reload_flagged = 1'b0;
+    for (int k = 0; k < stim_count; k++) begin
+      line_unheld[k + 1] = line_unheld[k] + ((k > 0 && stim_lines[k - 1][LINE_HOLD]) ? 0 : 1);
+      if (stim_lines[k][LINE_RELOAD])
+        reload_flagged = 1'b1;
+    end
+
+    // expected results
+    load_file({CASE_DIR, name, ".exp"}, 16, expected_count);
+    if (expected_count > RESULT_DEPTH)
+      fail($sformatf("%s.exp holds more than %0d results", name, RESULT_DEPTH));
+    for (int i = 0; i < expected_count; i++)
+      expected_results[i] = file_lines[i][63:0];
+
+    // counters
+    load_file({CASE_DIR, name, ".cnt"}, 4, count);
+    if (count != COUNTERS)
+      fail($sformatf("%s.cnt holds %0d counters, expected %0d", name, count, COUNTERS));
+    for (int i = 0; i < COUNTERS; i++)
+      counts_expected[i] = {16'h0, file_lines[i][15:0]};
+
+    // register writes
+    load_writes({CASE_DIR, name, ".cfg"}, cfg_writes);
+    reload_writes.delete();
+    if (reload_flagged)
+      load_writes({CASE_DIR, name, ".reload"}, reload_writes);
+
+    $display("case %s: %0d lines, %0d results, %0d configuration writes, %0d reload writes",
+             name, stim_count, expected_count, cfg_writes.size(), reload_writes.size());
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Case runner
+  // --------------------------------------------------------------------------
+
+  int lanes         = 0;
+  int pause_line    = -1;
+  bit pause_reached = 1'b0;
+  bit pause_release = 1'b0;
+
+  task automatic read_lanes();
+    logic [31:0] status;
+
+    reg_access(1'b0, ADDR_STATUS, 32'h0, status);
+    lanes = int'(status[7:4]);
+    if (lanes != 2 && lanes != 3)
+      fail($sformatf("STATUS reports %0d lanes, expected 2 or 3", lanes));
+    expected_latency = (lanes == 3) ? 52 : 60;
+  endtask
+
+  task automatic apply_writes(input logic [47:0] writes[$], input bit tables);
+    foreach (writes[i]) begin
+      if (!tables && writes[i][47:32] >= ADDR_RADIUS_TABLE)
+        continue;
+      write_expect(writes[i][47:32], writes[i][31:0], REASON_NONE);
+    end
+  endtask
+
+  // Writes are applied under hold because table writes are refused without it.
+  task automatic configure(input bit tables);
+    drive_idle(1'b1);
+    repeat (2) next_cycle();
+    apply_writes(cfg_writes, tables);
+    drive_idle(1'b0);
+    repeat (4) next_cycle();
+  endtask
+
+  task automatic clear_results();
+    results_seen     = 0;
+    dropped_results  = 0;
+    measured_latency = -1;
+    latency_uniform  = 1'b1;
+    seed_stamps.delete();
+  endtask
+
+  // Called at the drive point of line 0, after at least two idle un-held cycles.
+  task automatic start_stimulus();
+    clear_results();
+    stamp_base   = unheld_total;
+    record_seeds = 1'b1;
+    result_mode  = RESULTS_EXPECTED;
+  endtask
+
+  task automatic pause_hold();
+    drive_idle(1'b1);
+    pause_reached = 1'b1;
+    do
+      next_cycle();
+    while (!pause_release);
+  endtask
+
+  // The line's own values, hold included, stay on the pins until the reload
+  // writes are done, so the extra cycles are held and carry no valid input.
+  task automatic reload_hold(input int k);
+    logic [175:0] line;
+    bit           done;
+
+    line = stim_lines[k];
+    if (k == 0 || !stim_lines[k - 1][LINE_HOLD] || !line[LINE_HOLD] ||
+        line[170:168] != 3'b000 || line[LINE_SEED_VALID])
+      fail($sformatf("%s line %0d carries the reload flag but is not a held idle line with hold", case_name, k));
+
+    done = 1'b0;
+    fork
+      begin
+        apply_writes(reload_writes, 1'b1);
+        done = 1'b1;
+      end
+      begin
+        do
+          next_cycle();
+        while (!done);
+      end
+    join
+  endtask
+
+  task automatic run_lines(input int first, input int last);
+    for (int k = first; k < last; k++) begin
+      current_line = k;
+      drive_line(stim_lines[k]);
+      if (stim_lines[k][LINE_RELOAD])
+        reload_hold(k);
+      else
+        next_cycle();
+      if (k == pause_line)
+        pause_hold();
+    end
+  endtask
+
+  // Idle lines follow until every expected result is seen and no late or
+  // extra result can still come.
+  task automatic finish_stimulus();
+    int unsigned last_seed;
+    int unsigned stamp;
+
+    current_line = stim_count;
+    if (pause_line == stim_count) begin
+      drive_idle(1'b1);
+      next_cycle();
+      current_line++;
+      pause_hold();
+    end
+    drive_idle(1'b0);
+    last_seed = (seed_stamps.size() > 0) ? seed_stamps[$] : 0;
+    forever begin
+      stamp = unheld_total - stamp_base;
+      if (results_seen >= expected_count && stamp > last_seed + expected_latency + RESULT_MARGIN)
+        break;
+      if (stamp > last_seed + expected_latency + 4 * RESULT_MARGIN)
+        break;
+      next_cycle();
+      current_line++;
+    end
+    record_seeds = 1'b0;
+    result_mode  = RESULTS_FORBIDDEN;
+
+    if (results_seen != expected_count)
+      fail($sformatf("%s: %0d results seen, %0d expected", case_name, results_seen, expected_count));
+    if (seed_stamps.size() != expected_count)
+      fail($sformatf("%s: %0d un-held seeds driven, %0d results expected",
+                     case_name, seed_stamps.size(), expected_count));
+    if (mismatches != 0)
+      fail($sformatf("%s: %0d mismatches, first: %s", case_name, mismatches, first_mismatch));
+  endtask
+
+  task automatic check_counters(input logic [31:0] expected [COUNTERS]);
+    logic [15:0] address [COUNTERS];
+
+    address = '{ADDR_DROPPED, ADDR_HELD_INPUTS, ADDR_HIT_OVERFLOW, ADDR_HIT_INVALID};
+    for (int i = 0; i < COUNTERS; i++)
+      read_expect(address[i], expected[i], $sformatf("%s counter", case_name));
+  endtask
+
+  function automatic logic [31:0] status_value(input bit busy, input bit error, input bit hold);
+    return {23'd0, busy, lanes[3:0], 2'b00, error, hold};
+  endfunction
+
+  task automatic check_quiet();
+    read_expect(ADDR_STATUS, status_value(1'b0, 1'b0, 1'b0), "STATUS after the traffic");
+    read_expect(ADDR_ERROR,  32'h0,                          "ERROR after the traffic");
+  endtask
+
+  task automatic run_case(input string name);
+    load_case(name);
+    configure(1'b1);
+    start_stimulus();
+    run_lines(0, stim_count);
+    finish_stimulus();
+    check_counters(counts_expected);
+    check_quiet();
+  endtask
+
+  task automatic power_up();
+    drive_idle(1'b0);
+    rst_n     = 1'b0;
+    cfg_rst_n = 1'b0;
+
+    // no judging before reset
+    repeat (4) @(posedge clk);
+    result_mode = RESULTS_FORBIDDEN;
+    repeat (2) @(posedge cfg_clk);
+    cfg_judged = 1'b1;
+
+    next_cycle();
+    rst_n     = 1'b1;
+    cfg_rst_n = 1'b1;
+    repeat (8) next_cycle();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sustained workload
+  // --------------------------------------------------------------------------
+
+  task automatic test_workload();
+    logic [31:0] dropped;
+    int unsigned span;
+    int          seeds;
+    int          interval;
+    int          spacing;
+    int          shortest;
+    int          longest;
+
+    run_case("workload");
+
+    seeds = seed_stamps.size();
+    if (seeds < 2)
+      fail("workload drove fewer than two un-held seeds");
+    span     = seed_stamps[$] - seed_stamps[0];
+    interval = int'((span + seeds - 2) / (seeds - 1));
+    shortest = int'(span);
+    longest  = 0;
+    for (int i = 1; i < seeds; i++) begin
+      spacing  = int'(seed_stamps[i] - seed_stamps[i - 1]);
+      shortest = (spacing < shortest) ? spacing : shortest;
+      longest  = (spacing > longest)  ? spacing : longest;
+    end
+    if (!latency_uniform)
+      fail("workload results did not all meet one latency");
+
+    reg_access(1'b0, ADDR_DROPPED, 32'h0, dropped);
+    if (dropped != 32'(dropped_results))
+      fail($sformatf("DROPPED reads %0d, %0d results carry the dropped flag", dropped, dropped_results));
+
+    $display("workload: %0d seeds over %0d un-held cycles, spacing %0d to %0d", seeds, span, shortest, longest);
+    $display("FIGURE lanes %0d", lanes);
+    $display("FIGURE seed_interval_cycles %0d", interval);
+    $display("FIGURE dropped_seeds %0d", dropped_results);
+    $display("FIGURE latency_cycles %0d", measured_latency);
+    $display("FIGURE cycles %0d", clk_cycles);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Directed cases
+  // --------------------------------------------------------------------------
+
+  task automatic test_case(input string name);
+    run_case(name);
+    if (!latency_uniform)
+      fail($sformatf("%s results did not all meet one latency", name));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Registers
+  // --------------------------------------------------------------------------
+
+  task automatic push_expected(input int unsigned stamp, input logic [31:0] word);
+    expected_results[expected_count] = {stamp + expected_latency, word};
+    expected_count++;
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] zeros [COUNTERS];
+    logic [31:0] counts [COUNTERS];
+    logic [31:0] status;
+    int unsigned stamp;
+
+    // reset values
+    read_expect(ADDR_ID,            ID_VALUE,                           "ID");
+    read_expect(ADDR_STATUS,        status_value(1'b0, 1'b0, 1'b0),     "STATUS after reset");
+    read_expect(ADDR_ERROR,         32'h0,                              "ERROR after reset");
+    zeros = '{32'h0, 32'h0, 32'h0, 32'h0};
+    check_counters(zeros);
+    read_expect(ADDR_PT_CONFIG,     32'h0,                              "PT_CONFIG after reset");
+    read_expect(ADDR_SAGITTA_RATIO, RATIO_RESET,                        "SAGITTA_RATIO after reset");
+
+    // defined bits only
+    write_expect(ADDR_PT_CONFIG,     32'hFFFF_FFFF, REASON_NONE);
+    read_expect (ADDR_PT_CONFIG,     32'h0000_00FF, "PT_CONFIG");
+    write_expect(ADDR_PT_CONFIG,     32'h1234_56A5, REASON_NONE);
+    read_expect (ADDR_PT_CONFIG,     32'h0000_00A5, "PT_CONFIG");
+    write_expect(ADDR_SAGITTA_RATIO, 32'hFFFF_1234, REASON_NONE);
+    read_expect (ADDR_SAGITTA_RATIO, 32'h0000_1234, "SAGITTA_RATIO");
+    write_expect(ADDR_LAYER_Z + 16'h17, 32'h0000_0200, REASON_NONE);
+    write_expect(ADDR_LAYER_Y,          32'h0000_FF00, REASON_NONE);
+
+    // refused accesses
+    write_expect(ADDR_RADIUS_TABLE + 16'h05, 32'h1234_5678, REASON_UNHELD);
+    read_expect (ADDR_STATUS, status_value(1'b0, 1'b1, 1'b0),             "STATUS after a refusal");
+    read_expect (ADDR_ERROR,  status_word(16'h1005, REASON_UNHELD),        "ERROR after an unheld table write");
+    write_expect(ADDR_PT_TABLE + 16'h10,     32'h0000_0001, REASON_UNHELD);
+    write_expect(16'h0007,                   32'h0000_0000, REASON_UNKNOWN);
+    write_expect(16'h0012,                   32'h0000_0000, REASON_UNKNOWN);
+    write_expect(ADDR_LAYER_Z + 16'h18,      32'h0000_0000, REASON_UNKNOWN);
+    write_expect(ADDR_LAYER_Y + 16'h18,      32'h0000_0000, REASON_UNKNOWN);
+    write_expect(16'h1300,                   32'h0000_0000, REASON_UNKNOWN);
+    write_expect(16'h2100,                   32'h0000_0000, REASON_UNKNOWN);
+    write_expect(ADDR_ID,                    32'hFFFF_FFFF, REASON_READ_ONLY);
+    write_expect(ADDR_STATUS,                32'hFFFF_FFFF, REASON_READ_ONLY);
+    read_expect (ADDR_ID,                    ID_VALUE,                     "ID after a refused write");
+    read_expect (ADDR_LAYER_Z,               32'h0,                        "read of LAYER_Z");
+    read_expect (ADDR_LAYER_Y + 16'h17,      32'h0,                        "read of LAYER_Y");
+    read_expect (ADDR_RADIUS_TABLE,          32'h0,                        "read of RADIUS_TABLE_0");
+    read_expect (ADDR_PT_TABLE + 16'hFF,     32'h0,                        "read of PT_TABLE");
+    read_expect (16'h3000,                   32'h0,                        "read of an unknown address");
+    read_expect (ADDR_ERROR, status_word(16'h1005, REASON_UNHELD),         "ERROR keeps the first refusal");
+
+    // W1C clear
+    write_expect(ADDR_ERROR,  32'h0000_0000, REASON_NONE);
+    read_expect (ADDR_ERROR,  status_word(16'h1005, REASON_UNHELD),        "ERROR after writing 0");
+    write_expect(ADDR_ERROR,  32'h0000_0001, REASON_NONE);
+    read_expect (ADDR_ERROR,  32'h0,                                       "ERROR after the clear");
+    read_expect (ADDR_STATUS, status_value(1'b0, 1'b0, 1'b0),             "STATUS after the clear");
+    read_expect (ADDR_LAYER_Y + 16'h03, 32'h0,                             "read of LAYER_Y");
+    read_expect (ADDR_ERROR,  status_word(16'h0123, REASON_WRITE_ONLY),    "ERROR after a write-only read");
+    write_expect(ADDR_ERROR,  32'h0000_0001, REASON_NONE);
+    read_expect (16'h0040,    32'h0,                                       "read of an unknown address");
+    read_expect (ADDR_ERROR,  status_word(16'h0040, REASON_UNKNOWN),       "ERROR after an unknown read");
+    write_expect(ADDR_ERROR,  32'h0000_0001, REASON_NONE);
+    write_expect(ADDR_ID,     32'h0000_0000, REASON_READ_ONLY);
+    read_expect (ADDR_ERROR,  status_word(16'h0000, REASON_READ_ONLY),     "ERROR after a read-only write");
+    write_expect(ADDR_ERROR,  32'h0000_0001, REASON_NONE);
+
+    // table writes under hold
+    drive_idle(1'b1);
+    repeat (2) next_cycle();
+    read_expect (ADDR_STATUS, status_value(1'b0, 1'b0, 1'b1),             "STATUS under hold");
+    write_expect(ADDR_RADIUS_TABLE + 16'h05,  32'h0001_0040, REASON_NONE);
+    write_expect(ADDR_RADIUS_TABLE + 16'h2FF, 32'h0001_0040, REASON_NONE);
+    write_expect(ADDR_PT_TABLE + 16'hFF,      32'h0000_0077, REASON_NONE);
+    read_expect (ADDR_PT_CONFIG, 32'h0000_00A5,                            "PT_CONFIG under hold");
+    drive_idle(1'b0);
+    repeat (2) next_cycle();
+    read_expect (ADDR_STATUS, status_value(1'b0, 1'b0, 1'b0),             "STATUS after hold");
+    read_expect (ADDR_ERROR,  32'h0,                                       "ERROR after held table writes");
+
+    // hold lost before the write
+    drive_idle(1'b1);
+    repeat (2) next_cycle();
+    reg_request(1'b1, ADDR_PT_TABLE + 16'h01, 32'h0000_0033);
+    next_cycle();
+    drive_idle(1'b0);
+    reg_complete(ACK_TIMEOUT, status);
+    if (status !== status_word(16'h2001, REASON_UNHELD))
+      fail($sformatf("table write with the hold cleared returned status 0x%08h", status));
+    read_expect (ADDR_ERROR,  status_word(16'h2001, REASON_UNHELD),        "ERROR after a write that lost its hold");
+    write_expect(ADDR_ERROR,  32'h0000_0001, REASON_NONE);
+
+    // counter events
+    clear_results();
+    expected_count = 0;
+    stamp_base     = unheld_total;
+    record_seeds   = 1'b1;
+    result_mode    = RESULTS_EXPECTED;
+
+    // five inputs in held cycles
+    drive_idle(1'b1);
+    next_cycle();
+    drive_idle(1'b1);
+    hit0_valid = 1'b1;
+    hit0_data  = hit_word(200, 0, 0, 0);
+    hit1_valid = 1'b1;
+    hit1_data  = hit_word(200, 0, 0, 0);
+    hit2_valid = 1'b1;
+    hit2_data  = hit_word(200, 0, 0, 0);
+    seed_valid = 1'b1;
+    seed_data  = seed_word(200);
+    next_cycle();
+    drive_idle(1'b0);
+    hit2_valid = 1'b1;
+    hit2_data  = hit_word(200, 1, 0, 0);
+    next_cycle();
+    drive_idle(1'b0);
+    next_cycle();
+
+    // two invalid crossings
+    hit0_valid = 1'b1;
+    hit0_data  = hit_word(3564, 0, 0, 0);
+    hit1_valid = 1'b1;
+    hit1_data  = hit_word(4095, 1, 3, 63);
+    next_cycle();
+    drive_idle(1'b0);
+
+    // bucket overflow
+    repeat (6) begin
+      hit2_valid = 1'b1;
+      hit2_data  = hit_word(30, 0, 1, 5);
+      next_cycle();
+    end
+    drive_idle(1'b0);
+    next_cycle();
+
+    // third seed in one readout window
+    for (int i = 0; i < 3; i++) begin
+      seed_valid = 1'b1;
+      seed_data  = seed_word(300 + i);
+      stamp      = unheld_total - stamp_base;
+      push_expected(stamp, (i < 2) ? nofit_word(300 + i) : dropped_word(300 + i));
+      next_cycle();
+    end
+    drive_idle(1'b0);
+    read_expect(ADDR_STATUS, status_value(1'b1, 1'b0, 1'b0), "STATUS with seeds in flight");
+
+    while (results_seen < expected_count &&
+           unheld_total - stamp_base < stamp + expected_latency + 4 * RESULT_MARGIN)
+      next_cycle();
+    repeat (RESULT_MARGIN) next_cycle();
+    record_seeds = 1'b0;
+    result_mode  = RESULTS_FORBIDDEN;
+    if (results_seen != expected_count)
+      fail($sformatf("registers: %0d results seen, %0d expected", results_seen, expected_count));
+    if (mismatches != 0)
+      fail($sformatf("registers: %0d mismatches, first: %s", mismatches, first_mismatch));
+
+    counts = '{32'd1, 32'd5, 32'd2, 32'd2};
+    case_name = "registers";
+    check_counters(counts);
+    read_expect(ADDR_STATUS, status_value(1'b0, 1'b0, 1'b0), "STATUS after the results");
+
+    // any write clears a counter
+    write_expect(ADDR_DROPPED,      32'hFFFF_FFFF, REASON_NONE);
+    write_expect(ADDR_HELD_INPUTS,  32'h0000_0000, REASON_NONE);
+    write_expect(ADDR_HIT_OVERFLOW, 32'h1234_5678, REASON_NONE);
+    write_expect(ADDR_HIT_INVALID,  32'h0000_0001, REASON_NONE);
+    check_counters(zeros);
+    read_expect(ADDR_ERROR, 32'h0, "ERROR at the end");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Reset of the clk domain alone
+  // --------------------------------------------------------------------------
+
+  function automatic int results_due_before(input int k);
+    int due = 0;
+
+    for (int i = 0; i < expected_count; i++)
+      if (expected_results[i][63:32] <= line_unheld[k - 1])
+        due++;
+    return due;
+  endfunction
+
+  function automatic int seeds_before(input int k);
+    int seeds = 0;
+
+    for (int i = 0; i < k; i++)
+      if (stim_lines[i][LINE_SEED_VALID] && !(i > 0 && stim_lines[i - 1][LINE_HOLD]))
+        seeds++;
+    return seeds;
+  endfunction
+
+  // The reset line lies before any reload, so the rerun starts from the
+  // tables of the configuration file. A quarter of the results are out by
+  // then, and at least one seed is in flight.
+  function automatic int pick_reset_line();
+    int last = stim_count;
+    int due;
+
+    for (int k = 0; k < stim_count; k++)
+      if (stim_lines[k][LINE_RELOAD]) begin
+        last = k;
+        break;
+      end
+    for (int k = 2; k < last; k++) begin
+      due = results_due_before(k);
+      if (4 * due >= expected_count && due > 0 && seeds_before(k) > due)
+        return k;
+    end
+    return -1;
+  endfunction
+
+  task automatic test_reset_clk();
+    logic [31:0] zeros [COUNTERS];
+    logic [31:0] response;
+    int          reset_line;
+    int unsigned rises;
+    bit          seen;
+
+    zeros = '{32'h0, 32'h0, 32'h0, 32'h0};
+    load_case("short");
+    configure(1'b1);
+    reset_line = pick_reset_line();
+    if (reset_line < 0)
+      fail("short case has no line with a seed in flight before its first reload");
+
+    // rst_n alone in mid-traffic
+    start_stimulus();
+    run_lines(0, reset_line);
+    rst_n        = 1'b0;
+    result_mode  = RESULTS_FORBIDDEN;
+    record_seeds = 1'b0;
+    if (results_seen != results_due_before(reset_line))
+      fail($sformatf("before the reset at line %0d, %0d results seen, %0d expected",
+                     reset_line, results_seen, results_due_before(reset_line)));
+    if (mismatches != 0)
+      fail($sformatf("before the reset at line %0d, %0d mismatches, first: %s",
+                     reset_line, mismatches, first_mismatch));
+    $display("rst_n asserted at line %0d, %0d results seen, %0d seeds in flight", reset_line,
+             results_seen, seeds_before(reset_line) - results_seen);
+    for (int k = reset_line; k < reset_line + RESET_CYCLES; k++) begin
+      current_line = k;
+      if (k < stim_count)
+        drive_line(stim_lines[k]);
+      else
+        drive_idle(1'b0);
+      next_cycle();
+    end
+    drive_idle(1'b0);
+
+    // first access after the reset
+    cfg_align();
+    rst_n = 1'b1;
+    reg_request(1'b1, ADDR_PT_CONFIG, 32'h0000_0035);
+    reg_complete(ACK_TIMEOUT, response);
+    if (response !== status_word(ADDR_PT_CONFIG, REASON_NONE))
+      fail($sformatf("first write after rst_n returned status 0x%08h", response));
+    repeat (expected_latency + 4 * RESULT_MARGIN) next_cycle();
+    read_expect(ADDR_PT_CONFIG,     32'h0000_0035,                  "PT_CONFIG written in the first cycle after rst_n");
+    read_expect(ADDR_ERROR,         32'h0,                          "ERROR after rst_n");
+    read_expect(ADDR_STATUS,        status_value(1'b0, 1'b0, 1'b0), "STATUS after rst_n");
+    read_expect(ADDR_SAGITTA_RATIO, RATIO_RESET,                    "SAGITTA_RATIO after rst_n");
+    case_name = "reset_clk";
+    check_counters(zeros);
+
+    // access in flight across rst_n
+    reg_request(1'b1, 16'h0FFF, 32'h0);
+    rises = request_rises;
+    @(posedge cfg_clk);
+    #(2 * DRIVE_DELAY_NS);
+    rst_n = 1'b0;
+    repeat (RESET_CYCLES) @(posedge clk);
+    #(DRIVE_DELAY_NS);
+    if (ack_rises != rises || reg_ack !== 1'b0)
+      fail("reg_ack given while rst_n was asserted");
+
+    // inputs taken from the third edge
+    clear_results();
+    expected_count = 0;
+    stamp_base     = unheld_total;
+    result_mode    = RESULTS_EXPECTED;
+    rst_n          = 1'b1;
+    for (int i = 0; i < 3; i++) begin
+      seed_valid   = 1'b1;
+      seed_data    = seed_word(3000 + i);
+      record_seeds = (i == 2);
+      if (i == 2)
+        push_expected(unheld_total - stamp_base, nofit_word(3000 + i));
+      next_cycle();
+    end
+    record_seeds = 1'b0;
+    drive_idle(1'b0);
+
+    reg_complete(ACK_TIMEOUT, response);
+    if (response !== status_word(16'h0FFF, REASON_UNKNOWN))
+      fail($sformatf("write in flight across rst_n returned status 0x%08h, expected 0x%08h",
+                     response, status_word(16'h0FFF, REASON_UNKNOWN)));
+    while (results_seen < expected_count && unheld_total - stamp_base < expected_latency + 4 * RESULT_MARGIN)
+      next_cycle();
+    repeat (RESULT_MARGIN) next_cycle();
+    result_mode = RESULTS_FORBIDDEN;
+    if (results_seen != expected_count || mismatches != 0)
+      fail($sformatf("seed at the third edge after rst_n: %0d results seen, %0d expected, %0d mismatches",
+                     results_seen, expected_count, mismatches));
+
+    read_expect(ADDR_ERROR,         status_word(16'h0FFF, REASON_UNKNOWN), "ERROR after the access across rst_n");
+    read_expect(ADDR_STATUS,        status_value(1'b0, 1'b1, 1'b0),        "STATUS after the access across rst_n");
+    read_expect(ADDR_PT_CONFIG,     32'h0,                                 "PT_CONFIG after rst_n");
+    read_expect(ADDR_SAGITTA_RATIO, RATIO_RESET,                           "SAGITTA_RATIO after rst_n");
+    check_counters(zeros);
+    write_expect(ADDR_ERROR, 32'h0000_0001, REASON_NONE);
+
+    // acknowledge given before rst_n
+    reg_request(1'b0, ADDR_ID, 32'h0);
+    reg_wait(1'b1, ACK_TIMEOUT, seen, response);
+    if (!seen || response !== ID_VALUE)
+      fail($sformatf("ID read before rst_n: acknowledge %0d, data 0x%08h", seen, response));
+    rst_n = 1'b0;
+    repeat (4) cfg_cycle();
+    if (reg_ack !== 1'b1)
+      fail("reg_ack fell under rst_n while reg_req was high");
+    reg_req = 1'b0;
+    reg_wait(1'b0, ACK_TIMEOUT, seen, response);
+    if (!seen)
+      fail("reg_ack stayed high under rst_n after reg_req fell");
+    repeat (4) cfg_cycle();
+    rst_n = 1'b1;
+    repeat (8) cfg_cycle();
+    if (ack_rises != request_rises + 1)
+      fail($sformatf("ID read across rst_n acknowledged %0d times", ack_rises - request_rises));
+    read_expect(ADDR_ERROR, 32'h0, "ERROR after the acknowledged read across rst_n");
+
+    // Only the registers are written again, so the rerun shows that the
+    // tables survived the reset.
+    load_case("short");
+    configure(1'b0);
+    start_stimulus();
+    run_lines(0, stim_count);
+    finish_stimulus();
+    check_counters(counts_expected);
+    check_quiet();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Reset of the clk domain across a register access
+  // --------------------------------------------------------------------------
+
+  function automatic string acknowledge_state(input bit given);
+    return given ? "given" : "pending";
+  endfunction
+
+  function automatic string under_reset_note(input bit raised);
+    return raised ? " and raised under rst_n" : "";
+  endfunction
+
+  // rst_n is asserted at every cfg_clk cycle of a PT_CONFIG write, as a long
+  // reset and as a pulse shorter than one cfg_clk cycle. Unless the
+  // acknowledge was given before the reset, it must come after the reset,
+  // with the write carried out then. Every failing point is listed.
+  task automatic reset_sweep(input int reset_cycles, input logic [31:0] base);
+    logic [31:0] value;
+    logic [31:0] response;
+    bit          given;
+    int unsigned under;
+    int          points;
+
+    points = ack_latency + 2;
+    for (int point = 0; point <= points; point++) begin
+      value = base + 32'(point);
+      reg_request(1'b1, ADDR_PT_CONFIG, value);
+      repeat (point) cfg_cycle();
+      #(2 * DRIVE_DELAY_NS);
+      given = ack_rises != request_rises || reg_ack === 1'b1;
+      under = acks_under_reset;
+      rst_n = 1'b0;
+      repeat (reset_cycles) @(posedge clk);
+      #(DRIVE_DELAY_NS);
+      rst_n = 1'b1;
+      reg_complete(ACK_TIMEOUT, response);
+      if (response !== status_word(ADDR_PT_CONFIG, REASON_NONE))
+        fail($sformatf("write with rst_n after %0d cycles returned status 0x%08h", point, response));
+      reg_access(1'b0, ADDR_PT_CONFIG, 32'h0, response);
+      if (acks_under_reset != under || response !== (given ? 32'h0 : value))
+        mismatch($sformatf("rst_n for %0d clk cycles, %0d cfg_clk cycles into a write: acknowledge %s%s, PT_CONFIG 0x%08h, expected 0x%08h",
+                           reset_cycles, point, acknowledge_state(given),
+                           under_reset_note(acks_under_reset != under),
+                           response, given ? 32'h0 : value));
+    end
+  endtask
+
+  task automatic test_reset_sweep();
+    read_expect(ADDR_ID, ID_VALUE, "ID");
+    $display("reg_ack after %0d cfg_clk cycles", ack_latency);
+    sweeping = 1'b1;
+    reset_sweep(2, 32'h0000_0020);
+    reset_sweep(RESET_CYCLES, 32'h0000_0040);
+    sweeping = 1'b0;
+    write_expect(ADDR_PT_CONFIG, 32'h0, REASON_NONE);
+    read_expect(ADDR_ERROR, 32'h0, "ERROR after the sweep");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Reset of the cfg_clk domain alone
+  // --------------------------------------------------------------------------
+
+  function automatic int pick_pause_line();
+    int best = stim_count;
+
+    for (int k = 0; k < stim_count; k++)
+      if (stim_lines[k][LINE_HOLD] && !stim_lines[k][LINE_RELOAD] &&
+          (best == stim_count || (k - stim_count / 2) * (k - stim_count / 2) <
+                                 (best - stim_count / 2) * (best - stim_count / 2)))
+        best = k;
+    return best;
+  endfunction
+
+  function automatic logic [47:0] last_table_write();
+    for (int i = cfg_writes.size() - 1; i >= 0; i--)
+      if (cfg_writes[i][47:32] >= ADDR_RADIUS_TABLE)
+        return cfg_writes[i];
+    return '1;
+  endfunction
+
+  function automatic logic [31:0] configured_ratio();
+    logic [31:0] ratio = RATIO_RESET;
+
+    foreach (cfg_writes[i])
+      if (cfg_writes[i][47:32] == ADDR_SAGITTA_RATIO)
+        ratio = {16'h0, cfg_writes[i][15:0]};
+    return ratio;
+  endfunction
+
+  task automatic cfg_reset_sequence(input int delay);
+    logic [47:0] table_write;
+    logic [31:0] response;
+    int unsigned rises;
+    int          points;
+
+    table_write = last_table_write();
+    if (table_write === '1)
+      fail("short case configuration has no table write");
+
+    // cfg_rst_n during a held table write
+    wait (pause_reached);
+    reg_request(1'b1, table_write[47:32], table_write[31:0]);
+    rises = request_rises;
+    repeat (delay) cfg_cycle();
+    if (ack_rises != rises)
+      fail("table write acknowledged before the cfg_rst_n point");
+    cfg_rst_n = 1'b0;
+    reg_req   = 1'b0;
+    cfg_cycle();
+
+    // request during the reset
+    reg_write = 1'b1;
+    reg_addr  = ADDR_SAGITTA_RATIO;
+    reg_wdata = configured_ratio() ^ 32'h5555;
+    reg_req   = 1'b1;
+    cfg_cycle();
+    reg_req   = 1'b0;
+    repeat (2) cfg_cycle();
+
+    // first access after the reset
+    cfg_rst_n = 1'b1;
+    reg_request(1'b1, 16'h0009, 32'h0);
+    reg_complete(ACK_TIMEOUT, response);
+    if (response !== status_word(16'h0009, REASON_UNKNOWN))
+      fail($sformatf("first write after cfg_rst_n returned status 0x%08h, expected 0x%08h",
+                     response, status_word(16'h0009, REASON_UNKNOWN)));
+    if (ack_rises != rises + 1)
+      fail("table write interrupted by cfg_rst_n was acknowledged");
+    read_expect(ADDR_ERROR, status_word(16'h0009, REASON_UNKNOWN), "ERROR after the first write after cfg_rst_n");
+    write_expect(ADDR_ERROR, 32'h0000_0001, REASON_NONE);
+    pause_release = 1'b1;
+
+    // cfg_rst_n during an un-held read
+    repeat (20) @(posedge clk);
+    reg_request(1'b0, ADDR_ID, 32'h0);
+    rises = request_rises;
+    cfg_cycle();
+    if (ack_rises != rises)
+      fail("read acknowledged before the cfg_rst_n point");
+    cfg_rst_n = 1'b0;
+    reg_req   = 1'b0;
+    repeat (3) cfg_cycle();
+    cfg_rst_n = 1'b1;
+    reg_request(1'b0, ADDR_SAGITTA_RATIO, 32'h0);
+    reg_complete(ACK_TIMEOUT, response);
+    if (response !== configured_ratio())
+      fail($sformatf("first read after cfg_rst_n gave 0x%08h, expected SAGITTA_RATIO 0x%08h",
+                     response, configured_ratio()));
+    if (ack_rises != rises + 1)
+      fail("read interrupted by cfg_rst_n was acknowledged");
+
+    // cfg_rst_n is asserted at every cycle of a refused write. The write is
+    // carried out or not, and ERROR shows which.
+    points = ack_latency + 2;
+    for (int point = 0; point <= points; point++) begin
+      logic [15:0] address;
+      bit          given;
+
+      address = 16'h0050 + 16'(point);
+      reg_request(1'b1, address, 32'h0);
+      rises = request_rises;
+      repeat (point) cfg_cycle();
+      given     = ack_rises != rises;
+      cfg_rst_n = 1'b0;
+      reg_req   = 1'b0;
+      repeat (3) cfg_cycle();
+      cfg_rst_n = 1'b1;
+      reg_request(1'b0, ADDR_ERROR, 32'h0);
+      reg_complete(ACK_TIMEOUT, response);
+      if (ack_rises != rises + (given ? 2 : 1))
+        fail($sformatf("write with cfg_rst_n after %0d cycles acknowledged %0d times", point,
+                       ack_rises - rises - 1));
+      if (response !== 32'h0 && response !== status_word(address, REASON_UNKNOWN))
+        fail($sformatf("ERROR reads 0x%08h after a write to 0x%04h cut by cfg_rst_n", response, address));
+      if (given && response === 32'h0)
+        fail($sformatf("write to 0x%04h acknowledged before cfg_rst_n but not in ERROR", address));
+      write_expect(ADDR_ERROR, 32'h0000_0001, REASON_NONE);
+    end
+  endtask
+
+  task automatic test_reset_cfg();
+    int delay;
+
+    load_case("short");
+    configure(1'b1);
+
+    // reset point inside the handshake
+    read_expect(ADDR_ID, ID_VALUE, "ID");
+    delay         = (ack_latency > 2) ? ack_latency / 2 : 1;
+    pause_line    = pick_pause_line();
+    pause_reached = 1'b0;
+    pause_release = 1'b0;
+    $display("reg_ack after %0d cfg_clk cycles, cfg_rst_n placed after %0d, pause after line %0d",
+             ack_latency, delay, pause_line);
+
+    start_stimulus();
+    fork
+      begin
+        run_lines(0, stim_count);
+        finish_stimulus();
+      end
+      cfg_reset_sequence(delay);
+    join
+    pause_line = -1;
+    check_counters(counts_expected);
+    check_quiet();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Table writes refused during traffic
+  // --------------------------------------------------------------------------
+
+  // Each write carries a value that differs from the loaded entry, so a
+  // write that is refused but carried out shows in the results.
+  task automatic refusal_sequence(output logic [15:0] first_address, output int refused);
+    logic [47:0] table_writes[$];
+    int          step;
+
+    foreach (cfg_writes[i])
+      if (cfg_writes[i][47:32] >= ADDR_RADIUS_TABLE)
+        table_writes.push_back(cfg_writes[i]);
+    if (table_writes.size() == 0)
+      fail($sformatf("%s configuration has no table write", case_name));
+    step    = (table_writes.size() + 23) / 24;
+    refused = 0;
+
+    wait (current_line >= 0);
+    for (int i = 0; i < table_writes.size() && current_line < stim_count - 32; i += step) begin
+      write_expect(table_writes[i][47:32], table_writes[i][31:0] ^ 32'h00AA_00AA, REASON_UNHELD);
+      if (refused == 0)
+        first_address = table_writes[i][47:32];
+      refused++;
+    end
+  endtask
+
+  task automatic test_table_refusal();
+    logic [15:0] first_address;
+    int          refused;
+
+    load_case("threehit");
+    for (int k = 0; k < stim_count; k++)
+      if (stim_lines[k][LINE_HOLD])
+        fail($sformatf("%s line %0d requests the hold", case_name, k));
+    configure(1'b1);
+    current_line = -1;
+    start_stimulus();
+    fork
+      begin
+        run_lines(0, stim_count);
+        finish_stimulus();
+      end
+      refusal_sequence(first_address, refused);
+    join
+    $display("%0d table writes refused during the stimulus", refused);
+    if (refused < 8)
+      fail($sformatf("only %0d table writes fell inside the stimulus", refused));
+
+    read_expect(ADDR_ERROR, status_word(first_address, REASON_UNHELD), "ERROR after refused table writes");
+    write_expect(ADDR_ERROR, 32'h0000_0001, REASON_NONE);
+    check_counters(counts_expected);
+    check_quiet();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test selection
+  // --------------------------------------------------------------------------
+
+  initial begin
+    string test;
+
+    if (!$value$plusargs("test=%s", test))
+      fail("no +test= given");
+    power_up();
+    read_lanes();
+
+    case (test)
+      "workload":      test_workload();
+      "spacing":       test_case("spacing");
+      "sparse":        test_case("sparse");
+      "threehit":      test_case("threehit");
+      "reload":        test_case("reload");
+      "overload":      test_case("overload");
+      "registers":     test_registers();
+      "reset_clk":     test_reset_clk();
+      "reset_cfg":     test_reset_cfg();
+      "reset_sweep":   test_reset_sweep();
+      "table_refusal": test_table_refusal();
+      default:         fail($sformatf("unknown test %s", test));
+    endcase
+
+    if (mismatches != 0)
+      fail($sformatf("%0d mismatches, first: %s", mismatches, first_mismatch));
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
