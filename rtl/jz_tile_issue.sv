@@ -111,24 +111,39 @@ module jz_tile_issue
   // Term set lookup per lane
   // --------------------------------------------------------------------------
 
-  function automatic logic [1:0] set_of(logic [4:0] cycle, logic [1:0] first, int lane);
-    return station_set(first, 2'((int'(cycle) * LANES + lane) / COMBINATIONS));
-  endfunction
-
   function automatic logic [1:0] scale_of(logic [COUNT_WIDTH-1:0] hits);
     return {hits == 3'd4, hits == 3'd3};
   endfunction
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [5:0] sums_slot;
-    logic [1:0] sums_set;
-    logic [1:0] square_set;
-    logic [1:0] product_set;
+    logic [5:0]              sums_slot;
+    logic [1:0]              sums_set;
+    logic [1:0]              square_set;
+    logic [A_WIDTH-1:0]      spread_q;
+    logic [TRIPLE_WIDTH-1:0] spread_triple_q;
+    logic [1:0]              product_scale_q;
 
     assign sums_slot   = 6'(stage_cycle[0] * LANES + lane);
     assign sums_set    = station_set(stage_set[0], sums_slot[5:4]);
-    assign square_set  = set_of(stage_cycle[1], stage_set[1], lane);
-    assign product_set = set_of(stage_cycle[2], stage_set[2], lane);
+    // Set select and product operands
+    // The lane's set follows its combination down the stages, and the
+    // product operands are selected a stage ahead and registered, so no set
+    // arithmetic sits in the multiplier's cycle. A set is complete before
+    // its first combination issues and is not rewritten until its last one
+    // has left the lanes.
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        square_set      <= '0;
+        spread_q        <= '0;
+        spread_triple_q <= '0;
+        product_scale_q <= '0;
+      end else begin
+        square_set      <= sums_set;
+        spread_q        <= station_spread[square_set*A_WIDTH +: A_WIDTH];
+        spread_triple_q <= station_spread_triple[square_set*TRIPLE_WIDTH +: TRIPLE_WIDTH];
+        product_scale_q <= scale_of(station_hits[square_set*COUNT_WIDTH +: COUNT_WIDTH]);
+      end
+    end
 
     assign combination[lane*KEPT_HITS +: KEPT_HITS] = sums_slot[3:0];
 
@@ -141,9 +156,9 @@ module jz_tile_issue
     assign swing_b[lane*MOMENT_WIDTH +: MOMENT_WIDTH]        = station_swing_b[sums_set*MOMENT_WIDTH +: MOMENT_WIDTH];
 
     assign square_scale[lane*2 +: 2]                         = scale_of(station_hits[square_set*COUNT_WIDTH +: COUNT_WIDTH]);
-    assign spread[lane*A_WIDTH +: A_WIDTH]                   = station_spread[product_set*A_WIDTH +: A_WIDTH];
-    assign spread_triple[lane*TRIPLE_WIDTH +: TRIPLE_WIDTH]  = station_spread_triple[product_set*TRIPLE_WIDTH +: TRIPLE_WIDTH];
-    assign product_scale[lane*2 +: 2]                        = scale_of(station_hits[product_set*COUNT_WIDTH +: COUNT_WIDTH]);
+    assign spread[lane*A_WIDTH +: A_WIDTH]                   = spread_q;
+    assign spread_triple[lane*TRIPLE_WIDTH +: TRIPLE_WIDTH]  = spread_triple_q;
+    assign product_scale[lane*2 +: 2]                        = product_scale_q;
   end
 
 endmodule

@@ -82,11 +82,14 @@ module jz_tile_setup
   logic [COUNT_WIDTH-1:0] fetch_count;
   logic                   fetch_present;
   logic                   fetch_end;
+  logic                   fetch_last;
 
   // The term sets are taken in turn from one station to the next, across
-  // seeds as well.
-  assign fetch_station = running ? station : '0;
-  assign fetch_slot    = running ? slot : '0;
+  // seeds as well. Station and slot return to zero at the end of a run, so
+  // the fetch needs no start select on its wide entry multiplexer.
+  assign fetch_station = station;
+  assign fetch_slot    = slot;
+  assign fetch_last    = fetch_station == 2'(STATIONS - 1) && fetch_slot == 4'(KEPT_HITS - 1);
   assign fetch_valid   = (start || running) && fetch_slot < 4'(KEPT_HITS);
   assign fetch_hit     = fetch_slot[1:0];
   assign fetch_entry   = entries[(KEPT_HITS*int'(fetch_station)+int'(fetch_hit))*ENTRY_WIDTH +: ENTRY_WIDTH];
@@ -101,9 +104,9 @@ module jz_tile_setup
       slot    <= '0;
       set     <= '0;
     end else if (start || running) begin
-      running <= !(fetch_station == 2'(STATIONS - 1) && fetch_slot == 4'(KEPT_HITS - 1));
-      station <= fetch_station + 2'(fetch_end);
-      slot    <= fetch_end ? '0 : fetch_slot + 4'd1;
+      running <= !fetch_last;
+      station <= fetch_last ? '0 : fetch_station + 2'(fetch_end);
+      slot    <= fetch_last || fetch_end ? '0 : fetch_slot + 4'd1;
       set     <= fetch_valid && fetch_hit == 2'(KEPT_HITS - 1) ? station_set(set, 2'd1) : set;
     end
   end
