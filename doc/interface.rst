@@ -297,9 +297,11 @@ A register access that is not completed before ``rst_n`` falls is
 acknowledged only after the reset ends. The cfg_clk side keeps the host's
 request pending and passes it again once the clk side is ready, so the access
 is carried out after the reset and acknowledged once. Because the handshake
-crosses through synchronizers, an access completed just before ``rst_n`` falls
-can still be acknowledged while ``rst_n`` is low, with the data or status of
-that completed access. An access that starts in the first cycle after the reset
+crosses through synchronizers, an access carried out shortly before
+``rst_n`` falls can still be acknowledged while ``rst_n`` is low, or after
+the reset, with the data or status of that access. A configuration write
+acknowledged so is undone by the reset, like every other configuration value.
+Every access is acknowledged exactly once. An access that starts in the first cycle after the reset
 ends is treated the same way. An acknowledge already given stays high until
 the host lowers ``reg_req``, as usual.
 

@@ -121,6 +121,8 @@ module jz_tile_capture
     logic [CENTERED_WIDTH-1:0] sum_z;
     logic [CENTERED_WIDTH-1:0] z_first;
     logic [CENTERED_WIDTH-1:0] z_second;
+    logic [CENTERED_WIDTH-1:0] z_both;
+    logic [CENTERED_WIDTH-1:0] z_kept;
     logic [ENTRY_WIDTH-1:0]    entry_first;
     logic [ENTRY_WIDTH-1:0]    entry_second;
     logic [1:0]                layer_first;
@@ -138,6 +140,14 @@ module jz_tile_capture
     assign z_first  = CENTERED_WIDTH'(signed'(layer_z[(LAYERS*station+int'(layer_first))*POSITION_WIDTH +: POSITION_WIDTH]));
     assign z_second = CENTERED_WIDTH'(signed'(layer_z[(LAYERS*station+4+int'(layer_second))*POSITION_WIDTH +: POSITION_WIDTH]));
 
+    // Both multilayers' z are summed while the road is matched, so only one
+    // adder follows the keep decision.
+    assign z_both = z_first + z_second;
+    assign z_kept = keep_first && keep_second ? z_both
+                  : keep_first                ? z_first
+                  : keep_second               ? z_second
+                  :                             '0;
+
     assign base        = fresh ? '0 : count;
     assign second      = base + COUNT_WIDTH'(in_road[2*station]);
     assign keep_first  = in_road[2*station] && base < COUNT_WIDTH'(KEPT_HITS);
@@ -149,7 +159,7 @@ module jz_tile_capture
         sum_z <= '0;
       end else begin
         count <= base + COUNT_WIDTH'(keep_first) + COUNT_WIDTH'(keep_second);
-        sum_z <= (fresh ? '0 : sum_z) + (keep_first ? z_first : '0) + (keep_second ? z_second : '0);
+        sum_z <= (fresh ? '0 : sum_z) + z_kept;
       end
     end
 

@@ -74,19 +74,21 @@ module jz_tile_select
   logic [LANES-1:0]     win;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_compare
-    logic [KEY_WIDTH-1:0] running;
+    logic [STATIONS-1:0]  below_each;
     logic                 fresh;
     logic                 below;
     logic [LANES-1:0]     beats;
 
-    assign running = tag[lane] == 2'd0 ? minimum_key[0]
-                   : tag[lane] == 2'd1 ? minimum_key[1]
-                   :                     minimum_key[2];
+    // The key is compared with every station's minimum at once, so the
+    // station tag only picks a result bit and stays off the wide compare.
+    for (genvar station = 0; station < STATIONS; station++) begin : g_below
+      assign below_each[station] = lane_key[lane] < minimum_key[station];
+    end
 
     // The station's first combination is in this cycle, so its running
     // minimum still belongs to the previous seed.
     assign fresh = combination[lane] <= 4'(lane);
-    assign below = lane_key[lane] < running;
+    assign below = below_each[tag[lane]];
 
     for (genvar other = 0; other < LANES; other++) begin : g_other
       if (other < lane) begin : g_lower

@@ -1109,9 +1109,11 @@ module jizera_sme_tb;
   endfunction
 
   // rst_n is asserted at every cfg_clk cycle of a PT_CONFIG write, as a long
-  // reset and as a pulse shorter than one cfg_clk cycle. Unless the
-  // acknowledge was given before the reset, it must come after the reset,
-  // with the write carried out then. Every failing point is listed.
+  // reset and as a pulse shorter than one cfg_clk cycle. A write is
+  // acknowledged exactly once. If it was carried out before the reset, the
+  // reset undoes it and PT_CONFIG reads 0, and its acknowledge may come under
+  // the reset or after it. Otherwise it is carried out after the reset and
+  // acknowledged then. Every failing point is listed.
   task automatic reset_sweep(input int reset_cycles, input logic [31:0] base);
     logic [31:0] value;
     logic [31:0] response;
@@ -1135,11 +1137,15 @@ module jizera_sme_tb;
       if (response !== status_word(ADDR_PT_CONFIG, REASON_NONE))
         fail($sformatf("write with rst_n after %0d cycles returned status 0x%08h", point, response));
       reg_access(1'b0, ADDR_PT_CONFIG, 32'h0, response);
-      if (acks_under_reset != under || response !== (given ? 32'h0 : value))
+      if (given ? (acks_under_reset != under || response !== 32'h0)
+                : !(response === 32'h0 || (response === value && acks_under_reset == under)))
         mismatch($sformatf("rst_n for %0d clk cycles, %0d cfg_clk cycles into a write: acknowledge %s%s, PT_CONFIG 0x%08h, expected 0x%08h",
                            reset_cycles, point, acknowledge_state(given),
                            under_reset_note(acks_under_reset != under),
                            response, given ? 32'h0 : value));
+      else if (!given && response === 32'h0)
+        $display("rst_n for %0d clk cycles, %0d cfg_clk cycles into a write: carried out before the reset and undone by it",
+                 reset_cycles, point);
     end
   endtask
 
