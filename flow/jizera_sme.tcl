@@ -1,0 +1,95 @@
+# ----------------------------------------------------------------------------
+# jizera_sme.tcl
+# Flow settings of the top level
+# ----------------------------------------------------------------------------
+
+set design jizera_sme
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+set clock_period_ns  7.2727
+set synth_blackboxes {jizera_tile}
+
+# ----------------------------------------------------------------------------
+# Hard blocks
+# ----------------------------------------------------------------------------
+
+set block_masters {jizera_tile}
+set block_lefs    [list build/jizera_tile/abstract/jizera_tile.lef]
+set block_libs    [dict create \
+  slow [list build/jizera_tile/abstract/jizera_tile_slow.lib] \
+  typ  [list build/jizera_tile/abstract/jizera_tile_typ.lib] \
+  fast [list build/jizera_tile/abstract/jizera_tile_fast.lib]]
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set outline_script flow/macro_place.tcl
+
+# Outline
+# The tiles sit in a row along the bottom, behind a narrow strip at the left
+# that carries the result pins. The spine runs above the tile row and the
+# short leg rises above u_tile0 and u_tile1. The core starts pin_margin
+# above the bottom edge, clear of the result pins.
+set strip_width    57.60
+set channel_width  20.16
+set pin_margin      7.56
+
+# Spine height
+# flow/macro_place.tcl sizes the spine so that the top's cells fill its own
+# area (its rows) at 52%, with each flop grown into its scan twin and 19% for
+# placement repair and tie cells, as measured on the first placements. The
+# first synthesis gave 298,900 um2 of cells and 3,607 flops, so 418,000 um2
+# when placed and 803,800 um2 of own area. The left strip holds 63,300 um2
+# and the short leg 184,000 um2, so the spine is 143.6 um high, 38 rows.
+set target_utilization 0.52
+set scan_growth_um2    14.515
+set repair_growth      0.19
+set spine_rows_min     24
+
+# SRAM spacing
+# Halos are halo_pin on a pin edge and halo_side elsewhere. Neighbouring
+# macros stand macro_gap apart, so their side halos overlap.
+set halo_pin     40.0
+set halo_side    20.0
+set macro_gap    20.0
+set leg_channel  20.16
+set top_channel  20.16
+
+# Pins
+# Hits come in on the notch edges near the inner corner, and results leave
+# at the foot of the left strip. flow/fixed_pins.tcl places both.
+set pin_regions [list \
+  left:* [list seed_* run_hold reg_* clk cfg_clk rst_n cfg_rst_n scan_* test_mode]]
+set pin_script    flow/fixed_pins.tcl
+set pin_layer_ver Metal2
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# TopMetal1 straps over the Metal1 rails, the tiles and the SRAMs. They are
+# the supply pins that the chip's TopMetal2 straps cross.
+set grid_pin_layer TopMetal1
+set grid_stripes {
+  TopMetal1  2.20  75.60  13.60
+}
+set grid_connects {
+  Metal1 TopMetal1
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set max_route_layer Metal5
+set place_density   0.60
+
+# The top's own chains: seven on clk, scan_in[30:24] to scan_out[30:24],
+# and one on cfg_clk, bit 31. The tiles' chains pass through bits [23:0].
+set scan_chains     {clk {24 25 26 27 28 29 30} cfg_clk {31}}
+set scan_port_edge  left
+set scan_max_length 1000

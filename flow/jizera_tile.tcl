@@ -1,0 +1,74 @@
+# ----------------------------------------------------------------------------
+# jizera_tile.tcl
+# Flow settings of the fit tile
+# ----------------------------------------------------------------------------
+
+set design jizera_tile
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+set clock_period_ns  7.2727
+set synth_blackboxes {}
+
+# ----------------------------------------------------------------------------
+# Hard blocks
+# ----------------------------------------------------------------------------
+
+set block_masters {}
+set block_lefs    {}
+set block_libs    {slow {} typ {} fast {}}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set outline_script flow/tile_outline.tcl
+
+# Tile size
+# flow/tile_outline.tcl sizes the square core from the synthesized cells,
+# with each flop grown into its scan twin (sg13g2_sdfrbpq_1 is 14.5 um2 over
+# sg13g2_dfrbpq_1) and 21% for placement repair, as measured with the
+# gain-based buffering of flow/place.tcl. The clock tree adds about 2% more
+# later. The first synthesis gave 588,400 um2 of cells and 4,640 flops, so
+# 793,300 um2 when placed and a core of 1,170 um square at 58%.
+set target_utilization 0.58
+set scan_growth_um2    14.515
+set repair_growth      0.21
+set core_inset_x       4.80
+set core_inset_y       3.78
+
+# Pins
+# Every pin faces the spine on the top edge.
+set pin_regions   {top:* *}
+set pin_script    ""
+set pin_layer_ver Metal4
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# Metal4 and Metal5 straps over the Metal1 rails. The Metal5 straps are the
+# supply pins that the top joins from TopMetal1.
+set grid_pin_layer Metal5
+set grid_stripes {
+  Metal4  2.20  50.40  12.00
+  Metal5  2.20  50.40  12.00
+}
+set grid_connects {
+  Metal1 Metal4
+  Metal4 Metal5
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set max_route_layer Metal5
+set place_density   0.66
+
+# Six chains, scan_in[5:0] to scan_out[5:0], with their ports on the top edge
+set scan_chains     {clk {0 1 2 3 4 5}}
+set scan_port_edge  top
+set scan_max_length 1000

@@ -1,0 +1,109 @@
+# ----------------------------------------------------------------------------
+# open.tcl
+# OpenROAD session set-up shared by every stage
+# ----------------------------------------------------------------------------
+
+source flow/platform.tcl
+source flow/$::env(DESIGN).tcl
+
+set out     $::env(OUT)
+set reports $out/reports
+file mkdir $reports
+set_thread_count $::env(THREADS)
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# Slow and fast corners, or the one corner that CORNERS names
+set corners {slow fast}
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+}
+define_corners {*}$corners
+foreach role $corners {
+  read_liberty -corner $role [cell_lib $role]
+  foreach lib [sram_libs $role] {
+    read_liberty -corner $role $lib
+  }
+  foreach lib [dict get $block_libs $role] {
+    read_liberty -corner $role $lib
+  }
+}
+
+# Physical views, for the first stage. Later stages find them in the database.
+proc read_physical_views {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach lef [concat [sram_lefs] $::block_lefs] {
+    read_lef $lef
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Shared checks
+# ----------------------------------------------------------------------------
+
+# Reads an SDC and stops on any name that matches nothing.
+proc read_constraints {file} {
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $file} message]
+  set log [sta::redirect_string_end]
+  puts -nonewline $log
+  if {$failed} {
+    error "reading $file: $message"
+  }
+  set unmatched [regexp -all -line {STA-\d+\].*(not found|no valid objects)} $log]
+  if {$unmatched} {
+    error "$file: $unmatched constraints match nothing"
+  }
+}
+
+# Stops on any endpoint without a timing check.
+proc check_constrained {} {
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -generated_clocks -loops
+  set log [sta::redirect_string_end]
+  puts -nonewline $log
+  if {[string trim $log] ne ""} {
+    error "check_setup: the design has unconstrained endpoints or unclocked registers"
+  }
+}
+
+# Follows a clock net back through buffers, inverters and clock gates to
+# the input port that drives it.
+proc clock_source {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match *lgcp* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc write_stage {name} {
+  write_db $::out/$name.odb
+}

@@ -1,0 +1,44 @@
+# ----------------------------------------------------------------------------
+# place.tcl
+# Repair, legal placement and placed timing
+# ----------------------------------------------------------------------------
+
+source flow/open.tcl
+read_db $out/global.odb
+read_constraints flow/constraints/$design.sdc
+source $rc_script
+
+set_dont_use [get_lib_cells [lmap cell $dont_use_cells {string cat */ $cell}]]
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+
+# Port buffers are sized to drive the spine and the tile's fanout trees.
+# Gain-based buffering builds the reset and hold trees from strong buffers,
+# which a plain fanout repair builds from chains of the smallest one.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 400 -buffer_gain 4.0
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+check_constrained
+source flow/report.tcl
+
+write_stage place

@@ -1,0 +1,101 @@
+# ----------------------------------------------------------------------------
+# jizera_sme.toml
+# Sign-off configuration of the top level
+# ----------------------------------------------------------------------------
+
+include = "signoff/jizera_sme.limits.toml"
+design  = "designs/jizera_sme.json"
+
+[files]
+synth = "build/jizera_sme/synth.v"
+odb   = "build/jizera_sme/final.odb"
+gds   = "build/jizera_sme/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/jizera_sme_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/jizera_sme_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# The scan ports are timed at the compute clock in functional mode too,
+# against half its period. Their tester budget applies in shift mode.
+[[timing.port]]
+name      = ["scan_in", "scan_out"]
+modes     = ["func"]
+input_ns  = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "jizera_tile"
+lef  = "build/jizera_tile/abstract/jizera_tile.lef"
+gds  = "build/jizera_tile/final.gds"
+lib  = { slow = "build/jizera_tile/abstract/jizera_tile_slow.lib", typical = "build/jizera_tile/abstract/jizera_tile_typ.lib", fast = "build/jizera_tile/abstract/jizera_tile_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["request"]
+reason = "register-port request from cfg_clk into u_control.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["ready", "done"]
+reason = "handshake flags from clk into u_register_port.u_ready_sync and u_done_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["access_write", "access_addr", "access_wdata"]
+reason = "access fields held while the request is high, taken after its synchronized rise"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["access_result"]
+reason = "result held from done until the request falls, taken after done is synchronized"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "cfg_rst_n"]
+modes  = ["func"]
+reason = "each reset is asserted asynchronously and released through jz_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "cfg_rst_n"]
+modes  = ["shift"]
+reason = "both reset pins are held inactive while shifting, and jz_reset_sync passes them in test mode"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in", "scan_out"]
+stage  = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched by location after global placement"
