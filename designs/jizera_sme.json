@@ -73,6 +73,7 @@
       "+test=spacing",
       "+test=sparse",
       "+test=threehit",
+      "+test=precision",
       "+test=registers",
       "+test=reset_clk",
       "+test=reset_cfg",

@@ -62,6 +62,7 @@
       "+test=spacing",
       "+test=sparse",
       "+test=threehit",
+      "+test=precision",
       "+test=registers",
       "+test=reset_clk",
       "+test=reset_cfg",

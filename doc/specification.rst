@@ -384,14 +384,33 @@ of a narrow top-level strip to the left of ``u_tile0``.
 6.2 Sizes
 ---------
 
-The tile and top sizes are derived from the first synthesis in the run
-records and replace the planning estimates below. The planning estimate for a
-tile of 17,000 cells at an average of 17 um2 after scan, plus 15% for the
-clock tree and repair, is about 0.57 mm2 at 58%, so about 760 um square. The
-top holds about 3,000 flops and 11,000 other cells, about 0.35 mm2 after scan
-and repair, and 0.754 mm2 of SRAM, so it needs about 2.1 mm2 at 52%. The 52%
-holds over the whole top level, which is the short leg, the spine and the left
-strip together.
+The sizes are derived from the first synthesis at 2 lanes, as given in the
+following table. A scan flop is 14.5 um2 larger than the plain flop that it
+replaces, and placement repair is allowed 21% in the tile and 19% in the top.
+
+=====================================  ====================  ====================
+Figure                                 Tile                  Top
+=====================================  ====================  ====================
+logic cells at synthesis               30,358                14,497
+flops                                  4,603                 3,607
+cell area without ABC buffers          543,701 um2           310,636 um2
+with scan and repair                   738,722 um2           431,960 um2
+own area at the target utilization     1,273,658 um2 (58%)   830,693 um2 (52%)
+outline                                1138.56 x 1137.78 um  L, 4370.88 x 1939.61 um
+=====================================  ====================  ====================
+
+The top's own area is the area of its rows, which is the short leg, the
+spine of 136 um over the tile row, and the left strip, less the SRAMs with
+their keep-outs. Counted with the SRAMs, the top is filled to about 59%. The
+tile is about twice the plan's, because the exact key needs about 8,000
+cells a lane (*Choice of the Lane Count* in the run records).
+
+These figures replace the planning estimates. The plan took a tile of 17,000
+cells at an average of 17 um2 after scan, plus 15% for the clock tree and
+repair, as about 0.57 mm2 at 58%, so about 760 um square. Its top held about 3,000 flops and 11,000 other cells, about 0.35 mm2 after
+scan and repair, and 0.754 mm2 of SRAM, and so needed about 2.1 mm2 at 52%
+with the SRAMs counted. The 52% holds over the whole top level, which is the
+short leg, the spine and the left strip together.
 
 The ten SRAMs with their halos fill most of the short leg, so the logic that
 does not belong at a macro (seed dispatch and queue, result merge, pad and pT

@@ -6,6 +6,8 @@
 
 import argparse
 import bisect
+import itertools
+import math
 import pathlib
 import random
 import sys
@@ -956,6 +958,224 @@ def build_overload(lanes):
 
 
 # ----------------------------------------------------------------------------
+# Case precision
+# ----------------------------------------------------------------------------
+
+PRECISION_LAYER_Z = (
+    (0, 37, 420, 1500, 6100, 6137, 11000, 16000),
+    (-8000, -7900, -7700, -2000, 2000, 2051, 7600, 8100),
+    (0, 23, 832, 3000, 9000, 9310, 14000, 16300),
+)
+PRECISION_RATIO   = 0xA6D3
+PRECISION_SEEDS   = 200
+PRECISION_ENTRIES = 30
+PRECISION_FAULTS  = (                        # fault of the fit arithmetic per tile
+    ("sagitta_digit", None),
+    ("spread_bit11_odd", None),
+    ("triple_spread_bit0", None),
+    ("divider_triple_bit20", None),
+)
+SAGITTA_DIGITS = tuple(("sagitta_digit", (operand, digit))
+                       for operand in ("ratio", "difference") for digit in range(9))
+
+
+def booth_digits(value, group, width):
+    """Booth digits of radix 2**group, lowest first."""
+    digits = []
+    previous = 0
+    for position in range(0, width, group):
+        bits = value >> position & (1 << group) - 1
+        top = bits >> (group - 1)
+        digits.append(bits - (top << group) + previous)
+        previous = top
+    return digits
+
+
+def spread_product(a, x, combination, fault):
+    name, _ = fault
+    if name == "spread_bit11_odd" and combination & 1:
+        return (a ^ 1 << 11) * x
+    if name == "triple_spread_bit0":
+        total = 0
+        for position, digit in enumerate(booth_digits(x, 3, 30)):
+            term = (3 * a ^ 1) * (digit // 3) if abs(digit) == 3 else digit * a
+            total += term << (3 * position)
+        return total
+    return a * x
+
+
+def slope_quotient(numerator, a, fault):
+    """Radix-4 restoring division of |numerator| by A, with the sign of the numerator."""
+    triple = 3 * a | 1 << 20 if fault[0] == "divider_triple_bit20" else 3 * a
+    multiples = (a, 2 * a, triple)
+    magnitude = abs(numerator)
+    quotient = remainder = 0
+    for position in range(46, -2, -2):
+        remainder = 4 * remainder + (magnitude >> position & 3)
+        digit = sum(remainder >= multiple for multiple in multiples)
+        if digit:
+            remainder -= multiples[digit - 1]
+        quotient = 4 * quotient + digit
+    return -quotient if numerator < 0 else quotient
+
+
+def sagitta_product(difference, ratio, fault):
+    name, parameter = fault
+    if name != "sagitta_digit" or parameter is None:
+        return difference * ratio
+    operand, faulty = parameter
+    recoded, other = (ratio, difference) if operand == "ratio" else (difference, ratio)
+    digits = booth_digits(recoded, 2, 18)
+    digits[faulty] += 1
+    return sum(digit * other << (2 * position) for position, digit in enumerate(digits))
+
+
+def fault_station(z, yt, r, fault, with_slope):
+    """Slope and mean of a station of at least two hits under a fault."""
+    n = len(z)
+    sum_z = jizera.wrap_signed(sum(z), 18)
+    centered = [jizera.wrap_signed(n * zi - sum_z, 17) for zi in z]
+    a = jizera.wrap_unsigned(sum(zc * zc for zc in centered), 32)
+    offsets = [jizera.wrap_signed(yi - yt[0], 14) for yi in yt]
+    best = None
+    for combination in range(jizera.COMBINATIONS):
+        u = [jizera.wrap_signed(offsets[i] + (r[i] if combination >> i & 1 else -r[i]), 14)
+             for i in range(n)]
+        sum_u = jizera.wrap_signed(sum(u), 16)
+        sum_uu = jizera.wrap_unsigned(sum(ui * ui for ui in u), 27)
+        x = jizera.wrap_unsigned(n * sum_uu - sum_u * sum_u, 29)
+        b = jizera.wrap_signed(sum(zc * ui for zc, ui in zip(centered, u)), 31)
+        key = jizera.wrap_unsigned(spread_product(a, x, combination, fault) - n * b * b, 61)
+        if best is None or key < best[0]:
+            best = (key, sum_u, b)
+    _, sum_u, b = best
+    slope = jizera.sat16(slope_quotient(n * b * 4096, a, fault)) if with_slope else 0
+    return slope, jizera.wrap_signed(yt[0] + jizera.trunc_div(sum_u, n), 17)
+
+
+def fault_result(captured, layer_z, layer_y, ratio, pt_config, pt_table, fault):
+    """Charge and pT code of a seed whose stations all have a segment, under a fault."""
+    fits = [fault_station(*jizera.station_positions(captured[s], layer_z[s], layer_y[s]),
+                          fault, s < 2) for s in range(jizera.STATIONS)]
+    (slope0, y0), (slope1, y1), (_, y2) = fits
+    sagitta = jizera.sat16(y1 - y0 - jizera.trunc_div(sagitta_product(y2 - y0, ratio, fault), 65536))
+    deflection = jizera.sat16(slope1 - slope0)
+    return sagitta < 0, pt_table[jizera.pt_index(sagitta, deflection, pt_config)]
+
+
+def precision_table(base):
+    return {base + k: jizera.radius_entry(16 * k, 16) for k in range(PRECISION_ENTRIES)}
+
+
+def precision_station(builder, station, center, slope):
+    """Hits (layer, tube, radius) along a line through a mean coordinate, in arrival order."""
+    rng = builder.rng
+    rows = builder.layer_z[station]
+    count = rng.choice((2, 3, 3, 4, 4))
+    subsets = [layers for layers in itertools.combinations(range(jizera.LAYERS), count)
+               if abs(slope) * (rows[layers[-1]] - rows[layers[0]]) < 2400]
+    if not subsets:
+        return None
+    layers = rng.choice(subsets)
+    middle = sum(rows[layer] for layer in layers) / count
+    hits = []
+    for layer in layers:
+        y = center + slope * (rows[layer] - middle) + rng.uniform(-3, 3)
+        base = jizera.wrap_signed(builder.layer_y[station][layer], 16)
+        tube = round((y - base) / jizera.TUBE_PITCH)
+        radius = min(8 * PRECISION_ENTRIES - 1, round(abs(y - base - jizera.TUBE_PITCH * tube) / 2)) * 2
+        if not 0 <= tube < 64:
+            return None
+        hits.append((layer, tube, radius))
+    tubes = [tube for _, tube, _ in hits]
+    if max(tubes) - min(tubes) > 3:
+        return None
+    rng.shuffle(hits)
+    return hits
+
+
+def captured_order(hits):
+    """Kept hits as the readout delivers them, slot by slot and multilayer 0 first."""
+    multilayers = [[hit for hit in hits if hit[0] // 4 == ml] for ml in range(jizera.MULTILAYERS)]
+    return [ml[slot] for slot in range(jizera.SLOTS) for ml in multilayers if slot < len(ml)]
+
+
+def precision_candidate(builder):
+    """Hits per station of a seed whose S and D are both below 16 in magnitude."""
+    rng = builder.rng
+    slope = rng.choice((-1, 1)) * math.exp(rng.uniform(math.log(1 / 4096), math.log(8)))
+    stations = [precision_station(builder, 0, rng.uniform(-28000, 28000), slope),
+                None,
+                precision_station(builder, 2, rng.uniform(-28000, 28000), rng.uniform(-0.2, 0.2))]
+    if stations[0] is None or stations[2] is None:
+        return None
+    fits = [jizera.fit_station(*jizera.station_positions(captured_order(stations[s]),
+                                                         builder.layer_z[s], builder.layer_y[s]))
+            for s in (0, 2)]
+    (first, last) = fits
+    middle = (first.mean + jizera.trunc_div((last.mean - first.mean) * builder.ratio, 65536)
+              + rng.randint(-12, 12))
+    stations[1] = precision_station(builder, 1, middle, first.slope / 4096)
+    if stations[1] is None:
+        return None
+    captured = [captured_order(hits) for hits in stations]
+    fit = jizera.fit_seed(captured, builder.layer_z, builder.layer_y, builder.ratio)
+    if fit.nofit or abs(fit.sagitta) >= 16 or abs(fit.deflection) >= 16:
+        return None
+    return stations, captured, fit
+
+
+def precision_sensitive(builder, captured, fit, fault):
+    exact = (fit.sagitta < 0,
+             builder.pt_table[jizera.pt_index(fit.sagitta, fit.deflection, builder.pt_config)])
+    return fault_result(captured, builder.layer_z, builder.layer_y, builder.ratio,
+                        builder.pt_config, builder.pt_table, fault) != exact
+
+
+def build_precision(lanes):
+    builder = CaseBuilder("precision", lanes, 0x5708)
+    rng = builder.rng
+    builder.layer_z = [list(row) for row in PRECISION_LAYER_Z]
+    builder.ratio = PRECISION_RATIO
+    builder.pt_config = 0x00
+    builder.radius_tables = [precision_table(0x20 + 0x40 * station) for station in range(3)]
+    interval = 6
+    start = 30
+
+    crossing = 1000
+    for k in range(PRECISION_SEEDS):
+        arrival = start + interval * k
+        crossing += rng.choice((1, 2, 3))
+        fault = PRECISION_FAULTS[k % jizera.TILES]
+        if fault[0] == "sagitta_digit":
+            fault = SAGITTA_DIGITS[k // jizera.TILES % len(SAGITTA_DIGITS)]
+        while True:
+            candidate = precision_candidate(builder)
+            if candidate and precision_sensitive(builder, candidate[1], candidate[2], fault):
+                break
+        stations, _, _ = candidate
+        roads = []
+        for station, hits in enumerate(stations):
+            tubes = [tube for _, tube, _ in hits]
+            width = rng.randint(max(tubes) - min(tubes) + 1, 4)
+            first = rng.randint(max(0, max(tubes) - width + 1), min(min(tubes), 64 - width))
+            roads.append((first, width))
+            words = [builder.hit_word(station, crossing, *hit) for hit in hits]
+            builder.place(station, words, arrival - 3 - 3 * interval, arrival - 3)
+        builder.add_seed(arrival, builder.seed_word(crossing, roads))
+    builder.entry(start + interval * PRECISION_SEEDS + 4)
+    case = builder.build()
+
+    expect(case.block.counters == dict.fromkeys(jizera.COUNTER_NAMES, 0), "precision: counters")
+    expect(len(case.writes) < 400, f"precision: {len(case.writes)} writes")
+    for k, record in enumerate(case.seeds):
+        expect(record.tile == k % jizera.TILES, f"precision: seed {k} on tile {record.tile}")
+        expect(not record.fit.nofit and abs(record.fit.sagitta) < 16 and abs(record.fit.deflection) < 16,
+               f"precision: seed {k} hides S or D")
+    return case
+
+
+# ----------------------------------------------------------------------------
 # Command line
 # ----------------------------------------------------------------------------
 
@@ -967,6 +1187,7 @@ BUILDERS = {
     "reload":   build_reload,
     "overload": build_overload,
     "short":    build_short,
+    "precision": build_precision,
 }
 
 

@@ -123,8 +123,27 @@ module jz_tile_issue
     logic [TRIPLE_WIDTH-1:0] spread_triple_q;
     logic [1:0]              product_scale_q;
 
+    logic [4:0]              next_cycle;
+    logic [1:0]              next_first;
+    logic [5:0]              next_slot;
+
     assign sums_slot   = 6'(stage_cycle[0] * LANES + lane);
-    assign sums_set    = station_set(stage_set[0], sums_slot[5:4]);
+
+    // Sums set
+    // The set of the slot that enters the sums stage is found a cycle early
+    // from the counter's next value, so the wide term select is driven by a
+    // register.
+    assign next_cycle = start ? '0 : stage_valid[0] ? stage_cycle[0] + 5'd1 : stage_cycle[0];
+    assign next_first = start ? start_set : stage_set[0];
+    assign next_slot  = 6'(next_cycle * LANES + lane);
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sums_set <= '0;
+      end else begin
+        sums_set <= station_set(next_first, next_slot[5:4]);
+      end
+    end
     // Set select and product operands
     // The lane's set follows its combination down the stages, and the
     // product operands are selected a stage ahead and registered, so no set

@@ -1382,6 +1382,7 @@ module jizera_sme_tb;
       "spacing":       test_case("spacing");
       "sparse":        test_case("sparse");
       "threehit":      test_case("threehit");
+      "precision":     test_case("precision");
       "reload":        test_case("reload");
       "overload":      test_case("overload");
       "registers":     test_registers();
