@@ -73,7 +73,7 @@ $(TILE)/place.hash: $(TILE)/global.odb flow/place.tcl flow/report.tcl flow/jizer
                     $(TILE_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(TILE)/place.odb: $(TILE)/place.hash
-	$(call run,$(TILE),place,$(TILE_ENV) TARGETS=$(TILE)/targets.json PATHS=build/flow/paths_jizera_tile.txt \
+	$(call run,$(TILE),place,$(TILE_ENV) TARGETS=$(TILE)/targets.json PATHS=$(TILE)/reports/paths.txt \
 	  $(OPENROAD) flow/place.tcl)
 
 # One session a corner, so that each view keeps its own clock-to-output
@@ -123,7 +123,7 @@ $(TOP)/place.hash: $(TOP)/global.odb flow/place.tcl flow/report.tcl flow/jizera_
                    $(TOP_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(TOP)/place.odb: $(TOP)/place.hash
-	$(call run,$(TOP),place,$(TOP_ENV) TARGETS=$(TOP)/targets.json PATHS=build/flow/paths_jizera_sme.txt \
+	$(call run,$(TOP),place,$(TOP_ENV) TARGETS=$(TOP)/targets.json PATHS=$(TOP)/reports/paths.txt \
 	  $(OPENROAD) flow/place.tcl)
 
 $(TOP)/groute.hash: $(TOP)/place.odb flow/global_route.tcl flow/jizera_sme.tcl $(TOP_SDC) $(FLOW_COMMON) FORCE
@@ -155,4 +155,4 @@ ci:
 	@bash flow/ci.sh
 
 clean:
-	rm -rf $(TILE) $(TOP) build/flow/paths_*.txt build/ci
+	rm -rf $(TILE) $(TOP) build/ci

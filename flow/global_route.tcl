@@ -16,11 +16,11 @@ foreach layer {Metal4 Metal5} {
 }
 
 # Overflow is measured, not repaired, at this stage, so the router is let
-# through a congested result and the figures are kept.
-sta::redirect_string_begin
-global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
-set log [sta::redirect_string_end]
-puts -nonewline $log
+# through a congested result after a bounded number of rounds.
+utl::teeStringBegin
+global_route -congestion_report_file $reports/congestion.rpt -allow_congestion \
+  -congestion_iterations 20 -verbose
+set log [utl::teeStringEnd]
 
 set overflow -1
 regexp -line {^Total\s.*\s(\d+)\s*$} $log -> overflow

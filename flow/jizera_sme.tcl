@@ -88,6 +88,11 @@ set grid_connects {
 set max_route_layer Metal5
 set place_density   0.60
 
+# Gain-based buffering of the spine's long nets nearly doubled the top's
+# cell area and spread its logic, so the top is repaired plainly, with long
+# wires broken every 800 um.
+set repair_design_args {-max_wire_length 800}
+
 # The top's own chains: seven on clk, scan_in[30:24] to scan_out[30:24],
 # and one on cfg_clk, bit 31. The tiles' chains pass through bits [23:0].
 set scan_chains     {clk {24 25 26 27 28 29 30} cfg_clk {31}}

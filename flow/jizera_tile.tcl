@@ -68,6 +68,10 @@ set grid_connects {
 set max_route_layer Metal5
 set place_density   0.66
 
+# Gain-based buffering builds the reset and hold trees from strong buffers,
+# which a plain fanout repair builds from chains of the smallest one.
+set repair_design_args {-max_wire_length 400 -buffer_gain 4.0}
+
 # Six chains, scan_in[5:0] to scan_out[5:0], with their ports on the top edge
 set scan_chains     {clk {0 1 2 3 4 5}}
 set scan_port_edge  top

@@ -17,11 +17,12 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 # Port buffers are sized to drive the spine and the tile's fanout trees.
-# Gain-based buffering builds the reset and hold trees from strong buffers,
-# which a plain fanout repair builds from chains of the smallest one.
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 400 -buffer_gain 4.0
-detailed_placement
+repair_design -slew_margin 20 -cap_margin 20 {*}$repair_design_args
+
+# Wire buffers can land over a tile, up to half its height from the nearest
+# row, so the legalizer may move a cell that far.
+detailed_placement -max_displacement {1200 600}
 
 # ----------------------------------------------------------------------------
 # Timing repair
@@ -29,7 +30,7 @@ detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -verbose
-detailed_placement
+detailed_placement -max_displacement {1200 600}
 optimize_mirroring
 check_placement -verbose
 
