@@ -86,7 +86,9 @@ utilization of the rows        57.5%
 scan chains                    6, of 766 to 768 flops
 =============================  =================
 
-The outline is 6% wider than that of T05 (the synthesized area was 543,701
+A clean checkout of commit 6472eaf gave the same figures in ``make ci``
+(WNS -0.567 ns, TNS -103.0 ns, 36,885 cells), so T06 rebuilds from the
+committed files. The outline is 6% wider than that of T05 (the synthesized area was 543,701
 um2 without ABC buffers, with 4,603 flops), and the longer wires lengthen the
 select unit's compare path, which is now the worst. T06 misses the target of this pass by
 0.21 ns. The select compare of a 61-bit key against three minima and the

@@ -92,6 +92,8 @@ it needs. It runs the model's tests, the testbench under
 `signoff run --only lock,design,bench`, the tile's flow through placement,
 `signoff run --early` on the placed tile and on the synthesized top, and the
 floorplan and scan target check, and ends with a line `N passed, N failed`.
+On a clean checkout of commit 6472eaf it passed all eight steps in about 17
+minutes, most of them in the mutant runs.
 
 ## Building
 
