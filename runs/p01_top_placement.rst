@@ -15,7 +15,9 @@ spine of 136 um above them, the short leg at the left and a left strip of
 and two rows of hit buffers at the foot of the short leg, a third row of hit
 buffers turned to share a channel with the second, and the radius tables at
 the top of the short leg, next to the hit pins. The tiles were the abstract
-of a tile placement from before run T02 (1063 um wide).
+of a tile placement from before run T02 (1063 um wide). P01 ran on the flow
+scripts as they stood shortly before commit e811cdd, so a rebuild from the
+committed files will differ from it. That rebuild has not been run.
 
 =============================  ==================================
 Figure                         P01
