@@ -87,19 +87,21 @@ if {$pin_script ne ""} {
 }
 
 # The scan ports of the level's own chains are spread evenly along their
-# edge, so that every chain starts and ends near its strip of the stitch.
+# span of the edge, so that every chain starts and ends near its strip of
+# the stitch.
 set chain_bits [concat {*}[dict values $scan_chains]]
 set die [[ord::get_db_block] getDieArea]
+lassign $scan_port_span low high
 foreach bit $chain_bits index [lsearch -all $chain_bits *] {
-  set fraction [expr {($index + 0.5) / [llength $chain_bits]}]
+  set along [expr {$low + ($index + 0.5) / [llength $chain_bits] * ($high - $low)}]
   if {$scan_port_edge eq "top"} {
-    set x [expr {round(([$die xMin] + $fraction * [$die dx]) / 480.0) * 0.48}]
+    set x [expr {round($along / 0.48) * 0.48}]
     set y [expr {[$die yMax] / 1000.0 - 0.36}]
     place_pin -pin_name "scan_in\[$bit\]" -layer $pin_layer_ver -location [list [expr {$x - 0.96}] $y] -pin_size {0.20 0.72}
     place_pin -pin_name "scan_out\[$bit\]" -layer $pin_layer_ver -location [list [expr {$x + 0.96}] $y] -pin_size {0.20 0.72}
   } else {
     set x [expr {[$die xMin] / 1000.0 + 0.36}]
-    set y [expr {round(([$die yMin] + $fraction * [$die dy]) / 420.0) * 0.42}]
+    set y [expr {round($along / 0.42) * 0.42}]
     place_pin -pin_name "scan_in\[$bit\]" -layer $pin_layer_hor -location [list $x [expr {$y - 0.84}]] -pin_size {0.72 0.20}
     place_pin -pin_name "scan_out\[$bit\]" -layer $pin_layer_hor -location [list $x [expr {$y + 0.84}]] -pin_size {0.72 0.20}
   }

@@ -9,17 +9,15 @@ read_constraints flow/constraints/$design.sdc
 source $rc_script
 
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-foreach layer {Metal4 Metal5} {
-  set_global_routing_layer_adjustment $layer 0.15
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
 }
 
 # Overflow is measured, not repaired, at this stage, so the router is let
 # through a congested result after a bounded number of rounds.
 utl::teeStringBegin
 global_route -congestion_report_file $reports/congestion.rpt -allow_congestion \
-  -congestion_iterations 20 -verbose
+  -congestion_iterations 5 -verbose
 set log [utl::teeStringEnd]
 
 set overflow -1

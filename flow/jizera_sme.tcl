@@ -35,19 +35,21 @@ set outline_script flow/macro_place.tcl
 # short leg rises above u_tile0 and u_tile1. The core starts pin_margin
 # above the bottom edge, clear of the result pins.
 set strip_width    57.60
+set strip_foot     90.72
 set channel_width  20.16
 set pin_margin      7.56
 
 # Spine height
 # flow/macro_place.tcl sizes the spine so that the top's cells fill its own
-# area (its rows) at 52%, with each flop grown into its scan twin and 19% for
-# placement repair and tie cells, as measured on the first placements. The
-# first synthesis gave 298,900 um2 of cells and 3,607 flops, so 418,000 um2
-# when placed and 803,800 um2 of own area. The left strip holds 63,300 um2
-# and the short leg 184,000 um2, so the spine is 143.6 um high, 38 rows.
+# area (its rows) at 52%, with each flop grown into its scan twin and 31% for
+# placement repair, long-wire buffers and tie cells, as measured on the
+# first placements. The synthesis of this pass gave 310,600 um2 of cells and
+# 3,607 flops, so 475,500 um2 when placed and 914,500 um2 of own area. The
+# left strip holds 65,100 um2 and the short leg 135,900 um2, so the spine
+# over 4,672 um is 155 um high, 41 rows.
 set target_utilization 0.52
 set scan_growth_um2    14.515
-set repair_growth      0.19
+set repair_growth      0.31
 set spine_rows_min     24
 
 # SRAM spacing
@@ -56,14 +58,15 @@ set spine_rows_min     24
 set halo_pin     40.0
 set halo_side    20.0
 set macro_gap    20.0
-set leg_channel  20.16
-set top_channel  20.16
+set column_gap   80.16
+set leg_channel  40.32
+set top_channel  40.32
 
 # Pins
 # Hits come in on the notch edges near the inner corner, and results leave
-# at the foot of the left strip. flow/fixed_pins.tcl places both.
-set pin_regions [list \
-  left:* [list seed_* run_hold reg_* clk cfg_clk rst_n cfg_rst_n scan_* test_mode]]
+# at the foot of the left strip. flow/fixed_pins.tcl places both. The other
+# pins are on the left edge, above the tile row.
+set left_pins   [list seed_* run_hold reg_* clk cfg_clk rst_n cfg_rst_n scan_* test_mode]
 set pin_script    flow/fixed_pins.tcl
 set pin_layer_ver Metal2
 
@@ -87,6 +90,10 @@ set grid_connects {
 
 set max_route_layer Metal5
 set place_density   0.60
+
+# The SRAMs leave the short leg few vertical tracks, so the top's router
+# and placer see every layer at nearly its full capacity.
+set layer_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.15 Metal5 0.15}
 
 # Gain-based buffering of the spine's long nets nearly doubled the top's
 # cell area and spread its logic, so the top is repaired plainly, with long

@@ -31,8 +31,8 @@ set outline_script flow/tile_outline.tcl
 # with each flop grown into its scan twin (sg13g2_sdfrbpq_1 is 14.5 um2 over
 # sg13g2_dfrbpq_1) and 21% for placement repair, as measured with the
 # gain-based buffering of flow/place.tcl. The clock tree adds about 2% more
-# later. The first synthesis gave 588,400 um2 of cells and 4,640 flops, so
-# 793,300 um2 when placed and a core of 1,170 um square at 58%.
+# later. The synthesis of this pass gave 543,300 um2 of cells and 4,602
+# flops, so 738,200 um2 when placed and a core of 1,128 um square at 58%.
 set target_utilization 0.58
 set scan_growth_um2    14.515
 set repair_growth      0.21
@@ -67,6 +67,10 @@ set grid_connects {
 
 set max_route_layer Metal5
 set place_density   0.66
+
+# Crowding Metal2 and Metal3 slows detailed routing, so global routing and
+# the routability model of the placer see less of them.
+set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 
 # Gain-based buffering builds the reset and hold trees from strong buffers,
 # which a plain fanout repair builds from chains of the smallest one.

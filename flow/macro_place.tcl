@@ -28,7 +28,6 @@ proc size_of {inst} {
 # Places a macro with its lower left corner at x y. A macro turned by MX
 # keeps its outline there, and its pins move from the bottom to the top edge.
 proc put {inst x y orient} {
-  lassign [size_of $inst] width height
   $inst setOrient $orient
   $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus FIRM
@@ -67,6 +66,11 @@ foreach left [lrange $tiles 0 end-1] {
   odb::dbBlockage_create $block [$box xMax] 0 [expr {[$box xMax] + [dbu $channel_width]}] [$box yMax]
 }
 
+# The left strip carries the result bus down to its pins, so only its foot
+# takes cells, the output registers. Logic higher up would have to reach
+# the spine through the strip alone, which the router cannot give.
+odb::dbBlockage_create $block 0 [dbu [expr {$pin_margin + $strip_foot}]] [dbu $strip_width] [dbu $tile_height]
+
 # ----------------------------------------------------------------------------
 # Short leg
 # ----------------------------------------------------------------------------
@@ -83,33 +87,33 @@ lassign [size_of $pt_table] pt_width pt_height
 set leg {}
 
 # Row A at the foot: the pT table beside the left strip, then station 0.
-# Its pins face the spine.
-lappend leg [list $pt_table 0.0 0.0 R0]
-set x [expr {$pt_width + $macro_gap}]
-foreach inst [lrange $hit_buffers 0 1] {
-  lappend leg [list $inst $x 0.0 R0]
-  set x [expr {$x + $buffer_width + $macro_gap}]
-}
-set leg_width [expr {$x - $macro_gap}]
+# Its pins face the spine. The two hit-buffer columns stand column_gap
+# apart, which leaves a vertical channel from the spine to the top of the
+# leg, since the SRAMs block Metal1 to Metal4 and Metal5 runs across.
+set x_m0 [expr {$pt_width + $macro_gap}]
+set x_m1 [expr {$x_m0 + $buffer_width + $column_gap}]
 
-# Rows B and C: stations 1 and 2 face each other across a logic channel.
+# A side halo stays free along the notch wall for the station 2 hit pins.
+set leg_width [expr {$x_m1 + $buffer_width + $halo_side}]
+lappend leg [list $pt_table 0.0 0.0 R0]
+lappend leg [list [lindex $hit_buffers 0] $x_m0 0.0 R0]
+lappend leg [list [lindex $hit_buffers 1] $x_m1 0.0 R0]
+
+# Rows B and C: stations 1 and 2 face each other across a logic channel,
+# in the same columns. Beside the left edge a column of logic remains.
 set y_b [expr {$buffer_height + $macro_gap}]
 set y_c [expr {$y_b + $buffer_height + 2 * $halo_pin + $leg_channel}]
 foreach {row orient} [list $y_b MX $y_c R0] station {1 2} {
-  set x 0.0
-  foreach inst [lrange $hit_buffers [expr {2 * $station}] [expr {2 * $station + 1}]] {
-    lappend leg [list $inst $x $row $orient]
-    set x [expr {$x + $buffer_width + $macro_gap}]
-  }
+  lappend leg [list [lindex $hit_buffers [expr {2 * $station}]] $x_m0 $row $orient]
+  lappend leg [list [lindex $hit_buffers [expr {2 * $station + 1}]] $x_m1 $row $orient]
 }
 
 # Row D: the radius tables, pins up towards the channel under the top edge.
+# Station 2's table stands over the right column, clear of the channel.
 set y_d [expr {$y_c + $buffer_height + $macro_gap}]
-set x 0.0
-foreach inst $radius_tables {
-  lappend leg [list $inst $x $y_d MX]
-  set x [expr {$x + $table_width + $macro_gap}]
-}
+lappend leg [list [lindex $radius_tables 0] 0.0 $y_d MX]
+lappend leg [list [lindex $radius_tables 1] [expr {$table_width + $macro_gap}] $y_d MX]
+lappend leg [list [lindex $radius_tables 2] $x_m1 $y_d MX]
 set leg_height [expr {$y_d + $table_height + $halo_pin + $top_channel}]
 
 # ----------------------------------------------------------------------------
@@ -173,7 +177,7 @@ foreach inst [$block getInsts] {
 }
 set placed_area [expr {($cell_area + $flops * $scan_growth_um2) * (1.0 + $repair_growth)}]
 set own_area    [expr {$placed_area / $target_utilization}]
-set strip_area  [expr {$strip_width * ($tile_height - $pin_margin)}]
+set strip_area  [expr {$strip_width * $strip_foot}]
 set leg_rows    [expr {floor($leg_height / $row_height) * $row_height}]
 set leg_area    [expr {$leg_width * $leg_rows - $sram_area - $keep_out_area}]
 set spine_height [expr {($own_area - $strip_area - $leg_area) / $die_width}]
@@ -224,6 +228,13 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
     [dbu $notch_x] [dbu $notch_y] [dbu $die_width] [dbu $die_height]
 }
+
+# Left-edge pins stand beside the spine and the logic column of the short
+# leg, where their logic is, and not beside the tile row or the radius
+# tables, which block the pins' layers.
+set pins_top [expr {$y_a + $y_d}]
+set pin_regions [list left:[format %.2f $tile_height]-[format %.2f $pins_top] $left_pins]
+set scan_port_span [list $tile_height $pins_top]
 
 puts [format "outline: die %.2f x %.2f, short leg %.2f x %.2f, spine %.2f high" \
   $die_width $die_height $leg_width [expr {$die_height - $y_a}] $spine_height]

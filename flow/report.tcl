@@ -281,7 +281,6 @@ puts $channel [json::write object \
   obstructions    [json::write array {*}$obstructions] \
   settings        [json::write object {*}$settings] \
   pins            [json::write array {*}$pins] \
-  pin_sides       [json::write object {*}[concat {*}[lmap {region patterns} $pin_regions {list [json::write string $region] [json::write array {*}[lmap pattern $patterns {json::write string $pattern}]]}]]] \
   signal_layers   [json::write array [json::write string $min_route_layer] [json::write string $max_route_layer]] \
   supply_layers   [json::write array {*}[lmap layer [dict keys $supply_layers] {json::write string $layer}]] \
   scan_chains     [json::write array {*}$chains] \

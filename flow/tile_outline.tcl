@@ -35,6 +35,8 @@ set core_outline [list $core_inset_x $core_inset_y \
                        [expr {$tile_width - $core_inset_x}] [expr {$tile_height - $core_inset_y}] \
                        $core_inset_x [expr {$tile_height - $core_inset_y}]]
 
+set scan_port_span [list 0.0 $tile_width]
+
 set channel [open $reports/outline.txt w]
 puts $channel [format "%-28s %12.0f um2" "cells without ABC buffers" $cell_area]
 puts $channel [format "%-28s %12.0f um2 (%d flops)" "scan growth" $scan_area $flops]

@@ -33,12 +33,12 @@ sdc  = ["flow/constraints/jizera_tile_shift.sdc"]
 [[timing.port]]
 name     = ["bcast_*", "hold", "conf_*", "rst_n"]
 modes    = ["func"]
-input_ns = [0.0, 3.0]
+input_ns = [0.0, 3.2]
 
 [[timing.port]]
 name      = ["fit_*"]
 modes     = ["func"]
-output_ns = [0.0, 3.0]
+output_ns = [0.0, 3.2]
 
 # The scan ports are timed at the compute clock in functional mode too,
 # against half its period. Their tester budget applies in shift mode.

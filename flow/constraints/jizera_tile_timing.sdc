@@ -47,22 +47,23 @@ set outside [at_mean_arrival clk]
 
 # Spine budgets
 # All four tiles share these, so they are set for u_tile3, the farthest. On
-# the drawn top placement its pins end at x 4,323 um. The broadcast starts
-# at the hit-buffer read data under the foot row, which begins at x 257 um,
-# so its farthest bit runs 4,066 um along the spine and 92 um down to the
-# tile, 4.16 mm. At 0.5 ns/mm for repeated Metal4 and Metal5 wire with the
-# 5% derate, plus 0.45 ns of clock to output and 0.25 ns for the last
-# branch, the top takes 2.88 ns. The hold register, the configuration bus
-# and the reset synchronizer sit in the spine's left part, at most 4.3 mm
-# away, which gives 2.96 ns. Every spine input is budgeted 3.0 ns.
+# the drawn top placement its pins end at x 4,672 um. The broadcast starts
+# at the hit-buffer read data under the foot row, which begins at x 257 um
+# and 115 um above the tile row, so its farthest bit runs 4.53 mm. At
+# 0.5 ns/mm for repeated Metal4 and Metal5 wire with the 5% derate, plus
+# 0.45 ns of clock to output and 0.25 ns for the last branch, the top takes
+# 3.08 ns. The hold register, the configuration bus and the reset
+# synchronizer sit in the spine's left part, at most 4.65 mm away, which
+# gives 3.14 ns. Every spine input is budgeted 3.2 ns.
 set spine_inputs [get_ports {bcast_* hold conf_* rst_n}]
-set_input_delay {*}$outside -max 3.00 $spine_inputs
+set_input_delay {*}$outside -max 3.20 $spine_inputs
 set_input_delay {*}$outside -min 0.00 $spine_inputs
 
-# Results run back along the spine, 4.35 mm at most, through the OR of the
-# four tiles (0.3 ns) into the merge register (0.15 ns of setup), so the
-# top takes 2.93 ns after the pin. The outputs are budgeted 3.0 ns.
-set_output_delay {*}$outside -max 3.00 [get_ports fit_*]
+# Results run back along the spine, 4.7 mm at most, through the OR of the
+# four tiles (0.3 ns) into the merge register (0.15 ns of setup), with
+# 0.2 ns for the branch at the pin, so the top takes 3.12 ns after the pin.
+# The outputs are budgeted 3.2 ns.
+set_output_delay {*}$outside -max 3.20 [get_ports fit_*]
 set_output_delay {*}$outside -min 0.00 [get_ports fit_*]
 
 # Test ports
