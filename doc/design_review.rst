@@ -14,8 +14,11 @@ The plan of the block was reviewed against the requirements before any design
 work, by reviewers who had no part in it and saw only the requirements and the
 plan. Each fault below was shown with a failing case. The plan was then
 fixed, and every fix is part of the *Jizera-SME Block Specification* and the
-*Jizera-SME Interface*. The last column names the test or run that covers the
-fault. Bench runs are named by their plusargs.
+*Jizera-SME Interface*. Findings 12 to 15 come from a second review of the
+plan, held against the design as it then stood. Findings 16 to 22 come from a
+review of the specification and interface as changed for findings 12 to 15,
+against the requirements alone. The last column names the
+test or run that covers the fault. Bench runs are named by their plusargs.
 
 2. Findings
 ===========
@@ -158,3 +161,140 @@ The findings are listed in the following table.
        placement to ``u_tile3`` (Specification, section 7).
      - Flat timing report of worst slack on the broadcast and hold paths
        into each tile instance. Tile sign-off with those budgets.
+   * - 12
+     - serious
+     - A station's newest crossing is 2000 when a table reload hold begins,
+       and the hold lasts several orbits. The first hit after it has
+       crossing 1000, which looks late, so no bucket is cleared until
+       crossing 2001, about 25 us later, and most hits are lost to full
+       buckets. If traffic resumes at 1990, the words stored for 1990
+       before the hold match their crossing, and a seed is fitted with hits
+       of an earlier orbit. After reset the newest crossing is 0, so a first
+       hit at 3000 also looks late.
+     - Each station measures the gap since its last in-orbit hit on the
+       pins, in clk cycles with held cycles included. A hit after a gap of
+       256 cycles or more (the buffers span 220), or first after a reset, is
+       stale. It clears every bucket of its station and becomes the newest
+       crossing (Specification, section 2.2, and Interface, section 4.2).
+       Because the gap is measured at the pins, hits already in the pipeline
+       when a hold begins are stored as before it.
+     - Model tests of the gap rule: gaps of 255 and 256 cycles, held cycles
+       and reload lines counted, a late-looking crossing and a repeated
+       crossing after a hold, a hit in flight across a hold and a pending
+       readout cut by the first hit after it. Bench runs ``test=reload``,
+       whose reload hold makes every station stale, and ``test=sparse``.
+   * - 13
+     - moderate
+     - With all four tiles free, seeds in cycles 0, 1 and 2 lose the third
+       to the queue, although only a seed that finds every tile busy may be
+       dropped. Seeds in cycles 0, 1 and 4 lose the third as well. It would
+       need a wait of 4, so a latency of 61 cannot occur.
+     - None in this pass. The drop is stated as a known departure with its
+       rate: 2.8% of seeds at random arrivals in any cycle at one per 6
+       cycles, and none with at most one seed per bunch crossing
+       (Specification, section 2.4). Reading each station's buffer pair on
+       its own would need a new tile schedule and is not implemented.
+     - Bench run ``test=spacing``: triples at spacings 1 to 4. Model tests
+       ``test_seed_triples`` and ``test_queue_drops_at_rated_load``.
+   * - 14
+     - moderate
+     - The host raises ``reg_req`` and ``rst_n`` is pulsed alone before the
+       acknowledge. In the plan the cfg_clk side holds the request until it
+       is acknowledged, while the clk side waits after its reset to see the
+       request low, so the port hangs until a cfg_clk reset.
+     - None needed. The cfg_clk side drops its request when the clk side's
+       synchronized ready flag falls and passes the access again once it
+       rises, so the access is carried out after the reset and acknowledged
+       once (Interface, section 6.1). A table write so repeated may be
+       reported refused although its first try wrote the entry, which is
+       stated there.
+     - Bench runs ``test=reset_clk`` and ``test=reset_sweep`` (``rst_n`` at
+       every cfg_clk cycle of a write).
+   * - 15
+     - moderate
+     - An outer station with one hit, two hits in one layer, or no hit
+       gives ``A = 0`` and a slope of 0/0, and the plan names no result flag
+       for it, so the merger would receive an ordinary pT code.
+     - None needed. A station has a segment only with two or more hits and
+       ``A`` not 0. Otherwise the result carries the ``nofit`` flag, with
+       sagitta, deflection, charge and pT code 0 at the fixed latency
+       (Specification, sections 2.7 and 2.8, and Interface, section 3.3).
+     - Bench run ``test=threehit``, whose vectors hold seeds with ``A = 0``.
+       Model test of one hit, one layer and an empty station.
+   * - 16
+     - moderate
+     - Hits stream every cycle through a table-reload hold of 7,000 cycles.
+       If a hit in a held cycle restarted the gap, the first hit after the
+       hold would not be stale, would look late against the old newest
+       crossing, and no bucket would be cleared for about 5,000 cycles.
+     - The interface now states that a hit in a held cycle is ignored, so
+       it neither restarts the gap nor is stale (Interface, section 4.2).
+       The RTL counts only hits in un-held cycles.
+     - Bench run ``test=reload``, whose reload hold makes every station
+       stale. A long hold with hits in every held cycle is not yet a bench
+       case.
+   * - 17
+     - moderate
+     - Seeds in un-held cycles 0, 3, 4 and 5: the seed at 4 is dropped and
+       the one at 5 is accepted with a wait of 3, which contradicted the
+       summaries that a third seed in consecutive cycles is always dropped
+       and that a seed one cycle after another waits.
+     - The summaries are replaced by the exact rule: a seed is dropped for
+       the queue exactly when it arrives before the readout start of the
+       last accepted seed (Interface, section 4.3, and Specification,
+       section 2.4).
+     - Bench run ``test=spacing``. Model test ``test_seed_triples``.
+   * - 18
+     - minor
+     - Seeds at bunch-crossing spacing before a hold of 100 cycles and one
+       in the first un-held cycle after it: the queue does not advance in
+       held cycles, so that seed is dropped with tiles free, although the
+       specification claimed no drops at crossing spacing.
+     - The specification states that its drop figures are for traffic
+       without a hold and that a seed right after a hold can be dropped
+       for the queue (Specification, section 2.4).
+     - Bench run ``test=workload`` (random holds) checks every result
+       against the model, which applies the same rule.
+   * - 19
+     - moderate
+     - A write is carried out and ``rst_n`` falls shortly after. Without a
+       further rule, the cfg_clk side could see ``done`` and raise
+       ``reg_ack`` with an accepted status while ``rst_n`` is low, and the
+       written value is then lost.
+     - The cfg_clk side raises ``reg_ack`` only after the clk side's ready
+       flag has stayed high for three cfg_clk cycles after the result was
+       taken, and otherwise passes the access again. Both flags are reset
+       together and cross through equal synchronizers. An access that the
+       clk side finished earlier can still be acknowledged during the
+       reset, and this is stated (Interface, section 6.1).
+     - Bench run ``test=reset_sweep``.
+   * - 20
+     - minor
+     - If the clk side's request synchronizer resets to 0, a request held
+       high through a short ``rst_n`` pulse looks like a new rising request
+       after it, and a write is carried out again after its acknowledge.
+     - The request synchronizer and its edge detector reset to 1, and the
+       clk side becomes ready only after sampling the request low
+       (Specification, section 5.2).
+     - Bench runs ``test=reset_clk`` and ``test=reset_sweep``.
+   * - 21
+     - minor
+     - One corrupt hit of crossing 2781 while the newest crossing is 1000
+       clears every bucket and becomes the newest. Every correct hit after
+       it looks late, so no bucket is cleared for about 6,100 cycles, and
+       buckets fill and overflow.
+     - A hit more than 128 crossings behind the newest crossing clears every
+       bucket of its station and becomes the newest, so one corrupt
+       crossing costs two clears (Specification, section 2.2).
+     - Model tests ``test_hit_far_behind_clears_and_becomes_newest`` and
+       ``test_corrupt_crossing_far_ahead_costs_two_clears``. Not yet a
+       bench case, so the RTL of this rule is checked only by the bench
+       runs that pass through it unchanged.
+   * - 22
+     - minor
+     - The latency table and the text of the specification split the
+       tile's 47 cycles differently (setup 6 against 8, lane pipeline 5
+       against 4), although both totals were 60.
+     - The latency table now gives the split of the RTL, and the text
+       refers to it (Specification, section 3.2).
+     - Bench run ``test=workload``: every result at exactly 60 cycles.

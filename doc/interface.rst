@@ -131,8 +131,10 @@ code in bits 15:0.
 A cycle is held when ``run_hold`` was high at the rising edge that starts it.
 The first cycle after a reset of the clk domain is un-held, because the hold
 register is still in reset at the edge that starts it. The un-held cycles are
-numbered in order, and every rule below counts in that number. Inputs that are valid in a held cycle are ignored and counted in
-``HELD_INPUTS``, one count for each valid hit and each valid seed.
+numbered in order, and every rule below counts in that number, except the
+gap of section 4.2, which counts every clk cycle. Inputs that are valid in a
+held cycle are ignored and counted in ``HELD_INPUTS``, one count for each
+valid hit and each valid seed.
 
 4.2 Hits
 --------
@@ -142,6 +144,20 @@ un-held cycle ``h + 1``, and is counted in its bucket's fill count at the end
 of un-held cycle ``h + 3``. A clear of buckets by a newer crossing takes effect
 at the same point, before the hit's own count. The hit is written into its hit
 buffer at the end of un-held cycle ``h + 4``.
+
+Each station measures the gap since its last in-orbit hit (crossing below
+3564) in clk cycles, held cycles included. A hit on the pins in un-held cycle
+``h`` is stale when it is the station's first in-orbit hit after a reset of
+the clk domain, or when the station's previous in-orbit hit was on the pins
+256 or more clk cycles earlier. Without a hold between them, that is a
+previous hit in un-held cycle ``h - 256`` or earlier, and every held cycle
+between the two hits counts as one cycle more. A stale hit clears the fill
+counts of every bucket of its station in both buffers, at the end of un-held
+cycle ``h + 3`` like any other clear, and its crossing becomes the station's
+newest crossing whatever its distance. A hit with a crossing of 3564 or more
+is never stale and does not restart the gap. Neither is a hit in a held
+cycle, which is ignored (section 4.1), so a long hold makes the first hit
+after it stale even when hits keep arriving during the hold.
 
 4.3 Seed acceptance
 -------------------
@@ -158,9 +174,14 @@ either of these holds:
 
 Otherwise the seed is accepted by the lowest-numbered free tile. A dropped
 seed is counted in ``DROPPED`` and changes neither ``Rp`` nor any ``Rt``.
-Seeds at a spacing of 4 or more are never dropped for the queue. A seed one
-cycle after another waits 3 cycles, and a third seed inside one readout window
-is dropped.
+Because ``w`` is greater than 3 exactly when ``s`` is less than ``Rp``, a seed
+is dropped for the queue exactly when it arrives before the readout start of
+the last accepted seed, even when a tile is free (*Jizera-SME Block
+Specification*, section 2.4). Seeds at a spacing of 4 or more are never
+dropped for the queue. For example, of seeds in cycles 0, 1 and 4 the third
+would need a wait of 4 and is dropped, and of seeds in cycles 0, 3, 4 and 5
+the third is dropped and the fourth is accepted with a wait of 3. No seed is
+ever accepted with a wait above 3.
 
 4.4 Bucket cut-off
 ------------------
@@ -168,9 +189,13 @@ is dropped.
 The fill counts of the seed's bucket are sampled at the end of cycle ``R``.
 The sample holds exactly the hits that were on the pins up to cycle ``R - 4``.
 Slot ``j`` (0 to 3) is read at the end of cycle ``R + 1 + j``. A station's
-slot ``j`` words are discarded when that station's bucket is cleared by a
-newer crossing at the end of any cycle from ``R`` to ``R + j``, which is by a
-hit on the pins in cycles ``R - 3`` to ``R - 3 + j``.
+slot ``j`` words are discarded when that station's bucket is cleared, by a
+newer crossing or by a stale hit, at the end of any cycle from ``R`` to
+``R + j``, which is by a hit on the pins in cycles ``R - 3`` to ``R - 3 + j``.
+Note that a seed accepted before a hold of 256 cycles or more can therefore
+lose the words of a station to that station's first hit after the hold (for
+example, with a wait of 3 the seed's readout starts at ``R``, and a hit in
+the first un-held cycle after the hold, ``R - 3``, discards all four slots).
 
 4.5 Results
 -----------
@@ -288,7 +313,8 @@ edge. Inputs before that are ignored and not counted.
 A reset of the clk domain alone has the following effects:
 
 * every seed and hit in flight is lost, and no result is given for it;
-* fill counts are cleared and every station's newest crossing becomes 0;
+* fill counts are cleared, and the first in-orbit hit of every station is
+  stale (section 4.2);
 * configuration registers and counters return to their reset values;
 * SRAM contents are kept, so the tables stay loaded;
 * ``result_valid`` is low until the first new result.
@@ -301,6 +327,15 @@ crosses through synchronizers, an access carried out shortly before
 ``rst_n`` falls can still be acknowledged while ``rst_n`` is low, or after
 the reset, with the data or status of that access. A configuration write
 acknowledged so is undone by the reset, like every other configuration value.
+The cfg_clk side raises ``reg_ack`` only after the clk side's ready flag has
+stayed high for three cfg_clk cycles after the result was taken. If it sees
+the ready flag fall before it has raised ``reg_ack``, it passes the access
+again, so an access that the clk side had
+already carried out before the reset is carried out a second time after it.
+Its acknowledge then carries the data or status of the second execution. Carrying out a write twice leaves the same
+state as carrying it out once after the reset, with one exception. A table
+write whose second execution finds the hold register clear is refused with
+reason 2, although its first execution has already written the entry.
 Every access is acknowledged exactly once. An access that starts in the first cycle after the reset
 ends is treated the same way. An acknowledge already given stays high until
 the host lowers ``reg_req``, as usual.
@@ -331,14 +366,17 @@ readout and hit write on one word                      the word is discarded by 
 hit write and bucket clear in one cycle                the clear comes first, then the write
 two stations writing in one cycle                      no conflict, each station has its own buffers
 late hit into a bucket reused by a newer crossing      written if there is room, never delivered to the wrong seed
+first hit after a gap of 256 cycles or a reset         stale, clears every bucket of its station, see section 4.2
+readout across a hold and the first hit after it       the words read after the clear are discarded, see section 4.4
 table write and pipeline table read                    no conflict, table writes are refused unless held
 register read of a table                               refused, reason 3
-register access during a clk domain reset              carried out after the reset, acknowledged once
+register access during a clk domain reset              carried out after the reset, perhaps twice, acknowledged once
 register access during a cfg_clk domain reset          ignored, see section 6.2
 register access under hold                             carried out as usual
 hold cleared before a table write is carried out       refused, reason 2
-two seeds in one readout window                        the second waits, see section 4.3
-third seed in one readout window                       dropped, flagged and counted
+seed after the readout start of the last accepted one   waits up to 3 cycles, see section 4.3
+seed before the readout start of the last accepted one  dropped, flagged and counted, even with a tile free
+hit more than 128 crossings behind the newest          clears every bucket of its station, see section 4.2
 seed with every tile busy                              dropped, flagged and counted
 seed or hit in a held cycle                            ignored and counted in HELD_INPUTS
 seed or hit during a reset                             ignored and not counted

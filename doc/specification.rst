@@ -66,8 +66,14 @@ reset). For a hit of crossing ``b``, the distance is
 crossing from ``N + 1`` to ``b`` (modulo 3564) is entered, the fill count of
 each entered crossing's bucket is cleared in both buffers of the station, and
 ``N`` becomes ``b``. With a distance of 64 or more every bucket of the station
-is cleared. A distance of 0 or of 1782 and more leaves ``N`` and the counts
-as they are. The clear comes before the hit's own write in the same cycle.
+is cleared. A distance from 3436 to 3563 (a hit up to 128 crossings behind
+``N``) or of 0 leaves ``N`` and the counts as they are. A distance from 1782
+to 3435 puts the hit more than 128 crossings behind ``N``, further than any
+drift time or link delay can explain, so ``N`` itself is taken to be wrong:
+every bucket of the station is cleared and ``N`` becomes ``b``. One corrupt
+crossing far ahead then costs two clears, rather than stopping every clear
+until the stream reaches it. The clear comes before the hit's own write in
+the same cycle.
 Because the orbit of 3564 crossings is not a multiple of 64, buckets 0 to 43
 are reused 44 crossings after the last crossing of an orbit, and the clear
 rule applies across the orbit wrap without any special case.
@@ -75,6 +81,20 @@ rule applies across the orbit wrap without any special case.
 A late hit, whose bucket already holds a newer crossing, is still written if
 the bucket has room. Its word is never delivered to a seed of another
 crossing, because readout compares crossings.
+
+``N`` can only be trusted while the station's hits keep coming. After a
+pause, a hold or a reset, the crossings on the stream have moved on by an
+unknown amount, possibly by whole orbits. Without a further rule, a new hit
+could look late against the old ``N`` and find its bucket full, or share a
+bucket with words of an earlier orbit that carry the same crossing number.
+Each station therefore measures the gap since its last in-orbit hit on the
+pins, in clk cycles with held cycles included. The buffers span 64 crossings,
+which is 1.6 us or 220 cycles, and the limit is set to 256 cycles. A hit
+that arrives after a gap of 256 cycles or more, or first after a reset, is
+stale. It clears every bucket of its station, and its crossing becomes ``N``
+whatever its distance. The gap is measured at the pins, so a hit that was
+already in the pipeline when a hold began is stored as if there had been no
+hold. The exact rule is given in the Interface document, section "Hits".
 
 2.3 Readout cut-off
 -------------------
@@ -103,6 +123,27 @@ three cycles. The seed carries its wait, and its result is padded by three
 cycles minus the wait, so every result leaves at the same latency. The
 acceptance and drop rules are stated in the Interface document, section
 "Seed acceptance".
+
+A seed that would have to wait more than three cycles is dropped even when a
+tile is free. This is a known departure from the requirement that only a
+seed which finds every tile busy is dropped. A seed is dropped for the queue
+exactly when it arrives before the readout start of the last accepted seed,
+so three seeds in consecutive cycles are never all accepted. The following table gives the share of
+seeds dropped, measured with the model over 10^6 cycles at 2 lanes (model
+test ``test_queue_drops_at_rated_load``). A tile counts as free when it could
+have started the seed in the cycle after its arrival.
+
+==================================================  ================  ==================
+Seed arrivals                                       For the queue     With a tile free
+==================================================  ================  ==================
+in any cycle, probability 1/6                       8.1%              2.8%
+at most one per bunch crossing, one per 6 cycles    0                 0
+==================================================  ================  ==================
+
+These figures are for traffic without a hold. The queue does not advance in
+held cycles, so a seed in the first un-held cycle after a hold can be dropped
+for the queue even when the seeds before the hold came at bunch-crossing
+spacing.
 
 The readout delivers six words per cycle over four cycles, tagged for the
 owning tile and sent to all four tiles with the seed's three roads. The
@@ -240,28 +281,23 @@ every seed, accepted or dropped. The following table gives the budget.
 ===========================================================  =======  =======
 Stage                                                        2 lanes  3 lanes
 ===========================================================  =======  =======
-seed pin register, tile select, readout address              2        2
+seed pin register, tile select and readout start             1        1
 seed queue wait and its result pad                           3        3
-hit buffer reads of four slots and read data register        5        5
-broadcast to the tile pin registers                          1        1
-road match and capture                                       2        2
-first station setup                                          6        6
-combination issue (48/LANES) and lane pipeline (5)           29       21
-best select and slope                                        3        3
-sagitta and deflection                                       3        3
-tile result register to the top                              1        1
-pT index, table read and read data register                  3        3
-result output register                                       2        2
+hit buffer reads up to broadcast beat 0 at the tile pins     3        3
+beats and capture                                            5        5
+first station setup                                          8        8
+combination issue (48/LANES)                                 24       16
+lane pipeline                                                4        4
+best select, slope, sagitta and tile result register         6        6
+tile result to the pT table read                             2        2
+pT read data register and result output register             4        4
 total (limits 60 and 52)                                     60       52
 ===========================================================  =======  =======
 
 The total meets the limits with no cycle to spare. The tile's own share,
 from the cycle in which broadcast beat 0 is at its pins to the cycle in which
-its result is at its pins, is 47 cycles at 2 lanes and 39 at 3 lanes. Inside
-the tile these cycles are spent as 5 on the beats and capture, 8 on the setup
-of the first station, ``48 / LANES`` on combination issue, 4 in the lanes and 6
-on best select, slope, sagitta and the tile's result register. Only the total
-is seen at the tile's pins.
+its result is at its pins, is the five tile rows of the table, 47 cycles at
+2 lanes and 39 at 3 lanes. Only that total is seen at the tile's pins.
 
 The hit store of a tile is single. Station setup has read every hit of a seed
 before the next broadcast to the same tile can write the store (at 2 lanes the
@@ -283,10 +319,11 @@ gated by the hold. Table writes are the only SRAM accesses in held cycles, and
 they are done with the read enable low, so read data already on an SRAM output
 is unchanged when the pipeline resumes.
 
-Configuration registers, status counters, the register port and the table
-load path are not pipeline registers and keep running under hold. The result
-output register is not held either. Its valid bit is loaded as zero at the end
-of a held cycle, so each result is presented for exactly one cycle.
+Configuration registers, status counters, the register port, the table
+load path and the gap counters of the hit intake are not pipeline registers
+and keep running under hold. The result output register is not held either.
+Its valid bit is loaded as zero at the end of a held cycle, so each result is
+presented for exactly one cycle.
 
 4. Memories
 ===========
@@ -334,7 +371,10 @@ and ``reg_ack`` from its own registers, so the 10 ns budgets are timed against
 cfg_clk. Only the handshake crosses: the internal request and the clk side's
 ready and done flags, each through a two-flop synchronizer. The held address
 and write data are qualified by the synchronized request, and the read data by
-the synchronized done flag.
+the synchronized done flag. The clk side's request synchronizer resets to
+high, so a request that stays high through a reset of the clk domain is never
+taken as a new one. The clk side becomes ready only after it has sampled the
+request low once its reset has ended.
 
 5.3 Resets
 ----------

@@ -17,6 +17,7 @@ from typing import NamedTuple
 
 ORBIT          = 3564
 NEWER_LIMIT    = 1781
+BEHIND_LIMIT   = 128
 STATIONS       = 3
 MULTILAYERS    = 2
 LAYERS         = 8
@@ -29,6 +30,11 @@ TUBE_PITCH     = 960
 READOUT_SPAN   = 4
 QUEUE_WAIT_MAX = 3
 COUNTER_MAX    = 0xFFFF
+GAP_CYCLES     = 256
+
+# A register access takes at least eight cfg_clk cycles, which is more than
+# 27 clk cycles. Only this lower bound of a reload line's length is known.
+ACCESS_CYCLES_MIN = 27
 
 ADDRESS_ID            = 0x0000
 ADDRESS_STATUS        = 0x0001
@@ -417,10 +423,11 @@ class SeedRecord:
 
 
 class _HitInFlight:
-    def __init__(self, station, word, arrival):
+    def __init__(self, station, word, arrival, stale):
         self.station = station
         self.word = word
         self.arrival = arrival
+        self.stale = stale
         self.radius = None
 
 
@@ -446,6 +453,9 @@ class Block:
         self.hold_register = False
         self.line_number = 0
         self.cycle = 0
+        self.clock_count = 0
+        self.last_reload = None
+        self.last_taken = [None] * STATIONS
         self.newest = [0] * STATIONS
         self.fill = [[[0] * BUCKETS for _ in range(MULTILAYERS)] for _ in range(STATIONS)]
         self.slots = [[[[None] * SLOTS for _ in range(BUCKETS)] for _ in range(MULTILAYERS)]
@@ -533,15 +543,18 @@ class Block:
     def clock(self, line, reload_writes=()):
         held = self.hold_register
         inputs = sum(line.hit_valid) + int(line.seed_valid)
+        duration = 1
         if line.reload:
             if not held or not line.run_hold or inputs:
                 raise ModelError(f"line {self.line_number}: a reload line must be held, "
                                  "keep run_hold high and carry no input")
+            duration = max(1, ACCESS_CYCLES_MIN * len(reload_writes))
             for address, data in reload_writes:
                 status = self.write_register(address, data)
                 if status & 1:
                     raise ModelError(f"reload write {address:04x} refused, status {status:08x}")
             self.events["reload"] += 1
+            self.last_reload = self.clock_count
         if held:
             self._add("HELD_INPUTS", inputs)
             self.events["held_input"] += inputs
@@ -551,6 +564,7 @@ class Block:
             self._unheld(line)
         self.hold_register = line.run_hold
         self.line_number += 1
+        self.clock_count += duration
 
     def finish(self):
         """Run idle un-held cycles until every result is out."""
@@ -569,7 +583,7 @@ class Block:
         for station in range(STATIONS):
             if line.hit_valid[station]:
                 word = decode_hit(line.hit_data[station])
-                self.hits_in_flight.append(_HitInFlight(station, word, cycle))
+                self.hits_in_flight.append(_HitInFlight(station, word, cycle, self._gap(station, word)))
         if line.seed_valid:
             self._dispatch(decode_seed(line.seed_data), cycle)
 
@@ -637,6 +651,21 @@ class Block:
             self.events["radius_negative_truncation"] += 1
         return interpolate_radius(entry, hit.word.drift_frac)
 
+    def _gap(self, station, word):
+        """A hit is stale when it is its station's first in-orbit hit, or when
+        the one before came GAP_CYCLES or more clk cycles earlier, held cycles
+        included."""
+        if word.bcid >= ORBIT:
+            return False
+        last = self.last_taken[station]
+        self.last_taken[station] = self.clock_count
+        if last is None or self.clock_count - last >= GAP_CYCLES:
+            return True
+        if self.last_reload is not None and self.last_reload >= last:
+            raise ModelError(f"cycle {self.cycle}: station {station} hit follows a reload line "
+                             "whose length decides whether the station is stale")
+        return False
+
     def _store(self, hit, cycle):
         station = hit.station
         word = hit.word
@@ -647,7 +676,14 @@ class Block:
 
         newest = self.newest[station]
         distance = (word.bcid - newest) % ORBIT
-        if 1 <= distance <= NEWER_LIMIT:
+        cleared = None
+        if hit.stale:
+            cleared = frozenset(range(BUCKETS))
+            self.events["clear_stale"] += 1
+        elif distance > NEWER_LIMIT and ORBIT - distance > BEHIND_LIMIT:
+            cleared = frozenset(range(BUCKETS))
+            self.events["clear_behind"] += 1
+        elif 1 <= distance <= NEWER_LIMIT:
             if distance >= BUCKETS:
                 cleared = frozenset(range(BUCKETS))
                 self.events["clear_all"] += 1
@@ -656,13 +692,15 @@ class Block:
                 self.events["clear_range"] += 1
             if newest + distance >= ORBIT:
                 self.events["clear_across_wrap"] += 1
+        elif distance:
+            self.events["late_hit"] += 1
+
+        if cleared is not None:
             for multilayer in range(MULTILAYERS):
                 for bucket in cleared:
                     self.fill[station][multilayer][bucket] = 0
             self.clears[station][cycle] = cleared
             self.newest[station] = word.bcid
-        elif distance:
-            self.events["late_hit"] += 1
 
         bucket = word.bcid % BUCKETS
         fill = self.fill[station][word.ml][bucket]

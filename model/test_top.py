@@ -129,6 +129,36 @@ def test_busy_drop_and_tile_reuse():
     assert block.results[4] == (83, jizera.encode_result(423, dropped=True))
 
 
+def queue_drops(arrivals):
+    """Seeds dropped for the queue, and those dropped while a tile was free
+    in the cycle after their arrival, from the acceptance rule alone."""
+    block = jizera.Block(2)
+    road = jizera.Road(0, 1)
+    queue = free = 0
+    for cycle in arrivals:
+        idle = any(start is None or cycle + 1 >= start + block.busy_cycles for start in block.tile_starts)
+        block._dispatch(jizera.SeedWord(cycle % jizera.ORBIT, (road,) * 3), cycle)
+        drop = block.seeds[-1].drop
+        queue += drop == "queue"
+        free += drop is not None and idle
+        block.readouts.clear()
+    return queue / len(arrivals), free / len(arrivals)
+
+
+def test_queue_drops_at_rated_load():
+    cycles = 10 ** 6
+    rng = random.Random(1)
+    queue, free = queue_drops([c for c in range(cycles) if rng.random() < 1 / 6])
+    assert 0.080 < queue < 0.082
+    assert 0.028 < free < 0.029
+
+    # 25 ns bunch crossings on the 137.5 MHz clock
+    rng = random.Random(4)
+    crossings = range(int(cycles / 3.4375))
+    queue, free = queue_drops([k * 55 // 16 for k in crossings if rng.random() < 3.4375 / 6])
+    assert (queue, free) == (0, 0)
+
+
 def test_three_lanes_reuse_tiles_after_16_cycles():
     offsets = (0, 4, 8, 12, 16)
     block = run(configured(3), 30, seeds=[(offset, seed(400 + offset)) for offset in offsets])
@@ -210,11 +240,30 @@ def test_wrap_clear_covers_entered_buckets_only():
 
 
 def test_late_hit_is_written_without_clear():
-    hits = [(0, 0, hit(1000, tube=40)), (1, 0, hit(990)), (2, 0, hit(2782, tube=40))]
+    hits = [(0, 0, hit(1000, tube=40)), (1, 0, hit(990)), (2, 0, hit(872, tube=40))]
     block = run(configured(), 30, hits=hits, seeds=[(10, seed(990))])
     assert block.newest[0] == 1000
     assert block.events["late_hit"] == 2
     assert block.seeds[0].captured[0] == [(0, 10, 100)]
+
+
+@pytest.mark.parametrize("late", [871, 2782, 3435])
+def test_hit_far_behind_clears_and_becomes_newest(late):
+    hits = [(0, 0, hit(1000, tube=40)), (1, 0, hit(late, layer=1)), (2, 0, hit(late, layer=2))]
+    block = run(configured(), 30, hits=hits, seeds=[(10, seed(late))])
+    assert block.newest[0] == late
+    assert block.events["clear_behind"] == 1
+    assert [layer for layer, _, _ in block.seeds[0].captured[0]] == [1, 2]
+
+
+def test_corrupt_crossing_far_ahead_costs_two_clears():
+    hits = [(0, 0, hit(1000)), (1, 0, hit(2781, layer=1)), (2, 0, hit(1001, layer=2)),
+            (3, 0, hit(1002, layer=3))]
+    block = run(configured(), 30, hits=hits, seeds=[(10, seed(1001))])
+    assert block.newest[0] == 1002
+    assert block.events["clear_all"] == 1
+    assert block.events["clear_behind"] == 1
+    assert [layer for layer, _, _ in block.seeds[0].captured[0]] == [2]
 
 
 def test_full_bucket_counts_overflow():
@@ -230,6 +279,86 @@ def test_invalid_crossing_changes_nothing():
     assert block.counters["HIT_INVALID"] == 2
     assert block.newest == [100, 0, 0]
     assert [layer for layer, _, _ in block.seeds[0].captured[0]] == [0, 1]
+
+
+# ----------------------------------------------------------------------------
+# Gap since the last hit
+# ----------------------------------------------------------------------------
+
+def held(length):
+    return [jizera.Line() for _ in range(length)]
+
+
+def test_first_hit_after_reset_clears_and_becomes_newest():
+    block = run(configured(), 30, hits=[(0, 0, hit(3000))], seeds=[(10, seed(3000))])
+    assert block.newest[0] == 3000
+    assert block.events["clear_stale"] == 1
+    assert block.seeds[0].captured[0] == [(0, 10, 100)]
+
+
+@pytest.mark.parametrize("gap, layers", [(255, [0, 1]), (256, [1])])
+def test_gap_of_256_cycles_clears_the_station(gap, layers):
+    hits = [(0, 0, hit(100, layer=0)), (gap, 0, hit(100, layer=1))]
+    block = run(configured(), gap + 30, hits=hits, seeds=[(gap + 6, seed(100))])
+    assert [layer for layer, _, _ in block.seeds[0].captured[0]] == layers
+    assert block.events["clear_stale"] == 1 + (gap >= 256)
+
+
+@pytest.mark.parametrize("length, layers", [(245, [0, 1]), (246, [1])])
+def test_held_cycles_count_toward_the_gap(length, layers):
+    hits = [(0, 0, hit(100, layer=0)), (10, 0, hit(100, layer=1))]
+    block = run(configured(), 40, hits=hits, seeds=[(16, seed(100))], holds={5: held(length)})
+    assert [layer for layer, _, _ in block.seeds[0].captured[0]] == layers
+
+
+def test_invalid_crossing_does_not_restart_the_gap():
+    hits = [(0, 0, hit(100, layer=0)), (200, 0, hit(3600)), (256, 0, hit(100, layer=1))]
+    block = run(configured(), 290, hits=hits, seeds=[(262, seed(100))])
+    assert [layer for layer, _, _ in block.seeds[0].captured[0]] == [1]
+
+
+def test_late_looking_crossing_after_a_hold_is_stored():
+    hits = [(k, 0, hit(1064, layer=k % 4, tube=40)) for k in range(4)] + [(10, 0, hit(40))]
+    block = run(configured(), 40, hits=hits, seeds=[(16, seed(40))], holds={6: held(300)})
+    assert block.counters["HIT_OVERFLOW"] == 0
+    assert block.newest[0] == 40
+    assert block.seeds[0].captured[0] == [(0, 10, 100)]
+
+
+def test_orbits_are_not_mixed_after_a_hold():
+    hits = [(0, 0, hit(1990, layer=0)), (10, 0, hit(1990, layer=1))]
+    block = run(configured(), 40, hits=hits, seeds=[(16, seed(1990))], holds={5: held(300)})
+    assert [layer for layer, _, _ in block.seeds[0].captured[0]] == [1]
+
+
+def test_hit_in_flight_across_a_long_hold_is_not_stale():
+    hits = [(0, 0, hit(100, layer=0)), (5, 0, hit(100, layer=1))]
+    block = run(configured(), 40, hits=hits, seeds=[(12, seed(100))], holds={5: held(300)})
+    assert [layer for layer, _, _ in block.seeds[0].captured[0]] == [0, 1]
+    assert block.events["clear_stale"] == 1
+
+
+def test_first_hit_after_a_hold_cuts_a_pending_readout():
+    hits = full_station(100) + [(18, 0, hit(200, tube=40))]
+    seeds = [(16, seed(100)), (17, seed(100))]
+    block = run(configured(), 50, hits=hits, seeds=seeds, holds={17: held(300)})
+    assert len(record(block, 16).captured[0]) == 4
+    pending = record(block, 17)
+    assert (pending.start, pending.wait) == (21, 3)
+    assert pending.delivered[0] == []
+    assert block.events["cleared_word_discarded"] == 4
+
+
+def test_reload_line_counts_as_its_writes():
+    rewrite = [(jizera.ADDRESS_PT_TABLE, 0x0BAD)] * 10
+    hits = [(0, 0, hit(100, layer=0)), (10, 0, hit(100, layer=1))]
+    block = run(configured(), 40, hits=hits, seeds=[(16, seed(100))],
+                holds={5: reload_burst()}, reload_writes=rewrite)
+    assert [layer for layer, _, _ in block.seeds[0].captured[0]] == [1]
+
+    with pytest.raises(jizera.ModelError):
+        run(configured(), 40, hits=hits, seeds=[(16, seed(100))],
+            holds={5: reload_burst()}, reload_writes=rewrite[:1])
 
 
 # ----------------------------------------------------------------------------
@@ -286,6 +415,22 @@ def test_capture_order_and_road():
     assert captured == [0, 4, 5, 2]
     assert block.events["word_out_of_road"] == 2
     assert block.events["capture_full"] == 2
+
+
+@pytest.mark.parametrize("outer", [
+    [hit(100, layer=0)],
+    [hit(100, layer=2), hit(100, layer=2, fraction=4)],
+    [],
+])
+def test_station_without_segment_gives_nofit(outer):
+    hits = [(k, station, hit(100, layer=k)) for k in range(4) for station in (0, 1)]
+    hits += [(4 + k, 2, word) for k, word in enumerate(outer)]
+    block = run(configured(), 80, hits=hits, seeds=[(10, seed(100))])
+    entry = block.seeds[0]
+    assert [station.hits for station in entry.fit.stations] == [4, 4, len(outer)]
+    assert entry.fit.stations[2].a == 0
+    assert (entry.fit.nofit, entry.fit.sagitta, entry.fit.deflection) == (True, 0, 0)
+    assert block.results == [(70, jizera.encode_result(100, nofit=True))]
 
 
 # ----------------------------------------------------------------------------

@@ -9,6 +9,7 @@ module jz_bucket_store (
 
   // hit one cycle ahead of the count update
   input  logic        crossing_valid,
+  input  logic        crossing_stale,
   input  logic [11:0] crossing_bcid,
 
   // hit at the count update
@@ -61,6 +62,8 @@ module jz_bucket_store (
   logic [11:0]        newest_q;
   logic signed [12:0] distance;
   logic               wrapped;
+  logic               ahead;
+  logic               behind_far;
   logic               newer;
   logic               far;
   clear_t             clear_next;
@@ -69,8 +72,16 @@ module jz_bucket_store (
 
   assign distance = signed'({1'b0, crossing_bcid}) - signed'({1'b0, newest_q});
   assign wrapped  = distance < 0;
-  assign newer    = crossing_valid && (wrapped ? distance <= -13'sd1783 : (distance >= 13'sd1 && distance <= 13'sd1781));
-  assign far      = wrapped ? distance >= -13'sd3500 : distance >= 13'sd64;
+  assign ahead      = wrapped ? distance <= -13'sd1783 : (distance >= 13'sd1 && distance <= 13'sd1781);
+  assign behind_far = wrapped ? (distance >= -13'sd1782 && distance <= -13'sd129) : (distance >= 13'sd1782 && distance <= 13'sd3435);
+
+  // A hit after a long gap on the pins is taken as newer whatever its
+  // crossing, and clears every bucket, because the newest crossing may be
+  // from an earlier orbit. So is a hit more than 128 crossings behind the
+  // newest, so that one corrupt crossing far ahead costs two clears rather
+  // than stopping the clears until the stream catches up with it.
+  assign newer = crossing_valid && (crossing_stale || ahead || behind_far);
+  assign far   = crossing_stale || behind_far || (wrapped ? distance >= -13'sd3500 : distance >= 13'sd64);
 
   assign clear_next.all         = newer && far;
   assign clear_next.first       = newer && !(wrapped && newest_q == LAST_CROSSING);

@@ -52,19 +52,47 @@ module jz_hit_intake (
   );
 
   // --------------------------------------------------------------------------
+  // Gap since the last hit
+  // --------------------------------------------------------------------------
+
+  // The gap counts every clk cycle, held ones included, from the last
+  // in-orbit hit on the pins and stops at 256. A hit that finds it at 256
+  // is marked stale, because the buffers span 64 crossings (220 cycles) and
+  // the stored crossings can no longer be trusted. It is 256 after reset.
+  localparam logic [8:0] GAP_LIMIT = 9'd256;
+
+  logic       taken;
+  logic [8:0] gap_q;
+
+  assign taken = hit_valid && !hold && hit_data[31:20] < ORBIT_LENGTH;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gap_q <= GAP_LIMIT;
+    end else if (taken) begin
+      gap_q <= 9'd1;
+    end else if (!gap_q[8]) begin
+      gap_q <= gap_q + 9'd1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Pin register and radius table read
   // --------------------------------------------------------------------------
 
   logic        pin_valid_q;
+  logic        pin_stale_q;
   logic [31:0] pin_data_q;
   logic        in_orbit;
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       pin_valid_q <= 1'b0;
+      pin_stale_q <= 1'b0;
       pin_data_q  <= '0;
     end else begin
       pin_valid_q <= hit_valid;
+      pin_stale_q <= gap_q[8];
       pin_data_q  <= hit_data;
     end
   end
@@ -84,6 +112,7 @@ module jz_hit_intake (
   // --------------------------------------------------------------------------
 
   logic        lookup_valid_q;
+  logic        lookup_stale_q;
   logic [11:0] lookup_bcid_q;
   logic [2:0]  lookup_frac_q;
   logic        lookup_ml_q;
@@ -92,12 +121,14 @@ module jz_hit_intake (
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       lookup_valid_q <= 1'b0;
+      lookup_stale_q <= 1'b0;
       lookup_bcid_q  <= '0;
       lookup_frac_q  <= '0;
       lookup_ml_q    <= 1'b0;
       lookup_hit_q   <= '0;
     end else begin
       lookup_valid_q <= pin_valid_q && in_orbit;
+      lookup_stale_q <= pin_stale_q;
       lookup_bcid_q  <= pin_data_q[31:20];
       lookup_frac_q  <= pin_data_q[11:9];
       lookup_ml_q    <= pin_data_q[8];
@@ -156,6 +187,7 @@ module jz_hit_intake (
     .clk            (pipe_clk),
     .rst_n          (rst_n),
     .crossing_valid (lookup_valid_q),
+    .crossing_stale (lookup_stale_q),
     .crossing_bcid  (lookup_bcid_q),
     .count_valid    (count_valid_q),
     .count_bucket   (count_bcid_q[5:0]),
