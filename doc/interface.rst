@@ -279,7 +279,9 @@ change the data on an SRAM output that a held pipeline still has to take.
 ----------------------------------------
 
 An access is refused for one of the reasons in the following table. A refused
-write changes nothing. A refused read returns 0. A read or write of an unknown
+write changes nothing itself. A table write that is passed again after a reset
+of the clk domain and then refused may already have been written by its first
+try (section 6.1). A refused read returns 0. A read or write of an unknown
 address has reason 1.
 
 ======  ====================================================

@@ -454,7 +454,9 @@ def build_spacing(lanes):
     cursor = 70
     crossing = 500
     edge = None
+    starts = []
     for number, offsets in enumerate(groups):
+        starts.append(cursor)
         for position, offset in enumerate(offsets):
             arrival = cursor + offset
             if not (number == same_crossing and position == 1):
@@ -477,6 +479,14 @@ def build_spacing(lanes):
     expect(events["drop_queue"] >= 5, "spacing: too few queue drops")
     expect(events["drop_busy"] >= 1 or not busy_drop_possible(lanes), "spacing: no busy drop")
     check_edge_hits(case, edge)
+
+    # with every tile free, the third seed of both triples is dropped for the queue
+    for number in (groups.index([0, 1, 2]), groups.index([0, 1, 4]), same_crossing):
+        arrivals = [starts[number] + offset for offset in groups[number]]
+        records = [r for r in case.seeds if r.arrival in arrivals]
+        outcome = [(r.wait, r.drop) for r in sorted(records, key=lambda r: r.arrival)]
+        expect(outcome == [(0, None), (3, None), (8 - groups[number][2], "queue")],
+               f"spacing: triple {groups[number]} gives {outcome}")
     return case
 
 
@@ -508,6 +518,11 @@ def check_edge_hits(case, edge):
 # Case sparse
 # ----------------------------------------------------------------------------
 
+STALE_GAP    = jizera.GAP_CYCLES
+STALE_HOLD   = 2000
+BEHIND_LIMIT = jizera.BEHIND_LIMIT
+
+
 def build_sparse(lanes):
     builder = CaseBuilder("sparse", lanes, 0x5704)
     rng = builder.rng
@@ -527,6 +542,38 @@ def build_sparse(lanes):
 
     def noise_at(cycle, station, crossing):
         builder.add_hit(cycle, station, builder.background(station, crossing))
+
+    def filler(station, crossing, road, words):
+        """Out-of-road words that fill both multilayers of a bucket to four."""
+        first, width = road
+        outside = [t for t in range(64) if not first <= t < first + width]
+        load = [0, 0]
+        for word in words:
+            load[jizera.decode_hit(word).ml] += 1
+        return [builder.hit_word(station, crossing, 4 * ml + rng.randrange(4), rng.choice(outside),
+                                 rng.randint(0, TUBE_RADIUS))
+                for ml in range(jizera.MULTILAYERS) for _ in range(jizera.SLOTS - load[ml])]
+
+    def full_bucket(crossing, first, last):
+        """A muon whose bucket is filled in every station, and its roads."""
+        words, roads = builder.muon(crossing, (3, 3, 3))
+        for station in range(3):
+            words[station] += filler(station, crossing, roads[station], words[station])
+            rng.shuffle(words[station])
+            builder.place(station, words[station], first, last)
+        return roads
+
+    # first hits after reset at crossing 3000, then 3064 in the same bucket
+    roads_3000 = full_bucket(3000, cursor, cursor + 16)
+    seed_at(cursor + 22, 3000, roads_3000)
+    checks.append(("first crossing after reset", 3000, cursor + 22,
+                   lambda r: all(len(hits) == 3 for hits in r.captured)))
+    cursor += 40
+    roads_3064 = muon_at(3064)
+    seed_at(cursor + 20, 3064, roads_3064)
+    checks.append(("crossing 3064 after 3000", 3064, cursor + 20,
+                   lambda r: all(len(hits) == 3 for hits in r.captured)))
+    cursor += 40
 
     # stale words of crossing 100 in bucket 36
     roads_100 = muon_at(100)
@@ -631,6 +678,77 @@ def build_sparse(lanes):
                        {hit[0] for hit in r.delivered[station]} == slots))
         cursor += 40
 
+    # newest crossing 2000, a long hold, then traffic behind it at 1000
+    full_bucket(1960, cursor, cursor + 12)
+    roads_2000 = muon_at(2000, first=cursor + 14, last=cursor + 26)
+    seed_at(cursor + 32, 2000, roads_2000)
+    checks.append(("crossing 2000 before the hold", 2000, cursor + 32, lambda r: not r.fit.nofit))
+    builder.hold(cursor + 40, STALE_HOLD)
+    roads_1000 = muon_at(1000, first=cursor + 41, last=cursor + 53)
+    seed_at(cursor + 60, 1000, roads_1000)
+    checks.append(("crossing 1000 after the hold", 1000, cursor + 60,
+                   lambda r: all(len(hits) == 3 for hits in r.captured)))
+    cursor += 100
+
+    # newest crossing 2000, a long hold, then crossing 1990 again
+    words_1990, roads_1990 = builder.muon(1990, (3, 3, 3))
+    for station in range(3):
+        first, width = roads_1990[station]
+        early = [builder.hit_word(station, 1990, 4 * ml + layer, first + rng.randrange(width),
+                                  rng.randint(0, TUBE_RADIUS))
+                 for ml in range(jizera.MULTILAYERS) for layer in range(jizera.SLOTS)]
+        builder.place(station, early, cursor, cursor + 10)
+    roads_2000 = muon_at(2000, first=cursor + 12, last=cursor + 24)
+    seed_at(cursor + 30, 2000, roads_2000)
+    builder.hold(cursor + 38, STALE_HOLD)
+    for station in range(3):
+        builder.place(station, words_1990[station], cursor + 39, cursor + 51)
+    seed_at(cursor + 58, 1990, roads_1990)
+    late_tubes = [sorted(jizera.decode_hit(word).tube for word in words) for words in words_1990]
+    checks.append(("crossing 1990 after the hold", 1990, cursor + 58,
+                   lambda r: [sorted(hit[1] for hit in hits) for hits in r.captured] == late_tubes))
+    cursor += 100
+
+    # gaps of 255 and 256 clk cycles, partly held, on every station
+    for crossing, held in ((2100, STALE_GAP - 1 - 100), (2200, STALE_GAP - 100)):
+        words, roads = builder.muon(crossing, (3, 3, 3))
+        for station in range(3):
+            builder.add_hit(cursor + 2 * station, station, words[station][0])
+            builder.add_hit(cursor + 2 * station + 1, station, words[station][1])
+            builder.add_hit(cursor + 2 * station + 101, station, words[station][2])
+        builder.hold(cursor + 50, held)
+        seed_at(cursor + 110, crossing, roads)
+        count = 3 if held < STALE_GAP - 100 else 1
+        checks.append((f"gap before crossing {crossing}", crossing, cursor + 110,
+                       lambda r, count=count: all(len(hits) == count for hits in r.captured)))
+        cursor += 130
+
+    # A clear across the orbit wrap to crossing 0 clears bucket 0 alone, so
+    # crossings 3510 (bucket 54) and 3521 (bucket 1) keep their words.
+    roads_behind = {crossing: muon_at(crossing, first=cursor + 13 * index, last=cursor + 13 * index + 12)
+                    for index, crossing in enumerate((3510, 3521))}
+    for station in range(3):
+        noise_at(cursor + 28 + station, station, 3563)
+        noise_at(cursor + 32 + station, station, 0)
+    for index, crossing in enumerate((3510, 3521)):
+        seed_at(cursor + 40 + 10 * index, crossing, roads_behind[crossing])
+        checks.append((f"crossing {crossing} after the wrap", crossing, cursor + 40 + 10 * index,
+                       lambda r: all(len(hits) == 3 for hits in r.captured)))
+    cursor += 80
+
+    # a hit 128 crossings behind the newest is late, one 129 behind clears
+    roads_2310 = muon_at(2310)
+    for station in range(3):
+        noise_at(cursor + 14 + station, station, 2310 - BEHIND_LIMIT)
+        noise_at(cursor + 30 + station, station, 2310 - BEHIND_LIMIT - 1)
+    seed_at(cursor + 24, 2310, roads_2310)
+    seed_at(cursor + 40, 2310, roads_2310)
+    checks.append(("crossing 2310 after a hit 128 behind", 2310, cursor + 24,
+                   lambda r: all(len(hits) == 3 for hits in r.captured)))
+    checks.append(("crossing 2310 after a hit 129 behind", 2310, cursor + 40,
+                   lambda r: not any(r.delivered)))
+    cursor += 60
+
     builder.entry(cursor)
     case = builder.build()
 
@@ -640,7 +758,8 @@ def build_sparse(lanes):
         expect(check(record), f"sparse: {label} fails, delivered {record.delivered}")
     events = case.block.events
     for name in ("stale_word_masked", "cleared_word_discarded", "late_word_cut_off",
-                 "clear_across_wrap", "late_hit", "clear_all", "clear_range"):
+                 "clear_across_wrap", "late_hit", "clear_all", "clear_range", "clear_stale",
+                 "clear_behind"):
         expect(events[name], f"sparse: no event {name}")
     expect(case.block.counters == dict.fromkeys(jizera.COUNTER_NAMES, 0), "sparse: counters")
     return case
@@ -713,6 +832,13 @@ def build_threehit(lanes):
             return [radius_word(station, crossing, layer, first + k) for k in range(2)], (first, 2)
         if kind == "steep":
             return [radius_word(1, crossing, layer, rng.choice(tubes)) for layer in (0, 1)], (first, width)
+        if kind == "single":
+            return [radius_word(station, crossing, rng.randrange(8), rng.choice(tubes))], (first, width)
+        if kind == "empty":
+            return [], (first, width)
+        if kind == "good":
+            layers = rng.sample(range(8), rng.choice((3, 4)))
+            return [radius_word(station, crossing, layer, rng.choice(tubes)) for layer in layers], (first, width)
         if kind == "crowded":
             layers = rng.sample(range(8), 6)
             words = [radius_word(station, crossing, layer, rng.choice(tubes)) for layer in layers]
@@ -741,6 +867,16 @@ def build_threehit(lanes):
             kinds[1] = "steep"
         plan.append(kinds)
 
+    # stations without a segment next to two good ones
+    directed = []
+    for kind in ("single", "same_layer", "empty"):
+        for station in (2, 0, 1):
+            kinds = ["good", "good", "good"]
+            kinds[station] = kind
+            directed.append(kinds)
+    directed.append(["empty", "empty", "empty"])
+    plan += directed
+
     for kinds in plan:
         crossing += rng.choice((1, 2, 3))
         roads = []
@@ -752,7 +888,8 @@ def build_threehit(lanes):
             for word in words:
                 load[jizera.decode_hit(word).ml] += 1
             layer = rng.randrange(8)
-            if kind != "crowded" and load[layer // 4] < jizera.SLOTS and rng.random() < 0.3:
+            if (kind not in ("crowded", "empty") and load[layer // 4] < jizera.SLOTS
+                    and rng.random() < 0.3):
                 words.append(radius_word(station, crossing, layer, rng.choice(outside)))
             if kind not in ("finding_a", "finding_b"):
                 rng.shuffle(words)
@@ -767,6 +904,12 @@ def build_threehit(lanes):
                and [hit[2] for hit in r.captured[0]] == list(FINDING_RADII)]
     expect(len(finding) >= 20, f"threehit: {len(finding)} finding-4 stations")
     expect(all(r.fit.stations[0].best == 3 for r in finding), "threehit: finding-4 choice")
+    for kinds, record in zip(directed, case.seeds[-len(directed):]):
+        segments = [kind == "good" for kind in kinds]
+        expect(record.drop is None and record.fit.nofit
+               and [station.segment for station in record.fit.stations] == segments,
+               f"threehit: stations {kinds} give segments "
+               f"{[station.segment for station in record.fit.stations]}")
     for name in ("tie", "nofit", "fit", "station_hits_0", "station_hits_1", "station_hits_4",
                  "station_without_segment", "capture_full", "word_out_of_road",
                  "radius_clamp_low", "radius_clamp_high", "radius_negative_truncation",
@@ -795,6 +938,12 @@ def build_reload(lanes, used_pt=None):
     arrivals = sorted(arrivals + [pivot + 4])
     boundary = min(a for a in arrivals if a >= reload_cycle)
 
+    # The reload is longer than the stale gap, so the first hit after it
+    # clears every bucket of its station. The boundary seed's hits all come
+    # before the reload, and later hits wait until its readout is over.
+    quiet_until = boundary + 5
+    arrivals = [a if a <= boundary else a + 2 * interval for a in arrivals]
+
     crossing = 700
     muons = []
     for arrival in arrivals:
@@ -807,8 +956,13 @@ def build_reload(lanes, used_pt=None):
             extra = add_reload_boundary(builder, crossing, roads, words, reload_cycle)
             boundary_seed = (crossing, arrival)
     for arrival, crossing, words, roads in muons:
+        first, last = arrival - 3 - 3 * interval, arrival - 3
+        if arrival == boundary:
+            last = reload_cycle - 1
+        elif arrival > boundary:
+            first = max(first, quiet_until)
         for station in range(3):
-            builder.place(station, words[station], arrival - 3 - 3 * interval, arrival - 3)
+            builder.place(station, words[station], first, last)
         builder.add_seed(arrival, builder.seed_word(crossing, roads))
 
     burst = [jizera.Line(), jizera.Line(reload=True), jizera.Line(), jizera.Line()]
@@ -966,7 +1120,7 @@ PRECISION_LAYER_Z = (
     (-8000, -7900, -7700, -2000, 2000, 2051, 7600, 8100),
     (0, 23, 832, 3000, 9000, 9310, 14000, 16300),
 )
-PRECISION_RATIO   = 0xA6D3
+PRECISION_RATIO   = 0xA8D3                   # Booth digit 5 of the ratio is -2
 PRECISION_SEEDS   = 200
 PRECISION_ENTRIES = 30
 PRECISION_FAULTS  = (                        # fault of the fit arithmetic per tile
@@ -975,8 +1129,10 @@ PRECISION_FAULTS  = (                        # fault of the fit arithmetic per t
     ("triple_spread_bit0", None),
     ("divider_triple_bit20", None),
 )
+TRIPLE_FAULTS  = (("triple_spread_bit0", None), ("triple_running_bit0", None))
 SAGITTA_DIGITS = tuple(("sagitta_digit", (operand, digit))
                        for operand in ("ratio", "difference") for digit in range(9))
+SAGITTA_DIGITS += (("sagitta_digit_lost", ("ratio", 5)),) * 2
 
 
 def booth_digits(value, group, width):
@@ -991,22 +1147,41 @@ def booth_digits(value, group, width):
     return digits
 
 
-def spread_product(a, x, combination, fault):
+def running_triple(centered):
+    """3 A as the station sums build it when bit 0 is inverted in the running
+    sum after the first half of each place's 3 z'**2, empty places included.
+
+    The squarer hands over z'**2 as a carry-save pair whose sum word has bit
+    0 equal to z'[0] ^ z'[1], so that bit decides the sign of the error."""
+    total = 0
+    for place in range(jizera.KEPT_HITS):
+        value = centered[place] if place < len(centered) else 0
+        low = (value ^ value >> 1) & 1
+        total += 3 * value * value + (1 if (total ^ low) & 1 == 0 else -1)
+    return total
+
+
+def spread_product(a, x, combination, fault, triple=None):
     name, _ = fault
     if name == "spread_bit11_odd" and combination & 1:
         return (a ^ 1 << 11) * x
-    if name == "triple_spread_bit0":
+    if name in ("triple_spread_bit0", "triple_running_bit0"):
+        if name == "triple_spread_bit0":
+            triple = 3 * a ^ 1
         total = 0
         for position, digit in enumerate(booth_digits(x, 3, 30)):
-            term = (3 * a ^ 1) * (digit // 3) if abs(digit) == 3 else digit * a
+            term = triple * (digit // 3) if abs(digit) == 3 else digit * a
             total += term << (3 * position)
         return total
     return a * x
 
 
-def slope_quotient(numerator, a, fault):
+def slope_quotient(numerator, a, fault, triple=None):
     """Radix-4 restoring division of |numerator| by A, with the sign of the numerator."""
-    triple = 3 * a | 1 << 20 if fault[0] == "divider_triple_bit20" else 3 * a
+    if fault[0] == "divider_triple_bit20":
+        triple = 3 * a | 1 << 20
+    elif fault[0] != "triple_running_bit0":
+        triple = 3 * a
     multiples = (a, 2 * a, triple)
     magnitude = abs(numerator)
     quotient = remainder = 0
@@ -1021,12 +1196,15 @@ def slope_quotient(numerator, a, fault):
 
 def sagitta_product(difference, ratio, fault):
     name, parameter = fault
-    if name != "sagitta_digit" or parameter is None:
+    if name not in ("sagitta_digit", "sagitta_digit_lost") or parameter is None:
         return difference * ratio
     operand, faulty = parameter
     recoded, other = (ratio, difference) if operand == "ratio" else (difference, ratio)
     digits = booth_digits(recoded, 2, 18)
-    digits[faulty] += 1
+    if name == "sagitta_digit_lost":
+        digits[faulty] = 0
+    else:
+        digits[faulty] += 1
     return sum(digit * other << (2 * position) for position, digit in enumerate(digits))
 
 
@@ -1036,6 +1214,7 @@ def fault_station(z, yt, r, fault, with_slope):
     sum_z = jizera.wrap_signed(sum(z), 18)
     centered = [jizera.wrap_signed(n * zi - sum_z, 17) for zi in z]
     a = jizera.wrap_unsigned(sum(zc * zc for zc in centered), 32)
+    triple = running_triple(centered)
     offsets = [jizera.wrap_signed(yi - yt[0], 14) for yi in yt]
     best = None
     for combination in range(jizera.COMBINATIONS):
@@ -1045,11 +1224,11 @@ def fault_station(z, yt, r, fault, with_slope):
         sum_uu = jizera.wrap_unsigned(sum(ui * ui for ui in u), 27)
         x = jizera.wrap_unsigned(n * sum_uu - sum_u * sum_u, 29)
         b = jizera.wrap_signed(sum(zc * ui for zc, ui in zip(centered, u)), 31)
-        key = jizera.wrap_unsigned(spread_product(a, x, combination, fault) - n * b * b, 61)
+        key = jizera.wrap_unsigned(spread_product(a, x, combination, fault, triple) - n * b * b, 61)
         if best is None or key < best[0]:
             best = (key, sum_u, b)
     _, sum_u, b = best
-    slope = jizera.sat16(slope_quotient(n * b * 4096, a, fault)) if with_slope else 0
+    slope = jizera.sat16(slope_quotient(n * b * 4096, a, fault, triple)) if with_slope else 0
     return slope, jizera.wrap_signed(yt[0] + jizera.trunc_div(sum_u, n), 17)
 
 
@@ -1149,6 +1328,8 @@ def build_precision(lanes):
         fault = PRECISION_FAULTS[k % jizera.TILES]
         if fault[0] == "sagitta_digit":
             fault = SAGITTA_DIGITS[k // jizera.TILES % len(SAGITTA_DIGITS)]
+        elif fault[0] == "triple_spread_bit0":
+            fault = TRIPLE_FAULTS[k // jizera.TILES % len(TRIPLE_FAULTS)]
         while True:
             candidate = precision_candidate(builder)
             if candidate and precision_sensitive(builder, candidate[1], candidate[2], fault):

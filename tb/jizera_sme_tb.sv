@@ -20,6 +20,7 @@ module jizera_sme_tb;
   localparam int    MISMATCH_LIMIT  = 32;
   localparam int    RESULT_MARGIN   = 16;
   localparam int    RESET_CYCLES    = 12;
+  localparam int    SATURATE_CYCLES = 16390;
   localparam real   CFG_PERIOD_NS   = 25.0;
   localparam real   CFG_PHASE_NS    = 3.37;
   localparam real   DRIVE_DELAY_NS  = 1.0;
@@ -167,6 +168,9 @@ module jizera_sme_tb;
   int           current_line    = -1;
 
   logic [63:0]  expected_results [RESULT_DEPTH];
+  logic [63:0]  alternate_results [RESULT_DEPTH];
+  bit           alternate_valid  [RESULT_DEPTH];
+  int           alternates_seen  = 0;
   int           expected_count   = 0;
   int           results_seen     = 0;
   int           dropped_results  = 0;
@@ -190,6 +194,11 @@ module jizera_sme_tb;
     end
 
     expected = expected_results[results_seen];
+    if (alternate_valid[results_seen] && expected !== {stamp, word} &&
+        alternate_results[results_seen] === {stamp, word}) begin
+      alternates_seen++;
+      expected = alternate_results[results_seen];
+    end
     if ($isunknown(word) || expected !== {stamp, word})
       mismatch($sformatf("result %0d is stamp %0d word %08h, expected stamp %0d word %08h, %s",
                          results_seen, stamp, word, expected[63:32], expected[31:0], place));
@@ -497,8 +506,10 @@ module jizera_sme_tb;
     load_file({CASE_DIR, name, ".exp"}, 16, expected_count);
     if (expected_count > RESULT_DEPTH)
       fail($sformatf("%s.exp holds more than %0d results", name, RESULT_DEPTH));
-    for (int i = 0; i < expected_count; i++)
+    for (int i = 0; i < expected_count; i++) begin
       expected_results[i] = file_lines[i][63:0];
+      alternate_valid[i]  = 1'b0;
+    end
 
     // counters
     load_file({CASE_DIR, name, ".cnt"}, 4, count);
@@ -753,6 +764,7 @@ module jizera_sme_tb;
 
   task automatic push_expected(input int unsigned stamp, input logic [31:0] word);
     expected_results[expected_count] = {stamp + expected_latency, word};
+    alternate_valid[expected_count]  = 1'b0;
     expected_count++;
   endtask
 
@@ -919,6 +931,28 @@ module jizera_sme_tb;
     write_expect(ADDR_HELD_INPUTS,  32'h0000_0000, REASON_NONE);
     write_expect(ADDR_HIT_OVERFLOW, 32'h1234_5678, REASON_NONE);
     write_expect(ADDR_HIT_INVALID,  32'h0000_0001, REASON_NONE);
+    check_counters(zeros);
+
+    // HELD_INPUTS saturates rather than wraps
+    drive_idle(1'b1);
+    next_cycle();
+    for (int i = 0; i < SATURATE_CYCLES; i++) begin
+      hit0_valid = 1'b1;
+      hit0_data  = hit_word(400, 0, 0, 0);
+      hit1_valid = 1'b1;
+      hit1_data  = hit_word(400, 1, 0, 0);
+      hit2_valid = 1'b1;
+      hit2_data  = hit_word(400, 0, 1, 0);
+      seed_valid = 1'b1;
+      seed_data  = seed_word(400);
+      next_cycle();
+    end
+    drive_idle(1'b1);
+    next_cycle();
+    drive_idle(1'b0);
+    repeat (2) next_cycle();
+    read_expect(ADDR_HELD_INPUTS, 32'h0000_FFFF, $sformatf("HELD_INPUTS after %0d held inputs", 4 * SATURATE_CYCLES));
+    write_expect(ADDR_HELD_INPUTS, 32'h0000_0000, REASON_NONE);
     check_counters(zeros);
     read_expect(ADDR_ERROR, 32'h0, "ERROR at the end");
   endtask
@@ -1149,6 +1183,177 @@ module jizera_sme_tb;
     end
   endtask
 
+  // --------------------------------------------------------------------------
+  // Requests raised while rst_n is asserted
+  // --------------------------------------------------------------------------
+
+  // Nothing is carried out before the reset, so no acknowledge may come
+  // under it, and status and effect are those of an access made after it.
+  task automatic request_in_reset(input int delay, input int reset_cycles, input logic write,
+                                  input logic [15:0] address, input logic [31:0] data,
+                                  input logic [31:0] expected);
+    logic [31:0] response;
+    bit          saved;
+
+    saved    = sweeping;
+    sweeping = 1'b0;
+    cfg_align();
+    rst_n = 1'b0;
+    repeat (delay) cfg_cycle();
+    reg_request(write, address, data);
+    repeat (reset_cycles) @(posedge clk);
+    #(DRIVE_DELAY_NS);
+    rst_n = 1'b1;
+    reg_complete(ACK_TIMEOUT, response);
+    sweeping = saved;
+    if (response !== expected)
+      mismatch($sformatf("%s 0x%04h raised %0d cfg_clk cycles into rst_n of %0d clk cycles returned 0x%08h, expected 0x%08h",
+                         access_name(write), address, delay, reset_cycles, response, expected));
+  endtask
+
+  task automatic requests_in_reset();
+    logic [31:0] value;
+
+    for (int delay = 0; delay < 4; delay++) begin
+      value = 32'h0000_0060 + 32'(delay);
+      request_in_reset(delay, (delay % 2 == 0) ? 2 : 3 * RESET_CYCLES, 1'b1, ADDR_PT_CONFIG, value,
+                       status_word(ADDR_PT_CONFIG, REASON_NONE));
+      read_expect(ADDR_PT_CONFIG, value, "PT_CONFIG written by a request raised under rst_n");
+    end
+    request_in_reset(1, RESET_CYCLES, 1'b0, ADDR_ID, 32'h0, ID_VALUE);
+    request_in_reset(2, 2, 1'b1, 16'h0FFE, 32'h0, status_word(16'h0FFE, REASON_UNKNOWN));
+    read_expect(ADDR_PT_CONFIG, 32'h0, "PT_CONFIG after the refused write raised under rst_n");
+    read_expect(ADDR_ERROR, status_word(16'h0FFE, REASON_UNKNOWN), "ERROR after a refusal raised under rst_n");
+    write_expect(ADDR_ERROR, 32'h0000_0001, REASON_NONE);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Table writes cut by rst_n
+  // --------------------------------------------------------------------------
+
+  // The short case's pT codes carry their table index in bits 7:0, so each
+  // result shows which entry it read. The table image below follows every
+  // write whose status says that it was carried out. A write refused after
+  // the reset may still have been carried out before it, so its entry may
+  // hold either value.
+  logic [15:0] pt_image     [256];
+  logic [15:0] pt_alternate [256];
+  bit          pt_either    [256];
+  int          pt_indices[$];
+
+  task automatic pt_image_from_case();
+    logic [31:0] word;
+    bit          used [256];
+
+    foreach (cfg_writes[i])
+      if (cfg_writes[i][47:32] >= ADDR_PT_TABLE && cfg_writes[i][47:32] < ADDR_PT_TABLE + 16'h100)
+        pt_image[cfg_writes[i][39:32]] = cfg_writes[i][15:0];
+    pt_indices.delete();
+    for (int i = 0; i < expected_count; i++) begin
+      word = expected_results[i][31:0];
+      if (word[19] || word[18])
+        continue;
+      if (pt_image[word[7:0]] !== word[15:0])
+        fail($sformatf("%s result %0d has pT code 0x%04h, not entry %0d", case_name, i, word[15:0], word[7:0]));
+      if (!used[word[7:0]])
+        pt_indices.push_back(int'(word[7:0]));
+      used[word[7:0]] = 1'b1;
+    end
+    if (pt_indices.size() < 4)
+      fail($sformatf("%s results read only %0d pT entries", case_name, pt_indices.size()));
+  endtask
+
+  // A PT_TABLE write is raised under hold, and rst_n is asserted at every
+  // cfg_clk cycle of it, or before it is raised (point -1). With the hold
+  // kept, the write must be carried out. With the hold dropped at the
+  // reset, it is either carried out before the reset and acknowledged, or
+  // refused after it, and then its entry holds the old or the new value.
+  task automatic table_reset_sweep(input int reset_cycles, input bit keep_hold, input logic [15:0] flip);
+    logic [15:0] address;
+    logic [31:0] value;
+    logic [31:0] response;
+    int          index;
+    int unsigned under;
+    int          points;
+
+    points = ack_latency + 2;
+    if (points + 2 > pt_indices.size())
+      points = pt_indices.size() - 2;
+    foreach (pt_either[i])
+      pt_either[i] = 1'b0;
+    for (int point = -1; point <= points; point++) begin
+      index   = pt_indices[(point + 1) % pt_indices.size()];
+      address = ADDR_PT_TABLE + 16'(index);
+      value   = {16'h0, pt_image[index] ^ flip};
+      drive_idle(1'b1);
+      repeat (2) next_cycle();
+      under = acks_under_reset;
+
+      if (point < 0) begin
+        cfg_align();
+        rst_n = 1'b0;
+        run_hold = keep_hold;
+        cfg_cycle();
+        reg_request(1'b1, address, value);
+      end else begin
+        reg_request(1'b1, address, value);
+        repeat (point) cfg_cycle();
+        #(2 * DRIVE_DELAY_NS);
+        rst_n = 1'b0;
+        run_hold = keep_hold;
+      end
+      repeat (reset_cycles) @(posedge clk);
+      #(DRIVE_DELAY_NS);
+      rst_n = 1'b1;
+      reg_complete(ACK_TIMEOUT, response);
+      next_cycle();
+      drive_idle(1'b0);
+
+      if (point < 0 && acks_under_reset != under)
+        mismatch($sformatf("table write raised under rst_n was acknowledged under it, entry %0d", index));
+      if (response === status_word(address, REASON_NONE)) begin
+        pt_image[index] = value[15:0];
+      end else if (!keep_hold && response === status_word(address, REASON_UNHELD)) begin
+        pt_alternate[index] = value[15:0];
+        pt_either[index]    = 1'b1;
+        write_expect(ADDR_ERROR, 32'h0000_0001, REASON_NONE);
+      end else begin
+        mismatch($sformatf("table write to entry %0d with rst_n for %0d clk cycles at point %0d, hold %0s: status 0x%08h",
+                           index, reset_cycles, point, keep_hold ? "kept" : "dropped", response));
+      end
+      $display("rst_n for %0d clk cycles at point %0d of a write to pT entry %0d, hold %0s: status 0x%08h",
+               reset_cycles, point, index, keep_hold ? "kept" : "dropped", response);
+    end
+  endtask
+
+  // The short case reruns on the registers alone, so its results read the
+  // entries as the cut writes left them.
+  task automatic table_reset_check();
+    logic [31:0] word;
+
+    load_case("short");
+    for (int i = 0; i < expected_count; i++) begin
+      word = expected_results[i][31:0];
+      if (word[19] || word[18])
+        continue;
+      expected_results[i][15:0] = pt_image[word[7:0]];
+      alternate_results[i]       = {expected_results[i][63:16], pt_alternate[word[7:0]]};
+      alternate_valid[i]         = pt_either[word[7:0]];
+    end
+    alternates_seen = 0;
+    configure(1'b0);
+    start_stimulus();
+    run_lines(0, stim_count);
+    finish_stimulus();
+    check_counters(counts_expected);
+    check_quiet();
+    if (alternates_seen > 0)
+      $display("%0d results read an entry whose write was refused after rst_n but carried out before it",
+               alternates_seen);
+    foreach (pt_either[i])
+      pt_either[i] = 1'b0;
+  endtask
+
   task automatic test_reset_sweep();
     read_expect(ADDR_ID, ID_VALUE, "ID");
     $display("reg_ack after %0d cfg_clk cycles", ack_latency);
@@ -1158,6 +1363,19 @@ module jizera_sme_tb;
     sweeping = 1'b0;
     write_expect(ADDR_PT_CONFIG, 32'h0, REASON_NONE);
     read_expect(ADDR_ERROR, 32'h0, "ERROR after the sweep");
+
+    requests_in_reset();
+
+    // table writes with the hold kept, then dropped
+    load_case("short");
+    configure(1'b1);
+    pt_image_from_case();
+    for (int sweep = 0; sweep < 4; sweep++) begin
+      sweeping = 1'b1;
+      table_reset_sweep((sweep % 2 == 0) ? 2 : RESET_CYCLES, sweep < 2, 16'h5A00 + 16'(sweep) * 16'h2100);
+      sweeping = 1'b0;
+      table_reset_check();
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1189,6 +1407,15 @@ module jizera_sme_tb;
       if (cfg_writes[i][47:32] == ADDR_SAGITTA_RATIO)
         ratio = {16'h0, cfg_writes[i][15:0]};
     return ratio;
+  endfunction
+
+  function automatic logic [31:0] configured_pt_config();
+    logic [31:0] value = 32'h0;
+
+    foreach (cfg_writes[i])
+      if (cfg_writes[i][47:32] == ADDR_PT_CONFIG)
+        value = {24'h0, cfg_writes[i][7:0]};
+    return value;
   endfunction
 
   task automatic cfg_reset_sequence(input int delay);
@@ -1280,6 +1507,26 @@ module jizera_sme_tb;
         fail($sformatf("write to 0x%04h acknowledged before cfg_rst_n but not in ERROR", address));
       write_expect(ADDR_ERROR, 32'h0000_0001, REASON_NONE);
     end
+
+    // A request that is high at the second cfg_clk edge after cfg_rst_n
+    // rises and low at the third is ignored, because the port takes its
+    // inputs again only from the third edge.
+    cfg_rst_n = 1'b0;
+    reg_req   = 1'b0;
+    repeat (3) cfg_cycle();
+    cfg_rst_n = 1'b1;
+    cfg_cycle();
+    rises     = ack_rises;
+    reg_write = 1'b1;
+    reg_addr  = ADDR_PT_CONFIG;
+    reg_wdata = configured_pt_config() ^ 32'h0000_0033;
+    reg_req   = 1'b1;
+    cfg_cycle();
+    reg_req   = 1'b0;
+    repeat (4 * ack_latency) cfg_cycle();
+    if (ack_rises != rises)
+      fail("request before the third cfg_clk edge after cfg_rst_n was acknowledged");
+    read_expect(ADDR_PT_CONFIG, configured_pt_config(), "PT_CONFIG after a request before the third cfg_clk edge");
   endtask
 
   task automatic test_reset_cfg();
