@@ -35,7 +35,7 @@ tile_steps() {
 }
 
 top_steps() {
-  step bench        signoff run signoff/jizera_sme.toml -j 4 --only lock,design,bench,mutants --out build/ci/bench
+  step bench        signoff run signoff/jizera_sme.toml -j 4 --only lock,design,bench,mutants,coverage --out build/ci/bench
   step top_synth    make top-synth
   step top_early    signoff run signoff/jizera_sme.toml -j 4 --early build/jizera_sme/synth.v --out build/ci/top_early
   step model        python3 -m pytest -q model
