@@ -286,10 +286,9 @@ The findings are listed in the following table.
      - A hit more than 128 crossings behind the newest crossing clears every
        bucket of its station and becomes the newest, so one corrupt
        crossing costs two clears (Specification, section 2.2).
-     - Model tests ``test_hit_far_behind_clears_and_becomes_newest`` and
-       ``test_corrupt_crossing_far_ahead_costs_two_clears``. Not yet a
-       bench case, so the RTL of this rule is checked only by the bench
-       runs that pass through it unchanged.
+     - Bench run ``test=sparse``: hits 128 and 129 crossings behind the
+       newest. Model tests ``test_hit_far_behind_clears_and_becomes_newest``
+       and ``test_corrupt_crossing_far_ahead_costs_two_clears``.
    * - 22
      - minor
      - The latency table and the text of the specification split the
