@@ -230,9 +230,9 @@ The findings are listed in the following table.
      - The interface now states that a hit in a held cycle is ignored, so
        it neither restarts the gap nor is stale (Interface, section 4.2).
        The RTL counts only hits in un-held cycles.
-     - Bench run ``test=reload``, whose reload hold makes every station
-       stale. A long hold with hits in every held cycle is not yet a bench
-       case.
+     - Bench run ``test=sparse``: a hold of 600 cycles with a hit on every
+       station in every held cycle, crossings just behind the newest, and
+       traffic resuming 100 crossings behind it. Bench run ``test=reload``.
    * - 17
      - moderate
      - Seeds in un-held cycles 0, 3, 4 and 5: the seed at 4 is dropped and

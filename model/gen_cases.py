@@ -520,6 +520,7 @@ def check_edge_hits(case, edge):
 
 STALE_GAP    = jizera.GAP_CYCLES
 STALE_HOLD   = 2000
+TRAFFIC_HOLD = 600
 BEHIND_LIMIT = jizera.BEHIND_LIMIT
 
 
@@ -749,6 +750,30 @@ def build_sparse(lanes):
                    lambda r: not any(r.delivered)))
     cursor += 60
 
+    # newest crossing 2402, a hold with hits on every line, then 2302
+    roads_2400 = muon_at(2400)
+    for station in range(3):
+        noise_at(cursor + 14 + station, station, 2402)
+    seed_at(cursor + 24, 2400, roads_2400)
+    checks.append(("crossing 2400 before the held traffic", 2400, cursor + 24,
+                   lambda r: all(len(hits) == 3 for hits in r.captured)))
+
+    # The held hits are late against 2402, and so is 2302. Only a stale first
+    # hit after the hold clears bucket 32 of crossing 2400.
+    held_lines = [jizera.Line(hit_valid=(True, True, True),
+                              hit_data=tuple(builder.background(station, 2402 - rng.randint(1, BEHIND_LIMIT))
+                                             for station in range(3)))
+                  for _ in range(TRAFFIC_HOLD)]
+    builder.hold(cursor + 30, TRAFFIC_HOLD, held_lines)
+    roads_2302 = muon_at(2302, first=cursor + 31, last=cursor + 43)
+    seed_at(cursor + 50, 2302, roads_2302)
+    seed_at(cursor + 56, 2400, roads_2400)
+    checks.append(("crossing 2302 after the held traffic", 2302, cursor + 50,
+                   lambda r: all(len(hits) == 3 for hits in r.captured)))
+    checks.append(("crossing 2400 after the held traffic", 2400, cursor + 56,
+                   lambda r: not any(r.delivered) and r.fit.nofit))
+    cursor += 80
+
     builder.entry(cursor)
     case = builder.build()
 
@@ -761,7 +786,9 @@ def build_sparse(lanes):
                  "clear_across_wrap", "late_hit", "clear_all", "clear_range", "clear_stale",
                  "clear_behind"):
         expect(events[name], f"sparse: no event {name}")
-    expect(case.block.counters == dict.fromkeys(jizera.COUNTER_NAMES, 0), "sparse: counters")
+    counters = dict.fromkeys(jizera.COUNTER_NAMES, 0)
+    counters["HELD_INPUTS"] = 3 * TRAFFIC_HOLD
+    expect(case.block.counters == counters, f"sparse: counters {case.block.counters}")
     return case
 
 
