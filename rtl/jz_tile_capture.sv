@@ -121,8 +121,10 @@ module jz_tile_capture
     logic [CENTERED_WIDTH-1:0] sum_z;
     logic [CENTERED_WIDTH-1:0] z_first;
     logic [CENTERED_WIDTH-1:0] z_second;
-    logic [CENTERED_WIDTH-1:0] z_both;
-    logic [CENTERED_WIDTH-1:0] z_kept;
+    logic [CENTERED_WIDTH-1:0] sum_base;
+    logic [CENTERED_WIDTH-1:0] sum_first;
+    logic [CENTERED_WIDTH-1:0] sum_second;
+    logic [CENTERED_WIDTH-1:0] sum_both;
     logic [ENTRY_WIDTH-1:0]    entry_first;
     logic [ENTRY_WIDTH-1:0]    entry_second;
     logic [1:0]                layer_first;
@@ -140,13 +142,12 @@ module jz_tile_capture
     assign z_first  = CENTERED_WIDTH'(signed'(layer_z[(LAYERS*station+int'(layer_first))*POSITION_WIDTH +: POSITION_WIDTH]));
     assign z_second = CENTERED_WIDTH'(signed'(layer_z[(LAYERS*station+4+int'(layer_second))*POSITION_WIDTH +: POSITION_WIDTH]));
 
-    // Both multilayers' z are summed while the road is matched, so only one
-    // adder follows the keep decision.
-    assign z_both = z_first + z_second;
-    assign z_kept = keep_first && keep_second ? z_both
-                  : keep_first                ? z_first
-                  : keep_second               ? z_second
-                  :                             '0;
+    // Every sum that the keep decision can choose is formed while the road
+    // is matched, so the decision only selects among them.
+    assign sum_base   = fresh ? '0 : sum_z;
+    assign sum_first  = sum_base + z_first;
+    assign sum_second = sum_base + z_second;
+    assign sum_both   = sum_base + z_first + z_second;
 
     assign base        = fresh ? '0 : count;
     assign second      = base + COUNT_WIDTH'(in_road[2*station]);
@@ -159,7 +160,10 @@ module jz_tile_capture
         sum_z <= '0;
       end else begin
         count <= base + COUNT_WIDTH'(keep_first) + COUNT_WIDTH'(keep_second);
-        sum_z <= (fresh ? '0 : sum_z) + z_kept;
+        sum_z <= keep_first && keep_second ? sum_both
+               : keep_first                ? sum_first
+               : keep_second               ? sum_second
+               :                             sum_base;
       end
     end
 

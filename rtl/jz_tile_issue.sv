@@ -115,9 +115,20 @@ module jz_tile_issue
     return {hits == 3'd4, hits == 3'd3};
   endfunction
 
+  // Each group of terms reads its set through its own copy of the sums set
+  // register: the sum terms, B and the wraps, the radii, and every hit's
+  // swing terms. One register drove all 318 select bits of a lane through a
+  // long buffer chain.
+  localparam int SET_SUMS     = 0;
+  localparam int SET_MOMENT   = 1;
+  localparam int SET_RADIUS   = 2;
+  localparam int SET_SWING_UU = 3;
+  localparam int SET_SWING_B  = 2 + KEPT_HITS;
+  localparam int SET_COPIES   = 2 + 2 * KEPT_HITS;
+  localparam int SET_BITS     = $clog2(STATION_SETS);
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [5:0]              sums_slot;
-    logic [1:0]              sums_set;
     logic [1:0]              square_set;
     logic [A_WIDTH-1:0]      spread_q;
     logic [TRIPLE_WIDTH-1:0] spread_triple_q;
@@ -126,6 +137,9 @@ module jz_tile_issue
     logic [4:0]              next_cycle;
     logic [1:0]              next_first;
     logic [5:0]              next_slot;
+    logic [1:0]              next_set;
+
+    (* keep *) logic [SET_BITS-1:0] sums_set [SET_COPIES];
 
     assign sums_slot   = 6'(stage_cycle[0] * LANES + lane);
 
@@ -136,14 +150,20 @@ module jz_tile_issue
     assign next_cycle = start ? '0 : stage_valid[0] ? stage_cycle[0] + 5'd1 : stage_cycle[0];
     assign next_first = start ? start_set : stage_set[0];
     assign next_slot  = 6'(next_cycle * LANES + lane);
+    assign next_set   = station_set(next_first, next_slot[5:4]);
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
-        sums_set <= '0;
+        for (int copy = 0; copy < SET_COPIES; copy++) begin
+          sums_set[copy] <= '0;
+        end
       end else begin
-        sums_set <= station_set(next_first, next_slot[5:4]);
+        for (int copy = 0; copy < SET_COPIES; copy++) begin
+          sums_set[copy] <= SET_BITS'(next_set);
+        end
       end
     end
+
     // Set select and product operands
     // The lane's set follows its combination down the stages, and the
     // product operands are selected a stage ahead and registered, so no set
@@ -157,7 +177,7 @@ module jz_tile_issue
         spread_triple_q <= '0;
         product_scale_q <= '0;
       end else begin
-        square_set      <= sums_set;
+        square_set      <= 2'(sums_set[SET_SUMS]);
         spread_q        <= station_spread[square_set*A_WIDTH +: A_WIDTH];
         spread_triple_q <= station_spread_triple[square_set*TRIPLE_WIDTH +: TRIPLE_WIDTH];
         product_scale_q <= scale_of(station_hits[square_set*COUNT_WIDTH +: COUNT_WIDTH]);
@@ -166,18 +186,26 @@ module jz_tile_issue
 
     assign combination[lane*KEPT_HITS +: KEPT_HITS] = sums_slot[3:0];
 
-    assign base_sum_u[lane*SUM_U_WIDTH +: SUM_U_WIDTH]       = station_sum_u[sums_set*SUM_U_WIDTH +: SUM_U_WIDTH];
-    assign base_sum_uu[lane*SUM_UU_WIDTH +: SUM_UU_WIDTH]    = station_sum_uu[sums_set*SUM_UU_WIDTH +: SUM_UU_WIDTH];
-    assign base_b[lane*B_WIDTH +: B_WIDTH]                   = station_b[sums_set*B_WIDTH +: B_WIDTH];
-    assign radius[lane*RADII_WIDTH +: RADII_WIDTH]           = station_radius[sums_set*RADII_WIDTH +: RADII_WIDTH];
-    assign wrap[lane*(KEPT_HITS-1) +: KEPT_HITS-1]           = station_wrap[sums_set*(KEPT_HITS-1) +: KEPT_HITS-1];
-    assign swing_uu[lane*UU_WIDTH +: UU_WIDTH]               = station_swing_uu[sums_set*UU_WIDTH +: UU_WIDTH];
-    assign swing_b[lane*MOMENT_WIDTH +: MOMENT_WIDTH]        = station_swing_b[sums_set*MOMENT_WIDTH +: MOMENT_WIDTH];
+    assign base_sum_u[lane*SUM_U_WIDTH +: SUM_U_WIDTH]    = station_sum_u[sums_set[SET_SUMS]*SUM_U_WIDTH +: SUM_U_WIDTH];
+    assign base_sum_uu[lane*SUM_UU_WIDTH +: SUM_UU_WIDTH] = station_sum_uu[sums_set[SET_SUMS]*SUM_UU_WIDTH +: SUM_UU_WIDTH];
+    assign base_b[lane*B_WIDTH +: B_WIDTH]                = station_b[sums_set[SET_MOMENT]*B_WIDTH +: B_WIDTH];
+    assign wrap[lane*(KEPT_HITS-1) +: KEPT_HITS-1]        = station_wrap[sums_set[SET_MOMENT]*(KEPT_HITS-1) +: KEPT_HITS-1];
+    assign radius[lane*RADII_WIDTH +: RADII_WIDTH]        = station_radius[sums_set[SET_RADIUS]*RADII_WIDTH +: RADII_WIDTH];
 
-    assign square_scale[lane*2 +: 2]                         = scale_of(station_hits[square_set*COUNT_WIDTH +: COUNT_WIDTH]);
-    assign spread[lane*A_WIDTH +: A_WIDTH]                   = spread_q;
-    assign spread_triple[lane*TRIPLE_WIDTH +: TRIPLE_WIDTH]  = spread_triple_q;
-    assign product_scale[lane*2 +: 2]                        = product_scale_q;
+    for (genvar hit = 1; hit < KEPT_HITS; hit++) begin : g_swing_uu
+      assign swing_uu[lane*UU_WIDTH+(hit-1)*SUM_UU_WIDTH +: SUM_UU_WIDTH]
+           = station_swing_uu[sums_set[SET_SWING_UU+hit-1]*UU_WIDTH+(hit-1)*SUM_UU_WIDTH +: SUM_UU_WIDTH];
+    end
+
+    for (genvar hit = 0; hit < KEPT_HITS; hit++) begin : g_swing_b
+      assign swing_b[lane*MOMENT_WIDTH+hit*B_WIDTH +: B_WIDTH]
+           = station_swing_b[sums_set[SET_SWING_B+hit]*MOMENT_WIDTH+hit*B_WIDTH +: B_WIDTH];
+    end
+
+    assign square_scale[lane*2 +: 2]                        = scale_of(station_hits[square_set*COUNT_WIDTH +: COUNT_WIDTH]);
+    assign spread[lane*A_WIDTH +: A_WIDTH]                  = spread_q;
+    assign spread_triple[lane*TRIPLE_WIDTH +: TRIPLE_WIDTH] = spread_triple_q;
+    assign product_scale[lane*2 +: 2]                       = product_scale_q;
   end
 
 endmodule

@@ -238,10 +238,17 @@ module jz_tile_lane
     .carry        (product_ax_carry)
   );
 
+  // n B**2 enters the key stage as its two scaled rows, selected here after
+  // the square's own add. Selecting them in the key stage put the scale's
+  // fan-out to 122 bits in series with the key adder.
+  logic [KEY_WIDTH-1:0] product_b_square;
+
+  assign product_b_square = product_b_sum + product_b_carry;
+
   logic [KEY_WIDTH-1:0]   key_ax_sum;
   logic [KEY_WIDTH-1:0]   key_ax_carry;
-  logic [KEY_WIDTH-1:0]   key_b_square;
-  logic [1:0]             key_scale;
+  logic [KEY_WIDTH-1:0]   key_b_major;
+  logic [KEY_WIDTH-1:0]   key_b_minor;
   logic [SUM_U_WIDTH-1:0] key_sum_u;
   logic [B_WIDTH-1:0]     key_b;
 
@@ -249,15 +256,15 @@ module jz_tile_lane
     if (!rst_n) begin
       key_ax_sum   <= '0;
       key_ax_carry <= '0;
-      key_b_square <= '0;
-      key_scale    <= '0;
+      key_b_major  <= '0;
+      key_b_minor  <= '0;
       key_sum_u    <= '0;
       key_b        <= '0;
     end else begin
       key_ax_sum   <= product_ax_sum;
       key_ax_carry <= product_ax_carry;
-      key_b_square <= product_b_sum + product_b_carry;
-      key_scale    <= product_scale;
+      key_b_major  <= product_scale[1] ? {product_b_square[KEY_WIDTH-3:0], 2'b00} : {product_b_square[KEY_WIDTH-2:0], 1'b0};
+      key_b_minor  <= product_scale[0] ? product_b_square : '0;
       key_sum_u    <= product_sum_u;
       key_b        <= product_b;
     end
@@ -268,22 +275,11 @@ module jz_tile_lane
   // --------------------------------------------------------------------------
 
   // K = A X - n B**2 = A X + ~(2 or 4 B**2) + ~(B**2 or 0) + 2
-  logic [KEY_WIDTH-1:0] b_major;
-  logic [KEY_WIDTH-1:0] b_minor;
-
-  assign b_major = key_scale[1] ? {key_b_square[KEY_WIDTH-3:0], 2'b00} : {key_b_square[KEY_WIDTH-2:0], 1'b0};
-  assign b_minor = key_scale[0] ? key_b_square : '0;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      key   <= '0;
-      sum_u <= '0;
-      b     <= '0;
-    end else begin
-      key   <= key_ax_sum + key_ax_carry + ~b_major + ~b_minor + KEY_WIDTH'(2);
-      sum_u <= key_sum_u;
-      b     <= key_b;
-    end
-  end
+  // The key leaves the lane unregistered. Its register stands in the select
+  // unit, so the wire between the two units is crossed in this stage and the
+  // compare stage stays local.
+  assign key   = key_ax_sum + key_ax_carry + ~key_b_major + ~key_b_minor + KEY_WIDTH'(2);
+  assign sum_u = key_sum_u;
+  assign b     = key_b;
 
 endmodule

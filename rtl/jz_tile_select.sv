@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // jz_tile_select.sv
-// Running minimum key per station
+// Best combination of each station
 // ----------------------------------------------------------------------------
 
 module jz_tile_select
@@ -11,7 +11,7 @@ module jz_tile_select
   input  logic                                   hold,
   input  logic                                   scan_en,
 
-  // compare stage slot and lane results
+  // compare stage slot, and the lane results of the key stage
   input  logic                                   compare_valid,
   input  logic [4:0]                             compare_cycle,
   input  logic [1:0]                             compare_set,
@@ -42,8 +42,43 @@ module jz_tile_select
   // cycle cover at most two stations; those of the lower station form the
   // low group. Ties go to the lower combination, which is the earlier cycle
   // or the lower lane.
+  //
+  // Only one running key is kept. A lane whose station began before its
+  // cycle belongs to the station of the previous cycle's last lane, so its
+  // key is always compared with that station's minimum. The register follows
+  // the last lane's station and is loaded by every win of it, which is
+  // certain in the cycle where a station begins.
 
   localparam int BEST_WIDTH = KEY_WIDTH + SUM_U_WIDTH + B_WIDTH;
+
+  logic gated_clk;
+
+  jz_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (!hold),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // --------------------------------------------------------------------------
+  // Lane result registers
+  // --------------------------------------------------------------------------
+
+  logic [LANES*KEY_WIDTH-1:0]   lane_key_q;
+  logic [LANES*SUM_U_WIDTH-1:0] lane_sum_u_q;
+  logic [LANES*B_WIDTH-1:0]     lane_b_q;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_key_q   <= '0;
+      lane_sum_u_q <= '0;
+      lane_b_q     <= '0;
+    end else begin
+      lane_key_q   <= key;
+      lane_sum_u_q <= sum_u;
+      lane_b_q     <= b;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Slots
@@ -60,35 +95,28 @@ module jz_tile_select
     assign slot              = 6'(compare_cycle * LANES + lane);
     assign tag[lane]         = slot[5:4];
     assign combination[lane] = slot[3:0];
-    assign lane_key[lane]    = key[lane*KEY_WIDTH +: KEY_WIDTH];
-    assign lane_best[lane]   = {key[lane*KEY_WIDTH +: KEY_WIDTH],
-                                sum_u[lane*SUM_U_WIDTH +: SUM_U_WIDTH],
-                                b[lane*B_WIDTH +: B_WIDTH]};
+    assign lane_key[lane]    = lane_key_q[lane*KEY_WIDTH +: KEY_WIDTH];
+    assign lane_best[lane]   = {lane_key_q[lane*KEY_WIDTH +: KEY_WIDTH],
+                                lane_sum_u_q[lane*SUM_U_WIDTH +: SUM_U_WIDTH],
+                                lane_b_q[lane*B_WIDTH +: B_WIDTH]};
   end
 
   // --------------------------------------------------------------------------
   // Comparisons
   // --------------------------------------------------------------------------
 
-  logic [KEY_WIDTH-1:0] minimum_key [STATIONS];
+  logic [KEY_WIDTH-1:0] minimum_key;
   logic [LANES-1:0]     win;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_compare
-    logic [STATIONS-1:0]  below_each;
-    logic                 fresh;
-    logic                 below;
-    logic [LANES-1:0]     beats;
+    logic             fresh;
+    logic             below;
+    logic [LANES-1:0] beats;
 
-    // The key is compared with every station's minimum at once, so the
-    // station tag only picks a result bit and stays off the wide compare.
-    for (genvar station = 0; station < STATIONS; station++) begin : g_below
-      assign below_each[station] = lane_key[lane] < minimum_key[station];
-    end
-
-    // The station's first combination is in this cycle, so its running
-    // minimum still belongs to the previous seed.
+    // The station's first combination is in this cycle, so the running
+    // minimum belongs to another station or seed.
     assign fresh = combination[lane] <= 4'(lane);
-    assign below = below_each[tag[lane]];
+    assign below = lane_key[lane] < minimum_key;
 
     for (genvar other = 0; other < LANES; other++) begin : g_other
       if (other < lane) begin : g_lower
@@ -111,6 +139,7 @@ module jz_tile_select
   logic [BEST_WIDTH-1:0] low_best;
   logic [BEST_WIDTH-1:0] high_best;
   logic [STATIONS-1:0]   load;
+  logic                  load_minimum;
 
   assign split = tag[LANES-1] != tag[0];
 
@@ -128,51 +157,72 @@ module jz_tile_select
   end
 
   always_comb begin
-    load = '0;
+    load         = '0;
+    load_minimum = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
       if (win[lane]) begin
         load[tag[lane]] = 1'b1;
+      end
+      if (win[lane] && tag[lane] == tag[LANES-1]) begin
+        load_minimum = 1'b1;
       end
     end
   end
 
   // --------------------------------------------------------------------------
-  // Running minima
+  // Running minimum
   // --------------------------------------------------------------------------
 
-  for (genvar station = 0; station < STATIONS; station++) begin : g_minimum
-    logic                   gated_clk;
+  logic minimum_clk;
+
+  jz_clock_gate u_minimum_gate (
+    .clk         (clk),
+    .enable      (!hold && load_minimum),
+    .test_enable (scan_en),
+    .gated_clk   (minimum_clk)
+  );
+
+  always_ff @(posedge minimum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      minimum_key <= '0;
+    end else begin
+      minimum_key <= split ? high_best[BEST_WIDTH-1 -: KEY_WIDTH] : low_best[BEST_WIDTH-1 -: KEY_WIDTH];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Best terms
+  // --------------------------------------------------------------------------
+
+  for (genvar station = 0; station < STATIONS; station++) begin : g_best
+    logic                   best_clk;
     logic                   high;
-    logic [KEY_WIDTH-1:0]   running_key;
     logic [SUM_U_WIDTH-1:0] running_sum_u;
 
     jz_clock_gate u_gate (
       .clk         (clk),
       .enable      (!hold && load[station]),
       .test_enable (scan_en),
-      .gated_clk   (gated_clk)
+      .gated_clk   (best_clk)
     );
 
     assign high = split && tag[LANES-1] == 2'(station);
 
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    always_ff @(posedge best_clk or negedge rst_n) begin
       if (!rst_n) begin
-        running_key   <= '0;
         running_sum_u <= '0;
       end else begin
-        running_key   <= high ? high_best[BEST_WIDTH-1 -: KEY_WIDTH] : low_best[BEST_WIDTH-1 -: KEY_WIDTH];
         running_sum_u <= high ? high_best[B_WIDTH +: SUM_U_WIDTH] : low_best[B_WIDTH +: SUM_U_WIDTH];
       end
     end
 
-    assign minimum_key[station]                           = running_key;
     assign best_sum_u[station*SUM_U_WIDTH +: SUM_U_WIDTH] = running_sum_u;
 
     // The outer station needs no slope, so its B is not kept.
     if (station < 2) begin : g_slope
       logic [B_WIDTH-1:0] running_b;
 
-      always_ff @(posedge gated_clk or negedge rst_n) begin
+      always_ff @(posedge best_clk or negedge rst_n) begin
         if (!rst_n) begin
           running_b <= '0;
         end else begin
@@ -188,7 +238,6 @@ module jz_tile_select
   // Station close
   // --------------------------------------------------------------------------
 
-  logic       gated_clk;
   logic       close_clk;
   logic       closing;
   logic [1:0] closing_station;
@@ -206,13 +255,6 @@ module jz_tile_select
   end
 
   assign closing_set = station_set(compare_set, closing_station);
-
-  jz_clock_gate u_gate (
-    .clk         (clk),
-    .enable      (!hold),
-    .test_enable (scan_en),
-    .gated_clk   (gated_clk)
-  );
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
