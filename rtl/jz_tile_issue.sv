@@ -108,17 +108,17 @@ module jz_tile_issue
   assign compare_set   = stage_set[DEPTH-1];
 
   // --------------------------------------------------------------------------
-  // Term set lookup per lane
+  // Sums set
   // --------------------------------------------------------------------------
 
-  function automatic logic [1:0] scale_of(logic [COUNT_WIDTH-1:0] hits);
-    return {hits == 3'd4, hits == 3'd3};
-  endfunction
-
-  // Each group of terms reads its set through its own copy of the sums set
+  // The set of the slot that enters the sums stage is found a cycle early
+  // from the counter's next value, so the wide term select is driven by a
+  // register. Each group of terms reads its set through its own copy of that
   // register: the sum terms, B and the wraps, the radii, and every hit's
-  // swing terms. One register drove all 318 select bits of a lane through a
-  // long buffer chain.
+  // swing terms. One register drove the 318 select bits through a buffer
+  // chain of 3.3 ns. When stations are issued in whole cycles, the lanes of
+  // a cycle share one station and so share these copies and the selects.
+  localparam int SET_LANES    = STATION_ALIGNED ? 1 : LANES;
   localparam int SET_SUMS     = 0;
   localparam int SET_MOMENT   = 1;
   localparam int SET_RADIUS   = 2;
@@ -127,57 +127,74 @@ module jz_tile_issue
   localparam int SET_COPIES   = 2 + 2 * KEPT_HITS;
   localparam int SET_BITS     = $clog2(STATION_SETS);
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [5:0]              sums_slot;
-    logic [1:0]              square_set;
-    logic [A_WIDTH-1:0]      spread_q;
-    logic [TRIPLE_WIDTH-1:0] spread_triple_q;
-    logic [1:0]              product_scale_q;
+  logic [SET_BITS-1:0] term_set [SET_LANES][SET_COPIES];
 
-    logic [4:0]              next_cycle;
-    logic [1:0]              next_first;
-    logic [5:0]              next_slot;
-    logic [1:0]              next_set;
+  for (genvar lane = 0; lane < SET_LANES; lane++) begin : g_sums_set
+    logic [4:0] next_cycle;
+    logic [1:0] next_first;
+    logic [5:0] next_slot;
+    logic [1:0] next_set;
 
-    (* keep *) logic [SET_BITS-1:0] sums_set [SET_COPIES];
-
-    assign sums_slot   = 6'(stage_cycle[0] * LANES + lane);
-
-    // Sums set
-    // The set of the slot that enters the sums stage is found a cycle early
-    // from the counter's next value, so the wide term select is driven by a
-    // register.
     assign next_cycle = start ? '0 : stage_valid[0] ? stage_cycle[0] + 5'd1 : stage_cycle[0];
     assign next_first = start ? start_set : stage_set[0];
     assign next_slot  = 6'(next_cycle * LANES + lane);
     assign next_set   = station_set(next_first, next_slot[5:4]);
 
-    always_ff @(posedge gated_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        for (int copy = 0; copy < SET_COPIES; copy++) begin
-          sums_set[copy] <= '0;
-        end
-      end else begin
-        for (int copy = 0; copy < SET_COPIES; copy++) begin
-          sums_set[copy] <= SET_BITS'(next_set);
+    // Synthesis would merge the copies, so each register process is kept.
+    for (genvar copy = 0; copy < SET_COPIES; copy++) begin : g_copy
+      logic [SET_BITS-1:0] set;
+
+      (* keep *)
+      always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          set <= '0;
+        end else begin
+          set <= SET_BITS'(next_set);
         end
       end
-    end
 
-    // Set select and product operands
+      assign term_set[lane][copy] = set;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Term set lookup per lane
+  // --------------------------------------------------------------------------
+
+  function automatic logic [1:0] scale_of(logic [COUNT_WIDTH-1:0] hits);
+    return {hits == 3'd4, hits == 3'd3};
+  endfunction
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    localparam int SOURCE = STATION_ALIGNED ? 0 : lane;
+
+    logic [5:0]              sums_slot;
+    logic [1:0]              sums_stage_set;
+    logic [1:0]              square_set;
+    logic [1:0]              square_scale_q;
+    logic [A_WIDTH-1:0]      spread_q;
+    logic [TRIPLE_WIDTH-1:0] spread_triple_q;
+    logic [1:0]              product_scale_q;
+
+    assign sums_slot      = 6'(stage_cycle[0] * LANES + lane);
+    assign sums_stage_set = station_set(stage_set[0], sums_slot[5:4]);
+
+    // Set select and stage operands
     // The lane's set follows its combination down the stages, and the
-    // product operands are selected a stage ahead and registered, so no set
-    // arithmetic sits in the multiplier's cycle. A set is complete before
-    // its first combination issues and is not rewritten until its last one
-    // has left the lanes.
+    // square scale and the product operands are selected a stage ahead and
+    // registered, so no set arithmetic sits in the squarer's or the
+    // multiplier's cycle. A set is complete before its first combination
+    // issues and is not rewritten until its last one has left the lanes.
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
         square_set      <= '0;
+        square_scale_q  <= '0;
         spread_q        <= '0;
         spread_triple_q <= '0;
         product_scale_q <= '0;
       end else begin
-        square_set      <= 2'(sums_set[SET_SUMS]);
+        square_set      <= sums_stage_set;
+        square_scale_q  <= scale_of(station_hits[sums_stage_set*COUNT_WIDTH +: COUNT_WIDTH]);
         spread_q        <= station_spread[square_set*A_WIDTH +: A_WIDTH];
         spread_triple_q <= station_spread_triple[square_set*TRIPLE_WIDTH +: TRIPLE_WIDTH];
         product_scale_q <= scale_of(station_hits[square_set*COUNT_WIDTH +: COUNT_WIDTH]);
@@ -186,23 +203,23 @@ module jz_tile_issue
 
     assign combination[lane*KEPT_HITS +: KEPT_HITS] = sums_slot[3:0];
 
-    assign base_sum_u[lane*SUM_U_WIDTH +: SUM_U_WIDTH]    = station_sum_u[sums_set[SET_SUMS]*SUM_U_WIDTH +: SUM_U_WIDTH];
-    assign base_sum_uu[lane*SUM_UU_WIDTH +: SUM_UU_WIDTH] = station_sum_uu[sums_set[SET_SUMS]*SUM_UU_WIDTH +: SUM_UU_WIDTH];
-    assign base_b[lane*B_WIDTH +: B_WIDTH]                = station_b[sums_set[SET_MOMENT]*B_WIDTH +: B_WIDTH];
-    assign wrap[lane*(KEPT_HITS-1) +: KEPT_HITS-1]        = station_wrap[sums_set[SET_MOMENT]*(KEPT_HITS-1) +: KEPT_HITS-1];
-    assign radius[lane*RADII_WIDTH +: RADII_WIDTH]        = station_radius[sums_set[SET_RADIUS]*RADII_WIDTH +: RADII_WIDTH];
+    assign base_sum_u[lane*SUM_U_WIDTH +: SUM_U_WIDTH]    = station_sum_u[term_set[SOURCE][SET_SUMS]*SUM_U_WIDTH +: SUM_U_WIDTH];
+    assign base_sum_uu[lane*SUM_UU_WIDTH +: SUM_UU_WIDTH] = station_sum_uu[term_set[SOURCE][SET_SUMS]*SUM_UU_WIDTH +: SUM_UU_WIDTH];
+    assign base_b[lane*B_WIDTH +: B_WIDTH]                = station_b[term_set[SOURCE][SET_MOMENT]*B_WIDTH +: B_WIDTH];
+    assign wrap[lane*(KEPT_HITS-1) +: KEPT_HITS-1]        = station_wrap[term_set[SOURCE][SET_MOMENT]*(KEPT_HITS-1) +: KEPT_HITS-1];
+    assign radius[lane*RADII_WIDTH +: RADII_WIDTH]        = station_radius[term_set[SOURCE][SET_RADIUS]*RADII_WIDTH +: RADII_WIDTH];
 
     for (genvar hit = 1; hit < KEPT_HITS; hit++) begin : g_swing_uu
       assign swing_uu[lane*UU_WIDTH+(hit-1)*SUM_UU_WIDTH +: SUM_UU_WIDTH]
-           = station_swing_uu[sums_set[SET_SWING_UU+hit-1]*UU_WIDTH+(hit-1)*SUM_UU_WIDTH +: SUM_UU_WIDTH];
+           = station_swing_uu[term_set[SOURCE][SET_SWING_UU+hit-1]*UU_WIDTH+(hit-1)*SUM_UU_WIDTH +: SUM_UU_WIDTH];
     end
 
     for (genvar hit = 0; hit < KEPT_HITS; hit++) begin : g_swing_b
       assign swing_b[lane*MOMENT_WIDTH+hit*B_WIDTH +: B_WIDTH]
-           = station_swing_b[sums_set[SET_SWING_B+hit]*MOMENT_WIDTH+hit*B_WIDTH +: B_WIDTH];
+           = station_swing_b[term_set[SOURCE][SET_SWING_B+hit]*MOMENT_WIDTH+hit*B_WIDTH +: B_WIDTH];
     end
 
-    assign square_scale[lane*2 +: 2]                        = scale_of(station_hits[square_set*COUNT_WIDTH +: COUNT_WIDTH]);
+    assign square_scale[lane*2 +: 2]                        = square_scale_q;
     assign spread[lane*A_WIDTH +: A_WIDTH]                  = spread_q;
     assign spread_triple[lane*TRIPLE_WIDTH +: TRIPLE_WIDTH] = spread_triple_q;
     assign product_scale[lane*2 +: 2]                       = product_scale_q;

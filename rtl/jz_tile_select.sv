@@ -106,6 +106,7 @@ module jz_tile_select
   // --------------------------------------------------------------------------
 
   logic [KEY_WIDTH-1:0] minimum_key;
+  logic [LANES-1:0]     lowest;
   logic [LANES-1:0]     win;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_compare
@@ -128,12 +129,17 @@ module jz_tile_select
       end
     end
 
-    assign win[lane] = compare_valid && (fresh || below) && &beats;
+    assign lowest[lane] = &beats;
+    assign win[lane]    = compare_valid && (fresh || below) && lowest[lane];
   end
 
   // --------------------------------------------------------------------------
   // Winners
   // --------------------------------------------------------------------------
+
+  // The terms are taken from the lane with the lowest key of each station in
+  // the cycle, and the compare with the running key only enables their
+  // clocks, which keeps that compare off the wide selects.
 
   logic                  split;
   logic [BEST_WIDTH-1:0] low_best;
@@ -147,10 +153,10 @@ module jz_tile_select
     low_best  = '0;
     high_best = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (win[lane] && tag[lane] == tag[0]) begin
+      if (lowest[lane] && tag[lane] == tag[0]) begin
         low_best = low_best | lane_best[lane];
       end
-      if (win[lane] && tag[lane] != tag[0]) begin
+      if (lowest[lane] && tag[lane] != tag[0]) begin
         high_best = high_best | lane_best[lane];
       end
     end
