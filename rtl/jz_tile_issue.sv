@@ -27,7 +27,7 @@ module jz_tile_issue
   input  logic [STATION_SETS*(KEPT_HITS-1)*SUM_UU_WIDTH-1:0] station_swing_uu,
   input  logic [STATION_SETS*KEPT_HITS*B_WIDTH-1:0]          station_swing_b,
 
-  // sums stage, per lane
+  // sums stage, per lane, with the combination one clock ahead
   output logic [LANES*KEPT_HITS-1:0]                         combination,
   output logic [LANES*SUM_U_WIDTH-1:0]                       base_sum_u,
   output logic [LANES*SUM_UU_WIDTH-1:0]                      base_sum_uu,
@@ -108,6 +108,18 @@ module jz_tile_issue
   assign compare_set   = stage_set[DEPTH-1];
 
   // --------------------------------------------------------------------------
+  // Next slot
+  // --------------------------------------------------------------------------
+
+  // The slot that enters the sums stage in the next clock, for the lanes'
+  // combination registers and the sums set
+  logic [4:0] next_cycle;
+  logic [1:0] next_first;
+
+  assign next_cycle = start ? '0 : stage_valid[0] ? stage_cycle[0] + 5'd1 : stage_cycle[0];
+  assign next_first = start ? start_set : stage_set[0];
+
+  // --------------------------------------------------------------------------
   // Sums set
   // --------------------------------------------------------------------------
 
@@ -130,13 +142,9 @@ module jz_tile_issue
   logic [SET_BITS-1:0] term_set [SET_LANES][SET_COPIES];
 
   for (genvar lane = 0; lane < SET_LANES; lane++) begin : g_sums_set
-    logic [4:0] next_cycle;
-    logic [1:0] next_first;
     logic [5:0] next_slot;
     logic [1:0] next_set;
 
-    assign next_cycle = start ? '0 : stage_valid[0] ? stage_cycle[0] + 5'd1 : stage_cycle[0];
-    assign next_first = start ? start_set : stage_set[0];
     assign next_slot  = 6'(next_cycle * LANES + lane);
     assign next_set   = station_set(next_first, next_slot[5:4]);
 
@@ -169,6 +177,7 @@ module jz_tile_issue
     localparam int SOURCE = STATION_ALIGNED ? 0 : lane;
 
     logic [5:0]              sums_slot;
+    logic [5:0]              next_slot;
     logic [1:0]              sums_stage_set;
     logic [1:0]              square_set;
     logic [1:0]              square_scale_q;
@@ -177,6 +186,7 @@ module jz_tile_issue
     logic [1:0]              product_scale_q;
 
     assign sums_slot      = 6'(stage_cycle[0] * LANES + lane);
+    assign next_slot      = 6'(next_cycle * LANES + lane);
     assign sums_stage_set = station_set(stage_set[0], sums_slot[5:4]);
 
     // Set select and stage operands
@@ -201,7 +211,7 @@ module jz_tile_issue
       end
     end
 
-    assign combination[lane*KEPT_HITS +: KEPT_HITS] = sums_slot[3:0];
+    assign combination[lane*KEPT_HITS +: KEPT_HITS] = next_slot[3:0];
 
     assign base_sum_u[lane*SUM_U_WIDTH +: SUM_U_WIDTH]    = station_sum_u[term_set[SOURCE][SET_SUMS]*SUM_U_WIDTH +: SUM_U_WIDTH];
     assign base_sum_uu[lane*SUM_UU_WIDTH +: SUM_UU_WIDTH] = station_sum_uu[term_set[SOURCE][SET_SUMS]*SUM_UU_WIDTH +: SUM_UU_WIDTH];

@@ -9,7 +9,7 @@ module jz_tile_lane
   input  logic                                  clk,
   input  logic                                  rst_n,
 
-  // sums stage: combination and its station terms
+  // sums stage: combination, one clock ahead, and its station terms
   input  logic [KEPT_HITS-1:0]                  combination,
   input  logic [SUM_U_WIDTH-1:0]                base_sum_u,
   input  logic [SUM_UU_WIDTH-1:0]               base_sum_uu,
@@ -43,6 +43,41 @@ module jz_tile_lane
 
   localparam int SUM_ROWS = KEPT_HITS + 1;
 
+  // The combination arrives a clock ahead and is registered here once for
+  // each group of rows, because one register drove the 69 row selects of a
+  // hit through a buffer chain of 3 ns. Synthesis would merge the copies, so
+  // each register process is kept.
+  logic [KEPT_HITS-1:0] swing_u_on;
+  logic [KEPT_HITS-1:1] swing_uu_on;
+  logic [KEPT_HITS-1:0] swing_b_on;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      swing_u_on <= '0;
+    end else begin
+      swing_u_on <= combination;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      swing_uu_on <= '0;
+    end else begin
+      swing_uu_on <= combination[KEPT_HITS-1:1];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      swing_b_on <= '0;
+    end else begin
+      swing_b_on <= combination;
+    end
+  end
+
   // Su row bits that can be set
   localparam logic [SUM_U_WIDTH-1:0]          U_SWING = {2'b11, 4'b0000, {RADIUS_WIDTH{1'b1}}, 1'b0};
   localparam logic [SUM_ROWS*SUM_U_WIDTH-1:0] U_MASK  = {{(KEPT_HITS-1){U_SWING}},
@@ -64,15 +99,15 @@ module jz_tile_lane
   assign rows_b[0 +: B_WIDTH]       = base_b;
 
   // Su moves by 2 r, less 2**14 when one of the hit's two u values wraps.
-  assign rows_u[SUM_U_WIDTH +: SUM_U_WIDTH] = combination[0] ? {6'b000000, radius[0 +: RADIUS_WIDTH], 1'b0} : '0;
-  assign rows_b[B_WIDTH +: B_WIDTH]         = combination[0] ? swing_b[0 +: B_WIDTH] : '0;
+  assign rows_u[SUM_U_WIDTH +: SUM_U_WIDTH] = swing_u_on[0] ? {6'b000000, radius[0 +: RADIUS_WIDTH], 1'b0} : '0;
+  assign rows_b[B_WIDTH +: B_WIDTH]         = swing_b_on[0] ? swing_b[0 +: B_WIDTH] : '0;
 
   for (genvar i = 1; i < KEPT_HITS; i++) begin : g_swing
-    assign rows_u[(i+1)*SUM_U_WIDTH +: SUM_U_WIDTH] = combination[i]
+    assign rows_u[(i+1)*SUM_U_WIDTH +: SUM_U_WIDTH] = swing_u_on[i]
                                                    ? {{2{wrap[i]}}, 4'b0000, radius[i*RADIUS_WIDTH +: RADIUS_WIDTH], 1'b0}
                                                    : '0;
-    assign rows_uu[i*SUM_UU_WIDTH +: SUM_UU_WIDTH] = combination[i] ? swing_uu[(i-1)*SUM_UU_WIDTH +: SUM_UU_WIDTH] : '0;
-    assign rows_b[(i+1)*B_WIDTH +: B_WIDTH]        = combination[i] ? swing_b[i*B_WIDTH +: B_WIDTH] : '0;
+    assign rows_uu[i*SUM_UU_WIDTH +: SUM_UU_WIDTH] = swing_uu_on[i] ? swing_uu[(i-1)*SUM_UU_WIDTH +: SUM_UU_WIDTH] : '0;
+    assign rows_b[(i+1)*B_WIDTH +: B_WIDTH]        = swing_b_on[i] ? swing_b[i*B_WIDTH +: B_WIDTH] : '0;
   end
 
   jz_tile_csa_tree #(
@@ -275,10 +310,35 @@ module jz_tile_lane
   // --------------------------------------------------------------------------
 
   // K = A X - n B**2 = A X + ~(2 or 4 B**2) + ~(B**2 or 0) + 2
-  // The key leaves the lane unregistered. Its register stands in the select
-  // unit, so the wire between the two units is crossed in this stage and the
-  // compare stage stays local.
-  assign key   = key_ax_sum + key_ax_carry + ~key_b_major + ~key_b_minor + KEY_WIDTH'(2);
+  // Two carry-save levels take the four rows to two, with the two +1 in the
+  // free low bits of their carry rows. The key leaves the lane unregistered.
+  // Its register stands in the select unit, so the wire between the two
+  // units is crossed in this stage and the compare stage stays local.
+  function automatic logic [KEY_WIDTH-1:0] majority(logic [KEY_WIDTH-1:0] a,
+                                                    logic [KEY_WIDTH-1:0] b,
+                                                    logic [KEY_WIDTH-1:0] c);
+    return (a & b) | (c & (a ^ b));
+  endfunction
+
+  logic [KEY_WIDTH-1:0] key_partial [2];
+  logic [KEY_WIDTH-1:0] key_major   [2];
+  logic [KEY_WIDTH-1:0] key_carry   [2];
+
+  assign key_partial[0] = key_ax_sum ^ key_ax_carry ^ ~key_b_major;
+  assign key_major[0]   = majority(key_ax_sum, key_ax_carry, ~key_b_major);
+  assign key_carry[0]   = {key_major[0][KEY_WIDTH-2:0], 1'b1};
+  assign key_partial[1] = key_partial[0] ^ key_carry[0] ^ ~key_b_minor;
+  assign key_major[1]   = majority(key_partial[0], key_carry[0], ~key_b_minor);
+  assign key_carry[1]   = {key_major[1][KEY_WIDTH-2:0], 1'b1};
+
+  jz_tile_adder #(
+    .WIDTH (KEY_WIDTH)
+  ) u_key (
+    .a   (key_partial[1]),
+    .b   (key_carry[1]),
+    .sum (key)
+  );
+
   assign sum_u = key_sum_u;
   assign b     = key_b;
 
