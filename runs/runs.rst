@@ -28,6 +28,7 @@ T05    tile      compare with every minimum        placement  -0.248   -22.34   
 T06    tile      sums set from a register          placement  -0.567   -103.01   0.099      -     -          1.295
 T07    tile      key register in select            placement  +0.013   0.00      0.101      -     -          1.285
 T08    tile      kept set copies, select by key    placement  -0.005   -0.005    0.099      -     -          1.286
+T09    tile      lane combination copies, key add  placement  +0.006   0.00      0.099      -     -          1.304
 P01    top       first L floorplan and placement   placement  -3.417   -40.00    -0.138     -     -          8.478
 =====  ========  ================================  =========  =======  ========  =========  ====  =========  ========
 
@@ -35,5 +36,5 @@ The area is the die area. The die of T03 and T04 was not recorded before the
 next run replaced it. Overflow and DRC counts are given once a level is
 routed. The records of the runs are *Run T01: Tile Mapping with the Delay Script*,
 *Run T02: First Tile Placement*, *Runs T03 to T06: Tile Path Fixes*,
-*Runs T07 and T08: Select and Sums Retiming*, *Run P01: First Top Placement*
+*Runs T07 to T09: Select and Sums Retiming*, *Run P01: First Top Placement*
 and *Choice of the Lane Count*.

@@ -10,7 +10,7 @@ one result per seed at a fixed latency of 60 un-held cycles. The block has two
 levels: the fit tile `jizera_tile`, placed four times as `u_tile0` to
 `u_tile3`, and the top `jizera_sme` with ten SRAMs.
 
-![Placed fit tile of run T08, flops coloured by unit](runs/pictures/tile_placed.png)
+![Placed fit tile of run T09, flops coloured by unit](runs/pictures/tile_placed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports,
 registers and timing rules are in [doc/interface.rst](doc/interface.rst), and
@@ -25,17 +25,17 @@ measured figures. Each figure names its run in [runs/](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| compute clock | 137.5 MHz, slow corner with 5% OCV | tile placed at WNS -0.005 ns, TNS -0.005 ns; top see below | T08 |
+| compute clock | 137.5 MHz, slow corner with 5% OCV | tile placed at WNS +0.006 ns, TNS 0; top see below | T09 |
 | top placed timing | WNS no worse than -0.36 ns for this pass | -3.417 ns, not met | P01 |
-| hold, both corners | met | tile +0.099 ns after placement; top -0.138 ns before hold repair | T08, P01 |
+| hold, both corners | met | tile +0.099 ns after placement; top -0.138 ns before hold repair | T09, P01 |
 | latency | at most 60 un-held cycles at 2 lanes | 60, fixed for every result | bench `test=workload` |
 | seed interval | one seed per 6 cycles at 2 lanes, no drop | 6 cycles, 0 dropped | bench `test=workload` |
 | lanes | 2 to 3 | 2 | *Choice of the Lane Count* |
-| tile utilization | 58% | 57.1% of the tile's rows | T08 |
+| tile utilization | 58% | 57.2% of the tile's rows | T09 |
 | top utilization | 52% | 51.3% of the top's rows; 58.9% with the SRAMs counted | P01 |
 | channels between tiles | at most 40 um | 20.16 um | P01 |
-| scan chains | at most 1,000 flops, none shared between tiles | tile 6 chains of 766 to 770; top 7 clk chains of 499 to 504 and 1 cfg_clk chain of 96 | T08, P01 |
-| placed cells | about 82,000 for the block | tile 35,927, top 20,672, block about 164,000 | T08, P01 |
+| scan chains | at most 1,000 flops, none shared between tiles | tile 6 chains of 771 to 772; top 7 clk chains of 499 to 504 and 1 cfg_clk chain of 96 | T09, P01 |
+| placed cells | about 82,000 for the block | tile 36,903, top 20,672, block about 168,000 | T09, P01 |
 | static IR drop | at most 3% per rail, 1.5% a level | not measured yet | |
 | flat setup and hold | met in both modes | not run yet | |
 | mutants | 85% of 30, 70% of 20 in control logic | 25 of 30 (83.3%), control draw passed | CI, `signoff run --only mutants` |
@@ -59,14 +59,14 @@ Closed in this pass:
 - the testbench, written from the interface: all twelve runs pass, and the
   workload prints `FIGURE lanes 2`, `FIGURE seed_interval_cycles 6`,
   `FIGURE dropped_seeds 0` and `FIGURE latency_cycles 60`;
-- the tile placed at full size at 57.1% with six scan chains, at a slow
-  corner slack of -0.005 ns (run T08) against the -0.36 ns of this pass, and
+- the tile placed at full size at 57.2% with six scan chains, at a slow
+  corner slack of +0.006 ns (run T09) against the -0.36 ns of this pass, and
   the top placed on the L outline with its macros and eight scan chains.
 
 Open:
 
 - the top was placed (run P01) on the abstract of a tile placement from
-  before run T02, and has not been placed on that of run T08;
+  before run T02, and has not been placed on that of run T09;
 - the top's placed slack is -3.417 ns (run P01), because its short leg is too
   small for its logic and the hit intake spreads along the spine. Its global
   route has not given an overflow figure;
