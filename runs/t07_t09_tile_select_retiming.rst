@@ -173,7 +173,14 @@ tile 0". Its 2-lane vectors failed, and each of the 32 mismatches reported
 had the expected word, 8 cycles earlier than the 2-lane stamp. That script
 fault is not fixed here.
 
+The mutant runs on the RTL of T09 caught 25 of 30 mutants over all modules
+(83.3%, below the bar of 85%, as before) and 18 of 20 in control logic. One
+survivor is new and lies in the issue unit: bit 1 of lane 1's combination
+inverted in one tile. It only reorders the combinations that the lane tries,
+so a result changes only on an exact key tie between combinations of
+different Su or B, which no bench case holds. It is listed in
+``signoff/pending`` and needs such a case.
+
 The top was not placed again, and the tile abstract that it reads was not
-rebuilt. The clock tree, routing and the mutant runs were not run on this
-RTL. The setup unit's writes into the term sets, the worst paths before
+rebuilt. The clock tree and routing were not run on this RTL. The setup unit's writes into the term sets, the worst paths before
 repair in T09, lie outside the units changed here.
