@@ -156,3 +156,137 @@ ci:
 
 clean:
 	rm -rf $(TILE) $(TOP) build/ci
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+# These checks read the newest database that the flow left in each level
+# folder, final.odb or else place.odb, and never start the flow. They write
+# under build/checks.
+CHECKS   := build/checks
+level_db  = $(firstword $(wildcard $(1)/final.odb $(1)/place.odb))
+
+KIT_LIB     := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_DIR    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS       := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+SLOW_LIBS   := --liberty $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+               $(foreach sram,$(SRAMS),--liberty $(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+SRAM_MODELS := $(foreach model,$(SRAMS) RM_IHPSG13_2P_core_behavioral_bm_bist_ideal RM_IHPSG13_1P_core_behavioral_bm_bist, \
+                 --model $(SRAM_DIR)/verilog/$(model).v) --define FUNCTIONAL
+
+.PHONY: scan-shift-tile scan-shift-top scan-shift-fails scan-bypass-fails four-state four-state-fails \
+        flat-timing flat-timing-fails level-netlists level-parasitics
+
+# Writes a level's netlist from its database, and its placement parasitics
+# when a SPEF name is given: $(call level_views,LEVEL_DIR,DESIGN[,SPEF])
+define level_views
+	@mkdir -p $(CHECKS)/$(2)
+	@test -n "$(call level_db,$(1))" || { echo "== $(2): no final.odb or place.odb in $(1)"; exit 1; }
+	@echo "== $(2) views from $(call level_db,$(1))"
+	@DESIGN=$(2) OUT=$(CHECKS)/$(2) DB=$(call level_db,$(1)) NETLIST=$(CHECKS)/$(2)/netlist.v $(if $(3),SPEF=$(3)) \
+	  $(OPENROAD) scripts/level_views.tcl > $(CHECKS)/$(2)/views.log 2>&1 || { tail -20 $(CHECKS)/$(2)/views.log; exit 1; }
+endef
+
+level-netlists:
+	$(call level_views,$(TILE),jizera_tile)
+	$(call level_views,$(TOP),jizera_sme)
+
+level-parasitics:
+	$(call level_views,$(TILE),jizera_tile,$(CHECKS)/jizera_tile/placed.spef)
+	$(call level_views,$(TOP),jizera_sme,$(CHECKS)/jizera_sme/placed.spef)
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+SCAN_SHIFT  := $(PYTHON) scripts/scan_shift.py $(SLOW_LIBS) --scan-enable scan_en
+TILE_SHIFT  := --top jizera_tile --record $(TILE)/reports/scan_chains.json \
+               --clock clk --hold rst_n=1 --hold scan_en=1 --hold test_mode=1
+TOP_SHIFT   := --top jizera_sme --record $(TOP)/reports/scan_chains.json \
+               --block jizera_tile=$(CHECKS)/jizera_tile/netlist.v --record jizera_tile=$(TILE)/reports/scan_chains.json \
+               $(SRAM_MODELS) --clock clk --clock cfg_clk \
+               --hold rst_n=1 --hold cfg_rst_n=1 --hold scan_en=1 --hold test_mode=1
+
+scan-shift-tile:
+	$(call level_views,$(TILE),jizera_tile)
+	$(SCAN_SHIFT) $(TILE_SHIFT) --netlist $(CHECKS)/jizera_tile/netlist.v --work $(CHECKS)/scan_shift_tile
+
+scan-shift-top: level-netlists
+	$(SCAN_SHIFT) $(TOP_SHIFT) --netlist $(CHECKS)/jizera_sme/netlist.v --work $(CHECKS)/scan_shift_top
+
+# The scan check must reject a tile netlist in which two chains swap their
+# tails at the middle flops, so that each comes out at the other's port.
+scan-shift-fails:
+	$(call level_views,$(TILE),jizera_tile)
+	@mkdir -p $(CHECKS)/scan_shift_fails
+	$(PYTHON) scripts/break_netlist.py swap --netlist $(CHECKS)/jizera_tile/netlist.v --top jizera_tile $(SLOW_LIBS) \
+	  --output $(CHECKS)/scan_shift_fails/netlist.v
+	! $(SCAN_SHIFT) $(TILE_SHIFT) --netlist $(CHECKS)/scan_shift_fails/netlist.v --work $(CHECKS)/scan_shift_fails/work \
+	  > $(CHECKS)/scan_shift_fails/result.txt
+	grep -q "^FAIL .*comes out at scan_out" $(CHECKS)/scan_shift_fails/result.txt
+	grep -q "^CHAIN .*mismatches [1-9]" $(CHECKS)/scan_shift_fails/result.txt
+	@echo "scan-shift-fails: the broken netlist was rejected"
+
+# It must also reject a top netlist without the reset synchronizers'
+# test-mode bypass, where a shifted 0 resets each domain.
+scan-bypass-fails: level-netlists
+	@mkdir -p $(CHECKS)/scan_bypass_fails
+	$(PYTHON) scripts/break_netlist.py bypass --netlist $(CHECKS)/jizera_sme/netlist.v --top jizera_sme $(SLOW_LIBS) \
+	  --output $(CHECKS)/scan_bypass_fails/netlist.v
+	! $(SCAN_SHIFT) $(TOP_SHIFT) --netlist $(CHECKS)/scan_bypass_fails/netlist.v --work $(CHECKS)/scan_bypass_fails/work \
+	  > $(CHECKS)/scan_bypass_fails/result.txt
+	grep -q "^RESET asserted" $(CHECKS)/scan_bypass_fails/result.txt
+	@echo "scan-bypass-fails: the netlist without the bypass was rejected"
+
+# ----------------------------------------------------------------------------
+# Four-state reset
+# ----------------------------------------------------------------------------
+
+FOUR_STATE := $(PYTHON) scripts/four_state.py --netlist $(CHECKS)/jizera_tile/netlist.v
+
+four-state: level-netlists
+	$(FOUR_STATE) --netlist $(CHECKS)/jizera_sme/netlist.v --work $(CHECKS)/four_state
+
+# The four-state check must reject a top netlist whose reg_ack flop has its
+# reset pin open.
+four-state-fails: level-netlists
+	@mkdir -p $(CHECKS)/four_state_fails
+	$(PYTHON) scripts/break_netlist.py reset --port reg_ack --netlist $(CHECKS)/jizera_sme/netlist.v --top jizera_sme \
+	  $(SLOW_LIBS) --output $(CHECKS)/four_state_fails/netlist.v
+	! $(FOUR_STATE) --netlist $(CHECKS)/four_state_fails/netlist.v --work $(CHECKS)/four_state_fails/work \
+	  > $(CHECKS)/four_state_fails/result.txt
+	grep -q "^UNKNOWN reg_ack" $(CHECKS)/four_state_fails/result.txt
+	@echo "four-state-fails: the netlist with the open reset was rejected"
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+
+# One sta session for each mode and corner. scripts/flat_timing.tcl takes
+# the sign-off views of a level where they exist, and the placed netlist
+# with placement parasitics otherwise.
+FLAT_RUNS := func_slow func_fast shift_slow shift_fast
+
+flat-timing: level-parasitics
+	@mkdir -p $(CHECKS)/flat_timing
+	@failed=0; for run in $(FLAT_RUNS); do \
+	  echo "== flat timing $$run"; \
+	  if MODE=$${run%_*} CORNER=$${run#*_} sta -no_init -threads $(THREADS) -exit scripts/flat_timing.tcl \
+	       > $(CHECKS)/flat_timing/$$run.log 2>&1; then \
+	    sed -n '/^flat_timing: worst slack/,$$p' $(CHECKS)/flat_timing/$$run.log | grep -v "clock gates in"; \
+	  else \
+	    tail -20 $(CHECKS)/flat_timing/$$run.log; failed=1; \
+	  fi; \
+	done; exit $$failed
+
+# The flat timing run must fail when a section finds no path, here with
+# u_tile3's hold pin left open in a copy of the top netlist.
+flat-timing-fails: level-parasitics
+	@mkdir -p $(CHECKS)/flat_timing_fails
+	$(PYTHON) scripts/break_netlist.py open --pin u_tile3/hold --netlist $(CHECKS)/jizera_sme/netlist.v --top jizera_sme \
+	  $(SLOW_LIBS) --output $(CHECKS)/flat_timing_fails/netlist.v
+	! TOP_NETLIST=$(CHECKS)/flat_timing_fails/netlist.v MODE=func CORNER=slow \
+	  sta -no_init -threads $(THREADS) -exit scripts/flat_timing.tcl > $(CHECKS)/flat_timing_fails/func_slow.log 2>&1
+	grep -q "^hold into u_tile3 .* no path found" $(CHECKS)/flat_timing_fails/func_slow.log
+	@echo "flat-timing-fails: the run without a path into u_tile3's hold pin failed"

@@ -229,6 +229,12 @@ class Cell:
             return 1
         return None
 
+    def is_tie(self):
+        """A cell with no inputs and a constant output."""
+        outputs = self.outputs()
+        return (not self.inputs() and len(outputs) == 1
+                and self.functions.get(outputs[0], "").strip() in ("0", "1"))
+
     def scan_pins(self):
         """Scan data input, scan enable and scan outputs with their inversion."""
         pins = {"in": None, "enable": None, "out": []}

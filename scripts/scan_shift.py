@@ -4,21 +4,14 @@
 # Scan chain trace and shift simulation of one level
 # ----------------------------------------------------------------------------
 
-"""Trace every scan chain of a level's netlist and flush it in simulation.
+"""Scan chains of one level, traced from its netlist and flushed in Verilator.
 
-Chains are found from the netlist alone: from each scan input port through
-buffers, inverters, the scan data pin and scan output of each scan flop (as
-Liberty's test_cell names them) and through the chains of hardened blocks,
-whose own netlists are traced first. The result is compared with the stitch
-record of the flow when one is given.
-
-The simulation is Verilator on cell models that Yosys builds from the
-Liberty file, with the testbench tb/scan_shift_tb.sv and the clock gate's
-model tb/sg13g2_slgcp_1.sv. It holds the shift mode, sends a random
-sequence of the longest chain's length plus a margin into every chain and
-checks each scan output against its input, delayed by exactly the traced
-length. Every reset pin net and every reset tree root is watched during the
-shift. The script exits with 1 if anything fails or can't be judged.
+Chains are followed from each scan input port through buffers, the scan
+pins that Liberty's test_cell names, and the chains of hardened blocks. The
+cell models come from Liberty through Yosys, which leaves out the clock
+gate, so tb/sg13g2_slgcp_1.sv stands in for it. Each scan output is compared
+with the scan input of the same bit, so a chain that comes out at another
+port fails even though it shifts.
 """
 
 import argparse
@@ -32,9 +25,6 @@ import time
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import netlist  # noqa: E402
-
-TIE_MASTER = re.compile(r"tie")
-
 
 class TraceError(Exception):
     pass
@@ -230,7 +220,7 @@ class Level:
                 self.problems.append(f"reset pin {name}/{pin} is open")
                 continue
             root, polarity = self.driver_root(net)
-            if root[0] == "cell" and TIE_MASTER.search(self.master(root[1])):
+            if root[0] == "cell" and self.cell(root[1]).is_tie():
                 tied += 1
                 continue
             monitors.setdefault(net, ((name,), pin, active))

@@ -31,14 +31,16 @@ module scan_shift_tb;
   // Reset watch
   // --------------------------------------------------------------------------
 
+  // A shifted 0 holds a reset for at least one cycle, so sampling at both
+  // clock edges sees it.
   bit watching = 1'b0;
-  int reset_events = 0;
+  int reset_samples = 0;
   int first_monitor = -1;
   realtime first_time = 0;
 
-  always @(reset_asserted) begin
+  always @(clock) begin
     if (watching && |reset_asserted) begin
-      reset_events++;
+      reset_samples++;
       if (first_monitor < 0) begin
         first_time = $realtime;
         for (int monitor = MONITORS - 1; monitor >= 0; monitor--) begin
@@ -113,9 +115,9 @@ module scan_shift_tb;
       end
     end
     $display("SHIFT %0d cycles at %0.1f ns, %0d reset nets watched", cycles, SHIFT_PERIOD_NS, MONITORS);
-    if (reset_events != 0) begin
-      $display("RESET asserted %0d times during the shift, first watch %0d at %0.1f ns",
-               reset_events, first_monitor, first_time);
+    if (reset_samples != 0) begin
+      $display("RESET asserted at %0d clock edges during the shift, first watch %0d at %0.1f ns",
+               reset_samples, first_monitor, first_time);
       failed = 1'b1;
     end else begin
       $display("RESET never asserted during the shift");
