@@ -18,14 +18,14 @@ puts "flat_timing: mode $mode, corner $corner"
 # ----------------------------------------------------------------------------
 
 # Each level is read from its sign-off views once the signoff command has
-# written them, and from its placed database's netlist and placement
-# estimates until then.
+# written them, and until then from the netlist and placement estimates
+# that the Makefile writes from the level's database.
 proc level_views {name} {
   set signoff build/signoff/$name
   if {[file exists $signoff/layout/final.v]} {
-    return [list final $signoff/layout/final.v $signoff/parasitics/$::corner.spef]
+    return [list signoff $signoff/layout/final.v $signoff/parasitics/$::corner.spef]
   }
-  return [list placed build/checks/$name/netlist.v build/checks/$name/placed_$::corner.spef]
+  return [list database build/checks/$name/netlist.v build/checks/$name/placed_$::corner.spef]
 }
 
 lassign [level_views $top] top_kind top_netlist top_spef
@@ -77,18 +77,18 @@ proc read_parasitics {} {
 }
 
 set sdc flow/constraints/${top}_$mode.sdc
-if {$top_kind eq "final" && $block_kind eq "final"} {
+if {$top_kind eq "signoff" && $block_kind eq "signoff"} {
   set ::clock_tree_built 1
   read_parasitics
 }
 read_sdc $sdc
 read_parasitics
 puts "flat_timing: read $sdc"
-if {$top_kind eq "final" && $block_kind eq "final"} {
+if {$top_kind eq "signoff" && $block_kind eq "signoff"} {
   puts "flat_timing: read $top_spef, and $block_spef for each tile, extracted by signoff"
 } else {
   puts "flat_timing: read $top_spef, and $block_spef for each tile, estimated from placement"
-  puts "flat_timing: clocks are ideal, since the placed levels have no clock tree"
+  puts "flat_timing: clocks are ideal here, so every figure is an estimate until the sign-off views exist"
 }
 
 # ----------------------------------------------------------------------------

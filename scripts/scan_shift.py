@@ -26,6 +26,7 @@ import time
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import netlist  # noqa: E402
 
+
 class TraceError(Exception):
     pass
 
@@ -237,6 +238,17 @@ class Level:
         return watched, list(roots.values()), tied
 
 
+    def last_stage(self, instance):
+        """The flop that feeds a reset root cell, which makes it a synchronizer output."""
+        cell = self.cell(instance)
+        for pin in cell.inputs():
+            net = self.net.net_of(instance, pin)
+            source, _ = self.driver_root(net) if net else (("open",), 0)
+            if source[0] == "cell" and self.cell(source[1]).sequential:
+                return source[1]
+        return None
+
+
 class Block:
     """A hardened block's chains, seen from its pins."""
 
@@ -426,7 +438,10 @@ def main():
         print(f"chain {chain['scan_in']:<12} -> {str(chain['scan_out']):<13} {chain['length']:5d} flops  "
               f"clock {','.join(chain['clocks'])}{'  inverted' if chain['inverted'] else ''}")
     for root in roots:
-        print(f"reset root {' '.join(root['root'])} ({root['pins']} reset pins, asserted at {root['active']})")
+        kind, *where = root["root"]
+        stage = level.last_stage(where[0]) if kind == "cell" else None
+        what = f"synchronizer output {where[0]}/{where[1]} after {stage}" if stage else f"{kind} {' '.join(where)}"
+        print(f"reset root {what}, {root['pins']} reset pins, asserted at {root['active']}, watched")
     print(f"reset nets watched {len(monitors)}, reset pins tied inactive {tied}")
 
     # Simulation
