@@ -164,8 +164,8 @@ clean:
 # These checks read the newest database that the flow left in each level
 # folder, final.odb or else place.odb, and never start the flow. They write
 # under build/checks.
-CHECKS   := build/checks
-level_db  = $(firstword $(wildcard $(1)/final.odb $(1)/place.odb))
+CHECKS      := build/checks
+level_db     = $(firstword $(wildcard $(1)/final.odb $(1)/place.odb))
 
 KIT_LIB     := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_DIR    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
