@@ -38,7 +38,7 @@ endef
 
 stamp = @$(PYTHON) flow/stamp.py $@ $(filter-out FORCE,$^)
 
-.PHONY: all tile top tile-global tile-abstract top-synth ci check-targets check-targets-fails clean FORCE
+.PHONY: all tile top tile-global tile-abstract tile-cts tile-groute tile-route tile-final tile-gds top-synth ci check-targets check-targets-fails clean FORCE
 all: tile top
 
 # ----------------------------------------------------------------------------
@@ -79,7 +79,7 @@ $(TILE)/place.odb: $(TILE)/place.hash
 # One session a corner, so that each view keeps its own clock-to-output
 TILE_VIEWS := $(TILE)/abstract/jizera_tile.lef $(foreach corner,slow typ fast,$(TILE)/abstract/jizera_tile_$(corner).lib)
 
-$(TILE)/abstract.hash: $(TILE)/place.odb flow/abstract.tcl flow/jizera_tile.tcl \
+$(TILE)/abstract.hash: $(TILE)/final.odb $(TILE)/final.spef flow/abstract.tcl flow/jizera_tile.tcl \
                        $(TILE_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(TILE_VIEWS) &: $(TILE)/abstract.hash
@@ -90,6 +90,45 @@ $(TILE_VIEWS) &: $(TILE)/abstract.hash
 tile-global: $(TILE)/global.odb
 tile: $(TILE)/place.odb
 tile-abstract: $(TILE_VIEWS)
+
+# Back end of the tile, from the placed database
+TILE_BACK := flow/stage_report.tcl flow/jizera_tile.tcl $(TILE_SDC) $(FLOW_COMMON)
+
+$(TILE)/cts.hash: $(TILE)/place.odb flow/cts.tcl $(TILE_BACK) FORCE
+	$(stamp)
+$(TILE)/cts.odb: $(TILE)/cts.hash
+	$(call run,$(TILE),cts,$(TILE_ENV) $(OPENROAD) flow/cts.tcl)
+
+$(TILE)/groute.hash: $(TILE)/cts.odb flow/global_route.tcl $(TILE_BACK) FORCE
+	$(stamp)
+$(TILE)/groute.odb: $(TILE)/groute.hash
+	$(call run,$(TILE),groute,$(TILE_ENV) $(OPENROAD) flow/global_route.tcl)
+
+# Detailed routing is pinned at eight threads, so that its result repeats.
+$(TILE)/route.hash: $(TILE)/groute.odb flow/route.tcl $(TILE_BACK) FORCE
+	$(stamp)
+$(TILE)/route.odb: $(TILE)/route.hash
+	$(call run,$(TILE),route,$(TILE_ENV) THREADS=8 $(OPENROAD) flow/route.tcl)
+
+$(TILE)/final.hash: $(TILE)/route.odb flow/finish.tcl $(TILE_BACK) FORCE
+	$(stamp)
+$(TILE)/final.odb $(TILE)/final.def $(TILE)/final.spef &: $(TILE)/final.hash
+	$(call run,$(TILE),final,$(TILE_ENV) $(OPENROAD) flow/finish.tcl)
+
+KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+$(TILE)/gds.hash: $(TILE)/final.def flow/gds.py FORCE
+	$(stamp)
+$(TILE)/final.gds: $(TILE)/gds.hash
+	$(call run,$(TILE),gds,$(PYTHON) flow/gds.py --def $(TILE)/final.def --top jizera_tile \
+	  --lef $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
+	  --gds $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds --out $@)
+
+tile-cts: $(TILE)/cts.odb
+tile-groute: $(TILE)/groute.odb
+tile-route: $(TILE)/route.odb
+tile-final: $(TILE)/final.odb
+tile-gds: $(TILE)/final.gds
 
 # ----------------------------------------------------------------------------
 # Top level

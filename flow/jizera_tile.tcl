@@ -80,3 +80,43 @@ set repair_design_args {-max_wire_length 400 -buffer_gain 4.0}
 set scan_chains     {clk {0 1 2 3 4 5}}
 set scan_port_edge  top
 set scan_max_length 1000
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 binds clock nets as well. Every clock-gate
+# enable loses the insertion delay of the gated branches, so the tree is
+# repeated only every 200 um to keep those branches shallow.
+set cts_cluster_size     8
+set cts_cluster_diameter 40
+set cts_buffer_distance  200
+set cts_root_buffer      sg13g2_buf_16
+set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Hold is repaired at both corners with a small margin over the 50 ps of
+# uncertainty, for the change from estimated to extracted wires.
+set hold_margin 0.03
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# The tile's global route starts from the clock tree, repairs timing on the
+# routed estimate and protects long nets with the kit's antenna diode.
+set groute_input         cts
+set groute_repair        1
+set groute_repair_tns    50
+set antenna_diode        sg13g2_antennanp
+set antenna_iterations   5
+set antenna_ratio_margin 30
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+# Plain fill only, placed before detailed routing: the kit's decap cells
+# break Metal1 spacing next to routed wires.
+set fill_cells      {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_end_iter  64
+set route_antenna_rounds 2
