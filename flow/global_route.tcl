@@ -1,30 +1,78 @@
 # ----------------------------------------------------------------------------
 # global_route.tcl
-# Global route of the placed level and its overflow
+# Global route of one level, with repair where its settings ask
 # ----------------------------------------------------------------------------
 
 source flow/open.tcl
-read_db $out/place.odb
+
+# The top is routed from its placement, the tile from its clock tree.
+set input place
+if {[info exists groute_input]} {
+  set input $groute_input
+}
+read_db $out/$input.odb
+if {$input ne "place"} {
+  set ::clock_tree_built 1
+}
 read_constraints flow/constraints/$design.sdc
 source $rc_script
 
+set_dont_use [get_lib_cells [lmap cell $dont_use_cells {string cat */ $cell}]]
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Overflow is measured, not repaired, at this stage, so the router is let
-# through a congested result after a bounded number of rounds.
-utl::teeStringBegin
-global_route -congestion_report_file $reports/congestion.rpt -allow_congestion \
-  -congestion_iterations 5 -verbose
-set log [utl::teeStringEnd]
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
 
-set overflow -1
-regexp -line {^Total\s.*\s(\d+)\s*$} $log -> overflow
-if {$overflow < 0} {
-  error "global_route: no overflow figure in the router's report"
+# The top's overflow is only measured at this pass, so its router is let
+# through a congested result after five rounds. A level that goes on to
+# detailed routing gets the router's full count of rounds.
+set congestion_iterations [expr {$input eq "place" ? 5 : 50}]
+
+proc route_globally {} {
+  utl::teeStringBegin
+  global_route -congestion_report_file $::reports/congestion.rpt -allow_congestion \
+    -congestion_iterations $::congestion_iterations -verbose
+  set log [utl::teeStringEnd]
+  set overflow -1
+  regexp -line {^Total\s.*\s(\d+)\s*$} $log -> overflow
+  if {$overflow < 0} {
+    error "global_route: no overflow figure in the router's report"
+  }
+  return $overflow
 }
+
+set overflow [route_globally]
+
+# ----------------------------------------------------------------------------
+# Repair on the routed estimate
+# ----------------------------------------------------------------------------
+
+if {[info exists groute_repair] && $groute_repair} {
+  # Gain-based buffering crashes the resizer once the tree is built, so the
+  # routed estimate is repaired for slew, capacitance and fanout alone.
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 0.0 -repair_tns $groute_repair_tns -skip_last_gasp -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
+
+  global_route -start_incremental
+  detailed_placement -max_displacement {1200 600}
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+
+  # The repaired netlist is routed afresh for the overflow figure. Diodes
+  # go in on that route and only reroute the nets that they join.
+  set overflow [route_globally]
+  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+  check_placement -verbose
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
 set channel [open $reports/global_route.txt w]
@@ -35,5 +83,10 @@ foreach corner {slow fast} {
 }
 close $channel
 puts "global_route: overflow $overflow"
+
+if {$input ne "place"} {
+  source flow/stage_report.tcl
+  stage_report groute
+}
 
 write_stage groute
