@@ -39,17 +39,14 @@ module jz_tile_select
 );
 
   // Lane l compares combination 16 s + c = LANES * cycle + l. The lanes of one
-  // cycle cover at most two stations; those of the lower station form the
-  // low group. Ties go to the lower combination, which is the earlier cycle
-  // or the lower lane.
+  // cycle cover at most two stations. Ties go to the lower combination, which
+  // is the earlier cycle or the lower lane.
   //
   // Only one running key is kept. A lane whose station began before its
   // cycle belongs to the station of the previous cycle's last lane, so its
   // key is always compared with that station's minimum. The register follows
   // the last lane's station and is loaded by every win of it, which is
   // certain in the cycle where a station begins.
-
-  localparam int BEST_WIDTH = KEY_WIDTH + SUM_U_WIDTH + B_WIDTH;
 
   logic gated_clk;
 
@@ -84,10 +81,11 @@ module jz_tile_select
   // Slots
   // --------------------------------------------------------------------------
 
-  logic [1:0]            tag          [LANES];
-  logic [3:0]            combination  [LANES];
-  logic [KEY_WIDTH-1:0]  lane_key     [LANES];
-  logic [BEST_WIDTH-1:0] lane_best    [LANES];
+  logic [1:0]             tag         [LANES];
+  logic [3:0]             combination [LANES];
+  logic [KEY_WIDTH-1:0]   lane_key    [LANES];
+  logic [SUM_U_WIDTH-1:0] lane_sum_u  [LANES];
+  logic [B_WIDTH-1:0]     lane_b      [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_slot
     logic [5:0] slot;
@@ -96,9 +94,8 @@ module jz_tile_select
     assign tag[lane]         = slot[5:4];
     assign combination[lane] = slot[3:0];
     assign lane_key[lane]    = lane_key_q[lane*KEY_WIDTH +: KEY_WIDTH];
-    assign lane_best[lane]   = {lane_key_q[lane*KEY_WIDTH +: KEY_WIDTH],
-                                lane_sum_u_q[lane*SUM_U_WIDTH +: SUM_U_WIDTH],
-                                lane_b_q[lane*B_WIDTH +: B_WIDTH]};
+    assign lane_sum_u[lane]  = lane_sum_u_q[lane*SUM_U_WIDTH +: SUM_U_WIDTH];
+    assign lane_b[lane]      = lane_b_q[lane*B_WIDTH +: B_WIDTH];
   end
 
   // --------------------------------------------------------------------------
@@ -137,62 +134,42 @@ module jz_tile_select
   // Winners
   // --------------------------------------------------------------------------
 
-  // The terms are taken from the lane with the lowest key of each station in
-  // the cycle, and the compare with the running key only enables their
-  // clocks, which keeps that compare off the wide selects.
+  // A lane wins when its key is the lowest of its station in the cycle and
+  // below the running key, so each station has at most one winner. The
+  // running key and the best terms take the winner's values through one-hot
+  // selects and keep their own when no lane of theirs wins.
+  //
+  // These loads are register enables on the held clock, not clock gates. A
+  // gate's clock pin is reached about 1.2 ns before the lane key registers,
+  // and the compare ends too late in the cycle for a gate enable.
 
-  logic                  split;
-  logic [BEST_WIDTH-1:0] low_best;
-  logic [BEST_WIDTH-1:0] high_best;
-  logic [STATIONS-1:0]   load;
-  logic                  load_minimum;
+  logic [LANES-1:0] take_minimum;
+  logic             keep_minimum;
 
-  assign split = tag[LANES-1] != tag[0];
-
-  always_comb begin
-    low_best  = '0;
-    high_best = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (lowest[lane] && tag[lane] == tag[0]) begin
-        low_best = low_best | lane_best[lane];
-      end
-      if (lowest[lane] && tag[lane] != tag[0]) begin
-        high_best = high_best | lane_best[lane];
-      end
-    end
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_take
+    assign take_minimum[lane] = win[lane] && tag[lane] == tag[LANES-1];
   end
 
-  always_comb begin
-    load         = '0;
-    load_minimum = 1'b0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (win[lane]) begin
-        load[tag[lane]] = 1'b1;
-      end
-      if (win[lane] && tag[lane] == tag[LANES-1]) begin
-        load_minimum = 1'b1;
-      end
-    end
-  end
+  assign keep_minimum = !(|take_minimum);
 
   // --------------------------------------------------------------------------
   // Running minimum
   // --------------------------------------------------------------------------
 
-  logic minimum_clk;
+  logic [KEY_WIDTH-1:0] next_minimum;
 
-  jz_clock_gate u_minimum_gate (
-    .clk         (clk),
-    .enable      (!hold && load_minimum),
-    .test_enable (scan_en),
-    .gated_clk   (minimum_clk)
-  );
+  always_comb begin
+    next_minimum = {KEY_WIDTH{keep_minimum}} & minimum_key;
+    for (int lane = 0; lane < LANES; lane++) begin
+      next_minimum = next_minimum | ({KEY_WIDTH{take_minimum[lane]}} & lane_key[lane]);
+    end
+  end
 
-  always_ff @(posedge minimum_clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       minimum_key <= '0;
     end else begin
-      minimum_key <= split ? high_best[BEST_WIDTH-1 -: KEY_WIDTH] : low_best[BEST_WIDTH-1 -: KEY_WIDTH];
+      minimum_key <= next_minimum;
     end
   end
 
@@ -201,24 +178,29 @@ module jz_tile_select
   // --------------------------------------------------------------------------
 
   for (genvar station = 0; station < STATIONS; station++) begin : g_best
-    logic                   best_clk;
-    logic                   high;
+    logic [LANES-1:0]       take;
+    logic                   keep;
+    logic [SUM_U_WIDTH-1:0] next_sum_u;
     logic [SUM_U_WIDTH-1:0] running_sum_u;
 
-    jz_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (!hold && load[station]),
-      .test_enable (scan_en),
-      .gated_clk   (best_clk)
-    );
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_take
+      assign take[lane] = win[lane] && tag[lane] == 2'(station);
+    end
 
-    assign high = split && tag[LANES-1] == 2'(station);
+    assign keep = !(|take);
 
-    always_ff @(posedge best_clk or negedge rst_n) begin
+    always_comb begin
+      next_sum_u = {SUM_U_WIDTH{keep}} & running_sum_u;
+      for (int lane = 0; lane < LANES; lane++) begin
+        next_sum_u = next_sum_u | ({SUM_U_WIDTH{take[lane]}} & lane_sum_u[lane]);
+      end
+    end
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
         running_sum_u <= '0;
       end else begin
-        running_sum_u <= high ? high_best[B_WIDTH +: SUM_U_WIDTH] : low_best[B_WIDTH +: SUM_U_WIDTH];
+        running_sum_u <= next_sum_u;
       end
     end
 
@@ -226,13 +208,21 @@ module jz_tile_select
 
     // The outer station needs no slope, so its B is not kept.
     if (station < 2) begin : g_slope
+      logic [B_WIDTH-1:0] next_b;
       logic [B_WIDTH-1:0] running_b;
 
-      always_ff @(posedge best_clk or negedge rst_n) begin
+      always_comb begin
+        next_b = {B_WIDTH{keep}} & running_b;
+        for (int lane = 0; lane < LANES; lane++) begin
+          next_b = next_b | ({B_WIDTH{take[lane]}} & lane_b[lane]);
+        end
+      end
+
+      always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
           running_b <= '0;
         end else begin
-          running_b <= high ? high_best[B_WIDTH-1:0] : low_best[B_WIDTH-1:0];
+          running_b <= next_b;
         end
       end
 
