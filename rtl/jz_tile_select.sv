@@ -102,6 +102,32 @@ module jz_tile_select
   // Comparisons
   // --------------------------------------------------------------------------
 
+  // Key compare as a balanced tree of less and equal pairs, log2 of the width
+  // deep. Synthesis maps a plain compare through a carry chain about twice as
+  // deep, and the result still has to drive the winners' selects.
+  localparam int TREE_WIDTH = 1 << $clog2(KEY_WIDTH);
+
+  function automatic logic key_less(logic [KEY_WIDTH-1:0] left, logic [KEY_WIDTH-1:0] right);
+    logic [TREE_WIDTH-1:0] less;
+    logic [TREE_WIDTH-1:0] equal;
+
+    less  = '0;
+    equal = '1;
+    for (int index = 0; index < KEY_WIDTH; index++) begin
+      less[index]  = !left[index] && right[index];
+      equal[index] = left[index] == right[index];
+    end
+
+    for (int span = 1; span < TREE_WIDTH; span = 2 * span) begin
+      for (int index = 0; index < TREE_WIDTH; index = index + 2 * span) begin
+        less[index]  = less[index+span] || (equal[index+span] && less[index]);
+        equal[index] = equal[index+span] && equal[index];
+      end
+    end
+
+    return less[0];
+  endfunction
+
   logic [KEY_WIDTH-1:0] minimum_key;
   logic [LANES-1:0]     lowest;
   logic [LANES-1:0]     win;
@@ -114,13 +140,13 @@ module jz_tile_select
     // The station's first combination is in this cycle, so the running
     // minimum belongs to another station or seed.
     assign fresh = combination[lane] <= 4'(lane);
-    assign below = lane_key[lane] < minimum_key;
+    assign below = key_less(lane_key[lane], minimum_key);
 
     for (genvar other = 0; other < LANES; other++) begin : g_other
       if (other < lane) begin : g_lower
-        assign beats[other] = tag[other] != tag[lane] || lane_key[lane] < lane_key[other];
+        assign beats[other] = tag[other] != tag[lane] || key_less(lane_key[lane], lane_key[other]);
       end else if (other > lane) begin : g_higher
-        assign beats[other] = tag[other] != tag[lane] || !(lane_key[other] < lane_key[lane]);
+        assign beats[other] = tag[other] != tag[lane] || !key_less(lane_key[other], lane_key[lane]);
       end else begin : g_self
         assign beats[other] = 1'b1;
       end
