@@ -362,6 +362,7 @@ module jz_tile_setup
 
   logic                      sum_valid;
   logic [1:0]                sum_set;
+  logic [STATION_SETS-1:0]   sum_write;
   logic                      sum_inner;
   logic                      sum_first;
   logic                      sum_last;
@@ -381,6 +382,7 @@ module jz_tile_setup
     if (!rst_n) begin
       sum_valid    <= 1'b0;
       sum_set      <= '0;
+      sum_write    <= '0;
       sum_inner    <= 1'b0;
       sum_first    <= 1'b0;
       sum_last     <= 1'b0;
@@ -397,6 +399,9 @@ module jz_tile_setup
     end else begin
       sum_valid    <= product_valid;
       sum_set      <= product_set;
+      for (int index = 0; index < STATION_SETS; index++) begin
+        sum_write[index] <= product_valid && product_set == 2'(index);
+      end
       sum_inner    <= product_inner;
       sum_first    <= product_first;
       sum_last     <= product_last;
@@ -433,9 +438,10 @@ module jz_tile_setup
   assign prior_sum_uu        = sum_first ? '0 : station_sum_uu[sum_set*SUM_UU_WIDTH +: SUM_UU_WIDTH];
   assign prior_b             = sum_first ? '0 : station_b[sum_set*B_WIDTH +: B_WIDTH];
 
-  for (genvar index = 0; index < STATION_SETS; index++) begin : g_write
-    assign write[index] = sum_valid && sum_set == 2'(index);
-  end
+  // The set writes are decoded a stage early, because they enable the term
+  // sets' clock gates while the set number drives the wide prior selects
+  // through a long buffer tree.
+  assign write = sum_write;
 
   assign issue_start                  = sum_valid && sum_inner && sum_last;
   assign issue_set                    = sum_set;
