@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # abstract.tcl
-# Timing and physical views of the placed tile
+# Timing and physical views of the routed tile
 # ----------------------------------------------------------------------------
 
 # Runs once for each corner. With several corners loaded, write_timing_model
@@ -8,12 +8,15 @@
 # misses at the top.
 
 source flow/open.tcl
-read_db $out/place.odb
+read_db $out/final.odb
 
 set ::abstract_view 1
+set ::clock_tree_built 1
 read_constraints flow/constraints/$design.sdc
 source $rc_script
-estimate_parasitics -placement
+
+# Extracted wires, as at the final stage
+read_spef $out/final.spef
 
 set corner [lindex $corners 0]
 file mkdir $out/abstract

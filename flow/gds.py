@@ -1,0 +1,74 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# gds.py
+# Streams a routed DEF with the kit's cell layouts
+# ----------------------------------------------------------------------------
+
+import argparse
+import os
+import sys
+
+import klayout.db as db
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--gds", nargs="+", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
+    technology = db.Technology()
+    technology.load(os.path.join(platform, "sg13g2.lyt"))
+
+    # The technology names its LEF and map files relative to the DEF's
+    # folder, and a DEF streamed from elsewhere then loses its vias with
+    # only a warning. Every path is given here in full instead.
+    options = technology.load_layout_options
+    config = options.lefdef_config
+    config.map_file = os.path.join(platform, "sg13g2.map")
+    config.lef_files = [os.path.abspath(path) for path in args.lef]
+    config.read_lef_with_def = False
+
+    layout = db.Layout()
+    layout.read(args.def_file, options)
+    top = layout.cell(args.top)
+    if top is None:
+        sys.exit(f"gds: no cell {args.top} in {args.def_file}")
+
+    # Cells come from the kit's layouts, so the LEF abstracts are emptied.
+    # Vias that the DEF reader made stay.
+    for cell in layout.each_cell():
+        if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+            cell.clear()
+    for path in args.gds:
+        layout.read(path)
+
+    merged = db.Layout()
+    merged.dbu = layout.dbu
+    merged.create_cell(args.top).copy_tree(top)
+
+    errors = 0
+    for cell in merged.each_cell():
+        if cell.is_empty():
+            print(f"gds: cell {cell.name} has no layout")
+            errors += 1
+        elif cell.name != args.top and cell.parent_cells() == 0:
+            print(f"gds: orphan cell {cell.name}")
+            errors += 1
+    vias = sum(1 for cell in merged.each_cell() if cell.name.startswith("VIA_"))
+    if vias == 0:
+        print("gds: the layout holds no via cells")
+        errors += 1
+    if errors:
+        sys.exit(f"gds: {errors} errors, nothing written")
+
+    merged.write(args.out)
+    print(f"gds: {args.out} written, {merged.cells()} cells, {vias} via cells")
+
+
+if __name__ == "__main__":
+    main()
