@@ -60,6 +60,22 @@ driver  = "sg13g2_buf_4"
 load_ff = 20.0
 
 # ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The tile is tested inside the top's bench, whose SRAM wrappers hold the
+# kit's macros.
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

@@ -99,8 +99,11 @@ minutes, most of them in the mutant runs.
 
 | Target | What it builds |
 | --- | --- |
-| `make tile` | the tile from synthesis through placement and its abstract |
-| `make top` | the top from synthesis through placement on the tile's abstract |
+| `make tile` | the tile from synthesis through placement |
+| `make tile-cts`, `tile-groute`, `tile-route` | the tile's clock tree, global route and detailed route, each from the stage before |
+| `make tile-final`, `tile-gds` | the tile's final database, DEF, netlist, SPEF and GDS |
+| `make tile-abstract` | the tile's LEF and its Liberty at the slow, typical and fast corners, from the routed database |
+| `make top` | the top from synthesis through placement on the routed tile's abstract |
 | `make ci` | the landing checks |
 | `python3 model/gen_cases.py` | the testbench vectors in `tests/cases/` |
 
