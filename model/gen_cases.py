@@ -1160,6 +1160,7 @@ TRIPLE_FAULTS  = (("triple_spread_bit0", None), ("triple_running_bit0", None))
 SAGITTA_DIGITS = tuple(("sagitta_digit", (operand, digit))
                        for operand in ("ratio", "difference") for digit in range(9))
 SAGITTA_DIGITS += (("sagitta_digit_lost", ("ratio", 5)),) * 2
+PRECISION_TIES = 24                          # seeds with a key tie, after the others
 
 
 def booth_digits(value, group, width):
@@ -1338,6 +1339,147 @@ def precision_sensitive(builder, captured, fit, fault):
                         builder.pt_config, builder.pt_table, fault) != exact
 
 
+def tie_station(builder, station, center, slope, free_hit):
+    """Three hits (layer, tube, radius) in arrival order, in which kept hit
+    `free_hit` (0 or 1) has its tube center on the line through the other
+    two and the other of hits 0 and 1 is at yt + r.
+
+    Both sides of hit `free_hit` then lie at the same distance from that
+    line, so they give equal keys but different B and Su."""
+    rng = builder.rng
+    rows = builder.layer_z[station]
+    layers = rng.sample(range(jizera.LAYERS), 3)
+    middle = sum(rows[layer] for layer in layers) / 3
+    hits = []
+    for layer in layers:
+        y = center + slope * (rows[layer] - middle)
+        base = jizera.wrap_signed(builder.layer_y[station][layer], 16)
+        tube = round((y - base) / jizera.TUBE_PITCH)
+        if not 0 <= tube < 64:
+            return None
+        hits.append([layer, tube, 0])
+
+    kept = captured_order(hits)
+    free, other, last = kept[free_hit], kept[1 - free_hit], kept[2]
+
+    def position(hit):
+        layer, tube, _ = hit
+        tube_y = builder.layer_y[station][layer] + jizera.TUBE_PITCH * tube
+        return rows[layer], jizera.wrap_signed(tube_y, 16)
+
+    (z_free, y_free), (z_other, yt_other), (z_last, _) = map(position, (free, other, last))
+    radii = list(range(2, 8 * PRECISION_ENTRIES, 2))
+    rng.shuffle(radii)
+    for radius in radii:
+        y_other = yt_other + radius
+        numerator = (y_free - y_other) * (z_last - z_other)
+        if numerator % (z_free - z_other):
+            continue
+        y_last = y_other + numerator // (z_free - z_other)
+        base = jizera.wrap_signed(builder.layer_y[station][last[0]], 16)
+        tube = round((y_last - base) / jizera.TUBE_PITCH)
+        last_radius = abs(y_last - base - jizera.TUBE_PITCH * tube)
+        if last_radius % 2 or last_radius >= 8 * PRECISION_ENTRIES or not 0 <= tube < 64:
+            continue
+        other[2] = radius
+        last[1:] = [tube, last_radius]
+        free[2] = rng.randrange(2, 8 * PRECISION_ENTRIES, 2)
+        tubes = [tube for _, tube, _ in hits]
+        if max(tubes) - min(tubes) > 3:
+            return None
+        return [tuple(hit) for hit in hits]
+    return None
+
+
+def kept_result(builder, captured, station, combination):
+    """Charge and pT code of a seed when one station keeps a given combination."""
+    means = []
+    slopes = []
+    for s in range(jizera.STATIONS):
+        z, yt, r = jizera.station_positions(captured[s], builder.layer_z[s], builder.layer_y[s])
+        fit = jizera.fit_station(z, yt, r, with_slope=s < 2)
+        expect(fit.segment, f"precision: station {s} has no segment")
+        slope, mean = fit.slope, fit.mean
+        if s == station:
+            chosen = fit.combinations[combination]
+            slope = jizera.sat16(jizera.trunc_div(fit.hits * chosen.b * 4096, fit.a)) if s < 2 else 0
+            mean = jizera.wrap_signed(yt[0] + jizera.trunc_div(chosen.sum_u, fit.hits), 17)
+        slopes.append(slope)
+        means.append(mean)
+    sagitta = jizera.sat16(means[1] - means[0]
+                           - jizera.trunc_div((means[2] - means[0]) * builder.ratio, 65536))
+    deflection = jizera.sat16(slopes[1] - slopes[0])
+    return sagitta < 0, builder.pt_table[jizera.pt_index(sagitta, deflection, builder.pt_config)]
+
+
+def tie_failure(builder, captured, fit, station):
+    """Why a seed does not show its key tie in the result, or None."""
+    chosen = fit.stations[station]
+    keys = [combination.key for combination in chosen.combinations]
+    tied = [c for c in range(jizera.COMBINATIONS) if keys[c] == min(keys)]
+    if chosen.best != tied[0]:
+        return f"keeps combination {chosen.best} of tied {tied}"
+    exact = kept_result(builder, captured, station, chosen.best)
+    if exact != (fit.sagitta < 0, builder.pt_table[jizera.pt_index(fit.sagitta, fit.deflection,
+                                                                    builder.pt_config)]):
+        return "tie result differs from the model"
+    terms = chosen.combinations[chosen.best][1:]
+    others = [c for c in tied if chosen.combinations[c][1:] != terms]
+    if not others:
+        return f"tied combinations {tied} have the same B and Su"
+    hidden = [c for c in others if kept_result(builder, captured, station, c) == exact]
+    if hidden:
+        return f"tied combinations {hidden} give the result of {chosen.best}"
+    return None
+
+
+def tie_candidate(builder, station, free_hit):
+    """Hits per station of a seed with a key tie in one station, whose S and D
+    are both below 16 in magnitude."""
+    rng = builder.rng
+    stations = [None] * jizera.STATIONS
+    stations[station] = tie_station(builder, station, rng.uniform(-28000, 28000),
+                                    rng.uniform(-0.3, 0.3), free_hit)
+    if stations[station] is None:
+        return None
+
+    def fitted(s):
+        return jizera.fit_station(*jizera.station_positions(captured_order(stations[s]),
+                                                            builder.layer_z[s], builder.layer_y[s]))
+
+    if station == 1:
+        middle = fitted(1)
+        stations[0] = precision_station(builder, 0, rng.uniform(-28000, 28000), middle.slope / 4096)
+        if stations[0] is None:
+            return None
+        first = fitted(0)
+        outer = first.mean + (middle.mean - first.mean) * 65536 / builder.ratio + rng.uniform(-12, 12)
+        stations[2] = precision_station(builder, 2, outer, rng.uniform(-0.2, 0.2))
+    else:
+        if station == 0:
+            stations[2] = precision_station(builder, 2, rng.uniform(-28000, 28000),
+                                            rng.uniform(-0.2, 0.2))
+        else:
+            stations[0] = precision_station(builder, 0, rng.uniform(-28000, 28000),
+                                            rng.uniform(-0.3, 0.3))
+        if stations[0] is None or stations[2] is None:
+            return None
+        first, last = fitted(0), fitted(2)
+        middle = (first.mean + jizera.trunc_div((last.mean - first.mean) * builder.ratio, 65536)
+                  + rng.randint(-12, 12))
+        stations[1] = precision_station(builder, 1, middle, first.slope / 4096)
+    if stations[0] is None or stations[1] is None or stations[2] is None:
+        return None
+
+    captured = [captured_order(hits) for hits in stations]
+    fit = jizera.fit_seed(captured, builder.layer_z, builder.layer_y, builder.ratio)
+    if fit.nofit or abs(fit.sagitta) >= 16 or abs(fit.deflection) >= 16:
+        return None
+    if tie_failure(builder, captured, fit, station):
+        return None
+    return stations
+
+
 def build_precision(lanes):
     builder = CaseBuilder("precision", lanes, 0x5708)
     rng = builder.rng
@@ -1347,6 +1489,17 @@ def build_precision(lanes):
     builder.radius_tables = [precision_table(0x20 + 0x40 * station) for station in range(3)]
     interval = 6
     start = 30
+
+    def add_precision_seed(arrival, crossing, stations):
+        roads = []
+        for station, hits in enumerate(stations):
+            tubes = [tube for _, tube, _ in hits]
+            width = rng.randint(max(tubes) - min(tubes) + 1, 4)
+            first = rng.randint(max(0, max(tubes) - width + 1), min(min(tubes), 64 - width))
+            roads.append((first, width))
+            words = [builder.hit_word(station, crossing, *hit) for hit in hits]
+            builder.place(station, words, arrival - 3 - 3 * interval, arrival - 3)
+        builder.add_seed(arrival, builder.seed_word(crossing, roads))
 
     crossing = 1000
     for k in range(PRECISION_SEEDS):
@@ -1361,17 +1514,22 @@ def build_precision(lanes):
             candidate = precision_candidate(builder)
             if candidate and precision_sensitive(builder, candidate[1], candidate[2], fault):
                 break
-        stations, _, _ = candidate
-        roads = []
-        for station, hits in enumerate(stations):
-            tubes = [tube for _, tube, _ in hits]
-            width = rng.randint(max(tubes) - min(tubes) + 1, 4)
-            first = rng.randint(max(0, max(tubes) - width + 1), min(min(tubes), 64 - width))
-            roads.append((first, width))
-            words = [builder.hit_word(station, crossing, *hit) for hit in hits]
-            builder.place(station, words, arrival - 3 - 3 * interval, arrival - 3)
-        builder.add_seed(arrival, builder.seed_word(crossing, roads))
-    builder.entry(start + interval * PRECISION_SEEDS + 4)
+        add_precision_seed(arrival, crossing, candidate[0])
+
+    # key ties in every station on every tile
+    tied_stations = []
+    for k in range(PRECISION_SEEDS, PRECISION_SEEDS + PRECISION_TIES):
+        arrival = start + interval * k
+        crossing += rng.choice((1, 2, 3))
+        station = k % jizera.STATIONS
+        free_hit = k // (jizera.STATIONS * jizera.TILES) % 2
+        stations = None
+        while stations is None:
+            stations = tie_candidate(builder, station, free_hit)
+        tied_stations.append(station)
+        add_precision_seed(arrival, crossing, stations)
+
+    builder.entry(start + interval * (PRECISION_SEEDS + PRECISION_TIES) + 4)
     case = builder.build()
 
     expect(case.block.counters == dict.fromkeys(jizera.COUNTER_NAMES, 0), "precision: counters")
@@ -1380,6 +1538,16 @@ def build_precision(lanes):
         expect(record.tile == k % jizera.TILES, f"precision: seed {k} on tile {record.tile}")
         expect(not record.fit.nofit and abs(record.fit.sagitta) < 16 and abs(record.fit.deflection) < 16,
                f"precision: seed {k} hides S or D")
+
+    # Every tile keeps ties of both kinds, 4m + 1 against 4m + 3 and 4m + 2
+    # against 4m + 3, so a result changes when the lowest index is not kept.
+    kinds = set()
+    for k, (record, station) in enumerate(zip(case.seeds[PRECISION_SEEDS:], tied_stations)):
+        failure = tie_failure(builder, record.captured, record.fit, station)
+        expect(failure is None, f"precision: tie seed {k}, station {station}: {failure}")
+        kinds.add((record.tile, station, record.fit.stations[station].best % 4))
+    expect(kinds == set(itertools.product(range(jizera.TILES), range(jizera.STATIONS), (1, 2))),
+           f"precision: tie kinds {sorted(kinds)}")
     return case
 
 
