@@ -38,7 +38,8 @@ endef
 
 stamp = @$(PYTHON) flow/stamp.py $@ $(filter-out FORCE,$^)
 
-.PHONY: all tile top tile-global tile-abstract tile-cts tile-groute tile-route tile-final tile-gds top-synth ci check-targets check-targets-fails clean FORCE
+
+.PHONY: all tile top tile-global tile-abstract tile-cts tile-groute tile-route tile-final tile-gds top-synth ci signoff check-targets check-targets-fails clean FORCE
 all: tile top
 
 # ----------------------------------------------------------------------------
@@ -192,6 +193,24 @@ check-targets-fails: $(TILE)/place.odb
 
 ci:
 	@bash flow/ci.sh
+
+# Every level from its sources, the sign-off command at each level, then the
+# project's own checks. signoff exits 0 when every miss is listed in
+# signoff/pending, and an own check may fail only under its key there.
+OWN_CHECKS := check-targets:top_utilization scan-shift-tile:scan_shift scan-shift-top:scan_shift \
+              four-state:four_state flat-timing:flat_timing
+
+signoff:
+	$(MAKE) tile-gds tile-abstract
+	signoff run signoff/jizera_tile.toml -j $(THREADS)
+	$(MAKE) top
+	signoff run signoff/jizera_sme.toml -j $(THREADS)
+	@unlisted=0; for entry in $(OWN_CHECKS); do \
+	  target=$${entry%%:*}; key=$${entry#*:}; \
+	  if $(MAKE) --no-print-directory $$target; then echo "PASS  $$target"; \
+	  elif grep -q "^$$key " signoff/pending; then echo "OPEN  $$target, listed as $$key"; \
+	  else echo "FAIL  $$target, not listed"; unlisted=1; fi; \
+	done; exit $$unlisted
 
 clean:
 	rm -rf $(TILE) $(TOP) build/ci
