@@ -13,7 +13,8 @@ Jizera-SME Run Records
 Every run that decided something is listed in the following table, failed
 ones too. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV, the
 setup uncertainty of the specification, scan flops and clock gates, after
-placement and repair with estimated wire parasitics. Hold is the worse of
+placement and repair with estimated wire parasitics, or after the clock
+tree and its repair for a run that reached the tree. Hold is the worse of
 the slow and fast corners. A dash means that the stage did not produce the
 figure.
 
@@ -30,11 +31,15 @@ T07    tile      key register in select            placement  +0.013   0.00     
 T08    tile      kept set copies, select by key    placement  -0.005   -0.005    0.099      -     -          1.286
 T09    tile      lane combination copies, key add  placement  +0.006   0.00      0.099      -     -          1.304
 P01    top       first L floorplan and placement   placement  -3.417   -40.00    -0.138     -     -          8.478
+T12    tile      own clock tree on the T09 RTL     tree       -0.326   -0.326    0.028      -     -          1.304
+T13    tile      select loads as register enables  tree       -0.143   -3.403    0.029      -     -          -
+T14    tile      select key compares as a tree     tree       -0.003   -0.003    0.028      -     -          -
+T15    tile      set writes decoded a stage early  tree       -0.008   -0.014    0.030      -     -          1.311
 =====  ========  ================================  =========  =======  ========  =========  ====  =========  ========
 
-The area is the die area. The die of T03 and T04 was not recorded before the
-next run replaced it. Overflow and DRC counts are given once a level is
-routed. The records of the runs are *Run T01: Tile Mapping with the Delay Script*,
+The area is the die area. The die of T03, T04, T13 and T14 was not recorded
+before the next run replaced it. Overflow and DRC counts are given once a
+level is routed. The records of the runs are *Run T01: Tile Mapping with the Delay Script*,
 *Run T02: First Tile Placement*, *Runs T03 to T06: Tile Path Fixes*,
-*Runs T07 to T09: Select and Sums Retiming*, *Run P01: First Top Placement*
-and *Choice of the Lane Count*.
+*Runs T07 to T09: Select and Sums Retiming*, *Runs T12 to T15: Clock Gate
+Enables*, *Run P01: First Top Placement* and *Choice of the Lane Count*.
