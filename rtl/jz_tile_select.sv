@@ -161,12 +161,13 @@ module jz_tile_select
   // --------------------------------------------------------------------------
 
   // A lane wins when its key is the lowest of its station in the cycle and
-  // below the running key, so each station has at most one winner. The
-  // running key and the best terms take the winner's values through one-hot
-  // selects and keep their own when no lane of theirs wins.
+  // the station begins there or the key is below the running key, so each
+  // station has at most one winner. The running key and the best terms take
+  // the winner's values through one-hot selects and keep their own when no
+  // lane of theirs wins.
   //
   // These loads are register enables on the held clock, not clock gates. A
-  // gate's clock pin is reached about 1.2 ns before the lane key registers,
+  // gate's clock pin is reached up to 0.9 ns before the lane key registers,
   // and the compare ends too late in the cycle for a gate enable.
 
   logic [LANES-1:0] take_minimum;
