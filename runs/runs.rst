@@ -13,8 +13,8 @@ Jizera-SME Run Records
 Every run that decided something is listed in the following table, failed
 ones too. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV, the
 setup uncertainty of the specification, scan flops and clock gates, after
-placement and repair with estimated wire parasitics, or after the clock
-tree and its repair for a run that reached the tree. Hold is the worse of
+placement and repair with estimated wire parasitics, or after the last
+back-end stage that a run reached and its repair. Hold is the worse of
 the slow and fast corners. A dash means that the stage did not produce the
 figure.
 
@@ -34,7 +34,7 @@ P01    top       first L floorplan and placement   placement  -3.417   -40.00   
 T12    tile      own clock tree on the T09 RTL     tree       -0.326   -0.326    0.028      -     -          1.304
 T13    tile      select loads as register enables  tree       -0.143   -3.403    0.029      -     -          -
 T14    tile      select key compares as a tree     tree       -0.003   -0.003    0.028      -     -          -
-T15    tile      set writes decoded a stage early  tree       -0.008   -0.014    0.030      -     -          1.311
+T15    tile      set writes decoded a stage early  groute     -0.377   -1.989    0.031      0     -          1.311
 =====  ========  ================================  =========  =======  ========  =========  ====  =========  ========
 
 The area is the die area. The die of T03, T04, T13 and T14 was not recorded

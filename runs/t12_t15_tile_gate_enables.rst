@@ -120,6 +120,22 @@ and the setup unit's write into the term sets, and both were among the worst
 paths of T09 as well. At placement, lane 1's product stage ended at -0.096 ns
 in T15, on logic that T14 placed with positive slack.
 
+T15 was also taken through the flow's global route, with repair on the routed
+estimate. The route had no overflow. Setup ended at -0.377 ns (TNS -1.989 ns)
+and hold at +0.031 ns at the fast corner. The ten worst endpoints are all in
+the lanes' key and product stages::
+
+     slack  endpoint
+    -0.377  g_lane[0].u_lane.key_ax_carry[40]$_DFF_PN0_
+    -0.217  g_lane[1].u_lane.product_x[28]$_DFF_PN0_
+    -0.211  g_lane[1].u_lane.product_x[19]$_DFF_PN0_
+
+The flow's report does not list the gating checks on their own. On a second
+global route of the same database, read with its routed estimate, every
+gating check was met, the worst again the divider's (+0.379 ns). That route
+was not the flow's own, and its worst register slack differed by 0.1 ns
+(-0.270 ns).
+
 4. Figures
 ==========
 
@@ -158,6 +174,8 @@ passed, at a latency of 52. The precision case failed as in T07 to T09,
 because its vectors can only be written for 2 lanes.
 
 Coverage and the mutant runs were not run on this RTL, and the select unit
-now has a different structure for them. Global routing, routing and the top
-were not run, and the tile abstract was not rebuilt. T15 misses setup after
-the tree by 0.008 ns on two data endpoints, as listed in section 3.
+now has a different structure for them. Only T15 was routed globally.
+Detailed routing and the top were not run, and the tile abstract was not
+rebuilt. T15 misses setup by 0.008 ns after the tree and by 0.377 ns after
+global routing, on data paths of the lanes and the setup unit, as listed in
+section 3.
