@@ -145,6 +145,7 @@ foreach blockage [$block getBlockages] {
   }
   lappend blockages [json::write object \
     box   [json::write array {*}[rectangle $box]] \
+    soft  [expr {[$blockage isSoft] ? "true" : "false"}] \
     cells $intruders]
 }
 set obstructions {}

@@ -10,10 +10,11 @@ Each argument is the record that flow/report.tcl writes after placement
 (build/LEVEL/targets.json). Every target is printed with its figure, and the
 script exits with 1 if any target is missed or can't be judged.
 
-Utilization is the cell area over the level's own area, which is the area of
-its rows: the core less the tiles, the SRAMs with their keep-outs, the plain
-channels between tiles and the notch. Two other readings of the top are
-printed beside it.
+The tile's utilization is its cell area over the area of its rows. The
+top's is its cells and SRAMs over its own area, which is the core less the
+notch and the four tiles, so keep-outs, plain channels and the spine count
+as the top's area and the SRAMs as its cells. The top's reading over its
+rows is printed beside it.
 """
 
 import json
@@ -74,26 +75,35 @@ def union_area(boxes):
     return area
 
 
+def own_area(record):
+    """Core less the notch and the tiles, from the core's bounding box."""
+    core = record["core"]
+    cut = [notch_of(record)] + [m["box"] for m in record["macros"] if m["master"] == "jizera_tile"]
+    clipped = [[max(b[0], core[0]), max(b[1], core[1]), min(b[2], core[2]), min(b[3], core[3])]
+               for b in cut if b and overlap(b, core) > 0]
+    return (core[2] - core[0]) * (core[3] - core[1]) - union_area(clipped)
+
+
 def check_utilization(report, record):
     design = record["design"]
     rows = record["row_area_um2"]
     cells = record["cell_area_um2"]
-    figure = 100.0 * cells / rows
     target = UTILIZATION[design]
+    if design == "jizera_tile":
+        figure = 100.0 * cells / rows
+        report.item(design, "utilization", abs(figure - target) <= UTILIZATION_TOLERANCE,
+                    f"{figure:.1f}% of {rows:.0f} um2 of rows, target {target:.0f}%")
+        return
+    if notch_of(record) is None:
+        raise KeyError("no notch obstruction in the record")
+    tiles = sum(m["area_um2"] for m in record["macros"] if m["master"] == "jizera_tile")
+    srams = record["macro_area_um2"] - tiles
+    own = own_area(record)
+    figure = 100.0 * (cells + srams) / own
     report.item(design, "utilization", abs(figure - target) <= UTILIZATION_TOLERANCE,
-                f"{figure:.1f}% of {rows:.0f} um2 of own area, target {target:.0f}%")
-    notch = notch_of(record)
-    if notch:
-        # Other readings of the same placement, for the record: the own area
-        # with the keep-outs and plain channels in it, and the whole top
-        # level with the SRAMs counted as used.
-        die = record["die"]
-        level = (die[2] - die[0]) * (die[3] - die[1]) - (notch[2] - notch[0]) * (notch[3] - notch[1])
-        tiles = sum(m["area_um2"] for m in record["macros"] if m["master"] == "jizera_tile")
-        srams = record["macro_area_um2"] - tiles
-        own = level - tiles - srams
-        print(f"      {design:<12} {'':<24} {100.0 * cells / own:.1f}% of {own:.0f} um2 with keep-outs and channels; "
-              f"{100.0 * (cells + srams) / (own + srams):.1f}% with the SRAMs counted")
+                f"{figure:.1f}% of {own:.0f} um2 of own area with {srams:.0f} um2 of SRAM counted, "
+                f"target {target:.0f}%")
+    print(f"      {design:<12} {'':<24} {100.0 * cells / rows:.1f}% of {rows:.0f} um2 of rows without the SRAMs")
 
 
 def halo_of(record, macro):
@@ -143,10 +153,12 @@ def check_macros(report, record):
         share = facing / ((band[2] - band[0]) * 10.0)
         report.item(design, f"pin channel {name}", share >= 0.5, f"{100 * share:.0f}% of the pin edge faces rows")
 
-    if record["blockages"]:
-        intruders = sum(b["cells"] for b in record["blockages"])
+    # Soft blockages admit repair buffers, so only hard ones must stay clear.
+    hard = [b for b in record["blockages"] if not b.get("soft", False)]
+    if hard:
+        intruders = sum(b["cells"] for b in hard)
         report.item(design, "keep-outs clear", intruders == 0,
-                    f"{intruders} cells in {len(record['blockages'])} keep-outs and channels")
+                    f"{intruders} cells in {len(hard)} keep-outs and channels")
 
     for first in srams:
         for second in srams:
