@@ -39,28 +39,31 @@ set strip_foot     90.72
 set channel_width  20.16
 set pin_margin      7.56
 
-# Spine height
-# flow/macro_place.tcl sizes the spine so that the top's cells fill its own
-# area (its rows) at 52%, with each flop grown into its scan twin and 31% for
-# placement repair, long-wire buffers and tie cells, as measured on the
-# first placements. The synthesis of this pass gave 310,600 um2 of cells and
-# 3,607 flops, so 475,500 um2 when placed and 914,500 um2 of own area. The
-# left strip holds 65,100 um2 and the short leg 135,900 um2, so the spine
-# over 4,672 um is 155 um high, 41 rows.
+# Own area
+# flow/macro_place.tcl makes the short leg as tall as the target asks: the
+# top's cells and SRAMs over its own area, the core less the tiles, at 52%.
+# Each flop is grown into its scan twin, and 31% is added for placement
+# repair, long-wire buffers and tie cells, as measured on the first
+# placements. The synthesis of this pass gave 310,600 um2 of cells and
+# 3,607 flops, so 475,500 um2 when placed, and with 754,200 um2 of SRAM an
+# own area of 2,364,800 um2. The spine of 36 rows carries about 400 nets
+# past the notch corner on Metal3 and Metal5 at two thirds of their tracks.
 set target_utilization 0.52
 set scan_growth_um2    14.515
 set repair_growth      0.31
-set spine_rows_min     24
+set spine_rows         36
 
 # SRAM spacing
-# Halos are halo_pin on a pin edge and halo_side elsewhere. Neighbouring
-# macros stand macro_gap apart, so their side halos overlap.
-set halo_pin     40.0
-set halo_side    20.0
-set macro_gap    20.0
-set column_gap   80.16
-set leg_channel  40.32
-set top_channel  40.32
+# Halos are halo_pin on a pin edge and halo_side elsewhere. Bays stand
+# bay_gap apart, which leaves 20 um of rows between their side halos for
+# the vertical routes. The band under the top row is top_band high.
+set halo_pin        40.0
+set halo_side       20.0
+set macro_gap       20.0
+set bay_gap         60.0
+set top_band        30.24
+set left_column_min 40.0
+set bay_logic_min   60.0
 
 # Pins
 # Hits come in on the notch edges near the inner corner, and results leave

@@ -36,6 +36,7 @@ proc put {inst x y orient} {
 }
 
 # Keep-out around a macro: the pin edge gets halo_pin, the others halo_side.
+# Keep-outs stop at the edge of the die that is being drawn.
 proc keep_out {inst} {
   set box [$inst getBBox]
   set pins_up [expr {[$inst getOrient] eq "MX"}]
@@ -43,7 +44,8 @@ proc keep_out {inst} {
   set above [expr {$pins_up ? $::halo_pin : $::halo_side}]
   odb::dbBlockage_create $::block \
     [expr {max([$box xMin] - [dbu $::halo_side], 0)}] [expr {max([$box yMin] - [dbu $below], 0)}] \
-    [expr {[$box xMax] + [dbu $::halo_side]}] [expr {[$box yMax] + [dbu $above]}]
+    [expr {min([$box xMax] + [dbu $::halo_side], [dbu $::die_width])}] \
+    [expr {min([$box yMax] + [dbu $above], [dbu $::die_height])}]
 }
 
 # ----------------------------------------------------------------------------
@@ -75,94 +77,46 @@ odb::dbBlockage_create $block 0 [dbu [expr {$pin_margin + $strip_foot}]] [dbu $s
 # Short leg
 # ----------------------------------------------------------------------------
 
-set hit_buffers [find_macros u_hbuf_s*]
+set hit_buffers   [find_macros u_hbuf_s*]
 set radius_tables [find_macros u_rtab_s*]
-set pt_table [find_macros u_pttab*]
+set pt_table      [find_macros u_pttab*]
 lassign [size_of [lindex $hit_buffers 0]] buffer_width buffer_height
 lassign [size_of [lindex $radius_tables 0]] table_width table_height
 lassign [size_of $pt_table] pt_width pt_height
 
-# The leg is drawn first from the foot of row A upwards, and placed once
-# the spine height is known.
-set leg {}
+# The leg ends over the right edge of u_tile1, so the notch corner stands
+# over the channel between u_tile1 and u_tile2.
+set leg_width [expr {[[[lindex $tiles 1] getBBox] xMax] / double($dbu)}]
 
-# Row A at the foot: the pT table beside the left strip, then station 0.
-# Its pins face the spine. The two hit-buffer columns stand column_gap
-# apart, which leaves a vertical channel from the spine to the top of the
-# leg, since the SRAMs block Metal1 to Metal4 and Metal5 runs across.
-set x_m0 [expr {$pt_width + $macro_gap}]
-set x_m1 [expr {$x_m0 + $buffer_width + $column_gap}]
-
-# A side halo stays free along the notch wall for the station 2 hit pins.
-set leg_width [expr {$x_m1 + $buffer_width + $halo_side}]
-lappend leg [list $pt_table 0.0 0.0 R0]
-lappend leg [list [lindex $hit_buffers 0] $x_m0 0.0 R0]
-lappend leg [list [lindex $hit_buffers 1] $x_m1 0.0 R0]
-
-# Rows B and C: stations 1 and 2 face each other across a logic channel,
-# in the same columns. Beside the left edge a column of logic remains.
-set y_b [expr {$buffer_height + $macro_gap}]
-set y_c [expr {$y_b + $buffer_height + 2 * $halo_pin + $leg_channel}]
-foreach {row orient} [list $y_b MX $y_c R0] station {1 2} {
-  lappend leg [list [lindex $hit_buffers [expr {2 * $station}]] $x_m0 $row $orient]
-  lappend leg [list [lindex $hit_buffers [expr {2 * $station + 1}]] $x_m1 $row $orient]
+# Station bays
+# Both hit buffers of a station take the same write address and data, so
+# they face each other across one channel, m0 below turned by MX and m1
+# above, bit over bit. The bay channel holds the station's write registers
+# and the read data registers of both buffers. The three bays stand side by
+# side at the foot of the leg, station 2 against the notch wall, where its
+# hit pins are. The gaps between bays and the column at the left edge carry
+# the read data down to the spine and the radius table reads up.
+set bay_pitch   [expr {$buffer_width + $bay_gap}]
+set left_column [expr {$leg_width - 3 * $buffer_width - 2 * $bay_gap - $halo_side}]
+if {$left_column < $halo_side + $left_column_min} {
+  error [format "macro_place: the leg of %.2f um leaves a left column of %.2f um" $leg_width $left_column]
 }
 
-# Row D: the radius tables, pins up towards the channel under the top edge.
-# Station 2's table stands over the right column, clear of the channel.
-set y_d [expr {$y_c + $buffer_height + $macro_gap}]
-lappend leg [list [lindex $radius_tables 0] 0.0 $y_d MX]
-lappend leg [list [lindex $radius_tables 1] [expr {$table_width + $macro_gap}] $y_d MX]
-lappend leg [list [lindex $radius_tables 2] $x_m1 $y_d MX]
-set leg_height [expr {$y_d + $table_height + $halo_pin + $top_channel}]
+# Top row
+# The radius tables and the pT table stand against the top edge with their
+# pins down, facing a band of logic over the bays. Each radius table is
+# centred over its station's bay, and the pT table takes the left corner,
+# over the left column and the result merge.
+set row_clear [expr {$halo_side + $top_band + $halo_pin}]
 
 # ----------------------------------------------------------------------------
-# Spine height
+# Leg height
 # ----------------------------------------------------------------------------
 
-# The spine takes whatever own area the top's cells need at the target
-# utilization, after the left strip and the short leg. Cells are counted as
-# in flow/tile_outline.tcl, with the top's own placement growth.
-proc union_area {boxes} {
-  set xs [lsort -real -unique [concat {*}[lmap box $boxes {list [lindex $box 0] [lindex $box 2]}]]]
-  set area 0.0
-  foreach left [lrange $xs 0 end-1] right [lrange $xs 1 end] {
-    set spans [lsort -real -index 0 [lmap box $boxes {
-      expr {[lindex $box 0] <= $left && [lindex $box 2] >= $right ? [lrange $box 1 3] : [continue]}
-    }]]
-    set covered 0.0
-    set reach ""
-    foreach span $spans {
-      lassign $span low - high
-      if {$reach eq "" || $low > $reach} {
-        set covered [expr {$covered + $high - $low}]
-        set reach $high
-      } elseif {$high > $reach} {
-        set covered [expr {$covered + $high - $reach}]
-        set reach $high
-      }
-    }
-    set area [expr {$area + $covered * ($right - $left)}]
-  }
-  return $area
-}
-
-set keep_outs {}
-set sram_area 0.0
-foreach item $leg {
-  lassign $item inst x y orient
-  lassign [size_of $inst] width height
-  set below [expr {$orient eq "MX" ? $halo_side : $halo_pin}]
-  set above [expr {$orient eq "MX" ? $halo_pin : $halo_side}]
-  # Rows are cut whole, so a keep-out takes every row that it touches.
-  lappend keep_outs [list [expr {max($x - $halo_side, 0.0)}] \
-                          [expr {floor(($y - $below) / $row_height) * $row_height}] \
-                          [expr {min($x + $width + $halo_side, $leg_width)}] \
-                          [expr {ceil(($y + $height + $above) / $row_height) * $row_height}]]
-  set sram_area [expr {$sram_area + $width * $height}]
-}
-set keep_out_area [expr {[union_area $keep_outs] - $sram_area}]
-
+# The top's own area is its core less the tiles: the left strip, the plain
+# channels, the spine and the leg. The SRAMs count as the top's cells, so
+# the leg is made as tall as the target utilization asks. The cells are
+# counted as in flow/tile_outline.tcl, with the top's own placement growth.
 set cell_area 0.0
 set flops 0
 foreach inst [$block getInsts] {
@@ -175,36 +129,79 @@ foreach inst [$block getInsts] {
     incr flops
   }
 }
-set placed_area [expr {($cell_area + $flops * $scan_growth_um2) * (1.0 + $repair_growth)}]
-set own_area    [expr {$placed_area / $target_utilization}]
-set strip_area  [expr {$strip_width * $strip_foot}]
-set leg_rows    [expr {floor($leg_height / $row_height) * $row_height}]
-set leg_area    [expr {$leg_width * $leg_rows - $sram_area - $keep_out_area}]
-set spine_height [expr {($own_area - $strip_area - $leg_area) / $die_width}]
-set spine_height [expr {max(ceil($spine_height / $row_height), $spine_rows_min) * $row_height}]
+set sram_area 0.0
+foreach inst [concat $hit_buffers $radius_tables $pt_table] {
+  lassign [size_of $inst] width height
+  set sram_area [expr {$sram_area + $width * $height}]
+}
+set placed_area  [expr {($cell_area + $flops * $scan_growth_um2) * (1.0 + $repair_growth)}]
+set own_area     [expr {($placed_area + $sram_area) / $target_utilization}]
+set spine_height [expr {$spine_rows * $row_height}]
+set strip_area   [expr {($strip_width + 3 * $channel_width) * ($tile_height - $pin_margin)}]
+set spine_area   [expr {$die_width * $spine_height}]
+set leg_height   [expr {($own_area - $strip_area - $spine_area) / $leg_width}]
+set leg_height   [expr {ceil($leg_height / $row_height) * $row_height}]
+
+# The bay channel takes what is left of the leg's height.
+set bay_fixed   [expr {2 * $buffer_height + 2 * $halo_pin + $row_clear + $table_height}]
+set bay_logic   [expr {$leg_height - $bay_fixed}]
+if {$bay_logic < $bay_logic_min} {
+  error [format "macro_place: the leg of %.2f um leaves bay channels of %.2f um" $leg_height $bay_logic]
+}
 
 set channel [open $reports/outline.txt w]
 puts $channel [format "%-28s %12.0f um2 (%d flops)" "cells without ABC buffers" $cell_area $flops]
 puts $channel [format "%-28s %12.0f um2 (%.0f%%)" "with scan and repair" $placed_area [expr {100 * $repair_growth}]]
+puts $channel [format "%-28s %12.0f um2" "SRAMs" $sram_area]
 puts $channel [format "%-28s %12.0f um2 at %.0f%%" "own area" $own_area [expr {100 * $target_utilization}]]
-puts $channel [format "%-28s %12.0f um2" "left strip" $strip_area]
-puts $channel [format "%-28s %12.0f um2 (%.0f um2 of keep-outs)" "short leg" $leg_area $keep_out_area]
-puts $channel [format "%-28s %12.2f um over %.2f um" "spine" $spine_height $die_width]
+puts $channel [format "%-28s %12.0f um2" "left strip and channels" $strip_area]
+puts $channel [format "%-28s %12.0f um2, %.2f um high" "spine" $spine_area $spine_height]
+puts $channel [format "%-28s %12.0f um2, %.2f x %.2f um" "short leg" [expr {$leg_width * $leg_height}] $leg_width $leg_height]
+puts $channel [format "%-28s %12.2f um" "left column" $left_column]
+puts $channel [format "%-28s %12.2f um between halos" "bay channel" $bay_logic]
 close $channel
 
 # ----------------------------------------------------------------------------
 # Leg placement
 # ----------------------------------------------------------------------------
 
-set y_a [expr {$tile_height + $spine_height}]
-foreach item $leg {
-  lassign $item inst x y orient
-  put $inst $x [expr {$y_a + $y}] $orient
-}
+set y_a        [expr {$tile_height + $spine_height}]
 set die_height [expr {$y_a + $leg_height}]
+set y_m1       [expr {$y_a + $buffer_height + 2 * $halo_pin + $bay_logic}]
+set y_top      [expr {$die_height - $table_height}]
+
+set bays {}
+foreach station {0 1 2} {
+  set x [expr {$left_column + $station * $bay_pitch}]
+  put [find_macros u_hbuf_s${station}_m0*] $x $y_a MX
+  put [find_macros u_hbuf_s${station}_m1*] $x $y_m1 R0
+  lappend bays $x
+}
+
+put $pt_table 0.0 $y_top R0
+set reach [expr {$pt_width + $macro_gap}]
+foreach table $radius_tables station {0 1 2} {
+  set centre [expr {[lindex $bays $station] + $buffer_width / 2}]
+  set x [expr {max($centre - $table_width / 2, $reach)}]
+  set x [expr {min($x, $leg_width - $table_width)}]
+  put $table $x $y_top R0
+  set reach [expr {$x + $table_width + $macro_gap}]
+}
 
 foreach inst [concat $hit_buffers $radius_tables $pt_table] {
   keep_out $inst
+}
+
+# Gaps between bays
+# Their rows between the side halos would draw logic into the mouths of
+# the bay channels, so they are left to repair buffers by soft blockages.
+foreach x [lrange $bays 1 end] {
+  set gap_left  [expr {$x - $bay_gap + $halo_side}]
+  set gap_right [expr {$x - $halo_side}]
+  if {$gap_right > $gap_left} {
+    set soft [odb::dbBlockage_create $block [dbu $gap_left] [dbu $y_a] [dbu $gap_right] [dbu [expr {$y_m1 + $buffer_height}]]]
+    $soft setSoft
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -229,12 +226,14 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
     [dbu $notch_x] [dbu $notch_y] [dbu $die_width] [dbu $die_height]
 }
 
-# Left-edge pins stand beside the spine and the logic column of the short
-# leg, where their logic is, and not beside the tile row or the radius
-# tables, which block the pins' layers.
-set pins_top [expr {$y_a + $y_d}]
+# Pins
+# Left-edge pins stand beside the spine and the left column, under the pT
+# table, which blocks the pins' layer. Station 2 hits enter the notch wall
+# at the height of its bay channel.
+set pins_top [expr {$y_top - $halo_pin}]
 set pin_regions [list left:[format %.2f $tile_height]-[format %.2f $pins_top] $left_pins]
 set scan_port_span [list $tile_height $pins_top]
+set wall_pins_y [expr {$y_a + $buffer_height + $halo_pin}]
 
-puts [format "outline: die %.2f x %.2f, short leg %.2f x %.2f, spine %.2f high" \
-  $die_width $die_height $leg_width [expr {$die_height - $y_a}] $spine_height]
+puts [format "outline: die %.2f x %.2f, short leg %.2f x %.2f, spine %.2f high, bay channels %.2f" \
+  $die_width $die_height $leg_width $leg_height $spine_height $bay_logic]
