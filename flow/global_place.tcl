@@ -19,8 +19,18 @@ foreach {layer adjustment} $layer_adjustments {
 # Placement
 # ----------------------------------------------------------------------------
 
+# A level may hold some registers in place while the rest is spread.
+set held_registers {}
+if {[info exists register_script]} {
+  source $register_script
+}
+
 global_placement -skip_io -density $place_density -timing_driven -routability_driven \
   -pad_left 1 -pad_right 1
+
+foreach inst $held_registers {
+  $inst setPlacementStatus PLACED
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains

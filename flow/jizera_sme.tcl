@@ -56,11 +56,14 @@ set spine_rows         36
 # SRAM spacing
 # Halos are halo_pin on a pin edge and halo_side elsewhere. Bays stand
 # bay_gap apart, which leaves 20 um of rows between their side halos for
-# the vertical routes. The band under the top row is top_band high.
+# the vertical routes, and a column of wall_column stays free beside the
+# notch wall for the station 2 hits. The band under the top row is
+# top_band high.
 set halo_pin        40.0
 set halo_side       20.0
 set macro_gap       20.0
 set bay_gap         60.0
+set wall_column     40.32
 set top_band        30.24
 set left_column_min 40.0
 set bay_logic_min   60.0
@@ -91,8 +94,17 @@ set grid_connects {
 # Placement
 # ----------------------------------------------------------------------------
 
+# At a density of 0.60 the top's cells covered three quarters of its free
+# rows, and the bucket store of station 2 was spread past the notch corner.
+# At 0.70 the leg and the spine's left part hold the station logic.
 set max_route_layer Metal5
-set place_density   0.60
+set place_density   0.70
+
+# Registers at the SRAM pins
+# The read data registers and the write registers are held at their pins
+# through global placement, so that the readout and the bay logic gather
+# in the bay channels and not in the spine beneath the SRAMs.
+set register_script flow/sram_registers.tcl
 
 # The SRAMs leave the short leg few vertical tracks, so the top's router
 # and placer see every layer at nearly its full capacity.
@@ -102,6 +114,9 @@ set layer_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.15 Metal5 0.15}
 # cell area and spread its logic, so the top is repaired plainly, with long
 # wires broken every 800 um.
 set repair_design_args {-max_wire_length 800}
+
+# Chains of three or more rebuffer cells are removed after repair.
+set rebuffer_chain_min 3
 
 # The top's own chains: seven on clk, scan_in[30:24] to scan_out[30:24],
 # and one on cfg_clk, bit 31. The tiles' chains pass through bits [23:0].

@@ -93,11 +93,11 @@ set leg_width [expr {[[[lindex $tiles 1] getBBox] xMax] / double($dbu)}]
 # they face each other across one channel, m0 below turned by MX and m1
 # above, bit over bit. The bay channel holds the station's write registers
 # and the read data registers of both buffers. The three bays stand side by
-# side at the foot of the leg, station 2 against the notch wall, where its
-# hit pins are. The gaps between bays and the column at the left edge carry
+# side at the foot of the leg, station 2 next to the notch wall, where its
+# hit pins are. The gaps between bays and the columns at both edges carry
 # the read data down to the spine and the radius table reads up.
 set bay_pitch   [expr {$buffer_width + $bay_gap}]
-set left_column [expr {$leg_width - 3 * $buffer_width - 2 * $bay_gap - $halo_side}]
+set left_column [expr {$leg_width - 3 * $buffer_width - 2 * $bay_gap - $halo_side - $wall_column}]
 if {$left_column < $halo_side + $left_column_min} {
   error [format "macro_place: the leg of %.2f um leaves a left column of %.2f um" $leg_width $left_column]
 }
