@@ -38,7 +38,7 @@ endef
 
 stamp = @$(PYTHON) flow/stamp.py $@ $(filter-out FORCE,$^)
 
-.PHONY: all tile top tile-global tile-abstract top-synth ci check-targets check-targets-fails clean FORCE
+.PHONY: all tile top tile-global tile-abstract top-synth top-picture ci check-targets check-targets-fails clean FORCE
 all: tile top
 
 # ----------------------------------------------------------------------------
@@ -133,6 +133,13 @@ $(TOP)/groute.odb: $(TOP)/groute.hash
 
 top-synth: $(TOP)/synth.v
 top: $(TOP)/groute.odb
+
+# Placement picture for the run records
+$(TOP)/top_placed.png: $(TOP)/place.odb scripts/dump_placement.tcl scripts/layout_picture.py
+	ODB=$(TOP)/place.odb DUMP=$(TOP)/placement.txt $(OPENROAD) scripts/dump_placement.tcl > $(TOP)/logs/picture.log
+	$(PYTHON_EXE) scripts/layout_picture.py --dump $(TOP)/placement.txt --png $@ --width 800
+
+top-picture: $(TOP)/top_placed.png
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -54,19 +54,18 @@ set repair_growth      0.31
 set spine_rows         36
 
 # SRAM spacing
-# Halos are halo_pin on a pin edge and halo_side elsewhere. Bays stand
-# bay_gap apart, which leaves 20 um of rows between their side halos for
-# the vertical routes, and a column of wall_column stays free beside the
-# notch wall for the station 2 hits. The band under the top row is
-# top_band high.
-set halo_pin        40.0
-set halo_side       20.0
-set macro_gap       20.0
-set bay_gap         60.0
-set wall_column     40.32
-set top_band        30.24
-set left_column_min 40.0
-set bay_logic_min   60.0
+# Halos are halo_pin on a pin edge and halo_side elsewhere, and macros that
+# stand macro_gap apart share their side halos. The left column is as wide
+# as the pT table, which shares its halo with the buffer column, since a
+# sliver of rows between them could not be reached by the grid. The gap
+# between the buffer columns leaves 60 um of rows between their halos.
+set halo_pin       40.0
+set halo_side      20.0
+set macro_gap      20.0
+set left_column    256.80
+set column_gap     100.80
+set corridor_min   60.0
+set leg_logic_min  60.0
 
 # Pins
 # Hits come in on the notch edges near the inner corner, and results leave
@@ -100,10 +99,7 @@ set grid_connects {
 set max_route_layer Metal5
 set place_density   0.70
 
-# Registers at the SRAM pins
-# The read data registers and the write registers are held at their pins
-# through global placement, so that the readout and the bay logic gather
-# in the bay channels and not in the spine beneath the SRAMs.
+# Read data registers are held at their SRAM pins through global placement.
 set register_script flow/sram_registers.tcl
 
 # The SRAMs leave the short leg few vertical tracks, so the top's router

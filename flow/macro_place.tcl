@@ -88,26 +88,30 @@ lassign [size_of $pt_table] pt_width pt_height
 # over the channel between u_tile1 and u_tile2.
 set leg_width [expr {[[[lindex $tiles 1] getBBox] xMax] / double($dbu)}]
 
-# Station bays
-# Both hit buffers of a station take the same write address and data, so
-# they face each other across one channel, m0 below turned by MX and m1
-# above, bit over bit. The bay channel holds the station's write registers
-# and the read data registers of both buffers. The three bays stand side by
-# side at the foot of the leg, station 2 next to the notch wall, where its
-# hit pins are. The gaps between bays and the columns at both edges carry
-# the read data down to the spine and the radius table reads up.
-set bay_pitch   [expr {$buffer_width + $bay_gap}]
-set left_column [expr {$leg_width - 3 * $buffer_width - 2 * $bay_gap - $halo_side - $wall_column}]
-if {$left_column < $halo_side + $left_column_min} {
-  error [format "macro_place: the leg of %.2f um leaves a left column of %.2f um" $leg_width $left_column]
+# Columns
+# The hit buffers stand in two columns, m0 at the left and m1 at the right,
+# one station to a row, with the radius tables in a third column beside
+# them. Every SRAM blocks Metal1 to Metal4, so the columns leave three open
+# corridors from the spine to the top edge: the left column under the pT
+# table, the gap between the buffer columns and a column at the notch wall,
+# which also takes the station 2 hits. Logic in the gap would fill the
+# routes from the leg down to the spine, so the gap gets a soft blockage.
+set x_m0     $left_column
+set x_m1     [expr {$x_m0 + $buffer_width + $column_gap}]
+set x_tables [expr {$x_m1 + $buffer_width + $macro_gap}]
+set corridor [expr {$leg_width - $x_tables - $table_width - $halo_side}]
+if {$corridor < $corridor_min} {
+  error [format "macro_place: the leg of %.2f um leaves a wall corridor of %.2f um" $leg_width $corridor]
 }
 
-# Top row
-# The radius tables and the pT table stand against the top edge with their
-# pins down, facing a band of logic over the bays. Each radius table is
-# centred over its station's bay, and the pT table takes the left corner,
-# over the left column and the result merge.
-set row_clear [expr {$halo_side + $top_band + $halo_pin}]
+# Rows
+# Station 0 stands at the foot with its pins down, facing the spine, so its
+# read data go straight to the broadcast. Stations 1 and 2 face each other
+# across the leg's channel, station 1 turned by MX on the back of station 0.
+# Each radius table stands in the row of its station and faces the same
+# logic. The pT table takes the top of the left column, pins down.
+set y_s1 [expr {$buffer_height + $macro_gap}]
+set rows_fixed [expr {$y_s1 + 2 * $buffer_height + 2 * $halo_pin + $halo_side}]
 
 # ----------------------------------------------------------------------------
 # Leg height
@@ -142,11 +146,10 @@ set spine_area   [expr {$die_width * $spine_height}]
 set leg_height   [expr {($own_area - $strip_area - $spine_area) / $leg_width}]
 set leg_height   [expr {ceil($leg_height / $row_height) * $row_height}]
 
-# The bay channel takes what is left of the leg's height.
-set bay_fixed   [expr {2 * $buffer_height + 2 * $halo_pin + $row_clear + $table_height}]
-set bay_logic   [expr {$leg_height - $bay_fixed}]
-if {$bay_logic < $bay_logic_min} {
-  error [format "macro_place: the leg of %.2f um leaves bay channels of %.2f um" $leg_height $bay_logic]
+# The channel between stations 1 and 2 takes what is left of the height.
+set leg_logic [expr {$leg_height - $rows_fixed}]
+if {$leg_logic < $leg_logic_min} {
+  error [format "macro_place: the leg of %.2f um leaves a channel of %.2f um" $leg_height $leg_logic]
 }
 
 set channel [open $reports/outline.txt w]
@@ -157,8 +160,8 @@ puts $channel [format "%-28s %12.0f um2 at %.0f%%" "own area" $own_area [expr {1
 puts $channel [format "%-28s %12.0f um2" "left strip and channels" $strip_area]
 puts $channel [format "%-28s %12.0f um2, %.2f um high" "spine" $spine_area $spine_height]
 puts $channel [format "%-28s %12.0f um2, %.2f x %.2f um" "short leg" [expr {$leg_width * $leg_height}] $leg_width $leg_height]
-puts $channel [format "%-28s %12.2f um" "left column" $left_column]
-puts $channel [format "%-28s %12.2f um between halos" "bay channel" $bay_logic]
+puts $channel [format "%-28s %12.2f um between halos" "leg channel" $leg_logic]
+puts $channel [format "%-28s %12.2f um, %.2f um, %.2f um" "left, gap and wall columns" $left_column $column_gap $corridor]
 close $channel
 
 # ----------------------------------------------------------------------------
@@ -167,42 +170,23 @@ close $channel
 
 set y_a        [expr {$tile_height + $spine_height}]
 set die_height [expr {$y_a + $leg_height}]
-set y_m1       [expr {$y_a + $buffer_height + 2 * $halo_pin + $bay_logic}]
-set y_top      [expr {$die_height - $table_height}]
+set y_s2       [expr {$y_a + $y_s1 + $buffer_height + 2 * $halo_pin + $leg_logic}]
 
-set bays {}
-foreach station {0 1 2} {
-  set x [expr {$left_column + $station * $bay_pitch}]
-  put [find_macros u_hbuf_s${station}_m0*] $x $y_a MX
-  put [find_macros u_hbuf_s${station}_m1*] $x $y_m1 R0
-  lappend bays $x
+foreach station {0 1 2} y [list $y_a [expr {$y_a + $y_s1}] $y_s2] orient {R0 MX R0} {
+  put [find_macros u_hbuf_s${station}_m0*] $x_m0 $y $orient
+  put [find_macros u_hbuf_s${station}_m1*] $x_m1 $y $orient
+  put [find_macros u_rtab_s${station}*] $x_tables $y $orient
 }
-
-put $pt_table 0.0 $y_top R0
-set reach [expr {$pt_width + $macro_gap}]
-foreach table $radius_tables station {0 1 2} {
-  set centre [expr {[lindex $bays $station] + $buffer_width / 2}]
-  set x [expr {max($centre - $table_width / 2, $reach)}]
-  set x [expr {min($x, $leg_width - $table_width)}]
-  put $table $x $y_top R0
-  set reach [expr {$x + $table_width + $macro_gap}]
-}
+put $pt_table 0.0 [expr {$die_height - $pt_height}] R0
 
 foreach inst [concat $hit_buffers $radius_tables $pt_table] {
   keep_out $inst
 }
 
-# Gaps between bays
-# Their rows between the side halos would draw logic into the mouths of
-# the bay channels, so they are left to repair buffers by soft blockages.
-foreach x [lrange $bays 1 end] {
-  set gap_left  [expr {$x - $bay_gap + $halo_side}]
-  set gap_right [expr {$x - $halo_side}]
-  if {$gap_right > $gap_left} {
-    set soft [odb::dbBlockage_create $block [dbu $gap_left] [dbu $y_a] [dbu $gap_right] [dbu [expr {$y_m1 + $buffer_height}]]]
-    $soft setSoft
-  }
-}
+set gap_left  [expr {$x_m0 + $buffer_width + $halo_side}]
+set gap_right [expr {$x_m1 - $halo_side}]
+set soft [odb::dbBlockage_create $block [dbu $gap_left] [dbu $y_a] [dbu $gap_right] [dbu $y_s2]]
+$soft setSoft
 
 # ----------------------------------------------------------------------------
 # Outline and notch
@@ -229,11 +213,11 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
 # Pins
 # Left-edge pins stand beside the spine and the left column, under the pT
 # table, which blocks the pins' layer. Station 2 hits enter the notch wall
-# at the height of its bay channel.
-set pins_top [expr {$y_top - $halo_pin}]
+# at the height of the leg's channel.
+set pins_top [expr {$die_height - $pt_height - $halo_pin}]
 set pin_regions [list left:[format %.2f $tile_height]-[format %.2f $pins_top] $left_pins]
 set scan_port_span [list $tile_height $pins_top]
-set wall_pins_y [expr {$y_a + $buffer_height + $halo_pin}]
+set wall_pins_y [expr {$y_a + $y_s1 + $buffer_height + $halo_pin}]
 
-puts [format "outline: die %.2f x %.2f, short leg %.2f x %.2f, spine %.2f high, bay channels %.2f" \
-  $die_width $die_height $leg_width $leg_height $spine_height $bay_logic]
+puts [format "outline: die %.2f x %.2f, short leg %.2f x %.2f, spine %.2f high, leg channel %.2f" \
+  $die_width $die_height $leg_width $leg_height $spine_height $leg_logic]

@@ -1,14 +1,14 @@
 # ----------------------------------------------------------------------------
 # sram_registers.tcl
-# Registers held at their SRAM pins during global placement
+# Read data registers held at their SRAMs
 # ----------------------------------------------------------------------------
 
-# A read data register takes its data straight from an SRAM output, and a
-# write register drives nothing but SRAM inputs. Each is put on the first
-# row beyond the pin halo, under its pin, or halfway across the channel
-# when it drives two macros that face each other. They stay FIRM through
-# global placement, so that the logic gathers round them, and are released
-# for legalization afterwards.
+# A read data register takes its data straight from an SRAM output, and
+# the access time leaves about 1.1 ns for the wire and the register's
+# setup. Each is put on the first row beyond the pin halo, in line with its
+# pin. They stay FIRM through global placement and are released for
+# legalization afterwards. Write registers are left to the placer, since
+# their paths into the SRAMs have most of the period to spare.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -64,61 +64,27 @@ proc hold_at {flop x y} {
 }
 
 # ----------------------------------------------------------------------------
-# Read data and write registers
+# Read data registers
 # ----------------------------------------------------------------------------
 
 set held_registers {}
 foreach sram $sram_insts {
   foreach iterm [$sram getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || ![$iterm isOutputSignal]} {
       continue
     }
-
-    # Read data: the SRAM output drives a register's data pin
-    if {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        set flop [$load getInst]
-        if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D" && [is_flop $flop]} {
-          set x [pin_x $iterm]
-          set y [pin_row $sram $x]
-          if {$y ne ""} {
-            hold_at $flop $x $y
-            lappend held_registers $flop
-          }
+    foreach load [$net getITerms] {
+      set flop [$load getInst]
+      if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D" && [is_flop $flop]} {
+        set x [pin_x $iterm]
+        set y [pin_row $sram $x]
+        if {$y ne ""} {
+          hold_at $flop $x $y
+          lappend held_registers $flop
         }
       }
-      continue
     }
-
-    # Write registers: a register whose output reaches only SRAM inputs,
-    # taken once at its first SRAM pin
-    set driver [lmap other [$net getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}]
-    if {[llength $driver] != 1 || [[lindex $driver 0] getInst] in $held_registers} {
-      continue
-    }
-    set flop [[lindex $driver 0] getInst]
-    if {![is_flop $flop] || [llength [$net getBTerms]]} {
-      continue
-    }
-    set pins [lmap other [$net getITerms] {
-      expr {[$other isInputSignal] && [[$other getInst] getName] ne [$flop getName] ? $other : [continue]}
-    }]
-    set macros [lsort -unique [lmap pin $pins {[$pin getInst] getName}]]
-    if {[llength [lmap pin $pins {expr {[[[$pin getInst] getMaster] getName] in $sram_masters ? [continue] : $pin}}]]} {
-      continue
-    }
-    set x [expr {round([tcl::mathop::+ {*}[lmap pin $pins {pin_x $pin}]] / double([llength $pins]))}]
-    set rows [lmap name $macros {pin_row [$block findInst $name] $x}]
-    if {"" in $rows} {
-      continue
-    }
-    set y [lindex [lsort -integer $rows] 0]
-    if {[llength $rows] == 2} {
-      set y [row_at [expr {([lindex $rows 0] + [lindex $rows 1]) / 2}] $x down]
-    }
-    hold_at $flop $x $y
-    lappend held_registers $flop
   }
 }
 puts "sram_registers: [llength $held_registers] registers held at their SRAM pins"
