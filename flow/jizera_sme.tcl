@@ -46,24 +46,25 @@ set pin_margin      7.56
 # repair, long-wire buffers and tie cells, as measured on the first
 # placements. The synthesis of this pass gave 310,600 um2 of cells and
 # 3,607 flops, so 475,500 um2 when placed, and with 754,200 um2 of SRAM an
-# own area of 2,364,800 um2. The spine of 36 rows carries about 400 nets
-# past the notch corner on Metal3 and Metal5 at two thirds of their tracks.
+# own area of 2,364,800 um2. The spine carries about 400 nets under the
+# leg and past the notch corner, besides the pins of station 0, and at 38
+# rows they take 60% of its Metal3 and Metal5 tracks.
 set target_utilization 0.52
 set scan_growth_um2    14.515
 set repair_growth      0.31
-set spine_rows         36
+set spine_rows         38
 
 # SRAM spacing
 # Halos are halo_pin on a pin edge and halo_side elsewhere, and macros that
 # stand macro_gap apart share their side halos. The left column is as wide
 # as the pT table, which shares its halo with the buffer column, since a
-# sliver of rows between them could not be reached by the grid. The gap
-# between the buffer columns leaves 60 um of rows between their halos.
+# sliver of rows between them could not be reached by the grid. The gaps
+# beside the radius tables leave 50 um of rows between their halos.
 set halo_pin       40.0
 set halo_side      20.0
 set macro_gap      20.0
 set left_column    256.80
-set column_gap     100.80
+set column_gap     90.72
 set corridor_min   60.0
 set leg_logic_min  60.0
 
@@ -110,9 +111,6 @@ set layer_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.15 Metal5 0.15}
 # cell area and spread its logic, so the top is repaired plainly, with long
 # wires broken every 800 um.
 set repair_design_args {-max_wire_length 800}
-
-# Chains of three or more rebuffer cells are removed after repair.
-set rebuffer_chain_min 3
 
 # The top's own chains: seven on clk, scan_in[30:24] to scan_out[30:24],
 # and one on cfg_clk, bit 31. The tiles' chains pass through bits [23:0].

@@ -90,16 +90,18 @@ set leg_width [expr {[[[lindex $tiles 1] getBBox] xMax] / double($dbu)}]
 
 # Columns
 # The hit buffers stand in two columns, m0 at the left and m1 at the right,
-# one station to a row, with the radius tables in a third column beside
-# them. Every SRAM blocks Metal1 to Metal4, so the columns leave three open
-# corridors from the spine to the top edge: the left column under the pT
-# table, the gap between the buffer columns and a column at the notch wall,
-# which also takes the station 2 hits. Logic in the gap would fill the
-# routes from the leg down to the spine, so the gap gets a soft blockage.
+# one station to a row, with the radius tables between them. A station's
+# write register drives both of its buffers, so it settles halfway between
+# them, next to the radius table and the interpolation that feeds it. Every
+# SRAM blocks Metal1 to Metal4, so the routes from the leg down to the spine
+# pass through four openings: the left column under the pT table, a gap on
+# each side of the radius tables and a corridor at the notch wall, which also
+# takes the station 2 hits. Logic in the gaps would fill those routes, so
+# the gaps get soft blockages.
 set x_m0     $left_column
-set x_m1     [expr {$x_m0 + $buffer_width + $column_gap}]
-set x_tables [expr {$x_m1 + $buffer_width + $macro_gap}]
-set corridor [expr {$leg_width - $x_tables - $table_width - $halo_side}]
+set x_tables [expr {$x_m0 + $buffer_width + $column_gap}]
+set x_m1     [expr {$x_tables + $table_width + $column_gap}]
+set corridor [expr {$leg_width - $x_m1 - $buffer_width - $halo_side}]
 if {$corridor < $corridor_min} {
   error [format "macro_place: the leg of %.2f um leaves a wall corridor of %.2f um" $leg_width $corridor]
 }
@@ -161,7 +163,7 @@ puts $channel [format "%-28s %12.0f um2" "left strip and channels" $strip_area]
 puts $channel [format "%-28s %12.0f um2, %.2f um high" "spine" $spine_area $spine_height]
 puts $channel [format "%-28s %12.0f um2, %.2f x %.2f um" "short leg" [expr {$leg_width * $leg_height}] $leg_width $leg_height]
 puts $channel [format "%-28s %12.2f um between halos" "leg channel" $leg_logic]
-puts $channel [format "%-28s %12.2f um, %.2f um, %.2f um" "left, gap and wall columns" $left_column $column_gap $corridor]
+puts $channel [format "%-28s %12.2f um, %.2f um, %.2f um" "left column, gaps, corridor" $left_column $column_gap $corridor]
 close $channel
 
 # ----------------------------------------------------------------------------
@@ -183,10 +185,11 @@ foreach inst [concat $hit_buffers $radius_tables $pt_table] {
   keep_out $inst
 }
 
-set gap_left  [expr {$x_m0 + $buffer_width + $halo_side}]
-set gap_right [expr {$x_m1 - $halo_side}]
-set soft [odb::dbBlockage_create $block [dbu $gap_left] [dbu $y_a] [dbu $gap_right] [dbu $y_s2]]
-$soft setSoft
+foreach gap_left [list [expr {$x_m0 + $buffer_width}] [expr {$x_tables + $table_width}]] {
+  set soft [odb::dbBlockage_create $block [dbu [expr {$gap_left + $halo_side}]] [dbu $y_a] \
+    [dbu [expr {$gap_left + $column_gap - $halo_side}]] [dbu $y_s2]]
+  $soft setSoft
+}
 
 # ----------------------------------------------------------------------------
 # Outline and notch

@@ -11,7 +11,6 @@ source $rc_script
 set_dont_use [get_lib_cells [lmap cell $dont_use_cells {string cat */ $cell}]]
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
 estimate_parasitics -placement
-set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
 # Electrical repair
@@ -32,47 +31,6 @@ detailed_placement -max_displacement {1200 600}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -verbose
 detailed_placement -max_displacement {1200 600}
-
-# Rebuffer chains
-# Repair can leave long chains of single-load rebuffer cells on a path that
-# later turns critical, where they are pure delay. Where a level sets
-# rebuffer_chain_min, chains of that length or more are taken out and the
-# paths repaired again without new buffering.
-if {[info exists rebuffer_chain_min]} {
-  set chained {}
-  foreach inst [$block getInsts] {
-    if {![string match rebuffer* [$inst getName]]} {
-      continue
-    }
-    set driver [lindex [lmap iterm [[[$inst findITerm A] getNet] getITerms] {
-      expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}
-    }] 0]
-    if {$driver ne "" && [string match rebuffer* [$driver getName]]} {
-      continue
-    }
-    set chain [list $inst]
-    while {1} {
-      set loads [lmap iterm [[[[lindex $chain end] findITerm X] getNet] getITerms] {
-        expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
-      }]
-      if {[llength $loads] != 1 || ![string match rebuffer* [[lindex $loads 0] getName]]} {
-        break
-      }
-      lappend chain [lindex $loads 0]
-    }
-    if {[llength $chain] >= $rebuffer_chain_min} {
-      lappend chained {*}[lmap inst $chain {$inst getName}]
-    }
-  }
-  puts "place: [llength $chained] rebuffer cells in chains of $rebuffer_chain_min or more"
-  if {[llength $chained]} {
-    remove_buffers {*}$chained
-    estimate_parasitics -placement
-    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp \
-      -sequence "unbuffer,sizeup,swap,clone" -verbose
-    detailed_placement -max_displacement {1200 600}
-  }
-}
 optimize_mirroring
 check_placement -verbose
 
