@@ -47,12 +47,12 @@ set pin_margin      7.56
 # placements. The synthesis of this pass gave 310,600 um2 of cells and
 # 3,607 flops, so 475,500 um2 when placed, and with 754,200 um2 of SRAM an
 # own area of 2,364,800 um2. The spine carries about 400 nets under the
-# leg and past the notch corner, besides the pins of station 0, and at 40
-# rows they take 55% of its Metal3 and Metal5 tracks.
+# leg and past the notch corner, besides the pins of station 0, and at 42
+# rows they take 53% of its Metal3 and Metal5 tracks.
 set target_utilization 0.52
 set scan_growth_um2    14.515
 set repair_growth      0.31
-set spine_rows         40
+set spine_rows         42
 
 # SRAM spacing
 # Halos are halo_pin on a pin edge and halo_side elsewhere, and macros that
@@ -111,9 +111,6 @@ set layer_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.15 Metal5 0.15}
 # cell area and spread its logic, so the top is repaired plainly, with long
 # wires broken every 800 um.
 set repair_design_args {-max_wire_length 800}
-
-# Rebuffer chains of three or more cells are cut back to one after repair.
-set rebuffer_chain_min 3
 
 # The top's own chains: seven on clk, scan_in[30:24] to scan_out[30:24],
 # and one on cfg_clk, bit 31. The tiles' chains pass through bits [23:0].

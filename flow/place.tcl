@@ -31,49 +31,6 @@ detailed_placement -max_displacement {1200 600}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -verbose
 detailed_placement -max_displacement {1200 600}
-
-# Rebuffer chains
-# Repair can leave chains of single-load rebuffer cells standing in one
-# spot, which are pure delay once their path turns critical. Where a level
-# sets rebuffer_chain_min, each chain of that length or more is cut back to
-# its first cell, which keeps the load isolated, and the paths are repaired
-# again without new buffering.
-if {[info exists rebuffer_chain_min]} {
-  set block [ord::get_db_block]
-  set surplus {}
-  foreach inst [$block getInsts] {
-    if {![string match rebuffer* [$inst getName]]} {
-      continue
-    }
-    set driver [lindex [lmap iterm [[[$inst findITerm A] getNet] getITerms] {
-      expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}
-    }] 0]
-    if {$driver ne "" && [string match rebuffer* [$driver getName]]} {
-      continue
-    }
-    set chain [list $inst]
-    while {1} {
-      set loads [lmap iterm [[[[lindex $chain end] findITerm X] getNet] getITerms] {
-        expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
-      }]
-      if {[llength $loads] != 1 || ![string match rebuffer* [[lindex $loads 0] getName]]} {
-        break
-      }
-      lappend chain [lindex $loads 0]
-    }
-    if {[llength $chain] >= $rebuffer_chain_min} {
-      lappend surplus {*}[lmap inst [lrange $chain 1 end] {$inst getName}]
-    }
-  }
-  puts "place: [llength $surplus] rebuffer cells cut from chains of $rebuffer_chain_min or more"
-  if {[llength $surplus]} {
-    remove_buffers {*}$surplus
-    estimate_parasitics -placement
-    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp \
-      -sequence "unbuffer,sizeup,swap,clone" -verbose
-    detailed_placement -max_displacement {1200 600}
-  }
-}
 optimize_mirroring
 check_placement -verbose
 
