@@ -112,12 +112,6 @@ set layer_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.15 Metal5 0.15}
 # wires broken every 800 um.
 set repair_design_args {-max_wire_length 800}
 
-# Timing repair runs without its buffering move. On the top it left chains
-# of five to thirteen single-load buffers standing in one spot on the worst
-# paths, up to 1.8 ns of pure delay, while the long wires are already
-# broken by the design repair.
-set repair_timing_args {-sequence "unbuffer,sizeup,swap,clone,split"}
-
 # The top's own chains: seven on clk, scan_in[30:24] to scan_out[30:24],
 # and one on cfg_clk, bit 31. The tiles' chains pass through bits [23:0].
 set scan_chains     {clk {24 25 26 27 28 29 30} cfg_clk {31}}

@@ -29,8 +29,7 @@ detailed_placement -max_displacement {1200 600}
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-set timing_args [expr {[info exists repair_timing_args] ? $repair_timing_args : {}}]
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp {*}$timing_args -verbose
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -verbose
 detailed_placement -max_displacement {1200 600}
 optimize_mirroring
 check_placement -verbose
