@@ -84,8 +84,8 @@ lassign [size_of [lindex $hit_buffers 0]] buffer_width buffer_height
 lassign [size_of [lindex $radius_tables 0]] table_width table_height
 lassign [size_of $pt_table] pt_width pt_height
 
-# The leg ends over the right edge of u_tile1, so the notch corner stands
-# over the channel between u_tile1 and u_tile2.
+# The leg ends over the right edge of u_tile1, so the notch corner stands at
+# the channel between u_tile1 and u_tile2.
 set leg_width [expr {[[[lindex $tiles 1] getBBox] xMax] / double($dbu)}]
 
 # Columns

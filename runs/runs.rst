@@ -27,10 +27,20 @@ T04    tile      repair margin 0.05, no last gasp  placement  -0.584   -60.36   
 T05    tile      compare with every minimum        placement  -0.248   -22.34    0.092      -     -          1.146
 T06    tile      sums set from a register          placement  -0.567   -103.01   0.099      -     -          1.295
 P01    top       first L floorplan and placement   placement  -3.417   -40.00    -0.138     -     -          8.478
+P02    top       three station bays at the foot    groute     -1.030   -16.85    -0.587     2073  -          9.131
+P03    top       SRAM registers held, density 0.7  groute     -1.261   -27.36    -0.498     2862  -          9.131
+P04    top       buffer columns by station row     groute     -0.909   -8.80     -0.427     6267  -          9.131
+P05    top       radius tables between columns     groute     -0.298   -2.00     -0.416     68    -          9.096
+P06    top       rebuffer chains cut, spine 40     groute     -0.404   -4.25     -0.457     30    -          9.060
+P07    top       chain cut dropped, spine 42       groute     -0.585   -5.62     -0.416     6     -          9.025
+P08    top       repair without buffering move     groute     -2.357   -43.41    -0.416     7     -          9.025
 =====  ========  ================================  =========  =======  ========  =========  ====  =========  ========
 
 The area is the die area. The die of T03 and T04 was not recorded before the
-next run replaced it. Overflow and DRC counts are given once a level is
-routed. The records of the runs are *Run T01: Tile Mapping with the Delay Script*,
-*Run T02: First Tile Placement*, *Runs T03 to T06: Tile Path Fixes* and
-*Run P01: First Top Placement* and *Choice of the Lane Count*.
+next run replaced it. The overflow is that of global route on Metal2 to
+Metal5, and the WNS of a top run is the one after placement. The DRC count
+is given once a level is routed. The records of the runs are *Run T01: Tile
+Mapping with the Delay Script*, *Run T02: First Tile Placement*, *Runs T03
+to T06: Tile Path Fixes*, *Run P01: First Top Placement*, *Runs P02 and P03:
+Station Bays at the Foot*, *Runs P04 to P08: Buffer Columns by Row* and
+*Choice of the Lane Count*.
