@@ -78,7 +78,7 @@ its interpolation, which sat at the radius table in the top band::
     1     0.076    1.000    0.817    7.709 ^ _20163_/Y (sg13g2_a22oi_1)
                    1.001    0.036    7.744 ^ buffer_wr_data[48]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
 
-The overflow rose to 2,862, and 2,306 of it lay over the row of station 0
+The overflow rose to 2,862, and 2,306 of it lay over the foot row of m0
 buffers. A count on the placement found 809 nets with pins both above that
 row and in the spine or the tiles, against 246 um of open width between
 three buffers of 703 um in a leg of 2355 um. A row of three buffers at the

@@ -61,7 +61,7 @@ spilled into the tiles. A count found 407 nets between the leg's channel and
 the spine, half of P03's, but they converged on the one gap between the
 buffer columns. The placed slack was -0.909 ns on the station 2
 interpolation, whose write register settled between its two buffers, 300 um
-from the radius table at the wall. Cutting the rebuffer chains, kept from
+from the radius table at the wall. Removing the rebuffer chains, kept from
 P03, took the repair from -0.733 to -0.978 ns.
 
 3. Runs P05 to P07
@@ -71,7 +71,7 @@ P05 put each radius table between its station's buffers, so that the write
 register, which drives both, settles next to the interpolation. The leg then
 reaches the spine through four openings: the left column, a gap on each side
 of the radius tables and a corridor at the notch wall. The spine grew to 38
-rows for the station 0 pins, and the chain cut was dropped. The overflow fell
+rows for the station 0 pins, and the chain removal was dropped. The overflow fell
 to 68, all horizontal in the spine under the station 0 row, and the placed
 slack to -0.298 ns.
 
@@ -96,7 +96,7 @@ to routed parasitics spread over its stages::
 P07 dropped the chain cut and grew the spine to 42 rows, which leaves a leg
 channel of 104 um. The overflow fell to 6, and every one of them lies in the
 row of global-route cells just inside the top edge of a tile, where its pins
-are reached. Four are at the right end of ``u_tile3`` and one at the right
+are reached. Five are at the right end of ``u_tile3`` and one at the right
 end of ``u_tile0``, where the tile's ``bcast_road`` pins and ``test_mode``
 stand closest together::
 
