@@ -119,6 +119,34 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
+# Own area: the core less the notch and the hard blocks. The SRAMs count
+# as the level's cells on it, which is how the utilization target is read.
+proc core_overlap {box core} {
+  set width  [expr {min([$box xMax], [$core xMax]) - max([$box xMin], [$core xMin])}]
+  set height [expr {min([$box yMax], [$core yMax]) - max([$box yMin], [$core yMin])}]
+  return [expr {max($width, 0) * max($height, 0) / double($::dbu * $::dbu)}]
+}
+set core [$block getCoreArea]
+set own_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+set notch ""
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "Metal1" && ($notch eq "" || [$box area] > [$notch area])} {
+    set notch $box
+  }
+}
+if {$notch ne ""} {
+  set own_area [expr {$own_area - [core_overlap $notch $core]}]
+}
+set sram_area $macro_area
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $block_masters} {
+    set own_area [expr {$own_area - [core_overlap [$inst getBBox] $core]}]
+    set sram_area [expr {$sram_area - [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / double($dbu * $dbu)}]
+  }
+}
+set utilization_own [expr {100.0 * ($cell_area + $sram_area) / $own_area}]
+
 set pins {}
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
@@ -277,6 +305,8 @@ puts $channel [json::write object \
   cells           $cell_count \
   macro_area_um2  $macro_area \
   utilization_rows_pct $utilization \
+  own_area_um2    $own_area \
+  utilization_own_pct $utilization_own \
   macros          [json::write array {*}$macros] \
   blockages       [json::write array {*}$blockages] \
   obstructions    [json::write array {*}$obstructions] \
@@ -293,3 +323,4 @@ foreach {key value} $summary {
   puts [format "%-18s %10s" $key $value]
 }
 puts [format "%-18s %10.1f" utilization_rows_pct $utilization]
+puts [format "%-18s %10.1f" utilization_own_pct $utilization_own]

@@ -13,8 +13,9 @@ script exits with 1 if any target is missed or can't be judged.
 The tile's utilization is its cell area over the area of its rows. The
 top's is its cells and SRAMs over its own area, which is the core less the
 notch and the four tiles, so keep-outs, plain channels and the spine count
-as the top's area and the SRAMs as its cells. The top's reading over its
-rows is printed beside it.
+as the top's area and the SRAMs as its cells. The flow records the same
+figure, which must agree, and the top's reading over its rows is printed
+beside it.
 """
 
 import json
@@ -103,6 +104,9 @@ def check_utilization(report, record):
     report.item(design, "utilization", abs(figure - target) <= UTILIZATION_TOLERANCE,
                 f"{figure:.1f}% of {own:.0f} um2 of own area with {srams:.0f} um2 of SRAM counted, "
                 f"target {target:.0f}%")
+    recorded = record["utilization_own_pct"]
+    report.item(design, "utilization in record", abs(recorded - figure) < 0.05,
+                f"{recorded:.2f}% recorded by the flow, {figure:.2f}% here")
     print(f"      {design:<12} {'':<24} {100.0 * cells / rows:.1f}% of {rows:.0f} um2 of rows without the SRAMs")
 
 
