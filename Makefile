@@ -38,8 +38,7 @@ endef
 
 stamp = @$(PYTHON) flow/stamp.py $@ $(filter-out FORCE,$^)
 
-
-.PHONY: all tile top tile-global tile-abstract tile-cts tile-groute tile-route tile-final tile-gds top-synth ci signoff check-targets check-targets-fails clean FORCE
+.PHONY: all tile top tile-global tile-abstract tile-cts tile-groute tile-route tile-final tile-gds top-synth top-picture ci signoff check-targets check-targets-fails clean FORCE
 all: tile top
 
 # ----------------------------------------------------------------------------
@@ -153,8 +152,8 @@ $(TOP)/pdn.hash: $(TOP)/floorplan.odb flow/pdn.tcl flow/jizera_sme.tcl $(FLOW_CO
 $(TOP)/pdn.odb: $(TOP)/pdn.hash
 	$(call run,$(TOP),pdn,$(TOP_ENV) $(OPENROAD) flow/pdn.tcl)
 
-$(TOP)/global.hash: $(TOP)/pdn.odb $(TILE_VIEWS) flow/global_place.tcl flow/scan_stitch.tcl flow/jizera_sme.tcl \
-                    $(TOP_SDC) $(FLOW_COMMON) FORCE
+$(TOP)/global.hash: $(TOP)/pdn.odb $(TILE_VIEWS) flow/global_place.tcl flow/sram_registers.tcl flow/scan_stitch.tcl \
+                    flow/jizera_sme.tcl $(TOP_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(TOP)/global.odb: $(TOP)/global.hash
 	$(call run,$(TOP),global,$(TOP_ENV) $(OPENROAD) flow/global_place.tcl)
@@ -173,6 +172,13 @@ $(TOP)/groute.odb: $(TOP)/groute.hash
 
 top-synth: $(TOP)/synth.v
 top: $(TOP)/groute.odb
+
+# Placement picture for the run records
+$(TOP)/top_placed.png: $(TOP)/place.odb scripts/dump_placement.tcl scripts/layout_picture.py
+	ODB=$(TOP)/place.odb DUMP=$(TOP)/placement.txt $(OPENROAD) scripts/dump_placement.tcl > $(TOP)/logs/picture.log
+	$(PYTHON_EXE) scripts/layout_picture.py --dump $(TOP)/placement.txt --png $@ --width 800
+
+top-picture: $(TOP)/top_placed.png
 
 # ----------------------------------------------------------------------------
 # Checks
