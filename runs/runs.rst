@@ -35,6 +35,7 @@ T12    tile      own clock tree on the T09 RTL     tree       -0.326   -0.326   
 T13    tile      select loads as register enables  tree       -0.143   -3.403    0.029      -     -          -
 T14    tile      select key compares as a tree     tree       -0.003   -0.003    0.028      -     -          -
 T15    tile      set writes decoded a stage early  groute     -0.377   -1.989    0.031      0     -          1.311
+T16    tile      T15 RTL to GDS, sign-off run      sign-off   -2.091   -89.44    met        0     0          1.311
 P02    top       three station bays at the foot    groute     -1.030   -16.85    -0.587     2073  -          9.131
 P03    top       SRAM registers held, density 0.7  groute     -1.261   -27.36    -0.498     2862  -          9.131
 P04    top       buffer columns by station row     groute     -0.909   -8.80     -0.427     6267  -          9.131
@@ -51,6 +52,6 @@ is that of global route on Metal2 to Metal5. The DRC count is given once a
 level is routed. The records of the runs are *Run T01: Tile Mapping with the
 Delay Script*, *Run T02: First Tile Placement*, *Runs T03 to T06: Tile Path
 Fixes*, *Runs T07 to T09: Select and Sums Retiming*, *Runs T12 to T15: Clock
-Gate Enables*, *Run P01: First Top Placement*, *Runs P02 and P03: Station
+Gate Enables*, *Run T16: Routed Tile to GDS*, *Run P01: First Top Placement*, *Runs P02 and P03: Station
 Bays at the Foot*, *Runs P04 to P08: Buffer Columns by Row* and *Choice of
 the Lane Count*.

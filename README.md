@@ -10,7 +10,7 @@ one result per seed at a fixed latency of 60 un-held cycles. The block has two
 levels: the fit tile `jizera_tile`, placed four times as `u_tile0` to
 `u_tile3`, and the top `jizera_sme` with ten SRAMs.
 
-![Placed fit tile of run T09, flops coloured by unit](runs/pictures/tile_placed.png)
+![Routed fit tile of run T16, Metal2 to Metal5](runs/pictures/tile_routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports,
 registers and timing rules are in [doc/interface.rst](doc/interface.rst), and
@@ -21,61 +21,82 @@ the faults found in the plan are in
 ## Targets and results
 
 The following table compares the targets of the specification with the
-measured figures. Each figure names its run in [runs/](runs/runs.rst).
+measured figures. Each figure names its run in [runs/](runs/runs.rst). Tile
+figures after routing come from run T16 and its sign-off run, top figures
+from run P07 after placement and global route.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| compute clock | 137.5 MHz, slow corner with 5% OCV | tile placed at WNS +0.006 ns, TNS 0; top see below | T09 |
-| top placed timing | WNS no worse than -0.36 ns for this pass | -3.417 ns, not met | P01 |
-| hold, both corners | met | tile +0.099 ns after placement; top -0.138 ns before hold repair | T09, P01 |
+| tile timing, slow corner with 5% OCV | setup and hold met | placed +0.006 ns (T09); after the tree -0.008 ns; sign-off on the routed tile: setup -2.091 ns at 220 of 9,314 endpoints, hold met | T09, T16 |
+| top placed timing | WNS no worse than -0.36 ns for the trial netlist | -0.585 ns, not met; -1.36 ns on the global route's estimate | P07 |
+| hold, both corners | met | tile met at sign-off (T16); top -0.42 ns with ideal clocks, before any hold repair | T16, P07 |
 | latency | at most 60 un-held cycles at 2 lanes | 60, fixed for every result | bench `test=workload` |
 | seed interval | one seed per 6 cycles at 2 lanes, no drop | 6 cycles, 0 dropped | bench `test=workload` |
 | lanes | 2 to 3 | 2 | *Choice of the Lane Count* |
-| tile utilization | 58% | 57.2% of the tile's rows | T09 |
-| top utilization | 52% | 51.3% of the top's rows; 58.9% with the SRAMs counted | P01 |
-| channels between tiles | at most 40 um | 20.16 um | P01 |
-| scan chains | at most 1,000 flops, none shared between tiles | tile 6 chains of 771 to 772; top 7 clk chains of 499 to 504 and 1 cfg_clk chain of 96 | T09, P01 |
-| placed cells | about 82,000 for the block | tile 36,903, top 20,672, block about 168,000 | T09, P01 |
-| static IR drop | at most 3% per rail, 1.5% a level | not measured yet | |
-| flat setup and hold | met in both modes | not run yet | |
-| mutants | 85% of 30, 70% of 20 in control logic | 25 of 30 (83.3%), control draw passed | CI, `signoff run --only mutants` |
-| sign-off | SIGNOFF PASS at every level | lock, design and bench pass; the rest not run | CI |
+| tile utilization | 58% | 57.2% of the rows after placement, core sized for 58% | T09, T16 |
+| top utilization | 52% over the top's own area | 51.0% with the SRAMs counted over the core less the notch and the tiles (44.1% of the rows) | P07 |
+| top global route | no overflow | 6 overflows, all at u_tile3's and u_tile0's pin rows | P07 |
+| channels between tiles | at most 40 um | 20.16 um | P07 |
+| scan chains | at most 1,000 flops, none shared between tiles | tile 6 chains of 771 to 772; top 7 clk chains of 455 to 547 and 1 cfg_clk chain of 96 | T16, P07 |
+| tile routing | no marker, no antenna | 0 router markers, 0 antenna nets, 3,284 mm of wire | T16 |
+| placed cells | about 82,000 for the block | tile 39,880 after routing, top 21,941 after placement, block about 181,000 | T16, P07 |
+| static IR drop | at most 3% per rail, 1.5% a level | tile: see the sign-off run; top not run | T16 |
+| flat setup and hold | met in both modes | estimate on placed databases: -1.194 ns setup and -0.466 ns hold at the top | `make flat-timing` |
+| mutants | 85% of 30, 70% of 20 in control logic | 28 of 30 (2 more proved equivalent), 19 of 20 in control logic | CI, `signoff run --only mutants` |
+| coverage | 90% of lines and branches | 99.81% of lines, 98.70% of branches over the twelve bench runs | CI, `signoff run --only coverage` |
+| sign-off | SIGNOFF PASS at every level | tile OPEN with the misses listed in `signoff/pending`; top not run past placement | T16 |
 
 ## Status
 
-The design is not signed off. This pass has the specification, the
-bit-exact model, the full RTL of both levels at full size, the testbench and
-both levels placed at 137.5 MHz. Routing, the clock trees, GDS and the sign-off
-runs of every check are the next work. Open items stand in `tb/pending` and
-`signoff/pending` with their figures.
+The design is not signed off. The tile has been taken from its RTL to GDS by
+the committed scripts, and the sign-off command has judged it in both modes.
+Its misses are listed in `signoff/pending`. The top is placed and globally
+routed on the tile's abstract, but has no clock tree, detailed route or GDS
+yet.
 
-Closed in this pass:
+Closed so far:
 
-- the specification, the interface and the review table of the eleven
-  findings, each with its covering test or run;
-- the bit-exact model with 104 tests, and its twelve bench cases;
+- the specification, the interface and the review table, now with 22
+  findings: the eleven of the first review, four cases of a second review of
+  the plan and seven faults found in the specification as changed for them;
+- the bit-exact model with 123 tests, and the twelve bench cases that it
+  writes;
 - the full RTL of both levels at 2 lanes, with every SRAM, clock gate and
   synchronizer behind a wrapper and the scan ports declared;
 - the testbench, written from the interface: all twelve runs pass, and the
   workload prints `FIGURE lanes 2`, `FIGURE seed_interval_cycles 6`,
   `FIGURE dropped_seeds 0` and `FIGURE latency_cycles 60`;
-- the tile placed at full size at 57.2% with six scan chains, at a slow
-  corner slack of +0.006 ns (run T09) against the -0.36 ns of this pass, and
-  the top placed on the L outline with its macros and eight scan chains.
+- mutants and line and branch coverage in CI;
+- the tile placed at +0.006 ns (T09), its own clock tree within the fanout
+  limit of 8 with every gating check met (T15), and its routed database, GDS
+  and abstract views (T16);
+- the project's own checks: a scan shift simulation through every chain of
+  both levels (`make scan-shift-tile`, `make scan-shift-top`), a four-state
+  reset simulation (`make four-state`), a flat timing script across both
+  levels with the hold and broadcast report into each tile instance
+  (`make flat-timing`), and the floorplan and scan target check. Each was
+  seen to fail on a bad input (the `-fails` targets).
 
 Open:
 
-- the top was placed (run P01) on the abstract of a tile placement from
-  before run T02, and has not been placed on that of run T09;
-- the top's placed slack is -3.417 ns (run P01), because its short leg is too
-  small for its logic and the hit intake spreads along the spine. Its global
-  route has not given an overflow figure;
+- the tile misses setup after routing by 2.091 ns at the sign-off run, in
+  lane 0's key stage, on wires that no stage repairs after routing; a
+  scripted repair stage on the routed database is the next step (run T16);
+- the top's placed slack is -0.585 ns and its global route has 6 overflows
+  at the tiles' pin rows (run P07); its clock trunk, detailed route, GDS,
+  power grid on TopMetal1 and IR drop are not built yet;
+- a seed that would wait more than three cycles is dropped even when a tile
+  is free, a known departure from the requirements with a measured rate of
+  2.8% at random arrivals of one per 6 cycles and none at one seed per bunch
+  crossing (*Jizera-SME Block Specification*, section 2.4);
 - the block is about twice the 82,000 cells of the specification, because the
   exact key needs about 8,000 cells a lane (*Choice of the Lane Count*);
-- the mutant score and the top's utilization with the SRAMs counted, listed
-  in `signoff/pending`;
-- clock trees, routing, GDS, power, IR drop, coverage, gate-level
-  simulation, equivalence and flat timing have not been run.
+- the four-state check finds `scan_out[26]` unknown in functional mode,
+  listed in `signoff/pending`;
+- the flat timing figures are estimates on placed databases with ideal
+  clocks, since the top has no sign-off views yet;
+- RTL freeze is not declared, and `gen_cases.py` writes the precision case
+  for 2 lanes only.
 
 ## Tools
 
@@ -88,12 +109,11 @@ stock OpenROAD flow's platform files from `$FLOW_HOME`.
 ## Test command
 
 `make ci` is the test command, and `.ci/run` calls it after installing what
-it needs. It runs the model's tests, the testbench under
-`signoff run --only lock,design,bench`, the tile's flow through placement,
-`signoff run --early` on the placed tile and on the synthesized top, and the
-floorplan and scan target check, and ends with a line `N passed, N failed`.
-On a clean checkout of commit 6472eaf it passed all eight steps in about 17
-minutes, most of them in the mutant runs.
+it needs. It runs the model's tests, the testbench, mutants and coverage under
+`signoff run --only lock,design,bench,mutants,coverage`, the tile's flow
+through placement, `signoff run --early` on the placed tile and on the
+synthesized top, and the floorplan and scan target check, and ends with a
+line `N passed, N failed`.
 
 ## Building
 
@@ -103,8 +123,10 @@ minutes, most of them in the mutant runs.
 | `make tile-cts`, `tile-groute`, `tile-route` | the tile's clock tree, global route and detailed route, each from the stage before |
 | `make tile-final`, `tile-gds` | the tile's final database, DEF, netlist, SPEF and GDS |
 | `make tile-abstract` | the tile's LEF and its Liberty at the slow, typical and fast corners, from the routed database |
-| `make top` | the top from synthesis through placement on the routed tile's abstract |
+| `make top` | the top from synthesis through global route on the tile's abstract |
 | `make ci` | the landing checks |
+| `make signoff` | every level from its sources, `signoff run` at each level, and the own checks; it fails on any miss that `signoff/pending` does not list |
+| `make scan-shift-tile`, `scan-shift-top`, `four-state`, `flat-timing` | the project's own checks on the newest database of each level |
 | `python3 model/gen_cases.py` | the testbench vectors in `tests/cases/` |
 
 Build products go to `build/`, which may be a link to a cache folder. Each
