@@ -12,10 +12,10 @@ Jizera-SME Run Records
 
 Every run that decided something is listed in the following table, failed
 ones too. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV, the
-setup uncertainty of the specification, scan flops and clock gates, after
-placement and repair with estimated wire parasitics. Hold is the worse of
-the slow and fast corners. A dash means that the stage did not produce the
-figure.
+setup uncertainty of the specification, scan flops and clock gates. It rests
+on estimated wire parasitics up to global route, and on the kit's nominal
+extraction rules once a level is routed. Hold is the worse of the slow and
+fast corners. A dash means that the stage did not produce the figure.
 
 =====  ========  ================================  =========  =======  ========  =========  ====  =========  ========
 Run    Level     Change                            Stage      WNS ns   TNS ns    Hold ns    Ovfl  DRC        Area mm2
@@ -27,10 +27,12 @@ T04    tile      repair margin 0.05, no last gasp  placement  -0.584   -60.36   
 T05    tile      compare with every minimum        placement  -0.248   -22.34    0.092      -     -          1.146
 T06    tile      sums set from a register          placement  -0.567   -103.01   0.099      -     -          1.295
 P01    top       first L floorplan and placement   placement  -3.417   -40.00    -0.138     -     -          8.478
+T10    tile      clock tree repeated every 100 um  tree       -1.480   -         -          -     -          1.295
 =====  ========  ================================  =========  =======  ========  =========  ====  =========  ========
 
 The area is the die area. The die of T03 and T04 was not recorded before the
 next run replaced it. Overflow and DRC counts are given once a level is
 routed. The records of the runs are *Run T01: Tile Mapping with the Delay Script*,
-*Run T02: First Tile Placement*, *Runs T03 to T06: Tile Path Fixes* and
-*Run P01: First Top Placement* and *Choice of the Lane Count*.
+*Run T02: First Tile Placement*, *Runs T03 to T06: Tile Path Fixes*,
+*Run P01: First Top Placement*, *Run T10: First Tile Clock Tree*, *Run T11:
+First Routed Tile and Its Sign-off* and *Choice of the Lane Count*.
