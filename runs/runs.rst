@@ -28,6 +28,7 @@ T05    tile      compare with every minimum        placement  -0.248   -22.34   
 T06    tile      sums set from a register          placement  -0.567   -103.01   0.099      -     -          1.295
 P01    top       first L floorplan and placement   placement  -3.417   -40.00    -0.138     -     -          8.478
 T10    tile      clock tree repeated every 100 um  tree       -1.480   -         -          -     -          1.295
+T11    tile      tree every 200 um, routed         final      -1.563   -249.15   0.049      0     0          1.295
 =====  ========  ================================  =========  =======  ========  =========  ====  =========  ========
 
 The area is the die area. The die of T03 and T04 was not recorded before the

@@ -25,9 +25,9 @@ measured figures. Each figure names its run in [runs/](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| compute clock | 137.5 MHz, slow corner with 5% OCV | tile placed at WNS -0.567 ns (T06), -0.248 ns (T05); top see below | T05, T06 |
+| compute clock | 137.5 MHz, slow corner with 5% OCV | tile routed at WNS -2.077 ns in sign-off (-1.563 ns in the flow), placed at -0.567 ns; top see below | T11, T06 |
 | top placed timing | WNS no worse than -0.36 ns for this pass | -3.417 ns, not met | P01 |
-| hold, both corners | met | tile +0.092 ns after placement; top -0.138 ns before hold repair | T05, P01 |
+| hold, both corners | met | tile met in sign-off at both corners, +0.049 ns at the fast corner in the flow; top -0.138 ns before hold repair | T11, P01 |
 | latency | at most 60 un-held cycles at 2 lanes | 60, fixed for every result | bench `test=workload` |
 | seed interval | one seed per 6 cycles at 2 lanes, no drop | 6 cycles, 0 dropped | bench `test=workload` |
 | lanes | 2 to 3 | 2 | *Choice of the Lane Count* |
@@ -36,17 +36,18 @@ measured figures. Each figure names its run in [runs/](runs/runs.rst).
 | channels between tiles | at most 40 um | 20.16 um | P01 |
 | scan chains | at most 1,000 flops, none shared between tiles | tile 6 chains of 766 to 768; top 7 clk chains of 499 to 504 and 1 cfg_clk chain of 96 | T06, P01 |
 | placed cells | about 82,000 for the block | tile 36,885, top 20,672, block about 168,000 | T06, P01 |
-| static IR drop | at most 3% per rail, 1.5% a level | not measured yet | |
+| static IR drop | at most 3% per rail, 1.5% a level | tile 0.035% (0.42 mV), fed at its Metal5 pins; top not measured yet | T11 |
 | flat setup and hold | met in both modes | not run yet | |
 | mutants | 85% of 30, 70% of 20 in control logic | 25 of 30 (83.3%), control draw passed | CI, `signoff run --only mutants` |
-| sign-off | SIGNOFF PASS at every level | lock, design and bench pass; the rest not run | CI |
+| sign-off | SIGNOFF PASS at every level | tile routed and checked in three parts: setup, electrical, structure and record fail, LVS passes, DRC not finished; top not run | T11 |
 
 ## Status
 
 The design is not signed off. This pass has the specification, the
 bit-exact model, the full RTL of both levels at full size, the testbench and
-both levels placed at 137.5 MHz. Routing, the clock trees, GDS and the sign-off
-runs of every check are the next work. Open items stand in `tb/pending` and
+both levels placed at 137.5 MHz, and the tile routed to GDS with its
+abstract. The top's clock tree and routing, and a whole sign-off run of each
+level, are the next work. Open items stand in `tb/pending` and
 `signoff/pending` with their figures.
 
 Closed in this pass:
@@ -60,13 +61,17 @@ Closed in this pass:
   workload prints `FIGURE lanes 2`, `FIGURE seed_interval_cycles 6`,
   `FIGURE dropped_seeds 0` and `FIGURE latency_cycles 60`;
 - the tile placed at full size at 57.5% with six scan chains, and the top
-  placed on the L outline with its macros and eight scan chains.
+  placed on the L outline with its macros and eight scan chains;
+- the tile's clock tree, global and detailed route without overflow, router
+  violations or antenna violations, its GDS, and its LEF and Liberty at three
+  corners from the routed database (runs T10 and T11).
 
 Open:
 
-- the tile's placed slack at the slow corner is -0.567 ns (run T06) against
-  the -0.36 ns of this pass. Run T05, one RTL change earlier, reached
-  -0.248 ns on a smaller outline;
+- the routed tile misses setup by 2.077 ns in sign-off (run T11), led by the
+  select minima's clock-gate enables, and has two clock buffers over the
+  fanout limit and four pins over the slew limit. Its placed slack was
+  -0.567 ns (run T06);
 - the top's placed slack is -3.417 ns (run P01), because its short leg is too
   small for its logic and the hit intake spreads along the spine. Its global
   route has not given an overflow figure;
@@ -74,8 +79,8 @@ Open:
   exact key needs about 8,000 cells a lane (*Choice of the Lane Count*);
 - the mutant score and the top's utilization with the SRAMs counted, listed
   in `signoff/pending`;
-- clock trees, routing, GDS, power, IR drop, coverage, gate-level
-  simulation, equivalence and flat timing have not been run.
+- the top's clock tree, routing, GDS, power and IR drop, and flat timing,
+  have not been run.
 
 ## Tools
 
