@@ -28,13 +28,13 @@ T05    tile      compare with every minimum        placement  -0.248   -22.34   
 T06    tile      sums set from a register          placement  -0.567   -103.01   0.099      -     -          1.295
 P01    top       first L floorplan and placement   placement  -3.417   -40.00    -0.138     -     -          8.478
 T10    tile      clock tree repeated every 100 um  tree       -1.480   -         -          -     -          1.295
-T11    tile      tree every 200 um, routed         final      -1.563   -249.15   0.049      0     0 router   1.295
+T11    tile      tree every 200 um, routed         final      -1.563   -249.15   0.049      0     0          1.295
 =====  ========  ================================  =========  =======  ========  =========  ====  =========  ========
 
 The area is the die area. The die of T03 and T04 was not recorded before the
 next run replaced it. Overflow and DRC counts are given once a level is
-routed, the DRC count as the router's own where the decks have not judged
-the GDS. The records of the runs are *Run T01: Tile Mapping with the Delay Script*,
+routed. It counts the router's violations and the markers of the kit's
+decks together. The records of the runs are *Run T01: Tile Mapping with the Delay Script*,
 *Run T02: First Tile Placement*, *Runs T03 to T06: Tile Path Fixes*,
 *Run P01: First Top Placement*, *Run T10: First Tile Clock Tree*, *Run T11:
 First Routed Tile and Its Sign-off* and *Choice of the Lane Count*.

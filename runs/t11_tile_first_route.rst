@@ -137,14 +137,13 @@ sdc            pass
 constrained    pass
 exceptions     pass
 record         error       runs/signoff.csv has no row for the tile
-drc            open        not finished when this record was written;
-                           extra rule sets 0, 1, 2 and 4 found no marker
+drc            pass        main and extra rules, no marker; density not
+                           checked
 lvs            pass        9 of 9 items, opens, shorts, ports and devices
 =============  ==========  ==================================================
 
-Each failing item stands in the pending list with its figure and cause,
-and so does the unfinished DRC. Its run keeps going in its own folder, and
-its verdict replaces the row.
+Each failing item stands in the pending list with its figure and cause.
+The decks took 43 minutes, most of it in the extra rules.
 Sign-off's setup slack is 0.51 ns worse than the flow's, because it
 extracts with the maximum RC (the kit's rules with 12% more capacitance)
 where the flow used the nominal rules. Hold agrees within 7 ps. The fanout

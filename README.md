@@ -39,7 +39,7 @@ measured figures. Each figure names its run in [runs/](runs/runs.rst).
 | static IR drop | at most 3% per rail, 1.5% a level | tile 0.035% (0.42 mV), fed at its Metal5 pins; top not measured yet | T11 |
 | flat setup and hold | met in both modes | not run yet | |
 | mutants | 85% of 30, 70% of 20 in control logic | 25 of 30 (83.3%), control draw passed | CI, `signoff run --only mutants` |
-| sign-off | SIGNOFF PASS at every level | tile routed and checked in three parts: setup, electrical, structure and record fail, LVS passes, DRC not finished; top not run | T11 |
+| sign-off | SIGNOFF PASS at every level | tile routed and checked in three parts: setup, electrical, structure and record fail, DRC and LVS pass; top not run | T11 |
 
 ## Status
 
