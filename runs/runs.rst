@@ -12,11 +12,11 @@ Jizera-SME Run Records
 
 Every run that decided something is listed in the following table, failed
 ones too. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV, the
-setup uncertainty of the specification, scan flops and clock gates, after
-placement and repair with estimated wire parasitics, or after the last
-back-end stage that a run reached and its repair. Hold is the worse of
-the slow and fast corners. A dash means that the stage did not produce the
-figure.
+setup uncertainty of the specification, scan flops and clock gates. It rests
+on estimated wire parasitics up to global route, and on the kit's nominal
+extraction rules once a level is routed. A run that ends in a sign-off run
+gives that run's figures. Hold is the worse of the slow and fast corners. A
+dash means that the stage did not produce the figure.
 
 =====  ========  ================================  =========  =======  ========  =========  ====  =========  ========
 Run    Level     Change                            Stage      WNS ns   TNS ns    Hold ns    Ovfl  DRC        Area mm2
@@ -31,6 +31,8 @@ T07    tile      key register in select            placement  +0.013   0.00     
 T08    tile      kept set copies, select by key    placement  -0.005   -0.005    0.099      -     -          1.286
 T09    tile      lane combination copies, key add  placement  +0.006   0.00      0.099      -     -          1.304
 P01    top       first L floorplan and placement   placement  -3.417   -40.00    -0.138     -     -          8.478
+T10    tile      clock tree repeated every 100 um  tree       -1.480   -         -          -     -          1.295
+T11    tile      tree every 200 um, routed         final      -1.563   -249.15   0.049      0     0          1.295
 T12    tile      own clock tree on the T09 RTL     tree       -0.326   -0.326    0.028      -     -          1.304
 T13    tile      select loads as register enables  tree       -0.143   -3.403    0.029      -     -          -
 T14    tile      select key compares as a tree     tree       -0.003   -0.003    0.028      -     -          -
@@ -43,15 +45,4 @@ P05    top       radius tables between columns     groute     -0.298   -2.00    
 P06    top       rebuffer chains cut, spine 40     groute     -0.404   -4.25     -0.457     30    -          9.060
 P07    top       chain cut dropped, spine 42       groute     -0.585   -5.62     -0.416     6     -          9.025
 P08    top       repair without buffering move     groute     -2.357   -43.41    -0.416     7     -          9.025
-=====  ========  ================================  =========  =======  ========  =========  ====  =========  ========
-
-The area is the die area. The die of T03, T04, T13 and T14 was not recorded
-before the next run replaced it. The WNS of a tile run is the one at the
-stage given, and that of a top run is the one after placement. The overflow
-is that of global route on Metal2 to Metal5. The DRC count is given once a
-level is routed. The records of the runs are *Run T01: Tile Mapping with the
-Delay Script*, *Run T02: First Tile Placement*, *Runs T03 to T06: Tile Path
-Fixes*, *Runs T07 to T09: Select and Sums Retiming*, *Runs T12 to T15: Clock
-Gate Enables*, *Run T16: Routed Tile to GDS*, *Run P01: First Top Placement*, *Runs P02 and P03: Station
-Bays at the Foot*, *Runs P04 to P08: Buffer Columns by Row* and *Choice of
-the Lane Count*.
+=====  ========  ================================  =========  =======  ========  =========  ====  =========  =
