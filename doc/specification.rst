@@ -436,12 +436,13 @@ flops                                  4,603                 3,607
 cell area without ABC buffers          543,701 um2           310,636 um2
 with scan and repair                   738,722 um2           431,960 um2
 own area at the target utilization     1,273,658 um2 (58%)   830,693 um2 (52%)
-outline                                1138.56 x 1137.78 um  L, 4370.88 x 1939.61 um
+outline (runs T16 and P07)             1144.32 x 1145.34 um  L, 4672.32 x 1931.58 um
 =====================================  ====================  ====================
 
-The top's own area is the area of its rows, which is the short leg, the
-spine of 136 um over the tile row, and the left strip, less the SRAMs with
-their keep-outs. Counted with the SRAMs, the top is filled to about 59%. The
+The top's own area is its core less the notch and the four tiles, which is
+the short leg, the spine over the tile row and the left strip. Its cells and
+SRAMs fill 51.0% of it in run P07, and its cells alone 44.1% of its rows.
+The leg is made as tall as the 52% asks. The
 tile is about twice the plan's, because the exact key needs about 8,000
 cells a lane (*Choice of the Lane Count* in the run records).
 
@@ -452,14 +453,19 @@ scan and repair, and 0.754 mm2 of SRAM, and so needed about 2.1 mm2 at 52%
 with the SRAMs counted. The 52% holds over the whole top level, which is the
 short leg, the spine and the left strip together.
 
-The ten SRAMs with their halos fill most of the short leg, so the logic that
-does not belong at a macro (seed dispatch and queue, result merge, pad and pT
-map, register port and control, hold register) sits in the spine's left part.
-In the short leg the hit buffers sit at the foot, nearest the spine, in rows
-whose pin edges face shared logic channels. Halos are 40 um on pin edges and
-20 um elsewhere. The radius tables sit above them next to the hit pins, and
-the pT table sits at the foot of the short leg near the left strip. Every
-SRAM read-data register is placed at its macro.
+The short leg is 2354.88 um wide, over ``u_tile0`` and ``u_tile1``. Every
+SRAM blocks Metal1 to Metal4, so the SRAMs stand in columns that leave the
+leg open between them. The hit buffers stand in two columns, one station to
+a row, with station 0 at the foot and its pins facing the spine, so that its
+read data go straight to the broadcast. Stations 1 and 2 face each other
+across the leg's channel. Each radius table stands between its station's two
+buffers, and the pT table at the top of the left column, where the left-edge
+pins reach it clear of every SRAM. Halos are 40 um on pin edges and 20 um
+elsewhere, with soft blockages over the narrow gaps. Every SRAM read-data
+register is placed at its macro. The radius tables therefore sit about 1 mm
+from the hit pins, and the pT table away from the left strip's foot, which
+the placements of runs P02 to P04 showed to be the better trade for routing
+(*Runs P04 to P08: Buffer Columns by Row*).
 
 6.3 Power
 ---------
