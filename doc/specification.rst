@@ -464,7 +464,7 @@ pins reach it clear of every SRAM. Halos are 40 um on pin edges and 20 um
 elsewhere, with soft blockages over the narrow gaps. Every SRAM read-data
 register is placed at its macro. The radius tables therefore sit about 1 mm
 from the hit pins, and the pT table away from the left strip's foot, which
-the placements of runs P02 to P04 showed to be the better trade for routing
+the placements of runs P02 to P07 showed to be the better trade for routing
 (*Runs P04 to P08: Buffer Columns by Row*).
 
 6.3 Power
