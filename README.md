@@ -42,8 +42,8 @@ from run P07 after placement and global route.
 | placed cells | about 82,000 for the block | tile 39,880 after routing, top 21,941 after placement, block about 181,000 | T16, P07 |
 | static IR drop | at most 3% per rail, 1.5% a level | tile: see the sign-off run; top not run | T16 |
 | flat setup and hold | met in both modes | estimate on placed databases: -1.194 ns setup and -0.466 ns hold at the top | `make flat-timing` |
-| mutants | 85% of 30, 70% of 20 in control logic | 28 of 30 (2 more proved equivalent), 19 of 20 in control logic | CI, `signoff run --only mutants` |
-| coverage | 90% of lines and branches | 99.81% of lines, 98.70% of branches over the twelve bench runs | CI, `signoff run --only coverage` |
+| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 19 of 20 in control logic | CI of commit 460dd8e |
+| coverage | 90% of lines and branches | 100% of lines, 99.74% of branches over the twelve bench runs | CI of commit 460dd8e |
 | sign-off | SIGNOFF PASS at every level | tile OPEN with the misses listed in `signoff/pending`; top not run past placement | T16 |
 
 ## Status
