@@ -140,44 +140,97 @@ module jz_hit_intake (
   // Count stage
   // --------------------------------------------------------------------------
 
-  logic              count_valid_q;
-  logic [11:0]       count_bcid_q;
-  logic [2:0]        count_frac_q;
-  logic              count_ml_q;
-  logic [7:0]        count_hit_q;
-  logic [8:0]        radius_base_q;
-  logic signed [9:0] radius_step_q;
+  // The product of step and fraction is taken as a coarse term (0, 4 or 8
+  // times the step) plus a fine term (0, 1 or 2 times the step, either
+  // sign). Its selects are decoded from the fraction here, a stage before
+  // the step is read, so that the count stage only selects and adds.
+  logic coarse_x4;
+  logic coarse_x8;
+  logic fine_x1;
+  logic fine_x2;
+  logic fine_minus;
+
+  assign coarse_x4  = lookup_frac_q == 3'd3 || lookup_frac_q == 3'd4 || lookup_frac_q == 3'd5;
+  assign coarse_x8  = lookup_frac_q[2:1] == 2'b11;
+  assign fine_x1    = lookup_frac_q[0];
+  assign fine_x2    = lookup_frac_q[1:0] == 2'b10;
+  assign fine_minus = lookup_frac_q == 3'd3 || lookup_frac_q[2:1] == 2'b11;
+
+  logic        count_valid_q;
+  logic [11:0] count_bcid_q;
+  logic        count_coarse_x4_q;
+  logic        count_coarse_x8_q;
+  logic        count_fine_x1_q;
+  logic        count_fine_x2_q;
+  logic        count_fine_minus_q;
+  logic        count_frac_nonzero_q;
+  logic        count_ml_q;
+  logic [7:0]  count_hit_q;
+  logic [8:0]  radius_base_q;
+  logic [9:0]  radius_step_q;
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
-      count_valid_q <= 1'b0;
-      count_bcid_q  <= '0;
-      count_frac_q  <= '0;
-      count_ml_q    <= 1'b0;
-      count_hit_q   <= '0;
-      radius_base_q <= '0;
-      radius_step_q <= '0;
+      count_valid_q        <= 1'b0;
+      count_bcid_q         <= '0;
+      count_coarse_x4_q    <= 1'b0;
+      count_coarse_x8_q    <= 1'b0;
+      count_fine_x1_q      <= 1'b0;
+      count_fine_x2_q      <= 1'b0;
+      count_fine_minus_q   <= 1'b0;
+      count_frac_nonzero_q <= 1'b0;
+      count_ml_q           <= 1'b0;
+      count_hit_q          <= '0;
+      radius_base_q        <= '0;
+      radius_step_q        <= '0;
     end else begin
-      count_valid_q <= lookup_valid_q;
-      count_bcid_q  <= lookup_bcid_q;
-      count_frac_q  <= lookup_frac_q;
-      count_ml_q    <= lookup_ml_q;
-      count_hit_q   <= lookup_hit_q;
-      radius_base_q <= radius_rd_data[8:0];
-      radius_step_q <= radius_rd_data[25:16];
+      count_valid_q        <= lookup_valid_q;
+      count_bcid_q         <= lookup_bcid_q;
+      count_coarse_x4_q    <= coarse_x4;
+      count_coarse_x8_q    <= coarse_x8;
+      count_fine_x1_q      <= fine_x1;
+      count_fine_x2_q      <= fine_x2;
+      count_fine_minus_q   <= fine_minus;
+      count_frac_nonzero_q <= lookup_frac_q != 3'd0;
+      count_ml_q           <= lookup_ml_q;
+      count_hit_q          <= lookup_hit_q;
+      radius_base_q        <= radius_rd_data[8:0];
+      radius_step_q        <= radius_rd_data[25:16];
     end
   end
 
-  // interpolation
-  logic signed [13:0] step_product;
-  logic signed [13:0] step_biased;
-  logic signed [11:0] radius_sum;
-  logic [8:0]         radius;
+  // Interpolation terms
+  // The radius is formed in eighths. Truncation toward zero adds 7 to a
+  // negative product, which is negative exactly when the step is negative
+  // and the fraction is not zero, and the 7 fills the empty low bits of the
+  // scaled base. A negative fine term is inverted here and its +1 enters at
+  // the free low bit of the carry vector below.
+  logic [13:0] step_wide;
+  logic        round_up;
+  logic [13:0] base_term;
+  logic [13:0] coarse_term;
+  logic [13:0] fine_term;
 
-  assign step_product = radius_step_q * signed'({1'b0, count_frac_q});
-  assign step_biased  = step_product + (step_product[13] ? 14'sd7 : 14'sd0);
-  assign radius_sum   = signed'({3'b000, radius_base_q}) + 12'(step_biased >>> 3);
-  assign radius       = radius_sum[11] ? 9'd0 : (radius_sum[10:9] != 2'b00 ? 9'd511 : radius_sum[8:0]);
+  assign step_wide   = {{4{radius_step_q[9]}}, radius_step_q};
+  assign round_up    = radius_step_q[9] && count_frac_nonzero_q;
+  assign base_term   = {2'b00, radius_base_q, {3{round_up}}};
+  assign coarse_term = ({14{count_coarse_x4_q}} & (step_wide << 2)) | ({14{count_coarse_x8_q}} & (step_wide << 3));
+  assign fine_term   = (({14{count_fine_x1_q}} & step_wide) | ({14{count_fine_x2_q}} & (step_wide << 1))) ^ {14{count_fine_minus_q}};
+
+  // Carry-save add
+  logic [13:0] partial_sum;
+  logic [13:0] partial_carry;
+  logic [10:0] radius_total;
+  logic [8:0]  radius;
+
+  assign partial_sum   = base_term ^ coarse_term ^ fine_term;
+  assign partial_carry = {(base_term[12:0] & coarse_term[12:0]) | (base_term[12:0] & fine_term[12:0]) | (coarse_term[12:0] & fine_term[12:0]), count_fine_minus_q};
+  assign radius_total  = 11'((partial_sum + partial_carry) >> 3);
+
+  // Clamp to 0..511
+  // The total lies between -448 and 958, so bit 10 marks a negative radius
+  // and bit 9 one above 511.
+  assign radius = radius_total[10] ? 9'd0 : (radius_total[9] ? 9'd511 : radius_total[8:0]);
 
   logic       write_ok;
   logic [1:0] write_slot;
