@@ -146,13 +146,11 @@ module jz_hit_intake (
   // the step is read, so that the count stage only selects and adds.
   logic coarse_x4;
   logic coarse_x8;
-  logic fine_x1;
   logic fine_x2;
   logic fine_minus;
 
   assign coarse_x4  = lookup_frac_q == 3'd3 || lookup_frac_q == 3'd4 || lookup_frac_q == 3'd5;
   assign coarse_x8  = lookup_frac_q[2:1] == 2'b11;
-  assign fine_x1    = lookup_frac_q[0];
   assign fine_x2    = lookup_frac_q[1:0] == 2'b10;
   assign fine_minus = lookup_frac_q == 3'd3 || lookup_frac_q[2:1] == 2'b11;
 
@@ -188,7 +186,7 @@ module jz_hit_intake (
       count_bcid_q         <= lookup_bcid_q;
       count_coarse_x4_q    <= coarse_x4;
       count_coarse_x8_q    <= coarse_x8;
-      count_fine_x1_q      <= fine_x1;
+      count_fine_x1_q      <= lookup_frac_q[0];
       count_fine_x2_q      <= fine_x2;
       count_fine_minus_q   <= fine_minus;
       count_frac_nonzero_q <= lookup_frac_q != 3'd0;
@@ -207,15 +205,15 @@ module jz_hit_intake (
   // the free low bit of the carry vector below.
   logic [13:0] step_wide;
   logic        round_up;
-  logic [13:0] base_term;
+  logic [13:0] scaled_base;
   logic [13:0] coarse_term;
   logic [13:0] fine_term;
 
-  assign step_wide   = {{4{radius_step_q[9]}}, radius_step_q};
-  assign round_up    = radius_step_q[9] && count_frac_nonzero_q;
-  assign base_term   = {2'b00, radius_base_q, {3{round_up}}};
-  assign coarse_term = ({14{count_coarse_x4_q}} & (step_wide << 2)) | ({14{count_coarse_x8_q}} & (step_wide << 3));
-  assign fine_term   = (({14{count_fine_x1_q}} & step_wide) | ({14{count_fine_x2_q}} & (step_wide << 1))) ^ {14{count_fine_minus_q}};
+  assign step_wide     = {{4{radius_step_q[9]}}, radius_step_q};
+  assign round_up      = radius_step_q[9] && count_frac_nonzero_q;
+  assign scaled_base   = {2'b00, radius_base_q, {3{round_up}}};
+  assign coarse_term   = ({14{count_coarse_x4_q}} & (step_wide << 2)) | ({14{count_coarse_x8_q}} & (step_wide << 3));
+  assign fine_term     = (({14{count_fine_x1_q}} & step_wide) | ({14{count_fine_x2_q}} & (step_wide << 1))) ^ {14{count_fine_minus_q}};
 
   // Carry-save add
   logic [13:0] partial_sum;
@@ -223,8 +221,8 @@ module jz_hit_intake (
   logic [10:0] radius_total;
   logic [8:0]  radius;
 
-  assign partial_sum   = base_term ^ coarse_term ^ fine_term;
-  assign partial_carry = {(base_term[12:0] & coarse_term[12:0]) | (base_term[12:0] & fine_term[12:0]) | (coarse_term[12:0] & fine_term[12:0]), count_fine_minus_q};
+  assign partial_sum   = scaled_base ^ coarse_term ^ fine_term;
+  assign partial_carry = {(scaled_base[12:0] & coarse_term[12:0]) | (scaled_base[12:0] & fine_term[12:0]) | (coarse_term[12:0] & fine_term[12:0]), count_fine_minus_q};
   assign radius_total  = 11'((partial_sum + partial_carry) >> 3);
 
   // Clamp to 0..511
