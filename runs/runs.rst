@@ -42,6 +42,7 @@ P05    top       radius tables between columns     groute     -0.298   -2.00    
 P06    top       rebuffer chains cut, spine 40     groute     -0.404   -4.25     -0.457     30    -          9.060
 P07    top       chain cut dropped, spine 42       groute     -0.585   -5.62     -0.416     6     -          9.025
 P08    top       repair without buffering move     groute     -2.357   -43.41    -0.416     7     -          9.025
+P09    top       interpolation by select and CSA   groute     -0.035   -0.05     -0.408     2     -          9.025
 =====  ========  ================================  =========  =======  ========  =========  ====  =========  ========
 
 The area is the die area. The die of T03, T04, T13 and T14 was not recorded
@@ -52,5 +53,5 @@ level is routed. The records of the runs are *Run T01: Tile Mapping with the
 Delay Script*, *Run T02: First Tile Placement*, *Runs T03 to T06: Tile Path
 Fixes*, *Runs T07 to T09: Select and Sums Retiming*, *Runs T12 to T15: Clock
 Gate Enables*, *Run P01: First Top Placement*, *Runs P02 and P03: Station
-Bays at the Foot*, *Runs P04 to P08: Buffer Columns by Row* and *Choice of
-the Lane Count*.
+Bays at the Foot*, *Runs P04 to P08: Buffer Columns by Row*, *Run P09: Radius
+Interpolation of the Hit Intake* and *Choice of the Lane Count*.
