@@ -142,8 +142,8 @@ module jz_hit_intake (
 
   // The product of step and fraction is taken as a coarse term (0, 4 or 8
   // times the step) plus a fine term (0, 1 or 2 times the step, either
-  // sign). Its selects are decoded from the fraction here, a stage before
-  // the step is read, so that the count stage only selects and adds.
+  // sign). The selects are decoded from the fraction while the table is
+  // read, so that the count stage only selects and adds.
   logic coarse_x4;
   logic coarse_x8;
   logic fine_x2;
