@@ -37,7 +37,7 @@ T12    tile      own clock tree on the T09 RTL     tree       -0.326   -0.326   
 T13    tile      select loads as register enables  tree       -0.143   -3.403    0.029      -     -          -
 T14    tile      select key compares as a tree     tree       -0.003   -0.003    0.028      -     -          -
 T15    tile      set writes decoded a stage early  groute     -0.377   -1.989    0.031      0     -          1.311
-T16    tile      T15 RTL to GDS, sign-off run      sign-off   -2.091   -89.44    met        0     0          1.311
+T16    tile      T15 RTL to GDS, sign-off run      sign-off   -2.091   -89.44    0.011      0     0          1.311
 P02    top       three station bays at the foot    groute     -1.030   -16.85    -0.587     2073  -          9.131
 P03    top       SRAM registers held, density 0.7  groute     -1.261   -27.36    -0.498     2862  -          9.131
 P04    top       buffer columns by station row     groute     -0.909   -8.80     -0.427     6267  -          9.131
@@ -45,4 +45,19 @@ P05    top       radius tables between columns     groute     -0.298   -2.00    
 P06    top       rebuffer chains cut, spine 40     groute     -0.404   -4.25     -0.457     30    -          9.060
 P07    top       chain cut dropped, spine 42       groute     -0.585   -5.62     -0.416     6     -          9.025
 P08    top       repair without buffering move     groute     -2.357   -43.41    -0.416     7     -          9.025
-=====  ========  ================================  =========  =======  ========  =========  ====  =========  =
+P09    top       interpolation by select and CSA   groute     -0.035   -0.05     -0.408     2     -          9.025
+=====  ========  ================================  =========  =======  ========  =========  ====  =========  ========
+
+The area is the die area. The die of T03, T04, T13 and T14 was not recorded
+before the next run replaced it. The WNS of a tile run is the one at the
+stage given, and that of a top run is the one after placement. The overflow
+is that of global route on Metal2 to Metal5. The DRC count is given once a
+level is routed, and counts the router's violations and the markers of the
+kit's decks together. The records of the runs are *Run T01: Tile Mapping with
+the Delay Script*, *Run T02: First Tile Placement*, *Runs T03 to T06: Tile
+Path Fixes*, *Runs T07 to T09: Select and Sums Retiming*, *Run T10: First
+Tile Clock Tree*, *Run T11: First Routed Tile and Its Sign-off*, *Runs T12
+to T15: Clock Gate Enables*, *Run T16: Routed Tile to GDS*, *Run P01: First
+Top Placement*, *Runs P02 and P03: Station Bays at the Foot*, *Runs P04 to
+P08: Buffer Columns by Row*, *Run P09: Radius Interpolation of the Hit
+Intake* and *Choice of the Lane Count*.
