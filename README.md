@@ -23,28 +23,29 @@ the faults found in the plan are in
 The following table compares the targets of the specification with the
 measured figures. Each figure names its run in [runs/](runs/runs.rst). Tile
 figures after routing come from run T16 and its sign-off run, top figures
-from run P07 after placement and global route.
+from run P09 after placement and global route, on the tile abstract of run
+P07.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | tile timing, slow corner with 5% OCV | setup and hold met | placed +0.006 ns (T09); after the tree -0.008 ns; sign-off on the routed tile: setup -2.091 ns at 220 of 9,314 endpoints, hold met | T09, T16 |
-| top placed timing | WNS no worse than -0.36 ns for the trial netlist | -0.585 ns, not met; -1.36 ns on the global route's estimate | P07 |
-| hold, both corners | met | tile met at sign-off (T16); top -0.42 ns with ideal clocks, before any hold repair | T16, P07 |
+| top placed timing | WNS no worse than -0.36 ns for the trial netlist | -0.035 ns; -0.600 ns on the global route's estimate | P09 |
+| hold, both corners | met | tile +0.011 ns at sign-off; top -0.41 ns with ideal clocks, before any hold repair | T16, P09 |
 | latency | at most 60 un-held cycles at 2 lanes | 60, fixed for every result | bench `test=workload` |
 | seed interval | one seed per 6 cycles at 2 lanes, no drop | 6 cycles, 0 dropped | bench `test=workload` |
 | lanes | 2 to 3 | 2 | *Choice of the Lane Count* |
 | tile utilization | 58% | 57.2% of the rows after placement, core sized for 58% | T09, T16 |
 | top utilization | 52% over the top's own area | 51.0% with the SRAMs counted over the core less the notch and the tiles (44.1% of the rows) | P07 |
-| top global route | no overflow | 6 overflows, all at u_tile3's and u_tile0's pin rows | P07 |
+| top global route | no overflow | 2 overflows, at the tiles' pin rows (6 in P07) | P09 |
 | channels between tiles | at most 40 um | 20.16 um | P07 |
 | scan chains | at most 1,000 flops, none shared between tiles | tile 6 chains of 771 to 772; top 7 clk chains of 455 to 547 and 1 cfg_clk chain of 96 | T16, P07 |
 | tile routing | no marker, no antenna | 0 router markers, 0 antenna nets, 3,284 mm of wire | T16 |
 | placed cells | about 82,000 for the block | tile 39,880 after routing, top 21,941 after placement, block about 181,000 | T16, P07 |
-| static IR drop | at most 3% per rail, 1.5% a level | tile: see the sign-off run; top not run | T16 |
+| static IR drop | at most 3% per rail, 1.5% a level | tile 0.029% fed at its Metal5 pins; top not run | T16 |
 | flat setup and hold | met in both modes | estimate on placed databases: -1.194 ns setup and -0.466 ns hold at the top | `make flat-timing` |
 | mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 19 of 20 in control logic | CI of commit 460dd8e |
 | coverage | 90% of lines and branches | 100% of lines, 99.74% of branches over the twelve bench runs | CI of commit 460dd8e |
-| sign-off | SIGNOFF PASS at every level | tile OPEN with the misses listed in `signoff/pending`; top not run past placement | T16 |
+| sign-off | SIGNOFF PASS at every level | tile: 24 checks pass, DRC and LVS clean, 8.46 mW; slack, electrical, structure and record fail and are listed in `signoff/pending`; top not run past global route | T16 |
 
 ## Status
 
@@ -82,9 +83,10 @@ Open:
 - the tile misses setup after routing by 2.091 ns at the sign-off run, in
   lane 0's key stage, on wires that no stage repairs after routing; a
   scripted repair stage on the routed database is the next step (run T16);
-- the top's placed slack is -0.585 ns and its global route has 6 overflows
-  at the tiles' pin rows (run P07); its clock trunk, detailed route, GDS,
-  power grid on TopMetal1 and IR drop are not built yet;
+- the top's global route has 2 overflows at the tiles' pin rows and reads
+  -0.600 ns on its estimate (run P09, on the tile abstract of run P07); its
+  clock trunk, detailed route, GDS, power grid on TopMetal1 and IR drop are
+  not built yet, and `make top` now rebuilds the routed tile first;
 - a seed that would wait more than three cycles is dropped even when a tile
   is free, a known departure from the requirements with a measured rate of
   2.8% at random arrivals of one per 6 cycles and none at one seed per bunch
