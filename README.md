@@ -71,6 +71,8 @@ Closed so far:
 - the tile placed at +0.006 ns (T09), its own clock tree within the fanout
   limit of 8 with every gating check met (T15), and its routed database, GDS
   and abstract views (T16);
+- the top's floorplan drawn from the data flow, with the SRAMs in columns
+  and the leg sized for 52%, placed at 51.0% and -0.035 ns (runs P07, P09);
 - the project's own checks: a scan shift simulation through every chain of
   both levels (`make scan-shift-tile`, `make scan-shift-top`), a four-state
   reset simulation (`make four-state`), a flat timing script across both
