@@ -117,7 +117,9 @@ it needs. It runs the model's tests, the testbench, mutants and coverage under
 `signoff run --only lock,design,bench,mutants,coverage`, the tile's flow
 through placement, `signoff run --early` on the placed tile and on the
 synthesized top, and the floorplan and scan target check, and ends with a
-line `N passed, N failed`.
+line `N passed, N failed`. On a clean checkout of commit 3a2c4b2 with an empty home
+folder it passed all eight steps in 21 minutes, most of them in the mutant
+and coverage runs.
 
 ## Building
 
