@@ -12,6 +12,8 @@ import pathlib
 import random
 import sys
 
+import numpy
+
 import jizera
 
 CASE_DIRECTORY = jizera.ROOT / "tests" / "cases"
@@ -1161,6 +1163,9 @@ SAGITTA_DIGITS = tuple(("sagitta_digit", (operand, digit))
                        for operand in ("ratio", "difference") for digit in range(9))
 SAGITTA_DIGITS += (("sagitta_digit_lost", ("ratio", 5)),) * 2
 PRECISION_TIES = 24                          # seeds with a key tie, after the others
+NEAR_BITS      = (18, 19, 20, 21, 22, 24, 27, 30, 33, 36, 39, 42, 45, 47)
+NEAR_GROUPS    = tuple((bit, lower, 0) for bit in NEAR_BITS for lower in (False, True))
+NEAR_GROUPS   += tuple((bit, lower, 1) for bit in (20, 32, 44) for lower in (False, True))
 
 
 def booth_digits(value, group, width):
@@ -1437,11 +1442,21 @@ def tie_candidate(builder, station, free_hit):
     """Hits per station of a seed with a key tie in one station, whose S and D
     are both below 16 in magnitude."""
     rng = builder.rng
-    stations = [None] * jizera.STATIONS
-    stations[station] = tie_station(builder, station, rng.uniform(-28000, 28000),
-                                    rng.uniform(-0.3, 0.3), free_hit)
-    if stations[station] is None:
+    hits = tie_station(builder, station, rng.uniform(-28000, 28000), rng.uniform(-0.3, 0.3), free_hit)
+    if hits is None:
         return None
+    stations = seed_around(builder, station, hits)
+    if stations is None or tie_failure(builder, *stations[1:], station):
+        return None
+    return stations[0]
+
+
+def seed_around(builder, station, hits):
+    """Hits per station of a seed built around one given station, whose S and
+    D are both below 16 in magnitude, with its captured hits and fit."""
+    rng = builder.rng
+    stations = [None] * jizera.STATIONS
+    stations[station] = hits
 
     def fitted(s):
         return jizera.fit_station(*jizera.station_positions(captured_order(stations[s]),
@@ -1475,9 +1490,122 @@ def tie_candidate(builder, station, free_hit):
     fit = jizera.fit_seed(captured, builder.layer_z, builder.layer_y, builder.ratio)
     if fit.nofit or abs(fit.sagitta) >= 16 or abs(fit.deflection) >= 16:
         return None
-    if tie_failure(builder, captured, fit, station):
+    return stations, captured, fit
+
+
+def near_station(builder, station, center, slope, free_hit, bit, lower):
+    """Hits (layer, tube, radius) in arrival order, in which the best
+    combination and the one with kept hit `free_hit` on its other side have
+    keys whose highest differing bit is `bit`, the best being the lower
+    index when `lower` is set, or None.
+
+    The line runs through the tube center of the free hit, so flipping it
+    changes K by 4 r L, where L is linear in the other hits' u. Their radii
+    are searched for an L that puts that change near 2**bit."""
+    rng = builder.rng
+    rows = builder.layer_z[station]
+    count = 4 if bit < 34 else rng.choice((3, 4))
+    layers = rng.sample(range(jizera.LAYERS), count)
+    middle = sum(rows[layer] for layer in layers) / count
+
+    def tube_y(layer, tube):
+        return jizera.wrap_signed(builder.layer_y[station][layer] + jizera.TUBE_PITCH * tube, 16)
+
+    def on_line(layer, offset):
+        y = center + offset + slope * (rows[layer] - middle)
+        tube = round((y - jizera.wrap_signed(builder.layer_y[station][layer], 16)) / jizera.TUBE_PITCH)
+        return y, tube
+
+    hits = [[layer, on_line(layer, 0)[1], 0] for layer in layers]
+    free = captured_order(hits)[free_hit]
+    y_free, _ = on_line(free[0], 0)
+    offset = tube_y(free[0], free[1]) - y_free
+    track = {}
+    for hit in hits:
+        y, tube = on_line(hit[0], offset)
+        if not 0 <= tube < 64:
+            return None
+        hit[1] = tube
+        track[id(hit)] = y
+    tubes = [tube for _, tube, _ in hits]
+    if max(tubes) - min(tubes) > 3:
         return None
-    return stations
+
+    kept = captured_order(hits)
+    z = [jizera.wrap_signed(rows[layer], 16) for layer, _, _ in kept]
+    yt = [tube_y(layer, tube) for layer, tube, _ in kept]
+    sum_z = sum(z)
+    centered = [count * zi - sum_z for zi in z]
+    a = sum(zc * zc for zc in centered)
+    others = [k for k in range(count) if k != free_hit]
+    sides = [1 if track[id(kept[k])] >= yt[k] else -1 for k in others]
+    weights = [a + count * centered[free_hit] * centered[k] for k in others]
+    curvature = a * (count - 1) - count * centered[free_hit] ** 2
+    base = curvature * (yt[free_hit] - yt[0]) - sum(w * (yt[k] - yt[0]) for w, k in zip(weights, others))
+
+    free_radius = rng.randrange(2, 32 if bit < 40 else 240, 2)
+    target = rng.uniform(1, 2) * 2 ** bit / (4 * free_radius) * (1 if lower else -1)
+    radius_top = 8 * PRECISION_ENTRIES - 2
+    ranges = [numpy.arange(2, radius_top + 1, 2) for _ in others[:-1]]
+    grids = numpy.meshgrid(*ranges, indexing="ij") if ranges else []
+    partial = numpy.full(grids[0].shape if grids else (), base, dtype=numpy.int64)
+    for w, side, grid in zip(weights, sides, grids):
+        partial = partial - w * side * grid
+    last = numpy.rint((partial - target) / (weights[-1] * sides[-1]) / 2).astype(numpy.int64) * 2
+    usable = (last >= 2) & (last <= radius_top)
+    span = 4 * free_radius * (partial - weights[-1] * sides[-1] * last)
+    usable &= (numpy.abs(span) >= 2 ** bit) & (numpy.abs(span) < 2 ** (bit + 1))
+    usable &= (span > 0) == lower
+    found = numpy.argwhere(usable)
+    if not len(found):
+        return None
+    choice = tuple(found[rng.randrange(len(found))])
+    radii = [int(grid[choice]) for grid in grids] + [int(last[choice])]
+    free[2] = free_radius
+    for k, radius in zip(others, radii):
+        kept[k][2] = radius
+
+    fit = jizera.fit_station(*jizera.station_positions(captured_order(hits), rows, builder.layer_y[station]))
+    partner = fit.best ^ 1 << free_hit
+    difference = fit.combinations[fit.best].key ^ fit.combinations[partner].key
+    if difference.bit_length() - 1 != bit or (fit.best < partner) != lower:
+        return None
+    return [tuple(hit) for hit in hits]
+
+
+def near_failure(builder, captured, fit, station, free_hit):
+    """Why a seed does not show its near key tie in the result, or None."""
+    chosen = fit.stations[station]
+    keys = [combination.key for combination in chosen.combinations]
+    terms = [combination[1:] for combination in chosen.combinations]
+    partner = chosen.best ^ 1 << free_hit
+    pair = [c for c in range(jizera.COMBINATIONS) if terms[c] in (terms[chosen.best], terms[partner])]
+    if not keys[chosen.best] < keys[partner] < min(keys[c] for c in range(jizera.COMBINATIONS)
+                                                   if c not in pair):
+        return f"combinations {chosen.best} and {partner} are not the two lowest keys"
+    exact = kept_result(builder, captured, station, chosen.best)
+    if exact != (fit.sagitta < 0, builder.pt_table[jizera.pt_index(fit.sagitta, fit.deflection,
+                                                                    builder.pt_config)]):
+        return "near tie result differs from the model"
+    third = min((c for c in range(jizera.COMBINATIONS) if c not in pair), key=lambda c: (keys[c], c))
+    hidden = [c for c in (partner, third) if kept_result(builder, captured, station, c) == exact]
+    if hidden:
+        return f"combinations {hidden} give the result of {chosen.best}"
+    return None
+
+
+def near_candidate(builder, station, free_hit, bit, lower):
+    """Hits per station of a seed with a near key tie in one station, whose
+    S and D are both below 16 in magnitude."""
+    rng = builder.rng
+    hits = near_station(builder, station, rng.uniform(-28000, 28000), rng.uniform(-0.3, 0.3),
+                        free_hit, bit, lower)
+    if hits is None:
+        return None
+    stations = seed_around(builder, station, hits)
+    if stations is None or near_failure(builder, *stations[1:], station, free_hit):
+        return None
+    return stations[0]
 
 
 def build_precision(lanes):
@@ -1529,7 +1657,22 @@ def build_precision(lanes):
         tied_stations.append(station)
         add_precision_seed(arrival, crossing, stations)
 
-    builder.entry(start + interval * (PRECISION_SEEDS + PRECISION_TIES) + 4)
+    # near key ties, one group of seeds across the tiles per highest
+    # differing bit, best side and flipped hit
+    near = []
+    first_near = PRECISION_SEEDS + PRECISION_TIES
+    for k in range(first_near, first_near + len(NEAR_GROUPS) * jizera.TILES):
+        arrival = start + interval * k
+        crossing += rng.choice((1, 2, 3))
+        station = k % jizera.STATIONS
+        bit, lower, free_hit = NEAR_GROUPS[(k - first_near) // jizera.TILES]
+        stations = None
+        while stations is None:
+            stations = near_candidate(builder, station, free_hit, bit, lower)
+        near.append((station, free_hit))
+        add_precision_seed(arrival, crossing, stations)
+
+    builder.entry(start + interval * (first_near + len(near)) + 4)
     case = builder.build()
 
     expect(case.block.counters == dict.fromkeys(jizera.COUNTER_NAMES, 0), "precision: counters")
@@ -1548,6 +1691,32 @@ def build_precision(lanes):
         kinds.add((record.tile, station, record.fit.stations[station].best % 4))
     expect(kinds == set(itertools.product(range(jizera.TILES), range(jizera.STATIONS), (1, 2))),
            f"precision: tie kinds {sorted(kinds)}")
+
+    # Every tile compares near keys of one cycle in both lane orders, and a
+    # near key against the running key, with the highest differing bit spread
+    # over the lower and upper halves of K.
+    schedule = jizera.issue_schedule(lanes)
+    places = {slot: (cycle, lane) for cycle, slots in enumerate(schedule)
+              for lane, slot in enumerate(slots)}
+    pairs = {tile: set() for tile in range(jizera.TILES)}
+    for k, (record, (station, free_hit)) in enumerate(zip(case.seeds[first_near:], near)):
+        failure = near_failure(builder, record.captured, record.fit, station, free_hit)
+        expect(failure is None, f"precision: near seed {k}, station {station}: {failure}")
+        chosen = record.fit.stations[station]
+        partner = chosen.best ^ 1 << free_hit
+        bit = (chosen.combinations[chosen.best].key ^ chosen.combinations[partner].key).bit_length() - 1
+        (cycle, lane), (partner_cycle, partner_lane) = places[station, chosen.best], places[station, partner]
+        if cycle != partner_cycle:
+            pairs[record.tile].add(("running", lane, bit))
+        elif {lane, partner_lane} == {0, 1}:
+            pairs[record.tile].add(("lanes", lane, bit))
+    for tile, found in pairs.items():
+        for lane in (0, 1):
+            bits = {bit for kind, winner, bit in found if kind == "lanes" and winner == lane}
+            expect(len(bits) >= 10 and min(bits) <= 19 and max(bits) >= 45,
+                   f"precision: tile {tile}, lane {lane} wins near pairs at bits {sorted(bits)}")
+        expect(any(kind == "running" for kind, _, _ in found),
+               f"precision: tile {tile} has no near key against the running key")
     return case
 
 
