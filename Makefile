@@ -38,7 +38,7 @@ endef
 
 stamp = @$(PYTHON) flow/stamp.py $@ $(filter-out FORCE,$^)
 
-.PHONY: all tile top tile-global tile-abstract tile-cts tile-groute tile-route tile-final tile-gds top-synth ci check-targets check-targets-fails clean FORCE
+.PHONY: all tile top tile-global tile-abstract tile-cts tile-groute tile-route tile-eco tile-final tile-gds top-synth ci check-targets check-targets-fails clean FORCE
 all: tile top
 
 # ----------------------------------------------------------------------------
@@ -110,7 +110,19 @@ $(TILE)/route.hash: $(TILE)/groute.odb flow/route.tcl $(TILE_BACK) FORCE
 $(TILE)/route.odb: $(TILE)/route.hash
 	$(call run,$(TILE),route,$(TILE_ENV) THREADS=8 $(OPENROAD) flow/route.tcl)
 
-$(TILE)/final.hash: $(TILE)/route.odb flow/finish.tcl $(TILE_BACK) FORCE
+# Timing repair on the routed tile's extracted wires. The extraction runs in
+# a session of its own, and the repair's router is pinned like the route's.
+$(TILE)/extract.hash: $(TILE)/route.odb flow/extract.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(TILE)/route.spef: $(TILE)/extract.hash
+	$(call run,$(TILE),extract,$(TILE_ENV) $(OPENROAD) flow/extract.tcl)
+
+$(TILE)/eco.hash: $(TILE)/route.odb $(TILE)/route.spef flow/eco.tcl $(TILE_BACK) FORCE
+	$(stamp)
+$(TILE)/eco.odb: $(TILE)/eco.hash
+	$(call run,$(TILE),eco,$(TILE_ENV) THREADS=8 $(OPENROAD) flow/eco.tcl)
+
+$(TILE)/final.hash: $(TILE)/eco.odb flow/finish.tcl $(TILE_BACK) FORCE
 	$(stamp)
 $(TILE)/final.odb $(TILE)/final.def $(TILE)/final.spef &: $(TILE)/final.hash
 	$(call run,$(TILE),final,$(TILE_ENV) $(OPENROAD) flow/finish.tcl)
@@ -127,6 +139,7 @@ $(TILE)/final.gds: $(TILE)/gds.hash
 tile-cts: $(TILE)/cts.odb
 tile-groute: $(TILE)/groute.odb
 tile-route: $(TILE)/route.odb
+tile-eco: $(TILE)/eco.odb
 tile-final: $(TILE)/final.odb
 tile-gds: $(TILE)/final.gds
 

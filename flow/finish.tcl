@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/open.tcl
-read_db $out/route.odb
+read_db $out/eco.odb
 set ::clock_tree_built 1
 read_constraints flow/constraints/$design.sdc
 source $rc_script

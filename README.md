@@ -101,7 +101,8 @@ minutes, most of them in the mutant runs.
 | --- | --- |
 | `make tile` | the tile from synthesis through placement |
 | `make tile-cts`, `tile-groute`, `tile-route` | the tile's clock tree, global route and detailed route, each from the stage before |
-| `make tile-final`, `tile-gds` | the tile's final database, DEF, netlist, SPEF and GDS |
+| `make tile-eco` | the tile's timing repair on the extracted wires of the routed database, with an incremental route |
+| `make tile-final`, `tile-gds` | the tile's final database, DEF, netlist, SPEF and GDS, from the repaired database |
 | `make tile-abstract` | the tile's LEF and its Liberty at the slow, typical and fast corners, from the routed database |
 | `make top` | the top from synthesis through placement on the routed tile's abstract |
 | `make ci` | the landing checks |
