@@ -30,6 +30,7 @@ T07    tile      key register in select            placement  +0.013   0.00     
 T08    tile      kept set copies, select by key    placement  -0.005   -0.005    0.099      -     -          1.286
 T09    tile      lane combination copies, key add  placement  +0.006   0.00      0.099      -     -          1.304
 P01    top       first L floorplan and placement   placement  -3.417   -40.00    -0.138     -     -          8.478
+T17    tile      ECO repair on extracted wires     sign-off   -1.507   -20.2     0.033      -     0          1.311
 =====  ========  ================================  =========  =======  ========  =========  ====  =========  ========
 
 The area is the die area. The die of T03 and T04 was not recorded before the
@@ -38,3 +39,8 @@ routed. The records of the runs are *Run T01: Tile Mapping with the Delay Script
 *Run T02: First Tile Placement*, *Runs T03 to T06: Tile Path Fixes*,
 *Runs T07 to T09: Select and Sums Retiming*, *Run P01: First Top Placement*
 and *Choice of the Lane Count*.
+
+Run T17 repairs the routed tile of run T16, whose sign-off run read
+-2.091 ns. Its figures are from the sign-off timing run at maximum RC, and
+its final report with the nominal rules read -0.953 ns. Its record is
+*Run T17: Timing Repair on Routed Tile*.
