@@ -38,6 +38,7 @@ T13    tile      select loads as register enables  tree       -0.143   -3.403   
 T14    tile      select key compares as a tree     tree       -0.003   -0.003    0.028      -     -          -
 T15    tile      set writes decoded a stage early  groute     -0.377   -1.989    0.031      0     -          1.311
 T16    tile      T15 RTL to GDS, sign-off run      sign-off   -2.091   -89.44    0.011      0     0          1.311
+T17    tile      ECO repair on extracted wires     sign-off   -1.507   -20.2     0.033      -     0          1.311
 P02    top       three station bays at the foot    groute     -1.030   -16.85    -0.587     2073  -          9.131
 P03    top       SRAM registers held, density 0.7  groute     -1.261   -27.36    -0.498     2862  -          9.131
 P04    top       buffer columns by station row     groute     -0.909   -8.80     -0.427     6267  -          9.131
@@ -53,11 +54,16 @@ before the next run replaced it. The WNS of a tile run is the one at the
 stage given, and that of a top run is the one after placement. The overflow
 is that of global route on Metal2 to Metal5. The DRC count is given once a
 level is routed, and counts the router's violations and the markers of the
-kit's decks together. The records of the runs are *Run T01: Tile Mapping with
-the Delay Script*, *Run T02: First Tile Placement*, *Runs T03 to T06: Tile
-Path Fixes*, *Runs T07 to T09: Select and Sums Retiming*, *Run T10: First
-Tile Clock Tree*, *Run T11: First Routed Tile and Its Sign-off*, *Runs T12
-to T15: Clock Gate Enables*, *Run T16: Routed Tile to GDS*, *Run P01: First
-Top Placement*, *Runs P02 and P03: Station Bays at the Foot*, *Runs P04 to
-P08: Buffer Columns by Row*, *Run P09: Radius Interpolation of the Hit
-Intake* and *Choice of the Lane Count*.
+kit's decks together. Run T17 repairs the routed tile of run T16. Its
+figures are from a sign-off run of the timing checks alone, at maximum RC,
+and its DRC count is the router's. Its final report with the nominal rules
+read -0.953 ns.
+
+The records of the runs are *Run T01: Tile Mapping with the Delay Script*,
+*Run T02: First Tile Placement*, *Runs T03 to T06: Tile Path Fixes*, *Runs
+T07 to T09: Select and Sums Retiming*, *Run T10: First Tile Clock Tree*,
+*Run T11: First Routed Tile and Its Sign-off*, *Runs T12 to T15: Clock Gate
+Enables*, *Run T16: Routed Tile to GDS*, *Run T17: Timing Repair on Routed
+Tile*, *Run P01: First Top Placement*, *Runs P02 and P03: Station Bays at
+the Foot*, *Runs P04 to P08: Buffer Columns by Row*, *Run P09: Radius
+Interpolation of the Hit Intake* and *Choice of the Lane Count*.

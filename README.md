@@ -28,7 +28,7 @@ P07.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| tile timing, slow corner with 5% OCV | setup and hold met | placed +0.006 ns (T09); after the tree -0.008 ns; sign-off on the routed tile: setup -2.091 ns at 220 of 9,314 endpoints, hold met | T09, T16 |
+| tile timing, slow corner with 5% OCV | setup and hold met | placed +0.006 ns (T09); after the tree -0.008 ns; sign-off on the routed tile: setup -2.091 ns at 220 of 9,314 endpoints (T16), -1.507 ns at 111 after the repair stage (T17), hold met | T09, T16, T17 |
 | top placed timing | WNS no worse than -0.36 ns for the trial netlist | -0.035 ns; -0.600 ns on the global route's estimate | P09 |
 | hold, both corners | met | tile +0.011 ns at sign-off; top -0.41 ns with ideal clocks, before any hold repair | T16, P09 |
 | latency | at most 60 un-held cycles at 2 lanes | 60, fixed for every result | bench `test=workload` |
@@ -82,9 +82,11 @@ Closed so far:
 
 Open:
 
-- the tile misses setup after routing by 2.091 ns at the sign-off run, in
-  lane 0's key stage, on wires that no stage repairs after routing; a
-  scripted repair stage on the routed database is the next step (run T16);
+- the tile misses setup after routing by 1.507 ns at the sign-off timing
+  run, in the lanes' key stage (run T17). The repair stage on the routed
+  database took it from -2.091 ns, but could not resize the gates on nets
+  that it had changed, for want of wire estimates. The repaired layout's
+  DRC and LVS have not been judged again;
 - the top's global route has 2 overflows at the tiles' pin rows and reads
   -0.600 ns on its estimate (run P09, on the tile abstract of run P07); its
   clock trunk, detailed route, GDS, power grid on TopMetal1 and IR drop are
@@ -127,7 +129,8 @@ and coverage runs.
 | --- | --- |
 | `make tile` | the tile from synthesis through placement |
 | `make tile-cts`, `tile-groute`, `tile-route` | the tile's clock tree, global route and detailed route, each from the stage before |
-| `make tile-final`, `tile-gds` | the tile's final database, DEF, netlist, SPEF and GDS |
+| `make tile-eco` | the tile's timing repair on the extracted wires of the routed database, with an incremental route |
+| `make tile-final`, `tile-gds` | the tile's final database, DEF, netlist, SPEF and GDS, from the repaired database |
 | `make tile-abstract` | the tile's LEF and its Liberty at the slow, typical and fast corners, from the routed database |
 | `make top` | the top from synthesis through global route on the tile's abstract |
 | `make ci` | the landing checks |
