@@ -43,8 +43,8 @@ P07.
 | placed cells | about 82,000 for the block | tile 39,880 after routing, top 21,941 after placement, block about 181,000 | T16, P07 |
 | static IR drop | at most 3% per rail, 1.5% a level | tile 0.029% fed at its Metal5 pins; top not run | T16 |
 | flat setup and hold | met in both modes | estimate on placed databases: -1.194 ns setup and -0.466 ns hold at the top | `make flat-timing` |
-| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 19 of 20 in control logic | CI of commit 460dd8e |
-| coverage | 90% of lines and branches | 100% of lines, 99.74% of branches over the twelve bench runs | CI of commit 460dd8e |
+| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 19 of 20 in control logic | CI of commit f9b1a0b |
+| coverage | 90% of lines and branches | 100% of lines, 99.74% of branches over the twelve bench runs | CI of commit f9b1a0b |
 | sign-off | SIGNOFF PASS at every level | tile: 24 checks pass, DRC and LVS clean, 8.46 mW; slack, electrical, structure and record fail and are listed in `signoff/pending`; top not run past global route | T16 |
 
 ## Status
@@ -119,7 +119,7 @@ it needs. It runs the model's tests, the testbench, mutants and coverage under
 `signoff run --only lock,design,bench,mutants,coverage`, the tile's flow
 through placement, `signoff run --early` on the placed tile and on the
 synthesized top, and the floorplan and scan target check, and ends with a
-line `N passed, N failed`. On a clean checkout of commit 3a2c4b2 with an empty home
+line `N passed, N failed`. On a clean checkout of commit f9b1a0b with an empty home
 folder it passed all eight steps in 21 minutes, most of them in the mutant
 and coverage runs.
 
