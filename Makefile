@@ -20,7 +20,7 @@ RTL := rtl/jz_pkg.sv $(filter-out rtl/jz_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TILE := build/jizera_tile
 TOP  := build/jizera_sme
 
-FLOW_COMMON := flow/platform.tcl flow/open.tcl
+FLOW_COMMON := flow/platform.tcl flow/open.tcl flow/wire_rc.tcl
 TILE_SDC    := flow/constraints/jizera_tile.sdc flow/constraints/jizera_tile_timing.sdc
 TOP_SDC     := flow/constraints/jizera_sme.sdc flow/constraints/jizera_sme_timing.sdc
 

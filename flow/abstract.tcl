@@ -13,7 +13,7 @@ read_db $out/final.odb
 set ::abstract_view 1
 set ::clock_tree_built 1
 read_constraints flow/constraints/$design.sdc
-source $rc_script
+source flow/wire_rc.tcl
 
 # Extracted wires, as at the final stage
 read_spef $out/final.spef

@@ -7,7 +7,7 @@ source flow/open.tcl
 read_db $out/route.odb
 set ::clock_tree_built 1
 read_constraints flow/constraints/$design.sdc
-source $rc_script
+source flow/wire_rc.tcl
 read_spef $out/route.spef
 
 set_dont_use [get_lib_cells [lmap cell $dont_use_cells {string cat */ $cell}]]

@@ -7,7 +7,7 @@ source flow/open.tcl
 read_db $out/eco.odb
 set ::clock_tree_built 1
 read_constraints flow/constraints/$design.sdc
-source $rc_script
+source flow/wire_rc.tcl
 
 # Every cell added since the grid, fill and diodes included, is on the supplies.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

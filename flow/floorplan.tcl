@@ -18,7 +18,7 @@ read_constraints flow/constraints/$design.sdc
 # tiles and SRAMs and derives the outline from them.
 source $outline_script
 initialize_floorplan -die_area $die_outline -core_area $core_outline -site $place_site
-source $rc_script
+source flow/wire_rc.tcl
 
 # Every macro is placed inside the die, on the manufacturing grid, clear of
 # the others and of any obstruction on its level.

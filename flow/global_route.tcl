@@ -15,7 +15,7 @@ if {$input ne "place"} {
   set ::clock_tree_built 1
 }
 read_constraints flow/constraints/$design.sdc
-source $rc_script
+source flow/wire_rc.tcl
 
 set_dont_use [get_lib_cells [lmap cell $dont_use_cells {string cat */ $cell}]]
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer

@@ -7,7 +7,7 @@ source flow/open.tcl
 read_db $out/groute.odb
 set ::clock_tree_built 1
 read_constraints flow/constraints/$design.sdc
-source $rc_script
+source flow/wire_rc.tcl
 
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
 
