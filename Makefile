@@ -38,7 +38,7 @@ endef
 
 stamp = @$(PYTHON) flow/stamp.py $@ $(filter-out FORCE,$^)
 
-.PHONY: all tile top tile-global tile-abstract tile-cts tile-groute tile-route tile-eco tile-final tile-gds top-synth top-picture ci signoff check-targets check-targets-fails clean FORCE
+.PHONY: all tile top top-place top-cts top-groute top-route top-final top-gds tile-early tile-global tile-abstract tile-cts tile-groute tile-route tile-eco tile-final tile-gds top-synth top-picture ci signoff check-targets check-targets-fails clean FORCE
 all: tile top
 
 # ----------------------------------------------------------------------------
@@ -79,14 +79,27 @@ $(TILE)/place.odb: $(TILE)/place.hash
 # One session a corner, so that each view keeps its own clock-to-output
 TILE_VIEWS := $(TILE)/abstract/jizera_tile.lef $(foreach corner,slow typ fast,$(TILE)/abstract/jizera_tile_$(corner).lib)
 
-$(TILE)/abstract.hash: $(TILE)/final.odb $(TILE)/final.spef flow/abstract.tcl flow/jizera_tile.tcl \
+$(TILE)/abstract.hash: $(TILE)/final.odb $(TILE)/final_slow.spef flow/abstract.tcl flow/jizera_tile.tcl \
                        $(TILE_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(TILE_VIEWS) &: $(TILE)/abstract.hash
-	$(call run,$(TILE),abstract_slow,$(TILE_ENV) CORNERS=slow $(OPENROAD) flow/abstract.tcl)
-	$(call run,$(TILE),abstract_typ,$(TILE_ENV) CORNERS=typ $(OPENROAD) flow/abstract.tcl)
-	$(call run,$(TILE),abstract_fast,$(TILE_ENV) CORNERS=fast $(OPENROAD) flow/abstract.tcl)
+	$(call run,$(TILE),abstract_slow,$(TILE_ENV) SOURCE=final CORNERS=slow $(OPENROAD) flow/abstract.tcl)
+	$(call run,$(TILE),abstract_typ,$(TILE_ENV) SOURCE=final CORNERS=typ $(OPENROAD) flow/abstract.tcl)
+	$(call run,$(TILE),abstract_fast,$(TILE_ENV) SOURCE=final CORNERS=fast $(OPENROAD) flow/abstract.tcl)
 
+# Early views from the tile's clock tree, on which the top is laid out while
+# the tile is routed. Its outline and pins are fixed at the floorplan, and
+# flow/abstract.tcl blocks every routing layer in both physical views.
+TILE_EARLY := $(TILE)/abstract_cts/jizera_tile.lef $(foreach corner,slow typ fast,$(TILE)/abstract_cts/jizera_tile_$(corner).lib)
+
+$(TILE)/abstract_cts.hash: $(TILE)/cts.odb flow/abstract.tcl flow/jizera_tile.tcl $(TILE_SDC) $(FLOW_COMMON) FORCE
+	$(stamp)
+$(TILE_EARLY) &: $(TILE)/abstract_cts.hash
+	$(call run,$(TILE),abstract_cts_slow,$(TILE_ENV) SOURCE=cts CORNERS=slow $(OPENROAD) flow/abstract.tcl)
+	$(call run,$(TILE),abstract_cts_typ,$(TILE_ENV) SOURCE=cts CORNERS=typ $(OPENROAD) flow/abstract.tcl)
+	$(call run,$(TILE),abstract_cts_fast,$(TILE_ENV) SOURCE=cts CORNERS=fast $(OPENROAD) flow/abstract.tcl)
+
+tile-early: $(TILE_EARLY)
 tile-global: $(TILE)/global.odb
 tile: $(TILE)/place.odb
 tile-abstract: $(TILE_VIEWS)
@@ -112,19 +125,19 @@ $(TILE)/route.odb: $(TILE)/route.hash
 
 # Timing repair on the routed tile's extracted wires. The extraction runs in
 # a session of its own, and the repair's router is pinned like the route's.
-$(TILE)/extract.hash: $(TILE)/route.odb flow/extract.tcl $(FLOW_COMMON) FORCE
+$(TILE)/extract.hash: $(TILE)/route.odb flow/extract.tcl flow/extract_corners.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
-$(TILE)/route.spef: $(TILE)/extract.hash
+$(TILE)/route_slow.spef $(TILE)/route_typ.spef $(TILE)/route_fast.spef &: $(TILE)/extract.hash
 	$(call run,$(TILE),extract,$(TILE_ENV) $(OPENROAD) flow/extract.tcl)
 
-$(TILE)/eco.hash: $(TILE)/route.odb $(TILE)/route.spef flow/eco.tcl $(TILE_BACK) FORCE
+$(TILE)/eco.hash: $(TILE)/route.odb $(TILE)/route_slow.spef flow/eco.tcl $(TILE_BACK) FORCE
 	$(stamp)
 $(TILE)/eco.odb: $(TILE)/eco.hash
 	$(call run,$(TILE),eco,$(TILE_ENV) THREADS=8 $(OPENROAD) flow/eco.tcl)
 
-$(TILE)/final.hash: $(TILE)/eco.odb flow/finish.tcl $(TILE_BACK) FORCE
+$(TILE)/final.hash: $(TILE)/eco.odb flow/finish.tcl flow/extract_corners.tcl $(TILE_BACK) FORCE
 	$(stamp)
-$(TILE)/final.odb $(TILE)/final.def $(TILE)/final.spef &: $(TILE)/final.hash
+$(TILE)/final.odb $(TILE)/final.def $(TILE)/final_slow.spef &: $(TILE)/final.hash
 	$(call run,$(TILE),final,$(TILE_ENV) $(OPENROAD) flow/finish.tcl)
 
 KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -154,7 +167,7 @@ $(TOP)/synth.hash: $(RTL) flow/synth.tcl flow/abc.script flow/platform.tcl flow/
 $(TOP)/synth.v: $(TOP)/synth.hash
 	$(call run,$(TOP),synth,$(TOP_ENV) RTL="$(RTL)" $(YOSYS) -c flow/synth.tcl)
 
-$(TOP)/floorplan.hash: $(TOP)/synth.v $(TILE)/abstract/jizera_tile.lef flow/floorplan.tcl flow/macro_place.tcl flow/fixed_pins.tcl \
+$(TOP)/floorplan.hash: $(TOP)/synth.v $(TILE)/abstract_cts/jizera_tile.lef flow/floorplan.tcl flow/macro_place.tcl flow/fixed_pins.tcl \
                        flow/scan_replace.tcl flow/jizera_sme.tcl $(TOP_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(TOP)/floorplan.odb: $(TOP)/floorplan.hash
@@ -165,7 +178,7 @@ $(TOP)/pdn.hash: $(TOP)/floorplan.odb flow/pdn.tcl flow/jizera_sme.tcl $(FLOW_CO
 $(TOP)/pdn.odb: $(TOP)/pdn.hash
 	$(call run,$(TOP),pdn,$(TOP_ENV) $(OPENROAD) flow/pdn.tcl)
 
-$(TOP)/global.hash: $(TOP)/pdn.odb $(TILE_VIEWS) flow/global_place.tcl flow/sram_registers.tcl flow/scan_stitch.tcl \
+$(TOP)/global.hash: $(TOP)/pdn.odb $(TILE_EARLY) flow/global_place.tcl flow/sram_registers.tcl flow/scan_stitch.tcl \
                     flow/jizera_sme.tcl $(TOP_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(TOP)/global.odb: $(TOP)/global.hash
@@ -178,13 +191,51 @@ $(TOP)/place.odb: $(TOP)/place.hash
 	$(call run,$(TOP),place,$(TOP_ENV) TARGETS=$(TOP)/targets.json PATHS=$(TOP)/reports/paths.txt \
 	  $(OPENROAD) flow/place.tcl)
 
-$(TOP)/groute.hash: $(TOP)/place.odb flow/global_route.tcl flow/jizera_sme.tcl $(TOP_SDC) $(FLOW_COMMON) FORCE
+# Back end of the top, from the placed database
+TOP_BACK := flow/stage_report.tcl flow/jizera_sme.tcl $(TOP_SDC) $(FLOW_COMMON)
+
+$(TOP)/cts.hash: $(TOP)/place.odb flow/cts.tcl $(TOP_BACK) FORCE
+	$(stamp)
+$(TOP)/cts.odb: $(TOP)/cts.hash
+	$(call run,$(TOP),cts,$(TOP_ENV) $(OPENROAD) flow/cts.tcl)
+
+$(TOP)/groute.hash: $(TOP)/cts.odb flow/global_route.tcl flow/block_diodes.tcl $(TOP_BACK) FORCE
 	$(stamp)
 $(TOP)/groute.odb: $(TOP)/groute.hash
 	$(call run,$(TOP),groute,$(TOP_ENV) $(OPENROAD) flow/global_route.tcl)
 
+$(TOP)/route.hash: $(TOP)/groute.odb flow/route.tcl $(TOP_BACK) FORCE
+	$(stamp)
+$(TOP)/route.odb: $(TOP)/route.hash
+	$(call run,$(TOP),route,$(TOP_ENV) THREADS=8 $(OPENROAD) flow/route.tcl)
+
+$(TOP)/final.hash: $(TOP)/route.odb flow/finish.tcl flow/extract_corners.tcl $(TOP_BACK) FORCE
+	$(stamp)
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final_slow.spef &: $(TOP)/final.hash
+	$(call run,$(TOP),final,$(TOP_ENV) $(OPENROAD) flow/finish.tcl)
+
+# The top's layout takes the SRAMs' layouts from the kit and the tile's from
+# its own final stage.
+SRAM_GDS = $(foreach sram,$(SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(sram).gds)
+SRAM_LEF = $(foreach sram,$(SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
+
+$(TOP)/gds.hash: $(TOP)/final.def $(TILE)/final.gds $(TILE)/abstract_cts/jizera_tile.lef flow/gds.py FORCE
+	$(stamp)
+$(TOP)/final.gds: $(TOP)/gds.hash
+	$(call run,$(TOP),gds,$(PYTHON) flow/gds.py --def $(TOP)/final.def --top jizera_sme \
+	  --lef $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM_LEF) \
+	  $(TILE)/abstract_cts/jizera_tile.lef \
+	  --gds $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM_GDS) \
+	  --block jizera_tile=$(TILE)/final.gds --out $@)
+
 top-synth: $(TOP)/synth.v
-top: $(TOP)/groute.odb
+top-place: $(TOP)/place.odb
+top-cts: $(TOP)/cts.odb
+top-groute: $(TOP)/groute.odb
+top-route: $(TOP)/route.odb
+top-final: $(TOP)/final.odb
+top-gds: $(TOP)/final.gds
+top: top-gds
 
 # Placement picture for the run records
 $(TOP)/top_placed.png: $(TOP)/place.odb scripts/dump_placement.tcl scripts/layout_picture.py

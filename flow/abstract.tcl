@@ -1,27 +1,51 @@
 # ----------------------------------------------------------------------------
 # abstract.tcl
-# Timing and physical views of the routed tile
+# Timing and physical views of the tile
 # ----------------------------------------------------------------------------
 
 # Runs once for each corner. With several corners loaded, write_timing_model
 # gives every view the slow corner's clock-to-output, which hides hold
 # misses at the top.
+#
+# SOURCE names the database. "final" gives the views that sign-off reads at
+# the top, from the routed tile and its extracted wires. "cts" gives the
+# early views from the tile's clock tree, with estimated wires, on which the
+# top is laid out while the tile is routed: its pins and outline are fixed
+# at the floorplan, and its insertion delay is known once the tree exists.
 
 source flow/open.tcl
-read_db $out/final.odb
+set source $::env(SOURCE)
+read_db $out/$source.odb
 
 set ::abstract_view 1
 set ::clock_tree_built 1
 read_constraints flow/constraints/$design.sdc
 source flow/wire_rc.tcl
 
-# Extracted wires, as at the final stage
-read_spef $out/final.spef
-
 set corner [lindex $corners 0]
-file mkdir $out/abstract
-write_timing_model -library_name ${design}_$corner -cell_name $design $out/abstract/${design}_$corner.lib
+if {$source eq "final"} {
+  # Extracted wires of this corner, as sign-off extracts them
+  read_spef $out/final_$corner.spef
+  set views $out/abstract
+} else {
+  set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+  estimate_parasitics -placement
+  set views $out/abstract_$source
+}
 
+file mkdir $views
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+
+# The physical view blocks every routing layer of the tile over its whole
+# outline, whatever the database holds yet, so that the early and the final
+# views are the same. The obstructions are made in this session only.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out/abstract/$design.lef
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set tech [ord::get_db_tech]
+  foreach name [list Metal1 Metal2 Metal3 Metal4 Metal5] {
+    odb::dbObstruction_create $block [$tech findLayer $name] \
+      [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+  }
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }

@@ -8,7 +8,6 @@ read_db $out/route.odb
 set ::clock_tree_built 1
 read_constraints flow/constraints/$design.sdc
 source flow/wire_rc.tcl
-read_spef $out/route.spef
 
 set_dont_use [get_lib_cells [lmap cell $dont_use_cells {string cat */ $cell}]]
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
@@ -24,6 +23,17 @@ proc print_slack {label} {
   }
 }
 
+# Wires of every net are first estimated from a fresh global route, and the
+# extracted wires of each corner then replace the estimates. The resizer
+# estimates each net that it changes from its global route, where the
+# repair of run T17, with the extracted wires alone, judged changed nets
+# without wire and chose buffers too small for them.
+global_route -allow_congestion -congestion_report_file $reports/congestion_eco_start.rpt
+estimate_parasitics -global_routing
+print_slack estimated
+foreach corner $corners {
+  read_spef -corner $corner $out/route_$corner.spef
+}
 print_slack extracted
 
 # ----------------------------------------------------------------------------

@@ -4,7 +4,11 @@
 # ----------------------------------------------------------------------------
 
 source flow/open.tcl
-read_db $out/eco.odb
+set input eco
+if {[info exists final_input]} {
+  set input $final_input
+}
+read_db $out/$input.odb
 set ::clock_tree_built 1
 read_constraints flow/constraints/$design.sdc
 source flow/wire_rc.tcl
@@ -28,11 +32,14 @@ write_verilog $out/final.v
 # Extracted timing
 # ----------------------------------------------------------------------------
 
-set rcx_rules $kit_platform/rcx_patterns.rules
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $out/final.spef
-read_spef $out/final.spef
+# One SPEF for each corner, as sign-off extracts them: the kit's nominal
+# rules for the typical corner, scaled to maximum and minimum RC for the
+# slow and fast ones (flow/wire_rc.tcl).
+source flow/extract_corners.tcl
+extract_corners $out/final
+foreach corner $corners {
+  read_spef -corner $corner $out/final_$corner.spef
+}
 
 check_constrained
 source flow/stage_report.tcl

@@ -11,12 +11,58 @@ import sys
 import klayout.db as db
 
 
+def place_block(layout, name, path):
+    """Fills the empty cell NAME with the block's layout from PATH.
+
+    Standard cells and vias that the block shares with the top map onto the
+    top's cells of the same name, which must hold the same shapes. Cells
+    that only the block has are copied."""
+    block = db.Layout()
+    block.read(path)
+    source = block.cell(name)
+    target = layout.cell(name)
+    if source is None or target is None:
+        print(f"gds: no cell {name} in {path} or in the top")
+        return 1
+    if not target.is_empty():
+        print(f"gds: cell {name} of the top is not empty")
+        return 1
+
+    errors = 0
+    mapping = db.CellMapping()
+    mapping.for_single_cell(layout, target.cell_index(), block, source.cell_index())
+    for index in source.called_cells():
+        child = block.cell(index)
+        existing = layout.cell(child.name)
+        if existing is None:
+            continue
+        if existing.is_empty() or shape_count(layout, existing) != shape_count(block, child) or \
+                existing.bbox() != child.bbox():
+            print(f"gds: cell {child.name} differs between the top and {path}")
+            errors += 1
+        mapping.map(index, existing.cell_index())
+    if errors:
+        return errors
+
+    layers = db.LayerMapping()
+    layers.create_full(layout, block)
+    mapping.create_missing_mapping(layout, target.cell_index(), block, source.cell_index())
+    target.copy_tree_shapes(source, mapping, layers)
+    return 0
+
+
+def shape_count(layout, cell):
+    return sum(cell.shapes(layer).size() for layer in layout.layer_indexes())
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--gds", nargs="+", required=True)
+    parser.add_argument("--block", nargs="*", default=[],
+                        help="routed layouts of hard blocks, NAME=GDS")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -46,6 +92,11 @@ def main():
             cell.clear()
     for path in args.gds:
         layout.read(path)
+    blocks = dict(item.split("=", 1) for item in args.block)
+    for name, path in blocks.items():
+        errors = place_block(layout, name, path)
+        if errors:
+            sys.exit(f"gds: {errors} errors in block {name}, nothing written")
 
     merged = db.Layout()
     merged.dbu = layout.dbu

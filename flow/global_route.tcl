@@ -5,7 +5,8 @@
 
 source flow/open.tcl
 
-# The top is routed from its placement, the tile from its clock tree.
+# A level is routed from its clock tree, or from its placement for an early
+# overflow figure.
 set input place
 if {[info exists groute_input]} {
   set input $groute_input
@@ -21,6 +22,18 @@ set_dont_use [get_lib_cells [lmap cell $dont_use_cells {string cat */ $cell}]]
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ----------------------------------------------------------------------------
+# Diodes at hard blocks
+# ----------------------------------------------------------------------------
+
+if {[llength $block_masters] && $input ne "place"} {
+  source flow/block_diodes.tcl
+  add_block_diodes $antenna_diode
+  global_connect
+  detailed_placement -max_displacement {1200 600}
+  check_placement -verbose
 }
 
 # ----------------------------------------------------------------------------

@@ -17,11 +17,14 @@ set synth_blackboxes {jizera_tile}
 # ----------------------------------------------------------------------------
 
 set block_masters {jizera_tile}
-set block_lefs    [list build/jizera_tile/abstract/jizera_tile.lef]
+# The top is laid out on the tile's early views, written from its clock
+# tree while the tile is routed (flow/abstract.tcl). Sign-off reads the
+# views of the routed tile.
+set block_lefs    [list build/jizera_tile/abstract_cts/jizera_tile.lef]
 set block_libs    [dict create \
-  slow [list build/jizera_tile/abstract/jizera_tile_slow.lib] \
-  typ  [list build/jizera_tile/abstract/jizera_tile_typ.lib] \
-  fast [list build/jizera_tile/abstract/jizera_tile_fast.lib]]
+  slow [list build/jizera_tile/abstract_cts/jizera_tile_slow.lib] \
+  typ  [list build/jizera_tile/abstract_cts/jizera_tile_typ.lib] \
+  fast [list build/jizera_tile/abstract_cts/jizera_tile_fast.lib]]
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -117,3 +120,41 @@ set repair_design_args {-max_wire_length 800}
 set scan_chains     {clk {24 25 26 27 28 29 30} cfg_clk {31}}
 set scan_port_edge  left
 set scan_max_length 1000
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The same leaf clusters and buffers as the tile, whose fanout limit of 8
+# binds here too.
+set cts_cluster_size     8
+set cts_cluster_diameter 40
+set cts_buffer_distance  200
+set cts_root_buffer      sg13g2_buf_16
+set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set hold_margin          0.03
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# The top's global route starts from its clock tree and repairs timing on
+# the routed estimate. Nets at the tiles' pins get diodes first
+# (flow/block_diodes.tcl).
+set groute_input         cts
+set groute_repair        1
+set groute_repair_tns    50
+set antenna_diode        sg13g2_antennanp
+set antenna_iterations   5
+set antenna_ratio_margin 30
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+# The top has no repair stage on its routed database, so its final views
+# come from the route.
+set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_end_iter       64
+set route_antenna_rounds 2
+set final_input          route
