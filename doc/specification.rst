@@ -475,7 +475,10 @@ routes signals on Metal1 to Metal5 as well and adds TopMetal1 for its grid,
 which crosses the tiles and joins their Metal5 straps. TopMetal2 belongs to the
 chip. The static IR-drop limit of 3% per rail is shared out as 1.5% in each
 tile and 1.5% in the top. The top's analysis is fed at the points where the
-chip's TopMetal2 straps cross the top's TopMetal1.
+chip's TopMetal2 straps cross the top's TopMetal1. Until the chip's grid is
+known, its TopMetal2 straps are taken as one VDD and VSS pair every 150 um,
+VDD 75 um above the block's bottom edge and VSS 75 um above VDD. Chip
+integration must confirm this pitch or give its own.
 
 6.4 Clock
 ---------
@@ -510,3 +513,18 @@ the worst slack of both paths into each tile instance is reported.
 ``LANES`` is set after the first synthesis to the value, 2 or 3, whose placed
 cell count comes nearest 82,000 for the whole block. The figures and the
 choice are recorded in the run records.
+
+9. RTL Freeze
+=============
+
+The RTL of both levels is frozen at the commit that declares this section,
+whose last logic change was to the hit intake's interpolation (run P09). From
+then on an RTL change needs a reason from a report, a review finding or a
+failing test, and its commit names that reason. The bench, the mutants and
+line and branch coverage over every bench run are part of the landing checks.
+
+Two known departures stay in the frozen RTL. A seed that would wait more
+than three cycles is dropped even when a tile is free (section 2.4). The
+broadcast carries each station's whole 16-bit road field, of which a tile
+reads only the first tube and width, so the upper 8 bits of each field reach
+the tile pins and are not read.

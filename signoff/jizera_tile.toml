@@ -60,6 +60,29 @@ driver  = "sg13g2_buf_4"
 load_ff = 20.0
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# Each station's road field is broadcast whole, 16 bits, but the capture
+# registers only its first tube and width, the low 8 bits. The upper bits
+# stay on the pins, driven by the top and read by nothing.
+[[allow]]
+what   = "unread_input"
+names  = [
+  "bcast_road[8]", "bcast_road[9]", "bcast_road[10]", "bcast_road[11]", "bcast_road[12]", "bcast_road[13]",
+  "bcast_road[14]", "bcast_road[15]", "bcast_road[24]", "bcast_road[25]", "bcast_road[26]", "bcast_road[27]",
+  "bcast_road[28]", "bcast_road[29]", "bcast_road[30]", "bcast_road[31]", "bcast_road[40]", "bcast_road[41]",
+  "bcast_road[42]", "bcast_road[43]", "bcast_road[44]", "bcast_road[45]", "bcast_road[46]", "bcast_road[47]",
+]
+reason = "road bits above the first tube and width, broadcast with the whole road field and not read by the tile"
+
+# The tile has no reset synchronizer, so test mode has no load inside it.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "test mode selects the reset bypass of the top's synchronizers only; the tile keeps the pin of the common test interface"
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
