@@ -38,7 +38,7 @@ endef
 
 stamp = @$(PYTHON) flow/stamp.py $@ $(filter-out FORCE,$^)
 
-.PHONY: all tile top top-place top-cts top-groute top-route top-final top-gds tile-early tile-global tile-abstract tile-cts tile-groute tile-route tile-eco tile-final tile-gds top-synth top-picture ci signoff check-targets check-targets-fails clean FORCE
+.PHONY: all tile top top-power-sources top-place top-cts top-groute top-route top-final top-gds tile-early tile-global tile-abstract tile-cts tile-groute tile-route tile-eco tile-final tile-gds top-synth top-picture ci signoff check-targets check-targets-fails clean FORCE
 all: tile top
 
 # ----------------------------------------------------------------------------
@@ -227,6 +227,11 @@ $(TOP)/final.gds: $(TOP)/gds.hash
 	  $(TILE)/abstract_cts/jizera_tile.lef \
 	  --gds $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM_GDS) \
 	  --block jizera_tile=$(TILE)/final.gds --out $@)
+
+# Feed points of the top's IR-drop run, where the chip's TopMetal2 straps
+# cross the top's TopMetal1. The file is committed and rewritten only here.
+top-power-sources: $(TOP)/pdn.odb
+	DB=$(TOP)/pdn.odb OUTPUT=signoff/jizera_sme_power.toml $(OPENROAD) scripts/power_sources.tcl
 
 top-synth: $(TOP)/synth.v
 top-place: $(TOP)/place.odb

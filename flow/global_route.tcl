@@ -64,21 +64,44 @@ set overflow [route_globally]
 # Repair on the routed estimate
 # ----------------------------------------------------------------------------
 
+# The incremental router gives no overflow table. It warns when it ends
+# congested, and its report then lists each congested region.
+proc route_incrementally {report} {
+  utl::teeStringBegin
+  global_route -end_incremental -allow_congestion -congestion_report_file $report
+  set log [utl::teeStringEnd]
+  if {![regexp {GRT-0116} $log]} {
+    return 0
+  }
+  set channel [open $report]
+  set regions [regexp -all -line {\S} [read $channel]]
+  close $channel
+  return [expr {max($regions, 1)}]
+}
+
 if {[info exists groute_repair] && $groute_repair} {
-  # Gain-based buffering crashes the resizer once the tree is built, so the
-  # routed estimate is repaired for slew, capacitance and fanout alone.
-  estimate_parasitics -global_routing
-  repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin 0.0 -repair_tns $groute_repair_tns -skip_last_gasp -verbose
-  repair_timing -hold -hold_margin $hold_margin -verbose
+  # Two rounds, each judged on the routes that the detailed router will
+  # follow. The first repairs the full route. Nets that the incremental
+  # route of the first round detours past their drive strength are found
+  # and buffered by the second. A fresh full route after the repair, as in
+  # the first global route of run T18, detoured other weak nets that no
+  # repair then saw (0.19 pF on an sg13g2_o21ai_1 in the key stage).
+  foreach round {1 2} {
+    # Gain-based buffering crashes the resizer once the tree is built, so
+    # the routed estimate is repaired for slew, capacitance and fanout alone.
+    estimate_parasitics -global_routing
+    repair_design -slew_margin 20 -cap_margin 20
+    repair_timing -setup -setup_margin 0.0 -repair_tns $groute_repair_tns -skip_last_gasp -verbose
+    repair_timing -hold -hold_margin $hold_margin -verbose
 
-  global_route -start_incremental
-  detailed_placement -max_displacement {1200 600}
-  global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+    global_route -start_incremental
+    detailed_placement -max_displacement {1200 600}
+    set overflow [route_incrementally $reports/congestion_repair_$round.rpt]
+    puts "global_route: repair round $round, overflow $overflow"
+  }
 
-  # The repaired netlist is routed afresh for the overflow figure. Diodes
-  # go in on that route and only reroute the nets that they join.
-  set overflow [route_globally]
+  # Diodes go in on the repaired route and only reroute the nets that they
+  # join.
   repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
   check_placement -verbose
 }

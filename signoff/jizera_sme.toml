@@ -3,7 +3,7 @@
 # Sign-off configuration of the top level
 # ----------------------------------------------------------------------------
 
-include = "signoff/jizera_sme.limits.toml"
+include = ["signoff/jizera_sme.limits.toml", "signoff/jizera_sme_power.toml"]
 design  = "designs/jizera_sme.json"
 
 [files]
