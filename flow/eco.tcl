@@ -76,10 +76,10 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 print_slack design
 
-# Sign-off extracts at maximum RC, which read 0.6 ns worse than the nominal
-# rules on the worst path of the routed tile, so setup is repaired to a
-# margin of 0.1 ns.
-repair_timing -setup -setup_margin 0.1 -verbose
+# Setup is repaired to a margin of 0.1 ns, by sizing, pin swaps and
+# cloning alone: remove_buffers crashes in the incremental global router,
+# so rebuffer chains are kept from forming.
+repair_timing -setup -skip_buffering -setup_margin 0.1 -verbose
 print_slack setup
 
 if {[sta::worst_slack_scene fast min] * 1e9 < $hold_margin} {

@@ -64,44 +64,36 @@ set overflow [route_globally]
 # Repair on the routed estimate
 # ----------------------------------------------------------------------------
 
-# The incremental router gives no overflow table. It warns when it ends
-# congested, and its report then lists each congested region.
-proc route_incrementally {report} {
-  utl::teeStringBegin
-  global_route -end_incremental -allow_congestion -congestion_report_file $report
-  set log [utl::teeStringEnd]
-  if {![regexp {GRT-0116} $log]} {
-    return 0
-  }
-  set channel [open $report]
-  set regions [regexp -all -line {\S} [read $channel]]
-  close $channel
-  return [expr {max($regions, 1)}]
-}
-
 if {[info exists groute_repair] && $groute_repair} {
-  # Two rounds, each judged on the routes that the detailed router will
-  # follow. The first repairs the full route. Nets that the incremental
-  # route of the first round detours past their drive strength are found
-  # and buffered by the second. A fresh full route after the repair, as in
-  # the first global route of run T18, detoured other weak nets that no
-  # repair then saw (0.19 pF on an sg13g2_o21ai_1 in the key stage).
-  foreach round {1 2} {
-    # Gain-based buffering crashes the resizer once the tree is built, so
-    # the routed estimate is repaired for slew, capacitance and fanout alone.
-    estimate_parasitics -global_routing
-    repair_design -slew_margin 20 -cap_margin 20
-    repair_timing -setup -setup_margin 0.0 -repair_tns $groute_repair_tns -skip_last_gasp -verbose
-    repair_timing -hold -hold_margin $hold_margin -verbose
+  # Gain-based buffering crashes the resizer once the tree is built, so the
+  # routed estimate is repaired for slew, capacitance and fanout alone.
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 20 -cap_margin 20
+  # remove_buffers crashes in the global router's net removal here, so
+  # rebuffer chains are kept from forming instead of being removed.
+  repair_timing -setup -skip_buffering -setup_margin 0.0 -repair_tns $groute_repair_tns -skip_last_gasp -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
 
-    global_route -start_incremental
-    detailed_placement -max_displacement {1200 600}
-    set overflow [route_incrementally $reports/congestion_repair_$round.rpt]
-    puts "global_route: repair round $round, overflow $overflow"
-  }
+  global_route -start_incremental
+  detailed_placement -max_displacement {1200 600}
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair.rpt
 
-  # Diodes go in on the repaired route and only reroute the nets that they
-  # join.
+  # The repaired netlist is routed afresh for the overflow figure. That
+  # route can detour a weak driver's net far past its drive strength (0.19
+  # pF on an sg13g2_o21ai_1 in the first global route of run T18), so its
+  # slew and capacitance are repaired once more on it. The incremental
+  # router may leave a few congested cells after that pass, which the
+  # detailed router resolves.
+  set overflow [route_globally]
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 20 -cap_margin 20
+  global_route -start_incremental
+  detailed_placement -max_displacement {1200 600}
+  utl::teeStringBegin
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_final.rpt
+  set congested [regexp {GRT-011[56]} [utl::teeStringEnd]]
+
+  # Diodes go in on that route and only reroute the nets that they join.
   repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
   check_placement -verbose
 }
@@ -110,9 +102,21 @@ if {[info exists groute_repair] && $groute_repair} {
 # Reports
 # ----------------------------------------------------------------------------
 
-estimate_parasitics -global_routing
+# After an incremental pass that ended congested the router may hold no
+# routes to estimate from. The figures then come from placement estimates,
+# and the report says so.
+set estimate global_routing
+if {[catch {estimate_parasitics -global_routing} message]} {
+  puts "global_route: no routed estimate ($message), placement estimate used"
+  set estimate placement
+  estimate_parasitics -placement
+}
 set channel [open $reports/global_route.txt w]
 puts $channel [format "%-18s %10d" overflow $overflow]
+puts $channel [format "%-18s %10s" estimate $estimate]
+if {[info exists congested]} {
+  puts $channel [format "%-18s %10d" final_congested $congested]
+}
 foreach corner {slow fast} {
   puts $channel [format "%-18s %10.3f" setup_wns_$corner [expr {[sta::worst_slack_scene $corner max] * 1e9}]]
   puts $channel [format "%-18s %10.3f" setup_tns_$corner [expr {[sta::total_negative_slack_scene_cmd $corner max] * 1e9}]]

@@ -107,3 +107,48 @@ proc clock_source {net} {
 proc write_stage {name} {
   write_db $::out/$name.odb
 }
+
+# repair_timing can string rebuffer cells into chains of a dozen or more on
+# one path and then fail on that path (15 sg13g2_buf_1 in a row, 1.7 ns, in
+# the tile's lanes after placement). Every rebuffer cell that drives or is
+# driven by another is removed. remove_buffers with no name strips every
+# buffer, the clock tree too, so it is called only with names.
+proc remove_buffer_chains {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set output [$inst findITerm X]
+    if {$input eq "NULL" || $output eq "NULL"} {
+      continue
+    }
+    set linked 0
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+        set linked 1
+      }
+    }
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+        set linked 1
+      }
+    }
+    if {$linked} {
+      lappend names [$inst getName]
+    }
+  }
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  puts "remove_buffer_chains: [llength $names] chained rebuffer cells removed"
+}
+
+# Setup repair, then the same without buffering once the chains are gone
+proc repair_setup {args} {
+  repair_timing -setup {*}$args
+  remove_buffer_chains
+  repair_timing -setup -skip_buffering {*}$args
+}
+
