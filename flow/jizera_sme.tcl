@@ -115,6 +115,11 @@ set layer_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.15 Metal5 0.15}
 # wires broken every 800 um.
 set repair_design_args {-max_wire_length 800}
 
+# At the top the rebuffer chains of setup repair carry the spine's long
+# nets. Cutting them took run P06 to -0.404 ns and a repair without them to
+# -1.234 ns after the tree, so the top keeps them.
+set keep_rebuffer_chains 1
+
 # The top's own chains: seven on clk, scan_in[30:24] to scan_out[30:24],
 # and one on cfg_clk, bit 31. The tiles' chains pass through bits [23:0].
 set scan_chains     {clk {24 25 26 27 28 29 30} cfg_clk {31}}

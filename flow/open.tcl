@@ -145,9 +145,13 @@ proc remove_buffer_chains {} {
   puts "remove_buffer_chains: [llength $names] chained rebuffer cells removed"
 }
 
-# Setup repair, then the same without buffering once the chains are gone
+# Setup repair, then the same without buffering once the chains are gone.
+# A level that sets keep_rebuffer_chains gets the plain repair.
 proc repair_setup {args} {
   repair_timing -setup {*}$args
+  if {[info exists ::keep_rebuffer_chains] && $::keep_rebuffer_chains} {
+    return
+  }
   remove_buffer_chains
   repair_timing -setup -skip_buffering {*}$args
 }
