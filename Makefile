@@ -194,7 +194,7 @@ $(TOP)/place.odb: $(TOP)/place.hash
 # Back end of the top, from the placed database
 TOP_BACK := flow/stage_report.tcl flow/jizera_sme.tcl $(TOP_SDC) $(FLOW_COMMON)
 
-$(TOP)/cts.hash: $(TOP)/place.odb flow/cts.tcl $(TOP_BACK) FORCE
+$(TOP)/cts.hash: $(TOP)/place.odb flow/cts.tcl flow/top_clock.tcl $(TOP_BACK) FORCE
 	$(stamp)
 $(TOP)/cts.odb: $(TOP)/cts.hash
 	$(call run,$(TOP),cts,$(TOP_ENV) $(OPENROAD) flow/cts.tcl)

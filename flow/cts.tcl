@@ -18,6 +18,12 @@ estimate_parasitics -placement
 
 repair_clock_inverters
 
+# At the top the SRAMs and tiles get their clock after the stock tree.
+if {$design eq "jizera_sme"} {
+  source flow/top_clock.tcl
+  detach_clock_sinks
+}
+
 # Liberty allows a fanout of 8, clock nets included, so leaf clusters hold
 # at most 8 sinks and the trunk is buffered at a fixed pitch.
 clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets \
@@ -25,6 +31,12 @@ clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets 
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance \
   -root_buf $cts_root_buffer -buf_list $cts_buffers
+
+if {$design eq "jizera_sme"} {
+  attach_sram_clocks
+  build_tile_trunk
+  check_clock_structure
+}
 
 estimate_parasitics -placement
 detailed_placement -max_displacement {1200 600}

@@ -134,6 +134,25 @@ set cts_root_buffer      sg13g2_buf_16
 set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set hold_margin          0.03
 
+# Tile trunk and SRAM clock pins (flow/top_clock.tcl)
+# The trunk runs trunk_rise above the tile row with a buffer every
+# trunk_pitch. Tiles and SRAMs are balanced at the slow corner, where each
+# must reach its registers' mean within balance_tolerance. Sign-off holds
+# clock pins to 150 ps of slew at the typical corner, so a sized buffer
+# may give its SRAM or tile pin at most clock_sink_slew at the slow one.
+set clock_max_fanout     8
+set trunk_buffer         sg13g2_buf_16
+set trunk_pitch          600.0
+set trunk_rise           22.68
+set tap_buffer           sg13g2_buf_8
+set delay_buffer         sg13g2_buf_2
+set gate_copy_buffer     sg13g2_buf_4
+set sram_reach           300.0
+set clock_tune_buffers   {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set balance_corner       slow
+set balance_tolerance    0.050
+set clock_sink_slew      0.200
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------

@@ -1,0 +1,727 @@
+# ----------------------------------------------------------------------------
+# top_clock.tcl
+# Tile trunk and SRAM clock pins of the top level
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Arrivals
+# ----------------------------------------------------------------------------
+
+# Arrival of the rising clk edge at a pin, in ns, midway between its early
+# and late arrival, which is how the port budgets count a register's latency
+proc clock_arrival {pin corner} {
+  sta::redirect_string_begin
+  report_arrival -scene $corner -digits 4 $pin
+  set log [sta::redirect_string_end]
+  if {![regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $log -> early late]} {
+    error "top_clock: no rising clk arrival at [get_full_name $pin] at the $corner corner"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc mean_arrival {pins corner} {
+  if {![llength $pins]} {
+    error "top_clock: no clock pins to average"
+  }
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival $pin $corner]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Minimum, mean and maximum of a list of numbers
+proc spread {values} {
+  if {![llength $values]} {
+    error "top_clock: no values to summarize"
+  }
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  return [list [tcl::mathfunc::min {*}$values] [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+}
+
+# Clock tree path of the tile at a corner, {min max file} in ns, from the
+# Liberty view that the top is timed with. write_timing_model gives the
+# rising edge's earliest and latest register as scalars on the clk pin.
+proc tile_insertion {corner} {
+  set file [lindex [dict get $::block_libs $corner] 0]
+  if {![file readable $file]} {
+    error "top_clock: no tile view $file"
+  }
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  foreach side {min max} {
+    set pattern "timing_type : ${side}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(-?\[0-9.\]+)\"\\)"
+    if {[regexp -all $pattern $text] != 1 || ![regexp $pattern $text -> value($side)]} {
+      error "top_clock: $file gives no single rising $side clock tree path"
+    }
+  }
+  return [list $value(min) $value(max) $file]
+}
+
+# ----------------------------------------------------------------------------
+# Registers
+# ----------------------------------------------------------------------------
+
+# Clock pins of the top's own clk registers, by instance name. Clock gates,
+# SRAMs and tiles are not among them.
+proc top_register_pins {} {
+  set pins {}
+  set macros [concat $::sram_masters $::block_masters]
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set instance [$pin instance]
+    if {[[$instance cell] name] ni $macros} {
+      dict set pins [get_full_name $instance] $pin
+    }
+  }
+  return $pins
+}
+
+# Register clock pins that a timing graph search from some pins reaches.
+# Scan paths are left out.
+proc registers_at {pins direction registers} {
+  if {![llength $pins]} {
+    return {}
+  }
+  if {$direction eq "fanout"} {
+    set found [get_fanout -from $pins -endpoints_only -flat]
+  } else {
+    set found [get_fanin -to $pins -startpoints_only -flat]
+  }
+  set clock_pins {}
+  foreach pin $found {
+    if {[$pin is_top_level_port] || [lindex [split [get_full_name $pin] /] end] in {SCD SCE}} {
+      continue
+    }
+    set name [get_full_name [$pin instance]]
+    if {[dict exists $registers $name]} {
+      dict set clock_pins $name [dict get $registers $name]
+    }
+  }
+  return [dict values $clock_pins]
+}
+
+# Registers that an SRAM clock pin is balanced with, as {kind pins}: those
+# that capture the port's read data, or, for a port that only writes,
+# those that launch its address, data and enables
+proc sram_reference {pin registers} {
+  set outputs {}
+  set inputs {}
+  foreach edge [get_timing_edges -from $pin] {
+    switch [$edge role] {
+      "Reg Clk to Q" { lappend outputs [$edge to_pin] }
+      setup          { lappend inputs [$edge to_pin] }
+    }
+  }
+  set capture [registers_at [lsort -unique $outputs] fanout $registers]
+  if {[llength $capture]} {
+    return [list capture $capture]
+  }
+  set launch [registers_at [lsort -unique $inputs] fanin $registers]
+  if {[llength $launch]} {
+    return [list launch $launch]
+  }
+  error "top_clock: no clk register reads or feeds [get_full_name $pin]"
+}
+
+# Top registers that launch into a tile's inputs or capture its outputs
+proc tile_partners {tile registers} {
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins -of_objects $tile] {
+    set name [lindex [split [get_full_name $pin] /] end]
+    if {$name eq "clk" || [$pin net] eq "NULL"} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      lappend inputs $pin
+    } else {
+      lappend outputs $pin
+    }
+  }
+  return [lsort -unique [concat [registers_at $inputs fanin $registers] [registers_at $outputs fanout $registers]]]
+}
+
+# ----------------------------------------------------------------------------
+# Tree structure
+# ----------------------------------------------------------------------------
+
+proc is_clock_gate {inst} {
+  return [string match *lgcp* [[$inst getMaster] getName]]
+}
+
+# Input of a tree cell that carries the clock
+proc clock_input {inst} {
+  return [$inst findITerm [expr {[is_clock_gate $inst] ? "CLK" : "A"}]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Nets from a leaf net up to the port, each with its driving instance
+# ("" at the port) and whether a clock gate lies between it and the port
+proc tree_path {net} {
+  set path {}
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      lappend path [list $net ""]
+      break
+    }
+    set inst [$driver getInst]
+    lappend path [list $net $inst]
+    set net [[clock_input $inst] getNet]
+    if {$net eq "NULL" || [llength $path] > 40} {
+      error "top_clock: the tree above [[lindex $path 0 0] getName] does not reach a port"
+    }
+  }
+  set gated 0
+  set marked {}
+  foreach step [lreverse $path] {
+    lassign $step net inst
+    if {$inst ne "" && [is_clock_gate $inst]} {
+      set gated 1
+    }
+    lappend marked [list $net $inst $gated]
+  }
+  return [lreverse $marked]
+}
+
+# Every net of the clk and cfg_clk trees, from their ports through buffers,
+# inverters and clock gates
+proc clock_nets {} {
+  set block [ord::get_db_block]
+  set queue {}
+  foreach port {clk cfg_clk} {
+    lappend queue [[$block findBTerm $port] getNet]
+  }
+  set nets {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $nets [$net getName]]} {
+      continue
+    }
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} $master]} {
+        continue
+      }
+      if {[[clock_input $inst] getName] ne [$iterm getName]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+proc find_tiles {} {
+  set tiles {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $::block_masters} {
+      lappend tiles $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $tiles]
+}
+
+proc sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc sta_net {net} {
+  return [get_nets [$net getName]]
+}
+
+proc db_location {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    error "top_clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no shape"
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# ----------------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------------
+
+# The resizer stops with EST-0104 when the netlist has changed since the
+# last estimate, so connect_pin and replace_cell are followed by a fresh
+# estimate before the next insert_buffer.
+
+# Legal places and fresh wire estimates
+proc settle {} {
+  detailed_placement -max_displacement {1200 600}
+  estimate_parasitics -placement
+}
+
+# Inserts a buffer right ahead of one load pin and returns its instance.
+proc buffer_ahead {pin master location name} {
+  insert_buffer -load_pins [list $pin] -buffer_cell $master -location $location \
+    -buffer_name $name -net_name $name
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  set inst [[net_driver [$iterm getNet]] getInst]
+  if {![string match $name* [$inst getName]]} {
+    error "top_clock: the buffer ahead of $pin is [$inst getName], not $name"
+  }
+  return $inst
+}
+
+# Worst slew at the pins that an instance drives, in ns
+proc driven_slew {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        set worst [expr {max($worst, [get_property [sta_pin $load] slew_max])}]
+      }
+    }
+  }
+  return $worst
+}
+
+# Tries each tuning size on a buffer and keeps the one that brings a
+# measured arrival nearest its target, within the sink slew limit.
+# Only the pin capacitances change, so no new estimate is needed.
+proc tune_size {inst measure target} {
+  set original [[$inst getMaster] getName]
+  set best ""
+  foreach master $::clock_tune_buffers {
+    replace_cell [$inst getName] $master
+    if {[driven_slew $inst] > $::clock_sink_slew} {
+      continue
+    }
+    set error [expr {abs([uplevel #0 $measure] - $target)}]
+    if {$best eq "" || $error < [lindex $best 1]} {
+      set best [list $master $error]
+    }
+  }
+  if {$best eq ""} {
+    set best [list $original 0]
+  }
+  replace_cell [$inst getName] [lindex $best 0]
+}
+
+# Brings the measured arrival of each job to its target. Delay buffers go
+# in ahead of the job's pin, one first to learn the step and then as many
+# as the rest of the gap takes, and the last buffer is then sized. A job
+# is a dict of pin, location, name, measure, target and last, the buffer
+# to size when none is added. Both measure and target are commands, since
+# every edit on the tree moves the target too.
+proc balance {jobs} {
+  set active {}
+  set index 0
+  foreach job $jobs {
+    set now [uplevel #0 [dict get $job measure]]
+    if {[uplevel #0 [dict get $job target]] - $now >= $::balance_tolerance} {
+      set inst [buffer_ahead [dict get $job pin] $::delay_buffer [dict get $job location] [dict get $job name]0_]
+      dict set job added [list $inst]
+      dict set job now $now
+      lappend active $index
+    }
+    lset jobs $index $job
+    incr index
+  }
+  if {[llength $active]} {
+    settle
+  }
+  foreach index $active {
+    set job [lindex $jobs $index]
+    set now [uplevel #0 [dict get $job measure]]
+    set step [expr {$now - [dict get $job now]}]
+    if {$step < 0.005} {
+      error "top_clock: a delay buffer ahead of [dict get $job pin] adds only [format %.4f $step] ns"
+    }
+    dict set job step $step
+    dict set job now $now
+    lset jobs $index $job
+  }
+
+  while {1} {
+    set grown 0
+    foreach index $active {
+      set job [lindex $jobs $index]
+      set gap [expr {[uplevel #0 [dict get $job target]] - [dict get $job now]}]
+      if {$gap <= [dict get $job step] / 2} {
+        continue
+      }
+      set count [expr {max(1, int($gap / [dict get $job step]))}]
+      for {set i 0} {$i < $count} {incr i} {
+        set name [dict get $job name][llength [dict get $job added]]_
+        dict lappend job added [buffer_ahead [dict get $job pin] $::delay_buffer [dict get $job location] $name]
+      }
+      lset jobs $index $job
+      set grown 1
+    }
+    if {!$grown} {
+      break
+    }
+    settle
+    foreach index $active {
+      set job [lindex $jobs $index]
+      dict set job now [uplevel #0 [dict get $job measure]]
+      lset jobs $index $job
+    }
+  }
+
+  foreach job $jobs {
+    set last [dict get $job last]
+    if {[dict exists $job added]} {
+      set last [lindex [dict get $job added] end]
+    }
+    if {$last ne ""} {
+      tune_size $last [dict get $job measure] [uplevel #0 [dict get $job target]]
+    }
+  }
+  settle
+  return $jobs
+}
+
+# ----------------------------------------------------------------------------
+# Before the tree
+# ----------------------------------------------------------------------------
+
+# Takes the SRAM and tile clock pins off their nets, so that the stock tree
+# is built for the top's own registers and clock gates.
+proc detach_clock_sinks {} {
+  set block [ord::get_db_block]
+  set ::detached_srams {}
+  set ::detached_tiles {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $::sram_masters} {
+      set pins {A_CLK B_CLK}
+      set kind srams
+    } elseif {$master in $::block_masters} {
+      set pins {clk}
+      set kind tiles
+    } else {
+      continue
+    }
+    foreach name $pins {
+      set iterm [$inst findITerm $name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set driver [net_driver [$iterm getNet]]
+      if {$driver ne "" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      if {[clock_source [$iterm getNet]] ne "clk" || [lindex [tree_path [$iterm getNet]] 0 2]} {
+        error "top_clock: [$inst getName]/$name is not on the ungated clk tree"
+      }
+      set pin [sta_pin $iterm]
+      disconnect_pin [sta_net [$iterm getNet]] $pin
+      lappend ::detached_$kind [get_full_name $pin]
+    }
+  }
+  puts "top_clock: took [llength $::detached_srams] SRAM and [llength $::detached_tiles] tile clock pins off clk"
+  if {![llength $::detached_srams] || [llength $::detached_tiles] != [llength [find_tiles]]} {
+    error "top_clock: the SRAM or tile clock pins were not all found on clk"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+
+# Hangs each SRAM clock pin on the register tree at the level of its
+# reference registers, through buffers of its own. The first choice copies
+# the buffer that drives an ungated leaf of the register tree within
+# sram_reach of the pin, whose registers arrive nearest the references
+# without passing them, and joins that leaf's parent net. With no such
+# leaf, the copies run the whole way down from the first ungated net above
+# the references that has room, a clock gate copied as a buffer, since the
+# SRAM runs ungated. The copies stand along the way from the joined net's
+# driver to the pin, the first one next to the driver, so that the tree
+# above sees a short stub only. Delay buffers and sizing then bring the pin
+# to the references' mean arrival.
+proc attach_sram_clocks {} {
+  set corner $::balance_corner
+  set block [ord::get_db_block]
+  set_propagated_clock [get_clocks clk]
+  estimate_parasitics -placement
+  set registers [top_register_pins]
+
+  # Ungated leaves
+  set by_net {}
+  dict for {name pin} $registers {
+    dict lappend by_net [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+  }
+  set leaves {}
+  dict for {net_name pins} $by_net {
+    set net [$block findNet $net_name]
+    set driver [net_driver $net]
+    if {$driver eq "" || [is_clock_gate [$driver getInst]] || [lindex [tree_path $net] 0 2]} {
+      continue
+    }
+    lappend leaves [list [$driver getInst] [mean_arrival $pins $corner]]
+  }
+
+  set plans {}
+  foreach name $::detached_srams {
+    set pin [get_pins $name]
+    lassign [sram_reference $pin $registers] kind references
+    set target [mean_arrival $references $corner]
+    set location [pin_location [sta::sta_to_db_pin $pin]]
+    lassign $location x y
+
+    set best ""
+    foreach leaf $leaves {
+      lassign $leaf buffer arrival
+      lassign [db_location $buffer] leaf_x leaf_y
+      set parent [[clock_input $buffer] getNet]
+      if {abs($leaf_x - $x) + abs($leaf_y - $y) <= $::sram_reach && $arrival <= $target + $::balance_tolerance
+          && [load_count $parent] < $::clock_max_fanout && ($best eq "" || $arrival > [lindex $best 2])} {
+        set best [list $parent [list $buffer] $arrival]
+      }
+    }
+
+    # Whole way down from above the references
+    if {$best eq ""} {
+      set reference [lindex $references 0]
+      set path [tree_path [[sta::sta_to_db_pin $reference] getNet]]
+      for {set level 1} {$level < [llength $path] - 1} {incr level} {
+        lassign [lindex $path $level] net inst gated
+        if {!$gated && [load_count $net] < $::clock_max_fanout} {
+          set copies [lreverse [lmap step [lrange $path 0 [expr {$level - 1}]] {lindex $step 1}]]
+          set best [list $net $copies [mean_arrival [list $reference] $corner]]
+          break
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "top_clock: no net of the tree above the reference registers of $name has room"
+    }
+    lassign $best net copies
+    set driver [net_driver $net]
+    set from [expr {$driver eq "" ? $location : [db_location [$driver getInst]]}]
+    connect_pin [sta_net $net] $pin
+    dict set plans $name [list $kind $references $net $copies $from $location]
+  }
+  estimate_parasitics -placement
+
+  set jobs {}
+  set index 0
+  dict for {name plan} $plans {
+    lassign $plan kind references net copies from location
+    set chain {}
+    foreach copied $copies {
+      set master [expr {[is_clock_gate $copied] ? $::gate_copy_buffer : [[$copied getMaster] getName]}]
+      set share [expr {double([llength $chain]) / [llength $copies]}]
+      set place [lmap a $from b $location {expr {$a + $share * ($b - $a)}}]
+      lappend chain [buffer_ahead $name $master $place clk_sram${index}_[llength $chain]_]
+    }
+    lappend jobs [dict create pin $name location $location name clk_sram${index}_wait_ \
+      measure [list clock_arrival [get_pins $name] $corner] target [list mean_arrival $references $corner] \
+      last [lindex $chain end]]
+    puts [format "top_clock: %-28s from %-40s %d copied buffers, %d %s registers" $name \
+      [$net getName] [llength $chain] [llength $references] $kind]
+    incr index
+  }
+  settle
+  foreach job [balance $jobs] {
+    set added [expr {[dict exists $job added] ? [llength [dict get $job added]] : 0}]
+    puts [format "top_clock: %-28s %.3f ns against %.3f ns, %d delay buffers" [dict get $job pin] \
+      [uplevel #0 [dict get $job measure]] [uplevel #0 [dict get $job target]] $added]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Tile trunk
+# ----------------------------------------------------------------------------
+
+# Point at a distance along the trunk: up or down from the clk port to the
+# trunk's height over the tile row, then right along the spine
+proc trunk_point {distance} {
+  lassign $::trunk_start x y
+  set rise [expr {abs($::trunk_y - $y)}]
+  if {$distance <= $rise} {
+    return [list $x [expr {$y + ($::trunk_y > $y ? $distance : -$distance)}]]
+  }
+  return [list [expr {$x + $distance - $rise}] $::trunk_y]
+}
+
+proc trunk_distance {x} {
+  lassign $::trunk_start start_x start_y
+  return [expr {abs($::trunk_y - $start_y) + $x - $start_x}]
+}
+
+# Arrival that each tile's clk pin needs, so that the tile's registers
+# meet the mean of the top's own
+proc tap_target {registers corner} {
+  lassign [tile_insertion $corner] low high
+  return [expr {[mean_arrival $registers $corner] - ($low + $high) / 2.0}]
+}
+
+# Builds the trunk from the clk port along the spine, with one tap buffer
+# for each tile's clk pin, and balances every tile against the top's own
+# registers at the balance corner. The stock tree's root hangs on the trunk
+# too, through a trunk buffer at the spine point nearest to it, so that top
+# and tile registers share the clock path up to there.
+proc build_tile_trunk {} {
+  set corner $::balance_corner
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set root [[$block findBTerm clk] getNet]
+  set_propagated_clock [get_clocks clk]
+  set registers [dict values [top_register_pins]]
+
+  # Stock tree root
+  set stock {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend stock $iterm
+    }
+  }
+  if {[llength $stock] != 1} {
+    error "top_clock: the clk port drives [llength $stock] tree inputs, not the stock root alone"
+  }
+  set stock_location [db_location [[lindex $stock 0] getInst]]
+  set stock [get_full_name [sta_pin [lindex $stock 0]]]
+
+  # Geometry
+  set box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  set ::trunk_start [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                          [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set tiles {}
+  set row_top 0.0
+  foreach tile [find_tiles] {
+    lassign [pin_location [$tile findITerm clk]] x y
+    lappend tiles [list [$tile getName] $x $y]
+    set row_top [expr {max($row_top, [[$tile getBBox] yMax] / double($dbu))}]
+    connect_pin [sta_net $root] [get_pins [$tile getName]/clk]
+  }
+  set tiles [lsort -real -index 1 $tiles]
+  set ::trunk_y [expr {$row_top + $::trunk_rise}]
+  estimate_parasitics -placement
+
+  # Taps
+  set taps {}
+  foreach tile $tiles {
+    lassign $tile name x y
+    set location [list $x [expr {$row_top + $::row_height / 2}]]
+    set tap [buffer_ahead $name/clk $::tap_buffer $location clk_tap[llength $taps]_]
+    lappend taps [list $name [trunk_distance $x] $tap $location]
+  }
+  set x [expr {min(max([lindex $stock_location 0], [lindex $::trunk_start 0]), [lindex $tiles end 1])}]
+  set branch [buffer_ahead $stock $::trunk_buffer [list $x $::trunk_y] clk_tap_top_]
+  set loads [lsort -real -index 0 [concat [list [list [trunk_distance $x] [$branch getName]/A]] \
+    [lmap tap $taps {list [lindex $tap 1] [[lindex $tap 2] getName]/A}]]]
+
+  # Trunk buffers, each driving the taps and buffers beyond it
+  set length [lindex $taps end 1]
+  set net [$root getName]
+  set count 0
+  for {set distance 0.0} {$distance < $length} {set distance [expr {$distance + $::trunk_pitch}]} {
+    set beyond [lmap load $loads {expr {[lindex $load 0] > $distance ? [lindex $load 1] : [continue]}}]
+    insert_buffer -net $net -load_pins $beyond -buffer_cell $::trunk_buffer -location [trunk_point $distance] \
+      -buffer_name clk_trunk${count}_ -net_name clk_trunk${count}_
+    set net [[[sta::sta_to_db_pin [get_pins [lindex $beyond 0]]] getNet] getName]
+    incr count
+  }
+  settle
+  puts [format "top_clock: trunk of %d %s, %.0f um from the clk port to the last tap" $count $::trunk_buffer $length]
+
+  # The top's tree waits for the latest tile, if a tap comes too late.
+  set before [mean_arrival $registers $corner]
+  for {set round 0} {$round < 3} {incr round} {
+    set late [tcl::mathfunc::max {*}[lmap tap $taps {
+      expr {[clock_arrival [get_pins [lindex $tap 0]/clk] $corner] - [tap_target $registers $corner]}
+    }]]
+    if {$late <= $::balance_tolerance / 2} {
+      break
+    }
+    balance [list [dict create pin $stock location $stock_location name clk_wait_top${round}_ \
+      measure [list mean_arrival $registers $corner] \
+      target [list expr [mean_arrival $registers $corner] + $late + $::balance_tolerance / 2] last ""]]
+  }
+  puts [format "top_clock: top tree delayed by %.3f ns" [expr {[mean_arrival $registers $corner] - $before}]]
+
+  # Each tap waits for the top's tree.
+  set jobs {}
+  foreach tap $taps {
+    lassign $tap name distance inst location
+    lappend jobs [dict create pin [$inst getName]/A location $location name clk_wait_[string map {u_ ""} $name]_ \
+      measure [list clock_arrival [get_pins $name/clk] $corner] target [list tap_target $registers $corner] last $inst]
+  }
+  balance $jobs
+}
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# Stops on a clock net over Liberty's fanout, slew or capacitance limits,
+# and on a tile off its target at the balance corner.
+proc check_clock_structure {} {
+  set corner $::balance_corner
+  set registers [dict values [top_register_pins]]
+  set failed 0
+
+  set nets [clock_nets]
+  foreach net $nets {
+    if {[load_count $net] > $::clock_max_fanout} {
+      puts "top_clock: [$net getName] drives [load_count $net] pins"
+      set failed 1
+    }
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -max_fanout -net [sta_net $net] -violators
+    set log [string trim [sta::redirect_string_end]]
+    if {$log ne ""} {
+      puts $log
+      set failed 1
+    }
+  }
+  puts "top_clock: [llength $nets] clock nets checked for fanout, slew and capacitance"
+
+  set mean [mean_arrival $registers $corner]
+  lassign [tile_insertion $corner] low high
+  foreach tile [find_tiles] {
+    set tap [clock_arrival [get_pins [$tile getName]/clk] $corner]
+    set error [expr {$tap + ($low + $high) / 2.0 - $mean}]
+    puts [format "top_clock: %s tap %.3f ns, registers %.3f ns against %.3f ns, off %+.3f ns" \
+      [$tile getName] $tap [expr {$tap + ($low + $high) / 2.0}] $mean $error]
+    if {abs($error) > $::balance_tolerance} {
+      set failed 1
+    }
+  }
+  if {$failed} {
+    error "top_clock: the clock structure breaks a limit, see above"
+  }
+}
