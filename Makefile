@@ -38,7 +38,7 @@ endef
 
 stamp = @$(PYTHON) flow/stamp.py $@ $(filter-out FORCE,$^)
 
-.PHONY: all tile top top-power-sources top-place top-cts top-groute top-route top-final top-gds tile-early tile-global tile-abstract tile-cts tile-groute tile-route tile-eco tile-final tile-gds top-synth top-picture ci signoff check-targets check-targets-fails clean FORCE
+.PHONY: all tile top top-power-sources top-place top-cts top-groute top-route top-final top-gds clock-report clock-report-fails tile-early tile-global tile-abstract tile-cts tile-groute tile-route tile-eco tile-final tile-gds top-synth top-picture ci signoff check-targets check-targets-fails clean FORCE
 all: tile top
 
 # ----------------------------------------------------------------------------
@@ -232,6 +232,26 @@ $(TOP)/final.gds: $(TOP)/gds.hash
 # cross the top's TopMetal1. The file is committed and rewritten only here.
 top-power-sources: $(TOP)/pdn.odb
 	DB=$(TOP)/pdn.odb OUTPUT=signoff/jizera_sme_power.toml $(OPENROAD) scripts/power_sources.tcl
+
+# Insertion delay and skew of the top's registers, SRAMs and tiles
+$(TOP)/clock.hash: $(TOP)/cts.odb scripts/clock_report.tcl flow/top_clock.tcl $(TOP_BACK) FORCE
+	$(stamp)
+$(TOP)/reports/clock.txt: $(TOP)/clock.hash
+	$(call run,$(TOP),clock_report,$(TOP_ENV) DB=$(TOP)/cts.odb $(OPENROAD) scripts/clock_report.tcl)
+
+clock-report: $(TOP)/reports/clock.txt
+	@cat $<
+
+# The clock report must fail on a copy of the database in which u_tile3's
+# clock pin is left open, since that pin has no arrival.
+clock-report-fails: $(TOP)/cts.odb
+	@mkdir -p $(CHECKS)/clock_report_fails
+	printf '%s\n' 'read_db $(TOP)/cts.odb' '[[[ord::get_db_block] findInst u_tile3] findITerm clk] disconnect' \
+	  'write_db $(CHECKS)/clock_report_fails/cts.odb' | $(OPENROAD) /dev/stdin > $(CHECKS)/clock_report_fails/open.log
+	! $(TOP_ENV) OUT=$(CHECKS)/clock_report_fails DB=$(CHECKS)/clock_report_fails/cts.odb \
+	  $(OPENROAD) scripts/clock_report.tcl > $(CHECKS)/clock_report_fails/report.log 2>&1
+	grep -q "^clock_report: FAIL, .*u_tile3/clk" $(CHECKS)/clock_report_fails/report.log
+	@echo "clock-report-fails: the database with u_tile3's clock pin open was rejected"
 
 top-synth: $(TOP)/synth.v
 top-place: $(TOP)/place.odb
