@@ -136,10 +136,12 @@ set hold_margin          0.03
 
 # Tile trunk and SRAM clock pins (flow/top_clock.tcl)
 # The trunk runs trunk_rise above the tile row with a buffer every
-# trunk_pitch. Tiles and SRAMs are balanced at the slow corner, where each
-# must reach its registers' mean within balance_tolerance. Sign-off holds
-# clock pins to 150 ps of slew at the typical corner, so a sized buffer
-# may give its SRAM or tile pin at most clock_sink_slew at the slow one.
+# trunk_pitch. On the estimated clock wires a stage took 0.155 ns at 300 um
+# and 0.27 ns at 600 um, so the wider pitch reaches u_tile3 0.35 ns sooner.
+# Tiles and SRAMs are balanced at the slow corner to within half a delay
+# buffer's step of about 0.1 ns. Sign-off holds clock pins to 150 ps of
+# slew at the typical corner, so a sized buffer may give its SRAM or tile
+# pin at most clock_sink_slew at the slow one.
 set clock_max_fanout     8
 set trunk_buffer         sg13g2_buf_16
 set trunk_pitch          600.0

@@ -7,8 +7,8 @@
 # Arrivals
 # ----------------------------------------------------------------------------
 
-# Arrival of the rising clk edge at a pin, in ns, midway between its early
-# and late arrival, which is how the port budgets count a register's latency
+# Rising clk arrival in ns, taken midway between early and late, as the
+# port budgets take a register's latency
 proc clock_arrival {pin corner} {
   sta::redirect_string_begin
   report_arrival -scene $corner -digits 4 $pin
@@ -30,7 +30,7 @@ proc mean_arrival {pins corner} {
   return [expr {$sum / [llength $pins]}]
 }
 
-# Minimum, mean and maximum of a list of numbers
+# Minimum, mean and maximum
 proc spread {values} {
   if {![llength $values]} {
     error "top_clock: no values to summarize"
@@ -42,9 +42,9 @@ proc spread {values} {
   return [list [tcl::mathfunc::min {*}$values] [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]]
 }
 
-# Clock tree path of the tile at a corner, {min max file} in ns, from the
-# Liberty view that the top is timed with. write_timing_model gives the
-# rising edge's earliest and latest register as scalars on the clk pin.
+# The tile's clock tree path, {min max file} in ns. write_timing_model
+# gives the earliest and latest register of the rising edge as scalars on
+# the clk pin, so the mean is taken midway.
 proc tile_insertion {corner} {
   set file [lindex [dict get $::block_libs $corner] 0]
   if {![file readable $file]} {
@@ -66,8 +66,7 @@ proc tile_insertion {corner} {
 # Registers
 # ----------------------------------------------------------------------------
 
-# Clock pins of the top's own clk registers, by instance name. Clock gates,
-# SRAMs and tiles are not among them.
+# Own clk registers by instance
 proc top_register_pins {} {
   set pins {}
   set macros [concat $::sram_masters $::block_masters]
@@ -80,8 +79,7 @@ proc top_register_pins {} {
   return $pins
 }
 
-# Register clock pins that a timing graph search from some pins reaches.
-# Scan paths are left out.
+# Registers reached from pins, scan paths aside
 proc registers_at {pins direction registers} {
   if {![llength $pins]} {
     return {}
@@ -104,9 +102,8 @@ proc registers_at {pins direction registers} {
   return [dict values $clock_pins]
 }
 
-# Registers that an SRAM clock pin is balanced with, as {kind pins}: those
-# that capture the port's read data, or, for a port that only writes,
-# those that launch its address, data and enables
+# An SRAM clock pin is balanced with the registers that capture its read
+# data, or, on a port that only writes, with those that launch its inputs.
 proc sram_reference {pin registers} {
   set outputs {}
   set inputs {}
@@ -127,7 +124,7 @@ proc sram_reference {pin registers} {
   error "top_clock: no clk register reads or feeds [get_full_name $pin]"
 }
 
-# Top registers that launch into a tile's inputs or capture its outputs
+# Partner registers of a tile
 proc tile_partners {tile registers} {
   set inputs {}
   set outputs {}
@@ -153,7 +150,7 @@ proc is_clock_gate {inst} {
   return [string match *lgcp* [[$inst getMaster] getName]]
 }
 
-# Input of a tree cell that carries the clock
+# Clock input of a tree cell
 proc clock_input {inst} {
   return [$inst findITerm [expr {[is_clock_gate $inst] ? "CLK" : "A"}]]
 }
@@ -177,8 +174,7 @@ proc load_count {net} {
   return $count
 }
 
-# Nets from a leaf net up to the port, each with its driving instance
-# ("" at the port) and whether a clock gate lies between it and the port
+# Nets from a leaf up to the port, with driver and gating
 proc tree_path {net} {
   set path {}
   while {1} {
@@ -206,8 +202,7 @@ proc tree_path {net} {
   return [lreverse $marked]
 }
 
-# Every net of the clk and cfg_clk trees, from their ports through buffers,
-# inverters and clock gates
+# Nets of the clk and cfg_clk trees
 proc clock_nets {} {
   set block [ord::get_db_block]
   set queue {}
@@ -281,13 +276,13 @@ proc pin_location {iterm} {
 # last estimate, so connect_pin and replace_cell are followed by a fresh
 # estimate before the next insert_buffer.
 
-# Legal places and fresh wire estimates
+# Legalize and estimate
 proc settle {} {
   detailed_placement -max_displacement {1200 600}
   estimate_parasitics -placement
 }
 
-# Inserts a buffer right ahead of one load pin and returns its instance.
+# Buffer ahead of one load pin
 proc buffer_ahead {pin master location name} {
   insert_buffer -load_pins [list $pin] -buffer_cell $master -location $location \
     -buffer_name $name -net_name $name
@@ -299,7 +294,7 @@ proc buffer_ahead {pin master location name} {
   return $inst
 }
 
-# Worst slew at the pins that an instance drives, in ns
+# Worst slew at the driven pins
 proc driven_slew {inst} {
   set worst 0.0
   foreach iterm [$inst getITerms] {
@@ -315,9 +310,8 @@ proc driven_slew {inst} {
   return $worst
 }
 
-# Tries each tuning size on a buffer and keeps the one that brings a
-# measured arrival nearest its target, within the sink slew limit.
-# Only the pin capacitances change, so no new estimate is needed.
+# Size nearest the target
+# Only pin capacitances change here, so the wire estimates stay valid.
 proc tune_size {inst measure target} {
   set original [[$inst getMaster] getName]
   set best ""
@@ -337,12 +331,11 @@ proc tune_size {inst measure target} {
   replace_cell [$inst getName] [lindex $best 0]
 }
 
-# Brings the measured arrival of each job to its target. Delay buffers go
-# in ahead of the job's pin, one first to learn the step and then as many
-# as the rest of the gap takes, and the last buffer is then sized. A job
-# is a dict of pin, location, name, measure, target and last, the buffer
-# to size when none is added. Both measure and target are commands, since
-# every edit on the tree moves the target too.
+# Delay buffers go in ahead of each job's pin, one first to learn the step
+# and then as many as the gap takes, and the last one is sized. A job holds
+# pin, location, name, measure, target and last (the buffer sized when
+# none is added). Measure and target are commands, because every edit on
+# the tree moves the target as well.
 proc balance {jobs} {
   set active {}
   set index 0
@@ -416,8 +409,7 @@ proc balance {jobs} {
 # Before the tree
 # ----------------------------------------------------------------------------
 
-# Takes the SRAM and tile clock pins off their nets, so that the stock tree
-# is built for the top's own registers and clock gates.
+# SRAM and tile clock pins off clk
 proc detach_clock_sinks {} {
   set block [ord::get_db_block]
   set ::detached_srams {}
@@ -460,17 +452,14 @@ proc detach_clock_sinks {} {
 # SRAM clock pins
 # ----------------------------------------------------------------------------
 
-# Hangs each SRAM clock pin on the register tree at the level of its
-# reference registers, through buffers of its own. The first choice copies
-# the buffer that drives an ungated leaf of the register tree within
-# sram_reach of the pin, whose registers arrive nearest the references
-# without passing them, and joins that leaf's parent net. With no such
-# leaf, the copies run the whole way down from the first ungated net above
-# the references that has room, a clock gate copied as a buffer, since the
-# SRAM runs ungated. The copies stand along the way from the joined net's
-# driver to the pin, the first one next to the driver, so that the tree
-# above sees a short stub only. Delay buffers and sizing then bring the pin
-# to the references' mean arrival.
+# Each SRAM clock pin gets buffers of its own on the register tree. The
+# first choice copies the buffer of an ungated leaf within sram_reach whose
+# registers arrive nearest the references without passing them, on that
+# leaf's parent net. Otherwise the copies run the whole way down from the
+# first ungated net above the references with room, and a clock gate is
+# copied as a buffer, since the SRAM must not be gated. The first copy
+# stands next to the joined net's driver, so that the tree above sees a
+# short stub only.
 proc attach_sram_clocks {} {
   set corner $::balance_corner
   set block [ord::get_db_block]
@@ -566,8 +555,7 @@ proc attach_sram_clocks {} {
 # Tile trunk
 # ----------------------------------------------------------------------------
 
-# Point at a distance along the trunk: up or down from the clk port to the
-# trunk's height over the tile row, then right along the spine
+# Point along the trunk, from the port down to the spine and then right
 proc trunk_point {distance} {
   lassign $::trunk_start x y
   set rise [expr {abs($::trunk_y - $y)}]
@@ -582,18 +570,16 @@ proc trunk_distance {x} {
   return [expr {abs($::trunk_y - $start_y) + $x - $start_x}]
 }
 
-# Arrival that each tile's clk pin needs, so that the tile's registers
-# meet the mean of the top's own
+# Arrival that a tile's clk pin needs
 proc tap_target {registers corner} {
   lassign [tile_insertion $corner] low high
   return [expr {[mean_arrival $registers $corner] - ($low + $high) / 2.0}]
 }
 
-# Builds the trunk from the clk port along the spine, with one tap buffer
-# for each tile's clk pin, and balances every tile against the top's own
-# registers at the balance corner. The stock tree's root hangs on the trunk
-# too, through a trunk buffer at the spine point nearest to it, so that top
-# and tile registers share the clock path up to there.
+# The stock root hangs on the trunk as well, through a trunk buffer at the
+# spine point nearest to it. Top and tile registers then share the clock
+# path up to there, which the timer's common path credit takes out of the
+# derate between them.
 proc build_tile_trunk {} {
   set corner $::balance_corner
   set block [ord::get_db_block]
@@ -644,7 +630,7 @@ proc build_tile_trunk {} {
   set loads [lsort -real -index 0 [concat [list [list [trunk_distance $x] [$branch getName]/A]] \
     [lmap tap $taps {list [lindex $tap 1] [[lindex $tap 2] getName]/A}]]]
 
-  # Trunk buffers, each driving the taps and buffers beyond it
+  # Trunk buffers
   set length [lindex $taps end 1]
   set net [$root getName]
   set count 0
@@ -658,7 +644,9 @@ proc build_tile_trunk {} {
   settle
   puts [format "top_clock: trunk of %d %s, %.0f um from the clk port to the last tap" $count $::trunk_buffer $length]
 
-  # The top's tree waits for the latest tile, if a tap comes too late.
+  # Top tree delay
+  # A tile that the trunk reaches too late for its target holds back the
+  # top's own tree instead.
   set before [mean_arrival $registers $corner]
   for {set round 0} {$round < 3} {incr round} {
     set late [tcl::mathfunc::max {*}[lmap tap $taps {
@@ -673,7 +661,7 @@ proc build_tile_trunk {} {
   }
   puts [format "top_clock: top tree delayed by %.3f ns" [expr {[mean_arrival $registers $corner] - $before}]]
 
-  # Each tap waits for the top's tree.
+  # Tap delays
   set jobs {}
   foreach tap $taps {
     lassign $tap name distance inst location
@@ -687,8 +675,7 @@ proc build_tile_trunk {} {
 # Checks
 # ----------------------------------------------------------------------------
 
-# Stops on a clock net over Liberty's fanout, slew or capacitance limits,
-# and on a tile off its target at the balance corner.
+# Fanout, slew and tile balance
 proc check_clock_structure {} {
   set corner $::balance_corner
   set registers [dict values [top_register_pins]]
