@@ -617,6 +617,15 @@ proc build_tile_trunk {} {
   set ::trunk_y [expr {$row_top + $::trunk_rise}]
   estimate_parasitics -placement
 
+  # Each tile is balanced with its partner registers, the top registers
+  # that launch into it or capture from it, since those paths carry the
+  # broadcast and the hold. They arrive 0.31 to 0.38 ns after the mean of
+  # all top registers on the stock tree.
+  foreach tile $tiles {
+    set name [lindex $tile 0]
+    set ::tile_partner_pins($name) [tile_partners [get_cells $name] $registers]
+  }
+
   # Taps
   set taps {}
   foreach tile $tiles {
@@ -650,7 +659,7 @@ proc build_tile_trunk {} {
   set before [mean_arrival $registers $corner]
   for {set round 0} {$round < 3} {incr round} {
     set late [tcl::mathfunc::max {*}[lmap tap $taps {
-      expr {[clock_arrival [get_pins [lindex $tap 0]/clk] $corner] - [tap_target $registers $corner]}
+      expr {[clock_arrival [get_pins [lindex $tap 0]/clk] $corner] - [tap_target $::tile_partner_pins([lindex $tap 0]) $corner]}
     }]]
     if {$late <= $::balance_tolerance / 2} {
       break
@@ -666,7 +675,8 @@ proc build_tile_trunk {} {
   foreach tap $taps {
     lassign $tap name distance inst location
     lappend jobs [dict create pin [$inst getName]/A location $location name clk_wait_[string map {u_ ""} $name]_ \
-      measure [list clock_arrival [get_pins $name/clk] $corner] target [list tap_target $registers $corner] last $inst]
+      measure [list clock_arrival [get_pins $name/clk] $corner] target [list tap_target $::tile_partner_pins($name) $corner] \
+      last $inst]
   }
   balance $jobs
 }
@@ -697,9 +707,9 @@ proc check_clock_structure {} {
   }
   puts "top_clock: [llength $nets] clock nets checked for fanout, slew and capacitance"
 
-  set mean [mean_arrival $registers $corner]
   lassign [tile_insertion $corner] low high
   foreach tile [find_tiles] {
+    set mean [mean_arrival $::tile_partner_pins([$tile getName]) $corner]
     set tap [clock_arrival [get_pins [$tile getName]/clk] $corner]
     set error [expr {$tap + ($low + $high) / 2.0 - $mean}]
     puts [format "top_clock: %s tap %.3f ns, registers %.3f ns against %.3f ns, off %+.3f ns" \
