@@ -621,9 +621,13 @@ proc build_tile_trunk {} {
   # that launch into it or capture from it, since those paths carry the
   # broadcast and the hold. They arrive 0.31 to 0.38 ns after the mean of
   # all top registers on the stock tree.
+  set register_dict [top_register_pins]
   foreach tile $tiles {
     set name [lindex $tile 0]
-    set ::tile_partner_pins($name) [tile_partners [get_cells $name] $registers]
+    set ::tile_partner_pins($name) [tile_partners [get_cells $name] $register_dict]
+    if {![llength $::tile_partner_pins($name)]} {
+      error "top_clock: no top register launches into or captures from $name"
+    }
   }
 
   # Taps
