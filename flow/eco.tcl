@@ -23,18 +23,17 @@ proc print_slack {label} {
   }
 }
 
-# Wires of every net are first estimated from a fresh global route, and the
-# extracted wires of each corner then replace the estimates. The resizer
-# estimates each net that it changes from its global route, where the
-# repair of run T17, with the extracted wires alone, judged changed nets
-# without wire and chose buffers too small for them.
-global_route -allow_congestion -congestion_report_file $reports/congestion_eco_start.rpt
-estimate_parasitics -global_routing
-print_slack estimated
+# Extracted wires of each corner. The resizer judges a net that it changes
+# without wire (EST-0027), since it refuses global-route estimates beside
+# read parasitics (EST-0104).
 foreach corner $corners {
   read_spef -corner $corner $out/route_$corner.spef
 }
 print_slack extracted
+sta::redirect_file_begin $reports/eco_extracted_paths.txt
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 3
+sta::redirect_file_end
 
 # ----------------------------------------------------------------------------
 # Netlist and placement before repair
