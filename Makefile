@@ -38,7 +38,7 @@ endef
 
 stamp = @$(PYTHON) flow/stamp.py $@ $(filter-out FORCE,$^)
 
-.PHONY: all tile top top-power-sources top-place top-cts top-groute top-route top-final top-gds clock-report clock-report-fails tile-early tile-global tile-abstract tile-cts tile-groute tile-route tile-eco tile-final tile-gds top-synth top-picture ci signoff check-targets check-targets-fails clean FORCE
+.PHONY: all tile top top-power-sources top-place top-cts top-groute top-route top-eco top-final top-gds clock-report clock-report-fails tile-early tile-global tile-abstract tile-cts tile-groute tile-route tile-eco tile-final tile-gds top-synth top-picture ci signoff check-targets check-targets-fails clean FORCE
 all: tile top
 
 # ----------------------------------------------------------------------------
@@ -138,7 +138,7 @@ $(TILE)/eco.odb: $(TILE)/eco.hash
 $(TILE)/final.hash: $(TILE)/eco.odb flow/finish.tcl flow/extract_corners.tcl $(TILE_BACK) FORCE
 	$(stamp)
 $(TILE)/final.odb $(TILE)/final.def $(TILE)/final_slow.spef &: $(TILE)/final.hash
-	$(call run,$(TILE),final,$(TILE_ENV) $(OPENROAD) flow/finish.tcl)
+	$(call run,$(TILE),final,$(TILE_ENV) FINAL_INPUT=eco $(OPENROAD) flow/finish.tcl)
 
 KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 
@@ -209,10 +209,21 @@ $(TOP)/route.hash: $(TOP)/groute.odb flow/route.tcl $(TOP_BACK) FORCE
 $(TOP)/route.odb: $(TOP)/route.hash
 	$(call run,$(TOP),route,$(TOP_ENV) THREADS=8 $(OPENROAD) flow/route.tcl)
 
-$(TOP)/final.hash: $(TOP)/route.odb flow/finish.tcl flow/extract_corners.tcl $(TOP_BACK) FORCE
+# Timing repair on the routed top's extracted wires, as at the tile
+$(TOP)/extract.hash: $(TOP)/route.odb flow/extract.tcl flow/extract_corners.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(TOP)/route_slow.spef $(TOP)/route_typ.spef $(TOP)/route_fast.spef &: $(TOP)/extract.hash
+	$(call run,$(TOP),extract,$(TOP_ENV) $(OPENROAD) flow/extract.tcl)
+
+$(TOP)/eco.hash: $(TOP)/route.odb $(TOP)/route_slow.spef flow/eco.tcl $(TOP_BACK) FORCE
+	$(stamp)
+$(TOP)/eco.odb: $(TOP)/eco.hash
+	$(call run,$(TOP),eco,$(TOP_ENV) THREADS=8 $(OPENROAD) flow/eco.tcl)
+
+$(TOP)/final.hash: $(TOP)/eco.odb flow/finish.tcl flow/extract_corners.tcl $(TOP_BACK) FORCE
 	$(stamp)
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final_slow.spef &: $(TOP)/final.hash
-	$(call run,$(TOP),final,$(TOP_ENV) $(OPENROAD) flow/finish.tcl)
+	$(call run,$(TOP),final,$(TOP_ENV) FINAL_INPUT=eco $(OPENROAD) flow/finish.tcl)
 
 # The top's layout takes the SRAMs' layouts from the kit and the tile's from
 # its own final stage.
@@ -258,6 +269,7 @@ top-place: $(TOP)/place.odb
 top-cts: $(TOP)/cts.odb
 top-groute: $(TOP)/groute.odb
 top-route: $(TOP)/route.odb
+top-eco: $(TOP)/eco.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 top: top-gds
@@ -290,16 +302,22 @@ ci:
 	@bash flow/ci.sh
 
 # Every level from its sources, the sign-off command at each level, then the
-# project's own checks. signoff exits 0 when every miss is listed in
-# signoff/pending, and an own check may fail only under its key there.
+# project's own checks. The tile's sign-off runs while the top is laid out;
+# the top's waits for it, since the levels check reads the tile's verdict.
+# signoff exits 0 when every miss is listed in signoff/pending, and an own
+# check may fail only under its key there.
 OWN_CHECKS := check-targets:top_utilization scan-shift-tile:scan_shift scan-shift-top:scan_shift \
-              four-state:four_state flat-timing:flat_timing
+              four-state:four_state flat-timing:flat_timing clock-report:clock_report
+
+.PHONY: signoff-tile signoff-top
+signoff-tile: tile-gds tile-abstract
+	signoff run signoff/jizera_tile.toml -j $(THREADS) --record
+
+signoff-top: signoff-tile top
+	signoff run signoff/jizera_sme.toml -j $(THREADS) --record
 
 signoff:
-	$(MAKE) tile-gds tile-abstract
-	signoff run signoff/jizera_tile.toml -j $(THREADS)
-	$(MAKE) top
-	signoff run signoff/jizera_sme.toml -j $(THREADS)
+	$(MAKE) -j3 signoff-top
 	@unlisted=0; for entry in $(OWN_CHECKS); do \
 	  target=$${entry%%:*}; key=$${entry#*:}; \
 	  if $(MAKE) --no-print-directory $$target; then echo "PASS  $$target"; \

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # eco.tcl
-# Timing repair on the extracted routed tile
+# Timing repair on a routed level's extracted wires
 # ----------------------------------------------------------------------------
 
 source flow/open.tcl
@@ -81,7 +81,11 @@ print_slack design
 repair_timing -setup -skip_buffering -setup_margin 0.1 -verbose
 print_slack setup
 
-if {[sta::worst_slack_scene fast min] * 1e9 < $hold_margin} {
+# Hold is repaired when either corner misses its margin: at the top the
+# slow corner reads worse, on the input paths into registers late on the
+# tree (-0.146 ns slow against -0.073 ns fast after the top's global route).
+set hold_worst [expr {min([sta::worst_slack_scene slow min], [sta::worst_slack_scene fast min]) * 1e9}]
+if {$hold_worst < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin -verbose
   print_slack hold
 }

@@ -4,8 +4,12 @@
 # ----------------------------------------------------------------------------
 
 source flow/open.tcl
+# The Makefile names the database in FINAL_INPUT: the repair stage's at both
+# levels. A level's own final_input is read only without it.
 set input eco
-if {[info exists final_input]} {
+if {[info exists ::env(FINAL_INPUT)]} {
+  set input $::env(FINAL_INPUT)
+} elseif {[info exists final_input]} {
   set input $final_input
 }
 read_db $out/$input.odb
