@@ -220,10 +220,14 @@ $(TOP)/eco.hash: $(TOP)/route.odb $(TOP)/route_slow.spef flow/eco.tcl $(TOP_BACK
 $(TOP)/eco.odb: $(TOP)/eco.hash
 	$(call run,$(TOP),eco,$(TOP_ENV) THREADS=8 $(OPENROAD) flow/eco.tcl)
 
-$(TOP)/final.hash: $(TOP)/eco.odb flow/finish.tcl flow/extract_corners.tcl $(TOP_BACK) FORCE
+# The top's final views come from its route: its repair stage stops in the
+# incremental global route (GRT-0183), and with its clock nets kept and
+# congestion let through, the detailed router refused the antenna round's
+# guides as congested (DRT-0352).
+$(TOP)/final.hash: $(TOP)/route.odb flow/finish.tcl flow/extract_corners.tcl $(TOP_BACK) FORCE
 	$(stamp)
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final_slow.spef &: $(TOP)/final.hash
-	$(call run,$(TOP),final,$(TOP_ENV) FINAL_INPUT=eco $(OPENROAD) flow/finish.tcl)
+	$(call run,$(TOP),final,$(TOP_ENV) FINAL_INPUT=route $(OPENROAD) flow/finish.tcl)
 
 # The top's layout takes the SRAMs' layouts from the kit and the tile's from
 # its own final stage.

@@ -6,6 +6,10 @@
 include = ["signoff/jizera_sme.limits.toml", "signoff/jizera_sme_power.toml"]
 design  = "designs/jizera_sme.json"
 
+# The top's layout holds four routed tiles of about 40,000 cells each, so
+# every tool is given three times its usual time.
+patience = 3
+
 [files]
 synth = "build/jizera_sme/synth.v"
 odb   = "build/jizera_sme/final.odb"

@@ -133,11 +133,13 @@ and coverage runs.
 | `make tile-final`, `tile-gds` | the tile's final database, DEF, netlist, SPEF and GDS, from the repaired database |
 | `make tile-abstract` | the tile's LEF and its Liberty at the slow, typical and fast corners, from the routed database, one session a corner |
 | `make tile-early` | the same views from the tile's clock tree, on which the top is laid out while the tile is routed |
-| `make top-place`, `top-cts`, `top-groute`, `top-route`, `top-final` | the top through placement, clock tree, global route, detailed route and its final views, each from the stage before |
+| `make top-place`, `top-cts`, `top-groute`, `top-route` | the top through placement, clock tree, global route and detailed route, each from the stage before |
+| `make top-eco`, `top-final` | the top's timing repair on the extracted wires of its routed database, with an incremental route, and its final views from it |
 | `make top`, `top-gds` | the top's GDS, with the routed tile's layout in each tile instance and the kit's SRAM layouts |
 | `make top-power-sources` | the feed points of the top's IR-drop run in `signoff/jizera_sme_power.toml`, from the top's grid |
 | `make ci` | the landing checks |
-| `make signoff` | every level from its sources, `signoff run` at each level, and the own checks; it fails on any miss that `signoff/pending` does not list |
+| `make signoff` | every level from its sources, `signoff run --record` at each level (the tile's while the top is laid out), and the own checks; it fails on any miss that `signoff/pending` does not list |
+| `make clock-report` | insertion delay and skew of the top's registers, SRAM clock pins and tiles against their partner registers |
 | `make scan-shift-tile`, `scan-shift-top`, `four-state`, `flat-timing` | the project's own checks on the newest database of each level |
 | `python3 model/gen_cases.py` | the testbench vectors in `tests/cases/` |
 
