@@ -14,9 +14,12 @@ import klayout.db as db
 def place_block(layout, name, path):
     """Fills the empty cell NAME with the block's layout from PATH.
 
-    Standard cells and vias that the block shares with the top map onto the
-    top's cells of the same name, which must hold the same shapes. Cells
-    that only the block has are copied."""
+    Standard cells that the block shares with the top map onto the top's
+    cells of the same name, which must hold the same shapes. The router
+    names its generated vias by rule and size alone, so a via of the block
+    may share its name with a different one of the top: such a via is
+    copied under the block's name as a prefix. Cells that only the block
+    has are copied."""
     block = db.Layout()
     block.read(path)
     source = block.cell(name)
@@ -28,26 +31,43 @@ def place_block(layout, name, path):
         print(f"gds: cell {name} of the top is not empty")
         return 1
 
+    # Each cell under the block maps onto the top's cell of its name, or
+    # onto a new cell; the block's own cells are then copied one by one.
     errors = 0
-    mapping = db.CellMapping()
-    mapping.for_single_cell(layout, target.cell_index(), block, source.cell_index())
+    cells = {source.cell_index(): target.cell_index()}
+    copied = [(source, target)]
     for index in source.called_cells():
         child = block.cell(index)
         existing = layout.cell(child.name)
         if existing is None:
+            created = layout.create_cell(child.name)
+            cells[index] = created.cell_index()
+            copied.append((child, created))
             continue
-        if existing.is_empty() or shape_count(layout, existing) != shape_count(block, child) or \
-                existing.bbox() != child.bbox():
+        differs = existing.is_empty() or shape_count(layout, existing) != shape_count(block, child) or \
+            existing.bbox() != child.bbox()
+        if differs and child.name.startswith("VIA_") and layout.cell(f"{name}_{child.name}") is None:
+            print(f"gds: via {child.name} of {path} differs from the top's, copied as {name}_{child.name}")
+            child.name = f"{name}_{child.name}"
+            created = layout.create_cell(child.name)
+            cells[index] = created.cell_index()
+            copied.append((child, created))
+            continue
+        if differs:
             print(f"gds: cell {child.name} differs between the top and {path}")
             errors += 1
-        mapping.map(index, existing.cell_index())
+        cells[index] = existing.cell_index()
     if errors:
         return errors
 
     layers = db.LayerMapping()
     layers.create_full(layout, block)
-    mapping.create_missing_mapping(layout, target.cell_index(), block, source.cell_index())
-    target.copy_tree_shapes(source, mapping, layers)
+    for original, copy in copied:
+        copy.copy_shapes(original, layers)
+        for instance in original.each_inst():
+            array = instance.cell_inst.dup()
+            array.cell_index = cells[array.cell_index]
+            copy.insert(array)
     return 0
 
 
@@ -85,6 +105,11 @@ def main():
     if top is None:
         sys.exit(f"gds: no cell {args.top} in {args.def_file}")
 
+    # Cells that the DEF places, each of which needs a layout. Cells that
+    # only the kit's layouts bring may be empty there (the SRAMs' edge and
+    # corner cells are).
+    placed = {cell.name for cell in layout.each_cell()}
+
     # Cells come from the kit's layouts, so the LEF abstracts are emptied.
     # Vias that the DEF reader made stay.
     for cell in layout.each_cell():
@@ -104,7 +129,7 @@ def main():
 
     errors = 0
     for cell in merged.each_cell():
-        if cell.is_empty():
+        if cell.is_empty() and cell.name in placed:
             print(f"gds: cell {cell.name} has no layout")
             errors += 1
         elif cell.name != args.top and cell.parent_cells() == 0:
