@@ -88,11 +88,26 @@ from   = ["rst_n", "cfg_rst_n"]
 modes  = ["func"]
 reason = "each reset is asserted asynchronously and released through jz_reset_sync"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "cfg_rst_n"]
-modes  = ["shift"]
-reason = "both reset pins are held inactive while shifting, and jz_reset_sync passes them in test mode"
+
+# In shift mode both reset pins are held inactive and jz_reset_sync passes
+# them in test mode. The crossing check searches functional mode only, and
+# failed an entry for shift mode that matched nothing (run P10).
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# Bits of the port words that the interface leaves without a function
+# (Jizera-SME Interface, sections 3.2 and 3.3).
+[[allow]]
+what   = "unread_input"
+names  = ["seed_data[60]", "seed_data[61]", "seed_data[62]", "seed_data[63]"]
+reason = "bits 63:60 of the seed word are ignored by the interface's seed word"
+
+[[allow]]
+what   = "constant_output"
+names  = ["result_data[16]"]
+reason = "bit 16 of the result word is reserved and reads 0 by the interface's result word"
 
 # ----------------------------------------------------------------------------
 # Scan
