@@ -23,7 +23,13 @@ puts "flat_timing: mode $mode, corner $corner"
 proc level_views {name} {
   set signoff build/signoff/$name
   if {[file exists $signoff/layout/final.v]} {
-    return [list signoff $signoff/layout/final.v $signoff/parasitics/$::corner.spef]
+    # signoff names each SPEF after its corner in full, slow_1p08V_125C.spef
+    set spefs [glob -nocomplain $signoff/parasitics/${::corner}_*.spef]
+    if {[llength $spefs] != 1} {
+      puts "flat_timing: FAIL, [llength $spefs] SPEF files of the $::corner corner in $signoff/parasitics"
+      exit 1
+    }
+    return [list signoff $signoff/layout/final.v [lindex $spefs 0]]
   }
   return [list database build/checks/$name/netlist.v build/checks/$name/placed_$::corner.spef]
 }
