@@ -127,8 +127,11 @@ The findings are listed in the following table.
      - The reset synchronizer wrapper passes the reset pin while
        ``test_mode`` is high, and both reset pins are held inactive in
        shift mode (Specification, section 5.4).
-     - Scan shift simulation through every chain of both levels. Crossing
-       entries by mode in the sign-off configuration.
+     - Scan shift simulation through every chain of both levels, which
+       watches every reset net and fails a netlist without the bypass. The
+       sign-off crossing check searches functional mode only, and failed a
+       shift-mode entry for the reset pins as matching nothing, so the
+       configuration gives the shift-mode reason as a comment.
    * - 9
      - serious
      - A short leg of 1,500 x 950 um cannot hold the ten SRAMs with their

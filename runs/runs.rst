@@ -39,6 +39,7 @@ T14    tile      select key compares as a tree     tree       -0.003   -0.003   
 T15    tile      set writes decoded a stage early  groute     -0.377   -1.989    0.031      0     -          1.311
 T16    tile      T15 RTL to GDS, sign-off run      sign-off   -2.091   -89.44    0.011      0     0          1.311
 T17    tile      ECO repair on extracted wires     sign-off   -1.507   -20.2     0.033      -     0          1.311
+T18    tile      corner wires, chains cut, to GDS  sign-off   -1.031   -24.69    0.024      0     0          1.311
 P02    top       three station bays at the foot    groute     -1.030   -16.85    -0.587     2073  -          9.131
 P03    top       SRAM registers held, density 0.7  groute     -1.261   -27.36    -0.498     2862  -          9.131
 P04    top       buffer columns by station row     groute     -0.909   -8.80     -0.427     6267  -          9.131
@@ -47,6 +48,7 @@ P06    top       rebuffer chains cut, spine 40     groute     -0.404   -4.25    
 P07    top       chain cut dropped, spine 42       groute     -0.585   -5.62     -0.416     6     -          9.025
 P08    top       repair without buffering move     groute     -2.357   -43.41    -0.416     7     -          9.025
 P09    top       interpolation by select and CSA   groute     -0.035   -0.05     -0.408     2     -          9.025
+P10    top       own trunk, routed, to GDS         sign-off   -0.875   -54.11    -0.493     0     -          9.025
 =====  ========  ================================  =========  =======  ========  =========  ====  =========  ========
 
 The area is the die area. The die of T03, T04, T13 and T14 was not recorded
@@ -59,6 +61,15 @@ figures are from a sign-off run of the timing checks alone, at maximum RC,
 and its DRC count is the router's. Its final report with the nominal rules
 read -0.953 ns.
 
+Runs T18 and P10 are the first full pass of both levels from an empty build
+folder. Their WNS, TNS and hold are those of their sign-off runs at maximum
+RC, the hold of P10 at the slow corner, where it is worst; P10's TNS is
+that of setup alone. P10's placed WNS was -0.111 ns. The file
+``runs/signoff.csv`` is written by ``signoff run --record`` and holds the
+main figures of the last recorded whole run of each level. P10's DRC
+decks had not all ended when this record was written, so its DRC count is
+not given.
+
 The records of the runs are *Run T01: Tile Mapping with the Delay Script*,
 *Run T02: First Tile Placement*, *Runs T03 to T06: Tile Path Fixes*, *Runs
 T07 to T09: Select and Sums Retiming*, *Run T10: First Tile Clock Tree*,
@@ -66,4 +77,6 @@ T07 to T09: Select and Sums Retiming*, *Run T10: First Tile Clock Tree*,
 Enables*, *Run T16: Routed Tile to GDS*, *Run T17: Timing Repair on Routed
 Tile*, *Run P01: First Top Placement*, *Runs P02 and P03: Station Bays at
 the Foot*, *Runs P04 to P08: Buffer Columns by Row*, *Run P09: Radius
-Interpolation of the Hit Intake* and *Choice of the Lane Count*.
+Interpolation of the Hit Intake*, *Run T18: Tile from Its Sources to
+Sign-off*, *Run P10: Top from Its Sources to Sign-off* and *Choice of the
+Lane Count*.
