@@ -44,9 +44,9 @@ its GDS, and judges it with ``signoff run`` in both modes.
 Every stage ran from the committed files of commit 5ac88a8 into an empty
 build folder, and the GDS merge from its fix in the commit after it: the
 router names its generated vias by rule and size alone, and one via of the
-tile differed from the top's of the same name. The figures are each stage's own report at the slow corner,
-with estimates up to global route and the extracted wires of the route at
-the final stage.
+tile differed from the top's of the same name. The figures are each
+stage's own report at the slow corner, with estimates up to global route
+and the extracted wires of the route at the final stage.
 
 ==============================  ==========  ==========  ==========  ==========
 Figure                          placement   tree        groute      final
@@ -106,9 +106,10 @@ database and GDS beside the tile's run, with three times the tools'
 time-outs. Every check but those after the DRC had reported when the
 record was written; the DRC decks were still running after an hour, so
 the run's verdict, its ``levels``, ``goals``, ``faults`` and ``record``
-checks and its row in ``runs/signoff.csv`` are not known here. Of the DRC decks, the back-end deck and one of the six
-extra decks had ended with no marker, and the other five were still
-running, four of them for 86 minutes.
+checks and its row in ``runs/signoff.csv`` are not known here. Of the DRC decks, the back-end deck and three of the
+six extra decks had ended with no marker after up to 92 minutes; the kit's
+main deck, its tiled run and two extra decks were still running, one of
+them for 96 minutes, and one extra deck had not started.
 
 Passed: lock, size, placement, grid, antenna, equivalence, parasitics,
 corners, design, constrained, exceptions, sdc, bench, routing, coverage,

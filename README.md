@@ -46,7 +46,7 @@ a sign-off run in both modes, both from the committed files of commit
 | flat setup and hold | met in both modes | functional setup -1.193 ns (hit input), hold -0.493 ns, broadcast hold into u_tile0 -0.165 ns; hold into each tile's hold pin met | `make flat-timing` on T18 and P10 |
 | mutants | 85% of 30, 70% of 20 in control logic | passed at both levels, with survivors listed in the run records | T18, P10 |
 | coverage | 90% of lines and branches | passed at both levels, and in CI | T18, P10 |
-| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF OPEN, 25 checks passed, slack and electrical open and listed, 8.52 mW, IR drop 0.045%; top: no verdict yet, its DRC decks still running after 86 minutes; every other check reported, LVS passed, levels open on the tile, and its misses are listed | T18, P10 |
+| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF OPEN, 25 checks passed, slack and electrical open and listed, 8.52 mW, IR drop 0.045%; top: no verdict yet, its DRC decks still running after 96 minutes; every other check reported, LVS passed, levels open on the tile, and its misses are listed | T18, P10 |
 
 ## Status
 
@@ -115,7 +115,7 @@ Open:
 - surviving mutants at both levels, listed in the run records, need bench
   cases that kill them;
 - the top's sign-off run has no verdict: its DRC decks were still running
-  after 86 minutes when this was written, so its DRC, levels, goals, faults
+  after 96 minutes when this was written, so its DRC, levels, goals, faults
   and record checks are not known; its LVS passed in a run of its own;
 - `make signoff` as one call has not been run: runs T18 and P10 made the
   same stages target by target from an empty build folder, with the two
@@ -136,8 +136,8 @@ it needs. It runs the model's tests, the testbench, mutants and coverage under
 `signoff run --only lock,design,bench,mutants,coverage`, the tile's flow
 through placement, `signoff run --early` on the placed tile and on the
 synthesized top, and the floorplan and scan target check, and ends with a
-line `N passed, N failed`. On a clean checkout of commit 5ac88a8 with an
-empty home folder it passed all eight steps in 18 minutes, most of them in
+line `N passed, N failed`. On a clean checkout of commit 456d682 with an
+empty home folder it passed all eight steps in 20 minutes, most of them in
 the mutant and coverage runs.
 
 ## Building
