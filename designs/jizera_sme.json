@@ -80,7 +80,8 @@
       "+test=reset_sweep",
       "+test=reload",
       "+test=overload",
-      "+test=table_refusal"
+      "+test=table_refusal",
+      "+test=compare"
     ]
   },
   "spec": "doc/specification.rst",

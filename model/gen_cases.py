@@ -1493,7 +1493,7 @@ def seed_around(builder, station, hits):
     return stations, captured, fit
 
 
-def near_station(builder, station, center, slope, free_hit, bit, lower):
+def near_station(builder, station, center, slope, free_hit, bit, lower, spans=None):
     """Hits (layer, tube, radius) in arrival order, in which the best
     combination and the one with kept hit `free_hit` on its other side have
     keys whose highest differing bit is `bit`, the best being the lower
@@ -1501,7 +1501,10 @@ def near_station(builder, station, center, slope, free_hit, bit, lower):
 
     The line runs through the tube center of the free hit, so flipping it
     changes K by 4 r L, where L is linear in the other hits' u. Their radii
-    are searched for an L that puts that change near 2**bit."""
+    are searched for an L that puts that change near 2**bit.
+
+    With `spans` (low, high) the change lies in that range instead, and the
+    keys may differ in any bit."""
     rng = builder.rng
     rows = builder.layer_z[station]
     count = 4 if bit < 34 else rng.choice((3, 4))
@@ -1544,8 +1547,11 @@ def near_station(builder, station, center, slope, free_hit, bit, lower):
     base = curvature * (yt[free_hit] - yt[0]) - sum(w * (yt[k] - yt[0]) for w, k in zip(weights, others))
 
     free_radius = rng.randrange(2, 32 if bit < 40 else 240, 2)
-    target = rng.uniform(1, 2) * 2 ** bit / (4 * free_radius) * (1 if lower else -1)
+    low, high = spans or (2 ** bit, 2 ** (bit + 1))
+    target = rng.uniform(low, high) / (4 * free_radius) * (1 if lower else -1)
     radius_top = 8 * PRECISION_ENTRIES - 2
+    if weights[-1] == 0:
+        return None
     ranges = [numpy.arange(2, radius_top + 1, 2) for _ in others[:-1]]
     grids = numpy.meshgrid(*ranges, indexing="ij") if ranges else []
     partial = numpy.full(grids[0].shape if grids else (), base, dtype=numpy.int64)
@@ -1554,7 +1560,7 @@ def near_station(builder, station, center, slope, free_hit, bit, lower):
     last = numpy.rint((partial - target) / (weights[-1] * sides[-1]) / 2).astype(numpy.int64) * 2
     usable = (last >= 2) & (last <= radius_top)
     span = 4 * free_radius * (partial - weights[-1] * sides[-1] * last)
-    usable &= (numpy.abs(span) >= 2 ** bit) & (numpy.abs(span) < 2 ** (bit + 1))
+    usable &= (numpy.abs(span) >= low) & (numpy.abs(span) < high)
     usable &= (span > 0) == lower
     found = numpy.argwhere(usable)
     if not len(found):
@@ -1568,7 +1574,7 @@ def near_station(builder, station, center, slope, free_hit, bit, lower):
     fit = jizera.fit_station(*jizera.station_positions(captured_order(hits), rows, builder.layer_y[station]))
     partner = fit.best ^ 1 << free_hit
     difference = fit.combinations[fit.best].key ^ fit.combinations[partner].key
-    if difference.bit_length() - 1 != bit or (fit.best < partner) != lower:
+    if (spans is None and difference.bit_length() - 1 != bit) or (fit.best < partner) != lower:
         return None
     return [tuple(hit) for hit in hits]
 
@@ -1721,6 +1727,168 @@ def build_precision(lanes):
 
 
 # ----------------------------------------------------------------------------
+# Case compare
+# ----------------------------------------------------------------------------
+
+# Station 2 is packed into 28 units, so that keys are small and near keys
+# differ in their lowest bits. Its slope is never formed, so the steep
+# segments of this geometry cannot saturate D. Odd tube offsets on every
+# other layer keep the low bits of K from being all zero.
+COMPARE_LAYER_Z_2 = (0, 1, 3, 6, 10, 15, 21, 28)
+COMPARE_LAYER_Y_2 = (-30720, -30239, -30718, -30237, -30500, -30019, -30498, -30017)
+COMPARE_KEY_WIDTH = 61                       # K
+COMPARE_TRIES     = 8000
+COMPARE_GROUPS    = (                        # fault of the key compare, key spans, lane orders
+    (("equal_inverted", 1, 8), (64, 1024), (True, False)),
+    (("equal_upper_stuck", 2, 8), (600, 4096), (True,)),
+    (("equal_leaf_stuck", 1, 24), (2 ** 25, 2 ** 26), (True,)),
+)
+
+
+def compare_less(left, right, fault=None):
+    """Key compare as the tile's tree of less and equal pairs, with `fault`
+    (kind, span, index) applied to the equal pair formed at that node."""
+    width = 1 << (COMPARE_KEY_WIDTH - 1).bit_length()
+    less = [left >> i & 1 == 0 and right >> i & 1 == 1 for i in range(width)]
+    equal = [left >> i & 1 == right >> i & 1 for i in range(width)]
+    span = 1
+    while span < width:
+        for index in range(0, width, 2 * span):
+            upper = equal[index + span]
+            less[index] = less[index + span] or (upper and less[index])
+            if fault in (("equal_upper_stuck", span, index), ("equal_leaf_stuck", span, index)):
+                upper = True
+            equal[index] = upper and equal[index]
+            if fault == ("equal_inverted", span, index):
+                equal[index] = not equal[index]
+        span *= 2
+    return less[0]
+
+
+def compare_select(fit, fault):
+    """Terms (Su, B) kept per station at 2 lanes when lane 1 compares its key
+    against lane 0 through a faulty tree, or None for a station that no lane
+    won."""
+    kept = []
+    minimum = None
+    for station in fit.stations:
+        terms = None
+        for cycle in range(jizera.COMBINATIONS // 2):
+            pair = station.combinations[2 * cycle:2 * cycle + 2]
+            lowest = (not pair[1].key < pair[0].key, compare_less(pair[1].key, pair[0].key, fault))
+            winners = [combination for lane, combination in enumerate(pair)
+                       if lowest[lane] and (cycle == 0 or pair[lane].key < minimum)]
+            if winners:
+                minimum = 0
+                sum_u = 0
+                b = 0
+                for combination in winners:
+                    minimum |= combination.key
+                    sum_u |= combination.sum_u & 0xFFFF
+                    b |= combination.b & 0x7FFFFFFF
+                terms = (jizera.wrap_signed(sum_u, 16), jizera.wrap_signed(b, 31))
+        kept.append(terms)
+    return kept
+
+
+def compare_result(builder, captured, fit, kept):
+    """Charge and pT code of a seed fitted with the given terms per station."""
+    means = []
+    slopes = []
+    for s, (station, terms) in enumerate(zip(fit.stations, kept)):
+        if terms is None:
+            return None
+        _, yt, _ = jizera.station_positions(captured[s], builder.layer_z[s], builder.layer_y[s])
+        sum_u, b = terms
+        slopes.append(jizera.sat16(jizera.trunc_div(station.hits * b * 4096, station.a)) if s < 2 else 0)
+        means.append(jizera.wrap_signed(yt[0] + jizera.trunc_div(sum_u, station.hits), 17))
+    sagitta = jizera.sat16(means[1] - means[0]
+                           - jizera.trunc_div((means[2] - means[0]) * builder.ratio, 65536))
+    deflection = jizera.sat16(slopes[1] - slopes[0])
+    return sagitta < 0, builder.pt_table[jizera.pt_index(sagitta, deflection, builder.pt_config)]
+
+
+def compare_failure(builder, captured, fit, fault):
+    """Why a seed does not show a fault of the key compare, or None."""
+    exact = (fit.sagitta < 0, builder.pt_table[jizera.pt_index(fit.sagitta, fit.deflection,
+                                                                builder.pt_config)])
+    expect(compare_result(builder, captured, fit, compare_select(fit, None)) == exact,
+           "compare: select differs from the model")
+    faulty = compare_result(builder, captured, fit, compare_select(fit, fault))
+    if faulty is None:
+        return "a station is won by no lane"
+    if faulty == exact:
+        return "the faulty compare gives the same result"
+    return None
+
+
+def compare_candidate(builder, fault, spans, lower):
+    """Hits per station of a seed whose near keys in station 2 show `fault`."""
+    rng = builder.rng
+    hits = near_station(builder, 2, rng.uniform(-28000, 28000), rng.uniform(-0.3, 0.3), 0, 0, lower,
+                        spans)
+    if hits is None:
+        return None
+    stations = seed_around(builder, 2, hits)
+    if stations is None or compare_failure(builder, *stations[1:], fault):
+        return None
+    return stations[0]
+
+
+def build_compare(lanes):
+    builder = CaseBuilder("compare", lanes, 0x570C)
+    rng = builder.rng
+    builder.layer_z = [list(row) for row in PRECISION_LAYER_Z[:2]] + [list(COMPARE_LAYER_Z_2)]
+    builder.layer_y[2] = list(COMPARE_LAYER_Y_2)
+    builder.ratio = PRECISION_RATIO
+    builder.pt_config = 0x00
+    builder.radius_tables = [precision_table(0x20 + 0x40 * station) for station in range(3)]
+    interval = 6
+    start = 30
+
+    # Every fault is shown on every tile, for each listed lane order.
+    groups = [(fault, spans, lower) for fault, spans, lowers in COMPARE_GROUPS for lower in lowers]
+    crossing = 1500
+    arrival = start
+    faults = []
+    for fault, spans, lower in groups:
+        for tile in range(jizera.TILES):
+            stations = None
+            for _ in range(COMPARE_TRIES):
+                stations = compare_candidate(builder, fault, spans, lower)
+                if stations is not None:
+                    break
+            if stations is None:
+                break
+            crossing += rng.choice((1, 2, 3))
+            roads = []
+            for station, hits in enumerate(stations):
+                tubes = [tube for _, tube, _ in hits]
+                width = rng.randint(max(tubes) - min(tubes) + 1, 4)
+                first = rng.randint(max(0, max(tubes) - width + 1), min(min(tubes), 64 - width))
+                roads.append((first, width))
+                words = [builder.hit_word(station, crossing, *hit) for hit in hits]
+                builder.place(station, words, arrival - 3 - 3 * interval, arrival - 3)
+            builder.add_seed(arrival, builder.seed_word(crossing, roads))
+            faults.append(fault)
+            arrival += interval
+
+    builder.entry(arrival + 4)
+    case = builder.build()
+
+    expect(case.block.counters == dict.fromkeys(jizera.COUNTER_NAMES, 0), "compare: counters")
+    shown = {}
+    for k, (record, fault) in enumerate(zip(case.seeds, faults)):
+        expect(record.tile == k % jizera.TILES, f"compare: seed {k} on tile {record.tile}")
+        failure = compare_failure(builder, record.captured, record.fit, fault)
+        expect(failure is None, f"compare: seed {k}: {failure}")
+        shown.setdefault(fault, set()).add(record.tile)
+    for fault, _, _ in COMPARE_GROUPS:
+        expect(shown.get(fault) == set(range(jizera.TILES)), f"compare: {fault} shown on tiles {shown.get(fault)}")
+    return case
+
+
+# ----------------------------------------------------------------------------
 # Command line
 # ----------------------------------------------------------------------------
 
@@ -1733,6 +1901,7 @@ BUILDERS = {
     "overload": build_overload,
     "short":    build_short,
     "precision": build_precision,
+    "compare":   build_compare,
 }
 
 

@@ -1632,6 +1632,7 @@ module jizera_sme_tb;
       "precision":     test_case("precision");
       "reload":        test_case("reload");
       "overload":      test_case("overload");
+      "compare":       test_case("compare");
       "registers":     test_registers();
       "reset_clk":     test_reset_clk();
       "reset_cfg":     test_reset_cfg();
