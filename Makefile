@@ -135,10 +135,21 @@ $(TILE)/eco.hash: $(TILE)/route.odb $(TILE)/route_slow.spef flow/eco.tcl $(TILE_
 $(TILE)/eco.odb: $(TILE)/eco.hash
 	$(call run,$(TILE),eco,$(TILE_ENV) THREADS=8 $(OPENROAD) flow/eco.tcl)
 
-$(TILE)/final.hash: $(TILE)/eco.odb flow/finish.tcl flow/extract_corners.tcl $(TILE_BACK) FORCE
+# A second round on the repaired database's own extraction buffers the weak
+# drivers that the first left on long wires.
+ECO_WIRES := flow/eco_wires.tcl flow/extract_db.tcl flow/extract_corners.tcl
+
+$(TILE)/eco_wires.hash: $(TILE)/eco.odb $(ECO_WIRES) $(TILE_BACK) FORCE
+	$(stamp)
+$(TILE)/eco_wires.odb: $(TILE)/eco_wires.hash
+	$(call run,$(TILE),extract_eco,$(TILE_ENV) EXTRACT_DB=$(TILE)/eco.odb EXTRACT_PREFIX=$(TILE)/eco \
+	  $(OPENROAD) flow/extract_db.tcl)
+	$(call run,$(TILE),eco_wires,$(TILE_ENV) THREADS=8 $(OPENROAD) flow/eco_wires.tcl)
+
+$(TILE)/final.hash: $(TILE)/eco_wires.odb flow/finish.tcl flow/extract_corners.tcl $(TILE_BACK) FORCE
 	$(stamp)
 $(TILE)/final.odb $(TILE)/final.def $(TILE)/final_slow.spef &: $(TILE)/final.hash
-	$(call run,$(TILE),final,$(TILE_ENV) FINAL_INPUT=eco $(OPENROAD) flow/finish.tcl)
+	$(call run,$(TILE),final,$(TILE_ENV) FINAL_INPUT=eco_wires $(OPENROAD) flow/finish.tcl)
 
 KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 
@@ -153,6 +164,7 @@ tile-cts: $(TILE)/cts.odb
 tile-groute: $(TILE)/groute.odb
 tile-route: $(TILE)/route.odb
 tile-eco: $(TILE)/eco.odb
+tile-eco-wires: $(TILE)/eco_wires.odb
 tile-final: $(TILE)/final.odb
 tile-gds: $(TILE)/final.gds
 
@@ -220,14 +232,13 @@ $(TOP)/eco.hash: $(TOP)/route.odb $(TOP)/route_slow.spef flow/eco.tcl $(TOP_BACK
 $(TOP)/eco.odb: $(TOP)/eco.hash
 	$(call run,$(TOP),eco,$(TOP_ENV) THREADS=8 $(OPENROAD) flow/eco.tcl)
 
-# The top's final views come from its route: its repair stage stops in the
-# incremental global route (GRT-0183), and with its clock nets kept and
-# congestion let through, the detailed router refused the antenna round's
-# guides as congested (DRT-0352).
-$(TOP)/final.hash: $(TOP)/route.odb flow/finish.tcl flow/extract_corners.tcl $(TOP_BACK) FORCE
+# The top's final views come from its first repair round. A second round
+# as at the tile (run P12) left its sign-off setup and hold no better and
+# added a hold buffer over the capacitance limit.
+$(TOP)/final.hash: $(TOP)/eco.odb flow/finish.tcl flow/extract_corners.tcl $(TOP_BACK) FORCE
 	$(stamp)
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final_slow.spef &: $(TOP)/final.hash
-	$(call run,$(TOP),final,$(TOP_ENV) FINAL_INPUT=route $(OPENROAD) flow/finish.tcl)
+	$(call run,$(TOP),final,$(TOP_ENV) FINAL_INPUT=eco $(OPENROAD) flow/finish.tcl)
 
 # The top's layout takes the SRAMs' layouts from the kit and the tile's from
 # its own final stage.

@@ -16,7 +16,7 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 proc print_slack {label} {
-  foreach {corner check} {slow max fast min} {
+  foreach {corner check} {slow max slow min fast min} {
     puts [format "eco: %-8s %-4s %-4s worst %8.3f ns, total %9.3f ns" $label $corner $check \
       [expr {[sta::worst_slack_scene $corner $check] * 1e9}] \
       [expr {[sta::total_negative_slack_scene_cmd $corner $check] * 1e9}]]
@@ -70,15 +70,31 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------------
 
 remove_fillers
+
+# The incremental global router stopped on a heap underflow (GRT-0183) at
+# the top, after it had dropped the clock nets' non-default rules to ease
+# congestion (GRT-0273). The rules are taken off every net before it
+# starts. The clock wires keep their routed width and spacing, which the
+# default rule allows, and the repair changes no clock net.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "eco: non-default rule taken off $ndr_nets nets"
+
 global_route -start_incremental
 
 repair_design -slew_margin 20 -cap_margin 20
 print_slack design
 
-# Setup is repaired to a margin of 0.1 ns, by sizing, pin swaps and
-# cloning alone: remove_buffers crashes in the incremental global router,
-# so rebuffer chains are kept from forming.
-repair_timing -setup -skip_buffering -setup_margin 0.1 -verbose
+# Setup is repaired to a margin of 0.1 ns. Buffers may be added but not
+# removed: remove_buffers crashes in the incremental global router. On the
+# routed tile of run T18, sizing alone left its worst paths on single-size
+# cells (sg13g2_o21ai_1) driving 0.15 pF of wire to a far register.
+repair_timing -setup -skip_buffer_removal -setup_margin 0.1 -max_buffer_percent 3 -verbose
 print_slack setup
 
 # Hold is repaired when either corner misses its margin: at the top the

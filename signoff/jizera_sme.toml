@@ -16,6 +16,20 @@ odb   = "build/jizera_sme/final.odb"
 gds   = "build/jizera_sme/final.gds"
 
 # ----------------------------------------------------------------------------
+# Design rules
+# ----------------------------------------------------------------------------
+
+# The top's rule check runs the kit's main deck, front and back end, on the
+# merged layout. The kit's extra rules are left out, as a release run leaves
+# them out above 10,000 cells: on the merged top of run P10 the extra decks
+# had not ended after 96 minutes. Each tile's layout is checked with the
+# extra rules in the tile's own run; what the top adds around the tiles
+# (its logic, the SRAM halos and the channels) is checked by the main deck
+# only.
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
