@@ -73,15 +73,14 @@
       "+test=spacing",
       "+test=sparse",
       "+test=threehit",
-      "+test=precision",
+      "+test=precision,compare",
       "+test=registers",
       "+test=reset_clk",
       "+test=reset_cfg",
       "+test=reset_sweep",
       "+test=reload",
       "+test=overload",
-      "+test=table_refusal",
-      "+test=compare"
+      "+test=table_refusal"
     ]
   },
   "spec": "doc/specification.rst",

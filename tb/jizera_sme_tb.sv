@@ -1616,11 +1616,29 @@ module jizera_sme_tb;
   // Test selection
   // --------------------------------------------------------------------------
 
+  // A run may name several tests, separated by commas. Each starts from its
+  // own power-up, so that counters and registers begin from reset.
   initial begin
-    string test;
+    string list;
+    string tests[$];
+    int    first;
 
-    if (!$value$plusargs("test=%s", test))
+    if (!$value$plusargs("test=%s", list))
       fail("no +test= given");
+    first = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        tests.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+
+    foreach (tests[k])
+      run_test(tests[k]);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  task automatic run_test(input string test);
     power_up();
     read_lanes();
 
@@ -1643,8 +1661,6 @@ module jizera_sme_tb;
 
     if (mismatches != 0)
       fail($sformatf("%0d mismatches, first: %s", mismatches, first_mismatch));
-    $display("BENCH PASS");
-    $finish;
-  end
+  endtask
 
 endmodule
