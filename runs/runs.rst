@@ -49,6 +49,9 @@ P07    top       chain cut dropped, spine 42       groute     -0.585   -5.62    
 P08    top       repair without buffering move     groute     -2.357   -43.41    -0.416     7     -          9.025
 P09    top       interpolation by select and CSA   groute     -0.035   -0.05     -0.408     2     -          9.025
 P10    top       own trunk, routed, to GDS         sign-off   -0.875   -54.11    -0.493     0     -          9.025
+T19    tile      repair of weak drivers, to GDS    sign-off   -0.295   -2.40     0.022      -     0          1.311
+P11    top       repair round on extracted wires   sign-off   -0.545   -4.13     -0.010     -     0          9.025
+P12    top       second repair round, rejected     final      -0.591   -4.16     -0.018     -     0          9.025
 =====  ========  ================================  =========  =======  ========  =========  ====  =========  ========
 
 The area is the die area. The die of T03, T04, T13 and T14 was not recorded
@@ -70,6 +73,13 @@ main figures of the last recorded whole run of each level. P10's DRC
 decks had not all ended when this record was written, so its DRC count is
 not given.
 
+Runs T19 and P11 repair the routed databases of runs T18 and P10 on their
+extracted wires, and were judged by one call of ``make signoff``. Their
+figures are those of its sign-off runs, and P11's hold is at the fast
+corner, where it is worst. P12 was a second repair round at the top, judged
+by the timing checks alone, and is not part of the flow; its DRC count is
+the router's.
+
 The records of the runs are *Run T01: Tile Mapping with the Delay Script*,
 *Run T02: First Tile Placement*, *Runs T03 to T06: Tile Path Fixes*, *Runs
 T07 to T09: Select and Sums Retiming*, *Run T10: First Tile Clock Tree*,
@@ -78,5 +88,5 @@ Enables*, *Run T16: Routed Tile to GDS*, *Run T17: Timing Repair on Routed
 Tile*, *Run P01: First Top Placement*, *Runs P02 and P03: Station Bays at
 the Foot*, *Runs P04 to P08: Buffer Columns by Row*, *Run P09: Radius
 Interpolation of the Hit Intake*, *Run T18: Tile from Its Sources to
-Sign-off*, *Run P10: Top from Its Sources to Sign-off* and *Choice of the
-Lane Count*.
+Sign-off*, *Run P10: Top from Its Sources to Sign-off*, *Runs T19, P11 and P12:
+Repair on Extracted Wires* and *Choice of the Lane Count*.

@@ -51,7 +51,7 @@ with estimates up to global route and extracted wires after it.
 ==============================  ==========  ==========  ==========  ==========  ==========
 Figure                          placement   tree        groute      route       final
 ==============================  ==========  ==========  ==========  ==========  ==========
-setup WNS, ns                   -0.052      -0.087      -0.644      -1.102      FINAL_WNS
+setup WNS, ns                   -0.052      -0.087      -0.644      -1.102      -1.014
 setup TNS, ns                   -0.110      -0.268      -8.490      -46.680     -24.681
 hold WNS (fast), ns             +0.095      +0.017      +0.008      +0.007      +0.032
 insertion delay (slow), ns      -           1.79-2.44   1.80-2.53   -           -

@@ -10,9 +10,9 @@ one result per seed at a fixed latency of 60 un-held cycles. The block has two
 levels: the fit tile `jizera_tile`, placed four times as `u_tile0` to
 `u_tile3`, and the top `jizera_sme` with ten SRAMs.
 
-![Routed fit tile of run T18, Metal2 to Metal5](runs/pictures/tile_routed.png)
+![Routed fit tile of run T19, Metal2 to Metal5](runs/pictures/tile_routed.png)
 
-![Routed top of run P10 with its four tiles, Metal2 to Metal5](runs/pictures/top_routed.png)
+![Routed top of run P11 with its four tiles, Metal2 to Metal5](runs/pictures/top_routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports,
 registers and timing rules are in [doc/interface.rst](doc/interface.rst), and
@@ -25,13 +25,14 @@ the faults found in the plan are in
 The following table compares the targets of the specification with the
 measured figures. Each figure names its run in [runs/](runs/runs.rst). Run
 T18 took the tile and run P10 the top from an empty build folder to GDS and
-a sign-off run in both modes, both from the committed files of commit
-5ac88a8 (the top's GDS merge from the fix that followed it).
+a sign-off run in both modes. Runs T19 and P11 repaired those routed
+databases on their extracted wires, and one call of `make signoff` judged
+both levels in both modes and ran the project's own checks on them.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| tile timing, slow corner with 5% OCV | setup and hold met | placed -0.052 ns, after the tree -0.087 ns; sign-off on the routed tile: setup -1.031 ns at 108 of 9,314 endpoints, hold met (+0.024 ns) | T18 |
-| top timing | setup and hold met | placed -0.111 ns; sign-off: setup -0.875 ns at 217 of 8,422 endpoints, recovery -0.165 ns, scan output -0.319 ns, hold -0.493 ns at the slow corner and -0.237 ns at the fast one | P10 |
+| tile timing, slow corner with 5% OCV | setup and hold met | placed -0.052 ns, after the tree -0.087 ns (T18); sign-off on the routed tile: setup -0.295 ns at 22 of 9,314 endpoints, hold met (+0.022 ns) | T19 |
+| top timing | setup and hold met | placed -0.111 ns (P10); sign-off: setup -0.545 ns at 14 of 8,422 endpoints behind the hit inputs, hold -0.010 ns at 3 endpoints at the fast corner, recovery and scan outputs met | P11 |
 | latency | at most 60 un-held cycles at 2 lanes | 60, fixed for every result | bench `test=workload` |
 | seed interval | one seed per 6 cycles at 2 lanes, no drop | 6 cycles, 0 dropped | bench `test=workload` |
 | lanes | 2 to 3 | 2 | *Choice of the Lane Count* |
@@ -41,21 +42,21 @@ a sign-off run in both modes, both from the committed files of commit
 | channels between tiles | at most 40 um | 20.16 um | P10 |
 | scan chains | at most 1,000 flops, none shared between tiles | tile 6 chains of 771 to 772; top 7 clk chains of 483 to 532 and 1 cfg_clk chain of 96; every chain shifts at both levels | T18, P10 |
 | clock trees | fanout at most 8; tiles balanced with their partners | tile insertion delay 1.64 to 2.34 ns at the slow corner; top 1,028 clock nets, widest fanout 8, each tile's mean register arrival +0.014 to +0.040 ns from that of its partner registers at the slow corner, and -0.116 to +0.042 ns at the fast one | T18, P10 |
-| routing | no marker, no antenna | 0 markers and 0 antenna nets at both levels, 3,283 mm of signal wire in the tile and 3,324 mm in the top | T18, P10 |
-| static IR drop | at most 1.5% a level | tile: 0.045%, fed at its Metal5 pins; top: 0.23% with each tile at its own run's 8.52 mW, 49.2 mW in all, fed at the assumed TopMetal2 crossings | T18, P10 |
-| flat setup and hold | met in both modes | functional setup -1.193 ns (hit input), hold -0.493 ns, broadcast hold into u_tile0 -0.165 ns; hold into each tile's hold pin met | `make flat-timing` on T18 and P10 |
-| mutants | 85% of 30, 70% of 20 in control logic | passed at both levels, with survivors listed in the run records | T18, P10 |
-| coverage | 90% of lines and branches | passed at both levels, and in CI | T18, P10 |
-| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF OPEN, 25 checks passed, slack and electrical open and listed, 8.52 mW, IR drop 0.045%; top: no verdict yet, its DRC decks still running after 96 minutes; every other check reported, LVS passed, levels open on the tile, and its misses are listed | T18, P10 |
+| routing | no marker, no antenna | 0 markers and 0 antenna nets at both levels, 3,274 mm of signal wire in the tile and 3,342 mm in the top | T19, P11 |
+| static IR drop | at most 1.5% a level | tile: 0.045%, fed at its Metal5 pins; top: 0.23% with each tile at its own run's 8.52 mW, 49.2 mW in all, fed at the assumed TopMetal2 crossings | T19, P11 |
+| flat setup and hold | met in both modes | functional setup -1.106 ns (hit input), hold -0.164 ns from a result register to the `scan_out[27]` port; hold and broadcast paths into every tile met (+0.059 ns at least) | `make flat-timing` on T19 and P11 |
+| mutants | 85% of 30, 70% of 20 in control logic | passed at both levels; one survivor at the tile and three at the top, listed in the run record | T19, P11 |
+| coverage | 90% of lines and branches | passed at both levels, and in CI | T19, P11 |
+| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF OPEN, 26 checks passed, setup open and listed; top: SIGNOFF OPEN, 26 checks passed with DRC and LVS, setup, hold, slew, clock slew and port skew open and listed, and levels open on the tile; `make signoff` ended with every miss listed | T19, P11 |
 
 ## Status
 
 The design is not signed off. Both levels have been taken from their
-sources to a routed database and GDS by the committed scripts. The sign-off
-command has judged every check of the tile in both modes (SIGNOFF OPEN), and
-every check of the top but its DRC and the checks that follow it, whose
-decks were still running. Every miss found is listed with its figure in
-`signoff/pending`. The RTL is frozen
+sources to a routed database and GDS by the committed scripts, and one call
+of `make signoff` has judged every check of both levels in both modes: the
+tile and the top are each SIGNOFF OPEN, with every miss listed with its
+figure in `signoff/pending`, and the project's own checks ran after them
+(runs T19 and P11). The RTL is frozen
 (*Jizera-SME Block Specification*, section 9).
 
 Closed so far:
@@ -63,23 +64,26 @@ Closed so far:
 - the specification, the interface and the review table, now with 22
   findings: the eleven of the first review, four cases of a second review of
   the plan and seven faults found in the specification as changed for them;
-- the bit-exact model with 123 tests, and the twelve bench cases that it
-  writes;
+- the bit-exact model with 123 tests, and the bench cases that it writes;
 - the full RTL of both levels at 2 lanes, with every SRAM, clock gate and
   synchronizer behind a wrapper and the scan ports declared, frozen since
   commit 6cc2547;
 - the testbench, written from the interface: all twelve runs pass, and the
   workload prints `FIGURE lanes 2`, `FIGURE seed_interval_cycles 6`,
-  `FIGURE dropped_seeds 0` and `FIGURE latency_cycles 60`;
+  `FIGURE dropped_seeds 0` and `FIGURE latency_cycles 60`; a run may name
+  several tests, each from its own power-up;
 - mutants and line and branch coverage in CI;
-- the tile from its sources to GDS with its own clock tree, a repair stage
-  on its extracted wires and its abstract written one corner a session
-  (run T18), and its sign-off run with DRC, LVS, routing, antennas, IR
-  drop, power, gate-level simulation and equivalence passing;
+- the tile from its sources to GDS with its own clock tree, two repair
+  rounds on its extracted wires and its abstract written one corner a
+  session (runs T18 and T19), and its sign-off run with DRC (the kit's
+  extra rules included), LVS, routing, antennas, IR drop, power, gate-level
+  simulation and equivalence passing;
 - the top from its sources to GDS on the tile's early views: its floorplan
   drawn from the data flow, its own clock trunk with one tap per tile, its
-  TopMetal1 grid, antenna diodes at the tile pins, its route, and its GDS
-  merged with the tile's and the kit's SRAM layouts (run P10);
+  TopMetal1 grid, antenna diodes at the tile pins, its route, a repair
+  round on its extracted wires, and its GDS merged with the tile's and the
+  kit's SRAM layouts (runs P10 and P11); its sign-off run with DRC, LVS,
+  routing, IR drop, power, crossings and equivalence passing;
 - the project's own checks: a scan shift simulation through every chain of
   both levels (`make scan-shift-tile`, `make scan-shift-top`), a four-state
   reset simulation (`make four-state`), a flat timing script across both
@@ -90,16 +94,21 @@ Closed so far:
 
 Open:
 
-- the tile misses setup by 1.031 ns at sign-off, in the lanes' key stage;
-  its repair stage estimated -0.211 ns, but the incremental route detoured
-  the changed nets again (run T18);
-- the top misses setup by 0.875 ns, hold by 0.493 ns and recovery by 0.165
-  ns at sign-off, and clock slew and port skew (run P10). Its repair stage on
-  the extracted wires stops in the incremental global route (GRT-0183), and
-  a trial with the clock nets kept had its antenna round refused by the
-  detailed router (DRT-0352), so the top's final views come from its route;
-- flat timing adds a broadcast hold miss into `u_tile0` of 0.165 ns that
-  the top's sign-off, timed on the tile's views, does not see;
+- the tile misses setup by 0.295 ns at sign-off, at 22 endpoints in the
+  lanes' key stage (run T19);
+- the top misses setup by 0.545 ns behind the hit inputs, and hold by
+  0.010 ns at three hit input registers at the fast corner (run P11);
+- the top's `test_mode` net, 3.5 mm from its port to the four tiles, breaks
+  the slew limit at three antenna diodes (3.325 ns) and needs repeaters;
+  a register on an upper net of one gated clock tree breaks the clock slew
+  limit (287 ps at the typical corner), and `result_data[29]`'s register
+  the port skew limit (0.555 ns);
+- flat timing finds a hold miss of 0.164 ns from a result register to the
+  `scan_out[27]` port that the top's sign-off does not report;
+- the top's rule check leaves out the kit's extra rules, as a release run
+  does above 10,000 cells, since they ran for over 96 minutes on the merged
+  top of run P10; the tile's run keeps them. Neither level has metal fill,
+  and density is not checked;
 - the top's antenna check sees nothing of the tile's inputs, whose LEF has
   no gate area; the top places diodes at them instead;
 - a seed that would wait more than three cycles is dropped even when a tile
@@ -112,14 +121,12 @@ Open:
   listed in `signoff/pending`;
 - the top's IR-drop feed points assume a chip TopMetal2 pitch
   (*Jizera-SME Block Specification*, section 6.3);
-- surviving mutants at both levels, listed in the run records, need bench
-  cases that kill them;
-- the top's sign-off run has no verdict: its DRC decks were still running
-  after 96 minutes when this was written, so its DRC, levels, goals, faults
-  and record checks are not known; its LVS passed in a run of its own;
-- `make signoff` as one call has not been run: runs T18 and P10 made the
-  same stages target by target from an empty build folder, with the two
-  sign-off runs side by side.
+- four mutants survive, one at the tile and three at the top, which a probe
+  of the bench found not to differ from the specified behaviour at the pins
+  (run record of T19 and P11);
+- the recorded `make signoff` found every stage current and rebuilt none;
+  a run from an empty build folder has been made stage by stage (runs T18
+  and P10), not as one call.
 
 ## Tools
 
@@ -136,8 +143,8 @@ it needs. It runs the model's tests, the testbench, mutants and coverage under
 `signoff run --only lock,design,bench,mutants,coverage`, the tile's flow
 through placement, `signoff run --early` on the placed tile and on the
 synthesized top, and the floorplan and scan target check, and ends with a
-line `N passed, N failed`. On a clean checkout of commit 456d682 with an
-empty home folder it passed all eight steps in 20 minutes, most of them in
+line `N passed, N failed`. On a clean checkout of commit 746cf85 with an
+empty home folder it passed all eight steps in 19 minutes, most of them in
 the mutant and coverage runs.
 
 ## Building
@@ -146,8 +153,8 @@ the mutant and coverage runs.
 | --- | --- |
 | `make tile` | the tile from synthesis through placement |
 | `make tile-cts`, `tile-groute`, `tile-route` | the tile's clock tree, global route and detailed route, each from the stage before |
-| `make tile-eco` | the tile's timing repair on the extracted wires of the routed database, with an incremental route |
-| `make tile-final`, `tile-gds` | the tile's final database, DEF, netlist, SPEF and GDS, from the repaired database |
+| `make tile-eco`, `tile-eco-wires` | the tile's timing repair on the extracted wires of the routed database, with an incremental route, and its second round on the first round's own extraction, which buffers weak drivers of long wires |
+| `make tile-final`, `tile-gds` | the tile's final database, DEF, netlist, SPEF and GDS, from the second repair round |
 | `make tile-abstract` | the tile's LEF and its Liberty at the slow, typical and fast corners, from the routed database, one session a corner |
 | `make tile-early` | the same views from the tile's clock tree, on which the top is laid out while the tile is routed |
 | `make top-place`, `top-cts`, `top-groute`, `top-route` | the top through placement, clock tree, global route and detailed route, each from the stage before |
