@@ -98,3 +98,23 @@ max    = 0
 [[goal]]
 figure = "bench_dropped_seeds"
 max    = 0
+
+# A seed may be dropped only when every tile is busy. A bench run with
+# random seed arrivals at the full rate and in bursts prints
+# 'FIGURE free_tile_drops N': the seeds that it saw dropped while a tile
+# was free. (The workload run, at the regular rate, keeps dropped_seeds 0.)
+[[goal]]
+figure = "bench_free_tile_drops"
+max    = 0
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Fixed at RTL freeze: the L outline's bounding box that 52% utilization of
+# the top's own area gives around four tiles of the frozen size (9,087,210
+# um2 die, 51.0% over the top's own area), with 1% for the rounding of the
+# utilization targets.
+[[goal]]
+figure = "die_area_um2"
+max    = 9180000

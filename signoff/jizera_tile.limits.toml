@@ -32,3 +32,14 @@ uncertainty_ns = [0.05, 1.2]
 
 # The partition's port budgets follow the top's floorplan, so they are set
 # in the tile's own configuration and not here.
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Fixed at RTL freeze: the square tile outline that 58% utilization gives
+# for the frozen tile (1,310,640 um2 die, 57.3% of the rows at placement),
+# with 1% for the rounding of the utilization target.
+[[goal]]
+figure = "die_area_um2"
+max    = 1324000
