@@ -99,6 +99,7 @@ module jizera_sme (
   );
 
   logic        hold;
+  logic [2:0]  hit_seen;
   logic        seed_dropped;
   logic [2:0]  hit_overflow;
   logic [2:0]  hit_invalid;
@@ -124,7 +125,7 @@ module jizera_sme (
     .ready        (ready),
     .done         (done),
     .result       (access_result),
-    .hit_valid    (hit_valid),
+    .hit_seen     (hit_seen),
     .seed_valid   (seed_valid),
     .seed_dropped (seed_dropped),
     .hit_overflow (hit_overflow),
@@ -181,6 +182,7 @@ module jizera_sme (
       .query_next     (query_next),
       .query_fill     (query_fill[station]),
       .query_clear    (query_clear[station]),
+      .hit_seen       (hit_seen[station]),
       .hit_invalid    (hit_invalid[station]),
       .hit_overflow   (hit_overflow[station])
     );

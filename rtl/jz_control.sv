@@ -22,8 +22,8 @@ module jz_control
   output logic        done,
   output logic [31:0] result,
 
-  // valids at the pins
-  input  logic [2:0]  hit_valid,
+  // hit valids registered at their pins, and the seed valid pin
+  input  logic [2:0]  hit_seen,
   input  logic        seed_valid,
 
   // pipeline events
@@ -225,20 +225,42 @@ module jz_control
   logic [15:0] overflow_count;
   logic [15:0] invalid_count;
 
+  // Inputs that came in a held cycle are counted from their pin registers,
+  // one cycle after the hold register held the pipeline.
+  logic seed_seen_q;
+  logic held_last_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seed_seen_q <= 1'b0;
+      held_last_q <= 1'b0;
+    end else begin
+      seed_seen_q <= seed_valid;
+      held_last_q <= hold;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_step_q <= '0;
+    end else if (held_last_q) begin
+      held_step_q <= 3'(hit_seen[0]) + 3'(hit_seen[1]) + 3'(hit_seen[2]) + 3'(seed_seen_q);
+    end else begin
+      held_step_q <= '0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dropped_step_q  <= 1'b0;
-      held_step_q     <= '0;
       overflow_step_q <= '0;
       invalid_step_q  <= '0;
     end else if (hold) begin
       dropped_step_q  <= 1'b0;
-      held_step_q     <= 3'(hit_valid[0]) + 3'(hit_valid[1]) + 3'(hit_valid[2]) + 3'(seed_valid);
       overflow_step_q <= '0;
       invalid_step_q  <= '0;
     end else begin
       dropped_step_q  <= seed_dropped;
-      held_step_q     <= '0;
       overflow_step_q <= 2'(hit_overflow[0]) + 2'(hit_overflow[1]) + 2'(hit_overflow[2]);
       invalid_step_q  <= 2'(hit_invalid[0]) + 2'(hit_invalid[1]) + 2'(hit_invalid[2]);
     end

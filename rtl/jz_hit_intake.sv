@@ -36,6 +36,7 @@ module jz_hit_intake (
   output logic        query_clear,
 
   // events
+  output logic        hit_seen,
   output logic        hit_invalid,
   output logic        hit_overflow
 );
@@ -52,19 +53,59 @@ module jz_hit_intake (
   );
 
   // --------------------------------------------------------------------------
+  // Pin registers
+  // --------------------------------------------------------------------------
+
+  // Every input bit goes straight into a register placed at its pin. The
+  // pipeline's copy is held with the pipeline, and an ungated copy of the
+  // valid lets the input counter see hits that came in held cycles.
+  logic        pin_valid_q;
+  logic [31:0] pin_data_q;
+  logic        pin_fresh_q;
+  logic        seen_valid_q;
+
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_valid_q <= 1'b0;
+      pin_data_q  <= '0;
+    end else begin
+      pin_valid_q <= hit_valid;
+      pin_data_q  <= hit_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_fresh_q  <= 1'b0;
+      seen_valid_q <= 1'b0;
+    end else begin
+      pin_fresh_q  <= !hold;
+      seen_valid_q <= hit_valid;
+    end
+  end
+
+  assign hit_seen = seen_valid_q;
+
+  // --------------------------------------------------------------------------
   // Gap since the last hit
   // --------------------------------------------------------------------------
 
   // The gap counts every clk cycle, held ones included, from the last
-  // in-orbit hit on the pins and stops at 256. A hit that finds it at 256
-  // is marked stale, because the buffers span 64 crossings (220 cycles) and
-  // the stored crossings can no longer be trusted. It is 256 after reset.
+  // in-orbit hit and stops at 256. A hit that finds it at 256 is marked
+  // stale, because the buffers span 64 crossings (220 cycles) and the
+  // stored crossings can no longer be trusted. It is 256 after reset. It is
+  // kept from the pin registers, one cycle after the pins, which leaves
+  // every hit's stale mark as it was when counted from the pins.
   localparam logic [8:0] GAP_LIMIT = 9'd256;
 
+  logic       in_orbit;
   logic       taken;
   logic [8:0] gap_q;
+  logic       pin_stale;
+  logic       stale_keep_q;
 
-  assign taken = hit_valid && !hold && hit_data[31:20] < ORBIT_LENGTH;
+  assign in_orbit = pin_data_q[31:20] < ORBIT_LENGTH;
+  assign taken    = pin_valid_q && pin_fresh_q && in_orbit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -76,28 +117,20 @@ module jz_hit_intake (
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Pin register and radius table read
-  // --------------------------------------------------------------------------
+  assign pin_stale = pin_fresh_q ? gap_q[8] : stale_keep_q;
 
-  logic        pin_valid_q;
-  logic        pin_stale_q;
-  logic [31:0] pin_data_q;
-  logic        in_orbit;
-
-  always_ff @(posedge pipe_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pin_valid_q <= 1'b0;
-      pin_stale_q <= 1'b0;
-      pin_data_q  <= '0;
+      stale_keep_q <= 1'b0;
     end else begin
-      pin_valid_q <= hit_valid;
-      pin_stale_q <= gap_q[8];
-      pin_data_q  <= hit_data;
+      stale_keep_q <= pin_stale;
     end
   end
 
-  assign in_orbit    = pin_data_q[31:20] < ORBIT_LENGTH;
+  // --------------------------------------------------------------------------
+  // Radius table read
+  // --------------------------------------------------------------------------
+
   assign hit_invalid = pin_valid_q && !in_orbit;
 
   // Table writes only happen while the hold register is set, when the
@@ -128,7 +161,7 @@ module jz_hit_intake (
       lookup_hit_q   <= '0;
     end else begin
       lookup_valid_q <= pin_valid_q && in_orbit;
-      lookup_stale_q <= pin_stale_q;
+      lookup_stale_q <= pin_stale;
       lookup_bcid_q  <= pin_data_q[31:20];
       lookup_frac_q  <= pin_data_q[11:9];
       lookup_ml_q    <= pin_data_q[8];

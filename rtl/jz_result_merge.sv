@@ -133,6 +133,7 @@ module jz_result_merge
   assign pt_addr    = hold ? table_addr : index_q;
   assign pt_wr_data = table_data;
 
+  logic        lookup_valid_q;
   logic        lookup_nofit_q;
   logic        lookup_charge_q;
   logic        code_nofit_q;
@@ -141,17 +142,21 @@ module jz_result_merge
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
+      lookup_valid_q  <= 1'b0;
       lookup_nofit_q  <= 1'b0;
       lookup_charge_q <= 1'b0;
       code_nofit_q    <= 1'b0;
       code_charge_q   <= 1'b0;
       code_q          <= '0;
     end else begin
+      lookup_valid_q  <= index_valid_q;
       lookup_nofit_q  <= index_nofit_q;
       lookup_charge_q <= index_charge_q;
       code_nofit_q    <= lookup_nofit_q;
       code_charge_q   <= lookup_charge_q;
-      code_q          <= pt_rd_data;
+      if (lookup_valid_q) begin
+        code_q <= pt_rd_data;
+      end
     end
   end
 
@@ -228,25 +233,47 @@ module jz_result_merge
   // --------------------------------------------------------------------------
 
   // Not held: the valid bit is cleared at the end of a held cycle, so that
-  // each result is on the pins for exactly one cycle.
+  // each result is on the pins for exactly one cycle. The output registers
+  // have clock gates of their own, placed with them at the result pins, so
+  // that their clock arrives like that of the other port registers.
   logic result_load;
+  logic data_clk;
+  logic valid_clk;
 
   assign result_load = line_valid_q[LINE_LENGTH-1] && !hold;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  jz_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  jz_clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (result_load || result_valid),
+    .test_enable (scan_en),
+    .gated_clk   (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
-      result_data  <= '0;
     end else begin
       result_valid <= result_load;
-      if (result_load) begin
-        result_data <= {line_bcid_q[LINE_LENGTH-1],
-                        line_dropped_q[LINE_LENGTH-1],
-                        line_nofit_q[LINE_LENGTH-1],
-                        line_charge_q[LINE_LENGTH-1],
-                        1'b0,
-                        line_code_q[LINE_LENGTH-1]};
-      end
+    end
+  end
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_data <= '0;
+    end else begin
+      result_data <= {line_bcid_q[LINE_LENGTH-1],
+                      line_dropped_q[LINE_LENGTH-1],
+                      line_nofit_q[LINE_LENGTH-1],
+                      line_charge_q[LINE_LENGTH-1],
+                      1'b0,
+                      line_code_q[LINE_LENGTH-1]};
     end
   end
 
