@@ -172,17 +172,61 @@ module jz_result_merge
   logic [LINE_LENGTH-1:JOIN_FIRST]       line_charge_q;
   logic [LINE_LENGTH-1:JOIN_FIRST][15:0] line_code_q;
 
-  always_ff @(posedge pipe_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      line_valid_q   <= '0;
-      line_dropped_q <= '0;
-      line_bcid_q    <= '0;
-      line_wait_q    <= '0;
-    end else begin
-      line_valid_q   <= {line_valid_q[LINE_LENGTH-2:0], entry_valid};
-      line_dropped_q <= {line_dropped_q[LINE_LENGTH-2:0], entry_dropped};
-      line_bcid_q    <= {line_bcid_q[LINE_LENGTH-2:0], entry_bcid};
-      line_wait_q    <= {line_wait_q[LINE_LENGTH-3:0], entry_wait};
+  // The line runs from the seed dispatch to the result pins. Each segment
+  // of LINE_SEGMENT positions has a clock gate of its own, so that no gated
+  // clock tree spans the whole line.
+  localparam int LINE_SEGMENT = 8;
+  localparam int SEGMENTS     = (LINE_LENGTH + LINE_SEGMENT - 1) / LINE_SEGMENT;
+
+  logic [SEGMENTS-1:0] segment_clk;
+
+  for (genvar segment = 0; segment < SEGMENTS; segment++) begin : g_segment
+    jz_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!hold),
+      .test_enable (scan_en),
+      .gated_clk   (segment_clk[segment])
+    );
+  end
+
+  for (genvar position = 0; position < LINE_LENGTH; position++) begin : g_line
+    logic        valid_in;
+    logic        dropped_in;
+    logic [11:0] bcid_in;
+    logic [1:0]  wait_in;
+
+    if (position == 0) begin : g_entry
+      assign valid_in   = entry_valid;
+      assign dropped_in = entry_dropped;
+      assign bcid_in    = entry_bcid;
+      assign wait_in    = entry_wait;
+    end else begin : g_pass
+      assign valid_in   = line_valid_q[position-1];
+      assign dropped_in = line_dropped_q[position-1];
+      assign bcid_in    = line_bcid_q[position-1];
+      assign wait_in    = line_wait_q[position-1];
+    end
+
+    always_ff @(posedge segment_clk[position/LINE_SEGMENT] or negedge rst_n) begin
+      if (!rst_n) begin
+        line_valid_q[position]   <= 1'b0;
+        line_dropped_q[position] <= 1'b0;
+        line_bcid_q[position]    <= '0;
+      end else begin
+        line_valid_q[position]   <= valid_in;
+        line_dropped_q[position] <= dropped_in;
+        line_bcid_q[position]    <= bcid_in;
+      end
+    end
+
+    if (position < LINE_LENGTH - 1) begin : g_wait
+      always_ff @(posedge segment_clk[position/LINE_SEGMENT] or negedge rst_n) begin
+        if (!rst_n) begin
+          line_wait_q[position] <= '0;
+        end else begin
+          line_wait_q[position] <= wait_in;
+        end
+      end
     end
   end
 
@@ -209,7 +253,7 @@ module jz_result_merge
       assign pass_code   = line_code_q[position-1];
     end
 
-    always_ff @(posedge pipe_clk or negedge rst_n) begin
+    always_ff @(posedge segment_clk[position/LINE_SEGMENT] or negedge rst_n) begin
       if (!rst_n) begin
         line_nofit_q[position]  <= 1'b0;
         line_charge_q[position] <= 1'b0;
