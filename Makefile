@@ -190,7 +190,7 @@ $(TOP)/pdn.hash: $(TOP)/floorplan.odb flow/pdn.tcl flow/jizera_sme.tcl $(FLOW_CO
 $(TOP)/pdn.odb: $(TOP)/pdn.hash
 	$(call run,$(TOP),pdn,$(TOP_ENV) $(OPENROAD) flow/pdn.tcl)
 
-$(TOP)/global.hash: $(TOP)/pdn.odb $(TILE_EARLY) flow/global_place.tcl flow/sram_registers.tcl flow/scan_stitch.tcl \
+$(TOP)/global.hash: $(TOP)/pdn.odb $(TILE_EARLY) flow/global_place.tcl flow/sram_registers.tcl flow/port_registers.tcl flow/scan_stitch.tcl \
                     flow/jizera_sme.tcl $(TOP_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(TOP)/global.odb: $(TOP)/global.hash

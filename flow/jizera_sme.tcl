@@ -103,8 +103,24 @@ set grid_connects {
 set max_route_layer Metal5
 set place_density   0.70
 
-# Read data registers are held at their SRAM pins through global placement.
-set register_script flow/sram_registers.tcl
+# Read data registers are held at their SRAM pins through global placement,
+# and so are the registers of the hit and result ports at theirs, in arrays
+# on the core side of each pin group (flow/port_registers.tcl).
+set register_script       flow/port_registers.tcl
+set port_register_groups {
+  {hit0_* hit1_*}  below
+  {hit2_*}         left
+  {result_*}       above
+}
+
+# Spine repeaters
+# The test inputs are under case analysis in the flow's constraints, so no
+# repair buffers them. Each gets a trunk from its port with a buf_8 above
+# every tile's pin, spine_repeater_rise above the tile's top edge.
+set spine_repeater_nets  {test_mode scan_en}
+set spine_repeater       sg13g2_buf_8
+set spine_repeater_rise  12.0
+set spine_repeater_inset 10.0
 
 # The SRAMs leave the short leg few vertical tracks, so the top's router
 # and placer see every layer at nearly its full capacity.
