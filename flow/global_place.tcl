@@ -32,6 +32,16 @@ foreach inst $held_registers {
   $inst setPlacementStatus PLACED
 }
 
+# Placement regions guide global placement only. Without them the repair
+# buffers of later stages may go wherever their nets need them.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
