@@ -212,7 +212,7 @@ $(TOP)/cts.hash: $(TOP)/place.odb flow/cts.tcl flow/top_clock.tcl $(TOP_BACK) FO
 $(TOP)/cts.odb: $(TOP)/cts.hash
 	$(call run,$(TOP),cts,$(TOP_ENV) $(OPENROAD) flow/cts.tcl)
 
-$(TOP)/groute.hash: $(TOP)/cts.odb flow/global_route.tcl flow/block_diodes.tcl $(TOP_BACK) FORCE
+$(TOP)/groute.hash: $(TOP)/cts.odb flow/global_route.tcl $(TOP_BACK) FORCE
 	$(stamp)
 $(TOP)/groute.odb: $(TOP)/groute.hash
 	$(call run,$(TOP),groute,$(TOP_ENV) $(OPENROAD) flow/global_route.tcl)

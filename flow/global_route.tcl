@@ -25,18 +25,6 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # ----------------------------------------------------------------------------
-# Diodes at hard blocks
-# ----------------------------------------------------------------------------
-
-if {[llength $block_masters] && $input ne "place"} {
-  source flow/block_diodes.tcl
-  add_block_diodes $antenna_diode
-  global_connect
-  detailed_placement -max_displacement {1200 600}
-  check_placement -verbose
-}
-
-# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 

@@ -181,8 +181,9 @@ set clock_sink_slew      0.200
 # ----------------------------------------------------------------------------
 
 # The top's global route starts from its clock tree and repairs timing on
-# the routed estimate. Nets at the tiles' pins get diodes first
-# (flow/block_diodes.tcl).
+# the routed estimate. The tile's abstract carries the gate area behind each
+# input and the diffusion area behind each output, so the antenna repair
+# puts diodes at the tiles' pins only where a net needs one.
 set groute_input         cts
 set groute_repair        1
 set groute_repair_tns    50
