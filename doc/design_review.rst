@@ -17,7 +17,11 @@ fixed, and every fix is part of the *Jizera-SME Block Specification* and the
 *Jizera-SME Interface*. Findings 12 to 15 come from a second review of the
 plan, held against the design as it then stood. Findings 16 to 22 come from a
 review of the specification and interface as changed for findings 12 to 15,
-against the requirements alone. The last column names the
+against the requirements alone. Findings 23 to 29 come from a review of a
+proposed per-station readout that would withdraw the departure of finding 13,
+held against the requirements, the specification and the interface. That
+change is not built yet, so their last column names the test that is to
+cover it. The last column names the
 test or run that covers the fault. Bench runs are named by their plusargs.
 
 2. Findings
@@ -196,7 +200,8 @@ The findings are listed in the following table.
        rate: 2.8% of seeds at random arrivals in any cycle at one per 6
        cycles, and none with at most one seed per bunch crossing
        (Specification, section 2.4). Reading each station's buffer pair on
-       its own would need a new tile schedule and is not implemented.
+       its own would need a new tile schedule and is not implemented. The
+       proposed schedule and its faults are findings 23 to 29.
      - Bench run ``test=spacing``: triples at spacings 1 to 4. Model tests
        ``test_seed_triples`` and ``test_queue_drops_at_rated_load``.
    * - 14
@@ -300,3 +305,94 @@ The findings are listed in the following table.
      - The latency table now gives the split of the RTL, and the text
        refers to it (Specification, section 3.2).
      - Bench run ``test=workload``: every result at exactly 60 cycles.
+   * - 23
+     - serious
+     - With each station's buffer pair read by its own sequencer and every
+       seed fitting its stations in the order 0, 1, 2, station 0's port
+       serves the first station of every seed. Seeds in cycles 0, 1 and 2
+       then need 12 cycles of it, so the third waits 6 cycles, and seeds in
+       cycles 0, 1, 2 and 3 make the fourth wait 9. The latency budget has
+       3 cycles of wait and no spare cycle.
+     - Each seed fits its stations in an order of its own: the k-th
+       accepted seed since reset takes the rotation k mod 3 of (0, 1, 2),
+       and each station's sequencer starts the pending read with the
+       earliest deadline, the deadline of position p being 3 + 8 p cycles
+       after acceptance. A cycle model of this schedule, written for the
+       review and not yet part of the project's model, met every deadline over
+       random arrivals at the full rate, random bursts and the patterns
+       0,1,2; 0,1,4; 0,1,2,3; 0,1,2,21,24,25 and 19,20, with reads allowed
+       to start in the cycle of acceptance. Starting them one cycle later
+       needs a deadline of 4 (latency 61).
+     - To be covered by the bench run ``test=spacing,arrivals``
+       (``FIGURE free_tile_drops`` held to 0) and the model's long
+       random-arrival run, once the change is built.
+   * - 24
+     - serious
+     - Found while sizing finding 23's fix. With the rotated orders,
+       station 0 or 1 is fitted last for two seeds in three. Its slope
+       divide takes a start clock and eight digit clocks after its best
+       combination is known, while the stage from the last comparison to
+       the tile result has 6 cycles, in which only the mean of station 2
+       is divided today. The last station's slope would add about four
+       cycles to the latency. Orders that keep station 2 last need a wait
+       of 5 cycles.
+     - Open. A faster divider for a station fitted last, or cycles taken
+       from another stage, must be found before the change is built.
+     - Timing of the tile's slope path with station 1 in the last position,
+       and the bench's latency check at 60 cycles.
+   * - 25
+     - serious
+     - A proposal kept the result pad of three cycles minus the first read's
+       wait while the tile started its setup at a fixed cycle after
+       acceptance. A lone seed then leaves at 63 cycles, and of seeds in
+       cycles 0, 1 and 2 two results meet on the result port in one cycle.
+     - The tile starts at a fixed cycle after acceptance and no pad is
+       applied, so every result, dropped ones included, leaves at exactly
+       60 cycles.
+     - Bench latency check on a lone seed, on 0,1,2, on 0,1,2,3,4 (the
+       fifth dropped) and on the random full-rate run with holds.
+   * - 26
+     - moderate
+     - Seeds in cycles 0, 20, 21, 22 and 24: tile 0 takes the first with
+       the order 0, 1, 2 and the fifth with 2, 0, 1. The first seed's
+       station 2 comparisons end in cycle 47, and the fifth seed's station 2
+       comparisons begin in cycle 48, while the first seed's select still
+       needs station 2's best. One running minimum per station is
+       overwritten. The same seeds show that a station's words for the
+       tile's next seed reach the tile before it has set up that station of
+       its current seed.
+     - One running minimum per position, carrying the station number, and
+       two hit stores per station in the tile, used in turn.
+     - A tile-level case with the orders (0, 1, 2) then (2, 0, 1) on one
+       tile, 24 cycles apart, against the model.
+   * - 27
+     - moderate
+     - Seeds in cycles 19 and 20: if reads may start only a cycle after
+       acceptance, the second seed's first read misses its deadline by one
+       cycle. The acceptance, the order and the earliest-deadline pick then
+       share one clock cycle from the seed pin register.
+     - The same-cycle start is a rule of the schedule, its path is timed at
+       synthesis before the change is adopted, and an assertion in the bench
+       fails on any read that starts after its deadline.
+     - Synthesis timing of the acceptance-to-sequencer path, and the bench
+       assertion in every run.
+   * - 28
+     - moderate
+     - In 0,1,2,3 the fourth seed reads station 1 in its last position,
+       starting at cycle 13. A clear of station 1's bucket at the end of
+       cycle 15 discards its slots 2 and 3 and keeps 0 and 1. A testbench
+       that assumes reads at acceptance keeps all four, and one that assumes
+       reads at the deadline discards all four.
+     - The schedule is stated as a rule in the Interface document, with the
+       fill counts sampled at acceptance and the discard window of each
+       station running to its own read, so the model follows it.
+     - Model and bench cases with a clear in every cycle from acceptance
+       minus 3 to the last read of a station in the last position.
+   * - 29
+     - minor
+     - A proposal gave the longest read deferral as 19 cycles and the bucket
+       reuse as 64 crossings. The model gives 10 cycles, and at the orbit
+       wrap a bucket is reused after 44 crossings.
+     - The figures follow the model and the wrap case of section 2.2 of the
+       specification.
+     - Orbit-wrap bench case with a deferred station read.
