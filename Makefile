@@ -79,7 +79,7 @@ $(TILE)/place.odb: $(TILE)/place.hash
 # One session a corner, so that each view keeps its own clock-to-output
 TILE_VIEWS := $(TILE)/abstract/jizera_tile.lef $(foreach corner,slow typ fast,$(TILE)/abstract/jizera_tile_$(corner).lib)
 
-$(TILE)/abstract.hash: $(TILE)/final.odb $(TILE)/final_slow.spef flow/abstract.tcl flow/jizera_tile.tcl \
+$(TILE)/abstract.hash: $(TILE)/final.odb $(TILE)/final_slow.spef flow/abstract.tcl flow/abstract_antenna.tcl flow/jizera_tile.tcl \
                        $(TILE_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(TILE_VIEWS) &: $(TILE)/abstract.hash
@@ -92,7 +92,8 @@ $(TILE_VIEWS) &: $(TILE)/abstract.hash
 # flow/abstract.tcl blocks every routing layer in both physical views.
 TILE_EARLY := $(TILE)/abstract_cts/jizera_tile.lef $(foreach corner,slow typ fast,$(TILE)/abstract_cts/jizera_tile_$(corner).lib)
 
-$(TILE)/abstract_cts.hash: $(TILE)/cts.odb flow/abstract.tcl flow/jizera_tile.tcl $(TILE_SDC) $(FLOW_COMMON) FORCE
+$(TILE)/abstract_cts.hash: $(TILE)/cts.odb flow/abstract.tcl flow/abstract_antenna.tcl flow/jizera_tile.tcl \
+                           $(TILE_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(TILE_EARLY) &: $(TILE)/abstract_cts.hash
 	$(call run,$(TILE),abstract_cts_slow,$(TILE_ENV) SOURCE=cts CORNERS=slow $(OPENROAD) flow/abstract.tcl)

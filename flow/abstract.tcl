@@ -38,7 +38,8 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $views/${d
 
 # The physical view blocks every routing layer of the tile over its whole
 # outline, whatever the database holds yet, so that the early and the final
-# views are the same. The obstructions are made in this session only.
+# views have the same outline, pins and obstructions. The obstructions are
+# made in this session only.
 if {$corner eq "slow"} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -48,4 +49,12 @@ if {$corner eq "slow"} {
       [$die xMin] [$die yMin] [$die xMax] [$die yMax]
   }
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
+
+  # Antenna areas
+  # write_abstract_lef gives no antenna values, so the top's antenna check
+  # would see no gate behind the tile's inputs. They are summed here from
+  # the kit's cell LEF over the cells that each pin's net reaches.
+  source flow/abstract_antenna.tcl
+  set cell_areas [read_antenna_areas [list $cell_lef]]
+  write_antenna_areas $views/$design.lef [block_antenna_areas $cell_areas]
 }
