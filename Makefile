@@ -345,6 +345,67 @@ clean:
 	rm -rf $(TILE) $(TOP) build/ci
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+.PHONY: views
+
+# Views of the block from the final databases of both levels. The tiles are
+# timed on their routed abstract, as at sign-off.
+VIEWS        := build/views
+VIEW_CORNERS := slow typ fast
+VIEWS_ENV     = DESIGN=jizera_sme OUT=$(TOP) VIEWS=$(VIEWS) TILE_VIEWS=$(TILE)/abstract
+
+VIEW_LIBS     := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/jizera_sme_$(corner).lib)
+VIEW_NETLISTS := $(foreach level,jizera_sme jizera_tile,$(VIEWS)/$(level).v $(VIEWS)/$(level)_physical.v)
+VIEW_SDC      := $(VIEWS)/jizera_sme_func.sdc $(VIEWS)/jizera_sme_shift.sdc
+VIEW_SPEF     := $(foreach level,jizera_sme jizera_tile,$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(level)_$(corner).spef))
+VIEW_TILE     := $(VIEWS)/jizera_tile.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/jizera_tile_$(corner).lib)
+VIEW_FILES    := $(VIEWS)/jizera_sme.gds $(VIEWS)/jizera_sme.lef $(VIEW_LIBS) $(VIEW_NETLISTS) $(VIEW_SDC) $(VIEW_SPEF) $(VIEW_TILE)
+
+TOP_SPEF  := $(foreach corner,$(VIEW_CORNERS),$(TOP)/final_$(corner).spef)
+TILE_SPEF := $(foreach corner,$(VIEW_CORNERS),$(TILE)/final_$(corner).spef)
+
+# Liberty, one session a corner
+$(VIEWS)/timing.hash: $(TOP)/final.odb $(TOP_SPEF) $(TILE_VIEWS) flow/views_timing.tcl flow/platform.tcl $(TOP_SDC) FORCE
+	$(stamp)
+$(VIEW_LIBS) &: $(VIEWS)/timing.hash
+	$(call run,$(VIEWS),timing_slow,$(VIEWS_ENV) CORNER=slow $(OPENROAD) flow/views_timing.tcl)
+	$(call run,$(VIEWS),timing_typ,$(VIEWS_ENV) CORNER=typ $(OPENROAD) flow/views_timing.tcl)
+	$(call run,$(VIEWS),timing_fast,$(VIEWS_ENV) CORNER=fast $(OPENROAD) flow/views_timing.tcl)
+
+$(VIEWS)/lef.hash: $(TOP)/final.odb $(TILE_VIEWS) flow/views_lef.tcl flow/abstract_antenna.tcl flow/platform.tcl FORCE
+	$(stamp)
+$(VIEWS)/jizera_sme.lef: $(VIEWS)/lef.hash
+	$(call run,$(VIEWS),lef,$(VIEWS_ENV) $(OPENROAD) flow/views_lef.tcl)
+
+$(VIEWS)/netlist.hash: $(TOP)/final.odb $(TILE)/final.odb flow/views_netlist.tcl FORCE
+	$(stamp)
+$(VIEW_NETLISTS) &: $(VIEWS)/netlist.hash
+	$(call run,$(VIEWS),netlist_tile,DESIGN=jizera_tile OUT=$(TILE) VIEWS=$(VIEWS) $(OPENROAD) flow/views_netlist.tcl)
+	$(call run,$(VIEWS),netlist_top,DESIGN=jizera_sme OUT=$(TOP) VIEWS=$(VIEWS) $(OPENROAD) flow/views_netlist.tcl)
+
+# One SDC a mode, as sign-off reads it, with every name resolved
+$(VIEWS)/sdc.hash: $(TOP)/final.odb $(TOP)/final_slow.spef $(TOP)/final_fast.spef $(TILE_VIEWS) flow/views_sdc.tcl \
+                   flow/platform.tcl flow/constraints/jizera_sme_func.sdc flow/constraints/jizera_sme_shift.sdc $(TOP_SDC) FORCE
+	$(stamp)
+$(VIEW_SDC) &: $(VIEWS)/sdc.hash
+	$(call run,$(VIEWS),sdc_func,$(VIEWS_ENV) MODE=func $(OPENROAD) flow/views_sdc.tcl)
+	$(call run,$(VIEWS),sdc_shift,$(VIEWS_ENV) MODE=shift $(OPENROAD) flow/views_sdc.tcl)
+
+# The GDS is taken as the top's layout stage leaves it.
+$(VIEWS)/copies.hash: $(TOP)/final.gds $(TOP_SPEF) $(TILE_SPEF) $(TILE_VIEWS) FORCE
+	$(stamp)
+$(VIEWS)/jizera_sme.gds $(VIEW_SPEF) $(VIEW_TILE) &: $(VIEWS)/copies.hash
+	cp $(TOP)/final.gds $(VIEWS)/jizera_sme.gds
+	for level in jizera_sme jizera_tile; do for corner in $(VIEW_CORNERS); do \
+	  cp build/$$level/final_$$corner.spef $(VIEWS)/$${level}_$$corner.spef; done; done
+	cp $(TILE_VIEWS) $(VIEWS)/
+
+views: $(VIEW_FILES)
+	@ls -l $(VIEW_FILES)
+
+# ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
 

@@ -35,11 +35,18 @@ proc read_antenna_areas {files} {
 # Gate area behind each input pin and the driver's diffusion behind each
 # output pin of the loaded block: {PIN {layer LAYER gate AREA diff AREA}}.
 # Antenna diodes inside the block are left out of the input pins, because
-# the routing that joins them to the pin is not traced here.
+# the routing that joins them to the pin is not traced here. A pin of a
+# hard block whose LEF gives other pins antenna areas but not this one has
+# no gate behind it.
 proc block_antenna_areas {cell_areas} {
+  set annotated {}
+  foreach key [dict keys $cell_areas] {
+    dict set annotated [lindex [split $key /] 0] 1
+  }
+
   set result {}
   foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getSigType] ne "SIGNAL"} {
+    if {[$bterm getSigType] ni {SIGNAL CLOCK}} {
       continue
     }
     set pin [$bterm getName]
@@ -59,7 +66,7 @@ proc block_antenna_areas {cell_areas} {
         if {[$iterm isInputSignal]} {
           if {[dict exists $cell_areas $key gate]} {
             set gate [expr {$gate + [dict get $cell_areas $key gate]}]
-          } elseif {[$master getType] ne "CORE_ANTENNACELL"} {
+          } elseif {[$master getType] ne "CORE_ANTENNACELL" && ![dict exists $annotated [$master getName]]} {
             error "abstract_antenna: $key on $pin has no gate area in the LEF"
           }
         } elseif {[$iterm isOutputSignal] && [$bterm getIoType] eq "OUTPUT"} {
@@ -93,7 +100,7 @@ proc write_antenna_areas {lef pin_areas} {
     if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
       continue
     }
-    if {$pin eq "" || ![regexp {^\s*USE\s+SIGNAL} $line] || ![dict exists $pin_areas $pin]} {
+    if {$pin eq "" || ![regexp {^\s*USE\s+(SIGNAL|CLOCK)} $line] || ![dict exists $pin_areas $pin]} {
       continue
     }
     set areas [dict get $pin_areas $pin]

@@ -30,8 +30,13 @@ set_timing_derate -late  -net_delay  1.05
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
+
+# The block's timing model is written without drivers, because
+# write_timing_model would count a driver into every arc.
+if {![info exists ::abstract_view]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 
 # ----------------------------------------------------------------------------
 # Compute-clock ports
