@@ -348,7 +348,7 @@ clean:
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-.PHONY: views
+.PHONY: views views-check views-check-fails
 
 # Views of the block from the final databases of both levels. The tiles are
 # timed on their routed abstract, as at sign-off.
@@ -404,6 +404,29 @@ $(VIEWS)/jizera_sme.gds $(VIEW_SPEF) $(VIEW_TILE) &: $(VIEWS)/copies.hash
 
 views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
+
+# Read-back of every view: the block's LEF and Liberty in a placed and timed
+# wrapper at each corner, the netlists with their SPEF and SDC, and the GDS.
+VIEWS_CHECK = $(PYTHON) scripts/views_check.py --views $(1) --work $(2)
+
+views-check: $(VIEW_FILES)
+	$(call VIEWS_CHECK,$(VIEWS),$(CHECKS)/views)
+
+# The check must reject a copy of the views whose slow Liberty is cut short,
+# and one whose LEF has lost the pin reg_ack.
+views-check-fails: $(VIEW_FILES)
+	@rm -rf $(CHECKS)/views_fails && mkdir -p $(CHECKS)/views_fails/library $(CHECKS)/views_fails/pin
+	for damage in library pin; do \
+	  for file in $(notdir $(VIEW_FILES)); do ln -s $(abspath $(VIEWS))/$$file $(CHECKS)/views_fails/$$damage/$$file; done; done
+	rm $(CHECKS)/views_fails/library/jizera_sme_slow.lib
+	head -c 120000 $(VIEWS)/jizera_sme_slow.lib > $(CHECKS)/views_fails/library/jizera_sme_slow.lib
+	! $(call VIEWS_CHECK,$(CHECKS)/views_fails/library,$(CHECKS)/views_fails/library_work) > $(CHECKS)/views_fails/library.txt 2>&1
+	grep -q "^FAIL .*jizera_sme_slow.lib" $(CHECKS)/views_fails/library.txt
+	rm $(CHECKS)/views_fails/pin/jizera_sme.lef
+	sed '/^  PIN reg_ack$$/,/^  END reg_ack$$/d' $(VIEWS)/jizera_sme.lef > $(CHECKS)/views_fails/pin/jizera_sme.lef
+	! $(call VIEWS_CHECK,$(CHECKS)/views_fails/pin,$(CHECKS)/views_fails/pin_work) > $(CHECKS)/views_fails/pin.txt 2>&1
+	grep -q "^FAIL .*reg_ack" $(CHECKS)/views_fails/pin.txt
+	@echo "views-check-fails: the cut Liberty and the LEF without reg_ack were rejected"
 
 # ----------------------------------------------------------------------------
 # Own checks
