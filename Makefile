@@ -413,10 +413,11 @@ views-check: $(VIEW_FILES)
 	$(call VIEWS_CHECK,$(VIEWS),$(CHECKS)/views)
 
 # The check must reject a copy of the views whose slow Liberty is cut short,
-# and one whose LEF has lost the pin reg_ack.
+# one whose LEF has lost the pin reg_ack, and one whose functional SDC has
+# no output delay on result_data[0].
 views-check-fails: $(VIEW_FILES)
-	@rm -rf $(CHECKS)/views_fails && mkdir -p $(CHECKS)/views_fails/library $(CHECKS)/views_fails/pin
-	for damage in library pin; do \
+	@rm -rf $(CHECKS)/views_fails && mkdir -p $(CHECKS)/views_fails/library $(CHECKS)/views_fails/pin $(CHECKS)/views_fails/budget
+	for damage in library pin budget; do \
 	  for file in $(notdir $(VIEW_FILES)); do ln -s $(abspath $(VIEWS))/$$file $(CHECKS)/views_fails/$$damage/$$file; done; done
 	rm $(CHECKS)/views_fails/library/jizera_sme_slow.lib
 	head -c 120000 $(VIEWS)/jizera_sme_slow.lib > $(CHECKS)/views_fails/library/jizera_sme_slow.lib
@@ -426,7 +427,11 @@ views-check-fails: $(VIEW_FILES)
 	sed '/^  PIN reg_ack$$/,/^  END reg_ack$$/d' $(VIEWS)/jizera_sme.lef > $(CHECKS)/views_fails/pin/jizera_sme.lef
 	! $(call VIEWS_CHECK,$(CHECKS)/views_fails/pin,$(CHECKS)/views_fails/pin_work) > $(CHECKS)/views_fails/pin.txt 2>&1
 	grep -q "^FAIL .*reg_ack" $(CHECKS)/views_fails/pin.txt
-	@echo "views-check-fails: the cut Liberty and the LEF without reg_ack were rejected"
+	rm $(CHECKS)/views_fails/budget/jizera_sme_func.sdc
+	grep -v "^set_output_delay .*get_ports {result_data\[0\]}" $(VIEWS)/jizera_sme_func.sdc > $(CHECKS)/views_fails/budget/jizera_sme_func.sdc
+	! $(call VIEWS_CHECK,$(CHECKS)/views_fails/budget,$(CHECKS)/views_fails/budget_work) > $(CHECKS)/views_fails/budget.txt 2>&1
+	grep -q "^FAIL .*unconstrained setup arc at result_data\[0\]" $(CHECKS)/views_fails/budget.txt
+	@echo "views-check-fails: the cut Liberty, the LEF without reg_ack and the SDC without a budget on result_data[0] were rejected"
 
 # ----------------------------------------------------------------------------
 # Own checks
