@@ -36,7 +36,7 @@ read_view read_liberty $views/${design}_$corner.lib
 # Pins
 # ----------------------------------------------------------------------------
 
-# Ports of the logical netlist: {name width} in the order declared
+# Ports of the logical netlist: {direction range name} in the order declared
 set channel [open $views/$design.v]
 set netlist [read $channel]
 close $channel
@@ -46,10 +46,8 @@ if {![regexp "module $design \\((.*?)\\);(.*?)\\n\\s*\\n" $netlist -> header dec
 set ports {}
 set netlist_bits {}
 foreach {line direction range name} [regexp -all -inline -line {^\s*(input|output|inout)\s+(\[\d+:\d+\])?\s*(\S+);} $declarations] {
-  set width 1
   if {$range ne ""} {
     regexp {\[(\d+):(\d+)\]} $range -> high low
-    set width [expr {abs($high - $low) + 1}]
     for {set bit $low} {$bit <= $high} {incr bit} {
       lappend netlist_bits "$name\[$bit\]"
     }
@@ -126,8 +124,7 @@ read_verilog $work/wrapper_$corner.v
 link_design ${design}_wrapper
 
 # Floorplan
-# The die leaves a margin of 40 rows around the block, which is placed at
-# its lower left corner of the core and fixed.
+# The block is fixed with a margin of 40 rows on every side.
 set master [[ord::get_db] findMaster $design]
 set scale  [[ord::get_db_block] getDbUnitsPerMicron]
 set margin [expr {40 * $row_height}]
