@@ -109,8 +109,9 @@ Open:
   does above 10,000 cells, since they ran for over 96 minutes on the merged
   top of run P10; the tile's run keeps them. Neither level has metal fill,
   and density is not checked;
-- the top's antenna check sees nothing of the tile's inputs, whose LEF has
-  no gate area; the top places diodes at them instead;
+- the tile's LEF now carries the antenna areas of its pins (run V01), but
+  the top's layout of run P11 was made on the early LEF without them, with
+  diodes placed at the tile pins instead, and has not been redone;
 - a seed that would wait more than three cycles is dropped even when a tile
   is free, a known departure from the requirements with a measured rate of
   2.8% at random arrivals of one per 6 cycles and none at one seed per bunch
@@ -155,7 +156,7 @@ the mutant and coverage runs.
 | `make tile-cts`, `tile-groute`, `tile-route` | the tile's clock tree, global route and detailed route, each from the stage before |
 | `make tile-eco`, `tile-eco-wires` | the tile's timing repair on the extracted wires of the routed database, with an incremental route, and its second round on the first round's own extraction, which buffers weak drivers of long wires |
 | `make tile-final`, `tile-gds` | the tile's final database, DEF, netlist, SPEF and GDS, from the second repair round |
-| `make tile-abstract` | the tile's LEF and its Liberty at the slow, typical and fast corners, from the routed database, one session a corner |
+| `make tile-abstract` | the tile's LEF, with the antenna areas of its pins, and its Liberty at the slow, typical and fast corners, from the routed database, one session a corner |
 | `make tile-early` | the same views from the tile's clock tree, on which the top is laid out while the tile is routed |
 | `make top-place`, `top-cts`, `top-groute`, `top-route` | the top through placement, clock tree, global route and detailed route, each from the stage before |
 | `make top-eco`, `top-final` | the top's timing repair on the extracted wires of its routed database, with an incremental route, and its final views from it |
@@ -165,6 +166,8 @@ the mutant and coverage runs.
 | `make signoff` | every level from its sources, `signoff run --record` at each level (the tile's while the top is laid out), and the own checks; it fails on any miss that `signoff/pending` does not list |
 | `make clock-report` | insertion delay and skew of the top's registers, SRAM clock pins and tiles against their partner registers |
 | `make scan-shift-tile`, `scan-shift-top`, `four-state`, `flat-timing` | the project's own checks on the newest database of each level |
+| `make views` | the hand-off views in `build/views/` from the final databases of both levels: the block's GDS, LEF with its L outline and antenna areas, Liberty at each corner, netlists with and without physical cells, SPEF at each corner and SDC of each mode, and the tile's abstract |
+| `make views-check`, `views-check-fails` | every hand-off view read back in OpenROAD, OpenSTA and KLayout, with the block placed and timed from its LEF and Liberty in a wrapper, and the same check shown to reject damaged copies (run record *Run V01: Hand-off Views and Tile Antenna Data*) |
 | `python3 model/gen_cases.py` | the testbench vectors in `tests/cases/` |
 
 Build products go to `build/`, which may be a link to a cache folder. Each
