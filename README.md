@@ -17,7 +17,9 @@ levels: the fit tile `jizera_tile`, placed four times as `u_tile0` to
 The specification is [doc/specification.rst](doc/specification.rst), the ports,
 registers and timing rules are in [doc/interface.rst](doc/interface.rst), and
 the faults found in the plan are in
-[doc/design_review.rst](doc/design_review.rst). Runs are recorded in
+[doc/design_review.rst](doc/design_review.rst). The notes for placing and
+connecting the block in the chip are in
+[doc/integration.rst](doc/integration.rst). Runs are recorded in
 [runs/](runs/runs.rst).
 
 ## Targets and results
