@@ -690,7 +690,62 @@ proc build_tile_trunk {} {
 # ----------------------------------------------------------------------------
 
 # Fanout, slew and tile balance
+# Splits the loads of a clock net over the fanout limit into groups of
+# neighbours, each behind a buffer of its own at the group's middle. The
+# tree builder left the root of each small gated tree of the result line
+# driving 32 leaf buffers.
+proc split_clock_fanout {} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::gate_copy_buffer]
+  set dbu    [$block getDbUnitsPerMicron]
+  set count  0
+  foreach net [clock_nets] {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] <= $::clock_max_fanout} {
+      continue
+    }
+    set placed {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      lappend placed [list $iterm $x $y]
+    }
+    set placed [lsort -integer -index 1 $placed]
+    set groups [expr {([llength $placed] + $::clock_max_fanout - 1) / $::clock_max_fanout}]
+    if {$groups > $::clock_max_fanout} {
+      error "top_clock: [$net getName] drives [llength $loads] pins, too many to split once"
+    }
+    set size [expr {([llength $placed] + $groups - 1) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $placed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set x [expr {round([tcl::mathop::+ {*}[lmap item $members {lindex $item 1}]] / double([llength $members]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap item $members {lindex $item 2}]] / double([llength $members]))}]
+      set name "clksplit_[incr count]"
+      set inst [odb::dbInst_create $block $master $name]
+      set branch [odb::dbNet_create $block ${name}_net]
+      $branch setSigType CLOCK
+      [$inst findITerm A] connect $net
+      [$inst findITerm X] connect $branch
+      foreach item $members {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+    puts "top_clock: [$net getName] split into $groups groups of at most $size pins"
+  }
+  if {$count} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    global_connect
+    settle
+  }
+}
+
 proc check_clock_structure {} {
+  split_clock_fanout
+
   set corner $::balance_corner
   set registers [dict values [top_register_pins]]
   set failed 0
