@@ -70,7 +70,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=spacing",
+      "+test=spacing,arrivals",
       "+test=sparse",
       "+test=threehit",
       "+test=precision,compare",

@@ -1889,6 +1889,152 @@ def build_compare(lanes):
 
 
 # ----------------------------------------------------------------------------
+# Random seed arrivals
+# ----------------------------------------------------------------------------
+
+ARRIVAL_RATE  = 1 / 6                        # a seed in any un-held cycle
+BURST_SEEDS   = (2, 5)                       # seeds in consecutive cycles
+BURST_GAP     = (2, 34)                      # idle cycles before a burst
+HOLD_RATE     = 0.03
+HOLD_LINES    = (1, 8)
+HIT_WINDOW    = 48
+
+
+def full_rate_arrivals(rng, first, cycles):
+    return [cycle for cycle in range(first, first + cycles) if rng.random() < ARRIVAL_RATE]
+
+
+def burst_arrivals(rng, first, cycles):
+    arrivals = []
+    cycle = first
+    while True:
+        cycle += rng.randint(*BURST_GAP)
+        length = rng.randint(*BURST_SEEDS)
+        if cycle + length > first + cycles:
+            return arrivals
+        arrivals += range(cycle, cycle + length)
+        cycle += length
+
+
+def random_holds(builder, first, last, skip=()):
+    for cycle in range(first, last):
+        if cycle not in skip and builder.rng.random() < HOLD_RATE:
+            builder.hold(cycle, builder.rng.randint(*HOLD_LINES))
+
+
+def arrival_seeds(builder, arrivals, crossing):
+    """A muon for each arrival, with its hits on the streams ahead of it.
+    Returns the last crossing used."""
+    rng = builder.rng
+    for arrival in arrivals:
+        crossing = (crossing + rng.choice((1, 2, 3))) % jizera.ORBIT
+        counts = [rng.choice((2, 3, 4)) for _ in range(3)]
+        noise = [int(rng.random() < 0.2) for _ in range(3)]
+        words, roads = builder.muon(crossing, counts, noise)
+        for station in range(3):
+            # A burst can fill the window of a later seed, whose hits then reach further back.
+            first = arrival - 3 - HIT_WINDOW
+            while first > 0 and sum(builder.free(c, station) for c in range(first, arrival - 2)) < len(words[station]):
+                first -= HIT_WINDOW
+            builder.place(station, words[station], first, arrival - 3)
+        builder.add_seed(arrival, builder.seed_word(crossing, roads))
+    return crossing
+
+
+def free_tile_drops(case):
+    """Dropped seeds that a tile could have started in the cycle after their
+    arrival: one that has had no seed, or whose last readout start lies at
+    least 48 / LANES cycles before that cycle."""
+    busy = jizera.tile_busy_cycles(case.lanes)
+    starts = [None] * jizera.TILES
+    count = 0
+    for record in case.seeds:
+        if record.drop:
+            count += any(start is None or record.arrival + 1 >= start + busy for start in starts)
+        else:
+            starts[record.tile] = record.start
+    return count
+
+
+# ----------------------------------------------------------------------------
+# Case arrivals
+# ----------------------------------------------------------------------------
+
+ARRIVAL_PATTERNS = (
+    (0, 1, 2),
+    (0, 1, 4),
+    (0, 1, 2, 3),
+    (0, 1, 2, 21, 24, 25),
+    (0, 4, 8, 12, 16),
+)
+ARRIVAL_CYCLES = 2000                        # each of the two random sections
+
+
+def pattern_outcome(offsets, lanes):
+    """(wait, drop) of each seed of a pattern that starts with every tile free."""
+    if offsets == (0, 4, 8, 12, 16):
+        last = "busy" if busy_drop_possible(lanes) else None
+        return [(0, None)] * 4 + [(None if last else 0, last)]
+    table = {
+        (0, 1, 2):             [(0, None), (3, None), (None, "queue")],
+        (0, 1, 4):             [(0, None), (3, None), (None, "queue")],
+        (0, 1, 2, 3):          [(0, None), (3, None), (None, "queue"), (None, "queue")],
+        (0, 1, 2, 21, 24, 25): [(0, None), (3, None), (None, "queue"), (0, None), (1, None), (None, "queue")],
+    }
+    return table[offsets]
+
+
+def build_arrivals(lanes):
+    builder = CaseBuilder("arrivals", lanes, 0x5709)
+    rng = builder.rng
+    crossing = 300
+
+    # Each pattern runs once plain and once with a hold after its relative
+    # cycle 2, inside the first seed's readout, whose slots are read at the
+    # ends of relative cycles 2 to 5.
+    cursor = 70
+    patterns = []
+    for offsets in ARRIVAL_PATTERNS:
+        for held in (False, True):
+            crossing = arrival_seeds(builder, [cursor + offset for offset in offsets], crossing)
+            if held:
+                builder.hold(cursor + 2, rng.randint(*HOLD_LINES))
+            patterns.append((offsets, cursor, held))
+            cursor += offsets[-1] + 60
+
+    # random arrivals at the full rate, then in bursts
+    first = cursor
+    arrivals = full_rate_arrivals(rng, cursor, ARRIVAL_CYCLES)
+    arrivals += burst_arrivals(rng, cursor + ARRIVAL_CYCLES, ARRIVAL_CYCLES)
+    crossing = arrival_seeds(builder, arrivals, crossing)
+    cursor += 2 * ARRIVAL_CYCLES
+    random_holds(builder, first, cursor)
+    builder.entry(cursor + 4)
+    case = builder.build()
+
+    for offsets, start, held in patterns:
+        records = sorted((r for r in case.seeds if start <= r.arrival <= start + offsets[-1]),
+                         key=lambda r: r.arrival)
+        outcome = [(r.wait if r.drop is None else None, r.drop) for r in records]
+        expect(outcome == pattern_outcome(offsets, lanes),
+               f"arrivals: pattern {offsets}{' with a hold' if held else ''} gives {outcome}")
+        if offsets == (0, 4, 8, 12, 16):
+            expect([r.tile for r in records[:4]] == list(range(jizera.TILES)),
+                   f"arrivals: pattern {offsets} uses tiles {[r.tile for r in records]}")
+
+    events = case.block.events
+    for wait in range(4):
+        expect(events[f"wait_{wait}"], f"arrivals: no seed waits {wait}")
+    expect(events["drop_queue"], "arrivals: no queue drop")
+    expect(events["drop_busy"] or not busy_drop_possible(lanes), "arrivals: no busy drop")
+    expect(events["held_cycle"] > 100, "arrivals: too few held cycles")
+    free = free_tile_drops(case)
+    case.notes.append(f"{len(case.seeds)} seeds, {case.block.counters['DROPPED']} dropped, "
+                      f"{free} of them with a tile free")
+    return case
+
+
+# ----------------------------------------------------------------------------
 # Command line
 # ----------------------------------------------------------------------------
 
@@ -1902,6 +2048,7 @@ BUILDERS = {
     "short":    build_short,
     "precision": build_precision,
     "compare":   build_compare,
+    "arrivals":  build_arrivals,
 }
 
 

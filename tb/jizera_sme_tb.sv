@@ -177,6 +177,51 @@ module jizera_sme_tb;
   int           expected_latency = 60;
   int           measured_latency = -1;
   bit           latency_uniform  = 1'b1;
+  int unsigned  held_cycles      = 0;
+
+  // Free-tile drops. A tile is free for a seed when it could have started
+  // that seed in the cycle after its arrival (Jizera-SME Block
+  // Specification, section 2.4), so for a seed on the pins in un-held cycle
+  // s, tile t is free when it has had no seed since reset or when s + 1 is
+  // at least Rt + 48 / LANES (Jizera-SME Interface, section 4.3). The bench
+  // rebuilds every Rt from the pins alone, in order of the results: each
+  // seed's un-held stamp and its result's dropped flag. An accepted seed
+  // starts its readout at R = max(s + 1, Rp + 4), Rp being the readout
+  // start of the last accepted seed, on the lowest-numbered tile free at R.
+  // A dropped seed changes neither.
+  int           tile_busy        = 24;
+  bit           readout_seen     = 1'b0;
+  int unsigned  readout_start    = 0;
+  bit           tile_seen [4];
+  int unsigned  tile_start [4];
+  int           free_tile_drops  = 0;
+
+  function automatic void follow_dispatch(input int unsigned arrival, input bit dropped);
+    int unsigned start;
+    bit          free_next;
+
+    free_next = 1'b0;
+    for (int tile = 0; tile < 4; tile++)
+      if (!tile_seen[tile] || arrival + 1 >= tile_start[tile] + tile_busy)
+        free_next = 1'b1;
+    if (dropped) begin
+      if (free_next)
+        free_tile_drops++;
+      return;
+    end
+
+    start = arrival + 1;
+    if (readout_seen && readout_start + 4 > start)
+      start = readout_start + 4;
+    readout_seen  = 1'b1;
+    readout_start = start;
+    for (int tile = 0; tile < 4; tile++)
+      if (!tile_seen[tile] || start >= tile_start[tile] + tile_busy) begin
+        tile_seen[tile]  = 1'b1;
+        tile_start[tile] = start;
+        break;
+      end
+  endfunction
 
   function automatic void judge_result(input int unsigned stamp, input logic [31:0] word);
     string       place;
@@ -212,6 +257,7 @@ module jizera_sme_tb;
       if (latency != expected_latency)
         mismatch($sformatf("result %0d has latency %0d, expected %0d, %s",
                            results_seen, latency, expected_latency, place));
+      follow_dispatch(seed_stamps[results_seen], word[19]);
     end else begin
       mismatch($sformatf("result %0d has no seed driven before it, %s", results_seen, place));
     end
@@ -242,6 +288,8 @@ module jizera_sme_tb;
       if (record_seeds && seed_valid)
         seed_stamps.push_back(stamp);
       unheld_total++;
+    end else if (record_seeds) begin
+      held_cycles++;
     end
     cycle_held = run_hold;
   end
@@ -545,6 +593,7 @@ module jizera_sme_tb;
     if (lanes != 2 && lanes != 3)
       fail($sformatf("STATUS reports %0d lanes, expected 2 or 3", lanes));
     expected_latency = (lanes == 3) ? 52 : 60;
+    tile_busy        = 48 / lanes;
   endtask
 
   task automatic apply_writes(input logic [47:0] writes[$], input bit tables);
@@ -569,6 +618,11 @@ module jizera_sme_tb;
     dropped_results  = 0;
     measured_latency = -1;
     latency_uniform  = 1'b1;
+    held_cycles      = 0;
+    free_tile_drops  = 0;
+    readout_seen     = 1'b0;
+    foreach (tile_seen[tile])
+      tile_seen[tile] = 1'b0;
     seed_stamps.delete();
   endtask
 
@@ -756,6 +810,19 @@ module jizera_sme_tb;
     run_case(name);
     if (!latency_uniform)
       fail($sformatf("%s results did not all meet one latency", name));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Random arrivals
+  // --------------------------------------------------------------------------
+
+  // A nonzero count of free-tile drops does not fail the run. The figure has
+  // its own limit among the sign-off goals.
+  task automatic test_arrivals();
+    test_case("arrivals");
+    $display("arrivals: %0d seeds, %0d dropped, %0d of them with a tile free, %0d held cycles",
+             seed_stamps.size(), dropped_results, free_tile_drops, held_cycles);
+    $display("FIGURE free_tile_drops %0d", free_tile_drops);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1651,6 +1718,7 @@ module jizera_sme_tb;
       "reload":        test_case("reload");
       "overload":      test_case("overload");
       "compare":       test_case("compare");
+      "arrivals":      test_arrivals();
       "registers":     test_registers();
       "reset_clk":     test_reset_clk();
       "reset_cfg":     test_reset_cfg();
