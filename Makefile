@@ -476,3 +476,29 @@ flat-timing-fails: level-parasitics
 	  sta -no_init -threads $(THREADS) -exit scripts/flat_timing.tcl > $(CHECKS)/flat_timing_fails/func_slow.log 2>&1
 	grep -q "^hold into u_tile3 .* no path found" $(CHECKS)/flat_timing_fails/func_slow.log
 	@echo "flat-timing-fails: the run without a path into u_tile3's hold pin failed"
+
+# ----------------------------------------------------------------------------
+# Long workload
+# ----------------------------------------------------------------------------
+
+# Over 20,000 seeds of the RTL against the model, with both resets, outside CI
+LONG        := build/workload_long
+LONG_MODELS := $(foreach model,$(SRAMS) RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal, \
+                 $(SRAM_DIR)/verilog/$(model).v)
+VERILATOR   := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL
+
+.PHONY: workload-long
+workload-long:
+	@mkdir -p $(LONG)/cases
+	$(PYTHON) model/gen_cases.py --long --output $(LONG)/cases
+	@echo "== workload-long bench build"
+	@$(VERILATOR) -j $(THREADS) --Mdir $(LONG)/obj --top-module jizera_sme_tb -o bench \
+	  $(LONG_MODELS) tb/sg13g2_slgcp_1.sv $(RTL) tb/jizera_sme_tb.sv > $(LONG)/build.log 2>&1 \
+	  || { tail -20 $(LONG)/build.log; exit 1; }
+	@echo "== workload-long run"
+	@start=$$(date +%s); \
+	$(LONG)/obj/bench +test=workload_long +case_dir=$(LONG)/cases/ +watchdog_cycles=2000000 +period_ns=7.2727 \
+	  > $(LONG)/run.log 2>&1; \
+	echo "run time $$(( $$(date +%s) - start )) s"; \
+	grep "^long_\|^FIGURE\|^BENCH\|MISMATCH" $(LONG)/run.log | head -60; \
+	! grep -q "BENCH FAIL" $(LONG)/run.log && test "$$(grep -v '^- ' $(LONG)/run.log | tail -1)" = "BENCH PASS"

@@ -2035,6 +2035,67 @@ def build_arrivals(lanes):
 
 
 # ----------------------------------------------------------------------------
+# Long workload
+# ----------------------------------------------------------------------------
+
+# The long workload is too large to commit. make workload-long writes it into
+# the build folder, and the bench runs its segments in order, with
+# cfg_rst_n in segment 0 and rst_n in segment 2.
+LONG_SEGMENTS     = 4
+LONG_CYCLES       = 17000                    # each of the two random sections
+LONG_RELOAD_HOLD  = 600                      # held lines around the reload
+LONG_RELOAD_INDEX = 300
+LONG_SEED_TOTAL   = 20000
+
+
+def build_long(lanes, segment):
+    builder = CaseBuilder(f"long_{segment}", lanes, 0x5710 + segment)
+    rng = builder.rng
+    start = 70
+    arrivals = full_rate_arrivals(rng, start, LONG_CYCLES)
+    arrivals += burst_arrivals(rng, start + LONG_CYCLES, LONG_CYCLES)
+    arrival_seeds(builder, arrivals, rng.randrange(jizera.ORBIT))
+    last = start + 2 * LONG_CYCLES
+
+    reload_cycle = None
+    if segment == 1:
+        reload_cycle = start + LONG_CYCLES + LONG_CYCLES // 4
+        burst = [jizera.Line() for _ in range(LONG_RELOAD_HOLD)]
+        burst[LONG_RELOAD_INDEX] = jizera.Line(reload=True)
+        builder.hold(reload_cycle, LONG_RELOAD_HOLD, burst)
+        new_tables = [curve_table(0x20 + 0x40 * station, 24, reach=470, shift=6) for station in range(3)]
+        for station in range(3):
+            for index, entry in sorted(new_tables[station].items()):
+                builder.reload_writes.append((jizera.ADDRESS_RADIUS_TABLE + 0x100 * station + index, entry))
+        for index, code in enumerate(pt_codes(scale=600, pattern=0xA5)):
+            builder.reload_writes.append((jizera.ADDRESS_PT_TABLE + index, code))
+    random_holds(builder, start, last, skip={reload_cycle})
+    builder.entry(last + 4)
+    case = builder.build()
+
+    events = case.block.events
+    expect(events["held_cycle"] > 1000, f"{case.name}: too few held cycles")
+    expect(events["drop_queue"] and events["drop_busy"], f"{case.name}: no drop of either kind")
+    if segment == 1:
+        for name in ("reload", "radius_read_version2", "pt_read_version2"):
+            expect(events[name], f"{case.name}: no event {name}")
+        case.notes.append(f"reload in a hold of {LONG_RELOAD_HOLD} lines after un-held cycle {reload_cycle}")
+    free = free_tile_drops(case)
+    case.notes.append(f"{len(case.seeds)} seeds, {case.block.counters['DROPPED']} dropped, "
+                      f"{free} of them with a tile free")
+    return case
+
+
+def generate_long(lanes):
+    cases = [build_long(lanes, segment) for segment in range(LONG_SEGMENTS)]
+
+    # The rst_n cut leaves about the last tenth of segment 2 undriven.
+    seeds = sum(len(case.seeds) for case in cases) - len(cases[2].seeds) // 10
+    expect(seeds >= LONG_SEED_TOTAL, f"long workload: only {seeds} seeds are driven")
+    return cases
+
+
+# ----------------------------------------------------------------------------
 # Command line
 # ----------------------------------------------------------------------------
 
@@ -2062,15 +2123,19 @@ def main(argv=None):
                         help="compare with the files on disk instead of writing them")
     parser.add_argument("--lanes", type=int, default=None, help="LANES, default from rtl/jz_pkg.sv")
     parser.add_argument("--output", type=pathlib.Path, default=CASE_DIRECTORY)
+    parser.add_argument("--long", action="store_true",
+                        help=f"write the {LONG_SEGMENTS} segments of the long workload instead")
     parser.add_argument("cases", nargs="*", help=f"cases to build, default all of {', '.join(BUILDERS)}")
     arguments = parser.parse_args(argv)
     unknown = [name for name in arguments.cases if name not in BUILDERS]
     if unknown:
         parser.error(f"unknown case {', '.join(unknown)}")
+    if arguments.long and (arguments.cases or arguments.output.resolve() == CASE_DIRECTORY):
+        parser.error("--long names no case and writes into a build folder given by --output")
     lanes = arguments.lanes or jizera.package_lanes()
 
     try:
-        cases = generate(lanes, arguments.cases)
+        cases = generate_long(lanes) if arguments.long else generate(lanes, arguments.cases)
     except (GenerationError, jizera.ModelError) as error:
         print(f"FAIL {error}")
         return 1

@@ -159,6 +159,7 @@ module jizera_sme_tb;
   typedef enum {RESULTS_IGNORED, RESULTS_FORBIDDEN, RESULTS_EXPECTED} result_mode_t;
 
   result_mode_t result_mode     = RESULTS_IGNORED;
+  int unsigned  watchdog_cycles = WATCHDOG_CYCLES;
   int unsigned  clk_cycles      = 0;
   int unsigned  unheld_total    = 0;
   int unsigned  stamp_base      = 0;
@@ -273,7 +274,7 @@ module jizera_sme_tb;
     int unsigned stamp;
 
     clk_cycles++;
-    if (clk_cycles > WATCHDOG_CYCLES)
+    if (clk_cycles > watchdog_cycles)
       fail($sformatf("watchdog after %0d clk cycles, line %0d", clk_cycles, current_line));
 
     stamp = unheld_total - stamp_base;
@@ -482,6 +483,7 @@ module jizera_sme_tb;
   logic [31:0]  counts_expected [COUNTERS];
   int           stim_count      = 0;
   string        case_name;
+  string        case_dir        = CASE_DIR;
 
   function automatic void require_file(input string path);
     int fd;
@@ -535,7 +537,7 @@ module jizera_sme_tb;
     case_name = name;
 
     // stimulus
-    load_file({CASE_DIR, name, ".stim"}, 44, stim_count);
+    load_file({case_dir, name, ".stim"}, 44, stim_count);
     if (stim_count == 0)
       fail($sformatf("%s.stim has no lines", name));
     for (int k = 0; k < stim_count; k++)
@@ -551,7 +553,7 @@ module jizera_sme_tb;
     end
 
     // expected results
-    load_file({CASE_DIR, name, ".exp"}, 16, expected_count);
+    load_file({case_dir, name, ".exp"}, 16, expected_count);
     if (expected_count > RESULT_DEPTH)
       fail($sformatf("%s.exp holds more than %0d results", name, RESULT_DEPTH));
     for (int i = 0; i < expected_count; i++) begin
@@ -560,17 +562,17 @@ module jizera_sme_tb;
     end
 
     // counters
-    load_file({CASE_DIR, name, ".cnt"}, 4, count);
+    load_file({case_dir, name, ".cnt"}, 4, count);
     if (count != COUNTERS)
       fail($sformatf("%s.cnt holds %0d counters, expected %0d", name, count, COUNTERS));
     for (int i = 0; i < COUNTERS; i++)
       counts_expected[i] = {16'h0, file_lines[i][15:0]};
 
     // register writes
-    load_writes({CASE_DIR, name, ".cfg"}, cfg_writes);
+    load_writes({case_dir, name, ".cfg"}, cfg_writes);
     reload_writes.delete();
     if (reload_flagged)
-      load_writes({CASE_DIR, name, ".reload"}, reload_writes);
+      load_writes({case_dir, name, ".reload"}, reload_writes);
 
     $display("case %s: %0d lines, %0d results, %0d configuration writes, %0d reload writes",
              name, stim_count, expected_count, cfg_writes.size(), reload_writes.size());
@@ -823,6 +825,183 @@ module jizera_sme_tb;
     $display("arrivals: %0d seeds, %0d dropped, %0d of them with a tile free, %0d held cycles",
              seed_stamps.size(), dropped_results, free_tile_drops, held_cycles);
     $display("FIGURE free_tile_drops %0d", free_tile_drops);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Long workload
+  // --------------------------------------------------------------------------
+
+  // Segment 0 has cfg_rst_n asserted in mid-traffic, segment 1 a long hold
+  // with a table reload, and segment 2 is cut by rst_n. Before every other
+  // segment the block idles for far more than 256 cycles while it is
+  // configured, so the first hit of each station is stale and the block
+  // starts the segment as the model does after reset.
+  localparam int LONG_SEGMENTS  = 4;
+  localparam int LONG_CFG_RESET = 0;
+  localparam int LONG_CLK_RESET = 2;
+
+  task automatic clear_counters();
+    write_expect(ADDR_DROPPED,      32'h0, REASON_NONE);
+    write_expect(ADDR_HELD_INPUTS,  32'h0, REASON_NONE);
+    write_expect(ADDR_HIT_OVERFLOW, 32'h0, REASON_NONE);
+    write_expect(ADDR_HIT_INVALID,  32'h0, REASON_NONE);
+  endtask
+
+  // A read and then a write are cut by cfg_rst_n while seeds are in flight.
+  // The write carries the value that PT_CONFIG already holds, so the
+  // configuration is the same whether or not it was carried out.
+  task automatic long_cfg_reset(input int line);
+    logic [31:0] response;
+    int unsigned rises;
+
+    wait (current_line >= line);
+
+    // read cut by the reset
+    reg_request(1'b0, ADDR_ID, 32'h0);
+    rises = request_rises;
+    cfg_cycle();
+    if (ack_rises != rises)
+      fail("read acknowledged before the cfg_rst_n point");
+    cfg_rst_n = 1'b0;
+    reg_req   = 1'b0;
+    $display("%s: cfg_rst_n asserted at line %0d", case_name, current_line);
+    repeat (3) cfg_cycle();
+
+    // access in the first cycle after the reset
+    cfg_rst_n = 1'b1;
+    reg_request(1'b0, ADDR_SAGITTA_RATIO, 32'h0);
+    reg_complete(ACK_TIMEOUT, response);
+    if (response !== configured_ratio())
+      fail($sformatf("first read after cfg_rst_n gave 0x%08h, expected SAGITTA_RATIO 0x%08h",
+                     response, configured_ratio()));
+    if (ack_rises != rises + 1)
+      fail("read cut by cfg_rst_n was acknowledged");
+
+    // write cut by the reset
+    reg_request(1'b1, ADDR_PT_CONFIG, configured_pt_config());
+    rises = request_rises;
+    repeat (2) cfg_cycle();
+    if (ack_rises != rises)
+      fail("write acknowledged before the cfg_rst_n point");
+    cfg_rst_n = 1'b0;
+    reg_req   = 1'b0;
+    repeat (3) cfg_cycle();
+    cfg_rst_n = 1'b1;
+    read_expect(ADDR_PT_CONFIG, configured_pt_config(), "PT_CONFIG after a write cut by cfg_rst_n");
+    if (ack_rises != rises + 1)
+      fail("write cut by cfg_rst_n was acknowledged");
+    read_expect(ADDR_ERROR, 32'h0, "ERROR after cfg_rst_n in traffic");
+  endtask
+
+  // The reset line is the first of the last tenth of the case with a seed in
+  // flight. The case's lines stay on the pins during the reset.
+  function automatic int pick_long_reset_line();
+    for (int k = stim_count * 9 / 10; k < stim_count; k++)
+      if (seeds_before(k) > results_due_before(k))
+        return k;
+    return -1;
+  endfunction
+
+  task automatic long_clk_reset(output int lost);
+    logic [31:0] zeros [COUNTERS];
+    logic [31:0] response;
+    int          reset_line;
+
+    zeros      = '{32'h0, 32'h0, 32'h0, 32'h0};
+    reset_line = pick_long_reset_line();
+    if (reset_line < 0)
+      fail($sformatf("%s has no seed in flight in its last tenth", case_name));
+
+    start_stimulus();
+    run_lines(0, reset_line);
+    rst_n        = 1'b0;
+    result_mode  = RESULTS_FORBIDDEN;
+    record_seeds = 1'b0;
+    if (results_seen != results_due_before(reset_line))
+      fail($sformatf("%s: before the reset at line %0d, %0d results seen, %0d expected",
+                     case_name, reset_line, results_seen, results_due_before(reset_line)));
+    if (mismatches != 0)
+      fail($sformatf("%s: %0d mismatches, first: %s", case_name, mismatches, first_mismatch));
+    lost = seed_stamps.size() - results_seen;
+    $display("%s: rst_n asserted at line %0d, %0d results seen, %0d seeds in flight",
+             case_name, reset_line, results_seen, lost);
+    for (int k = reset_line; k < reset_line + RESET_CYCLES; k++) begin
+      current_line = k;
+      if (k < stim_count)
+        drive_line(stim_lines[k]);
+      else
+        drive_idle(1'b0);
+      next_cycle();
+    end
+    drive_idle(1'b0);
+
+    // access in the first cycle after the reset
+    cfg_align();
+    rst_n = 1'b1;
+    reg_request(1'b1, ADDR_PT_CONFIG, configured_pt_config());
+    reg_complete(ACK_TIMEOUT, response);
+    if (response !== status_word(ADDR_PT_CONFIG, REASON_NONE))
+      fail($sformatf("first write after rst_n returned status 0x%08h", response));
+
+    // no result of a lost seed
+    repeat (expected_latency + 4 * RESULT_MARGIN) next_cycle();
+    read_expect(ADDR_PT_CONFIG,     configured_pt_config(),         "PT_CONFIG written in the first cycle after rst_n");
+    read_expect(ADDR_SAGITTA_RATIO, RATIO_RESET,                    "SAGITTA_RATIO after rst_n");
+    read_expect(ADDR_STATUS,        status_value(1'b0, 1'b0, 1'b0), "STATUS after rst_n");
+    read_expect(ADDR_ERROR,         32'h0,                          "ERROR after rst_n");
+    check_counters(zeros);
+  endtask
+
+  task automatic test_workload_long();
+    int unsigned held    = 0;
+    int          seeds   = 0;
+    int          results = 0;
+    int          dropped = 0;
+    int          free    = 0;
+    int          lost    = 0;
+    int          latency = -1;
+
+    for (int segment = 0; segment < LONG_SEGMENTS; segment++) begin
+      load_case($sformatf("long_%0d", segment));
+      configure(1'b1);
+      if (segment == LONG_CLK_RESET) begin
+        long_clk_reset(lost);
+      end else begin
+        start_stimulus();
+        fork
+          begin
+            run_lines(0, stim_count);
+            finish_stimulus();
+          end
+          if (segment == LONG_CFG_RESET)
+            long_cfg_reset(stim_count / 2);
+        join
+        check_counters(counts_expected);
+        check_quiet();
+        clear_counters();
+      end
+
+      if (!latency_uniform || measured_latency != expected_latency)
+        fail($sformatf("%s: latency %0d, uniform %0d", case_name, measured_latency, latency_uniform));
+      latency = measured_latency;
+      $display("%s: %0d seeds, %0d results, %0d dropped, %0d of them with a tile free, %0d held cycles, latency %0d",
+               case_name, seed_stamps.size(), results_seen, dropped_results, free_tile_drops, held_cycles,
+               measured_latency);
+      seeds   += seed_stamps.size();
+      results += results_seen;
+      dropped += dropped_results;
+      free    += free_tile_drops;
+      held    += held_cycles;
+    end
+
+    $display("FIGURE seeds %0d", seeds);
+    $display("FIGURE results_checked %0d", results);
+    $display("FIGURE seeds_lost_to_rst_n %0d", lost);
+    $display("FIGURE dropped_seeds %0d", dropped);
+    $display("FIGURE free_tile_drops %0d", free);
+    $display("FIGURE held_cycles %0d", held);
+    $display("FIGURE latency_cycles %0d", latency);
+    $display("FIGURE cycles %0d", clk_cycles);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1692,6 +1871,8 @@ module jizera_sme_tb;
 
     if (!$value$plusargs("test=%s", list))
       fail("no +test= given");
+    void'($value$plusargs("case_dir=%s", case_dir));
+    void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
     first = 0;
     for (int i = 0; i <= list.len(); i++)
       if (i == list.len() || list[i] == ",") begin
@@ -1719,6 +1900,7 @@ module jizera_sme_tb;
       "overload":      test_case("overload");
       "compare":       test_case("compare");
       "arrivals":      test_arrivals();
+      "workload_long": test_workload_long();
       "registers":     test_registers();
       "reset_clk":     test_reset_clk();
       "reset_cfg":     test_reset_cfg();
