@@ -35,6 +35,8 @@ both levels in both modes and ran the project's own checks on them.
 | top timing | setup and hold met | placed -0.111 ns (P10); sign-off: setup -0.545 ns at 14 of 8,422 endpoints behind the hit inputs, hold -0.010 ns at 3 endpoints at the fast corner, recovery and scan outputs met | P11 |
 | latency | at most 60 un-held cycles at 2 lanes | 60, fixed for every result | bench `test=workload` |
 | seed interval | one seed per 6 cycles at 2 lanes, no drop | 6 cycles, 0 dropped | bench `test=workload` |
+| sustained workload with random holds | every result as the model's, at exactly the fixed latency | 21,763 results of 21,770 seeds matched at 60 cycles, under 32,400 held cycles with a table reload, `cfg_rst_n` and `rst_n` in mid-traffic | `make workload-long` (*Long Workload: RTL against the Model*) |
+| seeds dropped with a tile free | none | 111 of 739 seeds in the bench's random and burst arrivals, 3,097 of 21,770 in the long workload | bench `test=spacing,arrivals`, `make workload-long` |
 | lanes | 2 to 3 | 2 | *Choice of the Lane Count* |
 | tile utilization | 58% | 57.3% of the rows | T18 |
 | top utilization | 52% over the top's own area | 51.0% with the SRAMs counted over the core less the notch and the tiles (44.2% of the rows) | P10 |
@@ -114,7 +116,9 @@ Open:
 - a seed that would wait more than three cycles is dropped even when a tile
   is free, a known departure from the requirements with a measured rate of
   2.8% at random arrivals of one per 6 cycles and none at one seed per bunch
-  crossing (*Jizera-SME Block Specification*, section 2.4);
+  crossing (*Jizera-SME Block Specification*, section 2.4); the bench counts
+  111 such drops in its run `test=spacing,arrivals`, against the sign-off
+  goal of none;
 - the block is about twice the 82,000 cells of the specification, because the
   exact key needs about 8,000 cells a lane (*Choice of the Lane Count*);
 - the four-state check finds `scan_out[26]` unknown in functional mode,
@@ -166,6 +170,7 @@ the mutant and coverage runs.
 | `make clock-report` | insertion delay and skew of the top's registers, SRAM clock pins and tiles against their partner registers |
 | `make scan-shift-tile`, `scan-shift-top`, `four-state`, `flat-timing` | the project's own checks on the newest database of each level |
 | `python3 model/gen_cases.py` | the testbench vectors in `tests/cases/` |
+| `make workload-long` | the long workload of the RTL against the model, over 20,000 seeds, outside CI |
 
 Build products go to `build/`, which may be a link to a cache folder. Each
 stage reruns when the content of its inputs changes.
