@@ -1889,6 +1889,213 @@ def build_compare(lanes):
 
 
 # ----------------------------------------------------------------------------
+# Random seed arrivals
+# ----------------------------------------------------------------------------
+
+ARRIVAL_RATE  = 1 / 6                        # a seed in any un-held cycle
+BURST_SEEDS   = (2, 5)                       # seeds in consecutive cycles
+BURST_GAP     = (2, 34)                      # idle cycles before a burst
+HOLD_RATE     = 0.03
+HOLD_LINES    = (1, 8)
+HIT_WINDOW    = 48
+
+
+def full_rate_arrivals(rng, first, cycles):
+    return [cycle for cycle in range(first, first + cycles) if rng.random() < ARRIVAL_RATE]
+
+
+def burst_arrivals(rng, first, cycles):
+    arrivals = []
+    cycle = first
+    while True:
+        cycle += rng.randint(*BURST_GAP)
+        length = rng.randint(*BURST_SEEDS)
+        if cycle + length > first + cycles:
+            return arrivals
+        arrivals += range(cycle, cycle + length)
+        cycle += length
+
+
+def random_holds(builder, first, last, skip=()):
+    for cycle in range(first, last):
+        if cycle not in skip and builder.rng.random() < HOLD_RATE:
+            builder.hold(cycle, builder.rng.randint(*HOLD_LINES))
+
+
+def arrival_seeds(builder, arrivals, crossing):
+    """A muon for each arrival, with its hits on the streams ahead of it.
+    Returns the last crossing used."""
+    rng = builder.rng
+    for arrival in arrivals:
+        crossing = (crossing + rng.choice((1, 2, 3))) % jizera.ORBIT
+        counts = [rng.choice((2, 3, 4)) for _ in range(3)]
+        noise = [int(rng.random() < 0.2) for _ in range(3)]
+        words, roads = builder.muon(crossing, counts, noise)
+        for station in range(3):
+            # A burst can fill the window of a later seed, whose hits then reach further back.
+            first = arrival - 3 - HIT_WINDOW
+            while first > 0 and sum(builder.free(c, station) for c in range(first, arrival - 2)) < len(words[station]):
+                first -= HIT_WINDOW
+            builder.place(station, words[station], first, arrival - 3)
+        builder.add_seed(arrival, builder.seed_word(crossing, roads))
+    return crossing
+
+
+def free_tile_drops(case):
+    """Dropped seeds that a tile could have started in the cycle after their
+    arrival: one that has had no seed, or whose last readout start lies at
+    least 48 / LANES cycles before that cycle."""
+    busy = jizera.tile_busy_cycles(case.lanes)
+    starts = [None] * jizera.TILES
+    count = 0
+    for record in case.seeds:
+        if record.drop:
+            count += any(start is None or record.arrival + 1 >= start + busy for start in starts)
+        else:
+            starts[record.tile] = record.start
+    return count
+
+
+# ----------------------------------------------------------------------------
+# Case arrivals
+# ----------------------------------------------------------------------------
+
+ARRIVAL_PATTERNS = (
+    (0, 1, 2),
+    (0, 1, 4),
+    (0, 1, 2, 3),
+    (0, 1, 2, 21, 24, 25),
+    (0, 4, 8, 12, 16),
+)
+ARRIVAL_CYCLES = 2000                        # each of the two random sections
+
+
+def pattern_outcome(offsets, lanes):
+    """(wait, drop) of each seed of a pattern that starts with every tile free."""
+    if offsets == (0, 4, 8, 12, 16):
+        last = "busy" if busy_drop_possible(lanes) else None
+        return [(0, None)] * 4 + [(None if last else 0, last)]
+    table = {
+        (0, 1, 2):             [(0, None), (3, None), (None, "queue")],
+        (0, 1, 4):             [(0, None), (3, None), (None, "queue")],
+        (0, 1, 2, 3):          [(0, None), (3, None), (None, "queue"), (None, "queue")],
+        (0, 1, 2, 21, 24, 25): [(0, None), (3, None), (None, "queue"), (0, None), (1, None), (None, "queue")],
+    }
+    return table[offsets]
+
+
+def build_arrivals(lanes):
+    builder = CaseBuilder("arrivals", lanes, 0x5709)
+    rng = builder.rng
+    crossing = 300
+
+    # Each pattern runs once plain and once with a hold after its relative
+    # cycle 2, inside the first seed's readout, whose slots are read at the
+    # ends of relative cycles 2 to 5.
+    cursor = 70
+    patterns = []
+    for offsets in ARRIVAL_PATTERNS:
+        for held in (False, True):
+            crossing = arrival_seeds(builder, [cursor + offset for offset in offsets], crossing)
+            if held:
+                builder.hold(cursor + 2, rng.randint(*HOLD_LINES))
+            patterns.append((offsets, cursor, held))
+            cursor += offsets[-1] + 60
+
+    # random arrivals at the full rate, then in bursts
+    first = cursor
+    arrivals = full_rate_arrivals(rng, cursor, ARRIVAL_CYCLES)
+    arrivals += burst_arrivals(rng, cursor + ARRIVAL_CYCLES, ARRIVAL_CYCLES)
+    crossing = arrival_seeds(builder, arrivals, crossing)
+    cursor += 2 * ARRIVAL_CYCLES
+    random_holds(builder, first, cursor)
+    builder.entry(cursor + 4)
+    case = builder.build()
+
+    for offsets, start, held in patterns:
+        records = sorted((r for r in case.seeds if start <= r.arrival <= start + offsets[-1]),
+                         key=lambda r: r.arrival)
+        outcome = [(r.wait if r.drop is None else None, r.drop) for r in records]
+        expect(outcome == pattern_outcome(offsets, lanes),
+               f"arrivals: pattern {offsets}{' with a hold' if held else ''} gives {outcome}")
+        if offsets == (0, 4, 8, 12, 16):
+            expect([r.tile for r in records[:4]] == list(range(jizera.TILES)),
+                   f"arrivals: pattern {offsets} uses tiles {[r.tile for r in records]}")
+
+    events = case.block.events
+    for wait in range(4):
+        expect(events[f"wait_{wait}"], f"arrivals: no seed waits {wait}")
+    expect(events["drop_queue"], "arrivals: no queue drop")
+    expect(events["drop_busy"] or not busy_drop_possible(lanes), "arrivals: no busy drop")
+    expect(events["held_cycle"] > 100, "arrivals: too few held cycles")
+    free = free_tile_drops(case)
+    case.notes.append(f"{len(case.seeds)} seeds, {case.block.counters['DROPPED']} dropped, "
+                      f"{free} of them with a tile free")
+    return case
+
+
+# ----------------------------------------------------------------------------
+# Long workload
+# ----------------------------------------------------------------------------
+
+# The long workload is too large to commit. make workload-long writes it into
+# the build folder, and the bench runs its segments in order, with
+# cfg_rst_n in segment 0 and rst_n in segment 2.
+LONG_SEGMENTS     = 4
+LONG_CYCLES       = 17000                    # each of the two random sections
+LONG_RELOAD_HOLD  = 600                      # held lines around the reload
+LONG_RELOAD_INDEX = 300
+LONG_SEED_TOTAL   = 20000
+
+
+def build_long(lanes, segment):
+    builder = CaseBuilder(f"long_{segment}", lanes, 0x5710 + segment)
+    rng = builder.rng
+    start = 70
+    arrivals = full_rate_arrivals(rng, start, LONG_CYCLES)
+    arrivals += burst_arrivals(rng, start + LONG_CYCLES, LONG_CYCLES)
+    arrival_seeds(builder, arrivals, rng.randrange(jizera.ORBIT))
+    last = start + 2 * LONG_CYCLES
+
+    reload_cycle = None
+    if segment == 1:
+        reload_cycle = start + LONG_CYCLES + LONG_CYCLES // 4
+        burst = [jizera.Line() for _ in range(LONG_RELOAD_HOLD)]
+        burst[LONG_RELOAD_INDEX] = jizera.Line(reload=True)
+        builder.hold(reload_cycle, LONG_RELOAD_HOLD, burst)
+        new_tables = [curve_table(0x20 + 0x40 * station, 24, reach=470, shift=6) for station in range(3)]
+        for station in range(3):
+            for index, entry in sorted(new_tables[station].items()):
+                builder.reload_writes.append((jizera.ADDRESS_RADIUS_TABLE + 0x100 * station + index, entry))
+        for index, code in enumerate(pt_codes(scale=600, pattern=0xA5)):
+            builder.reload_writes.append((jizera.ADDRESS_PT_TABLE + index, code))
+    random_holds(builder, start, last, skip={reload_cycle})
+    builder.entry(last + 4)
+    case = builder.build()
+
+    events = case.block.events
+    expect(events["held_cycle"] > 1000, f"{case.name}: too few held cycles")
+    expect(events["drop_queue"] and events["drop_busy"], f"{case.name}: no drop of either kind")
+    if segment == 1:
+        for name in ("reload", "radius_read_version2", "pt_read_version2"):
+            expect(events[name], f"{case.name}: no event {name}")
+        case.notes.append(f"reload in a hold of {LONG_RELOAD_HOLD} lines after un-held cycle {reload_cycle}")
+    free = free_tile_drops(case)
+    case.notes.append(f"{len(case.seeds)} seeds, {case.block.counters['DROPPED']} dropped, "
+                      f"{free} of them with a tile free")
+    return case
+
+
+def generate_long(lanes):
+    cases = [build_long(lanes, segment) for segment in range(LONG_SEGMENTS)]
+
+    # The rst_n cut leaves about the last tenth of segment 2 undriven.
+    seeds = sum(len(case.seeds) for case in cases) - len(cases[2].seeds) // 10
+    expect(seeds >= LONG_SEED_TOTAL, f"long workload: only {seeds} seeds are driven")
+    return cases
+
+
+# ----------------------------------------------------------------------------
 # Command line
 # ----------------------------------------------------------------------------
 
@@ -1902,6 +2109,7 @@ BUILDERS = {
     "short":    build_short,
     "precision": build_precision,
     "compare":   build_compare,
+    "arrivals":  build_arrivals,
 }
 
 
@@ -1915,15 +2123,19 @@ def main(argv=None):
                         help="compare with the files on disk instead of writing them")
     parser.add_argument("--lanes", type=int, default=None, help="LANES, default from rtl/jz_pkg.sv")
     parser.add_argument("--output", type=pathlib.Path, default=CASE_DIRECTORY)
+    parser.add_argument("--long", action="store_true",
+                        help=f"write the {LONG_SEGMENTS} segments of the long workload instead")
     parser.add_argument("cases", nargs="*", help=f"cases to build, default all of {', '.join(BUILDERS)}")
     arguments = parser.parse_args(argv)
     unknown = [name for name in arguments.cases if name not in BUILDERS]
     if unknown:
         parser.error(f"unknown case {', '.join(unknown)}")
+    if arguments.long and (arguments.cases or arguments.output.resolve() == CASE_DIRECTORY):
+        parser.error("--long names no case and writes into a build folder given by --output")
     lanes = arguments.lanes or jizera.package_lanes()
 
     try:
-        cases = generate(lanes, arguments.cases)
+        cases = generate_long(lanes) if arguments.long else generate(lanes, arguments.cases)
     except (GenerationError, jizera.ModelError) as error:
         print(f"FAIL {error}")
         return 1
