@@ -202,7 +202,9 @@ The findings are listed in the following table.
        (Specification, section 2.4). Reading each station's buffer pair on
        its own would need a new tile schedule and is not implemented. The
        proposed schedule and its faults are findings 23 to 29.
-     - Bench run ``test=spacing``: triples at spacings 1 to 4. Model tests
+     - Bench run ``test=spacing,arrivals``: triples at spacings 1 to 4, the
+       directed patterns 0,1,2; 0,1,4; 0,1,2,3; 0,1,2,21,24,25 and random
+       arrivals, with ``FIGURE free_tile_drops`` (111). Model tests
        ``test_seed_triples`` and ``test_queue_drops_at_rated_load``.
    * - 14
      - moderate
