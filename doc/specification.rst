@@ -404,6 +404,11 @@ seven and its cfg_clk flops one. The 32 chains are brought out as
 ``6k + 5``, the top's clk chains on bits 24 to 30 and its cfg_clk chain on
 bit 31).
 
+``test_mode`` and ``scan_en`` are constant in the functional constraints, so
+no repair buffers them. Each runs from its left-edge port through a buffer
+at the port and a trunk along the spine with one buffer above every tile's
+pin, which drives that tile and the next buffer.
+
 6. Floorplan
 ============
 
@@ -467,6 +472,23 @@ from the hit pins, and the pT table away from the left strip's foot, which
 the placements of runs P02 to P07 showed to be the better trade for routing
 (*Runs P04 to P08: Buffer Columns by Row*).
 
+The registers of the hit and result ports are placed in compact arrays next
+to their pins: those of stations 0 and 1 below the notch floor, those of
+station 2 beside the notch wall and the result registers above the result
+pins, with their own clock gates in the middle of the array. Every hit,
+seed and run-control input goes straight into its register, so the input
+budgets are spent on the wire from the pin alone. The one exception is the
+bucket field of ``seed_data``, which also selects the bucket whose fill
+counts the bucket stores sample for a seed that may start in the next cycle
+(section 2.3).
+
+Inside the tile the two lanes are fenced side by side along the bottom
+edge during global placement, lane 0 at the left, and capture, setup,
+issue, select and sagitta lie above them, toward the pins on the top edge.
+Both lanes then take their terms from above and return their keys upward.
+The fences are removed after global placement, so that repair buffers can
+go where their nets need them.
+
 6.3 Power
 ---------
 
@@ -487,6 +509,13 @@ The clock enters on the left edge. The top builds a trunk along the spine with
 one tap per tile, advanced by the tile's own insertion delay, so that tile
 registers and top registers are balanced in flat timing. SRAM clock pins are
 balanced with the registers that capture their read data.
+
+Every pipeline register sits behind a clock gate of its unit, which the hold
+disables. The seed line of the result merge runs from the seed dispatch to
+the result pins, so it has a gate for every eight of its positions, and no
+gated tree spans the line. The result output registers have gates of their
+own next to them. A clock net that the tree builder leaves above the fanout
+limit of 8 is split into groups of neighbours, each behind a buffer.
 
 7. Critical Paths
 =================
