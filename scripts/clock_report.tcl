@@ -44,6 +44,41 @@ proc figures {values} {
   return [format "%7.3f %7.3f %7.3f" {*}[spread $values]]
 }
 
+# Registers whose data pin (D for an input, Q for an output) is on a port's
+# net, through the port buffers and hold delay cells between them
+proc port_registers {net registers pin} {
+  set plain {}
+  foreach name [dict keys $registers] {
+    dict set plain [string map {\\ {}} $name] $name
+  }
+  set found {}
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set name [string map {\\ {}} [$inst getName]]
+      if {[dict exists $plain $name]} {
+        if {[[$iterm getMTerm] getName] eq $pin} {
+          lappend found [dict get $plain $name]
+        }
+      } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        foreach other [$inst getITerms] {
+          if {[$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL" && [$other getNet] ne $net} {
+            lappend queue [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
@@ -86,6 +121,22 @@ set failed [catch {
     line [format "%-34s %5s %7s %7s %7s" "top registers" count min mean max]
     line [format "%-34s %5d %s" clk [dict size $registers] \
       [figures [lmap pin [dict values $registers] {clock_arrival $pin $corner}]]]
+
+    # Port registers: those that a port's net reaches directly
+    line ""
+    line [format "%-34s %5s %7s %7s %7s" "port registers" count min mean max]
+    foreach {label pattern pin} {"result outputs" result_* Q "hit inputs" hit* D "seed and run-control inputs" {seed_* run_hold} D} {
+      set pins {}
+      foreach port [get_ports $pattern] {
+        foreach name [port_registers [[sta::sta_to_db_port $port] getNet] $registers $pin] {
+          lappend pins [dict get $registers $name]
+        }
+      }
+      if {![llength $pins]} {
+        error "no registers at the ports $pattern"
+      }
+      line [format "%-34s %5d %s" $label [llength $pins] [figures [lmap pin $pins {clock_arrival $pin $corner}]]]
+    }
 
     line ""
     line [format "%-34s %7s  %-8s %5s %7s %7s %7s %7s" "SRAM clock pin" arrival against count min mean max offset]
