@@ -153,12 +153,19 @@ $(TILE)/final.odb $(TILE)/final.def $(TILE)/final_slow.spef &: $(TILE)/final.has
 
 KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 
-$(TILE)/gds.hash: $(TILE)/final.def flow/gds.py FORCE
+# The layout is streamed to unfilled.gds, and final.gds is that layout with
+# the level's metal fill. The tile fills the layers that it routes, since the
+# top's TopMetal1 grid passes over it.
+TILE_FILL := Metal1 Metal2 Metal3 Metal4 Metal5
+
+$(TILE)/gds.hash: $(TILE)/final.def flow/gds.py flow/fill.py FORCE
 	$(stamp)
 $(TILE)/final.gds: $(TILE)/gds.hash
 	$(call run,$(TILE),gds,$(PYTHON) flow/gds.py --def $(TILE)/final.def --top jizera_tile \
 	  --lef $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
-	  --gds $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds --out $@)
+	  --gds $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds --out $(TILE)/unfilled.gds)
+	$(call run,$(TILE),fill,$(PYTHON) flow/fill.py --gds $(TILE)/unfilled.gds --def $(TILE)/final.def \
+	  --top jizera_tile --layers $(TILE_FILL) --threads $(THREADS) --out $@)
 
 tile-cts: $(TILE)/cts.odb
 tile-groute: $(TILE)/groute.odb
@@ -245,14 +252,20 @@ $(TOP)/final.odb $(TOP)/final.def $(TOP)/final_slow.spef &: $(TOP)/final.hash
 SRAM_GDS = $(foreach sram,$(SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(sram).gds)
 SRAM_LEF = $(foreach sram,$(SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
 
-$(TOP)/gds.hash: $(TOP)/final.def $(TILE)/final.gds $(TILE)/abstract_cts/jizera_tile.lef flow/gds.py FORCE
+# The top fills Metal1 to Metal5 around the tiles and SRAMs, and TopMetal1
+# over its whole area but the notch.
+TOP_FILL := $(TILE_FILL) TopMetal1
+
+$(TOP)/gds.hash: $(TOP)/final.def $(TILE)/final.gds $(TILE)/abstract_cts/jizera_tile.lef flow/gds.py flow/fill.py FORCE
 	$(stamp)
 $(TOP)/final.gds: $(TOP)/gds.hash
 	$(call run,$(TOP),gds,$(PYTHON) flow/gds.py --def $(TOP)/final.def --top jizera_sme \
 	  --lef $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM_LEF) \
 	  $(TILE)/abstract_cts/jizera_tile.lef \
 	  --gds $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM_GDS) \
-	  --block jizera_tile=$(TILE)/final.gds --out $@)
+	  --block jizera_tile=$(TILE)/final.gds --out $(TOP)/unfilled.gds)
+	$(call run,$(TOP),fill,$(PYTHON) flow/fill.py --gds $(TOP)/unfilled.gds --def $(TOP)/final.def \
+	  --top jizera_sme --layers $(TOP_FILL) --macro jizera_tile $(SRAMS) --threads $(THREADS) --out $@)
 
 # Feed points of the top's IR-drop run, where the chip's TopMetal2 straps
 # cross the top's TopMetal1. The file is committed and rewritten only here.
