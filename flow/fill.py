@@ -114,6 +114,13 @@ def def_outline(path, dbu):
 # Fill of one tile
 # ----------------------------------------------------------------------------
 
+def spacing(first, second):
+    """Corner-to-corner distance of two boxes, 0 where they touch."""
+    across = max(0, first.left - second.right, second.left - first.right)
+    along = max(0, first.bottom - second.top, second.bottom - first.top)
+    return math.hypot(across, along)
+
+
 def shape_region(cell, indexes, box, skipped):
     """Shapes of the given layers under CELL that touch BOX, without the
     cells listed in SKIPPED."""
@@ -176,25 +183,52 @@ def fill_tile(task):
             cells.insert(db.Box(x + column * pitch, y + row * pitch,
                                 x + column * pitch + layer["cell"], y + row * pitch + layer["cell"]))
     half = layer["min_width"] // 2
-    pieces = (free & cells).sized(-half).sized(half) & cells
 
-    # Fill only up to the target density, taking pieces in a spread order
-    # so that the fill thins out evenly over the tile.
+    # The fill is drawn as rectangles only. A free-form piece breaks the
+    # width rule at its jogs, and the cut that opens it leaves its parts
+    # closer than the fill spacing, so each piece is cut into rectangles
+    # across and along, and each cell keeps the largest of them that stay
+    # the fill spacing from those already kept. Further rounds take what
+    # the kept rectangles leave.
+    kept = {}
+    remaining = free & cells
+    for _ in range(3):
+        pieces = remaining.sized(-half).sized(half) & cells
+        candidates = {}
+        for piece in pieces.each():
+            if piece.is_box():
+                boxes = [piece.bbox()]
+            else:
+                boxes = [part.bbox() for mode in (db.Polygon.TD_htrapezoids, db.Polygon.TD_vtrapezoids)
+                         for part in piece.decompose_trapezoids(mode)]
+            for box in boxes:
+                if min(box.width(), box.height()) >= layer["min_width"]:
+                    cell_key = ((box.left - x) // pitch, (box.bottom - y) // pitch)
+                    candidates.setdefault(cell_key, []).append(box)
+        added = db.Region()
+        for cell_key, boxes in candidates.items():
+            cell_kept = kept.setdefault(cell_key, [])
+            for box in sorted(boxes, key=lambda item: -item.area()):
+                if all(spacing(box, other) >= layer["fill_space"] for other in cell_kept):
+                    cell_kept.append(box)
+                    added.insert(box)
+        if added.is_empty():
+            break
+        remaining -= added.sized(layer["fill_space"])
+    rectangles = [(cell_key, box) for cell_key, boxes in kept.items() for box in boxes]
+
+    # Fill only up to the target density, taking rectangles in a spread
+    # order so that the fill thins out evenly over the tile.
     needed = layer["target"] * domain.area() - (before & domain).area()
     chosen = []
     total = 0
     if needed > 0:
-        ranked = []
-        for piece in pieces.each():
-            center = piece.bbox().center()
-            column = (center.x - x) // pitch
-            row = (center.y - y) // pitch
-            ranked.append((((column * 0.7548776662) + (row * 0.5698402910)) % 1.0, piece))
-        for _, piece in sorted(ranked, key=lambda item: item[0]):
+        ranked = sorted(rectangles, key=lambda item: ((item[0][0] * 0.7548776662) + (item[0][1] * 0.5698402910)) % 1.0)
+        for _, box in ranked:
             if total >= needed:
                 break
-            chosen.append(str(piece))
-            total += piece.area()
+            chosen.append((box.left, box.bottom, box.right, box.top))
+            total += box.area()
     return name, chosen, before.area(), total
 
 
@@ -319,8 +353,8 @@ def main():
     for name, pieces, before, added in results:
         if pieces:
             target = top.shapes(LAYOUT.layer(*names[f"{name}.filler"]))
-            for piece in pieces:
-                target.insert(db.Polygon.from_s(piece))
+            for corners in pieces:
+                target.insert(db.Box(*corners))
         figures[name][0] += before
         figures[name][1] += added
     LAYOUT.write(args.out)
