@@ -12,6 +12,15 @@ odb   = "build/jizera_tile/final.odb"
 gds   = "build/jizera_tile/final.gds"
 
 # ----------------------------------------------------------------------------
+# Design rules
+# ----------------------------------------------------------------------------
+
+# The tile's layout carries its own metal fill (flow/fill.py), so the kit's
+# density rules are judged on it.
+[decks]
+density = true
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
