@@ -26,8 +26,13 @@ gds   = "build/jizera_sme/final.gds"
 # extra rules in the tile's own run; what the top adds around the tiles
 # (its logic, the SRAM halos and the channels) is checked by the main deck
 # only.
+#
+# The top's layout carries its own metal fill around the tiles and SRAMs
+# (flow/fill.py), and the tiles bring theirs, so the kit's density rules
+# are judged on the merged layout.
 [decks]
 extra_rules = false
+density     = true
 
 # ----------------------------------------------------------------------------
 # Modes
