@@ -52,6 +52,8 @@ P10    top       own trunk, routed, to GDS         sign-off   -0.875   -54.11   
 T19    tile      repair of weak drivers, to GDS    sign-off   -0.295   -2.40     0.022      -     0          1.311
 P11    top       repair round on extracted wires   sign-off   -0.545   -4.13     -0.010     -     0          9.025
 P12    top       second repair round, rejected     final      -0.591   -4.16     -0.018     -     0          9.025
+T20    tile      metal fill, density judged        sign-off   -        -         -          -     2          1.311
+P13    top       metal fill, density judged        sign-off   -        -         -          -     -          9.025
 =====  ========  ================================  =========  =======  ========  =========  ====  =========  ========
 
 The area is the die area. The die of T03, T04, T13 and T14 was not recorded
@@ -80,6 +82,12 @@ corner, where it is worst. P12 was a second repair round at the top, judged
 by the timing checks alone, and is not part of the flow; its DRC count is
 the router's.
 
+Runs T20 and P13 add metal fill to the final layouts of runs T19 and P11
+and were judged by the rule checks alone, with the kit's density rules.
+Their databases are those of T19 and P11, so they give no timing. T20's
+DRC count is that of its rule check on the filled GDS, the two TopMetal
+density items; P13's back-end deck had not ended when this was written.
+
 The records of the runs are *Run T01: Tile Mapping with the Delay Script*,
 *Run T02: First Tile Placement*, *Runs T03 to T06: Tile Path Fixes*, *Runs
 T07 to T09: Select and Sums Retiming*, *Run T10: First Tile Clock Tree*,
@@ -89,4 +97,5 @@ Tile*, *Run P01: First Top Placement*, *Runs P02 and P03: Station Bays at
 the Foot*, *Runs P04 to P08: Buffer Columns by Row*, *Run P09: Radius
 Interpolation of the Hit Intake*, *Run T18: Tile from Its Sources to
 Sign-off*, *Run P10: Top from Its Sources to Sign-off*, *Runs T19, P11 and P12:
-Repair on Extracted Wires* and *Choice of the Lane Count*.
+Repair on Extracted Wires*, *Runs T20 and P13: Metal Fill of Both Levels*
+and *Choice of the Lane Count*.

@@ -107,8 +107,12 @@ Open:
   `scan_out[27]` port that the top's sign-off does not report;
 - the top's rule check leaves out the kit's extra rules, as a release run
   does above 10,000 cells, since they ran for over 96 minutes on the merged
-  top of run P10; the tile's run keeps them. Neither level has metal fill,
-  and density is not checked;
+  top of run P10; the tile's run keeps them;
+- both levels carry metal fill and are judged by the kit's density rules
+  (runs T20 and P13); TopMetal1 at the tile, TopMetal2 at both levels and
+  the top's Activ, which counts the empty notch inside the layout's extent,
+  stay under their minimums and are listed in `signoff/pending`; LVS has
+  not been run on the filled layouts;
 - the top's antenna check sees nothing of the tile's inputs, whose LEF has
   no gate area; the top places diodes at them instead;
 - a seed that would wait more than three cycles is dropped even when a tile
@@ -154,12 +158,12 @@ the mutant and coverage runs.
 | `make tile` | the tile from synthesis through placement |
 | `make tile-cts`, `tile-groute`, `tile-route` | the tile's clock tree, global route and detailed route, each from the stage before |
 | `make tile-eco`, `tile-eco-wires` | the tile's timing repair on the extracted wires of the routed database, with an incremental route, and its second round on the first round's own extraction, which buffers weak drivers of long wires |
-| `make tile-final`, `tile-gds` | the tile's final database, DEF, netlist, SPEF and GDS, from the second repair round |
+| `make tile-final`, `tile-gds` | the tile's final database, DEF, netlist, SPEF and GDS, from the second repair round; the GDS holds the tile's metal fill on Metal1 to Metal5 |
 | `make tile-abstract` | the tile's LEF and its Liberty at the slow, typical and fast corners, from the routed database, one session a corner |
 | `make tile-early` | the same views from the tile's clock tree, on which the top is laid out while the tile is routed |
 | `make top-place`, `top-cts`, `top-groute`, `top-route` | the top through placement, clock tree, global route and detailed route, each from the stage before |
 | `make top-eco`, `top-final` | the top's timing repair on the extracted wires of its routed database, with an incremental route, and its final views from it |
-| `make top`, `top-gds` | the top's GDS, with the routed tile's layout in each tile instance and the kit's SRAM layouts |
+| `make top`, `top-gds` | the top's GDS, with the routed and filled tile's layout in each tile instance, the kit's SRAM layouts, and the top's own metal fill on Metal1 to Metal5 around them and on TopMetal1 |
 | `make top-power-sources` | the feed points of the top's IR-drop run in `signoff/jizera_sme_power.toml`, from the top's grid |
 | `make ci` | the landing checks |
 | `make signoff` | every level from its sources, `signoff run --record` at each level (the tile's while the top is laid out), and the own checks; it fails on any miss that `signoff/pending` does not list |
