@@ -119,7 +119,8 @@ The check took 50 minutes at three cores, of which the density deck took
 The top's rule check (run P13, at two cores) runs the main and density
 decks, without the extra rules. Its front-end and well decks found nothing
 on the filled layout, and its density deck found only the items of section
-4 (AFil.g, 11 windows of AFil.g2 and TM2.c), after 42 minutes on one core. Its own figures read::
+4 (AFil.g, 11 windows of AFil.g2 and TM2.c), after 42 minutes on one core.
+Its own figures read::
 
    Activ      Density % = 29.81%  [Min = 35.00%,  Max = 55.00%]
    Metal2     Density % = 38.85%  [Min = 35.00%,  Max = 60.00%]
