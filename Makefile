@@ -38,6 +38,7 @@ endef
 
 stamp = @$(PYTHON) flow/stamp.py $@ $(filter-out FORCE,$^)
 
+.PHONY: tile-clock-report
 .PHONY: all tile top top-power-sources top-place top-cts top-groute top-route top-eco top-final top-gds clock-report clock-report-fails tile-early tile-global tile-abstract tile-cts tile-groute tile-route tile-eco tile-eco-wires tile-final tile-gds top-synth top-picture ci signoff check-targets check-targets-fails clean FORCE
 all: tile top
 
@@ -292,6 +293,17 @@ clock-report-fails: $(TOP)/cts.odb
 	  $(OPENROAD) scripts/clock_report.tcl > $(CHECKS)/clock_report_fails/report.log 2>&1
 	grep -q "^clock_report: FAIL, .*u_tile3/clk" $(CHECKS)/clock_report_fails/report.log
 	@echo "clock-report-fails: the database with u_tile3's clock pin open was rejected"
+
+# Insertion delay of the tile's registers by clock gate and tree level, on
+# the final database and its extracted wires at the slow corner
+$(TILE)/tile_clock.hash: $(TILE)/final.odb $(TILE)/final_slow.spef scripts/tile_clock.tcl $(TILE_BACK) FORCE
+	$(stamp)
+$(TILE)/reports/tile_clock.txt: $(TILE)/tile_clock.hash
+	$(call run,$(TILE),tile_clock,$(TILE_ENV) CORNERS=slow DB=$(TILE)/final.odb SPEF=$(TILE)/final_slow.spef \
+	  $(OPENROAD) scripts/tile_clock.tcl)
+
+tile-clock-report: $(TILE)/reports/tile_clock.txt
+	@cat $<
 
 top-synth: $(TOP)/synth.v
 top-place: $(TOP)/place.odb
