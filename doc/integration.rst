@@ -439,9 +439,10 @@ hand-off set.
 8. Open Items
 =============
 
-The block is not signed off. In runs T19 and P11 both levels ended SIGNOFF
-OPEN, and every miss stands with its figure in the sign-off pending list.
-The following table restates its rows.
+The block is not signed off. In runs T20 and P13 the tile ended SIGNOFF
+OPEN and the top's run failed only on checks that were then run again, and
+every miss stands with its figure in the sign-off pending list. The
+following table restates its rows.
 
 .. list-table::
    :header-rows: 1
@@ -451,49 +452,52 @@ The following table restates its rows.
      - Figure
      - Run
    * - tile setup
-     - -0.295 ns at 22 of 9,314 endpoints, -2.40 ns in all, in the lanes'
-       key stage at the slow corner. The tile's lanes are now fenced during
-       global placement, which the next run will judge.
-     - T19
+     - -0.827 ns at 240 of 9,314 endpoints, -98.45 ns in all, at the slow
+       corner, from the capture's to the setup's entry registers. The lane
+       fences of this run routed worse than run T19 (-0.295 ns), and the
+       tile's gated trees arrive 0.35 ns apart.
+     - T20
    * - top setup
-     - -0.545 ns at 14 of 8,422 endpoints, -4.13 ns in all, behind the hit
-       inputs' budget of 2.6 ns, at the slow corner. The hit inputs now go
-       straight into registers held at their pins.
-     - P11
-   * - top hold
-     - -0.010 ns at 3 endpoints at the fast corner in both modes, from the
-       hit inputs into the intake's pin registers.
-     - P11
-   * - top slew
-     - 3 pins over 2.507 ns at the slow corner, worst 3.325 ns, at the
-       antenna diodes on the 3.5 mm ``test_mode`` net. The flow now gives it
-       the trunk of section 5 and drops the diodes at the tile pins.
-     - P11
+     - -0.571 ns at 40 of 8,446 endpoints, -4.16 ns in all, at the slow
+       corner, from the hold register's copy to the broadcast's clock gate.
+       The hit inputs meet their budget.
+     - P13
+   * - top capacitance
+     - 5 pins over 300 fF, worst 310.4 fF, at a fanout buffer left driving
+       antenna diodes and at one result register.
+     - P13
    * - top port skew
-     - 0.555 ns against at most 0.5 ns, ``result_data[29]``'s register at
-       2.713 ns against a mean of 3.268 ns, at the slow corner. The result
-       registers now have clock gates of their own.
-     - P11
+     - 0.519 ns against at most 0.5 ns at one of 227 port registers; the
+       result output registers arrive within 46 ps of each other.
+     - P13
    * - top clock slew
-     - 287 ps against at most 150 ps at the typical corner, at 8 of 3,649
-       clock pins, on the tree of ``u_result_merge``'s gated clock, which
-       spanned 930 um. The seed line now has a clock gate for every eight
-       positions.
-     - P11
+     - 359 ps against at most 150 ps at the typical corner, at 17 of 3,656
+       clock pins, configuration registers on upper nets of the root tree.
+     - P13
+   * - seeds dropped with a tile free
+     - 111 in the bench's random and burst arrivals, against the goal of
+       none, because of the one-entry seed queue (*Jizera-SME Block
+       Specification*, section 2.4).
+     - bench
+   * - density
+     - TopMetal1 at the tile, TopMetal2 at both levels, and the top's Activ
+       over the layout's extent, which includes the empty notch.
+     - F01, F02
    * - flat timing
-     - Setup -1.106 ns from ``hit1_data[23]`` and hold -0.164 ns (fast
-       -0.082 ns) from the ``result_data[26]`` register to ``scan_out[27]``,
-       both the move of the reference of section 3.3. Hold and broadcast
-       paths into every tile are met, by +0.059 ns at least.
-     - T19 and P11
+     - Setup -0.827 ns (the tile's own path), hold -0.186 ns (fast -0.137
+       ns) from the pT code register to ``scan_out[30]``, and the broadcast
+       into ``u_tile3`` 0.042 ns short of setup at the slow corner; every
+       other hold and broadcast path into the tiles is met.
+     - T20 and P13
    * - four-state
-     - ``scan_out[26]`` unknown in functional mode after reset, in 410 of
-       437 checks, because chain 26 ends at a register that loaded the pT
-       table's never-written entry. That register now loads only with a
-       valid result.
-     - T19 and P11
+     - ``scan_out[3]``, ``[9]``, ``[15]`` and ``[21]`` unknown after reset,
+       because each tile's chain 3 ends at a capture register fed by the
+       top's broadcast registers, which load unread hit buffer words.
+     - T20 and P13
 
-A change noted in the table has not yet been judged by a sign-off run. Beyond
-the list, the top's rule check of run P11 left out the kit's extra rules,
-which run for the tile, and the clock report and sign-off disagree on the
-insertion delay (section 3.2).
+The figures in sections 1 to 7 come from runs T19 and P11 where they name
+them, and have not been brought to runs T20 and P13.
+
+Beyond the list, the top's rule check leaves out the kit's extra rules,
+which run for the tile, and the clock report, on placement estimates, and
+sign-off, on extracted wires, disagree on the insertion delay (section 3.2).

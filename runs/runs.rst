@@ -54,6 +54,8 @@ P11    top       repair round on extracted wires   sign-off   -0.545   -4.13    
 P12    top       second repair round, rejected     final      -0.591   -4.16     -0.018     -     0          9.025
 F01    tile      metal fill, density judged        sign-off   -        -         -          -     2          1.311
 F02    top       metal fill, density judged        sign-off   -        -         -          -     -          9.025
+T20    tile      lane fences, filled GDS           sign-off   -0.827   -98.45    0.042      0     2          1.311
+P13    top       pin registers, trunks, own gates  sign-off   -0.571   -4.16     0.001      0     12         9.087
 =====  ========  ================================  =========  =======  ========  =========  ====  =========  ========
 
 The area is the die area. The die of T03, T04, T13 and T14 was not recorded
@@ -88,6 +90,12 @@ Their databases are those of T19 and P11, so they give no timing. F01's
 DRC count is that of its rule check on the filled GDS, the two TopMetal
 density items; F02's back-end deck had not ended when this was written.
 
+Runs T20 and P13 build both levels again with the lane fences of the tile,
+the top's RTL changes at its ports and result line, its port register
+arrays, its test-input trunks and the fill. Their figures are those of each
+level's sign-off run; the hold column gives the worst hold slack at the
+fast corner, and T20's DRC count is its two TopMetal density items.
+
 The records of the runs are *Run T01: Tile Mapping with the Delay Script*,
 *Run T02: First Tile Placement*, *Runs T03 to T06: Tile Path Fixes*, *Runs
 T07 to T09: Select and Sums Retiming*, *Run T10: First Tile Clock Tree*,
@@ -97,5 +105,6 @@ Tile*, *Run P01: First Top Placement*, *Runs P02 and P03: Station Bays at
 the Foot*, *Runs P04 to P08: Buffer Columns by Row*, *Run P09: Radius
 Interpolation of the Hit Intake*, *Run T18: Tile from Its Sources to
 Sign-off*, *Run P10: Top from Its Sources to Sign-off*, *Runs T19, P11 and P12:
-Repair on Extracted Wires*, *Runs F01 and F02: Metal Fill of Both Levels*
-and *Choice of the Lane Count*.
+Repair on Extracted Wires*, *Runs F01 and F02: Metal Fill of Both Levels*,
+*Runs T20 and P13: Lane Fences, Port Registers and Trunks* and *Choice of
+the Lane Count*.

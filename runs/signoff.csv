@@ -1,38 +1,39 @@
 name,figure,value
 jizera_sme,bench_cycles,17907
 jizera_sme,bench_dropped_seeds,0
+jizera_sme,bench_free_tile_drops,111
 jizera_sme,bench_lanes,2
 jizera_sme,bench_latency_cycles,60
 jizera_sme,bench_seed_interval_cycles,6
-jizera_sme,cell_area_um2,525548
+jizera_sme,cell_area_um2,527940
 jizera_sme,core_area_um2,9.05172e+06
 jizera_sme,die_area_um2,9.08721e+06
 jizera_sme,excepted_endpoints,348
 jizera_sme,exceptions,16
-jizera_sme,hold_slack_ns,-0.009867
+jizera_sme,hold_slack_ns,0.000786
 jizera_sme,latency_margin_cycles,0
 jizera_sme,max_delays_ns,7.2727
 jizera_sme,period_ns,7.2727
-jizera_sme,power_mw,49.2482
+jizera_sme,power_mw,16.461
 jizera_sme,seed_interval_margin_cycles,0
-jizera_sme,setup_slack_ns,-0.544932
-jizera_sme,synth_cells,15250
-jizera_sme,timed_endpoints,20681
-jizera_sme,wire_length_um,3.34235e+06
+jizera_sme,setup_slack_ns,-0.571482
+jizera_sme,synth_cells,15255
+jizera_sme,timed_endpoints,20736
+jizera_sme,wire_length_um,3.47504e+06
 jizera_tile,bench_cycles,17907
 jizera_tile,bench_dropped_seeds,0
 jizera_tile,bench_lanes,2
 jizera_tile,bench_latency_cycles,60
 jizera_tile,bench_seed_interval_cycles,6
-jizera_tile,cell_area_um2,825839
+jizera_tile,cell_area_um2,815651
 jizera_tile,core_area_um2,1.29106e+06
 jizera_tile,die_area_um2,1.31064e+06
 jizera_tile,excepted_endpoints,0
 jizera_tile,exceptions,5
-jizera_tile,hold_slack_ns,0.022451
+jizera_tile,hold_slack_ns,0.04175
 jizera_tile,period_ns,7.2727
-jizera_tile,power_mw,8.51918
-jizera_tile,setup_slack_ns,-0.295031
+jizera_tile,power_mw,8.32148
+jizera_tile,setup_slack_ns,-0.826984
 jizera_tile,synth_cells,32491
 jizera_tile,timed_endpoints,23338
-jizera_tile,wire_length_um,3.27441e+06
+jizera_tile,wire_length_um,3.40078e+06

@@ -10,9 +10,9 @@ one result per seed at a fixed latency of 60 un-held cycles. The block has two
 levels: the fit tile `jizera_tile`, placed four times as `u_tile0` to
 `u_tile3`, and the top `jizera_sme` with ten SRAMs.
 
-![Routed fit tile of run T19, Metal2 to Metal5](runs/pictures/tile_routed.png)
+![Routed fit tile of run T20, Metal2 to Metal5](runs/pictures/tile_routed.png)
 
-![Routed top of run P11 with its four tiles, Metal2 to Metal5](runs/pictures/top_routed.png)
+![Routed top of run P13 with its four tiles, Metal2 to Metal5](runs/pictures/top_routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports,
 registers and timing rules are in [doc/interface.rst](doc/interface.rst), and
@@ -25,118 +25,102 @@ connecting the block in the chip are in
 ## Targets and results
 
 The following table compares the targets of the specification with the
-measured figures. Each figure names its run in [runs/](runs/runs.rst). Run
-T18 took the tile and run P10 the top from an empty build folder to GDS and
-a sign-off run in both modes. Runs T19 and P11 repaired those routed
-databases on their extracted wires, and one call of `make signoff` judged
-both levels in both modes and ran the project's own checks on them.
+measured figures. Each figure names its run in [runs/](runs/runs.rst). Runs
+T20 and P13 built both levels again with the committed flow, the tile from
+its floorplan and the top from its synthesis, on the RTL of commit
+ee1072e, and each level's sign-off run judged every check in both modes;
+the project's own checks ran on their final databases.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| tile timing, slow corner with 5% OCV | setup and hold met | placed -0.052 ns, after the tree -0.087 ns (T18); sign-off on the routed tile: setup -0.295 ns at 22 of 9,314 endpoints, hold met (+0.022 ns) | T19 |
-| top timing | setup and hold met | placed -0.111 ns (P10); sign-off: setup -0.545 ns at 14 of 8,422 endpoints behind the hit inputs, hold -0.010 ns at 3 endpoints at the fast corner, recovery and scan outputs met | P11 |
+| tile timing, slow corner with 5% OCV | setup and hold met | sign-off: setup -0.827 ns at 240 of 9,314 endpoints (T19 without the lane fences: -0.295 ns at 22), hold met | T20 |
+| top timing | setup and hold met | sign-off: setup -0.571 ns at 40 of 8,446 endpoints, hold met at both corners | P13 |
 | latency | at most 60 un-held cycles at 2 lanes | 60, fixed for every result | bench `test=workload` |
 | seed interval | one seed per 6 cycles at 2 lanes, no drop | 6 cycles, 0 dropped | bench `test=workload` |
 | sustained workload with random holds | every result as the model's, at exactly the fixed latency | 21,763 results of 21,770 seeds matched at 60 cycles, under 32,400 held cycles with a table reload, `cfg_rst_n` and `rst_n` in mid-traffic | `make workload-long` (*Long Workload: RTL against the Model*) |
 | seeds dropped with a tile free | none | 111 of 739 seeds in the bench's random and burst arrivals, 3,097 of 21,770 in the long workload | bench `test=spacing,arrivals`, `make workload-long` |
 | lanes | 2 to 3 | 2 | *Choice of the Lane Count* |
-| tile utilization | 58% | 57.3% of the rows | T18 |
-| top utilization | 52% over the top's own area | 51.0% with the SRAMs counted over the core less the notch and the tiles (44.2% of the rows) | P10 |
-| global route | no overflow | 0 at both levels | T18, P10 |
-| channels between tiles | at most 40 um | 20.16 um | P10 |
-| scan chains | at most 1,000 flops, none shared between tiles | tile 6 chains of 771 to 772; top 7 clk chains of 483 to 532 and 1 cfg_clk chain of 96; every chain shifts at both levels | T18, P10 |
-| clock trees | fanout at most 8; tiles balanced with their partners | tile insertion delay 1.64 to 2.34 ns at the slow corner; top 1,028 clock nets, widest fanout 8, each tile's mean register arrival +0.014 to +0.040 ns from that of its partner registers at the slow corner, and -0.116 to +0.042 ns at the fast one | T18, P10 |
-| routing | no marker, no antenna | 0 markers and 0 antenna nets at both levels, 3,274 mm of signal wire in the tile and 3,342 mm in the top | T19, P11 |
-| static IR drop | at most 1.5% a level | tile: 0.045%, fed at its Metal5 pins; top: 0.23% with each tile at its own run's 8.52 mW, 49.2 mW in all, fed at the assumed TopMetal2 crossings | T19, P11 |
-| flat setup and hold | met in both modes | functional setup -1.106 ns (hit input), hold -0.164 ns from a result register to the `scan_out[27]` port; hold and broadcast paths into every tile met (+0.059 ns at least) | `make flat-timing` on T19 and P11 |
-| mutants | 85% of 30, 70% of 20 in control logic | passed at both levels; one survivor at the tile and three at the top, listed in the run record | T19, P11 |
-| coverage | 90% of lines and branches | passed at both levels, and in CI | T19, P11 |
-| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF OPEN, 26 checks passed, setup open and listed; top: SIGNOFF OPEN, 26 checks passed with DRC and LVS, setup, hold, slew, clock slew and port skew open and listed, and levels open on the tile; `make signoff` ended with every miss listed | T19, P11 |
+| tile utilization | 58% | 56.7% of the rows | T20 |
+| top utilization | 52% over the top's own area | 51.0% with the SRAMs counted over the core less the notch and the tiles | P13 |
+| global route | no overflow | 0 at both levels | T20, P13 |
+| channels between tiles | at most 40 um | 20.16 um | P13 |
+| scan chains | at most 1,000 flops, none shared between tiles | tile 6 chains of 771 to 772; top 7 clk chains of 494 to 535 and 1 cfg_clk chain of 96; every chain shifts at both levels | T20, P13 |
+| clock trees | fanout at most 8; tiles balanced with their partners; port registers within 0.5 ns | top 1,224 clock nets, widest fanout 8, each tile's mean register arrival -0.035 to +0.067 ns from its partner registers at the slow corner; the 32 result output registers within 46 ps; tile registers 1.70 to 2.05 ns at the slow corner behind 61 clock gates; port skew 0.519 ns at one register, clock slew 359 ps at 17 pins | T20, P13 |
+| routing | no marker, no antenna | 0 markers and 0 antenna nets at both levels | T20, P13 |
+| static IR drop | at most 1.5% a level | tile 0.034%, fed at its Metal5 pins, 8.32 mW; top 0.216%, fed at the assumed TopMetal2 crossings | T20, P13 |
+| metal density | the kit's rules | Metal1 to Metal5 and the top's TopMetal1 filled to 35.7 to 46.6%; TopMetal1 at the tile, TopMetal2 and the top's Activ over the notch listed | F01, F02 |
+| flat setup and hold | met in both modes | setup -0.827 ns (the tile's own path), hold -0.186 ns from the pT code register to the `scan_out[30]` port; the hit inputs meet their budget; the broadcast into `u_tile3` misses setup by 0.042 ns, every other hold and broadcast path into the tiles is met | `make flat-timing` on T20 and P13 |
+| mutants | 85% of 30, 70% of 20 in control logic | passed at both levels; one survivor at the tile and three at the top | T20, P13 |
+| coverage | 90% of lines and branches | passed at both levels, and in CI | T20, P13 |
+| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF OPEN, 26 checks passed, setup and two TopMetal density items open and listed; top: 23 checks passed with DRC (its 12 markers are the listed density items) and IR drop; setup, capacitance, clock slew, port skew and the free-tile goal open; its LVS and levels checks found no tile run on the tile GDS because the tile was judged while the top ran (see the run record) | T20, P13 |
 
 ## Status
 
-The design is not signed off. Both levels have been taken from their
-sources to a routed database and GDS by the committed scripts, and one call
-of `make signoff` has judged every check of both levels in both modes: the
-tile and the top are each SIGNOFF OPEN, with every miss listed with its
-figure in `signoff/pending`, and the project's own checks ran after them
-(runs T19 and P11). The RTL is frozen
-(*Jizera-SME Block Specification*, section 9).
+The design is not signed off. Both levels were built again by the
+committed scripts and judged by the sign-off command in both modes (runs
+T20 and P13); every miss stands with its figure in `signoff/pending`. The
+RTL of the top was changed after the freeze for the hit pin registers, the
+pT code register and the gating of the result line and its output
+registers, each with its reason in its commit.
 
 Closed so far:
 
-- the specification, the interface and the review table, now with 22
-  findings: the eleven of the first review, four cases of a second review of
-  the plan and seven faults found in the specification as changed for them;
-- the bit-exact model with 123 tests, and the bench cases that it writes;
-- the full RTL of both levels at 2 lanes, with every SRAM, clock gate and
-  synchronizer behind a wrapper and the scan ports declared, frozen since
-  commit 6cc2547;
-- the testbench, written from the interface: all twelve runs pass, and the
-  workload prints `FIGURE lanes 2`, `FIGURE seed_interval_cycles 6`,
-  `FIGURE dropped_seeds 0` and `FIGURE latency_cycles 60`; a run may name
-  several tests, each from its own power-up;
-- mutants and line and branch coverage in CI;
-- the tile from its sources to GDS with its own clock tree, two repair
-  rounds on its extracted wires and its abstract written one corner a
-  session (runs T18 and T19), and its sign-off run with DRC (the kit's
-  extra rules included), LVS, routing, antennas, IR drop, power, gate-level
-  simulation and equivalence passing;
-- the top from its sources to GDS on the tile's early views: its floorplan
-  drawn from the data flow, its own clock trunk with one tap per tile, its
-  TopMetal1 grid, antenna diodes at the tile pins, its route, a repair
-  round on its extracted wires, and its GDS merged with the tile's and the
-  kit's SRAM layouts (runs P10 and P11); its sign-off run with DRC, LVS,
-  routing, IR drop, power, crossings and equivalence passing;
-- the project's own checks: a scan shift simulation through every chain of
-  both levels (`make scan-shift-tile`, `make scan-shift-top`), a four-state
-  reset simulation (`make four-state`), a flat timing script across both
-  levels with the hold and broadcast report into each tile instance
-  (`make flat-timing`), the clock report (`make clock-report`), and the
-  floorplan and scan target check. Each was seen to fail on a bad input
-  (the `-fails` targets).
+- the specification, the interface and the review table, now with 29
+  findings, of which 23 to 29 come from a review of a per-station readout
+  that is not built yet;
+- the bit-exact model and the bench cases that it writes, the testbench
+  with the test `arrivals` and its figure of seeds dropped with a tile free,
+  and the long workload run of the RTL against the model;
+- the full RTL of both levels at 2 lanes, with every input of the hit, seed
+  and run-control ports going straight into a register at its pin, one
+  exception stated (*Jizera-SME Block Specification*, section 6.2);
+- both levels from their sources to filled GDS, with the tile's abstract
+  carrying the antenna areas of its pins, the top's test inputs on a
+  repeater trunk, its port registers at their pins and the result output
+  registers behind their own clock gates;
+- the hand-off views and their read-back check (`make views`, run V01);
+- the project's own checks: scan shift through every chain of both levels,
+  flat timing with the hold and broadcast report into each tile instance,
+  the clock report with the port registers' arrival, the tile's clock
+  report by gate and tree level, and the floorplan and scan target check,
+  each seen to fail once on a bad input where it judges.
 
 Open:
 
-- the tile misses setup by 0.295 ns at sign-off, at 22 endpoints in the
-  lanes' key stage (run T19);
-- the top misses setup by 0.545 ns behind the hit inputs, and hold by
-  0.010 ns at three hit input registers at the fast corner (run P11);
-- the top's `test_mode` net, 3.5 mm from its port to the four tiles, breaks
-  the slew limit at three antenna diodes (3.325 ns) and needs repeaters;
-  a register on an upper net of one gated clock tree breaks the clock slew
-  limit (287 ps at the typical corner), and `result_data[29]`'s register
-  the port skew limit (0.555 ns);
-- flat timing finds a hold miss of 0.164 ns from a result register to the
-  `scan_out[27]` port that the top's sign-off does not report;
-- the top's rule check leaves out the kit's extra rules, as a release run
-  does above 10,000 cells, since they ran for over 96 minutes on the merged
-  top of run P10; the tile's run keeps them;
-- both levels carry metal fill and are judged by the kit's density rules
-  (run F01); TopMetal1 at the tile, TopMetal2 at both levels and
-  the top's Activ, which counts the empty notch inside the layout's extent,
-  stay under their minimums and are listed in `signoff/pending`;
-- the tile's LEF now carries the antenna areas of its pins (run V01), but
-  the top's layout of run P11 was made on the early LEF without them, with
-  diodes placed at the tile pins instead, and has not been redone;
+- the tile misses setup by 0.827 ns (run T20). The lane fences of this run
+  placed better but lost 0.6 ns at the clock tree and routed worse than run
+  T19 (-0.295 ns); the tile's gated trees arrive 0.35 ns apart, and the 20
+  worst paths pay up to 0.26 ns of it. The fences are to be taken out and
+  the tree balanced across its gates;
+- the top misses setup by 0.571 ns (run P13); its register clock arrival
+  spreads over 1.5 ns at the slow corner, which its worst paths pay, and
+  five pins break the capacitance limit;
+- the top's clock slew (359 ps at 17 configuration registers) and port skew
+  (0.519 ns at one register) limits;
+- flat timing finds a hold miss of 0.186 ns from the pT code register to
+  the `scan_out[30]` port, which the top's sign-off does not report, and a
+  setup miss of 0.042 ns on the broadcast into `u_tile3`;
 - a seed that would wait more than three cycles is dropped even when a tile
-  is free, a known departure from the requirements with a measured rate of
-  2.8% at random arrivals of one per 6 cycles and none at one seed per bunch
-  crossing (*Jizera-SME Block Specification*, section 2.4); the bench counts
-  111 such drops in its run `test=spacing,arrivals`, against the sign-off
-  goal of none;
+  is free, a known departure from the requirements: the bench counts 111
+  such drops in its run `test=spacing,arrivals`, against the sign-off goal
+  of none. A per-station readout that removes it within the fixed latency
+  needs a station order per seed and a faster slope divide for a station
+  fitted last (review findings 23 to 29);
+- four-state finds each tile's chain 3 unknown after reset, because the top's
+  broadcast registers load the hit buffers' read data whether a seed is read
+  or not;
+- the top's rule check leaves out the kit's extra rules, as a release run
+  does above 10,000 cells; TopMetal1 at the tile, TopMetal2 at both levels
+  and the top's Activ over the empty notch stay under the kit's density
+  minimums and are listed;
 - the block is about twice the 82,000 cells of the specification, because the
   exact key needs about 8,000 cells a lane (*Choice of the Lane Count*);
-- the four-state check finds `scan_out[26]` unknown in functional mode,
-  listed in `signoff/pending`;
 - the top's IR-drop feed points assume a chip TopMetal2 pitch
   (*Jizera-SME Block Specification*, section 6.3);
 - four mutants survive, one at the tile and three at the top, which a probe
-  of the bench found not to differ from the specified behaviour at the pins
-  (run record of T19 and P11);
-- the recorded `make signoff` found every stage current and rebuilt none;
-  a run from an empty build folder has been made stage by stage (runs T18
-  and P10), not as one call.
+  of the bench found not to differ from the specified behaviour at the pins;
+- no run has built both levels from an empty build folder in one call of
+  `make signoff`; runs T20 and P13 were built stage by stage.
 
 ## Tools
 
@@ -153,8 +137,8 @@ it needs. It runs the model's tests, the testbench, mutants and coverage under
 `signoff run --only lock,design,bench,mutants,coverage`, the tile's flow
 through placement, `signoff run --early` on the placed tile and on the
 synthesized top, and the floorplan and scan target check, and ends with a
-line `N passed, N failed`. On a clean checkout of commit 746cf85 with an
-empty home folder it passed all eight steps in 19 minutes, most of them in
+line `N passed, N failed`. On a clean checkout of commit da13533 with an
+empty home folder it passed all eight steps in 21 minutes, most of them in
 the mutant and coverage runs.
 
 ## Building
