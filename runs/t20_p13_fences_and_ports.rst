@@ -172,7 +172,27 @@ failed as listed.
 5. Checks Run Again
 ===================
 
-RESULT_FIX
+The slack, electrical, LVS and levels checks were run again with the
+corrected pending list (``signoff run signoff/jizera_sme.toml --only
+lvs,levels,slack,electrical -j 8``). Slack and electrical ended OPEN, each
+miss listed. Levels ended OPEN, since the tile's run says OPEN. LVS passed
+13 of its 14 items and stopped with an error on the fourteenth::
+
+   ERROR lvs          13 of 14 items passed, 624 s
+         error inside/jizera_tile: nothing shows that this macro is clean:
+         give its SPICE as netlist, or give its gds and sign that off first
+
+The command takes a macro of the project's own as clean only after a run in
+which both its drc and its lvs passed on the same GDS. The tile's lvs passed
+(9 of 9) and every rule of its main and extra decks passed on that GDS, but
+its drc stays open on the kit's global TopMetal1 and TopMetal2 density
+minimums, on layers that the tile never draws because the top's grid and the
+chip own them. Run P11 passed this item, since density was not yet judged.
+The item stands in the pending list with a reason that starts with 'tool:',
+and the tile's own LVS and rule check on the same GDS stand in for it.
+A last run of LVS alone with that row (``--only lvs``, 11 minutes) ended
+OPEN. With these runs every check of the top has passed or stands open
+under a row of the pending list.
 
 6. Not Done
 ============

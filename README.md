@@ -52,7 +52,7 @@ the project's own checks ran on their final databases.
 | flat setup and hold | met in both modes | setup -0.827 ns (the tile's own path), hold -0.186 ns from the pT code register to the `scan_out[30]` port; the hit inputs meet their budget; the broadcast into `u_tile3` misses setup by 0.042 ns, every other hold and broadcast path into the tiles is met | `make flat-timing` on T20 and P13 |
 | mutants | 85% of 30, 70% of 20 in control logic | passed at both levels; one survivor at the tile and three at the top | T20, P13 |
 | coverage | 90% of lines and branches | passed at both levels, and in CI | T20, P13 |
-| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF OPEN, 26 checks passed, setup and two TopMetal density items open and listed; top: 23 checks passed with DRC (its 12 markers are the listed density items) and IR drop; setup, capacitance, clock slew, port skew and the free-tile goal open; its LVS and levels checks found no tile run on the tile GDS because the tile was judged while the top ran (see the run record) | T20, P13 |
+| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF OPEN, 26 checks passed, setup and two TopMetal density items open and listed; top: 23 checks passed with DRC (its 12 markers are the listed density items), IR drop, gate-level simulation and equivalence; setup, capacitance, clock slew, port skew, levels (the tile is open) and the free-tile goal open; its LVS passes 13 of 14 items and cannot take the tile as clean while the tile's DRC is open on TopMetal density, a fault of the command's rule listed under 'tool:' with the tile's own LVS standing in | T20, P13 |
 
 ## Status
 
@@ -109,6 +109,12 @@ Open:
 - four-state finds each tile's chain 3 unknown after reset, because the top's
   broadcast registers load the hit buffers' read data whether a seed is read
   or not;
+- the sign-off command takes the tile as clean inside the top's LVS only
+  after a tile run whose DRC passed, and the tile's DRC stays open on the
+  kit's global TopMetal1 and TopMetal2 density minimums, layers that the
+  tile never draws; the item is listed with a reason that starts with
+  'tool:', and the tile's own LVS (9 of 9) and rule checks on the same GDS
+  stand in for it;
 - the top's rule check leaves out the kit's extra rules, as a release run
   does above 10,000 cells; TopMetal1 at the tile, TopMetal2 at both levels
   and the top's Activ over the empty notch stay under the kit's density
