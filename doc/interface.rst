@@ -162,58 +162,85 @@ after it stale even when hits keep arriving during the hold.
 4.3 Seed acceptance
 -------------------
 
-A seed on the pins in un-held cycle ``s`` would start its readout in cycle
-``R = max(s + 1, Rp + 4)``, where ``Rp`` is the readout start of the last
-accepted seed. Its wait is ``w = R - s - 1``. The seed is dropped (busy) when
-either of these holds:
+A seed on the pins in un-held cycle ``s`` is accepted or dropped in cycle
+``A = s + 1``. It is dropped (busy) when no tile is free at ``A``. Tile ``t``
+is free when it has had no seed since reset, or when ``A`` is at least
+``At + 48 / LANES``, with ``At`` the acceptance cycle of its last seed.
+Otherwise the lowest-numbered free tile takes it. A dropped seed is counted
+in ``DROPPED`` and changes no ``At`` and no station read. No seed is dropped
+for any other reason.
 
-* ``w`` is greater than 3, which means that the one-entry queue is occupied;
-* no tile is free at ``R``. Tile ``t`` is free when it has had no seed since
-  reset, or when ``R`` is at least ``Rt + 48 / LANES``, with ``Rt`` the
-  readout start of its last seed.
+4.4 Station reads
+-----------------
 
-Otherwise the seed is accepted by the lowest-numbered free tile. A dropped
-seed is counted in ``DROPPED`` and changes neither ``Rp`` nor any ``Rt``.
-Because ``w`` is greater than 3 exactly when ``s`` is less than ``Rp``, a seed
-is dropped for the queue exactly when it arrives before the readout start of
-the last accepted seed, even when a tile is free (*Jizera-SME Block
-Specification*, section 2.4). Seeds at a spacing of 4 or more are never
-dropped for the queue. For example, of seeds in cycles 0, 1 and 4 the third
-would need a wait of 4 and is dropped, and of seeds in cycles 0, 3, 4 and 5
-the third is dropped and the fourth is accepted with a wait of 3. No seed is
-ever accepted with a wait above 3.
+Each station has a read sequencer for its two hit buffers. A read that
+starts in cycle ``R`` reads slot ``j`` (0 to 3) of both buffers at the end of
+cycle ``R + 1 + j``, and the station can start its next read in cycle
+``R + 4``.
 
-4.4 Bucket cut-off
+An accepted seed gets the station order (1, 0, 2) when ``L1 < L0``, and
+(0, 1, 2) otherwise. ``Ls``, the load of station ``s`` in cycle ``A``, is
+``4 n + max(0, Rs + 4 - A)``, where ``n`` is the number of reads of station
+``s`` that are pending (accepted and not started) at the start of cycle ``A``
+with a deadline of at most ``A + 3``, and ``Rs`` the start of the station's
+last read (0 when it has had none since reset). The seed's own reads are not
+counted.
+
+The seed's read of the station at position ``p`` of its order (``p`` = 0, 1,
+2) is released in cycle ``A + 3p`` and has the deadline ``A + 3 + 8p``. In
+each un-held cycle in which a station can start a read, it starts, among its
+pending reads that are released, the one with the earliest deadline; between
+equal deadlines, the one of the seed accepted first. A read released in
+cycle ``A`` can start in cycle ``A``. Every read starts at the latest in its
+deadline cycle: an exhaustive search of the schedule over every sequence of
+arrivals shows it, with at most three pending reads at stations 0 and 1 and
+four at station 2, the read added in the cycle included (model test
+``test_readout_deadlines_all_arrivals``).
+
+Examples, all tiles free and no earlier seed: seeds in cycles 0, 1, 2 and 3
+are accepted in cycles 1 to 4 with the orders (0, 1, 2), (1, 0, 2),
+(0, 1, 2) and (1, 0, 2). Station 0 starts its reads in cycles 1 (first
+seed), 5 (third seed), 9 (second seed, second position) and 13 (fourth seed,
+second position), station 1 in cycles 2, 6, 10 and 14, and station 2 in
+cycles 7, 11, 15 and 19. A fifth seed in cycle 4 is dropped, since all four
+tiles are busy.
+
+4.5 Bucket cut-off
 ------------------
 
-The fill counts of the seed's bucket are sampled at the end of cycle ``R``.
-The sample holds exactly the hits that were on the pins up to cycle ``R - 4``.
-Slot ``j`` (0 to 3) is read at the end of cycle ``R + 1 + j``. A station's
-slot ``j`` words are discarded when that station's bucket is cleared, by a
-newer crossing or by a stale hit, at the end of any cycle from ``R`` to
-``R + j``, which is by a hit on the pins in cycles ``R - 3`` to ``R - 3 + j``.
-Note that a seed accepted before a hold of 256 cycles or more can therefore
-lose the words of a station to that station's first hit after the hold (for
-example, with a wait of 3 the seed's readout starts at ``R``, and a hit in
-the first un-held cycle after the hold, ``R - 3``, discards all four slots).
+The fill counts of the seed's bucket at every station are sampled at the end
+of cycle ``A``. The sample holds exactly the hits that were on the pins up to
+cycle ``A - 4``. A station's slot ``j`` words are discarded when that
+station's bucket is cleared, by a newer crossing or by a stale hit, at the
+end of any cycle from ``A`` to ``R + j``, with ``R`` the start of that
+station's read, which is by a hit on the pins in cycles ``A - 3`` to
+``R + j - 3``. The window thus runs to each station's own read: with the
+orders above, a station read in the third position can lose words to a clear
+up to 22 cycles after acceptance. Note that a seed accepted before a hold of
+256 cycles or more can lose the words of a station to that station's first
+hit after the hold: if the seed is accepted in the last un-held cycle before
+the hold, ``A``, a hit in the first un-held cycle after it, ``A + 1``, is
+stale, and its clear at the end of ``A + 4`` discards every slot of that
+station read at the end of ``A + 4`` or later, which is slots 1 to 3 of a
+read that starts in ``A + 3`` and every slot of a later one.
 
-4.5 Results
+4.6 Results
 -----------
 
 The result of a seed on the pins in un-held cycle ``s`` is on the pins in the
-cycle that directly follows un-held cycle ``s + 59`` at 2 lanes (``s + 51`` at
-3 lanes), for one cycle. ``result_valid`` is low in every other cycle. ``result_data`` keeps the last
-result word while ``result_valid`` is low, and is 0 after reset. The pT
-table is read for the seed at the end of un-held cycle ``R + 52`` at 2 lanes
-(``R + 44`` at 3 lanes).
+cycle that directly follows un-held cycle ``s + 59`` at 2 lanes, for one
+cycle, whether the seed was fitted or dropped. ``result_valid`` is low in
+every other cycle. ``result_data`` keeps the last result word while
+``result_valid`` is low, and is 0 after reset. The pT table is read for the
+seed at the end of un-held cycle ``A + 55``.
 
-4.6 Table writes and the pipeline
+4.7 Table writes and the pipeline
 ---------------------------------
 
 Table writes are carried out only while the hold register is set, so they
 fall between two un-held cycles ``P - 1`` and ``P``. A hit on the pins in
 un-held cycle ``h`` sees the written radius entry when ``h + 1 >= P``. A seed
-sees a written pT entry when its pT table read (section 4.5) is at the end of
+sees a written pT entry when its pT table read (section 4.6) is at the end of
 un-held cycle ``P`` or later.
 
 The geometry registers, ``SAGITTA_RATIO`` and ``PT_CONFIG`` must be written
@@ -364,20 +391,20 @@ given in the following table.
 =====================================================  ===========================================================
 Meeting                                                Outcome
 =====================================================  ===========================================================
-readout and hit write on one word                      the word is discarded by the cut-off of section 4.4
+readout and hit write on one word                      the word is discarded by the cut-off of section 4.5
 hit write and bucket clear in one cycle                the clear comes first, then the write
 two stations writing in one cycle                      no conflict, each station has its own buffers
 late hit into a bucket reused by a newer crossing      written if there is room, never delivered to the wrong seed
 first hit after a gap of 256 cycles or a reset         stale, clears every bucket of its station, see section 4.2
-readout across a hold and the first hit after it       the words read after the clear are discarded, see section 4.4
+readout across a hold and the first hit after it       the words read after the clear are discarded, see section 4.5
 table write and pipeline table read                    no conflict, table writes are refused unless held
 register read of a table                               refused, reason 3
 register access during a clk domain reset              carried out after the reset, perhaps twice, acknowledged once
 register access during a cfg_clk domain reset          ignored, see section 6.2
 register access under hold                             carried out as usual
 hold cleared before a table write is carried out       refused, reason 2
-seed after the readout start of the last accepted one   waits up to 3 cycles, see section 4.3
-seed before the readout start of the last accepted one  dropped, flagged and counted, even with a tile free
+seeds in consecutive cycles with tiles free             all accepted, reads ordered by deadline, see section 4.4
+two stations' reads of different seeds in one cycle    no conflict, each station has its own sequencer
 hit more than 128 crossings behind the newest          clears every bucket of its station, see section 4.2
 seed with every tile busy                              dropped, flagged and counted
 seed or hit in a held cycle                            ignored and counted in HELD_INPUTS
@@ -403,10 +430,12 @@ Port              Dir    Width  Function
 clk               in     1      compute clock
 rst_n             in     1      the top's synchronized clk-domain reset
 hold              in     1      the hold register, high in held cycles
-bcast_valid       in     1      broadcast beat valid
-bcast_own         in     1      the beat belongs to this tile's seed
-bcast_beat        in     2      beat number, equal to the slot read
-bcast_road        in     48     the seed's roads, as seed bits 47:0
+bcast_start       in     1      start strobe of this tile's next seed
+bcast_swap        in     1      the seed's station order is (1, 0, 2)
+bcast_valid       in     3      broadcast beat valid, bit s for station s
+bcast_own         in     3      station s's beat belongs to this tile's seed
+bcast_beat        in     6      station s's beat number in bits 2s+1:2s
+bcast_road        in     48     station s's road in bits 16s+15:16s
 bcast_hit_valid   in     6      word k delivered
 bcast_hit         in     102    six hit words of 17 bits
 conf_valid        in     1      configuration write strobe
@@ -429,11 +458,21 @@ the layer in bits 7:6 and the tube in bits 5:0.
 8.2 Broadcast
 -------------
 
-A seed is broadcast in four consecutive un-held cycles, beats 0 to 3, with
-``bcast_valid`` high, ``bcast_beat`` equal to the beat, ``bcast_own`` high at
-the owning tile only and ``bcast_road`` unchanged. Broadcasts to one tile start
-at least ``48 / LANES`` un-held cycles apart. Broadcasts to different tiles
-may follow each other directly.
+A tile's seed begins with ``bcast_start`` high at that tile only, for one
+un-held cycle ``a``, with ``bcast_swap`` giving the seed's station order:
+(0, 1, 2) when low, (1, 0, 2) when high. Starts to one tile are at least
+``48 / LANES`` un-held cycles apart.
+
+Each station's words of a seed are broadcast in four consecutive un-held
+cycles, beats 0 to 3, with ``bcast_valid[s]`` high, beat ``s`` of
+``bcast_beat`` equal to the beat, ``bcast_own[s]`` high at the owning tile
+only, and road ``s`` of ``bcast_road`` holding the seed's road of that station,
+unchanged through the four beats. The three stations' broadcasts are
+independent: each may carry a different seed, for a different tile, in any
+cycle. For a seed started in cycle ``a``, beat 0 of the station at position
+``p`` of its order is on the tile's pins in a cycle from ``a + 2 + 3p`` to
+``a + 5 + 8p``, and each station's beats of the seed come after those of the
+tile's previous seed.
 
 8.3 Configuration bus
 ---------------------
@@ -447,9 +486,9 @@ configuration registers are not held and reset to 0, except
 8.4 Fit result
 --------------
 
-If beat 0 of a seed is on the tile's pins in un-held cycle ``b``, its fit
-result is on the tile's pins in un-held cycle ``b + 47`` at 2 lanes
-(``b + 39`` at 3 lanes). The ``fit_*`` outputs are registers of the held
+If the start strobe of a seed is on the tile's pins in un-held cycle ``a``,
+its fit result is on the tile's pins in un-held cycle ``a + 52`` at 2 lanes.
+The ``fit_*`` outputs are registers of the held
 pipeline, so they keep their value through held cycles. Every ``fit_*``
 output is 0 while ``fit_valid`` is low, so the top can merge the four tiles
 by OR.

@@ -99,10 +99,11 @@ hold. The exact rule is given in the Interface document, section "Hits".
 2.3 Readout cut-off
 -------------------
 
-A seed's readout reads slots 0 to 3 of its bucket from all six buffers, one
-slot per cycle. The fill counts of the bucket are sampled once, in the cycle
-in which the readout starts. A word is delivered only if all of the following
-hold:
+A seed's readout reads slots 0 to 3 of its bucket from all six buffers: each
+station's two buffers are read together, one slot per cycle, in a read of
+four cycles of that station's own (section 2.4). The fill counts of the
+bucket are sampled once for all stations, in the cycle in which the seed is
+accepted. A word is delivered only if all of the following hold:
 
 * its slot is below the sampled fill count of its buffer;
 * its stored crossing equals the seed's crossing;
@@ -117,40 +118,51 @@ exact cycle rules at the pins are given in the Interface document, section
 2.4 Seed dispatch and broadcast
 -------------------------------
 
-A seed is given to the lowest-numbered free tile. A one-entry queue in front of
-the readout lets a seed that arrives during another seed's readout wait up to
-three cycles. The seed carries its wait, and its result is padded by three
-cycles minus the wait, so every result leaves at the same latency. The
-acceptance and drop rules are stated in the Interface document, section
-"Seed acceptance".
+A seed is given to the lowest-numbered free tile in the cycle after it is on
+the pins. A seed is dropped, and flagged, only when all four tiles are busy;
+no queue and no read port can drop it. Its result leaves at the same fixed
+latency whether it is fitted or dropped.
 
-A seed that would have to wait more than three cycles is dropped even when a
-tile is free. This is a known departure from the requirement that only a
-seed which finds every tile busy is dropped. A seed is dropped for the queue
-exactly when it arrives before the readout start of the last accepted seed,
-so three seeds in consecutive cycles are never all accepted. The following table gives the share of
-seeds dropped, measured with the model over 10^6 cycles at 2 lanes (model
-test ``test_queue_drops_at_rated_load``). A tile counts as free when it could
-have started the seed in the cycle after its arrival.
+Each station's pair of hit buffers has a read sequencer of its own, and a
+seed's three stations are read at different times. The tile fits the three
+stations of a seed one after the other, 8 cycles apart at 2 lanes, so it
+needs the first station's hits 3 cycles after acceptance, the second's 8
+cycles later and the third's 16 cycles later. Each seed is given one of two
+station orders, (0, 1, 2) or (1, 0, 2): position ``p`` of the order names the
+station that the tile fits ``p``-th. The order (1, 0, 2) is taken exactly when
+station 1's read port is less loaded than station 0's at acceptance, so that
+seeds arriving close together start their first reads on both ports.
+Station 2 is always fitted last, so only stations 0 and 1, whose slopes are
+divided while the third station is still being compared, change places, and
+the tile's own schedule is unchanged.
 
-==================================================  ================  ==================
-Seed arrivals                                       For the queue     With a tile free
-==================================================  ================  ==================
-in any cycle, probability 1/6                       8.1%              2.8%
-at most one per bunch crossing, one per 6 cycles    0                 0
-==================================================  ================  ==================
+A seed's read of position ``p`` has a release, 0, 3 or 6 cycles after
+acceptance, before which it does not start, and a deadline, ``3 + 8 p``
+cycles after acceptance, by which it starts. Each sequencer starts, whenever
+it is free, the released read with the earliest deadline. The releases keep a
+second- or third-position read from occupying a port that a first-position
+read of a later seed needs, and keep the third station's words of a tile's
+next seed off its hit store until the current seed's setup has read that
+station. An exhaustive search over every sequence of seed arrivals shows that
+every read starts by its deadline (model test
+``test_readout_deadlines_all_arrivals``). The exact rules are given in the
+Interface document, sections "Seed acceptance" and "Station reads".
 
-These figures are for traffic without a hold. The queue does not advance in
-held cycles, so a seed in the first un-held cycle after a hold can be dropped
-for the queue even when the seeds before the hold came at bunch-crossing
-spacing.
+Each station's words are broadcast to all four tiles in four beats as the
+station is read, two words per beat (one per multilayer), with the seed's road
+of that station and a mark for the owning tile; the three stations' broadcasts
+are independent of each other. The owning tile is told of its seed, and of
+the station order, by a start strobe in the cycle after acceptance, and fits
+the seed on a fixed schedule from that strobe. The owning tile keeps, for each
+station, the first four delivered words whose tube lies in the station's
+road, in the order slot 0 to 3, and within a slot multilayer 0 before
+multilayer 1. A road of first tube ``t0`` and width ``w`` (1 to 4) accepts
+tubes ``t0`` to ``t0 + w - 1``.
 
-The readout delivers six words per cycle over four cycles, tagged for the
-owning tile and sent to all four tiles with the seed's three roads. The
-owning tile keeps, for each station, the first four delivered words whose
-tube lies in the station's road, in the order slot 0 to 3, and within a slot
-multilayer 0 before multilayer 1. A road of first tube ``t0`` and width ``w``
-(1 to 4) accepts tubes ``t0`` to ``t0 + w - 1``.
+The readout schedule is built for 2 lanes. At 3 lanes the four tiles would
+take a seed every 4 cycles, the stations are fitted 4 cycles apart, and the
+same search finds reads that miss their deadlines with these two orders; a
+3-lane build would need a schedule of its own, which is not designed.
 
 2.5 Station positions
 ---------------------
@@ -266,10 +278,9 @@ per seed, ``LANES`` per cycle. Combination issue runs across station
 boundaries, with a station tag in every lane slot and one running minimum per
 station, so a tile is busy for exactly ``48 / LANES`` cycles per seed (24 at
 2 lanes, 16 at 3). It captures its next seed while the current one is fitted.
-Four tiles therefore take one seed every 6 cycles at 2 lanes and every 4 at
-3 lanes. The readout takes four cycles per seed, and the one-entry queue keeps
-seeds that arrive at bunch-crossing spacing (3 or 4 cycles) from being dropped
-while tiles are free.
+Four tiles therefore take one seed every 6 cycles at 2 lanes. The station
+reads of section 2.4 serve every arrival pattern that the tiles can take, so
+a seed is dropped only when all four tiles are busy.
 
 3.2 Latency
 -----------
@@ -282,7 +293,7 @@ every seed, accepted or dropped. The following table gives the budget.
 Stage                                                        2 lanes  3 lanes
 ===========================================================  =======  =======
 seed pin register, tile select and readout start             1        1
-seed queue wait and its result pad                           3        3
+wait up to the first station's read deadline                3        3
 hit buffer reads up to broadcast beat 0 at the tile pins     3        3
 beats and capture                                            5        5
 first station setup                                          8        8
@@ -294,18 +305,27 @@ pT read data register and result output register             4        4
 total (limits 60 and 52)                                     60       52
 ===========================================================  =======  =======
 
-The total meets the limits with no cycle to spare. The tile's own share,
-from the cycle in which broadcast beat 0 is at its pins to the cycle in which
-its result is at its pins, is the five tile rows of the table, 47 cycles at
-2 lanes and 39 at 3 lanes. Only that total is seen at the tile's pins.
+The total meets the limits with no cycle to spare. The wait row is the
+first-position read's deadline: a read that starts earlier leaves its words
+in the tile's hit store until the tile's fixed schedule needs them, so the
+latency does not depend on when the reads start and no result is padded.
+The tile's own share, from its start strobe to its result at its pins, is 52
+cycles at 2 lanes; measured from the latest cycle in which the first
+position's beat 0 can be at its pins, it is the five tile rows of the table,
+47 cycles. Only that total is seen at the tile's pins.
 
-The hit store of a tile is single. Station setup has read every hit of a seed
-before the next broadcast to the same tile can write the store (at 2 lanes the
-last read is 24 cycles after beat 0 and the next write 25 cycles after it),
-and two sets of per-station terms, used in turn, let the next seed's setup run
-while the current seed is issued. Broadcasts to one tile must therefore start
-at least ``48 / LANES`` un-held cycles apart, which the seed dispatch
-guarantees.
+The hit store of a tile is single, one store per station. Station setup has
+read a station's hits of one seed before the words of that station of the
+tile's next seed can reach the store: at 2 lanes the setup reads the third
+position's store up to 24 cycles after the first position's latest beat 0,
+the next seed's start strobe comes at least 24 cycles after the current one,
+and the third position's read is released 6 cycles after acceptance, so its
+first word reaches the store at least 4 cycles after that last read; the
+first two positions' stores are read at least 6 cycles before the next
+seed's earliest words. Two sets of per-station terms, used in turn, let the
+next seed's setup run while the current seed is issued. Seeds to one tile are
+therefore accepted at least ``48 / LANES`` un-held cycles apart, which the
+seed dispatch guarantees.
 
 3.3 Global hold
 ---------------
@@ -552,8 +572,7 @@ then on an RTL change needs a reason from a report, a review finding or a
 failing test, and its commit names that reason. The bench, the mutants and
 line and branch coverage over every bench run are part of the landing checks.
 
-Two known departures stay in the frozen RTL. A seed that would wait more
-than three cycles is dropped even when a tile is free (section 2.4). The
+One known departure stays in the frozen RTL. The
 broadcast carries each station's whole 16-bit road field, of which a tile
 reads only the first tube and width, so the upper 8 bits of each field reach
 the tile pins and are not read.
