@@ -64,7 +64,7 @@ $(TILE)/pdn.hash: $(TILE)/floorplan.odb flow/pdn.tcl flow/jizera_tile.tcl $(FLOW
 $(TILE)/pdn.odb: $(TILE)/pdn.hash
 	$(call run,$(TILE),pdn,$(TILE_ENV) $(OPENROAD) flow/pdn.tcl)
 
-$(TILE)/global.hash: $(TILE)/pdn.odb flow/global_place.tcl flow/tile_regions.tcl flow/scan_stitch.tcl flow/jizera_tile.tcl \
+$(TILE)/global.hash: $(TILE)/pdn.odb flow/global_place.tcl flow/scan_stitch.tcl flow/jizera_tile.tcl \
                      $(TILE_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(TILE)/global.odb: $(TILE)/global.hash

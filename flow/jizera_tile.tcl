@@ -68,13 +68,6 @@ set grid_connects {
 set max_route_layer Metal5
 set place_density   0.66
 
-# The lanes are fenced along the bottom edge during global placement
-# (flow/tile_regions.tcl). Unfenced, their cells spread over the whole tile
-# and interleaved, and the routed tile missed setup in the lanes' key
-# stage on long wires (run T19). The fences are removed after global
-# placement.
-set register_script flow/tile_regions.tcl
-
 # Crowding Metal2 and Metal3 slows detailed routing, so global routing and
 # the routability model of the placer see less of them.
 set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
