@@ -19,10 +19,10 @@ plan, held against the design as it then stood. Findings 16 to 22 come from a
 review of the specification and interface as changed for findings 12 to 15,
 against the requirements alone. Findings 23 to 29 come from a review of a
 proposed per-station readout that would withdraw the departure of finding 13,
-held against the requirements, the specification and the interface. That
-change is not built yet, so their last column names the test that is to
-cover it. The last column names the
-test or run that covers the fault. Bench runs are named by their plusargs.
+held against the requirements, the specification and the interface.
+Findings 30 to 35 come from a review of the specification and interface as
+changed for that readout, against the requirements alone. The last column
+names the test or run that covers the fault. Bench runs are named by their plusargs.
 
 2. Findings
 ===========
@@ -398,3 +398,75 @@ The findings are listed in the following table.
      - The figures follow the model and the wrap case of section 2.2 of the
        specification.
      - Orbit-wrap bench case with a deferred station read.
+   * - 30
+     - moderate
+     - A seed accepted in cycle 100 with the order (0, 1, 2) reads station
+       1 from cycle 103 and station 2 from 106. A hold of 300 cycles
+       follows, and in the first un-held cycle after it stations 1 and 2
+       each get an in-orbit hit of another bucket, stale because the gap
+       counts held cycles. Their clears at the end of cycle 104 discard
+       slots 1 to 3 of station 1 and every slot of station 2, so the seed
+       is marked nofit although its words are still in the buffers. With
+       other seeds arriving just before it, the same seed's station 2 read
+       moves from cycle 17 to 26 and loses its words to a clear that a lone
+       seed would not see.
+     - None in this pass. The discard rule of the clear stays as in the
+       plan before the change, now over each station's longer window (up to
+       22 cycles after acceptance against 7). The review proposed
+       discarding a slot only when a hit write lands on that same word from
+       the end of cycle A + 1 to the slot's read, which keeps every intact
+       word and needs, per pending read, a flag per multilayer and slot in
+       place of the clear flag; it is not built.
+     - Model test of the long-hold case and of the case that depends on
+       other seeds' timing, and the bench's bit-exact comparison with the
+       model in every run.
+   * - 31
+     - moderate
+     - Sections of the specification that the change did not touch still
+       describe the frozen design: the RTL freeze names the interpolation
+       change as the last logic change, and the sizes and the tile's port
+       budgets come from runs of a tile whose ports have changed.
+     - The freeze section records the per-station readout as a change after
+       the freeze, with the requirement and finding 13 as its reason; sizes,
+       budgets and views are taken again from the next runs of both levels.
+     - The next runs of both levels from their sources.
+   * - 32
+     - minor
+     - At 3 lanes, seeds on the pins in cycles 0, 2, 3 and 4 make the
+       fourth seed's station 0 read, due at cycle 8, start at 9, while the
+       specification still offers 3 lanes as an accepted size.
+     - ``LANES`` is fixed at 2 and the 3-lane column is marked as not
+       supported; the model refuses 3 lanes for the block.
+     - Model test of the 3-lane refusal.
+   * - 33
+     - minor
+     - The note on long holds in the bucket cut-off section said that a
+       clear at the end of ``A + 4`` discards every slot read at the end of
+       ``A + 4`` or later, which would discard slot 0 of a read that starts
+       in ``A + 3``, against the rule.
+     - The note reads "at the end of ``A + 5`` or later" (Interface,
+       section 4.5).
+     - Model test of the discard window, a clear in every cycle.
+   * - 34
+     - minor
+     - Three rules could be read two ways: whether the fill-count sample at
+       the end of ``A`` includes that edge's updates, whether the load's
+       last read start includes a read that starts in ``A``, and the end
+       points of the discard window in the specification.
+     - The interface states the sample as the counts held during ``A``,
+       both load terms as taken at the start of ``A``, and the
+       specification refers to the interface's end points.
+     - Bench reference of the schedule against the read ports in every
+       run.
+   * - 35
+     - minor
+     - The schedule has no slack. Releasing the second position at
+       ``A + 4``, counting every pending read in the load, or keeping the
+       order (0, 1, 2) makes a read start after its deadline (seeds at 0,
+       1, 5, 8 and at 0, 1, 2), which would hand a tile late words
+       silently.
+     - The model refuses a late read (an error, never a silent pass), the
+       exhaustive search is seen to fail on a changed rule, and the bench
+       fails on any read that starts after its deadline.
+     - Model test ``test_readout_deadlines_all_arrivals`` and its failing
+       counterpart, the bench assertion in every run.

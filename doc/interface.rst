@@ -183,8 +183,9 @@ An accepted seed gets the station order (1, 0, 2) when ``L1 < L0``, and
 ``4 n + max(0, Rs + 4 - A)``, where ``n`` is the number of reads of station
 ``s`` that are pending (accepted and not started) at the start of cycle ``A``
 with a deadline of at most ``A + 3``, and ``Rs`` the start of the station's
-last read (0 when it has had none since reset). The seed's own reads are not
-counted.
+last read before cycle ``A`` (0 when it has had none since reset). Both are
+taken at the start of cycle ``A``, so neither a read that starts in ``A``
+nor the seed's own reads are counted.
 
 The seed's read of the station at position ``p`` of its order (``p`` = 0, 1,
 2) is released in cycle ``A + 3p`` and has the deadline ``A + 3 + 8p``. In
@@ -208,9 +209,9 @@ tiles are busy.
 4.5 Bucket cut-off
 ------------------
 
-The fill counts of the seed's bucket at every station are sampled at the end
-of cycle ``A``. The sample holds exactly the hits that were on the pins up to
-cycle ``A - 4``. A station's slot ``j`` words are discarded when that
+The fill counts of the seed's bucket at every station are sampled as they
+stand during cycle ``A``, before the updates at its end. The sample holds
+exactly the hits that were on the pins up to cycle ``A - 4``. A station's slot ``j`` words are discarded when that
 station's bucket is cleared, by a newer crossing or by a stale hit, at the
 end of any cycle from ``A`` to ``R + j``, with ``R`` the start of that
 station's read, which is by a hit on the pins in cycles ``A - 3`` to
@@ -221,7 +222,7 @@ up to 22 cycles after acceptance. Note that a seed accepted before a hold of
 hit after the hold: if the seed is accepted in the last un-held cycle before
 the hold, ``A``, a hit in the first un-held cycle after it, ``A + 1``, is
 stale, and its clear at the end of ``A + 4`` discards every slot of that
-station read at the end of ``A + 4`` or later, which is slots 1 to 3 of a
+station read at the end of ``A + 5`` or later, which is slots 1 to 3 of a
 read that starts in ``A + 3`` and every slot of a later one.
 
 4.6 Results
@@ -464,7 +465,7 @@ un-held cycle ``a``, with ``bcast_swap`` giving the seed's station order:
 ``48 / LANES`` un-held cycles apart.
 
 Each station's words of a seed are broadcast in four consecutive un-held
-cycles, beats 0 to 3, with ``bcast_valid[s]`` high, beat ``s`` of
+cycles, beats 0 to 3, with ``bcast_valid[s]`` high, field ``s`` of
 ``bcast_beat`` equal to the beat, ``bcast_own[s]`` high at the owning tile
 only, and road ``s`` of ``bcast_road`` holding the seed's road of that station,
 unchanged through the four beats. The three stations' broadcasts are

@@ -107,8 +107,9 @@ accepted. A word is delivered only if all of the following hold:
 
 * its slot is below the sampled fill count of its buffer;
 * its stored crossing equals the seed's crossing;
-* the station's bucket was not cleared between the fill-count sample and the
-  read of that slot.
+* the station's bucket was not cleared from the fill-count sample up to the
+  read of that slot, with the end points stated in the Interface document,
+  section "Bucket cut-off".
 
 A hit written during its bucket's readout therefore never belongs to that
 seed, and a read that meets a write on the same word is always discarded. The
