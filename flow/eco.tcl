@@ -106,6 +106,51 @@ if {$hold_worst < $hold_margin} {
   print_slack hold
 }
 
+# Fanout repair counts antenna diodes as loads, so it can leave a buffer that
+# drives nothing but diodes far away (run P13: an sg13g2_buf_1 on 1.1 mm of
+# wire to eight diodes broke the capacitance limit). Such a buffer and its
+# diodes are removed, and the antenna rounds after the route put back what
+# the wire still needs.
+proc remove_diode_buffers {} {
+  set block [ord::get_db_block]
+  set removed {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set diodes {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$load getName] eq [$inst getName]} {
+        continue
+      }
+      if {[string match *antenna* [[$load getMaster] getName]]} {
+        lappend diodes $load
+      } else {
+        incr others
+      }
+    }
+    if {$others == 0 && [llength $diodes]} {
+      lappend removed [list $inst $net $diodes]
+    }
+  }
+  foreach entry $removed {
+    lassign $entry inst net diodes
+    foreach diode $diodes {
+      odb::dbInst_destroy $diode
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  puts "eco: [llength $removed] buffers that drove only antenna diodes removed"
+}
+remove_diode_buffers
+
 # ----------------------------------------------------------------------------
 # Legalization of the changed cells
 # ----------------------------------------------------------------------------
