@@ -743,8 +743,64 @@ proc split_clock_fanout {} {
   }
 }
 
+# A register hung on a net that also drives tree buffers sees the slew of
+# that long upper net (run P13: 17 registers at 359 ps against 150 ps at the
+# typical corner, up to 0.67 ns at the slow one on placement estimates).
+# Registers over clock_sink_slew at the slow corner get a buffer of their
+# own beside them, one for each net.
+proc buffer_trunk_registers {} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::gate_copy_buffer]
+  set flops  [dict values $::scan_twins]
+  estimate_parasitics -placement
+  set count  0
+  foreach net [clock_nets] {
+    set registers {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set cell [[[$iterm getInst] getMaster] getName]
+      if {$cell in $flops} {
+        if {[get_property [sta_pin $iterm] slew_max] > $::clock_sink_slew} {
+          lappend registers $iterm
+        }
+      } elseif {[regexp {^sg13g2_(buf|inv)_} $cell]} {
+        incr buffers
+      }
+    }
+    if {$buffers == 0 || [llength $registers] == 0} {
+      continue
+    }
+    set xs [lmap iterm $registers {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $registers {lindex [$iterm getAvgXY] 2}]
+    set name "clkreg_[incr count]"
+    set inst [odb::dbInst_create $block $master $name]
+    set branch [odb::dbNet_create $block ${name}_net]
+    $branch setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $branch
+    foreach iterm $registers {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $inst setPlacementStatus PLACED
+  }
+  puts "top_clock: $count upper clock nets gave their registers a buffer of their own"
+  if {$count} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    global_connect
+    settle
+  }
+}
+
 proc check_clock_structure {} {
   split_clock_fanout
+  buffer_trunk_registers
 
   set corner $::balance_corner
   set registers [dict values [top_register_pins]]
