@@ -10,6 +10,7 @@
     "rtl/jz_control.sv",
     "rtl/jz_event_counter.sv",
     "rtl/jz_hit_intake.sv",
+    "rtl/jz_read_sequencer.sv",
     "rtl/jz_register_port.sv",
     "rtl/jz_reset_sync.sv",
     "rtl/jz_result_merge.sv",

@@ -153,11 +153,12 @@ module jizera_sme (
   logic [2:0][1:0]  buffer_wr_en;
   logic [2:0][7:0]  buffer_wr_addr;
   logic [2:0][31:0] buffer_wr_data;
-  logic [5:0]       query_next;
   logic [2:0][5:0]  query_fill;
   logic [2:0]       query_clear;
-  logic             read_en;
-  logic [7:0]       read_addr;
+  logic [3:0][5:0]  track_bucket;
+  logic [2:0][3:0]  track_clear;
+  logic [2:0]       read_en;
+  logic [2:0][7:0]  read_addr;
   logic [5:0][31:0] buffer_rd_data;
 
   for (genvar station = 0; station < 3; station++) begin : g_station
@@ -179,9 +180,11 @@ module jizera_sme (
       .buffer_wr_en   (buffer_wr_en[station]),
       .buffer_wr_addr (buffer_wr_addr[station]),
       .buffer_wr_data (buffer_wr_data[station]),
-      .query_next     (query_next),
+      .query_next     (seed_data[53:48]),
       .query_fill     (query_fill[station]),
       .query_clear    (query_clear[station]),
+      .track_bucket   (track_bucket),
+      .track_clear    (track_clear[station]),
       .hit_seen       (hit_seen[station]),
       .hit_invalid    (hit_invalid[station]),
       .hit_overflow   (hit_overflow[station])
@@ -220,8 +223,8 @@ module jizera_sme (
     .wr_en   (buffer_wr_en[0][0]),
     .wr_addr (buffer_wr_addr[0]),
     .wr_data (buffer_wr_data[0]),
-    .rd_en   (read_en),
-    .rd_addr (read_addr),
+    .rd_en   (read_en[0]),
+    .rd_addr (read_addr[0]),
     .rd_data (buffer_rd_data[0])
   );
 
@@ -230,8 +233,8 @@ module jizera_sme (
     .wr_en   (buffer_wr_en[0][1]),
     .wr_addr (buffer_wr_addr[0]),
     .wr_data (buffer_wr_data[0]),
-    .rd_en   (read_en),
-    .rd_addr (read_addr),
+    .rd_en   (read_en[0]),
+    .rd_addr (read_addr[0]),
     .rd_data (buffer_rd_data[1])
   );
 
@@ -240,8 +243,8 @@ module jizera_sme (
     .wr_en   (buffer_wr_en[1][0]),
     .wr_addr (buffer_wr_addr[1]),
     .wr_data (buffer_wr_data[1]),
-    .rd_en   (read_en),
-    .rd_addr (read_addr),
+    .rd_en   (read_en[1]),
+    .rd_addr (read_addr[1]),
     .rd_data (buffer_rd_data[2])
   );
 
@@ -250,8 +253,8 @@ module jizera_sme (
     .wr_en   (buffer_wr_en[1][1]),
     .wr_addr (buffer_wr_addr[1]),
     .wr_data (buffer_wr_data[1]),
-    .rd_en   (read_en),
-    .rd_addr (read_addr),
+    .rd_en   (read_en[1]),
+    .rd_addr (read_addr[1]),
     .rd_data (buffer_rd_data[3])
   );
 
@@ -260,8 +263,8 @@ module jizera_sme (
     .wr_en   (buffer_wr_en[2][0]),
     .wr_addr (buffer_wr_addr[2]),
     .wr_data (buffer_wr_data[2]),
-    .rd_en   (read_en),
-    .rd_addr (read_addr),
+    .rd_en   (read_en[2]),
+    .rd_addr (read_addr[2]),
     .rd_data (buffer_rd_data[4])
   );
 
@@ -270,8 +273,8 @@ module jizera_sme (
     .wr_en   (buffer_wr_en[2][1]),
     .wr_addr (buffer_wr_addr[2]),
     .wr_data (buffer_wr_data[2]),
-    .rd_en   (read_en),
-    .rd_addr (read_addr),
+    .rd_en   (read_en[2]),
+    .rd_addr (read_addr[2]),
     .rd_data (buffer_rd_data[5])
   );
 
@@ -279,13 +282,16 @@ module jizera_sme (
   // Seed dispatch and broadcast
   // --------------------------------------------------------------------------
 
-  logic        reading;
-  logic [11:0] readout_bcid;
-  logic [47:0] readout_road;
-  logic [3:0]  readout_owner;
-  logic        entry_valid;
-  logic [11:0] entry_bcid;
-  logic [1:0]  entry_wait;
+  logic [2:0]       reading;
+  logic [2:0][1:0]  read_slot;
+  logic [2:0][1:0]  read_keep;
+  logic [2:0][11:0] read_bcid;
+  logic [2:0][15:0] read_road;
+  logic [2:0][3:0]  read_owner;
+  logic [3:0]       start_tile;
+  logic             start_swap;
+  logic             entry_valid;
+  logic [11:0]      entry_bcid;
 
   jz_seed_dispatch u_seed_dispatch (
     .clk           (clk),
@@ -294,25 +300,33 @@ module jizera_sme (
     .scan_en       (scan_en),
     .seed_valid    (seed_valid),
     .seed_data     (seed_data[59:0]),
-    .query_next    (query_next),
-    .reading       (reading),
+    .query_fill    (query_fill),
+    .query_clear   (query_clear),
+    .track_bucket  (track_bucket),
+    .track_clear   (track_clear),
     .read_en       (read_en),
     .read_addr     (read_addr),
-    .readout_bcid  (readout_bcid),
-    .readout_road  (readout_road),
-    .readout_owner (readout_owner),
+    .reading       (reading),
+    .read_slot     (read_slot),
+    .read_keep     (read_keep),
+    .read_bcid     (read_bcid),
+    .read_road     (read_road),
+    .read_owner    (read_owner),
+    .start_tile    (start_tile),
+    .start_swap    (start_swap),
     .entry_valid   (entry_valid),
     .entry_dropped (seed_dropped),
-    .entry_bcid    (entry_bcid),
-    .entry_wait    (entry_wait)
+    .entry_bcid    (entry_bcid)
   );
 
-  logic         bcast_valid;
-  logic [3:0]   bcast_own;
-  logic [1:0]   bcast_beat;
-  logic [47:0]  bcast_road;
-  logic [5:0]   bcast_hit_valid;
-  logic [101:0] bcast_hit;
+  logic [3:0]       bcast_start;
+  logic             bcast_swap;
+  logic [2:0]       bcast_valid;
+  logic [2:0][3:0]  bcast_own;
+  logic [2:0][1:0]  bcast_beat;
+  logic [2:0][15:0] bcast_road;
+  logic [5:0]       bcast_hit_valid;
+  logic [5:0][16:0] bcast_hit;
 
   jz_broadcast u_broadcast (
     .clk             (clk),
@@ -320,13 +334,16 @@ module jizera_sme (
     .hold            (hold),
     .scan_en         (scan_en),
     .reading         (reading),
-    .read_slot       (read_addr[1:0]),
-    .readout_bcid    (readout_bcid),
-    .readout_road    (readout_road),
-    .readout_owner   (readout_owner),
-    .query_fill      (query_fill),
-    .query_clear     (query_clear),
+    .read_slot       (read_slot),
+    .read_keep       (read_keep),
+    .read_bcid       (read_bcid),
+    .read_road       (read_road),
+    .read_owner      (read_owner),
+    .start_tile      (start_tile),
+    .start_swap      (start_swap),
     .buffer_rd_data  (buffer_rd_data),
+    .bcast_start     (bcast_start),
+    .bcast_swap      (bcast_swap),
     .bcast_valid     (bcast_valid),
     .bcast_own       (bcast_own),
     .bcast_beat      (bcast_beat),
@@ -334,6 +351,13 @@ module jizera_sme (
     .bcast_hit_valid (bcast_hit_valid),
     .bcast_hit       (bcast_hit)
   );
+
+  // Each tile's own marks, bit s for station s
+  logic [3:0][2:0] tile_own;
+
+  for (genvar tile = 0; tile < 4; tile++) begin : g_own
+    assign tile_own[tile] = {bcast_own[2][tile], bcast_own[1][tile], bcast_own[0][tile]};
+  end
 
   // --------------------------------------------------------------------------
   // Fit tiles
@@ -348,8 +372,10 @@ module jizera_sme (
     .clk             (clk),
     .rst_n           (rst_sync_n),
     .hold            (hold),
+    .bcast_start     (bcast_start[0]),
+    .bcast_swap      (bcast_swap),
     .bcast_valid     (bcast_valid),
-    .bcast_own       (bcast_own[0]),
+    .bcast_own       (tile_own[0]),
     .bcast_beat      (bcast_beat),
     .bcast_road      (bcast_road),
     .bcast_hit_valid (bcast_hit_valid),
@@ -371,8 +397,10 @@ module jizera_sme (
     .clk             (clk),
     .rst_n           (rst_sync_n),
     .hold            (hold),
+    .bcast_start     (bcast_start[1]),
+    .bcast_swap      (bcast_swap),
     .bcast_valid     (bcast_valid),
-    .bcast_own       (bcast_own[1]),
+    .bcast_own       (tile_own[1]),
     .bcast_beat      (bcast_beat),
     .bcast_road      (bcast_road),
     .bcast_hit_valid (bcast_hit_valid),
@@ -394,8 +422,10 @@ module jizera_sme (
     .clk             (clk),
     .rst_n           (rst_sync_n),
     .hold            (hold),
+    .bcast_start     (bcast_start[2]),
+    .bcast_swap      (bcast_swap),
     .bcast_valid     (bcast_valid),
-    .bcast_own       (bcast_own[2]),
+    .bcast_own       (tile_own[2]),
     .bcast_beat      (bcast_beat),
     .bcast_road      (bcast_road),
     .bcast_hit_valid (bcast_hit_valid),
@@ -417,8 +447,10 @@ module jizera_sme (
     .clk             (clk),
     .rst_n           (rst_sync_n),
     .hold            (hold),
+    .bcast_start     (bcast_start[3]),
+    .bcast_swap      (bcast_swap),
     .bcast_valid     (bcast_valid),
-    .bcast_own       (bcast_own[3]),
+    .bcast_own       (tile_own[3]),
     .bcast_beat      (bcast_beat),
     .bcast_road      (bcast_road),
     .bcast_hit_valid (bcast_hit_valid),
@@ -462,7 +494,6 @@ module jizera_sme (
     .entry_valid    (entry_valid),
     .entry_dropped  (seed_dropped),
     .entry_bcid     (entry_bcid),
-    .entry_wait     (entry_wait),
     .table_write    (pt_write),
     .table_addr     (table_addr),
     .table_data     (table_data[15:0]),

@@ -4,26 +4,30 @@
 // ----------------------------------------------------------------------------
 
 module jz_bucket_store (
-  input  logic        clk,
-  input  logic        rst_n,
+  input  logic            clk,
+  input  logic            rst_n,
 
   // hit one cycle ahead of the count update
-  input  logic        crossing_valid,
-  input  logic        crossing_stale,
-  input  logic [11:0] crossing_bcid,
+  input  logic            crossing_valid,
+  input  logic            crossing_stale,
+  input  logic [11:0]     crossing_bcid,
 
   // hit at the count update
-  input  logic        count_valid,
-  input  logic [5:0]  count_bucket,
-  input  logic        count_ml,
-  output logic        write_ok,
-  output logic [1:0]  write_slot,
-  output logic        overflow,
+  input  logic            count_valid,
+  input  logic [5:0]      count_bucket,
+  input  logic            count_ml,
+  output logic            write_ok,
+  output logic [1:0]      write_slot,
+  output logic            overflow,
 
-  // readout queries, bucket of the next cycle
-  input  logic [5:0]  query_next,
-  output logic [5:0]  query_fill,
-  output logic        query_clear
+  // seed sample, bucket of the next cycle
+  input  logic [5:0]      query_next,
+  output logic [5:0]      query_fill,
+  output logic            query_clear,
+
+  // buckets of the tiles' seeds
+  input  logic [3:0][5:0] track_bucket,
+  output logic [3:0]      track_clear
 );
 
   localparam logic [11:0] LAST_CROSSING = 12'd3563;
@@ -148,12 +152,12 @@ module jz_bucket_store (
   end
 
   // --------------------------------------------------------------------------
-  // Readout queries
+  // Seed sample and clears of the tiles' buckets
   // --------------------------------------------------------------------------
 
   // The counts of the queried bucket as they are in this cycle, and whether
   // the bucket is cleared at its end. Both are registered here, so the
-  // sequencer is one cycle away in each direction.
+  // dispatch is one cycle away in each direction.
   logic [5:0] query_bucket_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -165,6 +169,13 @@ module jz_bucket_store (
       query_bucket_q <= query_next;
       query_fill     <= {fill_q[1][query_bucket_q], fill_q[0][query_bucket_q]};
       query_clear    <= in_clear(query_bucket_q, clear_q);
+    end
+  end
+
+  // Whether each tile's bucket is cleared at the end of this cycle
+  always_comb begin
+    for (int tile = 0; tile < 4; tile++) begin
+      track_clear[tile] = in_clear(track_bucket[tile], clear_q);
     end
   end
 

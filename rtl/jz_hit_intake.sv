@@ -4,41 +4,43 @@
 // ----------------------------------------------------------------------------
 
 module jz_hit_intake (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        hold,
-  input  logic        scan_en,
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            hold,
+  input  logic            scan_en,
 
   // hit stream
-  input  logic        hit_valid,
-  input  logic [31:0] hit_data,
+  input  logic            hit_valid,
+  input  logic [31:0]     hit_data,
 
   // radius table load
-  input  logic        table_write,
-  input  logic [7:0]  table_addr,
-  input  logic [31:0] table_data,
+  input  logic            table_write,
+  input  logic [7:0]      table_addr,
+  input  logic [31:0]     table_data,
 
   // radius table macro
-  output logic        radius_en,
-  output logic        radius_wr,
-  output logic [7:0]  radius_addr,
-  output logic [31:0] radius_wr_data,
-  input  logic [31:0] radius_rd_data,
+  output logic            radius_en,
+  output logic            radius_wr,
+  output logic [7:0]      radius_addr,
+  output logic [31:0]     radius_wr_data,
+  input  logic [31:0]     radius_rd_data,
 
   // hit buffer macros, write port
-  output logic [1:0]  buffer_wr_en,
-  output logic [7:0]  buffer_wr_addr,
-  output logic [31:0] buffer_wr_data,
+  output logic [1:0]      buffer_wr_en,
+  output logic [7:0]      buffer_wr_addr,
+  output logic [31:0]     buffer_wr_data,
 
-  // readout queries
-  input  logic [5:0]  query_next,
-  output logic [5:0]  query_fill,
-  output logic        query_clear,
+  // seed sample and clears of the tiles' buckets
+  input  logic [5:0]      query_next,
+  output logic [5:0]      query_fill,
+  output logic            query_clear,
+  input  logic [3:0][5:0] track_bucket,
+  output logic [3:0]      track_clear,
 
   // events
-  output logic        hit_seen,
-  output logic        hit_invalid,
-  output logic        hit_overflow
+  output logic            hit_seen,
+  output logic            hit_invalid,
+  output logic            hit_overflow
 );
 
   localparam logic [11:0] ORBIT_LENGTH = 12'd3564;
@@ -281,7 +283,9 @@ module jz_hit_intake (
     .overflow       (overflow),
     .query_next     (query_next),
     .query_fill     (query_fill),
-    .query_clear    (query_clear)
+    .query_clear    (query_clear),
+    .track_bucket   (track_bucket),
+    .track_clear    (track_clear)
   );
 
   // --------------------------------------------------------------------------

@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // jz_result_merge.sv
-// Tile result merge, pT map, latency pad and result register
+// Tile result merge, pT map, seed line and result register
 // ----------------------------------------------------------------------------
 
 module jz_result_merge
@@ -24,7 +24,6 @@ module jz_result_merge
   input  logic             entry_valid,
   input  logic             entry_dropped,
   input  logic [11:0]      entry_bcid,
-  input  logic [1:0]       entry_wait,
 
   // pT table load
   input  logic             table_write,
@@ -45,11 +44,10 @@ module jz_result_merge
 );
 
   // A seed on the pins in cycle s enters the line at the end of s + 1 and
-  // its result leaves the output register in cycle s + BLOCK_LATENCY. Its
-  // pT code, read at the end of R + TILE_LATENCY + 5 with R = s + 1 + wait,
-  // joins it at line position JOIN_FIRST + wait.
+  // its result leaves the output register in cycle s + BLOCK_LATENCY. The
+  // tile result comes 52 cycles after the line entry, the pT table is read
+  // two cycles later, and the code joins the seed at the last position.
   localparam int LINE_LENGTH = BLOCK_LATENCY - 2;
-  localparam int JOIN_FIRST  = TILE_LATENCY + 7;
 
   logic pipe_clk;
 
@@ -161,16 +159,8 @@ module jz_result_merge
   end
 
   // --------------------------------------------------------------------------
-  // Seed line and latency pad
+  // Seed line
   // --------------------------------------------------------------------------
-
-  logic [LINE_LENGTH-1:0]                line_valid_q;
-  logic [LINE_LENGTH-1:0]                line_dropped_q;
-  logic [LINE_LENGTH-1:0][11:0]          line_bcid_q;
-  logic [LINE_LENGTH-2:0][1:0]           line_wait_q;
-  logic [LINE_LENGTH-1:JOIN_FIRST]       line_nofit_q;
-  logic [LINE_LENGTH-1:JOIN_FIRST]       line_charge_q;
-  logic [LINE_LENGTH-1:JOIN_FIRST][15:0] line_code_q;
 
   // The line runs from the seed dispatch to the result pins. Each segment
   // of LINE_SEGMENT positions has a clock gate of its own, so that no gated
@@ -189,88 +179,72 @@ module jz_result_merge
     );
   end
 
+  logic [LINE_LENGTH-1:0]       line_valid;
+  logic [LINE_LENGTH-1:0]       line_dropped;
+  logic [LINE_LENGTH-1:0][11:0] line_bcid;
+
   for (genvar position = 0; position < LINE_LENGTH; position++) begin : g_line
     logic        valid_in;
     logic        dropped_in;
     logic [11:0] bcid_in;
-    logic [1:0]  wait_in;
+    logic        valid_q;
+    logic        dropped_q;
+    logic [11:0] bcid_q;
 
     if (position == 0) begin : g_entry
       assign valid_in   = entry_valid;
       assign dropped_in = entry_dropped;
       assign bcid_in    = entry_bcid;
-      assign wait_in    = entry_wait;
     end else begin : g_pass
-      assign valid_in   = line_valid_q[position-1];
-      assign dropped_in = line_dropped_q[position-1];
-      assign bcid_in    = line_bcid_q[position-1];
-      assign wait_in    = line_wait_q[position-1];
+      assign valid_in   = line_valid[position-1];
+      assign dropped_in = line_dropped[position-1];
+      assign bcid_in    = line_bcid[position-1];
     end
 
     always_ff @(posedge segment_clk[position/LINE_SEGMENT] or negedge rst_n) begin
       if (!rst_n) begin
-        line_valid_q[position]   <= 1'b0;
-        line_dropped_q[position] <= 1'b0;
-        line_bcid_q[position]    <= '0;
+        valid_q   <= 1'b0;
+        dropped_q <= 1'b0;
+        bcid_q    <= '0;
       end else begin
-        line_valid_q[position]   <= valid_in;
-        line_dropped_q[position] <= dropped_in;
-        line_bcid_q[position]    <= bcid_in;
+        valid_q   <= valid_in;
+        dropped_q <= dropped_in;
+        bcid_q    <= bcid_in;
       end
     end
 
-    if (position < LINE_LENGTH - 1) begin : g_wait
-      always_ff @(posedge segment_clk[position/LINE_SEGMENT] or negedge rst_n) begin
-        if (!rst_n) begin
-          line_wait_q[position] <= '0;
-        end else begin
-          line_wait_q[position] <= wait_in;
-        end
-      end
+    assign line_valid[position]   = valid_q;
+    assign line_dropped[position] = dropped_q;
+    assign line_bcid[position]    = bcid_q;
+  end
+
+  // Code join
+  // The tile result of a fitted seed always reaches the code stage when the
+  // seed is one position short of the end. A dropped seed takes no code.
+  logic        join_here;
+  logic        last_nofit_q;
+  logic        last_charge_q;
+  logic [15:0] last_code_q;
+
+  assign join_here = line_valid[LINE_LENGTH-2] && !line_dropped[LINE_LENGTH-2];
+
+  always_ff @(posedge segment_clk[(LINE_LENGTH-1)/LINE_SEGMENT] or negedge rst_n) begin
+    if (!rst_n) begin
+      last_nofit_q  <= 1'b0;
+      last_charge_q <= 1'b0;
+      last_code_q   <= '0;
+    end else if (join_here) begin
+      last_nofit_q  <= code_nofit_q;
+      last_charge_q <= code_charge_q;
+      last_code_q   <= code_nofit_q ? 16'd0 : code_q;
+    end else begin
+      last_nofit_q  <= 1'b0;
+      last_charge_q <= 1'b0;
+      last_code_q   <= '0;
     end
   end
 
-  // The code stage holds the code of the seed that sits at position
-  // JOIN_FIRST - 1 + wait with that wait. No other seed matches, because
-  // readout starts are at least four cycles apart.
-  for (genvar position = JOIN_FIRST; position < LINE_LENGTH; position++) begin : g_join
-    logic        join_here;
-    logic        pass_nofit;
-    logic        pass_charge;
-    logic [15:0] pass_code;
-
-    assign join_here = line_valid_q[position-1]
-                    && !line_dropped_q[position-1]
-                    && line_wait_q[position-1] == 2'(position - JOIN_FIRST);
-
-    if (position == JOIN_FIRST) begin : g_first
-      assign pass_nofit  = 1'b0;
-      assign pass_charge = 1'b0;
-      assign pass_code   = '0;
-    end else begin : g_next
-      assign pass_nofit  = line_nofit_q[position-1];
-      assign pass_charge = line_charge_q[position-1];
-      assign pass_code   = line_code_q[position-1];
-    end
-
-    always_ff @(posedge segment_clk[position/LINE_SEGMENT] or negedge rst_n) begin
-      if (!rst_n) begin
-        line_nofit_q[position]  <= 1'b0;
-        line_charge_q[position] <= 1'b0;
-        line_code_q[position]   <= '0;
-      end else if (join_here) begin
-        line_nofit_q[position]  <= code_nofit_q;
-        line_charge_q[position] <= code_charge_q;
-        line_code_q[position]   <= code_nofit_q ? 16'd0 : code_q;
-      end else begin
-        line_nofit_q[position]  <= pass_nofit;
-        line_charge_q[position] <= pass_charge;
-        line_code_q[position]   <= pass_code;
-      end
-    end
-  end
-
-  assign busy = entry_valid || line_valid_q != '0;
+  assign busy = entry_valid || line_valid != '0;
 
   // --------------------------------------------------------------------------
   // Result register
@@ -284,7 +258,7 @@ module jz_result_merge
   logic data_clk;
   logic valid_clk;
 
-  assign result_load = line_valid_q[LINE_LENGTH-1] && !hold;
+  assign result_load = line_valid[LINE_LENGTH-1] && !hold;
 
   jz_clock_gate u_data_gate (
     .clk         (clk),
@@ -312,12 +286,12 @@ module jz_result_merge
     if (!rst_n) begin
       result_data <= '0;
     end else begin
-      result_data <= {line_bcid_q[LINE_LENGTH-1],
-                      line_dropped_q[LINE_LENGTH-1],
-                      line_nofit_q[LINE_LENGTH-1],
-                      line_charge_q[LINE_LENGTH-1],
+      result_data <= {line_bcid[LINE_LENGTH-1],
+                      line_dropped[LINE_LENGTH-1],
+                      last_nofit_q,
+                      last_charge_q,
                       1'b0,
-                      line_code_q[LINE_LENGTH-1]};
+                      last_code_q};
     end
   end
 

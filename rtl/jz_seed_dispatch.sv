@@ -1,37 +1,47 @@
 // ----------------------------------------------------------------------------
 // jz_seed_dispatch.sv
-// Seed queue, tile free list and readout sequencer
+// Tile acceptance, station order and station reads
 // ----------------------------------------------------------------------------
 
 module jz_seed_dispatch
   import jz_pkg::*;
 (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        hold,
-  input  logic        scan_en,
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              hold,
+  input  logic              scan_en,
 
   // seed stream, crossing and roads
-  input  logic        seed_valid,
-  input  logic [59:0] seed_data,
+  input  logic              seed_valid,
+  input  logic [59:0]       seed_data,
 
-  // readout
-  output logic [5:0]  query_next,
-  output logic        reading,
-  output logic        read_en,
-  output logic [7:0]  read_addr,
-  output logic [11:0] readout_bcid,
-  output logic [47:0] readout_road,
-  output logic [3:0]  readout_owner,
+  // bucket stores, per station
+  input  logic [2:0][5:0]   query_fill,
+  input  logic [2:0]        query_clear,
+  output logic [3:0][5:0]   track_bucket,
+  input  logic [2:0][3:0]   track_clear,
+
+  // hit buffer reads, per station
+  output logic [2:0]        read_en,
+  output logic [2:0][7:0]   read_addr,
+  output logic [2:0]        reading,
+  output logic [2:0][1:0]   read_slot,
+  output logic [2:0][1:0]   read_keep,
+  output logic [2:0][11:0]  read_bcid,
+  output logic [2:0][15:0]  read_road,
+  output logic [2:0][3:0]   read_owner,
+
+  // tile start
+  output logic [3:0]        start_tile,
+  output logic              start_swap,
 
   // seed line entry
-  output logic        entry_valid,
-  output logic        entry_dropped,
-  output logic [11:0] entry_bcid,
-  output logic [1:0]  entry_wait
+  output logic              entry_valid,
+  output logic              entry_dropped,
+  output logic [11:0]       entry_bcid
 );
 
-  localparam int BUSY_WIDTH = $clog2(TILE_BUSY_CYCLES + 3);
+  localparam int BUSY_WIDTH = $clog2(TILE_BUSY_CYCLES);
 
   logic pipe_clk;
 
@@ -46,38 +56,29 @@ module jz_seed_dispatch
   // Acceptance
   // --------------------------------------------------------------------------
 
-  // Both counters hold the cycles left until a start is allowed: the
-  // readout port after the last accepted seed's four reads, and each tile
-  // after its busy time. A seed's wait is therefore the readout count.
+  // The free flags and the order are registered a cycle ahead, so that a
+  // first-position read can start in the acceptance cycle.
   logic                       seed_valid_q;
   logic [59:0]                seed_q;
-  logic [2:0]                 readout_left_q;
+  logic [3:0]                 free_q;
   logic [3:0][BUSY_WIDTH-1:0] busy_left_q;
-  logic                       queue_valid_q;
-  logic [1:0]                 queue_left_q;
-  logic [59:0]                queue_seed_q;
-  logic [3:0]                 queue_owner_q;
+  logic                       swap_q;
 
-  logic [3:0] free;
   logic [3:0] owner;
-  logic       queue_full;
   logic       accept;
-  logic       enqueue;
-  logic       queue_start;
-  logic       start;
+  logic [1:0] owner_index;
+
+  assign owner  = free_q & (~free_q + 4'd1);
+  assign accept = seed_valid_q && free_q != 4'b0000;
 
   always_comb begin
-    for (int tile = 0; tile < 4; tile++) begin
-      free[tile] = busy_left_q[tile] <= BUSY_WIDTH'(readout_left_q);
+    owner_index = '0;
+    for (int tile = 3; tile >= 0; tile--) begin
+      if (free_q[tile]) begin
+        owner_index = 2'(tile);
+      end
     end
   end
-
-  assign owner       = free & (~free + 4'd1);
-  assign queue_full  = readout_left_q > 3'd3;
-  assign accept      = seed_valid_q && !queue_full && free != 4'b0000;
-  assign enqueue     = accept && readout_left_q != 3'd0;
-  assign queue_start = queue_valid_q && queue_left_q == 2'd0;
-  assign start       = (accept && !enqueue) || queue_start;
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -89,124 +90,180 @@ module jz_seed_dispatch
     end
   end
 
-  always_ff @(posedge pipe_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      readout_left_q <= '0;
-    end else if (accept) begin
-      readout_left_q <= readout_left_q + 3'd3;
-    end else if (readout_left_q != 3'd0) begin
-      readout_left_q <= readout_left_q - 3'd1;
-    end
-  end
-
   for (genvar tile = 0; tile < 4; tile++) begin : g_busy
     always_ff @(posedge pipe_clk or negedge rst_n) begin
       if (!rst_n) begin
         busy_left_q[tile] <= '0;
+        free_q[tile]      <= 1'b1;
       end else if (accept && owner[tile]) begin
-        busy_left_q[tile] <= BUSY_WIDTH'(readout_left_q) + BUSY_WIDTH'(TILE_BUSY_CYCLES - 1);
-      end else if (busy_left_q[tile] != '0) begin
-        busy_left_q[tile] <= busy_left_q[tile] - 1'b1;
+        busy_left_q[tile] <= BUSY_WIDTH'(TILE_BUSY_CYCLES - 1);
+        free_q[tile]      <= 1'b0;
+      end else begin
+        if (busy_left_q[tile] != '0) begin
+          busy_left_q[tile] <= busy_left_q[tile] - 1'b1;
+        end
+        free_q[tile] <= (busy_left_q[tile] <= BUSY_WIDTH'(1));
       end
     end
   end
 
   // --------------------------------------------------------------------------
-  // One-entry queue
+  // Seeds of the tiles
   // --------------------------------------------------------------------------
+
+  // A tile's seed is kept from its acceptance until the tile takes the
+  // next one, 24 cycles later or more. Its last read starts by its
+  // deadline 19 cycles after acceptance, so every read and broadcast beat
+  // of the seed has used these fields by then. The fill counts and the
+  // first clear of the bucket come from the stores a cycle after
+  // acceptance and are taken from there in that cycle.
+  logic                 accept_q;
+  logic [3:0]           owner_q;
+  logic [3:0][11:0]     seed_bcid_q;
+  logic [3:0][47:0]     seed_road_q;
+  logic [3:0][2:0][5:0] seed_fill_q;
+  logic [3:0][2:0]      seed_cleared_q;
+
+  logic [3:0] fresh;
+
+  assign fresh = owner_q & {4{accept_q}};
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_valid_q <= 1'b0;
-      queue_left_q  <= '0;
-      queue_seed_q  <= '0;
-      queue_owner_q <= '0;
-    end else if (enqueue) begin
-      queue_valid_q <= 1'b1;
-      queue_left_q  <= 2'(readout_left_q - 3'd1);
-      queue_seed_q  <= seed_q;
-      queue_owner_q <= owner;
-    end else if (queue_start) begin
-      queue_valid_q <= 1'b0;
-    end else if (queue_valid_q) begin
-      queue_left_q <= queue_left_q - 2'd1;
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Readout sequencer
-  // --------------------------------------------------------------------------
-
-  logic [59:0] start_seed;
-  logic [3:0]  start_owner;
-  logic        reading_q;
-  logic [7:0]  read_addr_q;
-  logic [11:0] readout_bcid_q;
-  logic [47:0] readout_road_q;
-  logic [3:0]  readout_owner_q;
-
-  assign start_seed  = queue_start ? queue_seed_q : seed_q;
-  assign start_owner = queue_start ? queue_owner_q : owner;
-
-  always_ff @(posedge pipe_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reading_q       <= 1'b0;
-      read_addr_q     <= '0;
-      readout_bcid_q  <= '0;
-      readout_road_q  <= '0;
-      readout_owner_q <= '0;
-    end else if (start) begin
-      reading_q       <= 1'b1;
-      read_addr_q     <= {start_seed[53:48], 2'd0};
-      readout_bcid_q  <= start_seed[59:48];
-      readout_road_q  <= start_seed[47:0];
-      readout_owner_q <= start_owner;
-    end else if (reading_q) begin
-      reading_q        <= read_addr_q[1:0] != 2'd3;
-      read_addr_q[1:0] <= read_addr_q[1:0] + 2'd1;
-    end
-  end
-
-  assign reading       = reading_q;
-  assign read_en       = reading_q && !hold;
-  assign read_addr     = read_addr_q;
-  assign readout_bcid  = readout_bcid_q;
-  assign readout_road  = readout_road_q;
-  assign readout_owner = readout_owner_q;
-
-  // --------------------------------------------------------------------------
-  // Bucket store query
-  // --------------------------------------------------------------------------
-
-  // The stores are asked for the counts of the bucket that may start and,
-  // during a readout, for the clears of the bucket being read up to the
-  // cycle before slot 3. Each store registers the bucket a cycle ahead,
-  // because it fans out to all of its counts.
-  logic tracking;
-  logic tracking_next;
-  logic queue_start_next;
-
-  assign tracking         = reading_q && read_addr_q[1:0] != 2'd3;
-  assign tracking_next    = start || (tracking && read_addr_q[1:0] != 2'd2);
-  assign queue_start_next = enqueue ? readout_left_q == 3'd1 : (queue_valid_q && !queue_start && queue_left_q == 2'd1);
-
-  always_comb begin
-    if (tracking_next) begin
-      query_next = start ? start_seed[53:48] : read_addr_q[7:2];
-    end else if (queue_start_next) begin
-      query_next = enqueue ? seed_q[53:48] : queue_seed_q[53:48];
+      accept_q <= 1'b0;
+      owner_q  <= '0;
     end else begin
-      query_next = seed_data[53:48];
+      accept_q <= accept;
+      owner_q  <= owner;
+    end
+  end
+
+  for (genvar tile = 0; tile < 4; tile++) begin : g_seed
+    always_ff @(posedge pipe_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        seed_bcid_q[tile] <= '0;
+        seed_road_q[tile] <= '0;
+      end else if (accept && owner[tile]) begin
+        seed_bcid_q[tile] <= seed_q[59:48];
+        seed_road_q[tile] <= seed_q[47:0];
+      end
+    end
+
+    // Each station's bucket is checked for a clear in every cycle.
+    always_ff @(posedge pipe_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        seed_fill_q[tile]    <= '0;
+        seed_cleared_q[tile] <= '0;
+      end else if (fresh[tile]) begin
+        seed_fill_q[tile] <= query_fill;
+        for (int station = 0; station < 3; station++) begin
+          seed_cleared_q[tile][station] <= query_clear[station] || track_clear[station][tile];
+        end
+      end else begin
+        for (int station = 0; station < 3; station++) begin
+          seed_cleared_q[tile][station] <= seed_cleared_q[tile][station] || track_clear[station][tile];
+        end
+      end
+    end
+
+    assign track_bucket[tile] = seed_bcid_q[tile][5:0];
+  end
+
+  // --------------------------------------------------------------------------
+  // Station reads
+  // --------------------------------------------------------------------------
+
+  // Stations 0 and 1 take the first two positions, station 2 always the
+  // third. The search bounds their pending reads to 3, 3 and 4.
+  logic [1:0][1:0] add_position;
+  logic [1:0][4:0] load_next;
+  logic [2:0][1:0] read_tile;
+
+  assign add_position[0] = swap_q ? 2'd1 : 2'd0;
+  assign add_position[1] = swap_q ? 2'd0 : 2'd1;
+
+  for (genvar station = 0; station < 2; station++) begin : g_ordered
+    jz_read_sequencer #(
+      .DEPTH (3)
+    ) u_read_sequencer (
+      .clk          (pipe_clk),
+      .rst_n        (rst_n),
+      .hold         (hold),
+      .add          (accept),
+      .add_position (add_position[station]),
+      .add_tile     (owner_index),
+      .add_bucket   (seed_q[53:48]),
+      .tile_bucket  (track_bucket),
+      .load_next    (load_next[station]),
+      .read_en      (read_en[station]),
+      .read_addr    (read_addr[station]),
+      .reading      (reading[station]),
+      .read_slot    (read_slot[station]),
+      .read_tile    (read_tile[station])
+    );
+  end
+
+  // Station 2's load takes no part in the order.
+  jz_read_sequencer #(
+    .DEPTH (4)
+  ) u_read_sequencer_s2 (
+    .clk          (pipe_clk),
+    .rst_n        (rst_n),
+    .hold         (hold),
+    .add          (accept),
+    .add_position (2'd2),
+    .add_tile     (owner_index),
+    .add_bucket   (seed_q[53:48]),
+    .tile_bucket  (track_bucket),
+    .load_next    (),
+    .read_en      (read_en[2]),
+    .read_addr    (read_addr[2]),
+    .reading      (reading[2]),
+    .read_slot    (read_slot[2]),
+    .read_tile    (read_tile[2])
+  );
+
+  // Order (1, 0, 2) when station 1 has the lower load
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      swap_q <= 1'b0;
+    end else begin
+      swap_q <= load_next[1] < load_next[0];
     end
   end
 
   // --------------------------------------------------------------------------
-  // Seed line entry
+  // Cut-off
   // --------------------------------------------------------------------------
+
+  // A slot is kept when it is below the sampled count of its buffer and the
+  // station's bucket has not been cleared since the sample, up to the end
+  // of the cycle before the slot is read.
+  for (genvar station = 0; station < 3; station++) begin : g_cutoff
+    logic [5:0] fill;
+    logic       cleared;
+
+    assign fill    = fresh[read_tile[station]] ? query_fill[station] : seed_fill_q[read_tile[station]][station];
+    assign cleared = fresh[read_tile[station]] ? query_clear[station] : seed_cleared_q[read_tile[station]][station];
+
+    for (genvar ml = 0; ml < 2; ml++) begin : g_ml
+      assign read_keep[station][ml] = reading[station] && {1'b0, read_slot[station]} < fill[3*ml +: 3] && !cleared;
+    end
+
+    assign read_bcid[station]  = seed_bcid_q[read_tile[station]];
+    assign read_road[station]  = seed_road_q[read_tile[station]][16*station +: 16];
+    assign read_owner[station] = 4'b0001 << read_tile[station];
+  end
+
+  // --------------------------------------------------------------------------
+  // Tile start and seed line entry
+  // --------------------------------------------------------------------------
+
+  assign start_tile = owner & {4{accept}};
+  assign start_swap = swap_q;
 
   assign entry_valid   = seed_valid_q;
   assign entry_dropped = seed_valid_q && !accept;
   assign entry_bcid    = seed_q[59:48];
-  assign entry_wait    = readout_left_q[1:0];
 
 endmodule
