@@ -11,9 +11,11 @@ module jizera_tile
   input  logic                             hold,
 
   // broadcast
-  input  logic                             bcast_valid,
-  input  logic                             bcast_own,
-  input  logic [1:0]                       bcast_beat,
+  input  logic                             bcast_start,
+  input  logic                             bcast_swap,
+  input  logic [STATIONS-1:0]              bcast_valid,
+  input  logic [STATIONS-1:0]              bcast_own,
+  input  logic [2*STATIONS-1:0]            bcast_beat,
   input  logic [STATIONS*ROAD_WIDTH-1:0]   bcast_road,
   input  logic [2*STATIONS-1:0]            bcast_hit_valid,
   input  logic [2*STATIONS*WORD_WIDTH-1:0] bcast_hit,
@@ -41,10 +43,11 @@ module jizera_tile
   // for test_mode.
   assign scan_out = '0;
 
-  // Latency in clocks from broadcast beat 0 on the pins to the result on the
-  // pins, 23 + 48 / LANES:
+  // Latency in clocks from the start strobe on the pins to the result on
+  // the pins, 28 + 48 / LANES:
+  //   latest beat 0 of the first position  5
   //   capture of the four beats            5
-  //   setup of station 0                   8
+  //   setup of the first position          8
   //   combination issue                    48 / LANES
   //   lane stages after issue              4
   //   means, sagitta and result register   6
@@ -79,7 +82,8 @@ module jizera_tile
   // Capture
   // --------------------------------------------------------------------------
 
-  logic                                      captured;
+  logic                                      start;
+  logic                                      swap;
   logic [STATIONS*KEPT_HITS*ENTRY_WIDTH-1:0] entries;
   logic [STATIONS*COUNT_WIDTH-1:0]           counts;
   logic [STATIONS*CENTERED_WIDTH-1:0]        sums_z;
@@ -89,6 +93,8 @@ module jizera_tile
     .rst_n           (rst_n),
     .hold            (hold),
     .scan_en         (scan_en),
+    .bcast_start     (bcast_start),
+    .bcast_swap      (bcast_swap),
     .bcast_valid     (bcast_valid),
     .bcast_own       (bcast_own),
     .bcast_beat      (bcast_beat),
@@ -96,7 +102,8 @@ module jizera_tile
     .bcast_hit_valid (bcast_hit_valid),
     .bcast_hit       (bcast_hit),
     .layer_z         (layer_z),
-    .captured        (captured),
+    .start           (start),
+    .swap            (swap),
     .entries         (entries),
     .counts          (counts),
     .sums_z          (sums_z)
@@ -109,6 +116,7 @@ module jizera_tile
   logic [STATION_SETS-1:0]   write;
   logic                      issue_start;
   logic [1:0]                issue_set;
+  logic                      issue_swap;
   logic [COUNT_WIDTH-1:0]    write_hits;
   logic [POSITION_WIDTH-1:0] write_origin;
   logic [A_WIDTH-1:0]        write_spread;
@@ -138,7 +146,8 @@ module jizera_tile
     .rst_n                 (rst_n),
     .hold                  (hold),
     .scan_en               (scan_en),
-    .start                 (captured),
+    .start                 (start),
+    .swap                  (swap),
     .entries               (entries),
     .counts                (counts),
     .sums_z                (sums_z),
@@ -147,6 +156,7 @@ module jizera_tile
     .write                 (write),
     .issue_start           (issue_start),
     .issue_set             (issue_set),
+    .issue_swap            (issue_swap),
     .write_hits            (write_hits),
     .write_origin          (write_origin),
     .write_spread          (write_spread),
@@ -350,6 +360,8 @@ module jizera_tile
     .rst_n               (rst_n),
     .hold                (hold),
     .scan_en             (scan_en),
+    .seed_start          (issue_start),
+    .seed_swap           (issue_swap),
     .close_valid         (close_valid),
     .close_station       (close_station),
     .close_hits          (close_hits),

@@ -13,6 +13,10 @@ package jz_pkg;
   localparam int TILE_LATENCY     = 23 + 48 / LANES;
   localparam int BLOCK_LATENCY    = 36 + 48 / LANES;
 
+  // tile setup start after the tile's start strobe, five cycles after the
+  // latest beat 0 of the first position
+  localparam int START_DELAY = 10;
+
   // --------------------------------------------------------------------------
   // Seed geometry
   // --------------------------------------------------------------------------

@@ -12,17 +12,22 @@ module jz_tile_capture
   input  logic                                      scan_en,
 
   // broadcast
-  input  logic                                      bcast_valid,
-  input  logic                                      bcast_own,
-  input  logic [1:0]                                bcast_beat,
+  input  logic                                      bcast_start,
+  input  logic                                      bcast_swap,
+  input  logic [STATIONS-1:0]                       bcast_valid,
+  input  logic [STATIONS-1:0]                       bcast_own,
+  input  logic [2*STATIONS-1:0]                     bcast_beat,
   input  logic [STATIONS*ROAD_WIDTH-1:0]            bcast_road,
   input  logic [2*STATIONS-1:0]                     bcast_hit_valid,
   input  logic [2*STATIONS*WORD_WIDTH-1:0]          bcast_hit,
 
   input  logic [STATIONS*LAYERS*POSITION_WIDTH-1:0] layer_z,
 
-  // captured seed
-  output logic                                      captured,
+  // seed start and station order
+  output logic                                      start,
+  output logic                                      swap,
+
+  // hit store
   output logic [STATIONS*KEPT_HITS*ENTRY_WIDTH-1:0] entries,
   output logic [STATIONS*COUNT_WIDTH-1:0]           counts,
   output logic [STATIONS*CENTERED_WIDTH-1:0]        sums_z
@@ -39,9 +44,10 @@ module jz_tile_capture
   // --------------------------------------------------------------------------
 
   logic                          gated_clk;
-  logic                          pin_valid;
-  logic                          pin_own;
-  logic [1:0]                    pin_beat;
+  logic                          pin_start;
+  logic [STATIONS-1:0]           pin_valid;
+  logic [STATIONS-1:0]           pin_own;
+  logic [2*STATIONS-1:0]         pin_beat;
   logic [STATIONS*ROAD_USED-1:0] pin_road;
   logic [WORDS-1:0]              pin_hit_valid;
   logic [WORDS*WORD_WIDTH-1:0]   pin_hit;
@@ -55,16 +61,22 @@ module jz_tile_capture
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      pin_valid     <= 1'b0;
-      pin_own       <= 1'b0;
+      pin_start     <= 1'b0;
+      swap          <= 1'b0;
+      pin_valid     <= '0;
+      pin_own       <= '0;
       pin_beat      <= '0;
       pin_road      <= '0;
       pin_hit_valid <= '0;
       pin_hit       <= '0;
     end else begin
+      pin_start <= bcast_start;
       pin_valid <= bcast_valid;
       pin_own   <= bcast_own;
       pin_beat  <= bcast_beat;
+      if (bcast_start) begin
+        swap <= bcast_swap;
+      end
       for (int station = 0; station < STATIONS; station++) begin
         pin_road[station*ROAD_USED +: ROAD_USED] <= bcast_road[station*ROAD_WIDTH +: ROAD_USED];
       end
@@ -77,12 +89,7 @@ module jz_tile_capture
   // Road match
   // --------------------------------------------------------------------------
 
-  logic             owned;
-  logic             fresh;
   logic [WORDS-1:0] in_road;
-
-  assign owned = pin_valid && pin_own;
-  assign fresh = pin_beat == 2'd0;
 
   for (genvar word = 0; word < WORDS; word++) begin : g_word
     logic [TUBE_WIDTH-1:0] tube;
@@ -103,16 +110,10 @@ module jz_tile_capture
   // Hit store
   // --------------------------------------------------------------------------
 
-  logic store_clk;
-
-  jz_clock_gate u_store_gate (
-    .clk         (clk),
-    .enable      (!hold && owned),
-    .test_enable (scan_en),
-    .gated_clk   (store_clk)
-  );
-
   for (genvar station = 0; station < STATIONS; station++) begin : g_station
+    logic                      owned;
+    logic                      fresh;
+    logic                      store_clk;
     logic [COUNT_WIDTH-1:0]    count;
     logic [COUNT_WIDTH-1:0]    base;
     logic [COUNT_WIDTH-1:0]    second;
@@ -129,6 +130,18 @@ module jz_tile_capture
     logic [ENTRY_WIDTH-1:0]    entry_second;
     logic [1:0]                layer_first;
     logic [1:0]                layer_second;
+
+    // Each station's store takes only its own station's beats, which may
+    // belong to another seed than the other stations' beats.
+    assign owned = pin_valid[station] && pin_own[station];
+    assign fresh = pin_beat[2*station +: 2] == 2'd0;
+
+    jz_clock_gate u_store_gate (
+      .clk         (clk),
+      .enable      (!hold && owned),
+      .test_enable (scan_en),
+      .gated_clk   (store_clk)
+    );
 
     // word 2 s from multilayer 0, word 2 s + 1 from multilayer 1
     assign layer_first  = pin_hit[(2*station)*WORD_WIDTH+TUBE_WIDTH +: 2];
@@ -188,14 +201,21 @@ module jz_tile_capture
   end
 
   // --------------------------------------------------------------------------
-  // Seed complete
+  // Setup start
   // --------------------------------------------------------------------------
+
+  // Setup starts START_DELAY un-held cycles after the start strobe, in the
+  // cycle after the latest possible beat 3 of the first position is taken.
+  // Starts to one tile are 48 / LANES cycles apart, so one count suffices.
+  logic [3:0] delay;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      captured <= 1'b0;
+      delay <= '0;
+      start <= 1'b0;
     end else begin
-      captured <= owned && pin_beat == 2'd3;
+      delay <= pin_start ? 4'(START_DELAY - 2) : delay - 4'(delay != '0);
+      start <= delay == 4'd1;
     end
   end
 

@@ -11,6 +11,10 @@ module jz_tile_sagitta
   input  logic                            hold,
   input  logic                            scan_en,
 
+  // station order of the seed whose issue starts
+  input  logic                            seed_start,
+  input  logic                            seed_swap,
+
   // closed station
   input  logic                            close_valid,
   input  logic [1:0]                      close_station,
@@ -42,13 +46,37 @@ module jz_tile_sagitta
   );
 
   // --------------------------------------------------------------------------
-  // Slopes of the inner and middle stations
+  // Station order
+  // --------------------------------------------------------------------------
+
+  // Stations are closed by position. The order is taken at the seed's issue
+  // start and moved on when its first position closes, because the next
+  // seed's issue starts before this seed's result is formed.
+  logic next_swap;
+  logic swap;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_swap <= 1'b0;
+      swap      <= 1'b0;
+    end else begin
+      if (seed_start) begin
+        next_swap <= seed_swap;
+      end
+      if (close_valid && close_station == 2'd0) begin
+        swap <= next_swap;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Slopes of the first two positions
   // --------------------------------------------------------------------------
 
   // A division takes one start clock and eight digit clocks. One divider
-  // serves both stations when the middle station's division, started once
-  // the inner one is done, still ends before the deflection is formed, five
-  // clocks after the outer station closes.
+  // serves both positions when the second position's division, started once
+  // the first one is done, still ends before the deflection is formed, five
+  // clocks after the last position closes.
   localparam int DIVISION  = 9;
   localparam int CLOSE_0   = (COMBINATIONS - 1) / LANES;
   localparam int CLOSE_1   = (2 * COMBINATIONS - 1) / LANES;
@@ -62,17 +90,17 @@ module jz_tile_sagitta
   if (SHARED) begin : g_shared
     logic                    busy;
     logic                    pending;
-    logic                    middle;
+    logic                    second;
     logic                    start;
     logic                    negative;
     logic [RESULT_WIDTH-1:0] magnitude;
-    logic                    inner_negative;
-    logic [RESULT_WIDTH-1:0] inner_magnitude;
+    logic                    first_negative;
+    logic [RESULT_WIDTH-1:0] first_magnitude;
 
-    // The close registers keep the middle station's terms until the outer
-    // station closes, so a waiting division still finds them.
-    assign middle = (close_valid && close_station == 2'd1) || pending;
-    assign start  = (close_valid && close_station == 2'd0) || (middle && !busy);
+    // The close registers keep the second position's terms until the last
+    // position closes, so a waiting division still finds them.
+    assign second = (close_valid && close_station == 2'd1) || pending;
+    assign start  = (close_valid && close_station == 2'd0) || (second && !busy);
 
     jz_tile_divider u_divider (
       .clk           (clk),
@@ -89,23 +117,23 @@ module jz_tile_sagitta
       .magnitude     (magnitude)
     );
 
-    // The inner slope is set aside when the middle division starts.
+    // The first slope is set aside when the second division starts.
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
         pending         <= 1'b0;
-        inner_negative  <= 1'b0;
-        inner_magnitude <= '0;
+        first_negative  <= 1'b0;
+        first_magnitude <= '0;
       end else begin
-        pending <= middle && busy;
-        if (middle && !busy) begin
-          inner_negative  <= negative;
-          inner_magnitude <= magnitude;
+        pending <= second && busy;
+        if (second && !busy) begin
+          first_negative  <= negative;
+          first_magnitude <= magnitude;
         end
       end
     end
 
-    assign slope_negative  = {negative, inner_negative};
-    assign slope_magnitude = {magnitude, inner_magnitude};
+    assign slope_negative  = {negative, first_negative};
+    assign slope_magnitude = {magnitude, first_magnitude};
   end else begin : g_separate
     for (genvar station = 0; station < 2; station++) begin : g_slope
       jz_tile_divider u_divider (
@@ -201,8 +229,8 @@ module jz_tile_sagitta
   // Mean, lower quotient bits and differences
   // --------------------------------------------------------------------------
 
-  // The inner mean Y0 is kept; the middle and outer stations leave Y1 - Y0
-  // and Y2 - Y0.
+  // The means of stations 0 and 1 are kept by station, whatever their
+  // positions. The last position, always station 2, leaves Y2 - Y0.
   logic [1:0]             lower_rest;
   logic [LOWER_BITS-1:0]  lower_third;
   logic [SUM_U_WIDTH-1:0] third;
@@ -237,43 +265,50 @@ module jz_tile_sagitta
     endcase
   end
 
+  logic                        lower_outer;
   logic [DIFFERENCE_WIDTH-1:0] mean_term;
   logic [DIFFERENCE_WIDTH-1:0] inner_term;
   logic [DIFFERENCE_WIDTH-1:0] mean_difference;
   logic [MEAN_WIDTH-1:0]       inner_mean;
+  logic [MEAN_WIDTH-1:0]       middle_mean;
   logic [DIFFERENCE_WIDTH-1:0] middle_difference;
   logic [DIFFERENCE_WIDTH-1:0] outer_difference;
   logic                        outer_valid;
   logic                        nofit;
 
-  assign mean_term  = lower_sign ? ~DIFFERENCE_WIDTH'(quotient) : DIFFERENCE_WIDTH'(quotient);
-  assign inner_term = lower_station != 2'd0 ? ~DIFFERENCE_WIDTH'(signed'(inner_mean)) : '0;
+  assign lower_outer = lower_station == 2'd2;
+  assign mean_term   = lower_sign ? ~DIFFERENCE_WIDTH'(quotient) : DIFFERENCE_WIDTH'(quotient);
+  assign inner_term  = lower_outer ? ~DIFFERENCE_WIDTH'(signed'(inner_mean)) : '0;
 
   assign mean_difference = DIFFERENCE_WIDTH'(signed'(lower_origin)) + mean_term + inner_term
                          + DIFFERENCE_WIDTH'(lower_sign && !round_up)
-                         + DIFFERENCE_WIDTH'(lower_station != 2'd0);
+                         + DIFFERENCE_WIDTH'(lower_outer);
 
+  // Position p < 2 is station p when the order is (0, 1, 2), and station
+  // 1 - p when it is (1, 0, 2).
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       inner_mean        <= '0;
+      middle_mean       <= '0;
       middle_difference <= '0;
       outer_difference  <= '0;
       outer_valid       <= 1'b0;
       nofit             <= 1'b0;
     end else begin
-      if (lower_valid && lower_station == 2'd0) begin
+      if (lower_valid && lower_station == {1'b0, swap}) begin
         inner_mean <= mean_difference[MEAN_WIDTH-1:0];
       end
-      if (lower_valid && lower_station == 2'd1) begin
-        middle_difference <= mean_difference;
+      if (lower_valid && lower_station == {1'b0, !swap}) begin
+        middle_mean <= mean_difference[MEAN_WIDTH-1:0];
       end
-      if (lower_valid && lower_station == 2'd2) begin
-        outer_difference <= mean_difference;
+      if (lower_valid && lower_outer) begin
+        middle_difference <= DIFFERENCE_WIDTH'(signed'(middle_mean)) - DIFFERENCE_WIDTH'(signed'(inner_mean));
+        outer_difference  <= mean_difference;
       end
       if (lower_valid) begin
         nofit <= !lower_segment || (lower_station != 2'd0 && nofit);
       end
-      outer_valid <= lower_valid && lower_station == 2'd2;
+      outer_valid <= lower_valid && lower_outer;
     end
   end
 
@@ -351,6 +386,7 @@ module jz_tile_sagitta
 
   logic [DIFFERENCE_WIDTH:0] sagitta_raw;
   logic [DIFFERENCE_WIDTH:0] deflection_raw;
+  logic [1:0]                station_negative;
   logic [DIFFERENCE_WIDTH:0] middle_term;
   logic [DIFFERENCE_WIDTH:0] inner_term_slope;
   logic [RESULT_WIDTH-1:0]   sagitta;
@@ -362,14 +398,17 @@ module jz_tile_sagitta
                      + ~(DIFFERENCE_WIDTH+1)'(signed'(shift_upper))
                      + (DIFFERENCE_WIDTH+1)'(!shift_round);
 
-  // D = slope1 - slope0 from signs and magnitudes
-  assign middle_term      = slope_negative[1] ? ~(DIFFERENCE_WIDTH+1)'(slope_magnitude[RESULT_WIDTH +: RESULT_WIDTH])
-                                              :  (DIFFERENCE_WIDTH+1)'(slope_magnitude[RESULT_WIDTH +: RESULT_WIDTH]);
-  assign inner_term_slope = slope_negative[0] ?  (DIFFERENCE_WIDTH+1)'(slope_magnitude[0 +: RESULT_WIDTH])
-                                              : ~(DIFFERENCE_WIDTH+1)'(slope_magnitude[0 +: RESULT_WIDTH]);
+  // D = slope1 - slope0 from signs and magnitudes. The slopes come by
+  // position, so with the order (1, 0, 2) both signs are flipped rather than
+  // the two slopes swapped.
+  assign station_negative = slope_negative ^ {2{swap}};
+  assign middle_term      = station_negative[1] ? ~(DIFFERENCE_WIDTH+1)'(slope_magnitude[RESULT_WIDTH +: RESULT_WIDTH])
+                                                :  (DIFFERENCE_WIDTH+1)'(slope_magnitude[RESULT_WIDTH +: RESULT_WIDTH]);
+  assign inner_term_slope = station_negative[0] ?  (DIFFERENCE_WIDTH+1)'(slope_magnitude[0 +: RESULT_WIDTH])
+                                                : ~(DIFFERENCE_WIDTH+1)'(slope_magnitude[0 +: RESULT_WIDTH]);
   assign deflection_raw   = middle_term + inner_term_slope
-                          + (DIFFERENCE_WIDTH+1)'(slope_negative[1])
-                          + (DIFFERENCE_WIDTH+1)'(!slope_negative[0]);
+                          + (DIFFERENCE_WIDTH+1)'(station_negative[1])
+                          + (DIFFERENCE_WIDTH+1)'(!station_negative[0]);
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -11,8 +11,11 @@ module jz_tile_setup
   input  logic                                      hold,
   input  logic                                      scan_en,
 
-  // captured seed
+  // seed start and station order
   input  logic                                      start,
+  input  logic                                      swap,
+
+  // hit store
   input  logic [STATIONS*KEPT_HITS*ENTRY_WIDTH-1:0] entries,
   input  logic [STATIONS*COUNT_WIDTH-1:0]           counts,
   input  logic [STATIONS*CENTERED_WIDTH-1:0]        sums_z,
@@ -25,6 +28,7 @@ module jz_tile_setup
   output logic [STATION_SETS-1:0]                   write,
   output logic                                      issue_start,
   output logic [1:0]                                issue_set,
+  output logic                                      issue_swap,
   output logic [COUNT_WIDTH-1:0]                    write_hits,
   output logic [POSITION_WIDTH-1:0]                 write_origin,
   output logic [A_WIDTH-1:0]                        write_spread,
@@ -46,12 +50,13 @@ module jz_tile_setup
 );
 
   // The four kept-hit places of a station pass one per clock through fetch,
-  // position, offset, product and sum stages, station 0 first and the next
-  // station SETUP_SPACING clocks later. An empty place enters with
-  // z' = d = r = 0 and adds nothing. With u = d - r and u' = d + r both
-  // wrapped to 14 bits, the station keeps the sums over u and the swings
-  // u'**2 - u**2 = (u' - u)(u' + u) and z' (u' - u), where u' - u is 2 r,
-  // or 2 r - 2**14 when one of them wraps.
+  // position, offset, product and sum stages, position 0 first and the next
+  // position SETUP_SPACING clocks later. Positions 0 and 1 read the store
+  // and geometry of stations 1 and 0 when the seed's order is swapped.
+  // An empty place enters with z' = d = r = 0 and adds nothing. With
+  // u = d - r and u' = d + r both wrapped to 14 bits, the station keeps the
+  // sums over u and the swings u'**2 - u**2 = (u' - u)(u' + u) and
+  // z' (u' - u), where u' - u is 2 r, or 2 r - 2**14 when one of them wraps.
 
   localparam int TRIPLE_WIDTH = A_WIDTH + 2;
   localparam int SWING_WIDTH  = SUM_U_WIDTH;
@@ -71,7 +76,9 @@ module jz_tile_setup
   // --------------------------------------------------------------------------
 
   logic                   running;
+  logic                   order;
   logic [1:0]             station;
+  logic [1:0]             source;
   logic [3:0]             slot;
   logic [1:0]             set;
   logic                   fetch_valid;
@@ -84,23 +91,26 @@ module jz_tile_setup
   logic                   fetch_end;
   logic                   fetch_last;
 
-  // The term sets are taken in turn from one station to the next, across
-  // seeds as well. Station and slot return to zero at the end of a run, so
-  // the fetch needs no start select on its wide entry multiplexer.
+  // The term sets are taken in turn from one position to the next, across
+  // seeds as well. Position and slot return to zero at the end of a run, and
+  // the source station follows the order while setup is idle, so the fetch
+  // needs no start select on its wide entry multiplexer.
   assign fetch_station = station;
   assign fetch_slot    = slot;
   assign fetch_last    = fetch_station == 2'(STATIONS - 1) && fetch_slot == 4'(KEPT_HITS - 1);
   assign fetch_valid   = (start || running) && fetch_slot < 4'(KEPT_HITS);
   assign fetch_hit     = fetch_slot[1:0];
-  assign fetch_entry   = entries[(KEPT_HITS*int'(fetch_station)+int'(fetch_hit))*ENTRY_WIDTH +: ENTRY_WIDTH];
-  assign fetch_count   = counts[fetch_station*COUNT_WIDTH +: COUNT_WIDTH];
+  assign fetch_entry   = entries[(KEPT_HITS*int'(source)+int'(fetch_hit))*ENTRY_WIDTH +: ENTRY_WIDTH];
+  assign fetch_count   = counts[source*COUNT_WIDTH +: COUNT_WIDTH];
   assign fetch_present = COUNT_WIDTH'(fetch_hit) < fetch_count;
   assign fetch_end     = fetch_slot == 4'(SETUP_SPACING - 1);
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
+      order   <= 1'b0;
       station <= '0;
+      source  <= '0;
       slot    <= '0;
       set     <= '0;
     end else if (start || running) begin
@@ -108,6 +118,16 @@ module jz_tile_setup
       station <= fetch_last ? '0 : fetch_station + 2'(fetch_end);
       slot    <= fetch_last || fetch_end ? '0 : fetch_slot + 4'd1;
       set     <= fetch_valid && fetch_hit == 2'(KEPT_HITS - 1) ? station_set(set, 2'd1) : set;
+      if (start) begin
+        order <= swap;
+      end
+      if (fetch_last) begin
+        source <= {1'b0, swap};
+      end else if (fetch_end) begin
+        source <= fetch_station == 2'd0 ? {1'b0, !source[0]} : 2'd2;
+      end
+    end else begin
+      source <= {1'b0, swap};
     end
   end
 
@@ -140,14 +160,14 @@ module jz_tile_setup
       position_radius  <= '0;
     end else begin
       position_valid   <= fetch_valid;
-      position_station <= fetch_station;
+      position_station <= source;
       position_set     <= set;
       position_inner   <= fetch_station == 2'd0;
       position_first   <= fetch_hit == 2'd0;
       position_last    <= fetch_hit == 2'(KEPT_HITS - 1);
       position_present <= fetch_present;
       position_hits    <= fetch_count;
-      position_sum_z   <= sums_z[fetch_station*CENTERED_WIDTH +: CENTERED_WIDTH];
+      position_sum_z   <= sums_z[source*CENTERED_WIDTH +: CENTERED_WIDTH];
       position_layer   <= fetch_entry[ENTRY_WIDTH-1 -: LAYER_WIDTH];
       position_tube    <= fetch_entry[RADIUS_WIDTH +: TUBE_WIDTH];
       position_radius  <= fetch_present ? fetch_entry[RADIUS_WIDTH-1:0] : '0;
@@ -445,6 +465,7 @@ module jz_tile_setup
 
   assign issue_start                  = sum_valid && sum_inner && sum_last;
   assign issue_set                    = sum_set;
+  assign issue_swap                   = order;
   assign write_hits                   = sum_hits;
   assign write_origin                 = sum_origin;
   assign {spread_carry, write_spread} = TRIPLE_WIDTH'(prior_spread) + TRIPLE_WIDTH'(sum_square_z[0])
