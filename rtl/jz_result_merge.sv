@@ -44,10 +44,16 @@ module jz_result_merge
 );
 
   // A seed on the pins in cycle s enters the line at the end of s + 1 and
-  // its result leaves the output register in cycle s + BLOCK_LATENCY. The
-  // tile result comes 52 cycles after the line entry, the pT table is read
-  // two cycles later, and the code joins the seed at the last position.
-  localparam int LINE_LENGTH = BLOCK_LATENCY - 2;
+  // its result leaves the output register in cycle s + BLOCK_LATENCY. Its
+  // tile result is on the tile pins when the seed is at line position
+  // TILE_LATENCY + 5, five cycles after the start strobe, and its pT code
+  // joins it at the last position.
+  localparam int LINE_LENGTH   = BLOCK_LATENCY - 2;
+  localparam int JOIN_POSITION = TILE_LATENCY + 10;
+
+  if (JOIN_POSITION != LINE_LENGTH - 1) begin : g_join_check
+    $error("pT code join is not at the last line position");
+  end
 
   logic pipe_clk;
 
@@ -219,14 +225,13 @@ module jz_result_merge
   end
 
   // Code join
-  // The tile result of a fitted seed always reaches the code stage when the
-  // seed is one position short of the end. A dropped seed takes no code.
+  // A dropped seed takes no code.
   logic        join_here;
   logic        last_nofit_q;
   logic        last_charge_q;
   logic [15:0] last_code_q;
 
-  assign join_here = line_valid[LINE_LENGTH-2] && !line_dropped[LINE_LENGTH-2];
+  assign join_here = line_valid[JOIN_POSITION-1] && !line_dropped[JOIN_POSITION-1];
 
   always_ff @(posedge segment_clk[(LINE_LENGTH-1)/LINE_SEGMENT] or negedge rst_n) begin
     if (!rst_n) begin
