@@ -6,6 +6,7 @@
 
 import argparse
 import collections
+import copy
 import pathlib
 import re
 import sys
@@ -27,8 +28,6 @@ TILES          = 4
 COMBINATIONS   = 16
 KEPT_HITS      = 4
 TUBE_PITCH     = 960
-READOUT_SPAN   = 4
-QUEUE_WAIT_MAX = 3
 COUNTER_MAX    = 0xFFFF
 GAP_CYCLES     = 256
 
@@ -81,12 +80,6 @@ def tile_busy_cycles(lanes):
 
 def block_latency(lanes):
     return 36 + tile_busy_cycles(lanes)
-
-
-def pt_read_offset(lanes):
-    # R + 52 at 2 lanes. The tile's share is the only stage that depends on
-    # LANES, so the read moves with it at 3 lanes.
-    return 28 + tile_busy_cycles(lanes)
 
 
 def package_lanes(package=ROOT / "rtl" / "jz_pkg.sv"):
@@ -361,6 +354,186 @@ def sequential_best(keys):
 
 
 # ----------------------------------------------------------------------------
+# Station read schedule
+# ----------------------------------------------------------------------------
+
+SCHEDULE_LANES = 2
+READ_CYCLES    = 4
+READ_RELEASES  = (0, 3, 6)
+READ_DEADLINES = (3, 11, 19)
+PENDING_LIMITS = (3, 3, 4)
+PT_READ_OFFSET = 55
+ORDER_PLAIN    = (0, 1, 2)
+ORDER_SWAPPED  = (1, 0, 2)
+
+
+class LateRead(ModelError):
+    pass
+
+
+class PendingOverflow(ModelError):
+    pass
+
+
+class StationRead(NamedTuple):
+    deadline: int
+    accept: int
+    station: int
+    position: int
+    release: int
+    seed: object = None
+
+
+class StartedRead(NamedTuple):
+    read: StationRead
+    start: int
+
+    @property
+    def lateness(self):
+        return self.start - self.read.deadline
+
+
+def station_order(loads):
+    return ORDER_SWAPPED if loads[1] < loads[0] else ORDER_PLAIN
+
+
+class ReadoutSchedule:
+    """Tile acceptance and the station read sequencers, counted in un-held
+    cycles. The block model and the exhaustive search both run this code."""
+
+    def __init__(self, busy_cycles=tile_busy_cycles(SCHEDULE_LANES), releases=READ_RELEASES,
+                 deadlines=READ_DEADLINES, order=station_order, pending_limits=PENDING_LIMITS):
+        self.busy_cycles = busy_cycles
+        self.releases = releases
+        self.deadlines = deadlines
+        self.order = order
+        self.pending_limits = pending_limits
+        self.tile_accepts = [None] * TILES
+        self.last_start = [None] * STATIONS
+        self.pending = [[] for _ in range(STATIONS)]
+        self.peak = [0] * STATIONS
+
+    def copy(self):
+        other = copy.copy(self)
+        other.tile_accepts = list(self.tile_accepts)
+        other.last_start = list(self.last_start)
+        other.pending = [list(reads) for reads in self.pending]
+        other.peak = list(self.peak)
+        return other
+
+    def free_tiles(self, cycle):
+        return [tile for tile, accept in enumerate(self.tile_accepts)
+                if accept is None or cycle >= accept + self.busy_cycles]
+
+    def sequencer_busy(self, station, cycle):
+        last = self.last_start[station]
+        return 0 if last is None else max(0, last + READ_CYCLES - cycle)
+
+    def load(self, station, cycle):
+        urgent = sum(1 for read in self.pending[station] if read.deadline <= cycle + self.deadlines[0])
+        return READ_CYCLES * urgent + self.sequencer_busy(station, cycle)
+
+    def accept(self, cycle, seed=None):
+        """Tile and station order of a seed accepted in `cycle`, or None when
+        every tile is busy. Call before start_reads of the same cycle."""
+        free = self.free_tiles(cycle)
+        if not free:
+            return None
+        tile = free[0]
+        order = self.order((self.load(0, cycle), self.load(1, cycle)))
+        self.tile_accepts[tile] = cycle
+        for position, station in enumerate(order):
+            self.pending[station].append(StationRead(cycle + self.deadlines[position], cycle, station,
+                                                     position, cycle + self.releases[position], seed))
+        return tile, order
+
+    def start_reads(self, cycle):
+        """Start the released read with the earliest deadline at every free
+        sequencer, ties to the seed accepted first."""
+        started = []
+        for station, pending in enumerate(self.pending):
+            self.peak[station] = max(self.peak[station], len(pending))
+            if self.pending_limits and len(pending) > self.pending_limits[station]:
+                raise PendingOverflow(f"cycle {cycle}: station {station} holds {len(pending)} "
+                                      f"pending reads, more than {self.pending_limits[station]}")
+            if self.sequencer_busy(station, cycle):
+                continue
+            released = [read for read in pending if read.release <= cycle]
+            if released:
+                read = min(released, key=lambda read: (read.deadline, read.accept))
+                pending.remove(read)
+                self.last_start[station] = cycle
+                started.append(StartedRead(read, cycle))
+
+        # A read still pending in its deadline cycle can only start late.
+        for pending in self.pending:
+            for read in pending:
+                if read.deadline <= cycle:
+                    raise LateRead(f"cycle {cycle}: the station {read.station} read of the seed "
+                                   f"accepted in {read.accept} (position {read.position}) is not "
+                                   f"started by its deadline {read.deadline}")
+        return started
+
+    def state(self, cycle):
+        """The schedule at the start of `cycle`, relative to that cycle, with
+        the tiles unordered because the reads do not depend on which tile."""
+        tiles = tuple(sorted(0 if accept is None else max(0, accept + self.busy_cycles - cycle)
+                             for accept in self.tile_accepts))
+        stations = tuple((self.sequencer_busy(station, cycle),
+                          tuple(sorted((read.deadline - cycle, max(0, read.release - cycle),
+                                        read.accept - cycle, read.position)
+                                       for read in self.pending[station])))
+                         for station in range(STATIONS))
+        return tiles, stations
+
+
+class ReadoutSearch(NamedTuple):
+    states: int
+    peak: tuple
+    late: object
+    acceptances: tuple
+
+
+def search_readout(schedule=None, state_limit=1_000_000):
+    """Breadth-first search of every state that the schedule reaches when any
+    un-held cycle may accept a seed or not. Holds stop the schedule, so they
+    add no state. Stops at the first late read, with the acceptance pattern
+    (one flag per cycle from cycle 0) that leads to it."""
+    schedule = schedule or ReadoutSchedule()
+    initial = schedule.state(0)
+    parents = {initial: None}
+    frontier = collections.deque([(initial, schedule, 0)])
+    peak = [0] * STATIONS
+
+    def pattern(state, last):
+        flags = [last]
+        while parents[state] is not None:
+            state, flag = parents[state]
+            flags.append(flag)
+        return tuple(reversed(flags))
+
+    while frontier:
+        state, current, cycle = frontier.popleft()
+        for accepted in (False, True):
+            following = current.copy()
+            try:
+                if accepted:
+                    following.accept(cycle)
+                following.start_reads(cycle)
+            except LateRead as error:
+                return ReadoutSearch(len(parents), tuple(peak), error, pattern(state, accepted))
+            peak = [max(a, b) for a, b in zip(peak, following.peak)]
+            successor = following.state(cycle + 1)
+            if successor in parents:
+                continue
+            parents[successor] = (state, accepted)
+            if len(parents) > state_limit:
+                raise ModelError(f"readout search passes {state_limit} states undecided")
+            frontier.append((successor, following, cycle + 1))
+    return ReadoutSearch(len(parents), tuple(peak), None, ())
+
+
+# ----------------------------------------------------------------------------
 # Stimulus lines
 # ----------------------------------------------------------------------------
 
@@ -408,13 +581,14 @@ class StoredHit(NamedTuple):
 
 
 class SeedRecord:
-    def __init__(self, seed, arrival, start, wait, tile, drop):
+    def __init__(self, seed, arrival, accept, tile, drop, order):
         self.seed = seed
         self.arrival = arrival
-        self.start = start
-        self.wait = wait
+        self.accept = accept
         self.tile = tile
         self.drop = drop
+        self.order = order
+        self.reads = [None] * STATIONS
         self.sample = None
         self.delivered = [[] for _ in range(STATIONS)]
         self.captured = [[] for _ in range(STATIONS)]
@@ -438,7 +612,10 @@ class Block:
         self.lanes = lanes
         self.busy_cycles = tile_busy_cycles(lanes)
         self.latency = block_latency(lanes)
-        self.pt_offset = pt_read_offset(lanes)
+        if lanes != SCHEDULE_LANES:
+            raise ModelError(f"the station read schedule is built for {SCHEDULE_LANES} lanes, "
+                             f"not {lanes}")
+        self.readout = ReadoutSchedule(self.busy_cycles)
 
         self.layer_z = [[0] * LAYERS for _ in range(STATIONS)]
         self.layer_y = [[0] * LAYERS for _ in range(STATIONS)]
@@ -461,10 +638,10 @@ class Block:
         self.slots = [[[[None] * SLOTS for _ in range(BUCKETS)] for _ in range(MULTILAYERS)]
                       for _ in range(STATIONS)]
         self.clears = [{} for _ in range(STATIONS)]
-        self.last_start = None
-        self.tile_starts = [None] * TILES
 
         self.hits_in_flight = []
+        self.arriving = None
+        self.station_reads = []
         self.readouts = []
         self.seeds = []
         self.results = []
@@ -570,7 +747,7 @@ class Block:
         """Run idle un-held cycles until every result is out."""
         if self.hold_register:
             raise ModelError("the stimulus ends with run_hold high")
-        while self.hits_in_flight or self.readouts:
+        while self.hits_in_flight or self.arriving or self.readouts:
             self.clock(Line())
         self.results.sort()
         return self.results
@@ -584,8 +761,16 @@ class Block:
             if line.hit_valid[station]:
                 word = decode_hit(line.hit_data[station])
                 self.hits_in_flight.append(_HitInFlight(station, word, cycle, self._gap(station, word)))
-        if line.seed_valid:
-            self._dispatch(decode_seed(line.seed_data), cycle)
+
+        # acceptance of the seed on the pins in the cycle before
+        arriving = self.arriving
+        self.arriving = (decode_seed(line.seed_data), cycle) if line.seed_valid else None
+        if arriving:
+            self._accept(*arriving, cycle)
+
+        # read starts
+        for started in self.readout.start_reads(cycle):
+            self._start_read(started)
 
         # radius table reads
         for hit in self.hits_in_flight:
@@ -593,9 +778,9 @@ class Block:
                 hit.radius = self._radius(hit)
 
         # The sample is taken ahead of this cycle's counts, so it holds the
-        # hits that were on the pins up to R - 4.
+        # hits that were on the pins up to A - 4.
         for seed in self.readouts:
-            if seed.start == cycle:
+            if seed.accept == cycle:
                 self._sample(seed)
 
         # clears and bucket writes
@@ -608,23 +793,27 @@ class Block:
         self.hits_in_flight = remaining
 
         # slot reads
-        for seed in self.readouts:
-            slot = cycle - seed.start - 1
+        remaining = []
+        for seed, started in self.station_reads:
+            slot = cycle - started.start - 1
             if 0 <= slot < SLOTS:
-                self._read_slot(seed, slot, cycle)
+                self._read_slot(seed, started.read.station, started.start, slot)
+            if slot < SLOTS - 1:
+                remaining.append((seed, started))
+        self.station_reads = remaining
 
         # pT table reads
         remaining = []
         for seed in self.readouts:
-            if seed.start + self.pt_offset == cycle:
+            if seed.accept + PT_READ_OFFSET == cycle:
                 self._finish_seed(seed)
             else:
                 remaining.append(seed)
         self.readouts = remaining
 
-        # clear log beyond any readout window
+        # clear log beyond any discard window
         for station in range(STATIONS):
-            for old in [c for c in self.clears[station] if c < cycle - 2 * SLOTS]:
+            for old in [c for c in self.clears[station] if c < cycle - READ_DEADLINES[-1] - SLOTS]:
                 del self.clears[station][old]
         self.cycle += 1
 
@@ -716,39 +905,30 @@ class Block:
     # Seed dispatch and readout
     # ------------------------------------------------------------------------
 
-    def _dispatch(self, seed, cycle):
-        if self.last_start is None:
-            start = cycle + 1
-        else:
-            start = max(cycle + 1, self.last_start + READOUT_SPAN)
-        wait = start - cycle - 1
-
-        drop = None
-        tile = None
-        if wait > QUEUE_WAIT_MAX:
-            drop = "queue"
-        else:
-            free = [t for t in range(TILES)
-                    if self.tile_starts[t] is None or start >= self.tile_starts[t] + self.busy_cycles]
-            if free:
-                tile = free[0]
-            else:
-                drop = "busy"
-
-        record = SeedRecord(seed, cycle, start, wait, tile, drop)
+    def _accept(self, seed, arrival, cycle):
+        record = SeedRecord(seed, arrival, cycle, None, None, None)
         self.seeds.append(record)
-        if drop:
+        taken = self.readout.accept(cycle, record)
+        if not taken:
+            record.drop = "busy"
             self._add("DROPPED")
-            self.events[f"drop_{drop}"] += 1
+            self.events["drop_busy"] += 1
             record.result = encode_result(seed.bcid, dropped=True)
-            self.results.append((cycle + self.latency, record.result))
+            self.results.append((arrival + self.latency, record.result))
             return
 
-        self.events[f"wait_{wait}"] += 1
-        self.events[f"tile_{tile}"] += 1
-        self.last_start = start
-        self.tile_starts[tile] = start
+        record.tile, record.order = taken
+        self.events[f"tile_{record.tile}"] += 1
+        self.events["order_" + "".join(map(str, record.order))] += 1
         self.readouts.append(record)
+
+    def _start_read(self, started):
+        read = started.read
+        seed = read.seed
+        seed.reads[read.station] = started
+        self.station_reads.append((seed, started))
+        self.events[f"read_position{read.position}_start_{started.start - read.accept}"] += 1
+        self.events[f"read_lateness_{started.lateness}"] += 1
 
     def _sample(self, seed):
         bucket = seed.seed.bcid % BUCKETS
@@ -757,40 +937,39 @@ class Block:
                         for multilayer in range(MULTILAYERS)]
                        for station in range(STATIONS)]
 
-    def _read_slot(self, seed, slot, cycle):
+    def _read_slot(self, seed, station, start, slot):
         bucket = seed.seed.bcid % BUCKETS
-        for station in range(STATIONS):
-            cleared = any(bucket in self.clears[station].get(c, ())
-                          for c in range(seed.start, seed.start + slot + 1))
-            road = seed.seed.roads[station]
-            for multilayer in range(MULTILAYERS):
-                fill, words = seed.sample[station][multilayer]
-                if slot >= fill:
-                    live = self.slots[station][multilayer][bucket][slot]
-                    if (self.fill[station][multilayer][bucket] > slot and live is not None
-                            and live.bcid == seed.seed.bcid):
-                        self.events["late_word_cut_off"] += 1
-                    continue
-                # The word read is the one sampled at R. A later write to the
-                # same slot needs a clear first, and the discard window covers
-                # every clear that lands before the read.
-                word = words[slot]
-                if cleared:
-                    self.events["cleared_word_discarded"] += 1
-                    continue
-                if word.bcid != seed.seed.bcid:
-                    self.events["stale_word_masked"] += 1
-                    continue
+        cleared = any(bucket in self.clears[station].get(c, ())
+                      for c in range(seed.accept, start + slot + 1))
+        road = seed.seed.roads[station]
+        for multilayer in range(MULTILAYERS):
+            fill, words = seed.sample[station][multilayer]
+            if slot >= fill:
+                live = self.slots[station][multilayer][bucket][slot]
+                if (self.fill[station][multilayer][bucket] > slot and live is not None
+                        and live.bcid == seed.seed.bcid):
+                    self.events["late_word_cut_off"] += 1
+                continue
+            # The word read is the one sampled at A. A later write to the
+            # same slot needs a clear first, and the discard window covers
+            # every clear that lands before the read.
+            word = words[slot]
+            if cleared:
+                self.events["cleared_word_discarded"] += 1
+                continue
+            if word.bcid != seed.seed.bcid:
+                self.events["stale_word_masked"] += 1
+                continue
 
-                self.events["word_delivered"] += 1
-                kept = (multilayer * 4 + word.layer, word.tube, word.radius)
-                seed.delivered[station].append((slot, multilayer) + kept)
-                if not road.accepts(word.tube):
-                    self.events["word_out_of_road"] += 1
-                elif len(seed.captured[station]) == KEPT_HITS:
-                    self.events["capture_full"] += 1
-                else:
-                    seed.captured[station].append(kept)
+            self.events["word_delivered"] += 1
+            kept = (multilayer * 4 + word.layer, word.tube, word.radius)
+            seed.delivered[station].append((slot, multilayer) + kept)
+            if not road.accepts(word.tube):
+                self.events["word_out_of_road"] += 1
+            elif len(seed.captured[station]) == KEPT_HITS:
+                self.events["capture_full"] += 1
+            else:
+                seed.captured[station].append(kept)
 
     def _finish_seed(self, seed):
         fit = fit_seed(seed.captured, self.layer_z, self.layer_y, self.sagitta_ratio)

@@ -12,7 +12,6 @@ import jizera
 ENTRY     = 10
 SPARE     = 12
 ROAD      = (10, 1)
-PT_OFFSET = 52
 
 
 # ----------------------------------------------------------------------------
@@ -80,44 +79,13 @@ def record(block, arrival):
 # Seed acceptance
 # ----------------------------------------------------------------------------
 
-@pytest.mark.parametrize("spacing, wait", [(1, 3), (2, 2), (3, 1), (4, 0), (5, 0)])
-def test_seed_pairs(spacing, wait):
+@pytest.mark.parametrize("spacing", [1, 2, 3, 4, 5])
+def test_seed_pairs_are_both_taken(spacing):
     block = run(configured(), 20, seeds=[(0, seed(100)), (spacing, seed(101))])
     first, second = block.seeds
-    assert (first.start, first.wait, first.drop) == (1, 0, None)
-    assert (second.start, second.wait, second.drop) == (spacing + 1 + wait, wait, None)
+    assert (first.accept, first.tile, first.drop) == (1, 0, None)
+    assert (second.accept, second.tile, second.drop) == (spacing + 1, 1, None)
     assert [stamp for stamp, _ in block.results] == [60, spacing + 60]
-
-
-@pytest.mark.parametrize("offsets, waits", [
-    ((0, 1, 2), (0, 3, None)),
-    ((0, 1, 4), (0, 3, None)),
-    ((0, 1, 5), (0, 3, 3)),
-    ((0, 2, 4), (0, 2, None)),
-    ((0, 2, 5), (0, 2, 3)),
-    ((0, 3, 6), (0, 1, 2)),
-    ((0, 3, 7), (0, 1, 1)),
-    ((0, 4, 8), (0, 0, 0)),
-])
-def test_seed_triples(offsets, waits):
-    seeds = [(offset, seed(200 + k)) for k, offset in enumerate(offsets)]
-    block = run(configured(), 20, seeds=seeds)
-    for entry, wait in zip(block.seeds, waits):
-        if wait is None:
-            assert entry.drop == "queue"
-        else:
-            assert (entry.wait, entry.drop) == (wait, None)
-    assert block.counters["DROPPED"] == waits.count(None)
-    for (stamp, word), entry in zip(block.results, block.seeds):
-        assert stamp == entry.arrival + 60
-        assert bool(word >> 19 & 1) == (entry.drop is not None)
-
-
-def test_dropped_seed_leaves_readout_start():
-    offsets = (0, 1, 2, 3, 5)
-    block = run(configured(), 20, seeds=[(offset, seed(300 + offset)) for offset in offsets])
-    assert [r.drop for r in block.seeds] == [None, None, "queue", "queue", None]
-    assert record(block, 5).start == 9
 
 
 def test_busy_drop_and_tile_reuse():
@@ -125,45 +93,90 @@ def test_busy_drop_and_tile_reuse():
     block = run(configured(), 30, seeds=[(offset, seed(400 + offset)) for offset in offsets])
     assert [r.tile for r in block.seeds] == [0, 1, 2, 3, None, 0]
     assert record(block, 23).drop == "busy"
-    assert record(block, 24).start == 25
+    assert record(block, 24).accept == 25
     assert block.results[4] == (83, jizera.encode_result(423, dropped=True))
 
 
-def queue_drops(arrivals):
-    """Seeds dropped for the queue, and those dropped while a tile was free
-    in the cycle after their arrival, from the acceptance rule alone."""
-    block = jizera.Block(2)
-    road = jizera.Road(0, 1)
-    queue = free = 0
-    for cycle in arrivals:
-        idle = any(start is None or cycle + 1 >= start + block.busy_cycles for start in block.tile_starts)
-        block._dispatch(jizera.SeedWord(cycle % jizera.ORBIT, (road,) * 3), cycle)
-        drop = block.seeds[-1].drop
-        queue += drop == "queue"
-        free += drop is not None and idle
-        block.readouts.clear()
-    return queue / len(arrivals), free / len(arrivals)
+PLAIN   = jizera.ORDER_PLAIN
+SWAPPED = jizera.ORDER_SWAPPED
+
+# order and read starts of stations 0, 1 and 2 for each seed, every tile free at first
+READ_PATTERNS = {
+    (0, 1, 2): [(PLAIN, (1, 6, 7)), (SWAPPED, (9, 2, 11)), (PLAIN, (5, 10, 15))],
+    (0, 1, 4): [(PLAIN, (1, 6, 7)), (SWAPPED, (9, 2, 11)), (PLAIN, (5, 10, 15))],
+    (0, 1, 2, 3): [(PLAIN, (1, 10, 7)), (SWAPPED, (9, 2, 11)), (PLAIN, (5, 14, 15)),
+                   (SWAPPED, (13, 6, 19))],
+    (0, 1, 2, 21, 24, 25): [(PLAIN, (1, 6, 7)), (SWAPPED, (9, 2, 11)), (PLAIN, (5, 10, 15)),
+                            (PLAIN, (22, 29, 28)), (SWAPPED, (30, 25, 32)), (PLAIN, (26, 33, 36))],
+}
 
 
-def test_queue_drops_at_rated_load():
-    cycles = 10 ** 6
-    rng = random.Random(1)
-    queue, free = queue_drops([c for c in range(cycles) if rng.random() < 1 / 6])
-    assert 0.080 < queue < 0.082
-    assert 0.028 < free < 0.029
-
-    # 25 ns bunch crossings on the 137.5 MHz clock
-    rng = random.Random(4)
-    crossings = range(int(cycles / 3.4375))
-    queue, free = queue_drops([k * 55 // 16 for k in crossings if rng.random() < 3.4375 / 6])
-    assert (queue, free) == (0, 0)
+def read_starts(entry):
+    return tuple(started.start for started in entry.reads)
 
 
-def test_three_lanes_reuse_tiles_after_16_cycles():
-    offsets = (0, 4, 8, 12, 16)
-    block = run(configured(3), 30, seeds=[(offset, seed(400 + offset)) for offset in offsets])
-    assert [r.tile for r in block.seeds] == [0, 1, 2, 3, 0]
-    assert [stamp for stamp, _ in block.results] == [offset + 52 for offset in offsets]
+@pytest.mark.parametrize("offsets", READ_PATTERNS)
+def test_read_order_and_starts(offsets):
+    block = run(configured(), 40, seeds=[(offset, seed(200 + k)) for k, offset in enumerate(offsets)])
+    assert [(r.order, read_starts(r)) for r in block.seeds] == READ_PATTERNS[offsets]
+    assert [r.tile for r in block.seeds] == [k % jizera.TILES for k in range(len(offsets))]
+    assert block.counters["DROPPED"] == 0
+    for entry in block.seeds:
+        for position, station in enumerate(entry.order):
+            started = entry.reads[station]
+            assert started.read.position == position
+            assert entry.accept + jizera.READ_RELEASES[position] <= started.start
+            assert started.lateness <= 0
+    assert [stamp for stamp, _ in block.results] == [offset + 60 for offset in offsets]
+
+
+def test_fifth_seed_with_every_tile_busy():
+    offsets = (0, 1, 2, 3, 4, 24)
+    block = run(configured(), 40, seeds=[(offset, seed(200 + offset)) for offset in offsets])
+    dropped = record(block, 4)
+    assert (dropped.accept, dropped.tile, dropped.drop, dropped.reads) == (5, None, "busy", [None] * 3)
+    assert block.counters["DROPPED"] == 1
+    assert block.events["drop_busy"] == 1
+    assert (64, jizera.encode_result(204, dropped=True)) in block.results
+    assert [stamp for stamp, _ in block.results] == [offset + 60 for offset in offsets]
+
+    # The drop changes no tile and no read.
+    plain = run(configured(), 40, seeds=[(offset, seed(200 + offset)) for offset in offsets if offset != 4])
+    kept = [r for r in block.seeds if not r.drop]
+    assert [(r.tile, r.order, read_starts(r)) for r in kept] == \
+           [(r.tile, r.order, read_starts(r)) for r in plain.seeds]
+    assert record(block, 24).tile == 0
+
+
+def deferred_station_2(hits, crossing=100):
+    """Four seeds in a row, the last of `crossing`, whose station 2 read in
+    the third position starts 15 cycles after its acceptance."""
+    seeds = [(20 + k, seed(500 + k)) for k in range(3)] + [(23, seed(crossing))]
+    block = run(configured(), 70, hits=hits, seeds=seeds)
+    entry = record(block, 23)
+    assert (entry.accept, entry.order, entry.reads[2].start) == (24, SWAPPED, 39)
+    return entry, block
+
+
+@pytest.mark.parametrize("clear", range(21, 41))
+def test_clear_in_the_discard_window_of_a_last_position(clear):
+    hits = full_station(100, station=2) + [(clear, 2, hit(164, tube=40))]
+    entry, _ = deferred_station_2(hits)
+    start = entry.reads[2].start
+    assert {slot for slot, *_ in entry.delivered[2]} == set(range(max(0, min(4, clear + 3 - start))))
+
+
+def test_orbit_wrap_clears_the_bucket_of_a_deferred_read():
+    hits = full_station(3520, station=2)[:3] + [(4, 2, hit(3563, tube=40)), (38, 2, hit(0, tube=40))]
+    entry, block = deferred_station_2(hits, crossing=3520)
+    assert [slot for slot, *_ in entry.delivered[2]] == [0, 1]
+    assert block.events["clear_range"] == 2
+    assert block.events["clear_across_wrap"] == 1
+
+
+def test_three_lanes_are_refused():
+    with pytest.raises(jizera.ModelError):
+        jizera.Block(3)
 
 
 def test_latency_is_fixed_under_random_holds():
@@ -338,15 +351,15 @@ def test_hit_in_flight_across_a_long_hold_is_not_stale():
     assert block.events["clear_stale"] == 1
 
 
-def test_first_hit_after_a_hold_cuts_a_pending_readout():
+def test_first_hit_after_a_hold_cuts_a_deferred_read():
     hits = full_station(100) + [(18, 0, hit(200, tube=40))]
-    seeds = [(16, seed(100)), (17, seed(100))]
+    seeds = [(15, seed(100)), (16, seed(100))]
     block = run(configured(), 50, hits=hits, seeds=seeds, holds={17: held(300)})
-    assert len(record(block, 16).captured[0]) == 4
-    pending = record(block, 17)
-    assert (pending.start, pending.wait) == (21, 3)
-    assert pending.delivered[0] == []
-    assert block.events["cleared_word_discarded"] == 4
+    assert len(record(block, 15).captured[0]) == 4
+    deferred = record(block, 16)
+    assert (deferred.accept, deferred.order, deferred.reads[0].start) == (17, (1, 0, 2), 20)
+    assert [entry[0] for entry in deferred.delivered[0]] == [0]
+    assert block.events["cleared_word_discarded"] == 3
 
 
 def test_reload_line_counts_as_its_writes():
@@ -365,23 +378,25 @@ def test_reload_line_counts_as_its_writes():
 # Readout cut-off and capture
 # ----------------------------------------------------------------------------
 
-def test_fill_sample_holds_hits_up_to_r_minus_4():
-    start = 11
-    hits = [(0, 0, hit(100, layer=0)), (start - 4, 0, hit(100, layer=1)),
-            (start - 3, 0, hit(100, layer=2)), (start - 1, 0, hit(100, layer=3))]
-    block = run(configured(), 30, hits=hits, seeds=[(start - 1, seed(100))])
+def test_fill_sample_holds_hits_up_to_a_minus_4():
+    accept = 11
+    hits = [(0, 0, hit(100, layer=0)), (accept - 4, 0, hit(100, layer=1)),
+            (accept - 3, 0, hit(100, layer=2)), (accept - 1, 0, hit(100, layer=3))]
+    block = run(configured(), 30, hits=hits, seeds=[(accept - 1, seed(100))])
     assert [layer for layer, _, _ in block.seeds[0].captured[0]] == [0, 1]
     assert block.events["late_word_cut_off"] == 2
 
 
-def test_waiting_seed_samples_at_its_own_start():
-    hits = [(0, 0, hit(101, layer=0)), (1, 0, hit(101, layer=1)), (2, 0, hit(101, layer=2))]
-    block = run(configured(), 30, hits=hits, seeds=[(0, seed(100)), (1, seed(101))])
-    late = record(block, 1)
-    assert (late.start, late.wait) == (5, 3)
-    assert [layer for layer, _, _ in late.captured[0]] == [0, 1]
+def test_deferred_read_keeps_the_sample_of_a():
+    hits = [(0, 0, hit(101, layer=0)), (8, 0, hit(101, layer=1)), (9, 0, hit(101, layer=2)),
+            (12, 0, hit(101, layer=3))]
+    block = run(configured(), 40, hits=hits, seeds=[(10, seed(100)), (11, seed(101))])
+    deferred = record(block, 11)
+    assert (deferred.accept, deferred.order, deferred.reads[0].start) == (12, (1, 0, 2), 15)
+    assert [layer for layer, _, _ in deferred.captured[0]] == [0, 1]
 
 
+@pytest.mark.parametrize("station", [0, 1, 2])
 @pytest.mark.parametrize("offset, slots", [
     (-4, set()),
     (-3, set()),
@@ -390,11 +405,14 @@ def test_waiting_seed_samples_at_its_own_start():
     (0, {0, 1, 2}),
     (1, {0, 1, 2, 3}),
 ])
-def test_clear_during_readout_discards_later_slots(offset, slots):
-    start = 11
-    hits = full_station(100) + [(start + offset, 0, hit(164, tube=40))]
-    block = run(configured(), 30, hits=hits, seeds=[(start - 1, seed(100))])
-    assert {entry[0] for entry in block.seeds[0].delivered[0]} == slots
+def test_clear_during_readout_discards_later_slots(station, offset, slots):
+    accept = 11
+    start = accept + jizera.READ_RELEASES[station]
+    hits = full_station(100, station) + [(start + offset, station, hit(164, tube=40))]
+    block = run(configured(), 40, hits=hits, seeds=[(accept - 1, seed(100))])
+    entry = block.seeds[0]
+    assert entry.reads[station].start == start
+    assert {slot for slot, *_ in entry.delivered[station]} == slots
 
 
 def test_capture_order_and_road():
@@ -450,14 +468,14 @@ def test_radius_write_is_seen_from_h_plus_1_equal_p():
     assert [radius for _, _, radius in block.seeds[0].captured[0]] == [100, 200]
 
 
-@pytest.mark.parametrize("reload_cycle, code", [(59, 0x1000), (58, 0x0BAD)])
-def test_pt_write_is_seen_from_r_plus_52_equal_p(reload_cycle, code):
+@pytest.mark.parametrize("reload_cycle, code", [(62, 0x1000), (61, 0x0BAD)])
+def test_pt_write_is_seen_from_a_plus_55_equal_p(reload_cycle, code):
     hits = [(cycle, s, hit(100, layer=layer)) for cycle, layer in ((0, 0), (1, 2)) for s in range(3)]
     block = run(configured(), 80, hits=hits, seeds=[(5, seed(100))],
                 holds={reload_cycle - 1: reload_burst()},
                 reload_writes=[(jizera.ADDRESS_PT_TABLE, 0x0BAD)])
     entry = block.seeds[0]
-    assert entry.start + PT_OFFSET == 58
+    assert entry.accept + jizera.PT_READ_OFFSET == 61
     assert entry.result == jizera.encode_result(100, pt=code)
 
 
