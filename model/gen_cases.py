@@ -353,12 +353,6 @@ class Case:
                 f"{len(self.writes) + len(self.reload_writes):4d} writes")
 
 
-def busy_drop_possible(lanes):
-    # Readouts start at least 4 cycles apart, so four tiles that are busy for
-    # 16 cycles at 3 lanes are always free again in time.
-    return jizera.tile_busy_cycles(lanes) > jizera.TILES * jizera.READOUT_SPAN
-
-
 def record_of(case, crossing, arrival=None):
     """Seed records of one crossing, optionally at one arrival cycle."""
     records = [r for r in case.seeds if r.seed.bcid == crossing
@@ -476,31 +470,31 @@ def build_spacing(lanes):
     case = builder.build()
 
     events = case.block.events
-    for wait in range(4):
-        expect(events[f"wait_{wait}"], f"spacing: no seed waits {wait}")
-    expect(events["drop_queue"] >= 5, "spacing: too few queue drops")
-    expect(events["drop_busy"] >= 1 or not busy_drop_possible(lanes), "spacing: no busy drop")
+    for name in ("order_012", "order_102", "drop_busy", "read_lateness_0"):
+        expect(events[name], f"spacing: no event {name}")
+    for position, release in enumerate(jizera.READ_RELEASES):
+        expect(events[f"read_position{position}_start_{release}"],
+               f"spacing: no read of position {position} at its release")
+    expect(free_tile_drops(case) == 0, "spacing: a seed is dropped with a tile free")
     check_edge_hits(case, edge)
 
-    # with every tile free, the third seed of both triples is dropped for the queue
+    # with every tile free, both triples take their reads as in the arrivals case
     for number in (groups.index([0, 1, 2]), groups.index([0, 1, 4]), same_crossing):
-        arrivals = [starts[number] + offset for offset in groups[number]]
-        records = [r for r in case.seeds if r.arrival in arrivals]
-        outcome = [(r.wait, r.drop) for r in sorted(records, key=lambda r: r.arrival)]
-        expect(outcome == [(0, None), (3, None), (8 - groups[number][2], "queue")],
-               f"spacing: triple {groups[number]} gives {outcome}")
+        offsets = tuple(groups[number])
+        outcome = pattern_outcome(case, starts[number], offsets)
+        expect(outcome == PATTERN_READS[offsets], f"spacing: triple {offsets} gives {outcome}")
     return case
 
 
 def add_edge_hits(builder, crossing, arrival, words, roads):
-    """Hits on the pins at R - 4 and R - 3 of a seed that waits 3 cycles."""
-    start = arrival + 4
-    station = 1
+    """Hits on the pins at A - 4 and A - 3 of the station that a seed reads last."""
+    accept = arrival + 1
+    station = 2
     first, width = roads[station]
     used = {jizera.decode_hit(word).ml * 4 + jizera.decode_hit(word).layer for word in words[station]}
     layers = [layer for layer in range(jizera.LAYERS) if layer not in used][:2]
     edge = []
-    for cycle, layer in zip((start - 4, start - 3), layers):
+    for cycle, layer in zip((accept - 4, accept - 3), layers):
         word = builder.hit_word(station, crossing, layer, first, 200 + 10 * layer)
         builder.add_hit(cycle, station, word)
         edge.append((crossing, arrival, layer))
@@ -510,10 +504,11 @@ def add_edge_hits(builder, crossing, arrival, words, roads):
 def check_edge_hits(case, edge):
     (crossing, arrival, included), (_, _, excluded) = edge
     record = record_of(case, crossing, arrival)[0]
-    expect(record.wait == 3, f"spacing: edge seed waits {record.wait}")
-    layers = [hit[0] for hit in record.captured[1]]
-    expect(included in layers, "spacing: hit at R - 4 is not captured")
-    expect(excluded not in layers, "spacing: hit at R - 3 is captured")
+    start = record.reads[2].start
+    expect(start >= record.accept + 6, f"spacing: edge seed reads station 2 in {start}")
+    layers = [hit[0] for hit in record.captured[2]]
+    expect(included in layers, "spacing: hit at A - 4 is not captured")
+    expect(excluded not in layers, "spacing: hit at A - 3 is captured")
 
 
 # ----------------------------------------------------------------------------
@@ -610,9 +605,9 @@ def build_sparse(lanes):
         noise_at(cursor + 24 + station, station, 663)
     seed_at(cursor + 36, 600, roads_600)
     for station in range(3):
-        noise_at(cursor + 40 + station, station, 664)
+        noise_at(cursor + 44 + station, station, 664)
     seed_at(cursor + 50, 600, roads_600)
-    checks.append(("distance 63", 600, cursor + 36, lambda r: not r.fit.nofit))
+    checks.append(("distance 63", 600, cursor + 36, lambda r: all(len(hits) == 3 for hits in r.captured)))
     checks.append(("distance 64", 600, cursor + 50, lambda r: not any(r.delivered)))
     cursor += 70
 
@@ -647,16 +642,16 @@ def build_sparse(lanes):
     for station in range(3):
         builder.place(station, words[station], cursor, cursor + 10)
     arrival = cursor + 20
-    start = arrival + 1
+    accept = arrival + 1
     first, _ = roads[1]
-    for cycle, layer in ((start - 4, 2), (start - 3, 3), (start - 1, 4), (start, 5)):
+    for cycle, layer in ((accept - 4, 2), (accept - 3, 3), (accept - 1, 4), (accept, 5)):
         builder.add_hit(cycle, 1, builder.hit_word(1, 200, layer, first, 100 + 20 * layer))
     seed_at(arrival, 200, roads)
-    checks.append(("cut-off at R - 4", 200, arrival,
+    checks.append(("cut-off at A - 4", 200, arrival,
                    lambda r: [hit[0] for hit in r.captured[1]] == [0, 1, 2]))
     cursor += 40
 
-    # clears during a readout
+    # Clears during a station's read. A lone seed reads station s at A + 3 s.
     clear_cases = [
         (1000, 0, -1, (4, 0), {0, 1}),
         (1100, 1, -2, (3, 1), {0}),
@@ -673,13 +668,36 @@ def build_sparse(lanes):
         for s in range(3):
             builder.place(s, words[s], cursor, cursor + 12)
         arrival = cursor + 20
-        start = arrival + 1
+        start = arrival + 1 + jizera.READ_RELEASES[station]
         noise_at(start + offset, station, crossing + 64)
         seed_at(arrival, crossing, roads)
         checks.append((f"clear at R{offset:+d}", crossing, arrival,
-                       lambda r, station=station, slots=slots:
-                       {hit[0] for hit in r.delivered[station]} == slots))
+                       lambda r, station=station, start=start, slots=slots:
+                       r.reads[station].start == start
+                       and {hit[0] for hit in r.delivered[station]} == slots))
         cursor += 40
+
+    # A clear late in the window of a third-position read. Of four seeds in
+    # a row the last reads station 2 at A + 15, and a clear at the end of
+    # A + 17 discards its slots 2 and 3 only.
+    burst = (1500, 1501, 1502, 1503)
+    roads_burst = {crossing: muon_at(crossing, first=cursor, last=cursor + 24) for crossing in burst[:3]}
+    position = builder.track()
+    words, roads_burst[1503] = builder.muon(1503, (3, 3, 3))
+    hits, roads_burst[1503][2] = builder.track_station(position, 2, 4, layers=range(4))
+    words[2] = [builder.hit_word(2, 1503, *hit) for hit in hits]
+    for station in range(3):
+        builder.place(station, words[station], cursor, cursor + 24)
+    for index, crossing in enumerate(burst):
+        seed_at(cursor + 30 + index, crossing, roads_burst[crossing])
+    start = cursor + 34 + 15
+    noise_at(start - 1, 2, 1503 + 64)
+    checks.append(("third seed of the burst", 1502, cursor + 32,
+                   lambda r: all(len(hits) == 3 for hits in r.captured)))
+    checks.append(("clear at R-1 of a third position", 1503, cursor + 33,
+                   lambda r, start=start: r.reads[2].start == start
+                   and [hit[0] for hit in r.delivered[2]] == [0, 1]))
+    cursor += 70
 
     # newest crossing 2000, a long hold, then traffic behind it at 1000
     full_bucket(1960, cursor, cursor + 12)
@@ -781,7 +799,7 @@ def build_sparse(lanes):
 
     for label, crossing, arrival, check in checks:
         record = record_of(case, crossing, arrival)[0]
-        expect(record.wait == 0 and record.drop is None, f"sparse: {label} seed waits or drops")
+        expect(record.drop is None, f"sparse: {label} seed is dropped")
         expect(check(record), f"sparse: {label} fails, delivered {record.delivered}")
     events = case.block.events
     for name in ("stale_word_masked", "cleared_word_discarded", "late_word_cut_off",
@@ -957,7 +975,7 @@ def build_reload(lanes, used_pt=None):
     rng = builder.rng
     builder.radius_tables = [curve_table(0x30 + 0x50 * station, 10) for station in range(3)]
     new_tables = [curve_table(0x30 + 0x50 * station, 10, reach=470, shift=6) for station in range(3)]
-    pt_offset = jizera.pt_read_offset(lanes)
+    pt_offset = jizera.PT_READ_OFFSET
     interval = 8
 
     # the pivot seed reads the pT table at P - 1 and the one after it at P + 3
@@ -969,9 +987,9 @@ def build_reload(lanes, used_pt=None):
 
     # The reload is longer than the stale gap, so the first hit after it
     # clears every bucket of its station. The boundary seed's hits all come
-    # before the reload, and later hits wait until its readout is over.
-    quiet_until = boundary + 5
-    arrivals = [a if a <= boundary else a + 2 * interval for a in arrivals]
+    # before the reload, and later hits wait until its last read is over.
+    quiet_until = boundary + 2 + jizera.READ_DEADLINES[-1]
+    arrivals = [a if a <= boundary else a + 4 * interval for a in arrivals]
 
     crossing = 700
     muons = []
@@ -1023,7 +1041,7 @@ def build_reload(lanes, used_pt=None):
     for name in ("radius_read_version1", "radius_read_version2",
                  "pt_read_version1", "pt_read_version2"):
         expect(events[name], f"reload: no event {name}")
-    reads = {r.start + pt_offset: r for r in case.seeds if r.drop is None}
+    reads = {r.accept + pt_offset: r for r in case.seeds if r.drop is None}
     for cycle in (reload_cycle - 1, reload_cycle + 3):
         expect(cycle in reads and not reads[cycle].fit.nofit, f"reload: no pT read at {cycle}")
     station, index, fraction, old_layer, new_layer = extra
@@ -1129,8 +1147,7 @@ def build_overload(lanes):
     expect(counters["HIT_OVERFLOW"] >= 3, "overload: overflow count")
     expect(counters["HIT_INVALID"] == 4, "overload: invalid count")
     expect(counters["HELD_INPUTS"] >= 8, "overload: held input count")
-    expect(events["drop_queue"] >= 3, "overload: too few queue drops")
-    expect(events["drop_busy"] >= 3 or not busy_drop_possible(lanes), "overload: too few busy drops")
+    expect(events["drop_busy"] >= 3, "overload: too few busy drops")
     expect(events["capture_full"], "overload: no crowded road")
     record = record_of(case, *invalid_seed)[0]
     expect(not record.fit.nofit and len(record.captured[0]) == 3, "overload: invalid hit taken")
@@ -1942,17 +1959,17 @@ def arrival_seeds(builder, arrivals, crossing):
 
 
 def free_tile_drops(case):
-    """Dropped seeds that a tile could have started in the cycle after their
-    arrival: one that has had no seed, or whose last readout start lies at
+    """Dropped seeds that a tile could have taken in the cycle after their
+    arrival: one that has had no seed, or whose last seed was accepted at
     least 48 / LANES cycles before that cycle."""
     busy = jizera.tile_busy_cycles(case.lanes)
-    starts = [None] * jizera.TILES
+    accepts = [None] * jizera.TILES
     count = 0
     for record in case.seeds:
         if record.drop:
-            count += any(start is None or record.arrival + 1 >= start + busy for start in starts)
+            count += any(accept is None or record.accept >= accept + busy for accept in accepts)
         else:
-            starts[record.tile] = record.start
+            accepts[record.tile] = record.accept
     return count
 
 
@@ -1970,18 +1987,29 @@ ARRIVAL_PATTERNS = (
 ARRIVAL_CYCLES = 2000                        # each of the two random sections
 
 
-def pattern_outcome(offsets, lanes):
-    """(wait, drop) of each seed of a pattern that starts with every tile free."""
-    if offsets == (0, 4, 8, 12, 16):
-        last = "busy" if busy_drop_possible(lanes) else None
-        return [(0, None)] * 4 + [(None if last else 0, last)]
-    table = {
-        (0, 1, 2):             [(0, None), (3, None), (None, "queue")],
-        (0, 1, 4):             [(0, None), (3, None), (None, "queue")],
-        (0, 1, 2, 3):          [(0, None), (3, None), (None, "queue"), (None, "queue")],
-        (0, 1, 2, 21, 24, 25): [(0, None), (3, None), (None, "queue"), (0, None), (1, None), (None, "queue")],
-    }
-    return table[offsets]
+# Tile, order and the starts of the reads of stations 0, 1 and 2 of each
+# seed, from the first seed's arrival, or None for a seed dropped busy.
+PLAIN   = jizera.ORDER_PLAIN
+SWAPPED = jizera.ORDER_SWAPPED
+PATTERN_READS = {
+    (0, 1, 2):             [(0, PLAIN, (1, 6, 7)), (1, SWAPPED, (9, 2, 11)), (2, PLAIN, (5, 10, 15))],
+    (0, 1, 4):             [(0, PLAIN, (1, 6, 7)), (1, SWAPPED, (9, 2, 11)), (2, PLAIN, (5, 10, 15))],
+    (0, 1, 2, 3):          [(0, PLAIN, (1, 10, 7)), (1, SWAPPED, (9, 2, 11)), (2, PLAIN, (5, 14, 15)),
+                            (3, SWAPPED, (13, 6, 19))],
+    (0, 1, 2, 21, 24, 25): [(0, PLAIN, (1, 6, 7)), (1, SWAPPED, (9, 2, 11)), (2, PLAIN, (5, 10, 15)),
+                            (3, PLAIN, (22, 29, 28)), (0, SWAPPED, (30, 25, 32)),
+                            (1, PLAIN, (26, 33, 36))],
+    (0, 4, 8, 12, 16):     [(0, PLAIN, (1, 4, 7)), (1, PLAIN, (5, 8, 11)), (2, PLAIN, (9, 12, 15)),
+                            (3, PLAIN, (13, 16, 19)), None],
+}
+
+
+def pattern_outcome(case, first, offsets):
+    """PATTERN_READS entries of the seeds of a pattern that starts at un-held cycle `first`."""
+    records = sorted((r for r in case.seeds if first <= r.arrival <= first + offsets[-1]),
+                     key=lambda r: r.arrival)
+    return [None if r.drop else (r.tile, r.order, tuple(started.start - first for started in r.reads))
+            for r in records]
 
 
 def build_arrivals(lanes):
@@ -2013,22 +2041,16 @@ def build_arrivals(lanes):
     case = builder.build()
 
     for offsets, start, held in patterns:
-        records = sorted((r for r in case.seeds if start <= r.arrival <= start + offsets[-1]),
-                         key=lambda r: r.arrival)
-        outcome = [(r.wait if r.drop is None else None, r.drop) for r in records]
-        expect(outcome == pattern_outcome(offsets, lanes),
+        outcome = pattern_outcome(case, start, offsets)
+        expect(outcome == PATTERN_READS[offsets],
                f"arrivals: pattern {offsets}{' with a hold' if held else ''} gives {outcome}")
-        if offsets == (0, 4, 8, 12, 16):
-            expect([r.tile for r in records[:4]] == list(range(jizera.TILES)),
-                   f"arrivals: pattern {offsets} uses tiles {[r.tile for r in records]}")
 
     events = case.block.events
-    for wait in range(4):
-        expect(events[f"wait_{wait}"], f"arrivals: no seed waits {wait}")
-    expect(events["drop_queue"], "arrivals: no queue drop")
-    expect(events["drop_busy"] or not busy_drop_possible(lanes), "arrivals: no busy drop")
+    for name in ("order_012", "order_102", "drop_busy", "read_lateness_0"):
+        expect(events[name], f"arrivals: no event {name}")
     expect(events["held_cycle"] > 100, "arrivals: too few held cycles")
     free = free_tile_drops(case)
+    expect(free == 0, f"arrivals: {free} seeds dropped with a tile free")
     case.notes.append(f"{len(case.seeds)} seeds, {case.block.counters['DROPPED']} dropped, "
                       f"{free} of them with a tile free")
     return case
@@ -2075,12 +2097,13 @@ def build_long(lanes, segment):
 
     events = case.block.events
     expect(events["held_cycle"] > 1000, f"{case.name}: too few held cycles")
-    expect(events["drop_queue"] and events["drop_busy"], f"{case.name}: no drop of either kind")
+    expect(events["drop_busy"], f"{case.name}: no busy drop")
     if segment == 1:
         for name in ("reload", "radius_read_version2", "pt_read_version2"):
             expect(events[name], f"{case.name}: no event {name}")
         case.notes.append(f"reload in a hold of {LONG_RELOAD_HOLD} lines after un-held cycle {reload_cycle}")
     free = free_tile_drops(case)
+    expect(free == 0, f"{case.name}: {free} seeds dropped with a tile free")
     case.notes.append(f"{len(case.seeds)} seeds, {case.block.counters['DROPPED']} dropped, "
                       f"{free} of them with a tile free")
     return case
