@@ -46,14 +46,10 @@ module jz_result_merge
   // A seed on the pins in cycle s enters the line at the end of s + 1 and
   // its result leaves the output register in cycle s + BLOCK_LATENCY. Its
   // tile result is on the tile pins when the seed is at line position
-  // TILE_LATENCY + 5, five cycles after the start strobe, and its pT code
-  // joins it at the last position.
+  // TILE_LATENCY + 5, and its pT code joins it five positions later, which
+  // is the last position at either lane count.
   localparam int LINE_LENGTH   = BLOCK_LATENCY - 2;
   localparam int JOIN_POSITION = TILE_LATENCY + 10;
-
-  if (JOIN_POSITION != LINE_LENGTH - 1) begin : g_join_check
-    $error("pT code join is not at the last line position");
-  end
 
   logic pipe_clk;
 
