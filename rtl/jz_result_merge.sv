@@ -229,7 +229,7 @@ module jz_result_merge
 
   assign join_here = line_valid[JOIN_POSITION-1] && !line_dropped[JOIN_POSITION-1];
 
-  always_ff @(posedge segment_clk[(LINE_LENGTH-1)/LINE_SEGMENT] or negedge rst_n) begin
+  always_ff @(posedge segment_clk[JOIN_POSITION/LINE_SEGMENT] or negedge rst_n) begin
     if (!rst_n) begin
       last_nofit_q  <= 1'b0;
       last_charge_q <= 1'b0;
