@@ -70,7 +70,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=spacing,arrivals",
+      "+test=spacing,arrivals,readout",
       "+test=sparse",
       "+test=threehit",
       "+test=precision,compare",

@@ -153,6 +153,163 @@ module jizera_sme_tb;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Readout reference
+  // --------------------------------------------------------------------------
+
+  typedef struct {
+    int unsigned crossing;
+    int          accept;
+    int          tile;
+    bit          dropped;
+    bit          swap;
+    int          earliest [3];
+    int          deadline [3];
+    int          start    [3];
+  } seed_plan_t;
+
+  // Seed acceptance and station reads in un-held cycles (Jizera-SME
+  // Interface, sections 4.3 and 4.4), fed with the seeds on the pins.
+  class readout_reference;
+    int          tile_busy = 24;
+    bit          tile_used     [4];
+    int          tile_accept   [4];
+    bit          station_used  [3];
+    int          station_start [3];
+    seed_plan_t  seeds[$];
+    int          active[$];
+    bit          arrived;
+    int          arrival;
+    int unsigned arrival_crossing;
+    string       miss;
+
+    function void clear();
+      foreach (tile_used[tile])
+        tile_used[tile] = 1'b0;
+      foreach (station_used[station])
+        station_used[station] = 1'b0;
+      seeds.delete();
+      active.delete();
+      arrived = 1'b0;
+      miss    = "";
+    endfunction
+
+    function void arrive(input int stamp, input int unsigned crossing);
+      arrived          = 1'b1;
+      arrival          = stamp;
+      arrival_crossing = crossing;
+    endfunction
+
+    // A station with no read since the clear has no load. Cycles here are
+    // not counted from reset, so the last start of 0 that the rule gives
+    // such a station does not apply.
+    function int load(input int station, input int cycle);
+      int pending = 0;
+
+      foreach (active[k])
+        if (seeds[active[k]].start[station] < 0 && seeds[active[k]].deadline[station] <= cycle + 3)
+          pending++;
+      if (station_used[station] && station_start[station] + 4 > cycle)
+        return 4 * pending + station_start[station] + 4 - cycle;
+      return 4 * pending;
+    endfunction
+
+    function void accept(input int cycle);
+      seed_plan_t seed;
+      int         station;
+
+      seed.crossing = arrival_crossing;
+      seed.accept   = cycle;
+      seed.tile     = -1;
+      seed.dropped  = 1'b1;
+      seed.swap     = 1'b0;
+      for (int s = 0; s < 3; s++) begin
+        seed.earliest[s] = -1;
+        seed.deadline[s] = -1;
+        seed.start[s]    = -1;
+      end
+
+      // lowest free tile
+      for (int tile = 0; tile < 4; tile++)
+        if (!tile_used[tile] || cycle >= tile_accept[tile] + tile_busy) begin
+          seed.tile = tile;
+          break;
+        end
+
+      // station order and read windows
+      if (seed.tile >= 0) begin
+        seed.dropped = 1'b0;
+        seed.swap    = load(1, cycle) < load(0, cycle);
+        for (int position = 0; position < 3; position++) begin
+          station                = (position == 2) ? 2 : (position ^ int'(seed.swap));
+          seed.earliest[station] = cycle + 3 * position;
+          seed.deadline[station] = cycle + 3 + 8 * position;
+        end
+        tile_used[seed.tile]   = 1'b1;
+        tile_accept[seed.tile] = cycle;
+        active.push_back(seeds.size());
+      end
+      seeds.push_back(seed);
+    endfunction
+
+    function void step(input int cycle);
+      int chosen;
+      int number;
+      int waiting[$];
+
+      if (arrived && arrival + 1 == cycle)
+        accept(cycle);
+      arrived = 1'b0;
+
+      // earliest deadline among released reads, first accepted on a tie
+      for (int station = 0; station < 3; station++) begin
+        if (station_used[station] && cycle < station_start[station] + 4)
+          continue;
+        chosen = -1;
+        foreach (active[k]) begin
+          number = active[k];
+          if (seeds[number].start[station] >= 0 || seeds[number].earliest[station] > cycle)
+            continue;
+          if (chosen < 0 || seeds[number].deadline[station] < seeds[chosen].deadline[station])
+            chosen = number;
+        end
+        if (chosen >= 0) begin
+          seeds[chosen].start[station] = cycle;
+          station_used[station]        = 1'b1;
+          station_start[station]       = cycle;
+        end
+      end
+
+      // deadlines
+      foreach (active[k]) begin
+        number = active[k];
+        for (int station = 0; station < 3; station++)
+          if (seeds[number].start[station] < 0 && seeds[number].deadline[station] <= cycle && miss == "")
+            miss = $sformatf("seed %0d (crossing %0d, accepted in cycle %0d) has no read of station %0d by its deadline, cycle %0d",
+                             number, seeds[number].crossing, seeds[number].accept, station, cycle);
+        if (seeds[number].start[0] < 0 || seeds[number].start[1] < 0 || seeds[number].start[2] < 0)
+          waiting.push_back(number);
+      end
+      active = waiting;
+    endfunction
+  endclass
+
+  readout_reference reference       = new();
+  int               free_tile_drops = 0;
+
+  function automatic void judge_dispatch(input int number, input bit dropped, input string place);
+    if (number >= reference.seeds.size()) begin
+      mismatch($sformatf("result %0d has no seed in the readout reference, %s", number, place));
+      return;
+    end
+    if (dropped && !reference.seeds[number].dropped) begin
+      free_tile_drops++;
+      mismatch($sformatf("seed %0d dropped with tile %0d free, %s", number, reference.seeds[number].tile, place));
+    end else if (!dropped && reference.seeds[number].dropped) begin
+      mismatch($sformatf("seed %0d not dropped with every tile busy, %s", number, place));
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Result monitor
   // --------------------------------------------------------------------------
 
@@ -180,49 +337,7 @@ module jizera_sme_tb;
   bit           latency_uniform  = 1'b1;
   int unsigned  held_cycles      = 0;
 
-  // Free-tile drops. A tile is free for a seed when it could have started
-  // that seed in the cycle after its arrival (Jizera-SME Block
-  // Specification, section 2.4), so for a seed on the pins in un-held cycle
-  // s, tile t is free when it has had no seed since reset or when s + 1 is
-  // at least Rt + 48 / LANES (Jizera-SME Interface, section 4.3). The bench
-  // rebuilds every Rt from the pins alone, in order of the results: each
-  // seed's un-held stamp and its result's dropped flag. An accepted seed
-  // starts its readout at R = max(s + 1, Rp + 4), Rp being the readout
-  // start of the last accepted seed, on the lowest-numbered tile free at R.
-  // A dropped seed changes neither.
   int           tile_busy        = 24;
-  bit           readout_seen     = 1'b0;
-  int unsigned  readout_start    = 0;
-  bit           tile_seen [4];
-  int unsigned  tile_start [4];
-  int           free_tile_drops  = 0;
-
-  function automatic void follow_dispatch(input int unsigned arrival, input bit dropped);
-    int unsigned start;
-    bit          free_next;
-
-    free_next = 1'b0;
-    for (int tile = 0; tile < 4; tile++)
-      if (!tile_seen[tile] || arrival + 1 >= tile_start[tile] + tile_busy)
-        free_next = 1'b1;
-    if (dropped) begin
-      if (free_next)
-        free_tile_drops++;
-      return;
-    end
-
-    start = arrival + 1;
-    if (readout_seen && readout_start + 4 > start)
-      start = readout_start + 4;
-    readout_seen  = 1'b1;
-    readout_start = start;
-    for (int tile = 0; tile < 4; tile++)
-      if (!tile_seen[tile] || start >= tile_start[tile] + tile_busy) begin
-        tile_seen[tile]  = 1'b1;
-        tile_start[tile] = start;
-        break;
-      end
-  endfunction
 
   function automatic void judge_result(input int unsigned stamp, input logic [31:0] word);
     string       place;
@@ -258,7 +373,7 @@ module jizera_sme_tb;
       if (latency != expected_latency)
         mismatch($sformatf("result %0d has latency %0d, expected %0d, %s",
                            results_seen, latency, expected_latency, place));
-      follow_dispatch(seed_stamps[results_seen], word[19]);
+      judge_dispatch(results_seen, word[19], place);
     end else begin
       mismatch($sformatf("result %0d has no seed driven before it, %s", results_seen, place));
     end
@@ -286,8 +401,15 @@ module jizera_sme_tb;
     end
 
     if (!cycle_held) begin
-      if (record_seeds && seed_valid)
-        seed_stamps.push_back(stamp);
+      if (record_seeds) begin
+        reference.step(int'(stamp));
+        if (reference.miss != "")
+          fail($sformatf("readout deadline: %s, line %0d", reference.miss, current_line));
+        if (seed_valid) begin
+          seed_stamps.push_back(stamp);
+          reference.arrive(int'(stamp), int'(seed_data[59:48]));
+        end
+      end
       unheld_total++;
     end else if (record_seeds) begin
       held_cycles++;
@@ -622,10 +744,9 @@ module jizera_sme_tb;
     latency_uniform  = 1'b1;
     held_cycles      = 0;
     free_tile_drops  = 0;
-    readout_seen     = 1'b0;
-    foreach (tile_seen[tile])
-      tile_seen[tile] = 1'b0;
     seed_stamps.delete();
+    reference.clear();
+    reference.tile_busy = tile_busy;
   endtask
 
   // Called at the drive point of line 0, after at least two idle un-held cycles.
@@ -818,13 +939,259 @@ module jizera_sme_tb;
   // Random arrivals
   // --------------------------------------------------------------------------
 
-  // A nonzero count of free-tile drops does not fail the run. The figure has
-  // its own limit among the sign-off goals.
   task automatic test_arrivals();
     test_case("arrivals");
     $display("arrivals: %0d seeds, %0d dropped, %0d of them with a tile free, %0d held cycles",
              seed_stamps.size(), dropped_results, free_tile_drops, held_cycles);
     $display("FIGURE free_tile_drops %0d", free_tile_drops);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Station reads at the pins
+  // --------------------------------------------------------------------------
+
+  // Each seed of a trial has two hits per station, in slots 0 and 1 of
+  // multilayer 0, on one tube and at one radius. All three stations then fit
+  // the same point, S and D are 0 and the seed returns pT entry 0. A hit 64
+  // crossings ahead clears every bucket of its station, and the slots read
+  // from the end of that cycle on are discarded, so the seed keeps its
+  // segment there exactly when the clear ends at R + 2 or later, with R the
+  // station's read start in the reference. One trial clears at R + 2 in
+  // every station and one at R + 1 in each, so each read start shows in the
+  // nofit flags.
+  localparam int          READOUT_PATTERNS = 5;
+  localparam int          READOUT_TUBE     = 10;
+  localparam logic [15:0] READOUT_ROAD     = 16'(READOUT_TUBE);
+  localparam logic [15:0] READOUT_Z        = 16'h0100;
+  localparam logic [15:0] READOUT_PT_CODE  = 16'h00C3;
+  localparam logic [31:0] READOUT_RADIUS   = 32'h0000_0010;
+  localparam int          ORBIT            = 3564;
+  localparam int          CROSSING_STEP    = 200;
+
+  int readout_crossing = 0;
+  int readout_trials   = 0;
+  int readout_dropped  = 0;
+
+  function automatic logic [31:0] fit_word(input int bcid);
+    return {bcid[11:0], 4'b0000, READOUT_PT_CODE};
+  endfunction
+
+  function automatic void readout_pattern(input int number, output int offsets[$]);
+    case (number)
+      0:       offsets = '{0, 1, 2};
+      1:       offsets = '{0, 1, 4};
+      2:       offsets = '{0, 1, 2, 3};
+      3:       offsets = '{0, 1, 2, 21, 24, 25};
+      default: offsets = '{0, 1, 2, 3, 4};
+    endcase
+  endfunction
+
+  // reference of a pattern that starts with every tile free
+  function automatic readout_reference readout_plan(input int offsets[$]);
+    readout_reference plan;
+    int               next;
+
+    plan = new();
+    plan.clear();
+    plan.tile_busy = tile_busy;
+    next = 0;
+    for (int cycle = 0; cycle <= offsets[$] + 24; cycle++) begin
+      plan.step(cycle);
+      if (plan.miss != "")
+        fail($sformatf("readout plan of %0d seeds: %s", offsets.size(), plan.miss));
+      if (next < offsets.size() && offsets[next] == cycle) begin
+        plan.arrive(cycle, 0);
+        next++;
+      end
+    end
+    return plan;
+  endfunction
+
+  // The reference must give the example of station reads in the interface.
+  function automatic void readout_example();
+    readout_reference plan;
+    int               offsets[$];
+    int               starts [4][3];
+    bit               swaps  [4];
+
+    starts = '{'{1, 10, 7}, '{9, 2, 11}, '{5, 14, 15}, '{13, 6, 19}};
+    swaps  = '{1'b0, 1'b1, 1'b0, 1'b1};
+    readout_pattern(4, offsets);
+    plan = readout_plan(offsets);
+    for (int k = 0; k < 4; k++)
+      if (plan.seeds[k].dropped || plan.seeds[k].tile != k || plan.seeds[k].swap != swaps[k] ||
+          plan.seeds[k].start[0] != starts[k][0] || plan.seeds[k].start[1] != starts[k][1] ||
+          plan.seeds[k].start[2] != starts[k][2])
+        fail($sformatf("readout reference: seed %0d on tile %0d, swap %0d, reads in %0d, %0d and %0d",
+                       k, plan.seeds[k].tile, plan.seeds[k].swap, plan.seeds[k].start[0],
+                       plan.seeds[k].start[1], plan.seeds[k].start[2]));
+    if (!plan.seeds[4].dropped)
+      fail("readout reference: fifth seed of the example is not dropped");
+  endfunction
+
+  function automatic void push_line(input logic [175:0] line);
+    if (stim_count >= STIM_DEPTH)
+      fail($sformatf("readout lines exceed %0d", STIM_DEPTH));
+    stim_lines[stim_count] = line;
+    stim_count++;
+  endfunction
+
+  // Seed 0's hits come last, so that its second hit is on the pins in
+  // A - 4, the last cycle that its fill-count sample holds. The next trial
+  // starts with every tile free and every read done.
+  function automatic void readout_trial(input int offsets[$], input readout_reference plan,
+                                        input int clear_end [3], input int held);
+    logic [175:0] lines[$];
+    logic [31:0]  word;
+    int           seeds;
+    int           first;
+    int           length;
+    int           bcid;
+    int           cycle;
+    bit           fits;
+
+    seeds  = offsets.size();
+    first  = 2 * seeds + 2;
+    length = offsets[$] + 1 + tile_busy;
+    foreach (plan.seeds[k])
+      for (int station = 0; station < 3; station++)
+        if (plan.seeds[k].start[station] + 4 > length)
+          length = plan.seeds[k].start[station] + 4;
+    length += first;
+    for (int u = 0; u < length; u++)
+      lines.push_back('0);
+
+    // hits
+    for (int k = 0; k < seeds; k++) begin
+      bcid = (readout_crossing + k) % ORBIT;
+      for (int layer = 0; layer < 2; layer++) begin
+        cycle = 2 * (seeds - 1 - k) + layer;
+        for (int station = 0; station < 3; station++) begin
+          lines[cycle][168 + station]           = 1'b1;
+          lines[cycle][72 + 32 * station +: 32] = hit_word(bcid, 0, layer, READOUT_TUBE);
+        end
+      end
+    end
+
+    // clears
+    bcid = (readout_crossing + seeds - 1 + 64) % ORBIT;
+    for (int station = 0; station < 3; station++)
+      if (clear_end[station] >= 0) begin
+        cycle = first + clear_end[station] - 3;
+        lines[cycle][168 + station]           = 1'b1;
+        lines[cycle][72 + 32 * station +: 32] = hit_word(bcid, 1, 3, 63);
+      end
+
+    // seeds and their results
+    for (int k = 0; k < seeds; k++) begin
+      bcid = (readout_crossing + k) % ORBIT;
+      lines[first + offsets[k]][LINE_SEED_VALID] = 1'b1;
+      lines[first + offsets[k]][63:0]            = {4'd0, bcid[11:0], READOUT_ROAD, READOUT_ROAD, READOUT_ROAD};
+      fits = 1'b1;
+      for (int station = 0; station < 3; station++)
+        if (clear_end[station] >= 0 && clear_end[station] < plan.seeds[k].start[station] + 2)
+          fits = 1'b0;
+      if (plan.seeds[k].dropped) begin
+        word = dropped_word(bcid);
+        readout_dropped++;
+      end else begin
+        word = fits ? fit_word(bcid) : nofit_word(bcid);
+      end
+      if (expected_count >= RESULT_DEPTH)
+        fail($sformatf("readout results exceed %0d", RESULT_DEPTH));
+      expected_results[expected_count] = {32'h0, word};
+      alternate_valid[expected_count]  = 1'b0;
+      expected_count++;
+    end
+
+    // hold after trial cycle 2, inside the first seed's readout
+    for (int u = 0; u < length; u++) begin
+      if (u == first + 2 && held > 0) begin
+        lines[u][LINE_HOLD] = 1'b1;
+        push_line(lines[u]);
+        for (int h = 1; h < held; h++)
+          push_line(176'(1) << LINE_HOLD);
+        push_line('0);
+      end else begin
+        push_line(lines[u]);
+      end
+    end
+    readout_crossing = (readout_crossing + CROSSING_STEP) % ORBIT;
+    readout_trials++;
+  endfunction
+
+  // Per pattern, plain and with a hold: no clear, then for every fitted
+  // seed one trial at R + 2 and three at R + 1.
+  function automatic void build_readout();
+    readout_reference plan;
+    int               offsets[$];
+    int               clear_end [3];
+    int               result;
+
+    stim_count       = 0;
+    expected_count   = 0;
+    readout_crossing = 100;
+    readout_trials   = 0;
+    readout_dropped  = 0;
+    for (int number = 0; number < READOUT_PATTERNS; number++) begin
+      readout_pattern(number, offsets);
+      plan = readout_plan(offsets);
+      for (int held = 0; held < 2; held++) begin
+        clear_end = '{-1, -1, -1};
+        readout_trial(offsets, plan, clear_end, held * (1 + readout_trials % 4));
+        foreach (plan.seeds[k]) begin
+          if (plan.seeds[k].dropped)
+            continue;
+          for (int station = 0; station < 3; station++)
+            clear_end[station] = plan.seeds[k].start[station] + 2;
+          readout_trial(offsets, plan, clear_end, held * (1 + readout_trials % 4));
+          for (int station = 0; station < 3; station++) begin
+            clear_end = '{-1, -1, -1};
+            clear_end[station] = plan.seeds[k].start[station] + 1;
+            readout_trial(offsets, plan, clear_end, held * (1 + readout_trials % 4));
+          end
+        end
+      end
+    end
+
+    // result stamps from the un-held line numbers
+    line_unheld[0] = 0;
+    result         = 0;
+    for (int k = 0; k < stim_count; k++) begin
+      line_unheld[k + 1] = line_unheld[k] + ((k > 0 && stim_lines[k - 1][LINE_HOLD]) ? 0 : 1);
+      if (stim_lines[k][LINE_SEED_VALID]) begin
+        expected_results[result][63:32] = line_unheld[k] + expected_latency;
+        result++;
+      end
+    end
+    if (result != expected_count)
+      fail($sformatf("readout: %0d seed lines for %0d results", result, expected_count));
+  endfunction
+
+  task automatic test_readout();
+    logic [31:0] counts [COUNTERS];
+
+    case_name = "readout";
+    readout_example();
+    cfg_writes.delete();
+    for (int station = 0; station < 3; station++) begin
+      cfg_writes.push_back({ADDR_LAYER_Z + 16'(8 * station),     32'h0});
+      cfg_writes.push_back({ADDR_LAYER_Z + 16'(8 * station + 1), 16'h0, READOUT_Z});
+      cfg_writes.push_back({ADDR_LAYER_Y + 16'(8 * station),     32'h0});
+      cfg_writes.push_back({ADDR_LAYER_Y + 16'(8 * station + 1), 32'h0});
+      cfg_writes.push_back({ADDR_RADIUS_TABLE + 16'(256 * station), READOUT_RADIUS});
+    end
+    cfg_writes.push_back({ADDR_PT_TABLE, 16'h0, READOUT_PT_CODE});
+    build_readout();
+    $display("case readout: %0d trials, %0d lines, %0d results", readout_trials, stim_count, expected_count);
+
+    configure(1'b1);
+    start_stimulus();
+    run_lines(0, stim_count);
+    finish_stimulus();
+    counts = '{32'(readout_dropped), 32'h0, 32'h0, 32'h0};
+    check_counters(counts);
+    check_quiet();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1145,12 +1512,12 @@ module jizera_sme_tb;
     drive_idle(1'b0);
     next_cycle();
 
-    // third seed in one readout window
-    for (int i = 0; i < 3; i++) begin
+    // fifth seed with every tile busy
+    for (int i = 0; i < 5; i++) begin
       seed_valid = 1'b1;
       seed_data  = seed_word(300 + i);
       stamp      = unheld_total - stamp_base;
-      push_expected(stamp, (i < 2) ? nofit_word(300 + i) : dropped_word(300 + i));
+      push_expected(stamp, (i < 4) ? nofit_word(300 + i) : dropped_word(300 + i));
       next_cycle();
     end
     drive_idle(1'b0);
@@ -1247,12 +1614,14 @@ module jizera_sme_tb;
 
   task automatic test_reset_clk();
     logic [31:0] zeros [COUNTERS];
+    logic [31:0] one_dropped [COUNTERS];
     logic [31:0] response;
     int          reset_line;
     int unsigned rises;
     bit          seen;
 
-    zeros = '{32'h0, 32'h0, 32'h0, 32'h0};
+    zeros       = '{32'h0, 32'h0, 32'h0, 32'h0};
+    one_dropped = '{32'h1, 32'h0, 32'h0, 32'h0};
     load_case("short");
     configure(1'b1);
     reset_line = pick_reset_line();
@@ -1298,6 +1667,14 @@ module jizera_sme_tb;
     case_name = "reset_clk";
     check_counters(zeros);
 
+    // every tile busy and station reads pending when rst_n falls
+    for (int i = 0; i < 4; i++) begin
+      seed_valid = 1'b1;
+      seed_data  = seed_word(2990 + i);
+      next_cycle();
+    end
+    drive_idle(1'b0);
+
     // access in flight across rst_n
     reg_request(1'b1, 16'h0FFF, 32'h0);
     rises = request_rises;
@@ -1309,21 +1686,22 @@ module jizera_sme_tb;
     if (ack_rises != rises || reg_ack !== 1'b0)
       fail("reg_ack given while rst_n was asserted");
 
-    // inputs taken from the third edge
+    // Inputs are taken from the third edge. The seeds from there on find
+    // every tile free and no read pending, so only the fifth is dropped.
     clear_results();
     expected_count = 0;
     stamp_base     = unheld_total;
     result_mode    = RESULTS_EXPECTED;
     rst_n          = 1'b1;
-    for (int i = 0; i < 3; i++) begin
-      seed_valid   = 1'b1;
-      seed_data    = seed_word(3000 + i);
-      record_seeds = (i == 2);
+    for (int i = 0; i < 7; i++) begin
+      seed_valid = 1'b1;
+      seed_data  = seed_word(3000 + i);
       if (i == 2)
-        push_expected(unheld_total - stamp_base, nofit_word(3000 + i));
+        record_seeds = 1'b1;
+      if (i >= 2)
+        push_expected(unheld_total - stamp_base, (i < 6) ? nofit_word(3000 + i) : dropped_word(3000 + i));
       next_cycle();
     end
-    record_seeds = 1'b0;
     drive_idle(1'b0);
 
     reg_complete(ACK_TIMEOUT, response);
@@ -1333,16 +1711,17 @@ module jizera_sme_tb;
     while (results_seen < expected_count && unheld_total - stamp_base < expected_latency + 4 * RESULT_MARGIN)
       next_cycle();
     repeat (RESULT_MARGIN) next_cycle();
-    result_mode = RESULTS_FORBIDDEN;
+    record_seeds = 1'b0;
+    result_mode  = RESULTS_FORBIDDEN;
     if (results_seen != expected_count || mismatches != 0)
-      fail($sformatf("seed at the third edge after rst_n: %0d results seen, %0d expected, %0d mismatches",
-                     results_seen, expected_count, mismatches));
+      fail($sformatf("seeds from the third edge after rst_n: %0d results seen, %0d expected, %0d mismatches, first: %s",
+                     results_seen, expected_count, mismatches, first_mismatch));
 
     read_expect(ADDR_ERROR,         status_word(16'h0FFF, REASON_UNKNOWN), "ERROR after the access across rst_n");
     read_expect(ADDR_STATUS,        status_value(1'b0, 1'b1, 1'b0),        "STATUS after the access across rst_n");
     read_expect(ADDR_PT_CONFIG,     32'h0,                                 "PT_CONFIG after rst_n");
     read_expect(ADDR_SAGITTA_RATIO, RATIO_RESET,                           "SAGITTA_RATIO after rst_n");
-    check_counters(zeros);
+    check_counters(one_dropped);
     write_expect(ADDR_ERROR, 32'h0000_0001, REASON_NONE);
 
     // acknowledge given before rst_n
@@ -1900,6 +2279,7 @@ module jizera_sme_tb;
       "overload":      test_case("overload");
       "compare":       test_case("compare");
       "arrivals":      test_arrivals();
+      "readout":       test_readout();
       "workload_long": test_workload_long();
       "registers":     test_registers();
       "reset_clk":     test_reset_clk();
