@@ -196,16 +196,19 @@ The findings are listed in the following table.
        to the queue, although only a seed that finds every tile busy may be
        dropped. Seeds in cycles 0, 1 and 4 lose the third as well. It would
        need a wait of 4, so a latency of 61 cannot occur.
-     - None in this pass. The drop is stated as a known departure with its
-       rate: 2.8% of seeds at random arrivals in any cycle at one per 6
-       cycles, and none with at most one seed per bunch crossing
-       (Specification, section 2.4). Reading each station's buffer pair on
-       its own would need a new tile schedule and is not implemented. The
-       proposed schedule and its faults are findings 23 to 29.
-     - Bench run ``test=spacing,arrivals``: triples at spacings 1 to 4, the
-       directed patterns 0,1,2; 0,1,4; 0,1,2,3; 0,1,2,21,24,25 and random
-       arrivals, with ``FIGURE free_tile_drops`` (111). Model tests
-       ``test_seed_triples`` and ``test_queue_drops_at_rated_load``.
+     - Each station's buffer pair is read by a sequencer of its own, each
+       seed takes the station order (0, 1, 2) or (1, 0, 2) by the two
+       ports' load, and reads start by deadlines 3, 11 and 19 cycles after
+       acceptance, earliest deadline first (Specification, section 2.4;
+       Interface, sections 4.3 and 4.4). A seed is dropped only with every
+       tile busy.
+     - Bench run ``test=spacing,arrivals,readout``: the directed patterns
+       0,1,2; 0,1,4; 0,1,2,3; 0,1,2,21,24,25 and a fifth seed with every
+       tile busy, plain and with a hold inside the readout, random
+       arrivals at the full rate and in bursts, the bench's own reference
+       of every read start, and ``FIGURE free_tile_drops`` (0). Model test
+       ``test_readout_deadlines_all_arrivals`` (exhaustive) and the long
+       random-arrival run (``make model-long``).
    * - 14
      - moderate
      - The host raises ``reg_req`` and ``rst_n`` is pulsed alone before the
@@ -325,9 +328,9 @@ The findings are listed in the following table.
        0,1,2; 0,1,4; 0,1,2,3; 0,1,2,21,24,25 and 19,20, with reads allowed
        to start in the cycle of acceptance. Starting them one cycle later
        needs a deadline of 4 (latency 61).
-     - To be covered by the bench run ``test=spacing,arrivals``
-       (``FIGURE free_tile_drops`` held to 0) and the model's long
-       random-arrival run, once the change is built.
+     - Bench run ``test=spacing,arrivals,readout`` (``FIGURE
+       free_tile_drops`` 0) and the model's long random-arrival run; model
+       test ``test_readout_deadlines_all_arrivals``.
    * - 24
      - serious
      - Found while sizing finding 23's fix. With the rotated orders,
@@ -338,19 +341,22 @@ The findings are listed in the following table.
        is divided today. The last station's slope would add about four
        cycles to the latency. Orders that keep station 2 last need a wait
        of 5 cycles.
-     - Open. A faster divider for a station fitted last, or cycles taken
-       from another stage, must be found before the change is built.
-     - Timing of the tile's slope path with station 1 in the last position,
-       and the bench's latency check at 60 cycles.
+     - Station 2 is always fitted last. With the two orders (0, 1, 2) and
+       (1, 0, 2), chosen per seed by the ports' load and with releases of 0,
+       3 and 6 cycles, an exhaustive search meets every deadline with the
+       3-cycle budget, so no divider changes and the tile's final stage is
+       unchanged.
+     - Model test ``test_readout_deadlines_all_arrivals``, and the bench's
+       latency check at 60 cycles in every run.
    * - 25
      - serious
      - A proposal kept the result pad of three cycles minus the first read's
        wait while the tile started its setup at a fixed cycle after
        acceptance. A lone seed then leaves at 63 cycles, and of seeds in
        cycles 0, 1 and 2 two results meet on the result port in one cycle.
-     - The tile starts at a fixed cycle after acceptance and no pad is
+     - The tile starts on a strobe one cycle after acceptance and no pad is
        applied, so every result, dropped ones included, leaves at exactly
-       60 cycles.
+       60 cycles (Interface, sections 4.6 and 8.4).
      - Bench latency check on a lone seed, on 0,1,2, on 0,1,2,3,4 (the
        fifth dropped) and on the random full-rate run with holds.
    * - 26
@@ -363,19 +369,25 @@ The findings are listed in the following table.
        overwritten. The same seeds show that a station's words for the
        tile's next seed reach the tile before it has set up that station of
        its current seed.
-     - One running minimum per position, carrying the station number, and
-       two hit stores per station in the tile, used in turn.
-     - A tile-level case with the orders (0, 1, 2) then (2, 0, 1) on one
-       tile, 24 cycles apart, against the model.
+     - Station 2 stays last, so each position's running minimum is as
+       before, and the tile keeps one store per station: the third
+       position's read is released 6 cycles after acceptance, so its first
+       word reaches the store 4 cycles after the previous seed's last read
+       of it, and the first two positions keep 6 cycles (Specification,
+       section 3.2).
+     - Bench runs with seeds 24 cycles apart on one tile and both orders
+       (``test=workload``, ``test=spacing,arrivals,readout``), against the
+       model.
    * - 27
      - moderate
      - Seeds in cycles 19 and 20: if reads may start only a cycle after
        acceptance, the second seed's first read misses its deadline by one
        cycle. The acceptance, the order and the earliest-deadline pick then
        share one clock cycle from the seed pin register.
-     - The same-cycle start is a rule of the schedule, its path is timed at
-       synthesis before the change is adopted, and an assertion in the bench
-       fails on any read that starts after its deadline.
+     - The same-cycle start is a rule of the schedule. The order and each
+       station's free flag are registered a cycle ahead, so the start waits
+       only on the acceptance; an assertion in the bench fails on any read
+       that starts after its deadline.
      - Synthesis timing of the acceptance-to-sequencer path, and the bench
        assertion in every run.
    * - 28
@@ -397,7 +409,7 @@ The findings are listed in the following table.
        wrap a bucket is reused after 44 crossings.
      - The figures follow the model and the wrap case of section 2.2 of the
        specification.
-     - Orbit-wrap bench case with a deferred station read.
+     - Model test of the orbit wrap with a deferred station read.
    * - 30
      - moderate
      - A seed accepted in cycle 100 with the order (0, 1, 2) reads station
@@ -417,9 +429,10 @@ The findings are listed in the following table.
        the end of cycle A + 1 to the slot's read, which keeps every intact
        word and needs, per pending read, a flag per multilayer and slot in
        place of the clear flag; it is not built.
-     - Model test of the long-hold case and of the case that depends on
-       other seeds' timing, and the bench's bit-exact comparison with the
-       model in every run.
+     - Model tests of the discard window (a clear in every cycle up to a
+       third-position read) and the bench's bit-exact comparison with the
+       model in every run. The review's long-hold case and its case of
+       other seeds' timing are not tests of their own.
    * - 31
      - moderate
      - Sections of the specification that the change did not touch still

@@ -11,7 +11,7 @@ Jizera-SME Interface
 ===========
 
 Jizera-SME takes three hit streams and a seed stream on ``clk`` and returns one
-result word for every seed, at a fixed latency of 60 un-held cycles (52 at 3 lanes). Tables
+result word for every seed, at a fixed latency of 60 un-held cycles. Tables
 and configuration are loaded over a four-phase register port on ``cfg_clk``.
 All clk-side inputs and outputs are registered at the pins. The arithmetic
 behind the result is given in the *Jizera-SME Block Specification*.
@@ -183,7 +183,8 @@ An accepted seed gets the station order (1, 0, 2) when ``L1 < L0``, and
 ``4 n + max(0, Rs + 4 - A)``, where ``n`` is the number of reads of station
 ``s`` that are pending (accepted and not started) at the start of cycle ``A``
 with a deadline of at most ``A + 3``, and ``Rs`` the start of the station's
-last read before cycle ``A`` (0 when it has had none since reset). Both are
+last read before cycle ``A``; a station that has had no read since reset
+counts 0 for the second term. Both are
 taken at the start of cycle ``A``, so neither a read that starts in ``A``
 nor the seed's own reads are counted.
 

@@ -128,7 +128,7 @@ Each station's pair of hit buffers has a read sequencer of its own, and a
 seed's three stations are read at different times. The tile fits the three
 stations of a seed one after the other, 8 cycles apart at 2 lanes, so it
 needs the first station's hits 3 cycles after acceptance, the second's 8
-cycles later and the third's 16 cycles later. Each seed is given one of two
+cycles after the first's and the third's 16 cycles after the first's. Each seed is given one of two
 station orders, (0, 1, 2) or (1, 0, 2): position ``p`` of the order names the
 station that the tile fits ``p``-th. The order (1, 0, 2) is taken exactly when
 station 1's read port is less loaded than station 0's at acceptance, so that
@@ -560,18 +560,38 @@ the worst slack of both paths into each tile instance is reported.
 8.1 Lanes
 ---------
 
-``LANES`` is set after the first synthesis to the value, 2 or 3, whose placed
-cell count comes nearest 82,000 for the whole block. The figures and the
-choice are recorded in the run records.
+``LANES`` was set after the first synthesis to the value, 2 or 3, whose
+placed cell count came nearest 82,000 for the whole block, which was 2 (the
+figures are in the run records). The per-station readout of section 2.4 is
+built for 2 lanes only, so ``LANES`` is now fixed at 2. The 3-lane column of
+the latency table in section 3.2 shows the budget that a 3-lane tile would
+have, and is not supported: the model refuses 3 lanes for the block, and the
+top's seed fields would be reused before their reads at a tile busy time of
+16 cycles.
 
 9. RTL Freeze
 =============
 
-The RTL of both levels is frozen at the commit that declares this section,
+The RTL of both levels was frozen at the commit that declares this section,
 whose last logic change was to the hit intake's interpolation (run P09). From
 then on an RTL change needs a reason from a report, a review finding or a
 failing test, and its commit names that reason. The bench, the mutants and
 line and branch coverage over every bench run are part of the landing checks.
+
+The following changes were made after the freeze, each with its reason in
+its commit:
+
+* the hit, seed and run-control inputs go straight into registers at their
+  pins, for the top's input timing;
+* the pT code register loads only valid results, and the result line and
+  the result output registers have clock gates of their own, for the
+  four-state check and the top's clock slew and port skew;
+* the per-station readout of section 2.4 replaces the one-entry queue,
+  because the queue dropped seeds with a tile free, which the requirements
+  allow only with every tile busy (design review, finding 13). It changed
+  the seed dispatch, the broadcast, the bucket cut-off and the result line
+  of the top, and the tile's broadcast ports, capture, setup order and
+  sagitta unit.
 
 One known departure stays in the frozen RTL. The
 broadcast carries each station's whole 16-bit road field, of which a tile
