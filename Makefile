@@ -150,7 +150,7 @@ $(TILE)/eco_wires.odb: $(TILE)/eco_wires.hash
 
 $(TILE)/final.hash: $(TILE)/eco_wires.odb flow/finish.tcl flow/extract_corners.tcl $(TILE_BACK) FORCE
 	$(stamp)
-$(TILE)/final.odb $(TILE)/final.def $(TILE)/final_slow.spef &: $(TILE)/final.hash
+$(TILE)/final.odb $(TILE)/final.def $(TILE)/final.cdl $(TILE)/final_slow.spef &: $(TILE)/final.hash
 	$(call run,$(TILE),final,$(TILE_ENV) FINAL_INPUT=eco_wires $(OPENROAD) flow/finish.tcl)
 
 KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2

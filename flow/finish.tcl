@@ -32,6 +32,12 @@ write_db $out/final.odb
 write_def $out/final.def
 write_verilog $out/final.v
 
+# The top's layout check compares each tile's layout with this netlist.
+if {$design eq "jizera_tile"} {
+  write_cdl -masters [list $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl] \
+    $out/final.cdl
+}
+
 # ----------------------------------------------------------------------------
 # Extracted timing
 # ----------------------------------------------------------------------------

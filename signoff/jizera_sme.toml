@@ -71,10 +71,13 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
+# The tile's netlist, written from its final database, lets the top's LVS
+# compare each tile's layout inside the top.
 [[macro]]
 name = "jizera_tile"
 lef  = "build/jizera_tile/abstract/jizera_tile.lef"
 gds  = "build/jizera_tile/final.gds"
+netlist = "build/jizera_tile/final.cdl"
 lib  = { slow = "build/jizera_tile/abstract/jizera_tile_slow.lib", typical = "build/jizera_tile/abstract/jizera_tile_typ.lib", fast = "build/jizera_tile/abstract/jizera_tile_fast.lib" }
 
 # ----------------------------------------------------------------------------
