@@ -959,7 +959,7 @@ module jizera_sme_tb;
   // station's read start in the reference. One trial clears at R + 2 in
   // every station and one at R + 1 in each, so each read start shows in the
   // nofit flags.
-  localparam int          READOUT_PATTERNS = 5;
+  localparam int          READOUT_PATTERNS = 6;
   localparam int          READOUT_TUBE     = 10;
   localparam logic [15:0] READOUT_ROAD     = 16'(READOUT_TUBE);
   localparam logic [15:0] READOUT_Z        = 16'h0100;
@@ -982,7 +982,8 @@ module jizera_sme_tb;
       1:       offsets = '{0, 1, 4};
       2:       offsets = '{0, 1, 2, 3};
       3:       offsets = '{0, 1, 2, 21, 24, 25};
-      default: offsets = '{0, 1, 2, 3, 4};
+      4:       offsets = '{0, 1, 2, 3, 4};
+      default: offsets = '{0, 4, 8, 12, 16};
     endcase
   endfunction
 
