@@ -593,6 +593,18 @@ flat-timing-fails: level-parasitics
 	@echo "flat-timing-fails: the run without a path into u_tile3's hold pin failed"
 
 # ----------------------------------------------------------------------------
+# Long model run
+# ----------------------------------------------------------------------------
+
+# 10^6 cycles of random seed arrivals through the model for each pattern,
+# about a minute each, outside CI
+.PHONY: model-long
+model-long:
+	@mkdir -p build/model_long
+	@$(PYTHON) model/arrivals_long.py > build/model_long/run.log; status=$$?; \
+	  cat build/model_long/run.log; exit $$status
+
+# ----------------------------------------------------------------------------
 # Long workload
 # ----------------------------------------------------------------------------
 
