@@ -348,7 +348,8 @@ ci:
 # signoff exits 0 when every miss is listed in signoff/pending, and an own
 # check may fail only under its key there.
 OWN_CHECKS := check-targets:top_utilization scan-shift-tile:scan_shift scan-shift-top:scan_shift \
-              four-state:four_state flat-timing:flat_timing clock-report:clock_report
+              four-state:four_state flat-timing:flat_timing clock-report:clock_report \
+              readout-probe:readout_probe
 
 .PHONY: signoff-tile signoff-top
 signoff-tile: tile-gds tile-abstract
@@ -559,6 +560,24 @@ four-state-fails: level-netlists
 	  > $(CHECKS)/four_state_fails/result.txt
 	grep -q "^UNKNOWN reg_ack" $(CHECKS)/four_state_fails/result.txt
 	@echo "four-state-fails: the netlist with the open reset was rejected"
+
+# ----------------------------------------------------------------------------
+# Readout probe
+# ----------------------------------------------------------------------------
+
+# The sign-off bench's runs with the hit buffers' read ports and the tile
+# broadcast checked in every un-held cycle. The probe reaches inside the
+# design, which the sign-off bench may not, so it runs on a copy of the bench
+# under build/checks.
+READOUT_PROBE := $(PYTHON) scripts/readout_probe.py --work $(CHECKS)/readout_probe --jobs $(THREADS)
+
+.PHONY: readout-probe readout-probe-fails
+readout-probe:
+	$(READOUT_PROBE)
+
+# Each expectation of the probe, turned around, must stop a run.
+readout-probe-fails:
+	$(READOUT_PROBE) --breaks
 
 # ----------------------------------------------------------------------------
 # Flat timing
