@@ -469,8 +469,8 @@ The findings are listed in the following table.
      - The interface states the sample as the counts held during ``A``,
        both load terms as taken at the start of ``A``, and the
        specification refers to the interface's end points.
-     - Bench reference of the schedule against the read ports in every
-       run.
+     - Bench reference of the schedule and ``make readout-probe`` against
+       the read ports in every run.
    * - 35
      - minor
      - The schedule has no slack. Releasing the second position at

@@ -39,6 +39,8 @@ top_steps() {
   step top_synth    make top-synth
   step top_early    signoff run signoff/jizera_sme.toml -j 4 --early build/jizera_sme/synth.v --out build/ci/top_early
   step model        python3 -m pytest -q model
+  step probe        make readout-probe
+  step probe_fails  make readout-probe-fails
 }
 
 tile_steps &
@@ -48,4 +50,4 @@ wait
 passed=$(grep -l PASS build/ci/steps/* | wc -l)
 failed=$(grep -l FAIL build/ci/steps/* | wc -l)
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 8 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 10 ]
