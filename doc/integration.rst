@@ -439,9 +439,12 @@ hand-off set.
 8. Open Items
 =============
 
-The block is not signed off. In runs T20 and P13 the tile ended SIGNOFF
-OPEN and the top's run failed only on checks that were then run again, and
-every miss stands with its figure in the sign-off pending list. The
+The block is not signed off. The per-station readout changed the RTL of
+both levels after runs T20 and P13. The tile was built again on it (run
+T21), but its sign-off run was cut off with the machine and the tile's
+figures are the flow's own; the top's run on it (P14) did not get through global route, so the
+top's figures below are those of run P13, on the RTL before the change.
+Every miss stands with its figure in the sign-off pending list. The
 following table restates its rows.
 
 .. list-table::
@@ -452,11 +455,15 @@ following table restates its rows.
      - Figure
      - Run
    * - tile setup
-     - -0.827 ns at 240 of 9,314 endpoints, -98.45 ns in all, at the slow
-       corner, from the capture's to the setup's entry registers. The lane
-       fences of this run routed worse than run T19 (-0.295 ns), and the
-       tile's gated trees arrive 0.35 ns apart.
-     - T20
+     - -0.498 ns, -6.59 ns in all, at the slow corner on the final
+       extraction (the flow's figure; the sign-off run was cut off), in a
+       lane's square stage, from ``square_sum_u`` to the Booth digit 7 sign
+       of the product stage.
+     - T21
+   * - top global route
+     - 1,479 overflowing edges after five rounds, horizontal, in the spine
+       above the tiles and under the short leg, on the changed RTL.
+     - P14
    * - top setup
      - -0.571 ns at 40 of 8,446 endpoints, -4.16 ns in all, at the slow
        corner, from the hold register's copy to the broadcast's clock gate.
@@ -474,11 +481,6 @@ following table restates its rows.
      - 359 ps against at most 150 ps at the typical corner, at 17 of 3,656
        clock pins, configuration registers on upper nets of the root tree.
      - P13
-   * - seeds dropped with a tile free
-     - 111 in the bench's random and burst arrivals, against the goal of
-       none, because of the one-entry seed queue (*Jizera-SME Block
-       Specification*, section 2.4).
-     - bench
    * - density
      - TopMetal1 at the tile, TopMetal2 at both levels, and the top's Activ
        over the layout's extent, which includes the empty notch.
@@ -492,7 +494,9 @@ following table restates its rows.
    * - four-state
      - ``scan_out[3]``, ``[9]``, ``[15]`` and ``[21]`` unknown after reset,
        because each tile's chain 3 ends at a capture register fed by the
-       top's broadcast registers, which load unread hit buffer words.
+       top's broadcast registers, which loaded unread hit buffer words. The
+       changed RTL loads them only after a read; the check was not run
+       again, since the top of run P14 was not routed.
      - T20 and P13
 
 The figures in sections 1 to 7 come from runs T19 and P11 where they name

@@ -56,6 +56,8 @@ F01    tile      metal fill, density judged        sign-off   -        -        
 F02    top       metal fill, density judged        sign-off   -        -         -          -     -          9.025
 T20    tile      lane fences, filled GDS           sign-off   -0.827   -98.45    0.042      0     2          1.311
 P13    top       pin registers, trunks, own gates  sign-off   -0.571   -4.16     0.001      0     12         9.087
+T21    tile      per-station readout RTL           final      -0.498   -6.59     0.049      0     -          1.311
+P14    top       per-station readout RTL           groute     -0.501   -         0.015      1479  -          9.17
 =====  ========  ================================  =========  =======  ========  =========  ====  =========  ========
 
 The area is the die area. The die of T03, T04, T13 and T14 was not recorded
@@ -96,6 +98,12 @@ arrays, its test-input trunks and the fill. Their figures are those of each
 level's sign-off run; the hold column gives the worst hold slack at the
 fast corner, and T20's DRC count is its two TopMetal density items.
 
+Runs T21 and P14 build both levels on the per-station readout. T21's
+figures are the flow's own on its final extraction, since its sign-off run
+was cut off; P14 stopped in global route, whose overflow is that of a
+five-round pass, and its setup and hold are those of the clock tree on
+placement estimates.
+
 The records of the runs are *Run T01: Tile Mapping with the Delay Script*,
 *Run T02: First Tile Placement*, *Runs T03 to T06: Tile Path Fixes*, *Runs
 T07 to T09: Select and Sums Retiming*, *Run T10: First Tile Clock Tree*,
@@ -106,5 +114,5 @@ the Foot*, *Runs P04 to P08: Buffer Columns by Row*, *Run P09: Radius
 Interpolation of the Hit Intake*, *Run T18: Tile from Its Sources to
 Sign-off*, *Run P10: Top from Its Sources to Sign-off*, *Runs T19, P11 and P12:
 Repair on Extracted Wires*, *Runs F01 and F02: Metal Fill of Both Levels*,
-*Runs T20 and P13: Lane Fences, Port Registers and Trunks* and *Choice of
-the Lane Count*.
+*Runs T20 and P13: Lane Fences, Port Registers and Trunks*, *Runs T21 and
+P14: The Per-Station Readout Laid Out* and *Choice of the Lane Count*.

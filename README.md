@@ -10,7 +10,7 @@ one result per seed at a fixed latency of 60 un-held cycles. The block has two
 levels: the fit tile `jizera_tile`, placed four times as `u_tile0` to
 `u_tile3`, and the top `jizera_sme` with ten SRAMs.
 
-![Routed fit tile of run T20, Metal2 to Metal5](runs/pictures/tile_routed.png)
+![Routed fit tile of run T21, Metal2 to Metal5](runs/pictures/tile_routed.png)
 
 ![Routed top of run P13 with its four tiles, Metal2 to Metal5](runs/pictures/top_routed.png)
 
@@ -38,8 +38,8 @@ the project's own checks ran on their final databases.
 | latency | at most 60 un-held cycles at 2 lanes | 60, fixed for every result | bench `test=workload` |
 | seed interval | one seed per 6 cycles at 2 lanes, no drop | 6 cycles, 0 dropped | bench `test=workload` |
 | sustained workload with random holds | every result as the model's, at exactly the fixed latency | 21,763 results of 21,770 seeds matched at 60 cycles, under 32,400 held cycles with a table reload, `cfg_rst_n` and `rst_n` in mid-traffic | `make workload-long` (*Long Workload: RTL against the Model*) |
-| seeds dropped with a tile free | none | 111 of 739 seeds in the bench's random and burst arrivals, 3,097 of 21,770 in the long workload | bench `test=spacing,arrivals`, `make workload-long` |
-| lanes | 2 to 3 | 2 | *Choice of the Lane Count* |
+| seeds dropped with a tile free | none | 0: the bench's 238 drops of 739 random and burst arrivals and the long workload's 6,721 of 21,770 each found every tile busy; none in 3 x 10^6 cycles of the model; no read late in any of the 10,903 reachable states of the readout schedule | bench `test=spacing,arrivals,readout`, `make workload-long`, `make model-long` (*Model of the Per-Station Readout*) |
+| lanes | 2 to 3 | 2, fixed, since the per-station readout is built for 2 | *Choice of the Lane Count* |
 | tile utilization | 58% | 56.7% of the rows | T20 |
 | top utilization | 52% over the top's own area | 51.0% with the SRAMs counted over the core less the notch and the tiles | P13 |
 | global route | no overflow | 0 at both levels | T20, P13 |
@@ -50,71 +50,80 @@ the project's own checks ran on their final databases.
 | static IR drop | at most 1.5% a level | tile 0.034%, fed at its Metal5 pins, 8.32 mW; top 0.216%, fed at the assumed TopMetal2 crossings | T20, P13 |
 | metal density | the kit's rules | Metal1 to Metal5 and the top's TopMetal1 filled to 35.7 to 46.6%; TopMetal1 at the tile, TopMetal2 and the top's Activ over the notch listed | F01, F02 |
 | flat setup and hold | met in both modes | setup -0.827 ns (the tile's own path), hold -0.186 ns from the pT code register to the `scan_out[30]` port; the hit inputs meet their budget; the broadcast into `u_tile3` misses setup by 0.042 ns, every other hold and broadcast path into the tiles is met | `make flat-timing` on T20 and P13 |
-| mutants | 85% of 30, 70% of 20 in control logic | passed at both levels; one survivor at the tile and three at the top | T20, P13 |
-| coverage | 90% of lines and branches | passed at both levels, and in CI | T20, P13 |
+| mutants | 85% of 30, 70% of 20 in control logic | top bench on the changed RTL: 28 of 30, 19 of 20 in control logic, three survivors; tile: not judged on the changed RTL, since the sign-off run of T21 was cut off | `signoff run --only ...,mutants,coverage` on 78e7671 |
+| coverage | 90% of lines and branches | top bench on the changed RTL: 1,206 of 1,206 lines, 425 of 426 branches; tile: not judged on the changed RTL, since the sign-off run of T21 was cut off | `signoff run --only ...,mutants,coverage` on 78e7671 |
 | sign-off | SIGNOFF PASS at every level | tile: SIGNOFF OPEN, 26 checks passed, setup and two TopMetal density items open and listed; top: 23 checks passed with DRC (its 12 markers are the listed density items), IR drop, gate-level simulation and equivalence; setup, capacitance, clock slew, port skew, levels (the tile is open) and the free-tile goal open; its LVS passes 13 of 14 items and cannot take the tile as clean while the tile's DRC is open on TopMetal density, a fault of the command's rule listed under 'tool:' with the tile's own LVS standing in | T20, P13 |
 
 ## Status
 
-The design is not signed off. Both levels were built again by the
-committed scripts and judged by the sign-off command in both modes (runs
-T20 and P13); every miss stands with its figure in `signoff/pending`. The
-RTL of the top was changed after the freeze for the hit pin registers, the
-pT code register and the gating of the result line and its output
-registers, each with its reason in its commit.
+The design is not signed off. The one-entry seed queue, which dropped seeds
+with a tile free, has been replaced by the per-station readout
+(*Jizera-SME Block Specification*, section 2.4), which changed the RTL of
+both levels after the freeze. The tile was built again on the changed RTL
+(run T21); its sign-off run was cut off when the machine was replaced, and
+its databases were lost with it, so the tile's sign-off figures below are
+still those of run T20, on the RTL before the change. The top's run on it (P14)
+did not get through global route, so the top's sign-off figures below are
+still those of run P13, on the RTL before the change. Every miss stands
+with its figure in `signoff/pending`.
 
 Closed so far:
 
-- the specification, the interface and the review table, now with 29
-  findings, of which 23 to 29 come from a review of a per-station readout
-  that is not built yet;
+- the specification, the interface and the review table, now with 35
+  findings, of which 30 to 35 come from a review of the per-station readout
+  against the requirements;
+- a seed is dropped only with every tile busy: an exhaustive search of the
+  readout schedule over every arrival sequence (10,903 states) finds no
+  read late, the bench counts no seed dropped with a tile free, and
+  neither do the long workload and the model's long runs;
 - the bit-exact model and the bench cases that it writes, the testbench
-  with the test `arrivals` and its figure of seeds dropped with a tile free,
-  and the long workload run of the RTL against the model;
+  with its own reference of the acceptance and read schedule, the probe of
+  the read ports and the tile pins (`make readout-probe`), and the long
+  workload run of the RTL against the model;
 - the full RTL of both levels at 2 lanes, with every input of the hit, seed
   and run-control ports going straight into a register at its pin, one
   exception stated (*Jizera-SME Block Specification*, section 6.2);
-- both levels from their sources to filled GDS, with the tile's abstract
-  carrying the antenna areas of its pins, the top's test inputs on a
-  repeater trunk, its port registers at their pins and the result output
-  registers behind their own clock gates;
+- both levels from their sources to filled GDS on the RTL before the
+  readout change (runs T20 and P13), and the tile on the changed RTL (run
+  T21), with the tile's abstract carrying the antenna areas of its pins;
+- the top's LVS compares each tile's layout inside the top with the tile's
+  own netlist, and passed 14 of 14 items on the layouts of runs T20 and P13;
 - the hand-off views and their read-back check (`make views`, run V01);
 - the project's own checks: scan shift through every chain of both levels,
   flat timing with the hold and broadcast report into each tile instance,
   the clock report with the port registers' arrival, the tile's clock
-  report by gate and tree level, and the floorplan and scan target check,
-  each seen to fail once on a bad input where it judges.
+  report by gate and tree level, the readout probe, and the floorplan and
+  scan target check, each seen to fail once on a bad input where it judges.
 
 Open:
 
-- the tile misses setup by 0.827 ns (run T20). The lane fences of this run
-  placed better but lost 0.6 ns at the clock tree and routed worse than run
-  T19 (-0.295 ns); the tile's gated trees arrive 0.35 ns apart, and the 20
-  worst paths pay up to 0.26 ns of it. The fences are to be taken out and
-  the tree balanced across its gates;
-- the top misses setup by 0.571 ns (run P13); its register clock arrival
-  spreads over 1.5 ns at the slow corner, which its worst paths pay, and
-  five pins break the capacitance limit;
-- the top's clock slew (359 ps at 17 configuration registers) and port skew
-  (0.519 ns at one register) limits;
-- flat timing finds a hold miss of 0.186 ns from the pT code register to
-  the `scan_out[30]` port, which the top's sign-off does not report, and a
-  setup miss of 0.042 ns on the broadcast into `u_tile3`;
-- a seed that would wait more than three cycles is dropped even when a tile
-  is free, a known departure from the requirements: the bench counts 111
-  such drops in its run `test=spacing,arrivals`, against the sign-off goal
-  of none. A per-station readout that removes it within the fixed latency
-  needs a station order per seed and a faster slope divide for a station
-  fitted last (review findings 23 to 29);
-- four-state finds each tile's chain 3 unknown after reset, because the top's
-  broadcast registers load the hit buffers' read data whether a seed is read
-  or not;
-- the sign-off command takes the tile as clean inside the top's LVS only
-  after a tile run whose DRC passed, and the tile's DRC stays open on the
-  kit's global TopMetal1 and TopMetal2 density minimums, layers that the
-  tile never draws; the item is listed with a reason that starts with
-  'tool:', and the tile's own LVS (9 of 9) and rule checks on the same GDS
-  stand in for it;
+- the tile misses setup by 0.498 ns, -6.59 ns in all, on its final
+  extraction at the slow corner (run T21, the flow's own figure): the
+  square stage of a lane, from `g_lane[1].u_lane.square_sum_u` through the
+  squarer and its adder to the Booth digit 7 sign of the product stage,
+  the same class as in run T19; the tile's registers arrive 1.787 to 2.172
+  ns at the slow corner, and the 20 worst setup paths see 0.300 ns of it;
+- the top on the changed RTL: its global route overflows (1,479 edges after
+  five rounds) in the spine above the tiles and under the short leg, where
+  the readout's seed fields and bucket tracking add wires (run P14); the
+  spine or the placement of the dispatch is to be changed;
+- the top's figures of run P13, on the RTL before the change: setup -0.571
+  ns, with a register clock arrival spread of 1.5 ns at the slow corner,
+  five pins over the capacitance limit, clock slew (359 ps at 17
+  configuration registers) and port skew (0.519 ns at one register); the
+  repair stage now removes buffers that drive only antenna diodes, and the
+  clock tree gives the registers on upper nets a buffer of their own, which
+  the next top run is to show;
+- flat timing and four-state were not run again on the changed RTL, which
+  needs both levels' final netlists; on runs T20 and P13 flat timing found
+  a hold miss of 0.186 ns from the pT code register to `scan_out[30]` and
+  four-state found each tile's chain 3 unknown after reset, whose cause,
+  the broadcast read data registers loading unread words, is removed in
+  the changed RTL;
+- a hit clear discards a station's words of a seed up to that station's
+  own read, up to 22 cycles after acceptance, so a stale hit after a long
+  hold can cost a seed accepted just before it its words (review finding
+  30, with a proposed write-based discard that is not built);
 - the top's rule check leaves out the kit's extra rules, as a release run
   does above 10,000 cells; TopMetal1 at the tile, TopMetal2 at both levels
   and the top's Activ over the empty notch stay under the kit's density
@@ -123,10 +132,15 @@ Open:
   exact key needs about 8,000 cells a lane (*Choice of the Lane Count*);
 - the top's IR-drop feed points assume a chip TopMetal2 pitch
   (*Jizera-SME Block Specification*, section 6.3);
-- four mutants survive, one at the tile and three at the top, which a probe
-  of the bench found not to differ from the specified behaviour at the pins;
+- three mutants survive in the top's bench run, none in the readout: the
+  configuration reset synchronizer's first stage stuck at 1, an inverted
+  clock-gate input at one tile configuration register, and the result
+  merge's valid register without its reset, which reloads 0 at the first
+  clock edge in reset, so that only a reset shorter than one clock cycle
+  could show it; the mutant score passes its bars (28 of 30, 19 of 20 in
+  control logic);
 - no run has built both levels from an empty build folder in one call of
-  `make signoff`; runs T20 and P13 were built stage by stage.
+  `make signoff`.
 
 ## Tools
 
@@ -143,9 +157,11 @@ it needs. It runs the model's tests, the testbench, mutants and coverage under
 `signoff run --only lock,design,bench,mutants,coverage`, the tile's flow
 through placement, `signoff run --early` on the placed tile and on the
 synthesized top, and the floorplan and scan target check, and ends with a
-line `N passed, N failed`. On a clean checkout of commit da13533 with an
-empty home folder it passed all eight steps in 21 minutes, most of them in
-the mutant and coverage runs.
+line `N passed, N failed`. It also builds the bench with the readout probe
+and runs it, with its failing counterpart. On a clean checkout of commit
+dc2b010 with an empty home folder it passed all ten steps in 54 minutes on
+a machine shared with a tile run, most of them in the mutant and coverage
+runs.
 
 ## Building
 
