@@ -52,7 +52,7 @@ set ::clock_tree_built 1
 read_constraints flow/constraints/$design.sdc
 estimate_parasitics -placement
 
-repair_setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -verbose
+repair_setup -setup_margin [dict get $setup_margins cts] -repair_tns 100 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement -max_displacement {1200 600}
 optimize_mirroring

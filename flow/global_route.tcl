@@ -59,7 +59,7 @@ if {[info exists groute_repair] && $groute_repair} {
   repair_design -slew_margin 20 -cap_margin 20
   # remove_buffers crashes in the global router's net removal here, so
   # rebuffer chains are kept from forming instead of being removed.
-  repair_timing -setup -skip_buffering -setup_margin 0.0 -repair_tns $groute_repair_tns -skip_last_gasp -verbose
+  repair_timing -setup -skip_buffering -setup_margin [dict get $setup_margins groute] -repair_tns $groute_repair_tns -skip_last_gasp -verbose
   repair_timing -hold -hold_margin $hold_margin -verbose
 
   global_route -start_incremental

@@ -184,6 +184,10 @@ set clock_sink_slew      0.200
 # the routed estimate. The tile's abstract carries the gate area behind each
 # input and the diffusion area behind each output, so the antenna repair
 # puts diodes at the tiles' pins only where a net needs one.
+# Setup is repaired to zero on the estimates of every stage before the
+# route.
+set setup_margins {place 0.0 cts 0.0 groute 0.0}
+
 set groute_input         cts
 set groute_repair        1
 set groute_repair_tns    50

@@ -94,6 +94,15 @@ set cts_buffer_distance  200
 set cts_root_buffer      sg13g2_buf_16
 set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# Setup is repaired on the estimates of placement, the clock tree and
+# global route to a margin over zero that the extracted wires take back: in
+# run T21 the worst slack went from -0.021 ns on the tree's estimates to
+# -0.454 ns on global route's and -1.354 ns on the routed extraction, and
+# the worst class, a lane's square stage, met at the tree and missed by
+# 0.498 ns at the end. The margins make the repair size and buffer the
+# near-critical paths before the wires are known.
+set setup_margins {place 0.1 cts 0.3 groute 0.1}
+
 # Hold is repaired at both corners with a small margin over the 50 ps of
 # uncertainty, for the change from estimated to extracted wires.
 set hold_margin 0.03

@@ -29,7 +29,7 @@ detailed_placement -max_displacement {1200 600}
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -verbose
+repair_setup -setup_margin [dict get $setup_margins place] -repair_tns 100 -skip_last_gasp -verbose
 detailed_placement -max_displacement {1200 600}
 optimize_mirroring
 check_placement -verbose
