@@ -28,6 +28,22 @@ foreach {layer adjustment} $layer_adjustments {
 # Global route
 # ----------------------------------------------------------------------------
 
+# The clock tree's non-default rules are taken off every net before the
+# first route. The incremental router stopped on a heap underflow on a
+# clock net under such a rule (GRT-0183) in the antenna round of the tile's
+# run T22, as it did at the top in run P10, and the repair stage took the
+# rules off for that reason already. Clock nets are then routed at the
+# default width and spacing, as the repair stage kept them.
+set block [ord::get_db_block]
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "global_route: non-default rule taken off $ndr_nets nets"
+
 # The top's overflow is only measured at this pass, so its router is let
 # through a congested result after five rounds. A level that goes on to
 # detailed routing gets the router's full count of rounds.
