@@ -47,15 +47,19 @@ set pin_margin      7.56
 # top's cells and SRAMs over its own area, the core less the tiles, at 52%.
 # Each flop is grown into its scan twin, and 31% is added for placement
 # repair, long-wire buffers and tie cells, as measured on the first
-# placements. The synthesis of this pass gave 310,600 um2 of cells and
-# 3,607 flops, so 475,500 um2 when placed, and with 754,200 um2 of SRAM an
-# own area of 2,364,800 um2. The spine carries about 400 nets under the
-# leg and past the notch corner, besides the pins of station 0, and at 42
-# rows they take 53% of its Metal3 and Metal5 tracks.
+# placements. The per-station readout's synthesis gave 343,200 um2 of
+# cells and 3,832 flops, so 522,500 um2 when placed, and with 754,200 um2
+# of SRAM an own area of 2,455,100 um2. The spine carries about 510 nets
+# under the leg, 102 of them the broadcast hit words, besides the pins of
+# station 0 and the clock trunk. At 42 rows, global route on the clock tree
+# left 1,452 overflowing edges after five rounds, in the spine under the
+# leg's right half. At 50 rows it left 19, and since the leg gives up two
+# rows for each row of the spine, the die is 30 um lower; the leg's channel
+# keeps 73.9 um.
 set target_utilization 0.52
 set scan_growth_um2    14.515
 set repair_growth      0.31
-set spine_rows         42
+set spine_rows         50
 
 # SRAM spacing
 # Halos are halo_pin on a pin edge and halo_side elsewhere, and macros that
