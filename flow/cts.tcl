@@ -38,6 +38,16 @@ if {$design eq "jizera_sme"} {
   check_clock_structure
 }
 
+# The tree builder can leave a root over the fanout limit at the tile too:
+# in run T22 the root of each station's capture store drove 16 leaf
+# buffers, which sign-off's fanout check failed. Such a net's loads are
+# split into neighbour groups behind a buffer each, as at the top.
+if {$design eq "jizera_tile"} {
+  source flow/top_clock.tcl
+  split_clock_fanout
+  global_connect
+}
+
 estimate_parasitics -placement
 detailed_placement -max_displacement {1200 600}
 write_db $out/cts_tree.odb

@@ -92,6 +92,11 @@ set cts_cluster_size     8
 set cts_cluster_diameter 40
 set cts_buffer_distance  200
 set cts_root_buffer      sg13g2_buf_16
+
+# A clock net that the tree builder leaves above the fanout limit is split
+# behind buffers of this master (flow/top_clock.tcl).
+set clock_max_fanout     8
+set gate_copy_buffer     sg13g2_buf_8
 set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Setup is repaired on the estimates of placement, the clock tree and

@@ -207,7 +207,10 @@ proc clock_nets {} {
   set block [ord::get_db_block]
   set queue {}
   foreach port {clk cfg_clk} {
-    lappend queue [[$block findBTerm $port] getNet]
+    set bterm [$block findBTerm $port]
+    if {$bterm ne "NULL"} {
+      lappend queue [$bterm getNet]
+    }
   }
   set nets {}
   while {[llength $queue]} {
