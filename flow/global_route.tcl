@@ -98,7 +98,15 @@ if {[info exists groute_repair] && $groute_repair} {
   set congested [regexp {GRT-011[56]} [utl::teeStringEnd]]
 
   # Diodes go in on that route and only reroute the nets that they join.
-  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+  # On a route that ended congested the reroute of the diodes' nets does
+  # not end (run P16: 36 minutes in the router's maze stage, at the 26
+  # overflowing edges of the notch corner), so the diodes are then left to
+  # the antenna rounds after detailed routing.
+  if {$congested} {
+    puts "global_route: route congested, antenna repair left to the detailed route"
+  } else {
+    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+  }
   check_placement -verbose
 }
 
