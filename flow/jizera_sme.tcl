@@ -54,12 +54,15 @@ set pin_margin      7.56
 # station 0 and the clock trunk. At 42 rows, global route on the clock tree
 # left 1,452 overflowing edges after five rounds, in the spine under the
 # leg's right half. At 50 rows it left 19, and since the leg gives up two
-# rows for each row of the spine, the die is 30 um lower; the leg's channel
-# keeps 73.9 um.
+# rows for each row of the spine, the die is 30 um lower. The flow's route
+# then left 26 edges over by one track each, horizontal, at the notch
+# corner, which every net between the leg and tiles 2 and 3 crosses. A
+# 51st row adds about 15 tracks there; the leg's channel keeps 66.3 um, over
+# its minimum of 60 um.
 set target_utilization 0.52
 set scan_growth_um2    14.515
 set repair_growth      0.31
-set spine_rows         50
+set spine_rows         51
 
 # SRAM spacing
 # Halos are halo_pin on a pin edge and halo_side elsewhere, and macros that
@@ -127,8 +130,10 @@ set spine_repeater_rise  12.0
 set spine_repeater_inset 10.0
 
 # The SRAMs leave the short leg few vertical tracks, so the top's router
-# and placer see every layer at nearly its full capacity.
-set layer_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.15 Metal5 0.15}
+# and placer see every layer at nearly its full capacity. The horizontal
+# layers keep 10% in reserve instead of 15%, for the notch corner, where
+# run P16's route ended 26 tracks short (the router's own hint was 5%).
+set layer_adjustments {Metal2 0.15 Metal3 0.10 Metal4 0.15 Metal5 0.10}
 
 # Gain-based buffering of the spine's long nets nearly doubled the top's
 # cell area and spread its logic, so the top is repaired plainly, with long
