@@ -87,13 +87,6 @@ puts "eco: non-default rule taken off $ndr_nets nets"
 
 global_route -start_incremental
 
-# A net that the repair makes has no wire estimate here (EST-0027), so a
-# buffer is chosen as if it drove no wire. In run T22 the fanout repair put
-# an sg13g2_buf_1 on a lane's net that routed to 554 fF (2.4 ns), and the
-# round's extraction read -2.790 ns against -1.537 ns before it. The
-# round's repairs therefore use buffers of drive 4 and up.
-set_dont_use [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
-
 repair_design -slew_margin 20 -cap_margin 20
 print_slack design
 
