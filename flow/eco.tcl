@@ -85,27 +85,6 @@ foreach net [$block getNets] {
 }
 puts "eco: non-default rule taken off $ndr_nets nets"
 
-global_route -start_incremental
-
-repair_design -slew_margin 20 -cap_margin 20
-print_slack design
-
-# Setup is repaired to a margin of 0.1 ns. Buffers may be added but not
-# removed: remove_buffers crashes in the incremental global router. On the
-# routed tile of run T18, sizing alone left its worst paths on single-size
-# cells (sg13g2_o21ai_1) driving 0.15 pF of wire to a far register.
-repair_timing -setup -skip_buffer_removal -setup_margin 0.1 -max_buffer_percent 3 -verbose
-print_slack setup
-
-# Hold is repaired when either corner misses its margin: at the top the
-# slow corner reads worse, on the input paths into registers late on the
-# tree (-0.146 ns slow against -0.073 ns fast after the top's global route).
-set hold_worst [expr {min([sta::worst_slack_scene slow min], [sta::worst_slack_scene fast min]) * 1e9}]
-if {$hold_worst < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin -verbose
-  print_slack hold
-}
-
 # Fanout repair counts antenna diodes as loads, so it can leave a buffer that
 # drives nothing but diodes far away (run P13: an sg13g2_buf_1 on 1.1 mm of
 # wire to eight diodes broke the capacitance limit). Such a buffer and its
@@ -149,7 +128,34 @@ proc remove_diode_buffers {} {
   }
   puts "eco: [llength $removed] buffers that drove only antenna diodes removed"
 }
+
+# The buffers and their diodes are taken out before the incremental router
+# starts: taken out inside its session, the antenna round after the round's
+# detailed route stopped on a segmentation fault in the router's diode
+# placement (run P17), on an instance that no longer existed.
 remove_diode_buffers
+
+global_route -start_incremental
+
+repair_design -slew_margin 20 -cap_margin 20
+print_slack design
+
+# Setup is repaired to a margin of 0.1 ns. Buffers may be added but not
+# removed: remove_buffers crashes in the incremental global router. On the
+# routed tile of run T18, sizing alone left its worst paths on single-size
+# cells (sg13g2_o21ai_1) driving 0.15 pF of wire to a far register.
+repair_timing -setup -skip_buffer_removal -setup_margin 0.1 -max_buffer_percent 3 -verbose
+print_slack setup
+
+# Hold is repaired when either corner misses its margin: at the top the
+# slow corner reads worse, on the input paths into registers late on the
+# tree (-0.146 ns slow against -0.073 ns fast after the top's global route).
+set hold_worst [expr {min([sta::worst_slack_scene slow min], [sta::worst_slack_scene fast min]) * 1e9}]
+if {$hold_worst < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  print_slack hold
+}
+
 
 # ----------------------------------------------------------------------------
 # Legalization of the changed cells
