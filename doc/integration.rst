@@ -22,31 +22,31 @@ receiver fills the notch at its upper right.
 
 The outline follows from the top's flow settings. The tiles stand in a row
 along the bottom edge, behind a left strip of 57.60 um, with plain channels
-of 20.16 um between them, so the die is 57.60 + 4 x 1144.32 + 3 x 20.16 =
-4695.36 um wide. The spine of 42 rows (158.76 um) runs above the tile row.
+of 20.16 um between them, so the die is 57.60 + 4 x 1148.16 + 3 x 20.16 =
+4710.72 um wide. The spine of 51 rows (192.78 um) runs above the tile row.
 The short leg rises over ``u_tile0`` and ``u_tile1`` and ends at the right
 edge of ``u_tile1``. Its height is derived at every floorplan from the
 synthesized cells and SRAMs at the top's target utilization of 52%, and was
-631.26 um in run P11, so the die was 1145.34 + 158.76 + 631.26 = 1935.36 um
-high. The core starts two rows (7.56 um) above the bottom edge, clear of the
+597.24 um in run P17, so the die was 1149.12 + 192.78 + 597.24 = 1939.14 um
+high, 9,134,750 um2. The core starts two rows (7.56 um) above the bottom edge, clear of the
 result pins, and the left strip takes cells only at its foot, up to
 y = 98.28 um.
 
-The following table gives the outline of run P11 in um, with the origin at
+The following table gives the outline of run P17 in um, with the origin at
 the lower left corner of the die.
 
 ===================================  =========================================
 Part                                 Lower left to upper right
 ===================================  =========================================
-die, bounding box                    (0, 0) to (4695.36, 1935.36)
-long leg, tile row and spine         (0, 0) to (4695.36, 1304.10)
-short leg                            (0, 1304.10) to (2366.40, 1935.36)
-notch for the link receiver          (2366.40, 1304.10) to (4695.36, 1935.36)
-spine                                (0, 1145.34) to (4695.36, 1304.10)
-``u_tile0`` to ``u_tile3``, R0       x = 57.60, 1222.08, 2386.56, 3551.04, y = 0
+die, bounding box                    (0, 0) to (4710.72, 1939.14)
+long leg, tile row and spine         (0, 0) to (4710.72, 1341.90)
+short leg                            (0, 1341.90) to (2374.08, 1939.14)
+notch for the link receiver          (2374.08, 1341.90) to (4710.72, 1939.14)
+spine                                (0, 1149.12) to (4710.72, 1341.90)
+``u_tile0`` to ``u_tile3``, R0       x = 57.60, 1225.92, 2394.24, 3562.56, y = 0
 ===================================  =========================================
 
-Each tile is 1144.32 x 1145.34 um. The notch is 2328.96 x 631.26 um.
+Each tile is 1148.16 x 1149.12 um. The notch is 2336.64 x 597.24 um.
 
 1.2 Pins
 --------
@@ -54,7 +54,7 @@ Each tile is 1144.32 x 1145.34 um. The notch is 2328.96 x 631.26 um.
 Hits enter on the two edges of the notch near its inner corner. Results leave
 on the bottom edge at the foot of the left strip. All other signal pins are on
 the left edge, above the tile row and below the pT table. The following table
-gives each group with its layer and its span in run P11.
+gives each group with its layer and its span in run P17.
 
 .. list-table::
    :header-rows: 1
@@ -63,17 +63,17 @@ gives each group with its layer and its span in run P11.
    * - Pins
      - Edge
      - Layer
-     - Span in run P11, um
+     - Span in run P17, um
      - Pitch, um
    * - ``hit0_*``, ``hit1_*`` (66)
-     - notch floor, y = 1304.10
+     - notch floor, y = 1341.90
      - Metal2
-     - x = 2376.48 to 2501.28
+     - x = 2384.16 to 2508.96
      - 1.92
    * - ``hit2_*`` (33)
-     - notch wall, x = 2366.40
+     - notch wall, x = 2374.08
      - Metal3
-     - y = 1648.08 to 1701.84
+     - y = 1685.88 to 1739.64
      - 1.68
    * - ``result_*`` (33)
      - bottom, y = 0
@@ -85,13 +85,13 @@ gives each group with its layer and its span in run P11.
        (219)
      - left, x = 0
      - Metal3
-     - y = 1145.76 to 1775.76
+     - y = 1149.96 to 1779.96
      - 0.84 or more
 
 The hit and result pins are placed by the flow at fixed positions, counted
 from the notch's inner corner and from the left edge. The left-edge pins are
 placed by the pin placer in the span from the top of the tile row
-(y = 1145.34 um) to 40 um below the pT table (y = 1776.58 um), and their order
+(y = 1149.12 um) to 40 um below the pT table (y = 1780.36 um), and their order
 can change from one floorplan to the next. The chip must therefore take pin
 positions from the block's LEF of the same run. The tiles' own pins face the
 spine on their top edges, on Metal4, and are not seen by the chip.
@@ -440,10 +440,13 @@ hand-off set.
 =============
 
 The block is not signed off. The per-station readout changed the RTL of
-both levels after runs T20 and P13. The tile was built again on it (run
-T21), but its sign-off run was cut off with the machine and the tile's
-figures are the flow's own; the top's run on it (P14) did not get through global route, so the
-top's figures below are those of run P13, on the RTL before the change.
+both levels after runs T20 and P13. The tile was built again on it (runs
+T21 and T22), and run T22 was judged by the sign-off command
+(SIGNOFF FAIL: 25 checks passed, setup and two listed density items
+open, and the fanout of three clock roots failed, listed since). The top on it routes globally with no overflow
+since run P17, with its spine at 51 rows, but was not judged by the
+sign-off command, so the top's figures below are those of run P13, on the
+RTL before the change.
 Every miss stands with its figure in the sign-off pending list. The
 following table restates its rows.
 
@@ -455,15 +458,17 @@ following table restates its rows.
      - Figure
      - Run
    * - tile setup
-     - -0.498 ns, -6.59 ns in all, at the slow corner on the final
-       extraction (the flow's figure; the sign-off run was cut off), in a
-       lane's square stage, from ``square_sum_u`` to the Booth digit 7 sign
-       of the product stage.
-     - T21
-   * - top global route
-     - 1,479 overflowing edges after five rounds, horizontal, in the spine
-       above the tiles and under the short leg, on the changed RTL.
-     - P14
+     - -0.184 ns at 13 of 9,388 endpoints, -1.086 ns in all, at the slow
+       corner, from lane 0's station constant ``spread`` into the product
+       stage's carry-save registers of both lanes; three clock roots of
+       the capture stores over the fanout limit of 8 (16 each).
+     - T22
+   * - top setup on the changed RTL
+     - -0.402 ns, -9.07 ns in all, at the slow corner on global route's
+       estimate, in the bucket stores' clear and fill logic; the top's
+       global route has no overflow (1,479 edges with the spine of 42 rows
+       in run P14).
+     - P17
    * - top setup
      - -0.571 ns at 40 of 8,446 endpoints, -4.16 ns in all, at the slow
        corner, from the hold register's copy to the broadcast's clock gate.

@@ -57,7 +57,12 @@ F02    top       metal fill, density judged        sign-off   -        -        
 T20    tile      lane fences, filled GDS           sign-off   -0.827   -98.45    0.042      0     2          1.311
 P13    top       pin registers, trunks, own gates  sign-off   -0.571   -4.16     0.001      0     12         9.087
 T21    tile      per-station readout RTL           final      -0.498   -6.59     0.049      0     -          1.311
-P14    top       per-station readout RTL           groute     -0.501   -         0.015      1479  -          9.17
+P14    top       per-station readout RTL           groute     -0.501   -         0.015      1479  -          9.295
+P15    top       P14 again, overflow by stage      tree       -0.501   -1.68     0.015      1452  -          9.295
+P16    top       spine of 50 rows                  groute     -0.593   -6.49     0.016      26    -          9.153
+P17    top       spine 51, 10% horizontal reserve  route      -1.035   -94.27    -0.244     0     -          9.135
+T22    tile      repair margins before the route   sign-off   -0.184   -1.09     0.040      0     2          1.319
+T23    tile      placement without -skip_io        groute     -0.744   -39.76    0.032      0     -          1.319
 =====  ========  ================================  =========  =======  ========  =========  ====  =========  ========
 
 The area is the die area. The die of T03, T04, T13 and T14 was not recorded
@@ -98,6 +103,13 @@ arrays, its test-input trunks and the fill. Their figures are those of each
 level's sign-off run; the hold column gives the worst hold slack at the
 fast corner, and T20's DRC count is its two TopMetal density items.
 
+Runs T22 and P15 to P17 build both levels again on the per-station
+readout, after T21's databases were lost. P15 and P16 give the clock tree's
+figures for setup and hold, and P16's overflow is that of its own global
+route after its repair pass. T23 is T22's tile placed without ``-skip_io``,
+to global route. T22's figures are those of its sign-off run. P17's are
+those of its route's extraction before the repair round, which stopped.
+
 Runs T21 and P14 build both levels on the per-station readout. T21's
 figures are the flow's own on its final extraction, since its sign-off run
 was cut off; P14 stopped in global route, whose overflow is that of a
@@ -115,4 +127,5 @@ Interpolation of the Hit Intake*, *Run T18: Tile from Its Sources to
 Sign-off*, *Run P10: Top from Its Sources to Sign-off*, *Runs T19, P11 and P12:
 Repair on Extracted Wires*, *Runs F01 and F02: Metal Fill of Both Levels*,
 *Runs T20 and P13: Lane Fences, Port Registers and Trunks*, *Runs T21 and
-P14: The Per-Station Readout Laid Out* and *Choice of the Lane Count*.
+P14: The Per-Station Readout Laid Out*, *Runs T22, T23 and P15 to P17:
+Repair Margins, the Spine and the Placer* and *Choice of the Lane Count*.

@@ -33,7 +33,7 @@ the project's own checks ran on their final databases.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| tile timing, slow corner with 5% OCV | setup and hold met | sign-off: setup -0.827 ns at 240 of 9,314 endpoints (T19 without the lane fences: -0.295 ns at 22), hold met | T20 |
+| tile timing, slow corner with 5% OCV | setup and hold met | sign-off: setup -0.827 ns at 240 of 9,314 endpoints (T19 without the lane fences: -0.295 ns at 22), hold met; on the changed RTL: setup -0.184 ns at 13 of 9,388 endpoints, hold met | T20; T22 |
 | top timing | setup and hold met | sign-off: setup -0.571 ns at 40 of 8,446 endpoints, hold met at both corners | P13 |
 | latency | at most 60 un-held cycles at 2 lanes | 60, fixed for every result | bench `test=workload` |
 | seed interval | one seed per 6 cycles at 2 lanes, no drop | 6 cycles, 0 dropped | bench `test=workload` |
@@ -42,7 +42,8 @@ the project's own checks ran on their final databases.
 | lanes | 2 to 3 | 2, fixed, since the per-station readout is built for 2 | *Choice of the Lane Count* |
 | tile utilization | 58% | 56.7% of the rows | T20 |
 | top utilization | 52% over the top's own area | 51.0% with the SRAMs counted over the core less the notch and the tiles | P13 |
-| global route | no overflow | 0 at both levels | T20, P13 |
+| global route | no overflow | 0 at both levels; on the changed RTL 0 at both levels (the top with a spine of 51 rows and 10% track reserve on its horizontal layers; 1,479 edges with 42 rows in run P14) | T20, P13; T22, P17 |
+| outline | tile at most 1,324,000 um2, top at most 9,180,000 um2 | on the changed RTL: tile 1148.16 x 1149.12 um, 1,319,371 um2; top 4710.72 x 1939.14 um, 9,134,750 um2 (9,295,004 um2 with the spine of 42 rows) | T22, P17 |
 | channels between tiles | at most 40 um | 20.16 um | P13 |
 | scan chains | at most 1,000 flops, none shared between tiles | tile 6 chains of 771 to 772; top 7 clk chains of 494 to 535 and 1 cfg_clk chain of 96; every chain shifts at both levels | T20, P13 |
 | clock trees | fanout at most 8; tiles balanced with their partners; port registers within 0.5 ns | top 1,224 clock nets, widest fanout 8, each tile's mean register arrival -0.035 to +0.067 ns from its partner registers at the slow corner; the 32 result output registers within 46 ps; tile registers 1.70 to 2.05 ns at the slow corner behind 61 clock gates; port skew 0.519 ns at one register, clock slew 359 ps at 17 pins | T20, P13 |
@@ -50,8 +51,8 @@ the project's own checks ran on their final databases.
 | static IR drop | at most 1.5% a level | tile 0.034%, fed at its Metal5 pins, 8.32 mW; top 0.216%, fed at the assumed TopMetal2 crossings | T20, P13 |
 | metal density | the kit's rules | Metal1 to Metal5 and the top's TopMetal1 filled to 35.7 to 46.6%; TopMetal1 at the tile, TopMetal2 and the top's Activ over the notch listed | F01, F02 |
 | flat setup and hold | met in both modes | setup -0.827 ns (the tile's own path), hold -0.186 ns from the pT code register to the `scan_out[30]` port; the hit inputs meet their budget; the broadcast into `u_tile3` misses setup by 0.042 ns, every other hold and broadcast path into the tiles is met | `make flat-timing` on T20 and P13 |
-| mutants | 85% of 30, 70% of 20 in control logic | top bench on the changed RTL: 28 of 30, 19 of 20 in control logic, three survivors; tile: not judged on the changed RTL, since the sign-off run of T21 was cut off | `signoff run --only ...,mutants,coverage` on 78e7671 |
-| coverage | 90% of lines and branches | top bench on the changed RTL: 1,206 of 1,206 lines, 425 of 426 branches; tile: not judged on the changed RTL, since the sign-off run of T21 was cut off | `signoff run --only ...,mutants,coverage` on 78e7671 |
+| mutants | 85% of 30, 70% of 20 in control logic | top bench on the changed RTL: 28 of 30, 19 of 20 in control logic, three survivors; tile on the changed RTL: passed, two survivors (`u_select.close_valid` without its reset, and an inverted station-0 condition in the sagitta unit's swap) | `signoff run --only ...,mutants,coverage` on 78e7671; T22 |
+| coverage | 90% of lines and branches | top bench on the changed RTL: 1,206 of 1,206 lines, 425 of 426 branches; tile on the changed RTL: passed | `signoff run --only ...,mutants,coverage` on 78e7671; T22 |
 | sign-off | SIGNOFF PASS at every level | tile: SIGNOFF OPEN, 26 checks passed, setup and two TopMetal density items open and listed; top: 23 checks passed with DRC (its 12 markers are the listed density items), IR drop, gate-level simulation and equivalence; setup, capacitance, clock slew, port skew, levels (the tile is open) and the free-tile goal open; its LVS passes 13 of 14 items and cannot take the tile as clean while the tile's DRC is open on TopMetal density, a fault of the command's rule listed under 'tool:' with the tile's own LVS standing in | T20, P13 |
 
 ## Status
@@ -59,12 +60,18 @@ the project's own checks ran on their final databases.
 The design is not signed off. The one-entry seed queue, which dropped seeds
 with a tile free, has been replaced by the per-station readout
 (*Jizera-SME Block Specification*, section 2.4), which changed the RTL of
-both levels after the freeze. The tile was built again on the changed RTL
-(run T21); its sign-off run was cut off when the machine was replaced, and
-its databases were lost with it, so the tile's sign-off figures below are
-still those of run T20, on the RTL before the change. The top's run on it (P14)
-did not get through global route, so the top's sign-off figures below are
-still those of run P13, on the RTL before the change. Every miss stands
+both levels after the freeze. Run T21's databases were lost with the
+machine before its sign-off, and the tile was built again (run T22) with
+setup repair margins before the route: its final extraction reads -0.180
+ns of setup and its sign-off run -0.184 ns at 13 of 9,388 endpoints, the
+best tile on the changed RTL so far. That run ended SIGNOFF FAIL with 25
+checks passed: setup and the two listed TopMetal density items open, and
+the fanout of three clock roots failed, an item that was not listed when
+the run started and is listed now. The top on the changed
+RTL (run P17) now routes globally with no overflow, with its spine at 51
+rows, and was routed in detail on the tile's early views; it was not judged
+by the sign-off command, so the top's sign-off figures below
+are still those of run P13, on the RTL before the change. Every miss stands
 with its figure in `signoff/pending`.
 
 Closed so far:
@@ -97,16 +104,33 @@ Closed so far:
 
 Open:
 
-- the tile misses setup by 0.498 ns, -6.59 ns in all, on its final
-  extraction at the slow corner (run T21, the flow's own figure): the
-  square stage of a lane, from `g_lane[1].u_lane.square_sum_u` through the
-  squarer and its adder to the Booth digit 7 sign of the product stage,
-  the same class as in run T19; the tile's registers arrive 1.787 to 2.172
-  ns at the slow corner, and the 20 worst setup paths see 0.300 ns of it;
-- the top on the changed RTL: its global route overflows (1,479 edges after
-  five rounds) in the spine above the tiles and under the short leg, where
-  the readout's seed fields and bucket tracking add wires (run P14); the
-  spine or the placement of the dispatch is to be changed;
+- the tile's setup in the lanes' square and product stages: 0.498 ns
+  short on run T21's final extraction (the flow's figure) and 0.184 ns at
+  13 endpoints in run T22's sign-off, from lane 0's station constant
+  `spread` through the Booth rows into the product stage's carry-save
+  registers of both lanes;
+- three clock roots of the tile, one for each station's capture store,
+  drive 16 leaf buffers against the fanout limit of 8 (run T22's sign-off);
+  the tile's clock tree stage now splits them as the top's does, which the
+  next tile run is to show;
+  the repair margins before the route (T22) met 0.3 ns at the clock tree
+  but not on the routed wires, where global route's estimate reads up to
+  twice too little on 163 of the 4,433 nets over 50 fF, and the repair
+  round's fanout buffers are chosen without wire estimates (*Runs T22, T23
+  and P15 to P17*);
+- global placement has run with `-skip_io`, which in this OpenROAD leaves
+  out its timing-driven and routability-driven passes at both levels; the
+  tile without it (run T23) placed with more slack but read worse at global
+  route (-0.744 ns) and was not routed;
+- the top on the changed RTL (run P17): setup -0.402 ns at global route
+  in the bucket stores' clear and fill logic of stations 0 and 2, with the
+  launch clock up to 0.79 ns after the capture clock within one station's
+  gated tree; it routes in detail to no marker and no antenna net, and
+  reads -1.035 ns of setup and -0.244 ns of hold (-0.127 ns at the fast
+  corner) on its extraction before the repair round, whose antenna round
+  then stopped on a segmentation fault in the router's diode placement
+  after the round had taken out a buffer that drove only diodes; so the top
+  has no final stage, GDS or sign-off run on the changed RTL yet;
 - the top's figures of run P13, on the RTL before the change: setup -0.571
   ns, with a register clock arrival spread of 1.5 ns at the slow corner,
   five pins over the capacitance limit, clock slew (359 ps at 17
@@ -139,6 +163,12 @@ Open:
   clock edge in reset, so that only a reset shorter than one clock cycle
   could show it; the mutant score passes its bars (28 of 30, 19 of 20 in
   control logic);
+- two mutants survive in the tile's sign-off run of T22: the select unit's
+  `close_valid` without its reset, and the sagitta unit's swap condition
+  `close_valid && close_station == 2'd0` inverted, which is logic of the
+  per-station readout's station order; the bench does not tell either from
+  the design, so its test of the swapped order is to be made sharper; the
+  mutant score passes its bars;
 - no run has built both levels from an empty build folder in one call of
   `make signoff`.
 
