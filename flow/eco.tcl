@@ -76,14 +76,7 @@ remove_fillers
 # congestion (GRT-0273). The rules are taken off every net before it
 # starts. The clock wires keep their routed width and spacing, which the
 # default rule allows, and the repair changes no clock net.
-set ndr_nets 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr ndr_nets
-  }
-}
-puts "eco: non-default rule taken off $ndr_nets nets"
+puts "eco: non-default rule taken off [drop_nondefault_rules] nets"
 
 # Fanout repair counts antenna diodes as loads, so it can leave a buffer that
 # drives nothing but diodes far away (run P13: an sg13g2_buf_1 on 1.1 mm of

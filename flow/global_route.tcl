@@ -34,15 +34,7 @@ foreach {layer adjustment} $layer_adjustments {
 # run T22, as it did at the top in run P10, and the repair stage took the
 # rules off for that reason already. Clock nets are then routed at the
 # default width and spacing, as the repair stage kept them.
-set block [ord::get_db_block]
-set ndr_nets 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr ndr_nets
-  }
-}
-puts "global_route: non-default rule taken off $ndr_nets nets"
+puts "global_route: non-default rule taken off [drop_nondefault_rules] nets"
 
 # The top's overflow is only measured at this pass, so its router is let
 # through a congested result after five rounds. A level that goes on to

@@ -108,6 +108,21 @@ proc write_stage {name} {
   write_db $::out/$name.odb
 }
 
+# Takes the non-default rule off every net and returns how many had one.
+# The incremental global router stops on a heap underflow (GRT-0183) on a
+# clock net under such a rule, so global route and the repair round call it
+# first.
+proc drop_nondefault_rules {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr count
+    }
+  }
+  return $count
+}
+
 # repair_timing can string rebuffer cells into chains of a dozen or more on
 # one path and then fail on that path (15 sg13g2_buf_1 in a row, 1.7 ns, in
 # the tile's lanes after placement). Every rebuffer cell that drives or is
