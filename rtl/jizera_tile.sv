@@ -54,6 +54,7 @@ module jizera_tile
 
   localparam int GEOMETRY_WIDTH = STATIONS * LAYERS * POSITION_WIDTH;
   localparam int TRIPLE_WIDTH   = A_WIDTH + 2;
+  localparam int SPREAD_WIDTH   = SPREAD_COPIES * A_WIDTH;
   localparam int RADII_WIDTH    = KEPT_HITS * RADIUS_WIDTH;
   localparam int UU_WIDTH       = (KEPT_HITS - 1) * SUM_UU_WIDTH;
   localparam int MOMENT_WIDTH   = KEPT_HITS * B_WIDTH;
@@ -233,7 +234,7 @@ module jizera_tile
   logic [LANES*UU_WIDTH-1:0]      lane_swing_uu;
   logic [LANES*MOMENT_WIDTH-1:0]  lane_swing_b;
   logic [LANES*2-1:0]             lane_square_scale;
-  logic [LANES*A_WIDTH-1:0]       lane_spread;
+  logic [LANES*SPREAD_WIDTH-1:0]  lane_spread;
   logic [LANES*TRIPLE_WIDTH-1:0]  lane_spread_triple;
   logic [LANES*2-1:0]             lane_product_scale;
   logic                           compare_valid;
@@ -304,7 +305,7 @@ module jizera_tile
       .swing_uu      (lane_swing_uu[lane*UU_WIDTH +: UU_WIDTH]),
       .swing_b       (lane_swing_b[lane*MOMENT_WIDTH +: MOMENT_WIDTH]),
       .square_scale  (lane_square_scale[lane*2 +: 2]),
-      .spread        (lane_spread[lane*A_WIDTH +: A_WIDTH]),
+      .spread        (lane_spread[lane*SPREAD_WIDTH +: SPREAD_WIDTH]),
       .spread_triple (lane_spread_triple[lane*TRIPLE_WIDTH +: TRIPLE_WIDTH]),
       .product_scale (lane_product_scale[lane*2 +: 2]),
       .key           (lane_key[lane*KEY_WIDTH +: KEY_WIDTH]),

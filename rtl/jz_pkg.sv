@@ -72,6 +72,10 @@ package jz_pkg;
   localparam int MEAN_WIDTH     = 17;
   localparam int RESULT_WIDTH   = 16;
 
+  // Copies of a lane's multiplicand register, each driving its own group of
+  // the Booth digit rows (see jz_tile_multiplier)
+  localparam int SPREAD_COPIES  = 3;
+
   // --------------------------------------------------------------------------
   // Term set of a station
   // --------------------------------------------------------------------------

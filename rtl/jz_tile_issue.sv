@@ -39,7 +39,7 @@ module jz_tile_issue
 
   // square and product stages, per lane
   output logic [LANES*2-1:0]                                 square_scale,
-  output logic [LANES*A_WIDTH-1:0]                           spread,
+  output logic [LANES*SPREAD_COPIES*A_WIDTH-1:0]             spread,
   output logic [LANES*(A_WIDTH+2)-1:0]                       spread_triple,
   output logic [LANES*2-1:0]                                 product_scale,
 
@@ -181,7 +181,6 @@ module jz_tile_issue
     logic [1:0]              sums_stage_set;
     logic [1:0]              square_set;
     logic [1:0]              square_scale_q;
-    logic [A_WIDTH-1:0]      spread_q;
     logic [TRIPLE_WIDTH-1:0] spread_triple_q;
     logic [1:0]              product_scale_q;
 
@@ -199,16 +198,33 @@ module jz_tile_issue
       if (!rst_n) begin
         square_set      <= '0;
         square_scale_q  <= '0;
-        spread_q        <= '0;
         spread_triple_q <= '0;
         product_scale_q <= '0;
       end else begin
         square_set      <= sums_stage_set;
         square_scale_q  <= scale_of(station_hits[sums_stage_set*COUNT_WIDTH +: COUNT_WIDTH]);
-        spread_q        <= station_spread[square_set*A_WIDTH +: A_WIDTH];
         spread_triple_q <= station_spread_triple[square_set*TRIPLE_WIDTH +: TRIPLE_WIDTH];
         product_scale_q <= scale_of(station_hits[square_set*COUNT_WIDTH +: COUNT_WIDTH]);
       end
+    end
+
+    // The multiplicand is registered once for each group of the multiplier's
+    // digit rows, because one register drove the 26 selects of a bit through
+    // a buffer chain of 4 ns (run T22). Synthesis would merge the copies, so
+    // each copy's register process is kept.
+    for (genvar copy = 0; copy < SPREAD_COPIES; copy++) begin : g_spread
+      logic [A_WIDTH-1:0] spread_q;
+
+      (* keep *)
+      always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          spread_q <= '0;
+        end else begin
+          spread_q <= station_spread[square_set*A_WIDTH +: A_WIDTH];
+        end
+      end
+
+      assign spread[(lane*SPREAD_COPIES+copy)*A_WIDTH +: A_WIDTH] = spread_q;
     end
 
     assign combination[lane*KEPT_HITS +: KEPT_HITS] = next_slot[3:0];
@@ -230,7 +246,6 @@ module jz_tile_issue
     end
 
     assign square_scale[lane*2 +: 2]                        = square_scale_q;
-    assign spread[lane*A_WIDTH +: A_WIDTH]                  = spread_q;
     assign spread_triple[lane*TRIPLE_WIDTH +: TRIPLE_WIDTH] = spread_triple_q;
     assign product_scale[lane*2 +: 2]                       = product_scale_q;
   end

@@ -21,7 +21,7 @@ module jz_tile_lane
 
   // station constants of the square and product stages
   input  logic [1:0]                            square_scale,
-  input  logic [A_WIDTH-1:0]                    spread,
+  input  logic [SPREAD_COPIES*A_WIDTH-1:0]      spread,
   input  logic [A_WIDTH+1:0]                    spread_triple,
   input  logic [1:0]                            product_scale,
 
@@ -264,7 +264,8 @@ module jz_tile_lane
   jz_tile_multiplier #(
     .MULTIPLICAND (A_WIDTH),
     .MULTIPLIER   (X_WIDTH),
-    .RESULT       (KEY_WIDTH)
+    .RESULT       (KEY_WIDTH),
+    .COPIES       (SPREAD_COPIES)
   ) u_ax (
     .multiplicand (spread),
     .triple       (spread_triple),

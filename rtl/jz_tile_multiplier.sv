@@ -6,9 +6,11 @@
 module jz_tile_multiplier #(
   parameter int MULTIPLICAND = 32,
   parameter int MULTIPLIER   = 29,
-  parameter int RESULT       = 61
+  parameter int RESULT       = 61,
+  parameter int COPIES       = 1
 ) (
-  input  logic [MULTIPLICAND-1:0] multiplicand,
+  // COPIES equal copies of the multiplicand, copy 0 in the low bits
+  input  logic [COPIES*MULTIPLICAND-1:0] multiplicand,
   input  logic [MULTIPLICAND+1:0] triple,
   input  logic [MULTIPLIER-1:0]   multiplier,
   output logic [RESULT-1:0]       sum,
@@ -18,7 +20,9 @@ module jz_tile_multiplier #(
   // The result is multiplicand * multiplier modulo 2**RESULT, both factors
   // unsigned. The multiple 3 x multiplicand comes in
   // precomputed, so every digit selects 0, 1, 2, 3 or 4 times the
-  // multiplicand.
+  // multiplicand. Each bit of the multiplicand enters three selects of every
+  // digit row, so digit row d reads copy (d * COPIES) / DIGITS of it, and
+  // each copy's register drives only its own group of rows.
   localparam int DIGITS = (MULTIPLIER + 3) / 3;
   localparam int SPAN   = MULTIPLICAND + 2;
   localparam int ROWS   = DIGITS + 2;
@@ -76,8 +80,11 @@ module jz_tile_multiplier #(
     logic            two;
     logic            three;
     logic            four;
-    logic [SPAN-1:0] multiple;
-    logic [SPAN:0]   row;
+    logic [MULTIPLICAND-1:0] operand;
+    logic [SPAN-1:0]         multiple;
+    logic [SPAN:0]           row;
+
+    assign operand = multiplicand[((digit * COPIES) / DIGITS)*MULTIPLICAND +: MULTIPLICAND];
 
     assign bits     = window[3*digit +: 4];
     assign negative = bits[3];
@@ -96,10 +103,10 @@ module jz_tile_multiplier #(
       endcase
     end
 
-    assign multiple = ({SPAN{one}}   & {2'b00, multiplicand})
-                    | ({SPAN{two}}   & {1'b0, multiplicand, 1'b0})
+    assign multiple = ({SPAN{one}}   & {2'b00, operand})
+                    | ({SPAN{two}}   & {1'b0, operand, 1'b0})
                     | ({SPAN{three}} & triple)
-                    | ({SPAN{four}}  & {multiplicand, 2'b00});
+                    | ({SPAN{four}}  & {operand, 2'b00});
 
     assign row = {~negative, multiple ^ {SPAN{negative}}};
 
