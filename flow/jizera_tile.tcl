@@ -31,9 +31,12 @@ set outline_script flow/tile_outline.tcl
 # with each flop grown into its scan twin (sg13g2_sdfrbpq_1 is 14.5 um2 over
 # sg13g2_dfrbpq_1) and 21% for placement repair, as measured with the
 # gain-based buffering of flow/place.tcl. The clock tree adds about 2% more
-# later. The synthesis of this pass gave 543,300 um2 of cells and 4,602
-# flops, so 738,200 um2 when placed and a core of 1,128 um square at 58%.
-set target_utilization 0.58
+# later. With the multiplicand copies of the lanes, synthesis gives 561,300
+# um2 of cells and 4,826 flops, so 764,000 um2 when placed. At 58% the core
+# would be 1,148 um square and the tile 1,339,200 um2, over the outline goal
+# of 1,324,000 um2, so the target is 59%, which keeps the core at 1,138 um
+# square and the tile within 1 um of its frozen outline.
+set target_utilization 0.59
 set scan_growth_um2    14.515
 set repair_growth      0.21
 set core_inset_x       4.80
