@@ -21,7 +21,9 @@ against the requirements alone. Findings 23 to 29 come from a review of a
 proposed per-station readout that would withdraw the departure of finding 13,
 held against the requirements, the specification and the interface.
 Findings 30 to 35 come from a review of the specification and interface as
-changed for that readout, against the requirements alone. The last column
+changed for that readout, against the requirements alone. Findings 36 to 43
+come from a review of the plan as changed for the multiplicand copies of the
+lanes and the tile outline that they need, against the requirements alone. The last column
 names the test or run that covers the fault. Bench runs are named by their plusargs.
 
 2. Findings
@@ -483,3 +485,78 @@ The findings are listed in the following table.
        fails on any read that starts after its deadline.
      - Model test ``test_readout_deadlines_all_arrivals`` and its failing
        counterpart, the bench assertion in every run.
+   * - 36
+     - major
+     - The requirements set the tiles' utilization at 58%, and the changed
+       plan sizes the tile outline at 59% of the estimated placed cells. If
+       the placed tile then measures 59%, the target is missed, and at 58%
+       the outline would be 1,339,200 um2, over the outline goal of
+       1,324,000 um2.
+     - The 59% is the outline estimate's divisor, not the placed figure.
+       The estimate counts 21% of placement repair, and the placed tile
+       measures 58.4% of its rows (run T24), against 57.3% for the tile of
+       run T22 on the same outline. The target stays 58% in the floorplan
+       target check, with its tolerance of 2 points.
+     - ``make check-targets`` (utilization against 58%) on every placed
+       tile, in CI; run T24's placement.
+   * - 37
+     - minor
+     - The plan gives the copies' growth as 1.4% of the tile's cells, which
+       does not agree with 128 to 160 flops out of 35,500 cells, and does
+       not say how many multipliers take copies.
+     - Only the key stage's multiplier of each lane takes the station
+       constant as its multiplicand. Synthesis had merged the two lanes'
+       equal registers into one of 32 flops, which drove both lanes'
+       multipliers; the kept copies are 2 x 3 x 32 = 192 flops, so 160 are
+       added. The 1.4% is of cell area: synthesis gives 561,337 um2
+       against 553,521 um2 before, since a scan flop is about three times
+       the average cell.
+     - Outline report of the tile's floorplan (cells, flops, area), run
+       T24.
+   * - 38
+     - major
+     - Synthesis merges registers with equal inputs, so three copies
+       written alike collapse into one and the fanout stays, while
+       equivalence still passes.
+     - Each copy's register process is kept (``keep`` on the process, which
+       the front end passes to its flop cells), as the lane's swing enables
+       already are.
+     - The synthesized tile of run T24 holds 96 multiplicand flops per lane
+       (three copies of 32); the sign-off netlist check and equivalence on
+       each routed tile.
+   * - 39
+     - minor
+     - Copies made by the flow instead of the RTL would map one register of
+       the RTL to three in the netlist, which the register-matched
+       equivalence check would not accept.
+     - The copies are written in the RTL, with one name each.
+     - Sign-off equivalence on the routed tile.
+   * - 40
+     - minor
+     - After a scan shift the copies can hold different values, and a seed
+       sent without a reset would then use a mixed multiplicand.
+     - Every copy loads the selected station constant in every un-held
+       cycle, as the single register did, so all copies are equal from the
+       first functional clock after the shift, before any product uses
+       them.
+     - Scan shift simulation of the tile followed by the bench's functional
+       runs; four-state check after reset.
+   * - 41
+     - minor
+     - Mutants of one copy (a lost reset, say) can be impossible to see at
+       the ports, since every copy reloads before its value is used.
+     - A survivor of this kind gets a test or a written reason why no port
+       can show it, as for the other survivors.
+     - Sign-off mutant check of the tile.
+   * - 42
+     - minor
+     - More flops could push a scan chain past its length limit.
+     - The tile's 4,826 flops fill six chains of at most 805, under the
+       limit of 1,000.
+     - Scan chain report of the floorplan target check.
+   * - 43
+     - minor
+     - Copies built as an extra stage would add a cycle to the fixed latency
+       of 60.
+     - The copies replace the register in the same stage.
+     - Bench run ``test=workload`` (``FIGURE latency_cycles``).

@@ -209,9 +209,10 @@ module jz_tile_issue
     end
 
     // The multiplicand is registered once for each group of the multiplier's
-    // digit rows, because one register drove the 26 selects of a bit through
-    // a buffer chain of 4 ns (run T22). Synthesis would merge the copies, so
-    // each copy's register process is kept.
+    // digit rows, because synthesis had merged both lanes' registers into
+    // one, which drove the 26 selects of a bit in both multipliers through a
+    // buffer chain of 4 ns (run T22). Each copy's register process is kept,
+    // so that no copy is merged with another.
     for (genvar copy = 0; copy < SPREAD_COPIES; copy++) begin : g_spread
       logic [A_WIDTH-1:0] spread_q;
 
