@@ -468,9 +468,10 @@ outline (runs T16 and P07)             1144.32 x 1145.34 um  L, 4672.32 x 1931.5
 The table gives the sizes at the RTL freeze. The multiplicand copies of the
 lanes later added 160 flops (561,337 um2 of cells, 4,826 flops), and the
 tile's outline estimate now divides the placed cells by 59% instead of 58%.
-The tile then keeps its frozen outline (1147.68 x 1149.12 um), and its placed
-cells fill 58.4% of its rows (run T24), since the estimate's repair
-allowance is larger than the placed repair.
+The tile then stays within its outline goal (1147.68 x 1149.12 um, or
+1,318,824 um2 against at most 1,324,000 um2), and its placed cells fill
+58.4% of its rows (run T24), since the estimate's repair allowance is larger
+than the placed repair.
 
 The top's own area is its core less the notch and the four tiles, which is
 the short leg, the spine over the tile row and the left strip. Its cells and

@@ -34,8 +34,8 @@ set outline_script flow/tile_outline.tcl
 # later. With the multiplicand copies of the lanes, synthesis gives 561,300
 # um2 of cells and 4,826 flops, so 764,000 um2 when placed. At 58% the core
 # would be 1,148 um square and the tile 1,339,200 um2, over the outline goal
-# of 1,324,000 um2, so the target is 59%, which keeps the core at 1,138 um
-# square and the tile within 1 um of its frozen outline.
+# of 1,324,000 um2, so the estimate divides by 59%, which keeps the core at
+# 1,138 um square. The placed cells then fill 58.4% of the rows.
 set target_utilization 0.59
 set scan_growth_um2    14.515
 set repair_growth      0.21
