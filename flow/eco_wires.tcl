@@ -38,14 +38,23 @@ print_slack extracted
 # port buffer_ports skips) on extracted wires of 0.15 to 0.3 pF and more,
 # with slews of 2 to 3.3 ns. Every net with a pin over split_slew_ns at
 # the slow corner gets a strong buffer beside its driver, which then drives
-# the wire and every load.
-set split_slew_ns 1.2
-set split_master  sg13g2_buf_8
+# the wire and every load. So does a net with a pin over critical_slew_ns
+# whose setup slack is under critical_slack_ns: on run T24's first final
+# extraction, every failing path ended in a single-size xor2 or o21ai on
+# 80 to 90 fF of wire to its register, at 1.13 to 1.2 ns of slew.
+set split_slew_ns     1.2
+set critical_slew_ns  0.5
+set critical_slack_ns 0.05
+set split_master      sg13g2_buf_8
 
 set block [ord::get_db_block]
 set split_nets [dict create]
 foreach pin [get_pins -hierarchical *] {
-  if {[get_property $pin slew_max] <= $split_slew_ns} {
+  set slew [get_property $pin slew_max]
+  if {$slew <= $critical_slew_ns} {
+    continue
+  }
+  if {$slew <= $split_slew_ns && [get_property $pin slack_max] >= $critical_slack_ns} {
     continue
   }
   set iterm [sta::sta_to_db_pin $pin]
