@@ -71,7 +71,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=spacing,arrivals,readout",
+      "+test=spacing,orders,arrivals,readout",
       "+test=sparse",
       "+test=threehit",
       "+test=precision,compare",

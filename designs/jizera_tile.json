@@ -59,7 +59,7 @@
     "instance": "dut.u_tile0",
     "plusargs": [
       "+test=workload",
-      "+test=spacing",
+      "+test=spacing,orders",
       "+test=sparse",
       "+test=threehit",
       "+test=precision,compare",

@@ -50,9 +50,10 @@ The findings are listed in the following table.
        latency stays fixed at exactly 60 (52 at 3 lanes). A third seed
        inside one readout window is dropped, which is part of the busy
        condition (Interface, section 4.3).
-     - Bench run ``test=spacing``: seed pairs and triples at spacings 1 to 4
-       and at bunch-crossing spacing, with acceptance, dropped flag and
-       exact latency of every result. Model test of the acceptance rule.
+     - Bench run ``test=spacing,orders``: seed pairs and triples at
+       spacings 1 to 4 and at bunch-crossing spacing, with acceptance,
+       dropped flag and exact latency of every result. Model test of the
+       acceptance rule.
    * - 2
      - serious
      - Crossing 100 leaves three hits in bucket 36, crossing 164 has none in
@@ -202,9 +203,9 @@ The findings are listed in the following table.
        acceptance, earliest deadline first (Specification, section 2.4;
        Interface, sections 4.3 and 4.4). A seed is dropped only with every
        tile busy.
-     - Bench run ``test=spacing,arrivals,readout``: the directed patterns
-       0,1,2; 0,1,4; 0,1,2,3; 0,1,2,21,24,25 and a fifth seed with every
-       tile busy, plain and with a hold inside the readout, random
+     - Bench run ``test=spacing,orders,arrivals,readout``: the directed
+       patterns 0,1,2; 0,1,4; 0,1,2,3; 0,1,2,21,24,25 and a fifth seed with
+       every tile busy, plain and with a hold inside the readout, random
        arrivals at the full rate and in bursts, the bench's own reference
        of every read start, and ``FIGURE free_tile_drops`` (0). Model test
        ``test_readout_deadlines_all_arrivals`` (exhaustive) and the long
@@ -256,7 +257,7 @@ The findings are listed in the following table.
        the queue exactly when it arrives before the readout start of the
        last accepted seed (Interface, section 4.3, and Specification,
        section 2.4).
-     - Bench run ``test=spacing``. Model test ``test_seed_triples``.
+     - Bench run ``test=spacing,orders``. Model test ``test_seed_triples``.
    * - 18
      - minor
      - Seeds at bunch-crossing spacing before a hold of 100 cycles and one
@@ -328,7 +329,7 @@ The findings are listed in the following table.
        0,1,2; 0,1,4; 0,1,2,3; 0,1,2,21,24,25 and 19,20, with reads allowed
        to start in the cycle of acceptance. Starting them one cycle later
        needs a deadline of 4 (latency 61).
-     - Bench run ``test=spacing,arrivals,readout`` (``FIGURE
+     - Bench run ``test=spacing,orders,arrivals,readout`` (``FIGURE
        free_tile_drops`` 0) and the model's long random-arrival run; model
        test ``test_readout_deadlines_all_arrivals``.
    * - 24
@@ -376,8 +377,10 @@ The findings are listed in the following table.
        of it, and the first two positions keep 6 cycles (Specification,
        section 3.2).
      - Bench runs with seeds 24 cycles apart on one tile and both orders
-       (``test=workload``, ``test=spacing,arrivals,readout``), against the
-       model.
+       (``test=workload``, ``test=spacing,orders,arrivals,readout``), against
+       the model. In the orders case every seed's order differs from that of
+       the next seed on its tile, and its pT code depends on the order used
+       for its deflection.
    * - 27
      - moderate
      - Seeds in cycles 19 and 20: if reads may start only a cycle after

@@ -512,6 +512,147 @@ def check_edge_hits(case, edge):
 
 
 # ----------------------------------------------------------------------------
+# Case orders
+# ----------------------------------------------------------------------------
+
+# A tile's next seed starts its combination issue 17 cycles after its start
+# strobe, before the current seed's deflection is formed 50 cycles after
+# that seed's strobe, so each seed's station order must be held apart. A
+# wrong order there flips only the sign of D. Stations 0 and 1 therefore
+# hold steep segments of opposite slope, D saturates, and DEFL_SHIFT 12 puts
+# |D| = 32768 and 32767 into different pT bins.
+ORDERS_LAYER_Z   = (0, 200, 400, 600, 3000, 3200, 3400, 3600)
+ORDERS_PT_CONFIG = 0xC8                      # DEFL_SHIFT 12, SAG_SHIFT 8
+ORDERS_SLOPE     = (4.4, 5.6)                # |dy/dz| in stations 0 and 1
+ORDERS_MIN_SLOPE = 17000                     # fitted, so that |D| >= 32768
+ORDERS_PAIRS     = 9
+
+
+def orders_arrivals(lanes):
+    """Groups of three seeds in consecutive cycles, one group per tile busy
+    time, so that tiles 0 to 2 take a seed every 48 / LANES cycles. A fourth
+    seed, for tile 3, three cycles before every other group turns each
+    tile's station order over from one seed to the next."""
+    busy = jizera.tile_busy_cycles(lanes)
+    arrivals = []
+    for group in range(4):
+        if group % 2:
+            arrivals.append(busy * group - 3)
+        arrivals += [busy * group + k for k in range(3)]
+    return arrivals
+
+
+def segment_hits(builder, station, layers, center, slope):
+    """Hits (layer, tube, radius) of a straight segment through `center` at
+    the mean z of `layers`, with the road that holds them, or None when the
+    hits need a road wider than four tubes."""
+    z = [jizera.wrap_signed(builder.layer_z[station][layer], 16) for layer in layers]
+    middle = sum(z) / len(z)
+    hits = []
+    for layer, zl in zip(layers, z):
+        y = center + slope * (zl - middle)
+        base = jizera.wrap_signed(builder.layer_y[station][layer], 16)
+        tube = round((y - base) / jizera.TUBE_PITCH)
+        if not 0 <= tube < 64:
+            return None
+        hits.append((layer, tube, min(TUBE_RADIUS, round(abs(y - base - jizera.TUBE_PITCH * tube)))))
+    tubes = [tube for _, tube, _ in hits]
+    if max(tubes) - min(tubes) >= 4:
+        return None
+    return hits, (min(tubes), max(tubes) - min(tubes) + 1)
+
+
+def table_radius(builder, station, radius):
+    index, fraction = builder.drift(station, radius)
+    return jizera.interpolate_radius(builder.radius_tables[station][index], fraction)
+
+
+def fitted_slope(builder, station, hits):
+    kept = [(layer, tube, table_radius(builder, station, radius)) for layer, tube, radius in hits]
+    z, yt, r = jizera.station_positions(kept, builder.layer_z[station], builder.layer_y[station])
+    return jizera.fit_station(z, yt, r).slope
+
+
+def steep_segment(builder, station, center, sign):
+    """Three hits in one multilayer whose fitted slope has the given sign and
+    at least ORDERS_MIN_SLOPE in magnitude."""
+    rng = builder.rng
+    for _ in range(200):
+        first = rng.choice((0, 1, 4, 5))
+        slope = sign * rng.uniform(*ORDERS_SLOPE)
+        found = segment_hits(builder, station, range(first, first + 3), center + rng.uniform(-200, 200), slope)
+        if found and sign * fitted_slope(builder, station, found[0]) >= ORDERS_MIN_SLOPE:
+            return found
+    raise GenerationError(f"orders: no steep segment in station {station}")
+
+
+def flat_segment(builder, station, center):
+    rng = builder.rng
+    for _ in range(200):
+        layers = sorted(rng.sample(range(jizera.LAYERS), rng.choice((2, 3))))
+        found = segment_hits(builder, station, layers, center, rng.uniform(-0.05, 0.05))
+        if found:
+            return found
+    raise GenerationError(f"orders: no segment in station {station}")
+
+
+def order_sensitive(case, record):
+    """The pT index changes when the seed's deflection is formed in the
+    other station order, which negates it before saturation."""
+    fit = record.fit
+    if fit.nofit:
+        return False
+    slopes = [station.slope for station in fit.stations[:2]]
+    other = jizera.sat16(slopes[0] - slopes[1])
+    index = jizera.pt_index(fit.sagitta, fit.deflection, case.block.pt_config)
+    return index != jizera.pt_index(fit.sagitta, other, case.block.pt_config)
+
+
+def build_orders(lanes):
+    builder = CaseBuilder("orders", lanes, 0x570B)
+    rng = builder.rng
+    builder.layer_z = [list(ORDERS_LAYER_Z), list(ORDERS_LAYER_Z), list(TRACK_LAYER_Z[2])]
+    builder.pt_config = ORDERS_PT_CONFIG
+    start = 90
+    crossing = 700
+
+    for arrival in orders_arrivals(lanes):
+        arrival += start
+        crossing += rng.choice((1, 2))
+        inner = rng.uniform(-15000, 15000)
+        outer = inner + rng.uniform(-6000, 6000)
+        middle = inner + (outer - inner) * builder.ratio / 65536 + rng.uniform(-3000, 3000)
+        sign = rng.choice((-1, 1))
+        segments = [steep_segment(builder, 0, inner, sign),
+                    steep_segment(builder, 1, middle, -sign),
+                    flat_segment(builder, 2, outer)]
+        roads = []
+        for station, (hits, road) in enumerate(segments):
+            words = [builder.hit_word(station, crossing, *hit) for hit in hits]
+            rng.shuffle(words)
+            builder.place(station, words, start - 80, arrival - 3)
+            roads.append(road)
+        builder.add_seed(arrival, builder.seed_word(crossing, roads))
+    builder.entry(start + orders_arrivals(lanes)[-1] + 80)
+    case = builder.build()
+
+    busy = jizera.tile_busy_cycles(lanes)
+    expect(free_tile_drops(case) == 0 and case.block.counters["DROPPED"] == 0, "orders: a seed is dropped")
+    previous = {}
+    pairs = 0
+    for record in sorted(case.seeds, key=lambda r: r.accept):
+        last = previous.get(record.tile)
+        if last is not None and record.accept - last.accept == busy and record.order != last.order:
+            expect(order_sensitive(case, last),
+                   f"orders: the result of crossing {last.seed.bcid} does not show its station order")
+            pairs += 1
+        previous[record.tile] = record
+    expect(pairs == ORDERS_PAIRS, f"orders: {pairs} seeds followed on their tile by the other order")
+    case.notes.append(f"{pairs} seeds followed {busy} cycles later on their tile by a seed of the other order")
+    return case
+
+
+# ----------------------------------------------------------------------------
 # Case sparse
 # ----------------------------------------------------------------------------
 
@@ -2125,6 +2266,7 @@ def generate_long(lanes):
 BUILDERS = {
     "workload": build_workload,
     "spacing":  build_spacing,
+    "orders":   build_orders,
     "sparse":   build_sparse,
     "threehit": build_threehit,
     "reload":   build_reload,

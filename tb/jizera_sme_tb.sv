@@ -2273,6 +2273,7 @@ module jizera_sme_tb;
     case (test)
       "workload":      test_workload();
       "spacing":       test_case("spacing");
+      "orders":        test_case("orders");
       "sparse":        test_case("sparse");
       "threehit":      test_case("threehit");
       "precision":     test_case("precision");

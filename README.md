@@ -38,7 +38,7 @@ the project's own checks ran on their final databases.
 | latency | at most 60 un-held cycles at 2 lanes | 60, fixed for every result | bench `test=workload` |
 | seed interval | one seed per 6 cycles at 2 lanes, no drop | 6 cycles, 0 dropped | bench `test=workload` |
 | sustained workload with random holds | every result as the model's, at exactly the fixed latency | 21,763 results of 21,770 seeds matched at 60 cycles, under 32,400 held cycles with a table reload, `cfg_rst_n` and `rst_n` in mid-traffic | `make workload-long` (*Long Workload: RTL against the Model*) |
-| seeds dropped with a tile free | none | 0: the bench's 238 drops of 739 random and burst arrivals and the long workload's 6,721 of 21,770 each found every tile busy; none in 3 x 10^6 cycles of the model; no read late in any of the 10,903 reachable states of the readout schedule | bench `test=spacing,arrivals,readout`, `make workload-long`, `make model-long` (*Model of the Per-Station Readout*) |
+| seeds dropped with a tile free | none | 0: the bench's 238 drops of 739 random and burst arrivals and the long workload's 6,721 of 21,770 each found every tile busy; none in 3 x 10^6 cycles of the model; no read late in any of the 10,903 reachable states of the readout schedule | bench `test=spacing,orders,arrivals,readout`, `make workload-long`, `make model-long` (*Model of the Per-Station Readout*) |
 | lanes | 2 to 3 | 2, fixed, since the per-station readout is built for 2 | *Choice of the Lane Count* |
 | tile utilization | 58% | 56.7% of the rows | T20 |
 | top utilization | 52% over the top's own area | 51.0% with the SRAMs counted over the core less the notch and the tiles | P13 |
@@ -163,12 +163,23 @@ Open:
   clock edge in reset, so that only a reset shorter than one clock cycle
   could show it; the mutant score passes its bars (28 of 30, 19 of 20 in
   control logic);
-- two mutants survive in the tile's sign-off run of T22: the select unit's
-  `close_valid` without its reset, and the sagitta unit's swap condition
-  `close_valid && close_station == 2'd0` inverted, which is logic of the
-  per-station readout's station order; the bench does not tell either from
-  the design, so its test of the swapped order is to be made sharper; the
-  mutant score passes its bars;
+- two mutants survived the tile's sign-off run of T22, and the mutant check
+  has not been run again since. The sagitta unit's swap condition
+  `close_valid && close_station == 2'd0` inverted lets a seed's deflection,
+  which is formed 50 cycles after its start strobe, take the order of the
+  tile's next seed, whose issue starts 17 cycles after its own strobe. It
+  shows when the tile's next strobe comes 24 to 31 cycles later with the
+  other order, and then only as the sign of the deflection. The pT map
+  reads its magnitude, which differs only at saturation (32768 against
+  32767). The bench's orders case, in the spacing run of each level, is
+  built on that and fails on a copy of the RTL with the mutation. The
+  select unit's `close_valid` without its reset cannot be seen at the
+  block's pins. `rst_n` clears the hold register together with the tiles,
+  so the select unit's clock gate is open at the first clock edge after
+  `rst_n` falls, while the synchronized reset stays low through that edge
+  and the next. `close_valid` loads 0 there, because the issue pipeline
+  that drives it is in reset, before any register that reads it leaves
+  reset. It stays a survivor, and the mutant score passes its bars;
 - no run has built both levels from an empty build folder in one call of
   `make signoff`.
 
