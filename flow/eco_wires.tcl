@@ -39,12 +39,14 @@ print_slack extracted
 # with slews of 2 to 3.3 ns. Every net with a pin over split_slew_ns at
 # the slow corner gets a strong buffer beside its driver, which then drives
 # the wire and every load. So does a net with a pin over critical_slew_ns
-# whose setup slack is under critical_slack_ns: on run T24's first final
-# extraction, every failing path ended in a single-size xor2 or o21ai on
-# 80 to 90 fF of wire to its register, at 1.13 to 1.2 ns of slew.
-set split_slew_ns     1.2
+# whose setup slack is under critical_slack_ns: on run T24's final
+# extractions, every failing path ended in a single-size xor2, xnor2 or
+# o21ai on 80 to 90 fF of wire to its register, at 1.13 to 1.2 ns of slew,
+# and one such net failed after the round that had not been critical
+# before it.
+set split_slew_ns     1.0
 set critical_slew_ns  0.5
-set critical_slack_ns 0.05
+set critical_slack_ns 0.2
 set split_master      sg13g2_buf_8
 
 set block [ord::get_db_block]
