@@ -103,9 +103,31 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+# Loads of a net with their places, ordered along x
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      set box [$bterm getBBox]
+      lappend loads [list [$box xMin] [$box yMin] $bterm]
+    }
+  }
+  return [lsort -integer -index 0 $loads]
+}
+
+# A net with more loads than the fanout limit gets one buffer for each group
+# of neighbouring loads, so that no buffer breaks the limit.
+set split_max_fanout 8
 set master [[ord::get_db] findMaster $split_master]
 set changed_nets [dict create]
 set index 0
+set split 0
 dict for {name net} $split_nets {
   set driver [net_driver $net]
   if {![llength $driver] || [string match *tie* [lindex $driver 0]]} {
@@ -113,30 +135,29 @@ dict for {name net} $split_nets {
     continue
   }
   lassign $driver driver_master x y
-  set buffer [odb::dbInst_create $block $master wire_split_$index]
-  set wire_net [odb::dbNet_create $block wire_split_net_$index]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $wire_net
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      $bterm disconnect
-      $bterm connect $wire_net
-    }
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $wire_net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  set loads  [net_loads $net]
+  set groups [expr {([llength $loads] + $split_max_fanout - 1) / $split_max_fanout}]
+  set size   [expr {([llength $loads] + $groups - 1) / $groups}]
   dict set changed_nets $name $net
-  dict set changed_nets [$wire_net getName] $wire_net
-  puts "eco_wires: $name split after $driver_master"
-  incr index
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set buffer [odb::dbInst_create $block $master wire_split_$index]
+    set wire_net [odb::dbNet_create $block wire_split_net_$index]
+    foreach load [lrange $loads $first [expr {$first + $size - 1}]] {
+      set term [lindex $load 2]
+      $term disconnect
+      $term connect $wire_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $wire_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set changed_nets [$wire_net getName] $wire_net
+    incr index
+  }
+  puts "eco_wires: $name split after $driver_master into $groups"
+  incr split
 }
-puts "eco_wires: $index nets split"
+puts "eco_wires: $split nets split, $index buffers"
 print_slack split
 
 # Hold is repaired when either corner misses its margin.
@@ -231,11 +252,11 @@ global_connect
 check_placement -verbose
 
 set channel [open $reports/eco_wires.txt w]
-puts $channel [format "%-22s %12d" nets_split $index]
+puts $channel [format "%-22s %12d" nets_split $split]
 puts $channel [format "%-22s %12d" nets_rerouted $rerouted]
 puts $channel [format "%-22s %12d" router_markers $markers]
 puts $channel [format "%-22s %12d" antenna_nets $antennas]
 close $channel
-puts "eco_wires: $index nets split, $rerouted nets rerouted, $markers router markers, $antennas antenna nets"
+puts "eco_wires: $split nets split, $index buffers, $rerouted nets rerouted, $markers router markers, $antennas antenna nets"
 
 write_stage eco_wires
