@@ -243,7 +243,9 @@ $(TOP)/eco.odb: $(TOP)/eco.hash
 
 # The top's final views come from its first repair round. A second round
 # as at the tile (run P12) left its sign-off setup and hold no better and
-# added a hold buffer over the capacitance limit.
+# added a hold buffer over the capacitance limit, and with the wider split
+# rule of run T24 (run P18) its 467 buffers kept the detailed route from
+# converging (319 violations after nine passes).
 $(TOP)/final.hash: $(TOP)/eco.odb flow/finish.tcl flow/extract_corners.tcl $(TOP_BACK) FORCE
 	$(stamp)
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final_slow.spef &: $(TOP)/final.hash
