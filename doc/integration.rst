@@ -22,31 +22,31 @@ receiver fills the notch at its upper right.
 
 The outline follows from the top's flow settings. The tiles stand in a row
 along the bottom edge, behind a left strip of 57.60 um, with plain channels
-of 20.16 um between them, so the die is 57.60 + 4 x 1148.16 + 3 x 20.16 =
-4710.72 um wide. The spine of 51 rows (192.78 um) runs above the tile row.
+of 20.16 um between them, so the die is 57.60 + 4 x 1147.68 + 3 x 20.16 =
+4708.80 um wide. The spine of 51 rows (192.78 um) runs above the tile row.
 The short leg rises over ``u_tile0`` and ``u_tile1`` and ends at the right
 edge of ``u_tile1``. Its height is derived at every floorplan from the
 synthesized cells and SRAMs at the top's target utilization of 52%, and was
-597.24 um in run P17, so the die was 1149.12 + 192.78 + 597.24 = 1939.14 um
-high, 9,134,750 um2. The core starts two rows (7.56 um) above the bottom edge, clear of the
+597.24 um in run P18, so the die was 1149.12 + 192.78 + 597.24 = 1939.14 um
+high, 9,131,022 um2. The core starts two rows (7.56 um) above the bottom edge, clear of the
 result pins, and the left strip takes cells only at its foot, up to
 y = 98.28 um.
 
-The following table gives the outline of run P17 in um, with the origin at
+The following table gives the outline of run P18 in um, with the origin at
 the lower left corner of the die.
 
 ===================================  =========================================
 Part                                 Lower left to upper right
 ===================================  =========================================
-die, bounding box                    (0, 0) to (4710.72, 1939.14)
-long leg, tile row and spine         (0, 0) to (4710.72, 1341.90)
-short leg                            (0, 1341.90) to (2374.08, 1939.14)
-notch for the link receiver          (2374.08, 1341.90) to (4710.72, 1939.14)
-spine                                (0, 1149.12) to (4710.72, 1341.90)
-``u_tile0`` to ``u_tile3``, R0       x = 57.60, 1225.92, 2394.24, 3562.56, y = 0
+die, bounding box                    (0, 0) to (4708.80, 1939.14)
+long leg, tile row and spine         (0, 0) to (4708.80, 1341.90)
+short leg                            (0, 1341.90) to (2373.12, 1939.14)
+notch for the link receiver          (2373.12, 1341.90) to (4708.80, 1939.14)
+spine                                (0, 1149.12) to (4708.80, 1341.90)
+``u_tile0`` to ``u_tile3``, R0       x = 57.60, 1225.44, 2393.28, 3561.12, y = 0
 ===================================  =========================================
 
-Each tile is 1148.16 x 1149.12 um. The notch is 2336.64 x 597.24 um.
+Each tile is 1147.68 x 1149.12 um. The notch is 2335.68 x 597.24 um.
 
 1.2 Pins
 --------
@@ -54,7 +54,7 @@ Each tile is 1148.16 x 1149.12 um. The notch is 2336.64 x 597.24 um.
 Hits enter on the two edges of the notch near its inner corner. Results leave
 on the bottom edge at the foot of the left strip. All other signal pins are on
 the left edge, above the tile row and below the pT table. The following table
-gives each group with its layer and its span in run P17.
+gives each group with its layer and its span in run P18.
 
 .. list-table::
    :header-rows: 1
@@ -63,15 +63,15 @@ gives each group with its layer and its span in run P17.
    * - Pins
      - Edge
      - Layer
-     - Span in run P17, um
+     - Span in run P18, um
      - Pitch, um
    * - ``hit0_*``, ``hit1_*`` (66)
      - notch floor, y = 1341.90
      - Metal2
-     - x = 2384.16 to 2508.96
+     - x = 2383.20 to 2508.00
      - 1.92
    * - ``hit2_*`` (33)
-     - notch wall, x = 2374.08
+     - notch wall, x = 2373.12
      - Metal3
      - y = 1685.88 to 1739.64
      - 1.68
