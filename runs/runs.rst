@@ -63,6 +63,8 @@ P16    top       spine of 50 rows                  groute     -0.593   -6.49    
 P17    top       spine 51, 10% horizontal reserve  route      -1.035   -94.27    -0.244     0     -          9.135
 T22    tile      repair margins before the route   sign-off   -0.184   -1.09     0.040      0     2          1.319
 T23    tile      placement without -skip_io        groute     -0.744   -39.76    0.032      0     -          1.319
+T24    tile      multiplicand copies, split rule   sign-off   +0.233   0.00      0.032      0     2          1.319
+P18    top       P17 on T24's early views          sign-off   -1.439   -67.93    +0.006     0     TOPDRC     9.131
 =====  ========  ================================  =========  =======  ========  =========  ====  =========  ========
 
 The area is the die area. The die of T03, T04, T13 and T14 was not recorded
@@ -103,6 +105,12 @@ arrays, its test-input trunks and the fill. Their figures are those of each
 level's sign-off run; the hold column gives the worst hold slack at the
 fast corner, and T20's DRC count is its two TopMetal density items.
 
+Runs T24 and P18 build both levels again with the lanes' multiplicand
+copies and the second repair round's wider split rule. T24's figures are
+those of its sign-off run, and so are P18's, whose hold is at the fast
+corner. P18 was judged before the top's flow took the second repair round
+(*Runs T24 and P18: Multiplicand Copies and Weak-Driver Splits*).
+
 Runs T22 and P15 to P17 build both levels again on the per-station
 readout, after T21's databases were lost. P15 and P16 give the clock tree's
 figures for setup and hold, and P16's overflow is that of its own global
@@ -128,4 +136,5 @@ Sign-off*, *Run P10: Top from Its Sources to Sign-off*, *Runs T19, P11 and P12:
 Repair on Extracted Wires*, *Runs F01 and F02: Metal Fill of Both Levels*,
 *Runs T20 and P13: Lane Fences, Port Registers and Trunks*, *Runs T21 and
 P14: The Per-Station Readout Laid Out*, *Runs T22, T23 and P15 to P17:
-Repair Margins, the Spine and the Placer* and *Choice of the Lane Count*.
+Repair Margins, the Spine and the Placer*, *Runs T24 and P18: Multiplicand
+Copies and Weak-Driver Splits* and *Choice of the Lane Count*.

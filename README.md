@@ -10,7 +10,7 @@ one result per seed at a fixed latency of 60 un-held cycles. The block has two
 levels: the fit tile `jizera_tile`, placed four times as `u_tile0` to
 `u_tile3`, and the top `jizera_sme` with ten SRAMs.
 
-![Routed fit tile of run T21, Metal2 to Metal5](runs/pictures/tile_routed.png)
+![Routed fit tile of run T24, Metal2 to Metal5](runs/pictures/tile_routed_t24.png)
 
 ![Routed top of run P13 with its four tiles, Metal2 to Metal5](runs/pictures/top_routed.png)
 
@@ -33,46 +33,42 @@ the project's own checks ran on their final databases.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| tile timing, slow corner with 5% OCV | setup and hold met | sign-off: setup -0.827 ns at 240 of 9,314 endpoints (T19 without the lane fences: -0.295 ns at 22), hold met; on the changed RTL: setup -0.184 ns at 13 of 9,388 endpoints, hold met | T20; T22 |
-| top timing | setup and hold met | sign-off: setup -0.571 ns at 40 of 8,446 endpoints, hold met at both corners | P13 |
+| tile timing, slow corner with 5% OCV | setup and hold met | sign-off: met, setup +0.233 ns at the slow corner and hold +0.032 ns at the fast corner, in both modes at every corner (T22 before the multiplicand copies: -0.184 ns at 13 endpoints) | T24 |
+| top timing | setup and hold met | sign-off: setup -1.439 ns at 165 of 8,841 endpoints, in the bucket stores' clear logic; hold met in both modes at both corners | P18 |
 | latency | at most 60 un-held cycles at 2 lanes | 60, fixed for every result | bench `test=workload` |
 | seed interval | one seed per 6 cycles at 2 lanes, no drop | 6 cycles, 0 dropped | bench `test=workload` |
 | sustained workload with random holds | every result as the model's, at exactly the fixed latency | 21,763 results of 21,770 seeds matched at 60 cycles, under 32,400 held cycles with a table reload, `cfg_rst_n` and `rst_n` in mid-traffic | `make workload-long` (*Long Workload: RTL against the Model*) |
 | seeds dropped with a tile free | none | 0: the bench's 238 drops of 739 random and burst arrivals and the long workload's 6,721 of 21,770 each found every tile busy; none in 3 x 10^6 cycles of the model; no read late in any of the 10,903 reachable states of the readout schedule | bench `test=spacing,orders,arrivals,readout`, `make workload-long`, `make model-long` (*Model of the Per-Station Readout*) |
 | lanes | 2 to 3 | 2, fixed, since the per-station readout is built for 2 | *Choice of the Lane Count* |
-| tile utilization | 58% | 56.7% of the rows | T20 |
-| top utilization | 52% over the top's own area | 51.0% with the SRAMs counted over the core less the notch and the tiles | P13 |
-| global route | no overflow | 0 at both levels; on the changed RTL 0 at both levels (the top with a spine of 51 rows and 10% track reserve on its horizontal layers; 1,479 edges with 42 rows in run P14) | T20, P13; T22, P17 |
-| outline | tile at most 1,324,000 um2, top at most 9,180,000 um2 | on the changed RTL: tile 1148.16 x 1149.12 um, 1,319,371 um2; top 4710.72 x 1939.14 um, 9,134,750 um2 (9,295,004 um2 with the spine of 42 rows) | T22, P17 |
-| channels between tiles | at most 40 um | 20.16 um | P13 |
-| scan chains | at most 1,000 flops, none shared between tiles | tile 6 chains of 771 to 772; top 7 clk chains of 494 to 535 and 1 cfg_clk chain of 96; every chain shifts at both levels | T20, P13 |
-| clock trees | fanout at most 8; tiles balanced with their partners; port registers within 0.5 ns | top 1,224 clock nets, widest fanout 8, each tile's mean register arrival -0.035 to +0.067 ns from its partner registers at the slow corner; the 32 result output registers within 46 ps; tile registers 1.70 to 2.05 ns at the slow corner behind 61 clock gates; port skew 0.519 ns at one register, clock slew 359 ps at 17 pins | T20, P13 |
-| routing | no marker, no antenna | 0 markers and 0 antenna nets at both levels | T20, P13 |
-| static IR drop | at most 1.5% a level | tile 0.034%, fed at its Metal5 pins, 8.32 mW; top 0.216%, fed at the assumed TopMetal2 crossings | T20, P13 |
+| tile utilization | 58% | 58.4% of the rows | T24 |
+| top utilization | 52% over the top's own area | 50.9% with the SRAMs counted over the core less the notch and the tiles | P18 |
+| global route | no overflow | 0 at both levels (the top with a spine of 51 rows and 10% track reserve on its horizontal layers; 1,479 edges with 42 rows in run P14) | T24, P18 |
+| outline | tile at most 1,324,000 um2, top at most 9,180,000 um2 | tile 1147.68 x 1149.12 um, 1,318,824 um2; top 4708.80 x 1939.14 um, 9,131,022 um2 | T24, P18 |
+| channels between tiles | at most 40 um | 20.16 um | P18 |
+| scan chains | at most 1,000 flops, none shared between tiles | tile 6 chains of 803 to 806; top 7 clk chains of 487 to 581 and 1 cfg_clk chain of 96; every chain shifts at both levels | T24, P18 |
+| clock trees | fanout at most 8; tiles balanced with their partners; port registers within 0.5 ns | top: each tile's mean register arrival -0.028 to +0.061 ns from its partner registers at the slow corner on the tree's estimates, the 32 result output registers within 95 ps, clock slew and port skew passed at sign-off; tile: no clock pin over the fanout limit, clock checks passed at sign-off | P18 (`make clock-report`), T24 |
+| routing | no marker, no antenna | tile 0 markers and 0 antenna nets; top 0 markers and 1 antenna net after its repair round (ratio 294 against 200), listed | T24, P18 |
+| static IR drop | at most 1.5% a level | tile 0.04%, fed at its Metal5 pins, 8.59 mW; top 0.27%, fed at the assumed TopMetal2 crossings | T24, P18 |
 | metal density | the kit's rules | Metal1 to Metal5 and the top's TopMetal1 filled to 35.7 to 46.6%; TopMetal1 at the tile, TopMetal2 and the top's Activ over the notch listed | F01, F02 |
-| flat setup and hold | met in both modes | setup -0.827 ns (the tile's own path), hold -0.186 ns from the pT code register to the `scan_out[30]` port; the hit inputs meet their budget; the broadcast into `u_tile3` misses setup by 0.042 ns, every other hold and broadcast path into the tiles is met | `make flat-timing` on T20 and P13 |
-| mutants | 85% of 30, 70% of 20 in control logic | top bench on the changed RTL: 28 of 30, 19 of 20 in control logic, three survivors; tile on the changed RTL: passed, two survivors (`u_select.close_valid` without its reset, and an inverted station-0 condition in the sagitta unit's swap) | `signoff run --only ...,mutants,coverage` on 78e7671; T22 |
-| coverage | 90% of lines and branches | top bench on the changed RTL: 1,206 of 1,206 lines, 425 of 426 branches; tile on the changed RTL: passed | `signoff run --only ...,mutants,coverage` on 78e7671; T22 |
-| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF OPEN, 26 checks passed, setup and two TopMetal density items open and listed; top: 23 checks passed with DRC (its 12 markers are the listed density items), IR drop, gate-level simulation and equivalence; setup, capacitance, clock slew, port skew, levels (the tile is open) and the free-tile goal open; its LVS passes 13 of 14 items and cannot take the tile as clean while the tile's DRC is open on TopMetal density, a fault of the command's rule listed under 'tool:' with the tile's own LVS standing in | T20, P13 |
+| flat setup and hold | met in both modes | setup -1.439 ns (the top's own bucket store path); hold met in both modes at both corners (+0.002 ns at the fast corner); every hold and broadcast path into the tiles met, the broadcast into `u_tile3` by 0.192 ns | `make flat-timing` on the sign-off views of T24 and P18 |
+| mutants | 85% of 30, 70% of 20 in control logic | top bench on the changed RTL: 28 of 30, 19 of 20 in control logic, three survivors; tile: passed, one survivor (`u_select.close_valid` without its reset, not visible at the ports) | `signoff run --only ...,mutants,coverage` on 78e7671; T24 |
+| coverage | 90% of lines and branches | passed at both levels | T24, P18 |
+| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF OPEN, 27 checks passed, only the two listed TopMetal density items open; top: TOPSIGNOFF | T24, P18 |
 
 ## Status
 
-The design is not signed off. The one-entry seed queue, which dropped seeds
-with a tile free, has been replaced by the per-station readout
-(*Jizera-SME Block Specification*, section 2.4), which changed the RTL of
-both levels after the freeze. Run T21's databases were lost with the
-machine before its sign-off, and the tile was built again (run T22) with
-setup repair margins before the route: its final extraction reads -0.180
-ns of setup and its sign-off run -0.184 ns at 13 of 9,388 endpoints, the
-best tile on the changed RTL so far. That run ended SIGNOFF FAIL with 25
-checks passed: setup and the two listed TopMetal density items open, and
-the fanout of three clock roots failed, an item that was not listed when
-the run started and is listed now. The top on the changed
-RTL (run P17) now routes globally with no overflow, with its spine at 51
-rows, and was routed in detail on the tile's early views; it was not judged
-by the sign-off command, so the top's sign-off figures below
-are still those of run P13, on the RTL before the change. Every miss stands
-with its figure in `signoff/pending`.
+The design is not signed off. The per-station readout (*Jizera-SME Block
+Specification*, section 2.4) changed the RTL of both levels after the
+freeze, and both levels were built again on it with each lane's
+multiplicand register in three kept copies (runs T24 and P18). The tile's
+sign-off run ended SIGNOFF OPEN with 27 checks passed: setup (+0.233 ns)
+and hold (+0.032 ns) are met in both modes at every corner, and only the
+two listed TopMetal density items are open. The top routes with no overflow
+and no marker, and its sign-off run finds setup open at -1.439 ns in the
+bucket stores' clear logic, two pins over the capacitance limit and one
+antenna net, all after its repair round and all listed; clock slew and
+port skew now pass. TOPSTATUS Every miss stands with its figure in
+`signoff/pending`.
 
 Closed so far:
 
@@ -104,46 +100,22 @@ Closed so far:
 
 Open:
 
-- the tile's setup in the lanes' square and product stages: 0.498 ns
-  short on run T21's final extraction (the flow's figure) and 0.184 ns at
-  13 endpoints in run T22's sign-off, from lane 0's station constant
-  `spread` through the Booth rows into the product stage's carry-save
-  registers of both lanes;
-- three clock roots of the tile, one for each station's capture store,
-  drive 16 leaf buffers against the fanout limit of 8 (run T22's sign-off);
-  the tile's clock tree stage now splits them as the top's does, which the
-  next tile run is to show;
-  the repair margins before the route (T22) met 0.3 ns at the clock tree
-  but not on the routed wires, where global route's estimate reads up to
-  twice too little on 163 of the 4,433 nets over 50 fF, and the repair
-  round's fanout buffers are chosen without wire estimates (*Runs T22, T23
-  and P15 to P17*);
+- the top's setup, -1.439 ns at 165 of 8,841 endpoints in its sign-off run
+  (P18), all in the bucket stores' clear logic, where the repair round's
+  own fanout buffer (an `sg13g2_buf_1`) drives 336 fF and an `a221oi_1`
+  111 fF; the same buffers give the two capacitance pins (336.4 and 301.6
+  fF) and the round left one antenna net (ratio 294 against 200); the
+  tile's second repair round, tried on the top, did not route (319
+  violations after nine passes) and was taken back; within station 2's
+  gated intake tree the launch clock arrives up to 0.79 ns after the
+  capture clock (*Runs T24 and P18*);
+- flat timing on both levels' sign-off views reads the same -1.439 ns of
+  functional setup; hold is met in both modes at both corners and every
+  hold and broadcast path into the tiles is met;
 - global placement has run with `-skip_io`, which in this OpenROAD leaves
   out its timing-driven and routability-driven passes at both levels; the
   tile without it (run T23) placed with more slack but read worse at global
   route (-0.744 ns) and was not routed;
-- the top on the changed RTL (run P17): setup -0.402 ns at global route
-  in the bucket stores' clear and fill logic of stations 0 and 2, with the
-  launch clock up to 0.79 ns after the capture clock within one station's
-  gated tree; it routes in detail to no marker and no antenna net, and
-  reads -1.035 ns of setup and -0.244 ns of hold (-0.127 ns at the fast
-  corner) on its extraction before the repair round, whose antenna round
-  then stopped on a segmentation fault in the router's diode placement
-  after the round had taken out a buffer that drove only diodes; so the top
-  has no final stage, GDS or sign-off run on the changed RTL yet;
-- the top's figures of run P13, on the RTL before the change: setup -0.571
-  ns, with a register clock arrival spread of 1.5 ns at the slow corner,
-  five pins over the capacitance limit, clock slew (359 ps at 17
-  configuration registers) and port skew (0.519 ns at one register); the
-  repair stage now removes buffers that drive only antenna diodes, and the
-  clock tree gives the registers on upper nets a buffer of their own, which
-  the next top run is to show;
-- flat timing and four-state were not run again on the changed RTL, which
-  needs both levels' final netlists; on runs T20 and P13 flat timing found
-  a hold miss of 0.186 ns from the pT code register to `scan_out[30]` and
-  four-state found each tile's chain 3 unknown after reset, whose cause,
-  the broadcast read data registers loading unread words, is removed in
-  the changed RTL;
 - a hit clear discards a station's words of a seed up to that station's
   own read, up to 22 cycles after acceptance, so a stale hit after a long
   hold can cost a seed accepted just before it its words (review finding
@@ -163,8 +135,8 @@ Open:
   clock edge in reset, so that only a reset shorter than one clock cycle
   could show it; the mutant score passes its bars (28 of 30, 19 of 20 in
   control logic);
-- two mutants survived the tile's sign-off run of T22, and the mutant check
-  has not been run again since. The sagitta unit's swap condition
+- one mutant survives the tile's sign-off run of T24, and one of T22 is
+  now caught. The sagitta unit's swap condition
   `close_valid && close_station == 2'd0` inverted lets a seed's deflection,
   which is formed 50 cycles after its start strobe, take the order of the
   tile's next seed, whose issue starts 17 cycles after its own strobe. It
@@ -172,7 +144,7 @@ Open:
   other order, and then only as the sign of the deflection. The pT map
   reads its magnitude, which differs only at saturation (32768 against
   32767). The bench's orders case, in the spacing run of each level, is
-  built on that and fails on a copy of the RTL with the mutation. The
+  built on that and caught the mutation in T24's sign-off run. The
   select unit's `close_valid` without its reset cannot be seen at the
   block's pins. `rst_n` clears the hold register together with the tiles,
   so the select unit's clock gate is open at the first clock edge after
