@@ -440,15 +440,13 @@ hand-off set.
 =============
 
 The block is not signed off. The per-station readout changed the RTL of
-both levels after runs T20 and P13. The tile was built again on it (runs
-T21 and T22), and run T22 was judged by the sign-off command
-(SIGNOFF FAIL: 25 checks passed, setup and two listed density items
-open, and the fanout of three clock roots failed, listed since). The top on it routes globally with no overflow
-since run P17, with its spine at 51 rows, but was not judged by the
-sign-off command, so the top's figures below are those of run P13, on the
-RTL before the change.
-Every miss stands with its figure in the sign-off pending list. The
-following table restates its rows.
+both levels after runs T20 and P13, and both levels were built again on it
+with the lanes' multiplicand copies (runs T24 and P18) and judged by the
+sign-off command. The tile ended SIGNOFF OPEN with only its two listed
+density items open. The top's run, on the tile's routed views, found the
+misses below; its LVS had not ended when the figures were taken. Every
+miss stands with its figure in the sign-off pending list. The following
+table restates its rows.
 
 .. list-table::
    :header-rows: 1
@@ -457,55 +455,32 @@ following table restates its rows.
    * - Item
      - Figure
      - Run
-   * - tile setup
-     - -0.184 ns at 13 of 9,388 endpoints, -1.086 ns in all, at the slow
-       corner, from lane 0's station constant ``spread`` into the product
-       stage's carry-save registers of both lanes; three clock roots of
-       the capture stores over the fanout limit of 8 (16 each).
-     - T22
-   * - top setup on the changed RTL
-     - -0.402 ns, -9.07 ns in all, at the slow corner on global route's
-       estimate, in the bucket stores' clear and fill logic; the top's
-       global route has no overflow (1,479 edges with the spine of 42 rows
-       in run P14).
-     - P17
    * - top setup
-     - -0.571 ns at 40 of 8,446 endpoints, -4.16 ns in all, at the slow
-       corner, from the hold register's copy to the broadcast's clock gate.
-       The hit inputs meet their budget.
-     - P13
+     - -1.439 ns at 165 of 8,841 endpoints, -67.93 ns in all, at the slow
+       corner, in the bucket stores' clear logic, behind the repair round's
+       own fanout buffers; hold is met in both modes at both corners.
+     - P18
    * - top capacitance
-     - 5 pins over 300 fF, worst 310.4 fF, at a fanout buffer left driving
-       antenna diodes and at one result register.
-     - P13
-   * - top port skew
-     - 0.519 ns against at most 0.5 ns at one of 227 port registers; the
-       result output registers arrive within 46 ps of each other.
-     - P13
-   * - top clock slew
-     - 359 ps against at most 150 ps at the typical corner, at 17 of 3,656
-       clock pins, configuration registers on upper nets of the root tree.
-     - P13
+     - 2 pins over 300 fF, worst 336.4 fF, at the repair round's fanout
+       buffer in station 2's bucket store.
+     - P18
+   * - top antenna
+     - 1 net, cumulative ratio 294 against 200, at a repeater input.
+     - P18
    * - density
      - TopMetal1 at the tile, TopMetal2 at both levels, and the top's Activ
        over the layout's extent, which includes the empty notch.
      - F01, F02
    * - flat timing
-     - Setup -0.827 ns (the tile's own path), hold -0.186 ns (fast -0.137
-       ns) from the pT code register to ``scan_out[30]``, and the broadcast
-       into ``u_tile3`` 0.042 ns short of setup at the slow corner; every
-       other hold and broadcast path into the tiles is met.
-     - T20 and P13
-   * - four-state
-     - ``scan_out[3]``, ``[9]``, ``[15]`` and ``[21]`` unknown after reset,
-       because each tile's chain 3 ends at a capture register fed by the
-       top's broadcast registers, which loaded unread hit buffer words. The
-       changed RTL loads them only after a read; the check was not run
-       again, since the top of run P14 was not routed.
-     - T20 and P13
+     - Setup -1.439 ns, the top's own bucket store path; hold is met in both
+       modes at both corners (+0.002 ns at the fast corner), and every
+       hold and broadcast path into the tiles is met, the broadcast into
+       ``u_tile3`` by 0.192 ns at the slow corner.
+     - T24 and P18
 
-The figures in sections 1 to 7 come from runs T19 and P11 where they name
-them, and have not been brought to runs T20 and P13.
+The outline and pins of section 1 are those of run P18. The figures in
+sections 2 to 7 come from runs T19 and P11 where they name them, and have
+not been brought to the later runs.
 
 Beyond the list, the top's rule check leaves out the kit's extra rules,
 which run for the tile, and the clock report, on placement estimates, and

@@ -64,7 +64,7 @@ P17    top       spine 51, 10% horizontal reserve  route      -1.035   -94.27   
 T22    tile      repair margins before the route   sign-off   -0.184   -1.09     0.040      0     2          1.319
 T23    tile      placement without -skip_io        groute     -0.744   -39.76    0.032      0     -          1.319
 T24    tile      multiplicand copies, split rule   sign-off   +0.233   0.00      0.032      0     2          1.319
-P18    top       P17 on T24's early views          sign-off   -1.439   -67.93    +0.006     0     TOPDRC     9.131
+P18    top       P17 on T24's early views          sign-off   -1.439   -67.93    +0.010     0     12         9.131
 =====  ========  ================================  =========  =======  ========  =========  ====  =========  ========
 
 The area is the die area. The die of T03, T04, T13 and T14 was not recorded
@@ -108,7 +108,9 @@ fast corner, and T20's DRC count is its two TopMetal density items.
 Runs T24 and P18 build both levels again with the lanes' multiplicand
 copies and the second repair round's wider split rule. T24's figures are
 those of its sign-off run, and so are P18's, whose hold is at the fast
-corner. P18 was judged before the top's flow took the second repair round
+corner; its DRC count is its 12 markers of the listed density items. P18
+was judged before its LVS had ended, and the top's second repair round was
+tried on it and taken back
 (*Runs T24 and P18: Multiplicand Copies and Weak-Driver Splits*).
 
 Runs T22 and P15 to P17 build both levels again on the per-station

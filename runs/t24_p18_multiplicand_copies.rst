@@ -170,7 +170,7 @@ had already added its own.
 
 The top's sign-off run (``signoff run signoff/jizera_sme.toml -j 7
 --record`` on commit e031542, on P18's final database and T24's routed
-tile views) gave, at the time of this record:
+tile views) gave the following, at the time of this record (85 minutes in):
 
 - setup open at -1.439 ns, 165 of 8,841 endpoints, -67.93 ns in all, all
   in the bucket stores' clear logic; hold passed in both modes at both
@@ -183,9 +183,24 @@ tile views) gave, at the time of this record:
 - equivalence, crossings, routing, power, IR drop (0.27% on VDD, 0.21% on
   VSS, at the assumed TopMetal2 feed points written again for P18's
   grid), coverage, the bench (16 of 16), gate-level simulation (24 of 24)
-  and the macro check passed.
+  the macro check and the mutants (three survivors, as before the change:
+  the configuration reset synchronizer's first stage stuck at 1, an
+  inverted clock-gate input at one tile configuration register, and the
+  result merge's valid register without its reset) passed.
 
-TOPVERDICT
+DRC is open only on the listed density items (Activ over the layout's
+extent with the empty notch, 10 windows of 800 um over the notch, and
+TopMetal2, which is the chip's). With the pending list brought to these
+figures, the slack, electrical, clocks and antenna checks were run again
+(``signoff run signoff/jizera_sme.toml -j 4 --only
+slack,electrical,clocks,antenna`` on commit 12b833e): clocks passed, and
+slack, electrical and antenna ended open with every miss listed; hold
+reads +0.010 ns at its worst corner.
+
+The run's LVS (the top's Magic extraction with the tile's layout) and the
+checks that follow it, levels, goals and the record, had not ended when
+this record was written, after 85 minutes; the session's end stops the
+run, so the top's LVS on P18 is not judged here.
 
 The project's own checks ran on the same databases (``make check-targets
 four-state flat-timing scan-shift-tile scan-shift-top clock-report``) and

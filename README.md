@@ -51,9 +51,9 @@ the project's own checks ran on their final databases.
 | static IR drop | at most 1.5% a level | tile 0.04%, fed at its Metal5 pins, 8.59 mW; top 0.27%, fed at the assumed TopMetal2 crossings | T24, P18 |
 | metal density | the kit's rules | Metal1 to Metal5 and the top's TopMetal1 filled to 35.7 to 46.6%; TopMetal1 at the tile, TopMetal2 and the top's Activ over the notch listed | F01, F02 |
 | flat setup and hold | met in both modes | setup -1.439 ns (the top's own bucket store path); hold met in both modes at both corners (+0.002 ns at the fast corner); every hold and broadcast path into the tiles met, the broadcast into `u_tile3` by 0.192 ns | `make flat-timing` on the sign-off views of T24 and P18 |
-| mutants | 85% of 30, 70% of 20 in control logic | top bench on the changed RTL: 28 of 30, 19 of 20 in control logic, three survivors; tile: passed, one survivor (`u_select.close_valid` without its reset, not visible at the ports) | `signoff run --only ...,mutants,coverage` on 78e7671; T24 |
+| mutants | 85% of 30, 70% of 20 in control logic | top: passed, three survivors, none in the readout; tile: passed, one survivor (`u_select.close_valid` without its reset, not visible at the ports) | T24, P18 |
 | coverage | 90% of lines and branches | passed at both levels | T24, P18 |
-| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF OPEN, 27 checks passed, only the two listed TopMetal density items open; top: TOPSIGNOFF | T24, P18 |
+| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF OPEN, 27 checks passed, only the two listed TopMetal density items open; top: 22 checks passed in the full run and clocks in the rerun with the corrected list (equivalence, crossings, routing, power, IR drop, bench, gate-level simulation, coverage and mutants among them); setup, capacitance and one antenna net open and listed; DRC open only on the listed density items; LVS and levels not ended at landing | T24, P18 |
 
 ## Status
 
@@ -67,7 +67,7 @@ two listed TopMetal density items are open. The top routes with no overflow
 and no marker, and its sign-off run finds setup open at -1.439 ns in the
 bucket stores' clear logic, two pins over the capacitance limit and one
 antenna net, all after its repair round and all listed; clock slew and
-port skew now pass. TOPSTATUS Every miss stands with its figure in
+port skew now pass. Its LVS and the levels check had not ended when these figures were taken. Every miss stands with its figure in
 `signoff/pending`.
 
 Closed so far:
