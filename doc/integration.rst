@@ -444,7 +444,7 @@ both levels after runs T20 and P13, and both levels were built again on it
 with the lanes' multiplicand copies (runs T24 and P18) and judged by the
 sign-off command. The tile ended SIGNOFF OPEN with only its two listed
 density items open. The top's run, on the tile's routed views, found the
-misses below; its LVS had not ended when the figures were taken. Every
+misses below, and its LVS passed with the tile's layout inside. Every
 miss stands with its figure in the sign-off pending list. The following
 table restates its rows.
 

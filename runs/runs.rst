@@ -108,9 +108,8 @@ fast corner, and T20's DRC count is its two TopMetal density items.
 Runs T24 and P18 build both levels again with the lanes' multiplicand
 copies and the second repair round's wider split rule. T24's figures are
 those of its sign-off run, and so are P18's, whose hold is at the fast
-corner; its DRC count is its 12 markers of the listed density items. P18
-was judged before its LVS had ended, and the top's second repair round was
-tried on it and taken back
+corner; its DRC count is its 12 markers of the listed density items. The
+top's second repair round was tried on P18 and taken back
 (*Runs T24 and P18: Multiplicand Copies and Weak-Driver Splits*).
 
 Runs T22 and P15 to P17 build both levels again on the per-station

@@ -53,7 +53,7 @@ the project's own checks ran on their final databases.
 | flat setup and hold | met in both modes | setup -1.439 ns (the top's own bucket store path); hold met in both modes at both corners (+0.002 ns at the fast corner); every hold and broadcast path into the tiles met, the broadcast into `u_tile3` by 0.192 ns | `make flat-timing` on the sign-off views of T24 and P18 |
 | mutants | 85% of 30, 70% of 20 in control logic | top: passed, three survivors, none in the readout; tile: passed, one survivor (`u_select.close_valid` without its reset, not visible at the ports) | T24, P18 |
 | coverage | 90% of lines and branches | passed at both levels | T24, P18 |
-| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF OPEN, 27 checks passed, only the two listed TopMetal density items open; top: 22 checks passed in the full run and clocks in the rerun with the corrected list (equivalence, crossings, routing, power, IR drop, bench, gate-level simulation, coverage and mutants among them); setup, capacitance and one antenna net open and listed; DRC open only on the listed density items; LVS and levels not ended at landing | T24, P18 |
+| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF OPEN, 27 checks passed, only the two listed TopMetal density items open; top: 22 checks passed in the full run and clocks in the rerun with the corrected list (equivalence, crossings, routing, power, IR drop, bench, gate-level simulation, coverage and mutants among them); setup, capacitance and one antenna net open and listed; DRC open only on the listed density items; LVS 14 of 14; SIGNOFF FAIL as run, since two rows of run P13 had not yet been taken out and the antenna net was not yet listed, and OPEN on the checks run again with the corrected list | T24, P18 |
 
 ## Status
 
@@ -67,7 +67,7 @@ two listed TopMetal density items are open. The top routes with no overflow
 and no marker, and its sign-off run finds setup open at -1.439 ns in the
 bucket stores' clear logic, two pins over the capacitance limit and one
 antenna net, all after its repair round and all listed; clock slew and
-port skew now pass. Its LVS and the levels check had not ended when these figures were taken. Every miss stands with its figure in
+port skew now pass. Its LVS passed 14 of 14 items, the tile's layout inside the top included. Every miss stands with its figure in
 `signoff/pending`.
 
 Closed so far:
