@@ -17,6 +17,10 @@ OPENROAD ?= openroad -no_init -exit
 
 RTL := rtl/jz_pkg.sv $(filter-out rtl/jz_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
+# The tile's own sources, so that a change to the top's RTL leaves the tile
+# as it is
+TILE_RTL := rtl/jz_pkg.sv rtl/jz_clock_gate.sv rtl/jizera_tile.sv $(sort $(wildcard rtl/jz_tile_*.sv))
+
 TILE := build/jizera_tile
 TOP  := build/jizera_sme
 
@@ -48,10 +52,10 @@ all: tile top
 
 TILE_ENV = DESIGN=jizera_tile OUT=$(TILE)
 
-$(TILE)/synth.hash: $(RTL) flow/synth.tcl flow/abc.script flow/platform.tcl flow/jizera_tile.tcl FORCE
+$(TILE)/synth.hash: $(TILE_RTL) flow/synth.tcl flow/abc.script flow/platform.tcl flow/jizera_tile.tcl FORCE
 	$(stamp)
 $(TILE)/synth.v: $(TILE)/synth.hash
-	$(call run,$(TILE),synth,$(TILE_ENV) RTL="$(RTL)" $(YOSYS) -c flow/synth.tcl)
+	$(call run,$(TILE),synth,$(TILE_ENV) RTL="$(TILE_RTL)" $(YOSYS) -c flow/synth.tcl)
 
 $(TILE)/floorplan.hash: $(TILE)/synth.v flow/floorplan.tcl flow/tile_outline.tcl flow/scan_replace.tcl flow/jizera_tile.tcl \
                         $(TILE_SDC) $(FLOW_COMMON) FORCE
@@ -612,6 +616,20 @@ flat-timing-fails: level-parasitics
 	  sta -no_init -threads $(THREADS) -exit scripts/flat_timing.tcl > $(CHECKS)/flat_timing_fails/func_slow.log 2>&1
 	grep -q "^hold into u_tile3 .* no path found" $(CHECKS)/flat_timing_fails/func_slow.log
 	@echo "flat-timing-fails: the run without a path into u_tile3's hold pin failed"
+
+# ----------------------------------------------------------------------------
+# Bucket clear proof
+# ----------------------------------------------------------------------------
+
+# The bucket store's count update takes its clears from range compares
+# registered a cycle ahead; the proof shows them equal to the clears of
+# clear_q in every cycle, and must fail on a copy with one compare damaged.
+.PHONY: clear-proof clear-proof-fails
+clear-proof:
+	$(PYTHON) formal/bucket_clear.py --work $(CHECKS)/bucket_clear
+
+clear-proof-fails:
+	$(PYTHON) formal/bucket_clear.py --break --work $(CHECKS)/bucket_clear_fails
 
 # ----------------------------------------------------------------------------
 # Long model run

@@ -41,6 +41,8 @@ top_steps() {
   step model        python3 -m pytest -q model
   step probe        make readout-probe
   step probe_fails  make readout-probe-fails
+  step clear_proof  make clear-proof
+  step clear_bad    make clear-proof-fails
 }
 
 tile_steps &
@@ -50,4 +52,4 @@ wait
 passed=$(grep -l PASS build/ci/steps/* | wc -l)
 failed=$(grep -l FAIL build/ci/steps/* | wc -l)
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 10 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 12 ]

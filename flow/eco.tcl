@@ -10,6 +10,14 @@ read_constraints flow/constraints/$design.sdc
 source flow/wire_rc.tcl
 
 set_dont_use [get_lib_cells [lmap cell $dont_use_cells {string cat */ $cell}]]
+
+# A level may keep the repair round off its weakest buffers: the round
+# judges the nets that it makes without wire, so it takes the smallest
+# buffer for a net that the router then draws long.
+if {[info exists eco_dont_use]} {
+  set_dont_use [get_lib_cells [lmap cell $eco_dont_use {string cat */ $cell}]]
+  puts "eco: repair buffers exclude $eco_dont_use"
+}
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

@@ -145,6 +145,12 @@ set repair_design_args {-max_wire_length 800}
 # -1.234 ns after the tree, so the top keeps them.
 set keep_rebuffer_chains 1
 
+# The routed top's repair round added an sg13g2_buf_1 as the fanout buffer
+# of a bucket store's clear net, and the route gave it 336 fF of wire (run
+# P18: 1.48 ns of delay on the worst setup path and a capacitance miss), so
+# the round uses no buffer weaker than sg13g2_buf_2 at the top.
+set eco_dont_use {sg13g2_buf_1}
+
 # The top's own chains: seven on clk, scan_in[30:24] to scan_out[30:24],
 # and one on cfg_clk, bit 31. The tiles' chains pass through bits [23:0].
 set scan_chains     {clk {24 25 26 27 28 29 30} cfg_clk {31}}

@@ -115,6 +115,9 @@ module jz_bucket_store (
 
   logic [1:0][63:0][2:0] fill_q;
   logic [1:0][63:0][2:0] fill_next;
+  logic [63:0]           above_low_q;
+  logic [63:0]           below_second_q;
+  logic                  high_last_q;
   logic [63:0]           clear_mask;
   logic [2:0]            slot;
 
@@ -124,9 +127,37 @@ module jz_bucket_store (
   assign overflow   = count_valid && slot[2];
   assign write_slot = slot[1:0];
 
+  // Each bucket's range compares are made a cycle ahead, from clear_next,
+  // and registered beside clear_q: above_low_q[b] is b >= first_low,
+  // below_second_q[b] is b <= second_high, and high_last_q says that
+  // first_high is the orbit's last bucket, else it equals second_high. The
+  // count update then takes only the four flags of clear_q and one gate per
+  // bucket, and clear_mask equals in_clear(bucket, clear_q) in every cycle.
+  // Decoded from clear_q, the compares of all 64 buckets and their fanout
+  // sat in front of the 384 count bits.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      above_low_q    <= '0;
+      below_second_q <= '0;
+      high_last_q    <= 1'b0;
+    end else begin
+      for (int bucket = 0; bucket < 64; bucket++) begin
+        above_low_q[bucket]    <= 6'(bucket) >= clear_next.first_low;
+        below_second_q[bucket] <= 6'(bucket) <= clear_next.second_high;
+      end
+      high_last_q <= wrapped;
+    end
+  end
+
   always_comb begin
     for (int bucket = 0; bucket < 64; bucket++) begin
-      clear_mask[bucket] = in_clear(6'(bucket), clear_q);
+      logic below_high;
+      logic in_first;
+      below_high = high_last_q ? 6'(bucket) <= LAST_BUCKET : below_second_q[bucket];
+      in_first   = clear_q.first_split ? (above_low_q[bucket] || below_high)
+                                       : (above_low_q[bucket] && below_high);
+      clear_mask[bucket] = clear_q.all || (clear_q.first && in_first)
+                        || (clear_q.second && below_second_q[bucket]);
     end
   end
 
