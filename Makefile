@@ -43,7 +43,7 @@ endef
 stamp = @$(PYTHON) flow/stamp.py $@ $(filter-out FORCE,$^)
 
 .PHONY: tile-clock-report
-.PHONY: all tile top top-power-sources top-place top-cts top-groute top-route top-eco top-final top-gds clock-report clock-report-fails tile-early tile-global tile-abstract tile-cts tile-groute tile-route tile-eco tile-eco-wires tile-final tile-gds top-synth top-picture ci signoff check-targets check-targets-fails clean FORCE
+.PHONY: all tile top top-power-sources top-place top-cts top-groute top-route top-eco top-eco-wires top-final top-gds clock-report clock-report-fails tile-early tile-global tile-abstract tile-cts tile-groute tile-route tile-eco tile-eco-wires tile-final tile-gds top-synth top-picture ci signoff check-targets check-targets-fails clean FORCE
 all: tile top
 
 # ----------------------------------------------------------------------------
@@ -245,15 +245,20 @@ $(TOP)/eco.hash: $(TOP)/route.odb $(TOP)/route_slow.spef flow/eco.tcl $(TOP_BACK
 $(TOP)/eco.odb: $(TOP)/eco.hash
 	$(call run,$(TOP),eco,$(TOP_ENV) THREADS=8 $(OPENROAD) flow/eco.tcl)
 
-# The top's final views come from its first repair round. A second round
-# as at the tile (run P12) left its sign-off setup and hold no better and
-# added a hold buffer over the capacitance limit, and with the wider split
-# rule of run T24 (run P18) its 467 buffers kept the detailed route from
+# A second round at the top splits only the critical nets: with the tile's
+# slew rule as well (run P18) its 467 buffers kept the detailed route from
 # converging (319 violations after nine passes).
-$(TOP)/final.hash: $(TOP)/eco.odb flow/finish.tcl flow/extract_corners.tcl $(TOP_BACK) FORCE
+$(TOP)/eco_wires.hash: $(TOP)/eco.odb $(ECO_WIRES) $(TOP_BACK) FORCE
+	$(stamp)
+$(TOP)/eco_wires.odb: $(TOP)/eco_wires.hash
+	$(call run,$(TOP),extract_eco,$(TOP_ENV) EXTRACT_DB=$(TOP)/eco.odb EXTRACT_PREFIX=$(TOP)/eco \
+	  $(OPENROAD) flow/extract_db.tcl)
+	$(call run,$(TOP),eco_wires,$(TOP_ENV) ECO_SPLIT_SLEW_NS=100 THREADS=8 $(OPENROAD) flow/eco_wires.tcl)
+
+$(TOP)/final.hash: $(TOP)/eco_wires.odb flow/finish.tcl flow/extract_corners.tcl $(TOP_BACK) FORCE
 	$(stamp)
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final_slow.spef &: $(TOP)/final.hash
-	$(call run,$(TOP),final,$(TOP_ENV) FINAL_INPUT=eco $(OPENROAD) flow/finish.tcl)
+	$(call run,$(TOP),final,$(TOP_ENV) FINAL_INPUT=eco_wires $(OPENROAD) flow/finish.tcl)
 
 # The top's layout takes the SRAMs' layouts from the kit and the tile's from
 # its own final stage.
@@ -317,6 +322,7 @@ top-cts: $(TOP)/cts.odb
 top-groute: $(TOP)/groute.odb
 top-route: $(TOP)/route.odb
 top-eco: $(TOP)/eco.odb
+top-eco-wires: $(TOP)/eco_wires.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 top: top-gds

@@ -44,10 +44,20 @@ print_slack extracted
 # o21ai on 80 to 90 fF of wire to its register, at 1.13 to 1.2 ns of slew,
 # and one such net failed after the round that had not been critical
 # before it.
+#
+# At the top the slew rule alone split 466 nets of run P18, whose detailed
+# route then did not converge (319 violations after nine passes), so a
+# level may leave it out with ECO_SPLIT_SLEW_NS set above every slew, and
+# split only the critical nets.
 set split_slew_ns     1.0
+if {[info exists ::env(ECO_SPLIT_SLEW_NS)]} {
+  set split_slew_ns $::env(ECO_SPLIT_SLEW_NS)
+}
 set critical_slew_ns  0.5
 set critical_slack_ns 0.2
 set split_master      sg13g2_buf_8
+puts "eco_wires: nets over $split_slew_ns ns of slew are split, and nets over $critical_slew_ns ns with under\
+  $critical_slack_ns ns of setup slack"
 
 set block [ord::get_db_block]
 set split_nets [dict create]
@@ -65,6 +75,41 @@ foreach pin [get_pins -hierarchical *] {
   }
   dict set split_nets [$net getName] $net
 }
+
+# So does every net with a pin over its slew or capacitance limit, from the
+# timer's own report of the violators: at the top of run P20 a nor2b_1
+# drove an SRAM's write enable at 0.65 ns against the macro's 0.60 ns, and
+# its setup slack was 3 ns.
+proc limit_violator_nets {} {
+  set nets {}
+  foreach check {-max_slew -max_capacitance} {
+    sta::redirect_string_begin
+    report_check_types $check -violators -digits 3
+    set report [sta::redirect_string_end]
+    foreach line [split $report "\n"] {
+      if {![regexp {^\s*(\S+)\s+.*\(VIOLATED\)\s*$} $line -> name]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        error "eco_wires: no pin $name from the report of $check violators"
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL" && [set net [$iterm getNet]] ne "NULL" && ![$net isSpecial]} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+set limit_nets 0
+foreach net [limit_violator_nets] {
+  if {![dict exists $split_nets [$net getName]]} {
+    incr limit_nets
+  }
+  dict set split_nets [$net getName] $net
+}
+puts "eco_wires: [dict size $split_nets] nets to split, $limit_nets of them only for a slew or capacitance limit"
 
 # Driver of a net and its place: an output pin, or an input port
 proc net_driver {net} {

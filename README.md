@@ -159,7 +159,7 @@ Open:
 
 The project needs the following tools on the path, as installed on the
 build machine: `signoff` (the project's sign-off command), Yosys with
-`read_slang`, OpenROAD, Verilator, KLayout's Python module (`$PYTHON_EXE`) and
+`read_slang`, SymbiYosys (`sby`) with Yices, OpenROAD, Verilator, KLayout's Python module (`$PYTHON_EXE`) and
 Python 3 with `pytest`. The IHP SG13G2 kit is read from `$PDK_ROOT`, and the
 stock OpenROAD flow's platform files from `$FLOW_HOME`.
 
@@ -171,7 +171,9 @@ it needs. It runs the model's tests, the testbench, mutants and coverage under
 through placement, `signoff run --early` on the placed tile and on the
 synthesized top, and the floorplan and scan target check, and ends with a
 line `N passed, N failed`. It also builds the bench with the readout probe
-and runs it, with its failing counterpart. On a clean checkout of commit
+and runs it, with its failing counterpart, and the proof of the bucket
+store's registered clears (`make clear-proof`) with its failing copy. On a
+clean checkout of commit
 dc2b010 with an empty home folder it passed all ten steps in 54 minutes on
 a machine shared with a tile run, most of them in the mutant and coverage
 runs.
@@ -195,6 +197,7 @@ runs.
 | `make clock-report` | insertion delay and skew of the top's registers, SRAM clock pins and tiles against their partner registers |
 | `make scan-shift-tile`, `scan-shift-top`, `four-state`, `flat-timing` | the project's own checks on the newest database of each level |
 | `make readout-probe`, `readout-probe-fails` | the bench's 12 runs on a copy of the testbench that also checks the hit buffers' read ports and the tile broadcast against the bench's schedule reference in every un-held cycle, and each of the probe's expectations shown to stop a run when turned around; in CI |
+| `make clear-proof`, `clear-proof-fails` | the k-induction proof that the bucket store's per-bucket range compares, registered a cycle ahead, clear the same buckets as `clear_q` in every cycle, and the same proof shown to fail on a copy with one compare damaged; in CI |
 | `make views` | the hand-off views in `build/views/` from the final databases of both levels: the block's GDS, LEF with its L outline and antenna areas, Liberty at each corner, netlists with and without physical cells, SPEF at each corner and SDC of each mode, and the tile's abstract |
 | `make views-check`, `views-check-fails` | every hand-off view read back in OpenROAD, OpenSTA and KLayout, with the block placed and timed from its LEF and Liberty in a wrapper, and the same check shown to reject damaged copies (run record *Run V01: Hand-off Views and Tile Antenna Data*) |
 | `python3 model/gen_cases.py` | the testbench vectors in `tests/cases/` |
