@@ -59,9 +59,15 @@ set pin_margin      7.56
 # corner, which every net between the leg and tiles 2 and 3 crosses. A
 # 51st row adds about 15 tracks there; the leg's channel keeps 66.3 um, over
 # its minimum of 60 um.
+#
+# The placement grows the counted cells by repair_growth. Run P21 grew them
+# by 23% at placement (518,773 against 420,301 um2 with scan), and with
+# 0.31 the bucket stores' registered compares (384 flops) took the die to
+# 1961.82 um of height, 9,237,874 um2, over the outline goal of 9,180,000
+# um2. At 0.26 the leg is five rows lower and its channel about 70 um.
 set target_utilization 0.52
 set scan_growth_um2    14.515
-set repair_growth      0.31
+set repair_growth      0.26
 set spine_rows         51
 
 # SRAM spacing
