@@ -240,25 +240,29 @@ $(TOP)/extract.hash: $(TOP)/route.odb flow/extract.tcl flow/extract_corners.tcl 
 $(TOP)/route_slow.spef $(TOP)/route_typ.spef $(TOP)/route_fast.spef &: $(TOP)/extract.hash
 	$(call run,$(TOP),extract,$(TOP_ENV) $(OPENROAD) flow/extract.tcl)
 
-$(TOP)/eco.hash: $(TOP)/route.odb $(TOP)/route_slow.spef flow/eco.tcl $(TOP_BACK) FORCE
+# The repair rounds and the final stage time the top on the routed tile's
+# views, as sign-off does.
+TOP_ROUTED_ENV = $(TOP_ENV) TILE_VIEW_DIR=$(TILE)/abstract
+
+$(TOP)/eco.hash: $(TOP)/route.odb $(TOP)/route_slow.spef $(TILE_VIEWS) flow/eco.tcl $(TOP_BACK) FORCE
 	$(stamp)
 $(TOP)/eco.odb: $(TOP)/eco.hash
-	$(call run,$(TOP),eco,$(TOP_ENV) THREADS=8 $(OPENROAD) flow/eco.tcl)
+	$(call run,$(TOP),eco,$(TOP_ROUTED_ENV) THREADS=8 $(OPENROAD) flow/eco.tcl)
 
 # A second round at the top splits only the critical nets: with the tile's
 # slew rule as well (run P18) its 467 buffers kept the detailed route from
 # converging (319 violations after nine passes).
-$(TOP)/eco_wires.hash: $(TOP)/eco.odb $(ECO_WIRES) $(TOP_BACK) FORCE
+$(TOP)/eco_wires.hash: $(TOP)/eco.odb $(TILE_VIEWS) $(ECO_WIRES) $(TOP_BACK) FORCE
 	$(stamp)
 $(TOP)/eco_wires.odb: $(TOP)/eco_wires.hash
 	$(call run,$(TOP),extract_eco,$(TOP_ENV) EXTRACT_DB=$(TOP)/eco.odb EXTRACT_PREFIX=$(TOP)/eco \
 	  $(OPENROAD) flow/extract_db.tcl)
-	$(call run,$(TOP),eco_wires,$(TOP_ENV) ECO_SPLIT_SLEW_NS=100 THREADS=8 $(OPENROAD) flow/eco_wires.tcl)
+	$(call run,$(TOP),eco_wires,$(TOP_ROUTED_ENV) ECO_SPLIT_SLEW_NS=100 THREADS=8 $(OPENROAD) flow/eco_wires.tcl)
 
-$(TOP)/final.hash: $(TOP)/eco_wires.odb flow/finish.tcl flow/extract_corners.tcl $(TOP_BACK) FORCE
+$(TOP)/final.hash: $(TOP)/eco_wires.odb $(TILE_VIEWS) flow/finish.tcl flow/extract_corners.tcl $(TOP_BACK) FORCE
 	$(stamp)
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final_slow.spef &: $(TOP)/final.hash
-	$(call run,$(TOP),final,$(TOP_ENV) FINAL_INPUT=eco_wires $(OPENROAD) flow/finish.tcl)
+	$(call run,$(TOP),final,$(TOP_ROUTED_ENV) FINAL_INPUT=eco_wires $(OPENROAD) flow/finish.tcl)
 
 # The top's layout takes the SRAMs' layouts from the kit and the tile's from
 # its own final stage.

@@ -20,11 +20,21 @@ set block_masters {jizera_tile}
 # The top is laid out on the tile's early views, written from its clock
 # tree while the tile is routed (flow/abstract.tcl). Sign-off reads the
 # views of the routed tile.
+#
+# The repair rounds and the final stage time the top on the routed tile's
+# Liberty, which the Makefile names in TILE_VIEW_DIR: the early view asks
+# 0.92 ns of setup at the hold broadcast's pin, the routed one 1.48 ns, and
+# run P21's final stage met a path into u_tile3's scan_in[5] by 0.086 ns
+# that sign-off, on the routed views, missed by 0.136 ns.
+set tile_view_dir build/jizera_tile/abstract_cts
+if {[info exists ::env(TILE_VIEW_DIR)]} {
+  set tile_view_dir $::env(TILE_VIEW_DIR)
+}
 set block_lefs    [list build/jizera_tile/abstract_cts/jizera_tile.lef]
 set block_libs    [dict create \
-  slow [list build/jizera_tile/abstract_cts/jizera_tile_slow.lib] \
-  typ  [list build/jizera_tile/abstract_cts/jizera_tile_typ.lib] \
-  fast [list build/jizera_tile/abstract_cts/jizera_tile_fast.lib]]
+  slow [list $tile_view_dir/jizera_tile_slow.lib] \
+  typ  [list $tile_view_dir/jizera_tile_typ.lib] \
+  fast [list $tile_view_dir/jizera_tile_fast.lib]]
 
 # ----------------------------------------------------------------------------
 # Floorplan

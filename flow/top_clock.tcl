@@ -750,13 +750,16 @@ proc split_clock_fanout {} {
 # that long upper net (run P13: 17 registers at 359 ps against 150 ps at the
 # typical corner, up to 0.67 ns at the slow one on placement estimates).
 # Registers over clock_sink_slew at the slow corner get a buffer of their
-# own beside them, one for each net.
+# own beside them, one for each register: one buffer for each net, at its
+# registers' centre, drove two registers 950 um apart in run P21, whose
+# sign-off found 280 ps of clock slew at the typical corner on both.
 proc buffer_trunk_registers {} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster $::gate_copy_buffer]
   set flops  [dict values $::scan_twins]
   estimate_parasitics -placement
   set count  0
+  set nets   0
   foreach net [clock_nets] {
     set registers {}
     set buffers 0
@@ -776,23 +779,22 @@ proc buffer_trunk_registers {} {
     if {$buffers == 0 || [llength $registers] == 0} {
       continue
     }
-    set xs [lmap iterm $registers {lindex [$iterm getAvgXY] 1}]
-    set ys [lmap iterm $registers {lindex [$iterm getAvgXY] 2}]
-    set name "clkreg_[incr count]"
-    set inst [odb::dbInst_create $block $master $name]
-    set branch [odb::dbNet_create $block ${name}_net]
-    $branch setSigType CLOCK
-    [$inst findITerm A] connect $net
-    [$inst findITerm X] connect $branch
+    incr nets
     foreach iterm $registers {
+      lassign [$iterm getAvgXY] found x y
+      set name "clkreg_[incr count]"
+      set inst [odb::dbInst_create $block $master $name]
+      set branch [odb::dbNet_create $block ${name}_net]
+      $branch setSigType CLOCK
+      [$inst findITerm A] connect $net
+      [$inst findITerm X] connect $branch
       $iterm disconnect
       $iterm connect $branch
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
     }
-    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-    $inst setPlacementStatus PLACED
   }
-  puts "top_clock: $count upper clock nets gave their registers a buffer of their own"
+  puts "top_clock: $count registers on $nets upper clock nets got a buffer of their own"
   if {$count} {
     add_global_connection -net VDD -pin_pattern {^VDD$} -power
     add_global_connection -net VSS -pin_pattern {^VSS$} -ground
