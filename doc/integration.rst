@@ -27,26 +27,26 @@ of 20.16 um between them, so the die is 57.60 + 4 x 1147.68 + 3 x 20.16 =
 The short leg rises over ``u_tile0`` and ``u_tile1`` and ends at the right
 edge of ``u_tile1``. Its height is derived at every floorplan from the
 synthesized cells and SRAMs at the top's target utilization of 52%, and was
-597.24 um in run P18, so the die was 1149.12 + 192.78 + 597.24 = 1939.14 um
-high, 9,131,022 um2. The core starts two rows (7.56 um) above the bottom edge, clear of the
+601.02 um in run P22, so the die was 1149.12 + 192.78 + 601.02 = 1942.92 um
+high, 9,148,873 um2. The core starts two rows (7.56 um) above the bottom edge, clear of the
 result pins, and the left strip takes cells only at its foot, up to
 y = 98.28 um.
 
-The following table gives the outline of run P18 in um, with the origin at
+The following table gives the outline of run P22 in um, with the origin at
 the lower left corner of the die.
 
 ===================================  =========================================
 Part                                 Lower left to upper right
 ===================================  =========================================
-die, bounding box                    (0, 0) to (4708.80, 1939.14)
+die, bounding box                    (0, 0) to (4708.80, 1942.92)
 long leg, tile row and spine         (0, 0) to (4708.80, 1341.90)
-short leg                            (0, 1341.90) to (2373.12, 1939.14)
-notch for the link receiver          (2373.12, 1341.90) to (4708.80, 1939.14)
+short leg                            (0, 1341.90) to (2373.12, 1942.92)
+notch for the link receiver          (2373.12, 1341.90) to (4708.80, 1942.92)
 spine                                (0, 1149.12) to (4708.80, 1341.90)
 ``u_tile0`` to ``u_tile3``, R0       x = 57.60, 1225.44, 2393.28, 3561.12, y = 0
 ===================================  =========================================
 
-Each tile is 1147.68 x 1149.12 um. The notch is 2335.68 x 597.24 um.
+Each tile is 1147.68 x 1149.12 um. The notch is 2335.68 x 601.02 um.
 
 1.2 Pins
 --------
@@ -54,7 +54,7 @@ Each tile is 1147.68 x 1149.12 um. The notch is 2335.68 x 597.24 um.
 Hits enter on the two edges of the notch near its inner corner. Results leave
 on the bottom edge at the foot of the left strip. All other signal pins are on
 the left edge, above the tile row and below the pT table. The following table
-gives each group with its layer and its span in run P18.
+gives each group with its layer and its span in run P22.
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +63,7 @@ gives each group with its layer and its span in run P18.
    * - Pins
      - Edge
      - Layer
-     - Span in run P18, um
+     - Span in run P22, um
      - Pitch, um
    * - ``hit0_*``, ``hit1_*`` (66)
      - notch floor, y = 1341.90
@@ -85,13 +85,13 @@ gives each group with its layer and its span in run P18.
        (219)
      - left, x = 0
      - Metal3
-     - y = 1149.96 to 1779.96
+     - y = 1149.96 to 1783.32
      - 0.84 or more
 
 The hit and result pins are placed by the flow at fixed positions, counted
 from the notch's inner corner and from the left edge. The left-edge pins are
 placed by the pin placer in the span from the top of the tile row
-(y = 1149.12 um) to 40 um below the pT table (y = 1780.36 um), and their order
+(y = 1149.12 um) to 40 um below the pT table (y = 1784.14 um), and their order
 can change from one floorplan to the next. The chip must therefore take pin
 positions from the block's LEF of the same run. The tiles' own pins face the
 spine on their top edges, on Metal4, and are not seen by the chip.
@@ -438,6 +438,14 @@ hand-off set.
 
 8. Open Items
 =============
+
+The latest runs are T25 and P22, built by one call of ``make signoff`` on
+commit c3d317f (*Runs T25 and P19 to P22*). The tile is as below. At the
+top, P22 leaves setup open at -0.033 ns on one scan input path into
+``u_tile3``, port skew of 0.523 ns and clock slew of 181.5 ps at a few
+registers and one antenna net, all in the sign-off pending list; its
+capacitance and the bucket store class of P18 are closed. The table below
+still gives P18's figures and has not been brought to P22.
 
 The block is not signed off. The per-station readout changed the RTL of
 both levels after runs T20 and P13, and both levels were built again on it

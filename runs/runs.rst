@@ -65,6 +65,11 @@ T22    tile      repair margins before the route   sign-off   -0.184   -1.09    
 T23    tile      placement without -skip_io        groute     -0.744   -39.76    0.032      0     -          1.319
 T24    tile      multiplicand copies, split rule   sign-off   +0.233   0.00      0.032      0     2          1.319
 P18    top       P17 on T24's early views          sign-off   -1.439   -67.93    +0.010     0     12         9.131
+T25    tile      T24 built again, same sources     sign-off   +0.233   0.00      0.032      0     2          1.319
+P19    top       clear mask registered whole       groute     -1.333   -32.61    -0.294     0     -          9.238
+P20    top       bucket compares registered        final      -0.437   -2.76     +0.027     0     0          9.238
+P21    top       second round, critical nets       final      -0.227   -0.23     +0.013     0     0          9.238
+P22    top       outline at 26%, routed views      sign-off   -0.033   -0.03     +0.052     0     12         9.149
 =====  ========  ================================  =========  =======  ========  =========  ====  =========  ========
 
 The area is the die area. The die of T03, T04, T13 and T14 was not recorded
@@ -112,6 +117,18 @@ corner; its DRC count is its 12 markers of the listed density items. The
 top's second repair round was tried on P18 and taken back
 (*Runs T24 and P18: Multiplicand Copies and Weak-Driver Splits*).
 
+Runs T25 and P19 to P22 register the bucket stores' range compares a cycle
+ahead and give the top a second repair round on its critical nets. T25 is
+the tile of T24 built again on this machine, with the same figures; its
+row gives its sign-off run. P19 was stopped after global route; P20 and
+P21 give the flow's own figures on their final extraction, P21's worst
+path being ``scan_en`` into ``u_tile3``, which sign-off times only in shift
+mode. P22 was built from an empty build folder by one call of ``make
+signoff``; its figures are those of its sign-off run, whose hold is at the
+fast corner, and its DRC count is that of the listed density items
+(*Runs T25 and P19 to P22: Registered Bucket Clears and Critical-Net
+Splits*).
+
 Runs T22 and P15 to P17 build both levels again on the per-station
 readout, after T21's databases were lost. P15 and P16 give the clock tree's
 figures for setup and hold, and P16's overflow is that of its own global
@@ -138,4 +155,5 @@ Repair on Extracted Wires*, *Runs F01 and F02: Metal Fill of Both Levels*,
 *Runs T20 and P13: Lane Fences, Port Registers and Trunks*, *Runs T21 and
 P14: The Per-Station Readout Laid Out*, *Runs T22, T23 and P15 to P17:
 Repair Margins, the Spine and the Placer*, *Runs T24 and P18: Multiplicand
-Copies and Weak-Driver Splits* and *Choice of the Lane Count*.
+Copies and Weak-Driver Splits*, *Runs T25 and P19 to P22: Registered Bucket
+Clears and Critical-Net Splits* and *Choice of the Lane Count*.

@@ -11,8 +11,9 @@ Long Workload: RTL against the Model
 ======
 
 ``make workload-long`` was run on commit d0b6e6a with the one-entry seed
-queue, and again on the per-station readout (commit 6850e63 of the RTL,
-bench and model), outside CI. The
+queue, again on the per-station readout (commit 6850e63 of the RTL,
+bench and model), and a third time on the bucket stores' registered clears
+(commit c3d317f, at four threads, 18 s of run time), outside CI. The
 model's generator (``model/gen_cases.py --long``) wrote four segments into
 ``build/workload_long/cases``, Verilator built the testbench with the kit's
 SRAM models at four threads, and the bench ran its test ``workload_long``.
@@ -47,8 +48,10 @@ the configuration is the same whether or not it was carried out.
 2. Results
 ==========
 
-Both runs passed. The figures of the run on the per-station readout are
-given in the following table, with the queue's run of commit d0b6e6a in the
+All three runs passed. The run on the registered bucket clears gave the
+figures of the run on the per-station readout to the last count, and its
+bench lines below are the same. The figures of the run on the per-station
+readout are given in the following table, with the queue's run of commit d0b6e6a in the
 last two columns.
 
 =======  ======  =======  =======  ==============  ===========  =======  ============  ==============
@@ -61,7 +64,7 @@ Segment  Seeds   Results  Dropped  With tile free  Held cycles  Latency  Queue: 
 total    21,770  21,763   6,721    0               32,400       60       7,931         3,097
 =======  ======  =======  =======  ==============  ===========  =======  ============  ==============
 
-The bench's own lines of the second run were::
+The bench's own lines of the second and third runs were::
 
    long_0: cfg_rst_n asserted at line 19268
    long_2: rst_n asserted at line 34816, 4997 results seen, 7 seeds in flight

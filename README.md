@@ -12,7 +12,7 @@ levels: the fit tile `jizera_tile`, placed four times as `u_tile0` to
 
 ![Routed fit tile of run T24, Metal2 to Metal5](runs/pictures/tile_routed_t24.png)
 
-![Routed top of run P13 with its four tiles, Metal2 to Metal5](runs/pictures/top_routed.png)
+![Routed top of run P22 with its four tiles, Metal2 to Metal5](runs/pictures/top_routed_p22.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports,
 registers and timing rules are in [doc/interface.rst](doc/interface.rst), and
@@ -33,41 +33,43 @@ the project's own checks ran on their final databases.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| tile timing, slow corner with 5% OCV | setup and hold met | sign-off: met, setup +0.233 ns at the slow corner and hold +0.032 ns at the fast corner, in both modes at every corner (T22 before the multiplicand copies: -0.184 ns at 13 endpoints) | T24 |
-| top timing | setup and hold met | sign-off: setup -1.439 ns at 165 of 8,841 endpoints, in the bucket stores' clear logic; hold met in both modes at both corners | P18 |
+| tile timing, slow corner with 5% OCV | setup and hold met | sign-off: met, setup +0.233 ns at the slow corner and hold +0.032 ns at the fast corner, in both modes at every corner | T25 (as T24) |
+| top timing | setup and hold met | sign-off: setup -0.033 ns at 1 of 9,606 endpoints, the scan input `scan_in[23]` into `u_tile3`'s chain head timed in the functional mode; every other endpoint met; hold met in both modes at every corner, +0.052 ns at the fast corner (P18: -1.439 ns at 165 endpoints in the bucket stores' clear logic) | P22 |
 | latency | at most 60 un-held cycles at 2 lanes | 60, fixed for every result | bench `test=workload` |
 | seed interval | one seed per 6 cycles at 2 lanes, no drop | 6 cycles, 0 dropped | bench `test=workload` |
 | sustained workload with random holds | every result as the model's, at exactly the fixed latency | 21,763 results of 21,770 seeds matched at 60 cycles, under 32,400 held cycles with a table reload, `cfg_rst_n` and `rst_n` in mid-traffic | `make workload-long` (*Long Workload: RTL against the Model*) |
 | seeds dropped with a tile free | none | 0: the bench's 238 drops of 739 random and burst arrivals and the long workload's 6,721 of 21,770 each found every tile busy; none in 3 x 10^6 cycles of the model; no read late in any of the 10,903 reachable states of the readout schedule | bench `test=spacing,orders,arrivals,readout`, `make workload-long`, `make model-long` (*Model of the Per-Station Readout*) |
 | lanes | 2 to 3 | 2, fixed, since the per-station readout is built for 2 | *Choice of the Lane Count* |
-| tile utilization | 58% | 58.4% of the rows | T24 |
-| top utilization | 52% over the top's own area | 50.9% with the SRAMs counted over the core less the notch and the tiles | P18 |
-| global route | no overflow | 0 at both levels (the top with a spine of 51 rows and 10% track reserve on its horizontal layers; 1,479 edges with 42 rows in run P14) | T24, P18 |
-| outline | tile at most 1,324,000 um2, top at most 9,180,000 um2 | tile 1147.68 x 1149.12 um, 1,318,824 um2; top 4708.80 x 1939.14 um, 9,131,022 um2 | T24, P18 |
-| channels between tiles | at most 40 um | 20.16 um | P18 |
-| scan chains | at most 1,000 flops, none shared between tiles | tile 6 chains of 803 to 806; top 7 clk chains of 487 to 581 and 1 cfg_clk chain of 96; every chain shifts at both levels | T24, P18 |
+| tile utilization | 58% | 58.4% of the rows | T25 |
+| top utilization | 52% over the top's own area | 51.6% with the SRAMs counted over the core less the notch and the tiles | P22 |
+| global route | no overflow | 0 at both levels (the top with a spine of 51 rows and 10% track reserve on its horizontal layers) | T25, P22 |
+| outline | tile at most 1,324,000 um2, top at most 9,180,000 um2 | tile 1147.68 x 1149.12 um, 1,318,824 um2; top 4708.80 x 1942.92 um, 9,148,873 um2 | T25, P22 |
+| channels between tiles | at most 40 um | 20.16 um | P22 |
+| scan chains | at most 1,000 flops, none shared between tiles | tile 6 chains of 803 to 806; top 7 clk chains of 561 to 615 and 1 cfg_clk chain of 96; every chain shifts at both levels | T25, P22 |
 | clock trees | fanout at most 8; tiles balanced with their partners; port registers within 0.5 ns | top: each tile's mean register arrival -0.028 to +0.061 ns from its partner registers at the slow corner on the tree's estimates, the 32 result output registers within 95 ps, clock slew and port skew passed at sign-off; tile: no clock pin over the fanout limit, clock checks passed at sign-off | P18 (`make clock-report`), T24 |
-| routing | no marker, no antenna | tile 0 markers and 0 antenna nets; top 0 markers and 1 antenna net after its repair round (ratio 294 against 200), listed | T24, P18 |
-| static IR drop | at most 1.5% a level | tile 0.04%, fed at its Metal5 pins, 8.59 mW; top 0.27%, fed at the assumed TopMetal2 crossings | T24, P18 |
+| routing | no marker, no antenna | tile 0 markers and 0 antenna nets; top 0 markers and 1 antenna net after its repair rounds (ratio 294.94 against 200), listed | T25, P22 |
+| static IR drop | at most 1.5% a level | tile 0.04%, fed at its Metal5 pins, 8.59 mW; top 0.56%, fed at the assumed TopMetal2 crossings, 17.12 mW | T25, P22 |
 | metal density | the kit's rules | Metal1 to Metal5 and the top's TopMetal1 filled to 35.7 to 46.6%; TopMetal1 at the tile, TopMetal2 and the top's Activ over the notch listed | F01, F02 |
-| flat setup and hold | met in both modes | setup -1.439 ns (the top's own bucket store path); hold met in both modes at both corners (+0.002 ns at the fast corner); every hold and broadcast path into the tiles met, the broadcast into `u_tile3` by 0.192 ns | `make flat-timing` on the sign-off views of T24 and P18 |
-| mutants | 85% of 30, 70% of 20 in control logic | top: passed, three survivors, none in the readout; tile: passed, one survivor (`u_select.close_valid` without its reset, not visible at the ports) | T24, P18 |
-| coverage | 90% of lines and branches | passed at both levels | T24, P18 |
-| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF OPEN, 27 checks passed, only the two listed TopMetal density items open; top: 22 checks passed in the full run and clocks in the rerun with the corrected list (equivalence, crossings, routing, power, IR drop, bench, gate-level simulation, coverage and mutants among them); setup, capacitance and one antenna net open and listed; DRC open only on the listed density items; LVS 14 of 14; SIGNOFF FAIL as run, since two rows of run P13 had not yet been taken out and the antenna net was not yet listed, and OPEN on the checks run again with the corrected list | T24, P18 |
+| flat setup and hold | met in both modes | functional setup -0.314 ns at the slow corner on the `scan_in[23]` path into `u_tile3`; hold met in both modes at both corners (+0.039 ns at the fast corner) | `make flat-timing` on the sign-off views of T25 and P22 |
+| mutants | 85% of 30, 70% of 20 in control logic | top: passed, three survivors, none in the readout; tile: passed, one survivor (`u_select.close_valid` without its reset, not visible at the ports) | T25, P22 |
+| coverage | 90% of lines and branches | passed at both levels | T25, P22 |
+| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF OPEN, 27 checks passed, only the two listed TopMetal density items open; top: 25 checks passed, LVS 14 of 14, goals 7 of 7, electrical passed; SIGNOFF FAIL as run on three new misses (setup of one scan input path, port skew and clock slew at a few registers, one antenna net), OPEN on those checks run again with them listed; DRC open only on the listed density items | T25, P22 (one call of `make signoff` on commit c3d317f) |
 
 ## Status
 
-The design is not signed off. The per-station readout (*Jizera-SME Block
-Specification*, section 2.4) changed the RTL of both levels after the
-freeze, and both levels were built again on it with each lane's
-multiplicand register in three kept copies (runs T24 and P18). The tile's
-sign-off run ended SIGNOFF OPEN with 27 checks passed: setup (+0.233 ns)
-and hold (+0.032 ns) are met in both modes at every corner, and only the
-two listed TopMetal density items are open. The top routes with no overflow
-and no marker, and its sign-off run finds setup open at -1.439 ns in the
-bucket stores' clear logic, two pins over the capacitance limit and one
-antenna net, all after its repair round and all listed; clock slew and
-port skew now pass. Its LVS passed 14 of 14 items, the tile's layout inside the top included. Every miss stands with its figure in
+The design is not signed off. Both levels were built from an empty build
+folder by one call of `make signoff` on commit c3d317f (runs T25 and P22,
+2 h 5 min at six threads, *Runs T25 and P19 to P22*). The bucket stores'
+range compares are now registered a cycle ahead, the top gets a second
+repair round on its critical nets, and its repair rounds time it on the
+routed tile's views. The tile ended SIGNOFF OPEN with only its two listed
+TopMetal density items open. The top's setup class of P18 (-1.439 ns) is
+gone: one endpoint is left at -0.033 ns, a scan input into `u_tile3` timed
+in the functional mode, beside port skew and clock slew at a few registers
+and one antenna net. These were new, so the top's run ended SIGNOFF FAIL
+and `make signoff` stopped before its own checks; with them listed, the
+checks run again ended open, and the own checks ran one by one (four-state
+fails on `scan_out[31]`, listed). Every miss stands with its figure in
 `signoff/pending`.
 
 Closed so far:
@@ -100,18 +102,16 @@ Closed so far:
 
 Open:
 
-- the top's setup, -1.439 ns at 165 of 8,841 endpoints in its sign-off run
-  (P18), all in the bucket stores' clear logic, where the repair round's
-  own fanout buffer (an `sg13g2_buf_1`) drives 336 fF and an `a221oi_1`
-  111 fF; the same buffers give the two capacitance pins (336.4 and 301.6
-  fF) and the round left one antenna net (ratio 294 against 200); the
-  tile's second repair round, tried on the top, did not route (319
-  violations after nine passes) and was taken back; within station 2's
-  gated intake tree the launch clock arrives up to 0.79 ns after the
-  capture clock (*Runs T24 and P18*);
-- flat timing on both levels' sign-off views reads the same -1.439 ns of
-  functional setup; hold is met in both modes at both corners and every
-  hold and broadcast path into the tiles is met;
+- the top's setup, -0.033 ns at 1 of 9,606 endpoints in its sign-off run
+  (P22), `scan_in[23]` into `u_tile3`'s chain head in the functional mode,
+  -0.314 ns in flat timing; port skew 0.523 ns at `u_control.seed_seen_q`;
+  clock slew 181.5 ps at the typical corner on 4 result merge registers;
+  one antenna net (ratio 294.94); all listed, and a scripted repair round
+  on the routed top is the next step (*Runs T25 and P19 to P22*);
+- the four-state check finds `scan_out[31]` unknown after reset, since the
+  configuration chain ends at a register that loads `reg_wdata` in every
+  cycle; every functional output is known;
+- the hand-off views were not built again on P22;
 - global placement has run with `-skip_io`, which in this OpenROAD leaves
   out its timing-driven and routability-driven passes at both levels; the
   tile without it (run T23) placed with more slack but read worse at global
@@ -152,8 +152,9 @@ Open:
   and the next. `close_valid` loads 0 there, because the issue pipeline
   that drives it is in reset, before any register that reads it leaves
   reset. It stays a survivor, and the mutant score passes its bars;
-- no run has built both levels from an empty build folder in one call of
-  `make signoff`.
+- the one call of `make signoff` (P22) stopped after the top's sign-off
+  run, which failed on its three new misses, so its own checks ran after
+  it, one by one.
 
 ## Tools
 
@@ -173,10 +174,9 @@ synthesized top, and the floorplan and scan target check, and ends with a
 line `N passed, N failed`. It also builds the bench with the readout probe
 and runs it, with its failing counterpart, and the proof of the bucket
 store's registered clears (`make clear-proof`) with its failing copy. On a
-clean checkout of commit
-dc2b010 with an empty home folder it passed all ten steps in 54 minutes on
-a machine shared with a tile run, most of them in the mutant and coverage
-runs.
+clean clone of commit c3d317f with an empty home folder it passed all twelve
+steps in 34 minutes, on a machine shared with a run of `make signoff`, most
+of them in the mutant and coverage runs.
 
 ## Building
 
@@ -189,7 +189,7 @@ runs.
 | `make tile-abstract` | the tile's LEF, with the antenna areas of its pins, and its Liberty at the slow, typical and fast corners, from the routed database, one session a corner |
 | `make tile-early` | the same views from the tile's clock tree, on which the top is laid out while the tile is routed |
 | `make top-place`, `top-cts`, `top-groute`, `top-route` | the top through placement, clock tree, global route and detailed route, each from the stage before |
-| `make top-eco`, `top-final` | the top's timing repair on the extracted wires of its routed database, with an incremental route, and its final views from it |
+| `make top-eco`, `top-eco-wires`, `top-final` | the top's timing repair on the extracted wires of its routed database, with an incremental route, timed on the routed tile's views; its second round, which splits only the critical nets and those over a slew or capacitance limit; and its final views from it |
 | `make top`, `top-gds` | the top's GDS, with the routed and filled tile's layout in each tile instance, the kit's SRAM layouts, and the top's own metal fill on Metal1 to Metal5 around them and on TopMetal1 |
 | `make top-power-sources` | the feed points of the top's IR-drop run in `signoff/jizera_sme_power.toml`, from the top's grid |
 | `make ci` | the landing checks |
