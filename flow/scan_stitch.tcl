@@ -136,6 +136,53 @@ proc split_by_weight {units parts} {
 set stripe_um [expr {4 * $row_height}]
 set chains {}
 
+# A level may keep its chains from ending on a flop that loads an input
+# port, directly or through buffers (scan_end_off_inputs): the chain's scan
+# output would otherwise follow that input in functional operation. The
+# last such segment then trades places with the nearest segment before it
+# that ends on any other flop.
+proc loads_input_port {name} {
+  set net [[[$::block findInst $name] findITerm D] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+proc chain_end_off_inputs {order} {
+  if {![info exists ::scan_end_off_inputs] || !$::scan_end_off_inputs || ![llength $order]} {
+    return $order
+  }
+  set last [expr {[llength $order] - 1}]
+  if {![loads_input_port [lindex $order $last 2 end]]} {
+    return $order
+  }
+  for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
+    if {![loads_input_port [lindex $order $index 2 end]]} {
+      set unit [lindex $order $index]
+      lset order $index [lindex $order $last]
+      lset order $last $unit
+      puts "scan_stitch: chain end moved from [lindex $order $index 2 end] to [lindex $unit 2 end]"
+      return $order
+    }
+  }
+  error "scan_stitch: every segment of a chain ends on a flop that loads an input port"
+}
+
 foreach {domain bits} $scan_chains {
   set units {}
   foreach segment $segments {
@@ -162,7 +209,7 @@ foreach {domain bits} $scan_chains {
   set strips [split_by_weight [lsort -real -index 0 $units] [llength $bits]]
   foreach strip $strips port $ports {
     lassign [split_by_weight $strip 2] outward inward
-    set order [concat [serpentine $outward 1] [lreverse [serpentine $inward 1]]]
+    set order [chain_end_off_inputs [concat [serpentine $outward 1] [lreverse [serpentine $inward 1]]]]
     set members {}
     foreach unit $order {
       lappend members {*}[lindex $unit 2]
