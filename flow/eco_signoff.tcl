@@ -1,0 +1,495 @@
+# ----------------------------------------------------------------------------
+# eco_signoff.tcl
+# Last repairs on a routed level, judged one corner at a time as at sign-off
+# ----------------------------------------------------------------------------
+
+# The repair rounds time a level with the slow and fast corners loaded, so
+# the port reference of the SDC (the register nearest the mean clock
+# arrival at every loaded corner) is not the one that sign-off picks with
+# one corner loaded. In run P22 the final stage read +0.080 ns on the scan
+# input scan_in[23] into u_tile3 and sign-off -0.033 ns; the flow read
+# -0.096 ns on the same database once the slow corner was loaded alone and
+# the functional SDC read after the extracted wires.
+#
+# This stage therefore runs in sessions of one corner, with the level's
+# functional SDC read after its SPEF:
+#   ECO_SIGNOFF_STEP=survey, at the typical corner: lists the register clock
+#     pins over the clock slew goal, which sign-off judges at that corner;
+#   ECO_SIGNOFF_STEP=repair, at the slow corner:
+#     1. a clock buffer beside each group of listed clock pins on one net;
+#     2. port registers whose clock arrival lies further than
+#        eco_port_band_ns from the mean: the clock buffers on an early
+#        register's clock path get a buffer chain at its pin, and the
+#        weak clock buffers on a late one's path are sized up;
+#     3. setup repair by sizing only, to eco_setup_margin_ns, so that every
+#        change is judged on the extracted wires (an inserted buffer's nets
+#        have none, EST-0027);
+#     4. legalization of the changed cells, an incremental route, antenna
+#        rounds until the checker finds no net, fill.
+
+source flow/open.tcl
+
+set step repair
+if {[info exists ::env(ECO_SIGNOFF_STEP)]} {
+  set step $::env(ECO_SIGNOFF_STEP)
+}
+if {[llength $corners] != 1} {
+  error "eco_signoff: one corner a session, not {$corners}"
+}
+set corner [lindex $corners 0]
+
+read_db $out/eco_wires.odb
+set ::clock_tree_built 1
+source flow/wire_rc.tcl
+read_spef -corner $corner $out/eco_wires_$corner.spef
+read_constraints flow/constraints/$design\_func.sdc
+
+# Goals of the specification's clock rules, with a margin for the router
+set eco_clock_slew_ns   0.145
+set eco_port_band_ns    0.40
+set eco_port_target_ns  0.30
+set eco_setup_margin_ns 0.10
+set eco_antenna_rounds  4
+set eco_clock_buffer    sg13g2_buf_8
+set eco_delay_buffer    sg13g2_buf_2
+set eco_strong_clock    sg13g2_buf_16
+set eco_weak_slew_ns    0.15
+
+set block [ord::get_db_block]
+set slew_list $reports/eco_signoff_clock_slew.txt
+
+proc inst_of {pin} {
+  return [sta::get_full_name [$pin instance]]
+}
+
+# ----------------------------------------------------------------------------
+# Survey: clock pins over the slew goal at the typical corner
+# ----------------------------------------------------------------------------
+
+if {$step eq "survey"} {
+  set channel [open $slew_list w]
+  set count 0
+  foreach pin [sta::all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $eco_clock_slew_ns} {
+      set iterm [sta::sta_to_db_pin $pin]
+      puts $channel [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [format %.4f $slew]]
+      incr count
+    }
+  }
+  close $channel
+  puts "eco_signoff: $count register clock pins over $eco_clock_slew_ns ns of slew at the $corner corner"
+  exit
+}
+if {$step ne "repair"} {
+  error "eco_signoff: unknown step $step"
+}
+if {![file exists $slew_list]} {
+  error "eco_signoff: no survey $slew_list from the typical corner"
+}
+
+# ----------------------------------------------------------------------------
+# Set-up
+# ----------------------------------------------------------------------------
+
+set_dont_use [get_lib_cells [lmap cell $dont_use_cells {string cat */ $cell}]]
+if {[info exists eco_dont_use]} {
+  set_dont_use [get_lib_cells [lmap cell $eco_dont_use {string cat */ $cell}]]
+}
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+proc print_slack {label} {
+  puts [format "eco_signoff: %-12s %s setup worst %8.3f ns, total %9.3f ns; hold worst %8.3f ns" $label \
+    $::corner [expr {[sta::worst_slack_scene $::corner max] * 1e9}] \
+    [expr {[sta::total_negative_slack_scene_cmd $::corner max] * 1e9}] \
+    [expr {[sta::worst_slack_scene $::corner min] * 1e9}]]
+}
+print_slack extracted
+
+proc cell_snapshot {} {
+  set cells [dict create]
+  foreach inst [$::block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
+  }
+  return $cells
+}
+set cells_before [cell_snapshot]
+set changed_nets [dict create]
+proc mark_net {net} {
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set ::changed_nets [$net getName] $net
+  }
+}
+
+drop_nondefault_rules
+remove_fillers
+global_route -start_incremental
+
+# A buffer whose output takes the given pins off their net, placed at xy
+set eco_index 0
+proc buffer_pins {master iterms x y prefix} {
+  set net [[lindex $iterms 0] getNet]
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] ${prefix}_$::eco_index]
+  set output [odb::dbNet_create $::block ${prefix}_net_$::eco_index]
+  incr ::eco_index
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  mark_net $net
+  mark_net $output
+  return $buffer
+}
+
+# ----------------------------------------------------------------------------
+# 1. Clock slew
+# ----------------------------------------------------------------------------
+
+set slow_pins [dict create]
+set channel [open $slew_list]
+foreach line [split [read $channel] "\n"] {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  lassign $line name mterm slew
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco_signoff: no instance $name from the survey"
+  }
+  set iterm [$inst findITerm $mterm]
+  dict lappend slow_pins [[$iterm getNet] getName] $iterm
+}
+close $channel
+
+set clock_buffers 0
+dict for {name iterms} $slow_pins {
+  set sx 0
+  set sy 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sx $x
+    incr sy $y
+  }
+  set count [llength $iterms]
+  buffer_pins $eco_clock_buffer $iterms [expr {$sx / $count}] [expr {$sy / $count}] eco_clock_slew
+  puts "eco_signoff: $count clock pins of $name behind a buffer of their own"
+  incr clock_buffers
+}
+
+# ----------------------------------------------------------------------------
+# 2. Port registers near the mean clock arrival
+# ----------------------------------------------------------------------------
+
+# Registers of each clock with a timed path from an input or to an output
+proc port_registers {} {
+  set found [dict create]
+  set registers [dict create]
+  foreach clock [sta::all_clocks] {
+    lassign [::clock_arrival::measure $clock] name pins means
+    dict for {pin corners} $pins {
+      dict set registers [inst_of $pin] [list $name $pin [[sta::sta_to_db_inst [$pin instance]] getName]]
+    }
+  }
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1] {
+    set inst [[get_property $path endpoint] instance]
+    if {$inst ne "NULL" && [dict exists $registers [sta::get_full_name $inst]]} {
+      dict set found [sta::get_full_name $inst] [dict get $registers [sta::get_full_name $inst]]
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 100000 -unique_paths_to_endpoint] {
+    set inst [[get_property $path startpoint] instance]
+    if {$inst ne "NULL" && [dict exists $registers [sta::get_full_name $inst]]} {
+      dict set found [sta::get_full_name $inst] [dict get $registers [sta::get_full_name $inst]]
+    }
+  }
+  return $found
+}
+
+# {register offset} of the port registers outside the band, offset in ns
+proc port_offsets {registers band} {
+  set means [dict create]
+  foreach clock [sta::all_clocks] {
+    lassign [::clock_arrival::measure $clock] name pins clock_means
+    if {[dict size $clock_means]} {
+      dict set means $name [dict get $clock_means $::corner]
+      foreach pin [dict keys $pins] {
+        dict set ::arrivals [inst_of $pin] [dict get $pins $pin $::corner]
+      }
+    }
+  }
+  set outside {}
+  dict for {name entry} $registers {
+    lassign $entry clock pin
+    set offset [expr {([dict get $::arrivals $name] - [dict get $means $clock]) * 1e9}]
+    if {abs($offset) > $band} {
+      lappend outside [list $name $offset]
+    }
+  }
+  return $outside
+}
+
+set arrivals [dict create]
+set registers [port_registers]
+set outside [port_offsets $registers $eco_port_band_ns]
+puts "eco_signoff: [dict size $registers] port registers, [llength $outside] of them over $eco_port_band_ns ns from the mean"
+
+# Clock buffers on the clock path of a register, from its pin to the root
+proc clock_path_buffers {inst} {
+  set buffers {}
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      break
+    }
+    lappend buffers $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $buffers
+}
+
+set delayed 0
+set sized 0
+foreach entry $outside {
+  lassign $entry name offset
+  set inst [$block findInst [lindex [dict get $registers $name] 2]]
+  if {$inst eq "NULL"} {
+    error "eco_signoff: no instance for the register $name"
+  }
+  if {$offset < 0} {
+    # Early: a chain of small buffers at the clock pin, one at a time,
+    # until the register is within the target of the mean
+    for {set stage 0} {$stage < 6 && $offset < -$eco_port_target_ns} {incr stage} {
+      lassign [$inst getLocation] x y
+      buffer_pins $eco_delay_buffer [list [$inst findITerm CLK]] $x $y eco_clock_delay
+      incr delayed
+      set offset [lindex [lsearch -exact -inline -index 0 [port_offsets [dict create $name [dict get $registers $name]] 0] $name] 1]
+    }
+  } else {
+    # Late: every weak clock buffer on its path with a slow output is sized up
+    foreach buffer [clock_path_buffers $inst] {
+      set pin [get_pins -quiet "[$buffer getName]/X"]
+      if {$pin eq ""} {
+        error "eco_signoff: the timer has no pin [$buffer getName]/X"
+      }
+      if {[[$buffer getMaster] getName] ne $eco_strong_clock && [get_property $pin slew_max] > $eco_weak_slew_ns} {
+        puts "eco_signoff: [$buffer getName] ([[$buffer getMaster] getName]) sized up on the clock path of $name"
+        $buffer swapMaster [[ord::get_db] findMaster $eco_strong_clock]
+        foreach iterm [$buffer getITerms] {
+          mark_net [$iterm getNet]
+        }
+        incr sized
+      }
+    }
+  }
+}
+set outside [port_offsets $registers $eco_port_band_ns]
+foreach entry $outside {
+  puts [format "eco_signoff: port register %s still %.3f ns from the mean" {*}$entry]
+}
+puts "eco_signoff: $delayed delay buffers at early port registers' clock pins, $sized clock buffers sized up"
+print_slack clocks
+
+# ----------------------------------------------------------------------------
+# 3. Setup by sizing
+# ----------------------------------------------------------------------------
+
+if {[sta::worst_slack_scene $corner max] * 1e9 < $eco_setup_margin_ns} {
+  repair_timing -setup -setup_margin $eco_setup_margin_ns -sequence sizeup -verbose
+}
+print_slack sized
+sta::redirect_file_begin $reports/eco_signoff_paths.txt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3
+sta::redirect_file_end
+
+# ----------------------------------------------------------------------------
+# Legalization and incremental route
+# ----------------------------------------------------------------------------
+
+# Only new and resized cells may move. Every net on a cell that changed
+# loses its wires and is routed again.
+proc legalize_changed {before} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getOrigin]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set moved 0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getOrigin]]} {
+      continue
+    }
+    incr moved
+    foreach iterm [$inst getITerms] {
+      mark_net [$iterm getNet]
+    }
+  }
+  set rerouted 0
+  dict for {name net} $::changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  set ::changed_nets [dict create]
+  puts "eco_signoff: $moved new, resized or moved cells, $rerouted wires destroyed"
+  global_route -end_incremental -congestion_report_file $::reports/congestion_eco_signoff.rpt
+  return [list $moved $rerouted]
+}
+
+lassign [legalize_changed $cells_before] moved rerouted
+
+proc route_markers {label} {
+  utl::teeStringBegin
+  detailed_route -output_drc $::reports/eco_signoff_drc_$label.rpt -droute_end_iter $::route_end_iter -verbose 1
+  set log [utl::teeStringEnd]
+  set counts [regexp -all -inline {Number of violations = (\d+)} $log]
+  if {![llength $counts]} {
+    error "eco_signoff: no violation count in the router's log"
+  }
+  return [lindex [lindex $counts end] end]
+}
+set markers [route_markers 0]
+
+# ----------------------------------------------------------------------------
+# Antenna rounds
+# ----------------------------------------------------------------------------
+
+# {net pin} of each pin over an antenna rule, from the checker's report
+proc antenna_violations {} {
+  set report $::reports/eco_signoff_antennas.rpt
+  utl::teeStringBegin
+  check_antennas -report_file $report
+  set log [utl::teeStringEnd]
+  if {![regexp {Found (\d+) net violations} $log -> nets]} {
+    error "eco_signoff: no antenna summary in the checker's report"
+  }
+  set found [dict create]
+  if {$nets > 0} {
+    set channel [open $report]
+    set net ""
+    set pin ""
+    foreach line [split [read $channel] "\n"] {
+      if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+        set pin ""
+      } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+      } elseif {[string match *VIOLATED* $line] && $pin ne ""} {
+        dict set found "$net $pin" [list $net $pin]
+      }
+    }
+    close $channel
+    if {![dict size $found]} {
+      error "eco_signoff: $nets antenna nets, and no violated pin read from $report"
+    }
+  }
+  return [dict values $found]
+}
+
+# A diode at the pin did not mend a long Metal2 run in run P22 (net8715,
+# 1.09 mm from its driver to a repeater's input: ten diodes beside the
+# input, ratio 294.94 after each round), so a pin further than
+# eco_antenna_split_um from its driver gets a buffer of the same kind
+# midway, which halves the wire that either gate collects.
+set eco_antenna_split_um 300
+set eco_antenna_buffer   sg13g2_buf_8
+proc split_far_pin {net_name pin_name {apply 1}} {
+  set net [$::block findNet $net_name]
+  set slash [string last / $pin_name]
+  set inst [$::block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$net eq "NULL" || $inst eq "NULL"} {
+    error "eco_signoff: no net $net_name or pin $pin_name from the antenna report"
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  set source {}
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set source [lrange [$other getAvgXY] 1 2]
+    }
+  }
+  if {![llength $source]} {
+    return 0
+  }
+  lassign $source dx dy
+  lassign [lrange [$iterm getAvgXY] 1 2] sx sy
+  set dbu [$::block getDbUnitsPerMicron]
+  if {abs($dx - $sx) + abs($dy - $sy) < $::eco_antenna_split_um * $dbu} {
+    return 0
+  }
+  if {!$apply} {
+    return 1
+  }
+  buffer_pins $::eco_antenna_buffer [list $iterm] [expr {($dx + $sx) / 2}] [expr {($dy + $sy) / 2}] eco_antenna
+  puts "eco_signoff: $pin_name on $net_name behind a buffer midway to its driver"
+  return 1
+}
+
+set violations [antenna_violations]
+set antenna_splits 0
+for {set round 1} {[llength $violations] && $round <= $eco_antenna_rounds} {incr round} {
+  set far [lmap violation $violations {expr {[split_far_pin {*}$violation 0] ? $violation : [continue]}}]
+  if {[llength $far]} {
+    set before [cell_snapshot]
+    global_route -start_incremental
+    foreach violation $far {
+      incr antenna_splits [split_far_pin {*}$violation]
+    }
+    legalize_changed $before
+  } else {
+    repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
+  }
+  set markers [route_markers $round]
+  set violations [antenna_violations]
+}
+set antennas [llength [lsort -unique [lmap violation $violations {lindex $violation 0}]]]
+
+# ----------------------------------------------------------------------------
+# Fill and reports
+# ----------------------------------------------------------------------------
+
+filler_placement $fill_cells
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_placement -verbose
+
+set channel [open $reports/eco_signoff.txt w]
+puts $channel [format "%-24s %12d" clock_slew_buffers $clock_buffers]
+puts $channel [format "%-24s %12d" clock_delay_buffers $delayed]
+puts $channel [format "%-24s %12d" clock_buffers_sized $sized]
+puts $channel [format "%-24s %12d" port_registers_outside [llength $outside]]
+puts $channel [format "%-24s %12d" cells_changed $moved]
+puts $channel [format "%-24s %12d" nets_rerouted $rerouted]
+puts $channel [format "%-24s %12d" router_markers $markers]
+puts $channel [format "%-24s %12d" antenna_splits $antenna_splits]
+puts $channel [format "%-24s %12d" antenna_nets $antennas]
+close $channel
+puts "eco_signoff: $clock_buffers clock slew buffers, $delayed delay buffers, $sized clock buffers sized,\
+  $moved cells changed, $rerouted nets rerouted, $markers router markers, $antennas antenna nets"
+
+write_stage eco_signoff
