@@ -99,7 +99,11 @@ def def_outline(path, dbu):
                 if match:
                     corners = [int(value) for value in match.groups()[1:]]
                     blockages.setdefault(match.group(1), []).append(corners)
-            elif line.startswith("COMPONENTS"):
+            elif line.startswith("SPECIALNETS") or line.startswith("NETS "):
+                # BLOCKAGES come after COMPONENTS and PINS and before the
+                # nets (the DEF's section order): stopping at COMPONENTS,
+                # as this script did up to run P23, read no blockage and
+                # filled the top's notch on every layer.
                 break
     if scale is None or die is None:
         sys.exit(f"fill: no units or die area in {path}")
@@ -107,6 +111,7 @@ def def_outline(path, dbu):
     def box(corners):
         return db.Box(*[round(value * scale) for value in corners])
 
+    print(f"fill: {path}: layer blockages on {', '.join(sorted(blockages)) or 'no layer'}")
     return box(die), {layer: db.Region([box(rect) for rect in rects]) for layer, rects in blockages.items()}
 
 
