@@ -145,13 +145,16 @@ figures of the last sign-off runs.
 =================  =====  ==================  ==================  =========
 Level              Run    VDD                 VSS                 Power
 =================  =====  ==================  ==================  =========
-``jizera_tile``    T19    0.033% (0.39 mV)    0.045% (0.53 mV)    8.52 mW
-``jizera_sme``     P11    0.212% (2.54 mV)    0.228% (2.74 mV)    49.2 mW
+``jizera_tile``    T25    0.043% (0.51 mV)    0.034% (0.41 mV)    8.59 mW
+``jizera_sme``     P23    0.558% (6.69 mV)    0.243% (2.92 mV)    17.12 mW
 =================  =====  ==================  ==================  =========
 
-The worse rail of both levels together is ``VSS`` at 0.27%. The power is that
-of the sustained bench workload at the typical corner, and the block's
-49.2 mW include the four tiles and the SRAMs, which draw 34.8 mW of it.
+The worse rail of both levels together is ``VDD`` at 0.60%. The power is that
+of the sustained bench workload at the typical corner. The top's run counts
+each tile only by what the tile's Liberty view states, which is no power, so
+its 17.12 mW are the top's own cells and SRAMs, and the four tiles add
+4 x 8.59 mW by the tile's own run; sign-off notes the top's power and drop
+as estimates for that reason.
 
 3. Clocks
 =========
@@ -164,10 +167,10 @@ table. Both pins are on the left edge. The uncertainties are those of the
 *Jizera-SME Block Specification*, section 5.1.
 
 =============  ======================  ================  =============================
-Clock          Pin in run P11          Functional        Scan shift
+Clock          Pin in run P23          Functional        Scan shift
 =============  ======================  ================  =============================
-``clk``        y = 1775.76 um          7.2727 ns         40 ns, top and all tiles
-``cfg_clk``    y = 1170.96 um          25 ns             40 ns, top's register port
+``clk``        y = 1783.32 um          7.2727 ns         40 ns, top and all tiles
+``cfg_clk``    y = 1186.08 um          25 ns             40 ns, top's register port
 =============  ======================  ================  =============================
 
 ``clk`` drives the top's own tree and a trunk of ``sg13g2_buf_16`` buffers
@@ -190,26 +193,29 @@ register from that mean.
 ==============================================  ========  ========  ========  =====
 Figure, ns                                      slow      typical   fast      Run
 ==============================================  ========  ========  ========  =====
-``clk`` at the top's registers                  3.268     2.121     1.468     P11
-``cfg_clk`` at the top's registers              0.956     0.598     0.397     P11
-``clk`` at a tile's registers, from its pin     1.965     1.254     0.853     T19
-``clk`` port registers, largest distance        0.555     0.349     0.272     P11
+``clk`` at the top's registers                  3.956     2.562     1.778     P23
+``cfg_clk`` at the top's registers              0.853     0.536     0.359     P23
+``clk`` at a tile's registers, from its pin     2.151     1.361     0.918     T25
+``clk`` port registers, largest distance        0.347     0.208     0.134     P23
 ==============================================  ========  ========  ========  =====
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
-(1.32 V, -40 C). The slow-corner distance of 0.555 ns is over its limit and
-is an open item (section 8).
+(1.32 V, -40 C). Every distance is within its limit; the top's last repair
+stage brings a port register further than 0.40 ns from the mean back to
+within 0.30 ns before the final stage (run P23: three buffers at one
+early register's clock pin, three clock buffers sized up ahead of four late
+ones).
 
-The clock report (``make clock-report``) in the build folder was last made
-on the clock tree database of run P10, with placement estimates. It places
-the top's 3,553 ``clk`` registers between 3.547 and 4.803 ns at the slow
-corner (mean 4.079 ns) and between 1.693 and 2.402 ns at the fast one, and
-each tile's mean register arrival +0.014 to +0.040 ns from that of its
-partner registers at the slow corner and -0.116 to +0.042 ns at the fast
-one. Its slow-corner mean is about 0.9 ns later than the mean that sign-off
-found on the routed tree of the same run (3.183 ns in run P10). The cause of
-that difference has not been found, so the chip should use the sign-off
-figures of the table.
+The clock report (``make clock-report``) was last made on the clock tree
+database of run P23, with placement estimates. It places the top's 4,120
+``clk`` registers between 3.825 and 5.083 ns at the slow corner (mean
+4.361 ns) and between 1.799 and 2.514 ns at the fast one, the 32 result
+output registers within 89 ps of each other, and each tile's mean register
+arrival -0.041 to +0.059 ns from that of its partner registers at the slow
+corner. Its slow-corner mean is about 0.4 ns later than the mean that
+sign-off found on the routed tree of the same run, since the routed tree
+and its repairs differ from the tree's estimates, so the chip should use
+the sign-off figures of the table.
 
 3.3 Reference of the Port Budgets
 ---------------------------------
@@ -225,12 +231,11 @@ off with an ``sg13g2_buf_4`` driving it and every output with a load of
 
 The flat timing script (``make flat-timing``) reads the top's netlist with a
 netlist of the tile in each instance and the same constraints, so its
-reference is the mean arrival over the registers of both levels. The tiles'
-registers arrive later than the top's mean, so the flat reference is later
-too, and every path at a port is moved by the difference. The script does not
-print its reference. The following table gives the move as it shows on the
-same paths, in the top's sign-off of run P11 and in ``make flat-timing`` on
-the sign-off views of runs T19 and P11.
+reference is the mean arrival over the registers of both levels, and each
+tile is timed through its own cells and wires rather than its Liberty view.
+The script does not print its reference. The following table gives one
+path as the top's sign-off of run P23 and ``make flat-timing`` on the
+sign-off views of runs T25 and P23 read it.
 
 .. list-table::
    :header-rows: 1
@@ -241,21 +246,22 @@ the sign-off views of runs T19 and P11.
      - Top level
      - Flat
      - Difference
-   * - ``hit1_data[23]`` to ``g_station[1].u_hit_intake.gap_q[4]``, setup
+   * - ``scan_in[21]`` to ``u_tile3``'s chain 3, setup, functional mode
      - slow
-     - -0.545 ns
-     - -1.106 ns
-     - 0.561 ns
-   * - ``result_data[26]`` register to ``scan_out[27]``, hold
-     - slow
-     - +0.344 ns
-     - -0.164 ns
-     - 0.508 ns
-   * - ``result_data[26]`` register to ``scan_out[27]``, hold
-     - fast
-     - +0.142 ns
-     - -0.082 ns
-     - 0.224 ns
+     - +0.102 ns
+     - -0.346 ns
+     - 0.448 ns
+
+On this path the difference lies inside ``u_tile3``, not in the reference:
+the chain's first cell there is the shift mode's hold gate
+(``sg13g2_dlygate4sd3_1``), which takes 0.695 ns in the tile's own run at
+0.035 ns of input slew and 1.145 ns in the flat run behind the top's
+0.51 ns at the pin, and the tile's Liberty view gives each input one setup
+value, whatever the slew at its pin. The flat miss is open (section 8);
+it is the flat run's worst setup path, and its script reports the worst
+path of each mode and corner only. In run P11 the move of the reference
+itself was 0.561 ns on a hit input and 0.508 ns on an output; the hit
+inputs now go straight into registers at their pins.
 
 The chip should use the block's own reference. It times the block from the
 block's Liberty view, whose arcs count from the block's ``clk`` pin and were
@@ -266,11 +272,9 @@ the chip's tree reaches the block's ``clk`` pin earlier than those registers
 by the insertion delay of section 3.2, as the top does for its tiles. The
 budgets of the Interface then hold as stated. The flat figures are the check
 that the two levels agree inside the block, on the hold and broadcast paths
-into each tile, and are no budget for the chip. Of their misses at the
-ports, the move of the reference accounts for 0.561 ns of the setup miss
-and for the whole hold miss, since the same paths read -0.545 ns and
-+0.344 ns against the block's own reference. Each Liberty view of section 7 states in its library
-comment the mean register arrival of ``clk`` and ``cfg_clk`` at its corner.
+into each tile, and are no budget for the chip. Each Liberty view of section
+7 states in its library comment the mean register arrival of ``clk`` and
+``cfg_clk`` at its corner.
 
 4. Resets
 =========
@@ -326,17 +330,20 @@ The following table gives the chains.
 =====================================================  ===========  ======  ===========  =====
 Bits of ``scan_in`` and ``scan_out``                   Clock        Chains  Flops each   Run
 =====================================================  ===========  ======  ===========  =====
-6k to 6k + 5, tile k (``u_tile0`` to ``u_tile3``)      ``clk``      24      771 to 772   T18
-24 to 30, top                                          ``clk``      7       483 to 532   P10
-31, top                                                ``cfg_clk``  1       96           P10
+6k to 6k + 5, tile k (``u_tile0`` to ``u_tile3``)      ``clk``      24      803 to 806   T25
+24 to 30, top                                          ``clk``      7       561 to 615   P23
+31, top                                                ``cfg_clk``  1       96           P23
 =====================================================  ===========  ======  ===========  =====
 
 In shift mode ``scan_en`` and ``test_mode`` are high, both reset pins are
 high and both clocks run at 25 MHz (40 ns). Every port then has a tester
 budget of 10 ns in and out, a quarter of the shift period, counted from the
 mean arrival of the chain's clock. The scan shift simulation shifted through
-every chain of both levels on the databases of runs T19 and P11
-(``make scan-shift-tile``, ``make scan-shift-top``). Capture is not a
+every chain of both levels on the databases of runs T25 and P23
+(``make scan-shift-tile``, ``make scan-shift-top``). No chain of the top
+ends on a register that loads an input port, so that no ``scan_out`` bit
+follows an input in functional operation; the configuration chain ends on
+``reg_rdata[23]``. Capture is not a
 separate sign-off mode. In functional mode ``scan_en`` and ``test_mode`` are
 tied low.
 
@@ -346,7 +353,7 @@ spine. Each has a repeater trunk (``flow/port_registers.tcl``). An
 trunk, and an ``sg13g2_buf_8`` 12 um above each tile's pin drives that tile
 and the next trunk buffer, from ``u_tile0`` to ``u_tile3``. The trunk was
 added after run P11, in which ``test_mode`` was one 3.5 mm net and broke the
-slew limit (section 8). Its figures come from the next sign-off run.
+slew limit; the electrical checks of run P23 pass on it.
 
 6. Layers, Fill and Antennas
 ============================
@@ -370,9 +377,16 @@ without fill first, and the filled layout becomes the level's GDS. The tile is
 filled on Metal1 to Metal5. The top is filled on Metal1 to Metal5 around the
 tiles and SRAMs, and on TopMetal1 over its area except the notch. Active and
 poly fill are not inserted, and the script only reports their density against
-the kit's global rules. Runs T19 and P11 had no fill, and their rule checks
-did not check density, so the density figures of the filled block come from
-the next sign-off run.
+the kit's global rules. The notch is kept empty on every layer: up to run
+P23 the fill script read none of the DEF's layer blockages and filled it,
+which the views check found (run F03 in *Run P23*). Over the layout's
+extent, which includes the notch (15.3% of it), the top then reads Metal1
+38.7%, Metal2 31.3%, Metal3 32.4%, Metal4 36.3%, Metal5 39.3% and TopMetal1
+39.2% by the fill script's own count, and Activ 30.3%. Metal2, Metal3 and
+Activ are under the kit's global minimum of 35%; over the block's L they are
+37.0%, 38.2% and 35.8%, and the chip's link receiver in the notch adds to
+them. They are listed, with TopMetal2 at both levels and TopMetal1 at the
+tile.
 
 6.3 Antennas
 ------------
@@ -383,8 +397,10 @@ its driver, both read from the kit's cell LEF (``flow/abstract_antenna.tcl``).
 The top's antenna repair therefore sees the tile inputs and places diodes
 only on nets that break the rule. Runs P10 and P11 still placed a diode at
 every tile pin (932 in run P10), and the antenna check of run P11 passed
-without seeing the tile inputs. The first figures with the tile's antenna areas come from
-the next sign-off run. The block's own LEF carries the same areas for its
+without seeing the tile inputs. With the tile's antenna areas, the
+antenna checks of runs T25 and P23 find no net over a rule. Where a diode
+does not mend a long Metal2 run to a gate far from its driver, the top's
+last repair stage buffers the net midway (one net in run P23). The block's own LEF carries the same areas for its
 pins, so the chip's antenna check can see the block's inputs.
 
 7. Hand-off Views
@@ -431,30 +447,21 @@ from synthesis through the tile's repair rounds, the top's layout and the
 merged GDS, and then writes the views. ``make signoff`` rebuilds the same
 stages and judges both levels. Each stage reruns when the content of its
 inputs changes, and ``THREADS`` sets the thread count of most stages (4 by
-default). From an empty build folder the stages take about four hours, by the
-stage times of runs T18, T19, P10 and P11. The run records hold no run of
-``make views`` yet, so the views of the next sign-off run will be the first
-hand-off set.
+default). From an empty build folder ``make signoff`` took 2 h 5 min at six
+threads on this machine (runs T25 and P22). ``make views`` on the final
+databases of runs T25 and P23 took 79 s, and ``make views-check`` read all
+11 views back (run V02 in *Run P23*).
 
 8. Open Items
 =============
 
-The latest runs are T25 and P22, built by one call of ``make signoff`` on
-commit c3d317f (*Runs T25 and P19 to P22*). The tile is as below. At the
-top, P22 leaves setup open at -0.033 ns on one scan input path into
-``u_tile3``, port skew of 0.523 ns and clock slew of 181.5 ps at a few
-registers and one antenna net, all in the sign-off pending list; its
-capacitance and the bucket store class of P18 are closed. The table below
-still gives P18's figures and has not been brought to P22.
-
-The block is not signed off. The per-station readout changed the RTL of
-both levels after runs T20 and P13, and both levels were built again on it
-with the lanes' multiplicand copies (runs T24 and P18) and judged by the
-sign-off command. The tile ended SIGNOFF OPEN with only its two listed
-density items open. The top's run, on the tile's routed views, found the
-misses below, and its LVS passed with the tile's layout inside. Every
-miss stands with its figure in the sign-off pending list. The following
-table restates its rows.
+The latest runs are T25 and P23 (*Run P23: Sign-off Repair Stage, Scan
+Chain Ends and the Empty Notch*). P23's top was built from its synthesis on
+the tile of T25 and judged, with the tile, by one call of ``make signoff``
+on commit 901d47c; its layout was filled again with the notch kept empty
+on commit 5f756a8. Both levels end SIGNOFF OPEN with only the listed
+density items open, and every own check passes. The block is not signed
+off. The following table gives what is open.
 
 .. list-table::
    :header-rows: 1
@@ -463,33 +470,28 @@ table restates its rows.
    * - Item
      - Figure
      - Run
-   * - top setup
-     - -1.439 ns at 165 of 8,841 endpoints, -67.93 ns in all, at the slow
-       corner, in the bucket stores' clear logic, behind the repair round's
-       own fanout buffers; hold is met in both modes at both corners.
-     - P18
-   * - top capacitance
-     - 2 pins over 300 fF, worst 336.4 fF, at the repair round's fanout
-       buffer in station 2's bucket store.
-     - P18
-   * - top antenna
-     - 1 net, cumulative ratio 294 against 200, at a repeater input.
-     - P18
    * - density
-     - TopMetal1 at the tile, TopMetal2 at both levels, and the top's Activ
-       over the layout's extent, which includes the empty notch.
-     - F01, F02
+     - TopMetal1 at the tile and TopMetal2 at both levels at 0%; the top's
+       Activ, Metal2 and Metal3 under 35% over a layout extent that
+       includes the empty notch (section 6.2). Listed.
+     - T25, P23, F03
    * - flat timing
-     - Setup -1.439 ns, the top's own bucket store path; hold is met in both
-       modes at both corners (+0.002 ns at the fast corner), and every
-       hold and broadcast path into the tiles is met, the broadcast into
-       ``u_tile3`` by 0.192 ns at the slow corner.
-     - T24 and P18
-
-The outline and pins of section 1 are those of run P18. The figures in
-sections 2 to 7 come from runs T19 and P11 where they name them, and have
-not been brought to the later runs.
+     - Functional setup -0.346 ns at the slow corner on ``scan_in[21]``
+       into ``u_tile3``, which the top's sign-off meets by +0.102 ns on the
+       tile's view (section 3.3); hold is met in both modes at both
+       corners (+0.026 ns at the fast corner), and every hold and broadcast
+       path into the tiles is met, the broadcast by 0.21 ns and the hold
+       into the tiles' clock gates by 0.71 ns at the fast corner. The flat
+       script reports without judging.
+     - T25 and P23
+   * - hold margin
+     - +0.026 ns at the fast corner at the top (``buffer_wr_data[31]`` into
+       an SRAM's data pin), less than run P22's +0.052 ns; met.
+     - P23
 
 Beyond the list, the top's rule check leaves out the kit's extra rules,
 which run for the tile, and the clock report, on placement estimates, and
-sign-off, on extracted wires, disagree on the insertion delay (section 3.2).
+sign-off, on extracted wires, disagree on the insertion delay by about
+0.4 ns (section 3.2). The outline and pins of section 1 are those of run
+P22, which P23 keeps. The figures in sections 2.1 and 2.2 come from run P11
+where they name it, and have not been brought to the later runs.

@@ -70,6 +70,7 @@ P19    top       clear mask registered whole       groute     -1.333   -32.61   
 P20    top       bucket compares registered        final      -0.437   -2.76     +0.027     0     0          9.238
 P21    top       second round, critical nets       final      -0.227   -0.23     +0.013     0     0          9.238
 P22    top       outline at 26%, routed views      sign-off   -0.033   -0.03     +0.052     0     12         9.149
+P23    top       sign-off repair stage, chain end  sign-off   +0.102   0.00      +0.026     0     12         9.149
 =====  ========  ================================  =========  =======  ========  =========  ====  =========  ========
 
 The area is the die area. The die of T03, T04, T13 and T14 was not recorded
@@ -129,6 +130,15 @@ fast corner, and its DRC count is that of the listed density items
 (*Runs T25 and P19 to P22: Registered Bucket Clears and Critical-Net
 Splits*).
 
+Run P23 gives the top a last repair stage judged one corner a session as
+at sign-off, and keeps the configuration chain from ending on a register
+that loads an input port. It ran on the tile of T25 in a build folder of
+its own, from the top's synthesis; its figures are those of its sign-off
+run, whose hold is at the fast corner, and its DRC count is that of the
+listed density items. Run F03 is its layout filled again with the notch
+kept free (*Run P23: Sign-off Repair Stage, Scan Chain Ends and the Empty
+Notch*).
+
 Runs T22 and P15 to P17 build both levels again on the per-station
 readout, after T21's databases were lost. P15 and P16 give the clock tree's
 figures for setup and hold, and P16's overflow is that of its own global
@@ -156,4 +166,5 @@ Repair on Extracted Wires*, *Runs F01 and F02: Metal Fill of Both Levels*,
 P14: The Per-Station Readout Laid Out*, *Runs T22, T23 and P15 to P17:
 Repair Margins, the Spine and the Placer*, *Runs T24 and P18: Multiplicand
 Copies and Weak-Driver Splits*, *Runs T25 and P19 to P22: Registered Bucket
-Clears and Critical-Net Splits* and *Choice of the Lane Count*.
+Clears and Critical-Net Splits*, *Run P23: Sign-off Repair Stage, Scan
+Chain Ends and the Empty Notch* and *Choice of the Lane Count*.

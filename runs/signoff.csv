@@ -5,21 +5,21 @@ jizera_sme,bench_free_tile_drops,0
 jizera_sme,bench_lanes,2
 jizera_sme,bench_latency_cycles,60
 jizera_sme,bench_seed_interval_cycles,6
-jizera_sme,cell_area_um2,590074
+jizera_sme,cell_area_um2,588662
 jizera_sme,core_area_um2,9.11322e+06
 jizera_sme,die_area_um2,9.14882e+06
 jizera_sme,excepted_endpoints,348
 jizera_sme,exceptions,16
-jizera_sme,hold_slack_ns,0.051833
+jizera_sme,hold_slack_ns,0.025549
 jizera_sme,latency_margin_cycles,0
 jizera_sme,max_delays_ns,7.2727
 jizera_sme,period_ns,7.2727
-jizera_sme,power_mw,17.1242
+jizera_sme,power_mw,17.1224
 jizera_sme,seed_interval_margin_cycles,0
-jizera_sme,setup_slack_ns,-0.033028
+jizera_sme,setup_slack_ns,0.101684
 jizera_sme,synth_cells,17153
 jizera_sme,timed_endpoints,23616
-jizera_sme,wire_length_um,3.66887e+06
+jizera_sme,wire_length_um,3.66249e+06
 jizera_tile,bench_cycles,17907
 jizera_tile,bench_dropped_seeds,0
 jizera_tile,bench_lanes,2

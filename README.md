@@ -12,7 +12,7 @@ levels: the fit tile `jizera_tile`, placed four times as `u_tile0` to
 
 ![Routed fit tile of run T24, Metal2 to Metal5](runs/pictures/tile_routed_t24.png)
 
-![Routed top of run P22 with its four tiles, Metal2 to Metal5](runs/pictures/top_routed_p22.png)
+![Routed top of run P23 with its four tiles, Metal2 to Metal5](runs/pictures/top_routed_p23.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports,
 registers and timing rules are in [doc/interface.rst](doc/interface.rst), and
@@ -25,51 +25,54 @@ connecting the block in the chip are in
 ## Targets and results
 
 The following table compares the targets of the specification with the
-measured figures. Each figure names its run in [runs/](runs/runs.rst). Runs
-T20 and P13 built both levels again with the committed flow, the tile from
-its floorplan and the top from its synthesis, on the RTL of commit
-ee1072e, and each level's sign-off run judged every check in both modes;
-the project's own checks ran on their final databases.
+measured figures. Each figure names its run in [runs/](runs/runs.rst). Run
+T25 built the tile from its sources on commit c3d317f, and run P23 built the
+top from its synthesis on that tile, finished by `make signoff` on commit
+901d47c; each level's sign-off run judged every check in both modes, and the
+project's own checks ran on their final databases.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | tile timing, slow corner with 5% OCV | setup and hold met | sign-off: met, setup +0.233 ns at the slow corner and hold +0.032 ns at the fast corner, in both modes at every corner | T25 (as T24) |
-| top timing | setup and hold met | sign-off: setup -0.033 ns at 1 of 9,606 endpoints, the scan input `scan_in[23]` into `u_tile3`'s chain head timed in the functional mode; every other endpoint met; hold met in both modes at every corner, +0.052 ns at the fast corner (P18: -1.439 ns at 165 endpoints in the bucket stores' clear logic) | P22 |
+| top timing | setup and hold met | sign-off: met, setup +0.102 ns at the slow corner (`scan_in[21]` into `u_tile3`), hold +0.026 ns at the fast corner, in both modes at every corner (P22: -0.033 ns at one scan input path) | P23 |
 | latency | at most 60 un-held cycles at 2 lanes | 60, fixed for every result | bench `test=workload` |
 | seed interval | one seed per 6 cycles at 2 lanes, no drop | 6 cycles, 0 dropped | bench `test=workload` |
 | sustained workload with random holds | every result as the model's, at exactly the fixed latency | 21,763 results of 21,770 seeds matched at 60 cycles, under 32,400 held cycles with a table reload, `cfg_rst_n` and `rst_n` in mid-traffic | `make workload-long` (*Long Workload: RTL against the Model*) |
 | seeds dropped with a tile free | none | 0: the bench's 238 drops of 739 random and burst arrivals and the long workload's 6,721 of 21,770 each found every tile busy; none in 3 x 10^6 cycles of the model; no read late in any of the 10,903 reachable states of the readout schedule | bench `test=spacing,orders,arrivals,readout`, `make workload-long`, `make model-long` (*Model of the Per-Station Readout*) |
 | lanes | 2 to 3 | 2, fixed, since the per-station readout is built for 2 | *Choice of the Lane Count* |
 | tile utilization | 58% | 58.4% of the rows | T25 |
-| top utilization | 52% over the top's own area | 51.6% with the SRAMs counted over the core less the notch and the tiles | P22 |
-| global route | no overflow | 0 at both levels (the top with a spine of 51 rows and 10% track reserve on its horizontal layers) | T25, P22 |
-| outline | tile at most 1,324,000 um2, top at most 9,180,000 um2 | tile 1147.68 x 1149.12 um, 1,318,824 um2; top 4708.80 x 1942.92 um, 9,148,873 um2 | T25, P22 |
-| channels between tiles | at most 40 um | 20.16 um | P22 |
-| scan chains | at most 1,000 flops, none shared between tiles | tile 6 chains of 803 to 806; top 7 clk chains of 561 to 615 and 1 cfg_clk chain of 96; every chain shifts at both levels | T25, P22 |
-| clock trees | fanout at most 8; tiles balanced with their partners; port registers within 0.5 ns | top: each tile's mean register arrival -0.028 to +0.061 ns from its partner registers at the slow corner on the tree's estimates, the 32 result output registers within 95 ps, clock slew and port skew passed at sign-off; tile: no clock pin over the fanout limit, clock checks passed at sign-off | P18 (`make clock-report`), T24 |
-| routing | no marker, no antenna | tile 0 markers and 0 antenna nets; top 0 markers and 1 antenna net after its repair rounds (ratio 294.94 against 200), listed | T25, P22 |
-| static IR drop | at most 1.5% a level | tile 0.04%, fed at its Metal5 pins, 8.59 mW; top 0.56%, fed at the assumed TopMetal2 crossings, 17.12 mW | T25, P22 |
-| metal density | the kit's rules | Metal1 to Metal5 and the top's TopMetal1 filled to 35.7 to 46.6%; TopMetal1 at the tile, TopMetal2 and the top's Activ over the notch listed | F01, F02 |
-| flat setup and hold | met in both modes | functional setup -0.314 ns at the slow corner on the `scan_in[23]` path into `u_tile3`; hold met in both modes at both corners (+0.039 ns at the fast corner) | `make flat-timing` on the sign-off views of T25 and P22 |
-| mutants | 85% of 30, 70% of 20 in control logic | top: passed, three survivors, none in the readout; tile: passed, one survivor (`u_select.close_valid` without its reset, not visible at the ports) | T25, P22 |
-| coverage | 90% of lines and branches | passed at both levels | T25, P22 |
-| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF OPEN, 27 checks passed, only the two listed TopMetal density items open; top: 25 checks passed, LVS 14 of 14, goals 7 of 7, electrical passed; SIGNOFF FAIL as run on three new misses (setup of one scan input path, port skew and clock slew at a few registers, one antenna net), OPEN on those checks run again with them listed; DRC open only on the listed density items | T25, P22 (one call of `make signoff` on commit c3d317f) |
+| top utilization | 52% over the top's own area | 51.6% with the SRAMs counted over the core less the notch and the tiles | P23 |
+| global route | no overflow | 0 at both levels (the top with a spine of 51 rows and 10% track reserve on its horizontal layers) | T25, P23 |
+| outline | tile at most 1,324,000 um2, top at most 9,180,000 um2 | tile 1147.68 x 1149.12 um, 1,318,824 um2; top 4708.80 x 1942.92 um, 9,148,873 um2 | T25, P23 |
+| channels between tiles | at most 40 um | 20.16 um | P23 |
+| scan chains | at most 1,000 flops, none shared between tiles | tile 6 chains of 803 to 806; top 7 clk chains of 561 to 615 and 1 cfg_clk chain of 96; every chain shifts at both levels | T25, P23 |
+| clock trees | fanout at most 8; tiles balanced with their partners; port registers within 0.5 ns | top: port skew 0.347 ns for `clk` and 0.062 ns for `cfg_clk` at the slow corner, clock slew 141.1 ps at the typical corner, both passed at sign-off; each tile's mean register arrival -0.045 to +0.036 ns from its partner registers on the tree's estimates (P22); tile: clock checks passed at sign-off | P23, T25 |
+| routing | no marker, no antenna | 0 markers and 0 antenna nets at both levels | T25, P23 |
+| static IR drop | at most 1.5% a level | tile 0.04%, fed at its Metal5 pins, 8.59 mW; top 0.56% on VDD and 0.24% on VSS, fed at the assumed TopMetal2 crossings, 17.12 mW | T25, P23 |
+| metal density | the kit's rules | tile: Metal1 to Metal5 filled, TopMetal1 and TopMetal2 at 0% listed; top, with the notch kept empty: Metal1, Metal4, Metal5 and TopMetal1 at 36.3 to 39.3% over the layout's extent, Metal2 31.3% and Metal3 32.4% (37.0% and 38.2% over the block's L), Activ 30.3% and TopMetal2 0%, the last four listed | F01, F03 |
+| flat setup and hold | met in both modes | functional setup -0.346 ns at the slow corner on `scan_in[21]` into `u_tile3`, the path that the top's sign-off meets by +0.102 ns on the tile's view (0.448 ns apart, at a hold gate behind a slow pin); hold met in both modes at both corners (+0.026 ns at the fast corner); every hold and broadcast path into the tiles met | `make flat-timing` on the sign-off views of T25 and P23 |
+| mutants | 85% of 30, 70% of 20 in control logic | top: 28 of 30, 19 of 20 in control logic, none surviving in the readout; tile: 29 of 30, 20 of 20 (`u_select.close_valid` without its reset, not visible at the ports) | T25, P23 |
+| coverage | 90% of lines and branches | passed at both levels | T25, P23 |
+| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF OPEN, 27 checks passed, only the two listed TopMetal density items open; top: SIGNOFF OPEN, 28 checks passed (slack, clocks, antenna, electrical, LVS 14 of 14, goals 7 of 7), only the listed density items open | T25, P23 |
 
 ## Status
 
-The design is not signed off. Both levels were built from an empty build
-folder by one call of `make signoff` on commit c3d317f (runs T25 and P22,
-2 h 5 min at six threads, *Runs T25 and P19 to P22*). The bucket stores'
-range compares are now registered a cycle ahead, the top gets a second
-repair round on its critical nets, and its repair rounds time it on the
-routed tile's views. The tile ended SIGNOFF OPEN with only its two listed
-TopMetal density items open. The top's setup class of P18 (-1.439 ns) is
-gone: one endpoint is left at -0.033 ns, a scan input into `u_tile3` timed
-in the functional mode, beside port skew and clock slew at a few registers
-and one antenna net. These were new, so the top's run ended SIGNOFF FAIL
-and `make signoff` stopped before its own checks; with them listed, the
-checks run again ended open, and the own checks ran one by one (four-state
-fails on `scan_out[31]`, listed). Every miss stands with its figure in
+The design is not signed off. Both levels end SIGNOFF OPEN with only the
+listed density items open: the tile of run T25 (27 checks passed) and the
+top of run P23 (28 passed, *Run P23: Sign-off Repair Stage, Scan Chain Ends
+and the Empty Notch*). The top gets a last repair stage judged one corner a
+session, as sign-off judges it, which closed P22's scan input setup, port
+skew, clock slew and antenna misses; its configuration chain no longer ends
+on a register that loads an input port, so the four-state check passes.
+Every own check passes; flat timing, which its script reports without
+judging, misses functional setup by 0.346 ns at a scan input into
+`u_tile3`, which the top's sign-off meets on the tile's view. The views
+check then found the top's metal fill inside the notch; the fill now keeps
+the notch empty, which leaves Metal2 and Metal3 under the kit's global
+density over the layout's extent, listed with Activ. P23 was built in
+stages (section 3.1 of its record), not by one call of `make signoff` from
+an empty build folder; that call is recorded in *Runs T25 and P19 to P22*
+for commit c3d317f. Every miss stands with its figure in
 `signoff/pending`.
 
 Closed so far:
@@ -93,7 +96,15 @@ Closed so far:
   T21), with the tile's abstract carrying the antenna areas of its pins;
 - the top's LVS compares each tile's layout inside the top with the tile's
   own netlist, and passed 14 of 14 items on the layouts of runs T20 and P13;
-- the hand-off views and their read-back check (`make views`, run V01);
+- the hand-off views and their read-back check (`make views`,
+  `make views-check`), built on P23 and its refilled layout and read back
+  11 of 11 (run V02 in *Run P23*; the first read found the fill inside the
+  notch, now kept out);
+- the top's timing, clocks, antenna and electrical checks at sign-off
+  (P23): setup +0.102 ns and hold +0.026 ns in both modes at every corner,
+  port skew 0.347 ns, clock slew 141.1 ps, no antenna net, LVS 14 of 14,
+  goals 7 of 7; the four-state check finds every output known after both
+  resets;
 - the project's own checks: scan shift through every chain of both levels,
   flat timing with the hold and broadcast report into each tile instance,
   the clock report with the port registers' arrival, the tile's clock
@@ -102,16 +113,15 @@ Closed so far:
 
 Open:
 
-- the top's setup, -0.033 ns at 1 of 9,606 endpoints in its sign-off run
-  (P22), `scan_in[23]` into `u_tile3`'s chain head in the functional mode,
-  -0.314 ns in flat timing; port skew 0.523 ns at `u_control.seed_seen_q`;
-  clock slew 181.5 ps at the typical corner on 4 result merge registers;
-  one antenna net (ratio 294.94); all listed, and a scripted repair round
-  on the routed top is the next step (*Runs T25 and P19 to P22*);
-- the four-state check finds `scan_out[31]` unknown after reset, since the
-  configuration chain ends at a register that loads `reg_wdata` in every
-  cycle; every functional output is known;
-- the hand-off views were not built again on P22;
+- flat timing: functional setup -0.346 ns at the slow corner on
+  `scan_in[21]` into `u_tile3`, where the top's sign-off reads +0.102 ns on
+  the tile's Liberty view; the chain's first cell in the tile, a shift-mode
+  hold gate, takes 0.695 ns at the tile's own input slew and 1.145 ns behind
+  the top's 0.51 ns at the pin, and the view's setup values are scalar;
+  22 of 24 tile scan inputs see over 0.1 ns of slew; no repair was tried
+  (*Run P23*, section 5);
+- hold at the top's fast corner is +0.026 ns (P22: +0.052 ns), and the
+  last repair stage judges no hold;
 - global placement has run with `-skip_io`, which in this OpenROAD leaves
   out its timing-driven and routability-driven passes at both levels; the
   tile without it (run T23) placed with more slack but read worse at global
@@ -122,8 +132,8 @@ Open:
   30, with a proposed write-based discard that is not built);
 - the top's rule check leaves out the kit's extra rules, as a release run
   does above 10,000 cells; TopMetal1 at the tile, TopMetal2 at both levels
-  and the top's Activ over the empty notch stay under the kit's density
-  minimums and are listed;
+  and the top's Activ, Metal2 and Metal3 over a layout extent that includes
+  the empty notch stay under the kit's density minimums and are listed;
 - the block is about twice the 82,000 cells of the specification, because the
   exact key needs about 8,000 cells a lane (*Choice of the Lane Count*);
 - the top's IR-drop feed points assume a chip TopMetal2 pitch
@@ -152,9 +162,10 @@ Open:
   and the next. `close_valid` loads 0 there, because the issue pipeline
   that drives it is in reset, before any register that reads it leaves
   reset. It stays a survivor, and the mutant score passes its bars;
-- the one call of `make signoff` (P22) stopped after the top's sign-off
-  run, which failed on its three new misses, so its own checks ran after
-  it, one by one.
+- P23 was not built by one call of `make signoff` from an empty build
+  folder: its top was built from synthesis with the tile of T25 carried
+  over, its last stages and both sign-off runs came from one `make
+  signoff`, and its own checks ran one by one after it.
 
 ## Tools
 
@@ -189,7 +200,7 @@ of them in the mutant and coverage runs.
 | `make tile-abstract` | the tile's LEF, with the antenna areas of its pins, and its Liberty at the slow, typical and fast corners, from the routed database, one session a corner |
 | `make tile-early` | the same views from the tile's clock tree, on which the top is laid out while the tile is routed |
 | `make top-place`, `top-cts`, `top-groute`, `top-route` | the top through placement, clock tree, global route and detailed route, each from the stage before |
-| `make top-eco`, `top-eco-wires`, `top-final` | the top's timing repair on the extracted wires of its routed database, with an incremental route, timed on the routed tile's views; its second round, which splits only the critical nets and those over a slew or capacitance limit; and its final views from it |
+| `make top-eco`, `top-eco-wires`, `top-eco-signoff`, `top-final` | the top's timing repair on the extracted wires of its routed database, with an incremental route, timed on the routed tile's views; its second round, which splits only the critical nets and those over a slew or capacitance limit; its last round, judged one corner a session with the functional SDC as at sign-off (setup by sizing, clock slew, port skew, antennas); and its final views from it |
 | `make top`, `top-gds` | the top's GDS, with the routed and filled tile's layout in each tile instance, the kit's SRAM layouts, and the top's own metal fill on Metal1 to Metal5 around them and on TopMetal1 |
 | `make top-power-sources` | the feed points of the top's IR-drop run in `signoff/jizera_sme_power.toml`, from the top's grid |
 | `make ci` | the landing checks |
