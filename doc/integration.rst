@@ -384,8 +384,10 @@ extent, which includes the notch (15.3% of it), the top then reads Metal1
 38.7%, Metal2 31.3%, Metal3 32.4%, Metal4 36.3%, Metal5 39.3% and TopMetal1
 39.2% by the fill script's own count, and Activ 30.3%. Metal2, Metal3 and
 Activ are under the kit's global minimum of 35%; over the block's L they are
-37.0%, 38.2% and 35.8%, and the chip's link receiver in the notch adds to
-them. They are listed, with TopMetal2 at both levels and TopMetal1 at the
+36.9%, 38.2% and 35.8%, and the chip's link receiver in the notch adds to
+them. The kit's window rules (at least 25% in any 800 um window) fail on
+the windows over the notch, 5 to 10 a layer on Activ and Metal1 to Metal5.
+All of these are listed, with TopMetal2 at both levels and TopMetal1 at the
 tile.
 
 6.3 Antennas
@@ -473,7 +475,8 @@ off. The following table gives what is open.
    * - density
      - TopMetal1 at the tile and TopMetal2 at both levels at 0%; the top's
        Activ, Metal2 and Metal3 under 35% over a layout extent that
-       includes the empty notch (section 6.2). Listed.
+       includes the empty notch, and the 800 um windows over the notch
+       under 25% on Activ and Metal1 to Metal5 (section 6.2). Listed.
      - T25, P23, F03
    * - flat timing
      - Functional setup -0.346 ns at the slow corner on ``scan_in[21]``

@@ -181,10 +181,17 @@ TopMetal1   4.93      39.18     46.56
 
 Metal2 and Metal3 fall under the kit's global minimum of 35% over the
 extent, which includes the notch (1.40 mm2, 15.3% of it); over the block's
-own L they are 37.0% and 38.2%. They are listed with Activ, for the same
+own L they are 36.9% and 38.2%. They are listed with Activ, for the same
 reason. The rule, layout and antenna checks on the refilled layout
 (``signoff run signoff/jizera_sme.toml -j 6 --only drc,lvs,antenna
---out`` a folder of its own) are given in section 6.
+--out`` a folder of its own, 38 minutes) passed LVS 14 of 14 and the
+antenna check, and DRC passed 3 of 13 items. Besides the listed AFil.g,
+AFil.g2 and TM2.c items and the Metal2 and Metal3 global minimums above,
+the window rules M1Fil.h to M5Fil.h (at least 25% metal and fill in any
+800 um window) failed on 5, 8, 8, 5 and 5 windows, each over part of the
+notch, as AFil.g2 does for Activ; with the notch filled they had passed.
+They are listed too. That run ended SIGNOFF FAIL, since they were not yet
+listed when it ran.
 
 4. Views, run V02
 =================
@@ -237,8 +244,9 @@ tried in this run.
 
 - Flat timing setup at the scan inputs into ``u_tile3`` in the functional
   mode (section 5).
-- The density items: TopMetal1 at the tile, TopMetal2 at both levels, and
-  Activ, Metal2 and Metal3 over the top's extent, each listed.
+- The density items: TopMetal1 at the tile, TopMetal2 at both levels,
+  Activ, Metal2 and Metal3 over the top's extent, and the 800 um windows
+  over the notch on Activ and Metal1 to Metal5, each listed.
 - Hold at the fast corner is +0.026 ns at the top, less than P22's
   +0.052 ns; the sign-off repair stage judges no hold.
 - The sign-off repair stage's port register set (315 registers of both

@@ -49,7 +49,7 @@ project's own checks ran on their final databases.
 | clock trees | fanout at most 8; tiles balanced with their partners; port registers within 0.5 ns | top: port skew 0.347 ns for `clk` and 0.062 ns for `cfg_clk` at the slow corner, clock slew 141.1 ps at the typical corner, both passed at sign-off; each tile's mean register arrival -0.045 to +0.036 ns from its partner registers on the tree's estimates (P22); tile: clock checks passed at sign-off | P23, T25 |
 | routing | no marker, no antenna | 0 markers and 0 antenna nets at both levels | T25, P23 |
 | static IR drop | at most 1.5% a level | tile 0.04%, fed at its Metal5 pins, 8.59 mW; top 0.56% on VDD and 0.24% on VSS, fed at the assumed TopMetal2 crossings, 17.12 mW | T25, P23 |
-| metal density | the kit's rules | tile: Metal1 to Metal5 filled, TopMetal1 and TopMetal2 at 0% listed; top, with the notch kept empty: Metal1, Metal4, Metal5 and TopMetal1 at 36.3 to 39.3% over the layout's extent, Metal2 31.3% and Metal3 32.4% (37.0% and 38.2% over the block's L), Activ 30.3% and TopMetal2 0%, the last four listed | F01, F03 |
+| metal density | the kit's rules | tile: Metal1 to Metal5 filled, TopMetal1 and TopMetal2 at 0% listed; top, with the notch kept empty: Metal1, Metal4, Metal5 and TopMetal1 at 36.3 to 39.3% over the layout's extent, Metal2 31.3% and Metal3 32.4% (36.9% and 38.2% over the block's L), Activ 30.3% and TopMetal2 0%, the last four listed, and 5 to 8 windows of 800 um over the notch under 25% on Activ and each of Metal1 to Metal5, listed | F01, F03 |
 | flat setup and hold | met in both modes | functional setup -0.346 ns at the slow corner on `scan_in[21]` into `u_tile3`, the path that the top's sign-off meets by +0.102 ns on the tile's view (0.448 ns apart, at a hold gate behind a slow pin); hold met in both modes at both corners (+0.026 ns at the fast corner); every hold and broadcast path into the tiles met | `make flat-timing` on the sign-off views of T25 and P23 |
 | mutants | 85% of 30, 70% of 20 in control logic | top: 28 of 30, 19 of 20 in control logic, none surviving in the readout; tile: 29 of 30, 20 of 20 (`u_select.close_valid` without its reset, not visible at the ports) | T25, P23 |
 | coverage | 90% of lines and branches | passed at both levels | T25, P23 |
@@ -133,7 +133,8 @@ Open:
 - the top's rule check leaves out the kit's extra rules, as a release run
   does above 10,000 cells; TopMetal1 at the tile, TopMetal2 at both levels
   and the top's Activ, Metal2 and Metal3 over a layout extent that includes
-  the empty notch stay under the kit's density minimums and are listed;
+  the empty notch, and its 800 um windows over the notch on Activ and
+  Metal1 to Metal5, stay under the kit's density minimums and are listed;
 - the block is about twice the 82,000 cells of the specification, because the
   exact key needs about 8,000 cells a lane (*Choice of the Lane Count*);
 - the top's IR-drop feed points assume a chip TopMetal2 pitch
