@@ -69,7 +69,8 @@ judging, misses functional setup by 0.346 ns at a scan input into
 `u_tile3`, which the top's sign-off meets on the tile's view. The views
 check then found the top's metal fill inside the notch; the fill now keeps
 the notch empty, which leaves Metal2 and Metal3 under the kit's global
-density over the layout's extent, listed with Activ. P23 was built in
+density over the layout's extent and the 800 um windows over the notch
+under the window rules of Metal1 to Metal5, listed with Activ's. P23 was built in
 stages (section 3.1 of its record), not by one call of `make signoff` from
 an empty build folder; that call is recorded in *Runs T25 and P19 to P22*
 for commit c3d317f. Every miss stands with its figure in
