@@ -239,7 +239,32 @@ buffer beside each slow tile input on a path with little slack (18 pins
 under 1 ns), or slew-dependent setup arcs in the tile's view. Neither was
 tried in this run.
 
-6. Left open
+6. One call of ``make signoff``, runs T26 and P24
+==================================================
+
+``make signoff THREADS=6`` ran on a checkout of commit 5f756a8 with an
+empty build folder, started at 14:19 UTC, on a machine shared with the
+checks of run F03 and a CI run. Before the top's sign-off run started, the
+pending list of its checkout was replaced by that of commit 0e012ec, which
+adds only the rows of the metal windows over the notch (section 3.5); every
+other file is that of commit 5f756a8.
+
+- The tile (T26) did not repeat T25. Its placement is T25's to the last
+  bit, and its clock tree's report is T25's, but the tree stage's last
+  legalization mirrored 13,058 cells against T25's 13,059, and from global
+  route on the two differ: the second repair round split 168 nets against
+  127, and the final stage read +0.123 ns against +0.204 ns (40,655 cells
+  against 40,611). The stage ran at six threads in both runs, on the same
+  inputs, so the flow's stages are not exactly repeatable at a fixed thread
+  count on this machine. T26's sign-off run ended SIGNOFF OPEN on the two
+  listed TopMetal density items, with setup +0.133 ns, hold +0.033 ns,
+  port skew 0.265 ns, clock slew 73.4 ps and 29 of 30 mutants caught.
+- The top (P24) repeated P23's stage reports to the last digit through its
+  sign-off repair stage (the same 3 delay buffers, 3 sized clock buffers, 1
+  clock slew buffer and 1 antenna split); its final stage, on T26's views,
+  read +0.157 ns against P23's +0.162 ns.
+
+7. Left open
 ============
 
 - Flat timing setup at the scan inputs into ``u_tile3`` in the functional
@@ -247,6 +272,8 @@ tried in this run.
 - The density items: TopMetal1 at the tile, TopMetal2 at both levels,
   Activ, Metal2 and Metal3 over the top's extent, and the 800 um windows
   over the notch on Activ and Metal1 to Metal5, each listed.
+- The flow's stages did not repeat exactly at six threads: the tile of
+  the one call (T26) left T25 at its clock tree's legalization (section 6).
 - Hold at the fast corner is +0.026 ns at the top, less than P22's
   +0.052 ns; the sign-off repair stage judges no hold.
 - The sign-off repair stage's port register set (315 registers of both

@@ -71,6 +71,7 @@ P20    top       bucket compares registered        final      -0.437   -2.76    
 P21    top       second round, critical nets       final      -0.227   -0.23     +0.013     0     0          9.238
 P22    top       outline at 26%, routed views      sign-off   -0.033   -0.03     +0.052     0     12         9.149
 P23    top       sign-off repair stage, chain end  sign-off   +0.102   0.00      +0.026     0     12         9.149
+T26    tile      T25 again, one call               sign-off   +0.133   0.00      0.033      0     2          1.319
 =====  ========  ================================  =========  =======  ========  =========  ====  =========  ========
 
 The area is the die area. The die of T03, T04, T13 and T14 was not recorded
@@ -136,7 +137,10 @@ that loads an input port. It ran on the tile of T25 in a build folder of
 its own, from the top's synthesis; its figures are those of its sign-off
 run, whose hold is at the fast corner, and its DRC count is that of the
 listed density items. Run F03 is its layout filled again with the notch
-kept free (*Run P23: Sign-off Repair Stage, Scan Chain Ends and the Empty
+kept free. Run T26 is the tile of one call of ``make signoff`` from an
+empty build folder on commit 5f756a8, which left T25 at its clock tree's
+legalization; its figures are those of its sign-off run, and P24 is that
+call's top (*Run P23: Sign-off Repair Stage, Scan Chain Ends and the Empty
 Notch*).
 
 Runs T22 and P15 to P17 build both levels again on the per-station

@@ -164,6 +164,13 @@ Open:
   and the next. `close_valid` loads 0 there, because the issue pipeline
   that drives it is in reset, before any register that reads it leaves
   reset. It stays a survivor, and the mutant score passes its bars;
+- the flow's stages did not repeat exactly at six threads: a one call of
+  `make signoff` on commit 5f756a8 from an empty build folder built a tile
+  (T26) that left T25 at its clock tree's legalization (one cell mirrored
+  otherwise) and ended at +0.123 ns in the flow against +0.204 ns, and
+  SIGNOFF OPEN at sign-off (+0.133 ns) on the listed density items; its top
+  (P24) repeated P23's stages to its last repair stage (*Run P23*,
+  section 6);
 - P23 was not built by one call of `make signoff` from an empty build
   folder: its top was built from synthesis with the tile of T25 carried
   over, its last stages and both sign-off runs came from one `make
