@@ -621,8 +621,9 @@ flat-timing: level-parasitics
 	@mkdir -p $(CHECKS)/flat_timing
 	@failed=0; for run in $(FLAT_RUNS); do \
 	  echo "== flat timing $$run"; \
-	  if MODE=$${run%_*} CORNER=$${run#*_} sta -no_init -threads $(THREADS) -exit scripts/flat_timing.tcl \
-	       > $(CHECKS)/flat_timing/$$run.log 2>&1; then \
+	  MODE=$${run%_*} CORNER=$${run#*_} sta -no_init -threads $(THREADS) -exit scripts/flat_timing.tcl \
+	    > $(CHECKS)/flat_timing/$$run.log 2>&1 || failed=1; \
+	  if grep -q "^flat_timing: worst slack" $(CHECKS)/flat_timing/$$run.log; then \
 	    sed -n '/^flat_timing: worst slack/,$$p' $(CHECKS)/flat_timing/$$run.log | grep -v "clock gates in"; \
 	  else \
 	    tail -20 $(CHECKS)/flat_timing/$$run.log; failed=1; \
@@ -630,7 +631,9 @@ flat-timing: level-parasitics
 	done; exit $$failed
 
 # The flat timing run must fail when a section finds no path, here with
-# u_tile3's hold pin left open in a copy of the top netlist.
+# u_tile3's hold pin left open in a copy of the top netlist, and when a
+# section's worst slack is below zero, here with twelve delay cells in
+# front of that pin.
 flat-timing-fails: level-parasitics
 	@mkdir -p $(CHECKS)/flat_timing_fails
 	$(PYTHON) scripts/break_netlist.py open --pin u_tile3/hold --netlist $(CHECKS)/jizera_sme/netlist.v --top jizera_sme \
@@ -639,6 +642,13 @@ flat-timing-fails: level-parasitics
 	  sta -no_init -threads $(THREADS) -exit scripts/flat_timing.tcl > $(CHECKS)/flat_timing_fails/func_slow.log 2>&1
 	grep -q "^hold into u_tile3 .* no path found" $(CHECKS)/flat_timing_fails/func_slow.log
 	@echo "flat-timing-fails: the run without a path into u_tile3's hold pin failed"
+	$(PYTHON) scripts/break_netlist.py delay --pin u_tile3/hold --netlist $(CHECKS)/jizera_sme/netlist.v --top jizera_sme \
+	  $(SLOW_LIBS) --output $(CHECKS)/flat_timing_fails/netlist_delay.v
+	! TOP_NETLIST=$(CHECKS)/flat_timing_fails/netlist_delay.v MODE=func CORNER=slow \
+	  sta -no_init -threads $(THREADS) -exit scripts/flat_timing.tcl > $(CHECKS)/flat_timing_fails/func_slow_delay.log 2>&1
+	grep -q "^hold into u_tile3 .* setup .* VIOLATED" $(CHECKS)/flat_timing_fails/func_slow_delay.log
+	grep -q "^flat_timing: FAIL, .* below zero slack" $(CHECKS)/flat_timing_fails/func_slow_delay.log
+	@echo "flat-timing-fails: the run with u_tile3's hold pin behind delay cells failed"
 
 # ----------------------------------------------------------------------------
 # Bucket clear proof

@@ -36,6 +36,48 @@ if {$source eq "final"} {
 file mkdir $views
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 
+# Input slew limit
+# write_timing_model gives each input pin one setup and one hold value,
+# found with a buf_4 at the pin (the tile's constraints), and the first cell
+# behind a pin is slower behind a slower edge than the view shows. In run
+# P23 the shift hold gate behind u_tile3's scan_in[3] took 1.145 ns behind
+# 0.51 ns of slew, which 700 um of the top's Metal3 gave it, against
+# 0.695 ns in the tile's own run, and the flat timing missed setup there by
+# 0.346 ns where the top's sign-off met it by 0.102 ns. Each data input of
+# the view therefore carries a max_transition of tile_input_slew_ns, which
+# the top's electrical repair keeps and the top's sign-off checks.
+set tile_input_slew_ns 0.15
+proc limit_input_slew {file limit} {
+  set channel [open $file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set result {}
+  set limited 0
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
+    lappend result $line
+    # A data input loads a cell; the supply pins and the unused inputs
+    # have no capacitance, and the clock pin has its own tree
+    if {[regexp {^\s*pin\("[^"]+"\)\s*\{\s*$} $line]
+        && [regexp {^\s*direction : input;\s*$} [lindex $lines [expr {$index + 1}]]]
+        && [regexp {^\s*capacitance : ([0-9.]+);\s*$} [lindex $lines [expr {$index + 2}]] -> load]
+        && $load > 0} {
+      incr index
+      lappend result [lindex $lines $index]
+      lappend result [format "      max_transition : %.4f;" $limit]
+      incr limited
+    }
+  }
+  if {!$limited} {
+    error "abstract: no input pin found in $file"
+  }
+  set channel [open $file w]
+  puts -nonewline $channel [join $result "\n"]
+  close $channel
+  puts "abstract: max_transition $limit ns on $limited input pins of $file"
+}
+limit_input_slew $views/${design}_$corner.lib $tile_input_slew_ns
+
 # The physical view blocks every routing layer of the tile over its whole
 # outline, whatever the database holds yet, so that the early and the final
 # views have the same outline, pins and obstructions. The obstructions are

@@ -21,10 +21,12 @@
 #        eco_port_band_ns from the mean: the clock buffers on an early
 #        register's clock path get a buffer chain at its pin, and the
 #        weak clock buffers on a late one's path are sized up;
-#     3. setup repair by sizing only, to eco_setup_margin_ns, so that every
+#     3. the driver of every tile input pin whose edge is slower than
+#        eco_tile_pin_slew_ns sized up, where it is a buffer;
+#     4. setup repair by sizing only, to eco_setup_margin_ns, so that every
 #        change is judged on the extracted wires (an inserted buffer's nets
 #        have none, EST-0027);
-#     4. legalization of the changed cells, an incremental route, antenna
+#     5. legalization of the changed cells, an incremental route, antenna
 #        rounds until the checker finds no net, fill.
 
 source flow/open.tcl
@@ -54,6 +56,8 @@ set eco_clock_buffer    sg13g2_buf_8
 set eco_delay_buffer    sg13g2_buf_2
 set eco_strong_clock    sg13g2_buf_16
 set eco_weak_slew_ns    0.15
+set eco_tile_pin_slew_ns 0.135
+set eco_tile_pin_driver  sg13g2_buf_16
 
 set block [ord::get_db_block]
 set slew_list $reports/eco_signoff_clock_slew.txt
@@ -305,7 +309,80 @@ puts "eco_signoff: $delayed delay buffers at early port registers' clock pins, $
 print_slack clocks
 
 # ----------------------------------------------------------------------------
-# 3. Setup by sizing
+# 3. Slew at the tile inputs
+# ----------------------------------------------------------------------------
+
+# The tile's Liberty view gives each input pin one setup and one hold value,
+# written with a buf_4 at the pin (the tile's constraints), so a slower edge
+# at a tile pin costs the tile's first cell delay that the view does not
+# show. In run P23 the shift hold gate behind u_tile3's scan_in[3]
+# (sg13g2_dlygate4sd3_1) took 1.145 ns behind 0.51 ns of slew at the pin,
+# which 700 um of Metal3 from a buf_4 gave it, against 0.695 ns in the
+# tile's own run; the flat timing missed setup there by 0.346 ns where the
+# level's sign-off met it by 0.102 ns. The tile's view therefore limits
+# each data input to 0.15 ns of slew (flow/abstract.tcl), which the
+# electrical repair of every stage keeps on its own wires. Here, on the
+# extracted wires, the driver of every tile input pin slower than
+# eco_tile_pin_slew_ns, a tenth under the view's limit, is sized up to
+# eco_tile_pin_driver where it is a buffer, which keeps the extracted wires
+# valid; a pin that stays slower is listed in the stage's report.
+proc slow_tile_pins {} {
+  set found {}
+  set tiles [get_cells -quiet -filter "ref_name == jizera_tile" *]
+  if {![llength $tiles]} {
+    error "eco_signoff: no tile instance in the timer"
+  }
+  foreach pin [get_pins -of_objects $tiles -filter "direction == input"] {
+    if {[get_property $pin is_clock]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew > $::eco_tile_pin_slew_ns} {
+      lappend found [list [get_full_name $pin] [sta::sta_to_db_pin $pin] $slew]
+    }
+  }
+  return $found
+}
+
+set tile_pins_slow [slow_tile_pins]
+set tile_drivers_sized 0
+foreach entry $tile_pins_slow {
+  lassign $entry name iterm slew
+  set driver ""
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$driver eq ""} {
+    puts [format "eco_signoff: tile pin %s at %.3f ns of slew has no cell driving it" $name $slew]
+    continue
+  }
+  set master [[$driver getMaster] getName]
+  if {![string match sg13g2_buf_* $master]} {
+    puts [format "eco_signoff: tile pin %s at %.3f ns of slew is driven by %s (%s), not a buffer" \
+      $name $slew [$driver getName] $master]
+    continue
+  }
+  if {$master ne $eco_tile_pin_driver} {
+    puts [format "eco_signoff: %s (%s) sized up for tile pin %s at %.3f ns of slew" [$driver getName] $master $name $slew]
+    $driver swapMaster [[ord::get_db] findMaster $eco_tile_pin_driver]
+    foreach driver_iterm [$driver getITerms] {
+      mark_net [$driver_iterm getNet]
+    }
+    incr tile_drivers_sized
+  }
+}
+set tile_pins_left [slow_tile_pins]
+foreach entry $tile_pins_left {
+  puts [format "eco_signoff: tile pin %s still at %.3f ns of slew" [lindex $entry 0] [lindex $entry 2]]
+}
+puts "eco_signoff: [llength $tile_pins_slow] tile input pins over $eco_tile_pin_slew_ns ns of slew,\
+  $tile_drivers_sized drivers sized up, [llength $tile_pins_left] pins left over it"
+print_slack tile_pins
+
+# ----------------------------------------------------------------------------
+# 4. Setup by sizing
 # ----------------------------------------------------------------------------
 
 if {[sta::worst_slack_scene $corner max] * 1e9 < $eco_setup_margin_ns} {
@@ -483,6 +560,9 @@ puts $channel [format "%-24s %12d" clock_slew_buffers $clock_buffers]
 puts $channel [format "%-24s %12d" clock_delay_buffers $delayed]
 puts $channel [format "%-24s %12d" clock_buffers_sized $sized]
 puts $channel [format "%-24s %12d" port_registers_outside [llength $outside]]
+puts $channel [format "%-24s %12d" tile_pins_slow [llength $tile_pins_slow]]
+puts $channel [format "%-24s %12d" tile_drivers_sized $tile_drivers_sized]
+puts $channel [format "%-24s %12d" tile_pins_slow_left [llength $tile_pins_left]]
 puts $channel [format "%-24s %12d" cells_changed $moved]
 puts $channel [format "%-24s %12d" nets_rerouted $rerouted]
 puts $channel [format "%-24s %12d" router_markers $markers]

@@ -11,6 +11,8 @@
            each synchronizer output follows its last stage in test mode
   reset    the reset pin of the flop behind one output port left open
   open     one pin of one instance left open
+  delay    one pin of one instance behind a chain of delay cells, so that
+           the paths through it miss setup
 
 Objects are found through the netlist and Liberty, as the checks find them.
 """
@@ -47,12 +49,14 @@ def reconnect(text, instance, pin, net):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("fault", choices=["swap", "bypass", "reset", "open"])
+    parser.add_argument("fault", choices=["swap", "bypass", "reset", "open", "delay"])
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--port", default="result_valid", help="output port whose flop loses its reset")
-    parser.add_argument("--pin", default="u_tile3/hold", help="INSTANCE/PIN to leave open")
+    parser.add_argument("--pin", default="u_tile3/hold", help="INSTANCE/PIN to leave open or delay")
+    parser.add_argument("--stages", type=int, default=12, help="delay cells in front of the pin")
+    parser.add_argument("--delay-cell", default="sg13g2_dlygate4sd3_1", help="delay cell of the chain")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
@@ -102,6 +106,26 @@ def main():
         instance, pin = arguments.pin.rsplit("/", 1)
         text = reconnect(text, instance, pin, f"{pin}_left_open")
         print(f"break_netlist: {pin} of {instance} left open")
+
+    elif arguments.fault == "delay":
+        instance, pin = arguments.pin.rsplit("/", 1)
+        if instance not in module.instances or pin not in module.instances[instance].pins:
+            raise ValueError(f"break_netlist: no pin {arguments.pin}")
+        if arguments.delay_cell not in cells:
+            raise ValueError(f"break_netlist: no cell {arguments.delay_cell} in the Liberty files")
+        source = module.instances[instance].pins[pin][0]
+        nets = [f"break_delay_net_{index}" for index in range(arguments.stages)]
+        lines = [f"  wire {net};" for net in nets]
+        for index, net in enumerate(nets):
+            before = text_name(source) if index == 0 else nets[index - 1]
+            lines.append(f"  {arguments.delay_cell} break_delay_{index} (.A({before}), .X({net}));")
+        text = reconnect(text, instance, pin, nets[-1])
+        start = re.search(r"\bmodule\s+" + re.escape(arguments.top) + r"\b", text)
+        end = text.find("endmodule", start.end()) if start else -1
+        if end < 0:
+            raise ValueError(f"break_netlist: no module {arguments.top}")
+        text = text[:end] + "\n".join(lines) + "\n" + text[end:]
+        print(f"break_netlist: {pin} of {instance} behind {arguments.stages} cells of {arguments.delay_cell}")
 
     else:
         net = level.net.resolve(arguments.port)

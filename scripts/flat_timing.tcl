@@ -10,6 +10,7 @@ set corner $::env(CORNER)
 set top    jizera_sme
 set block  jizera_tile
 set failed 0
+set negative 0
 
 puts "flat_timing: mode $mode, corner $corner"
 
@@ -101,8 +102,8 @@ if {$top_kind eq "signoff" && $block_kind eq "signoff"} {
 # Reports
 # ----------------------------------------------------------------------------
 
-# Prints the worst path end of one section, or marks the run failed when
-# the section has none.
+# Prints the worst path end of one section, and marks the run failed when
+# the section has none or its worst slack is below zero.
 proc section {title delay args} {
   set ends [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack {*}$args]
   if {[llength $ends] == 0} {
@@ -119,7 +120,12 @@ proc section {title delay args} {
   set slack [sta::format_time [$worst slack] 3]
   set from [get_full_name [get_property $worst startpoint]]
   set to [get_full_name [get_property $worst endpoint]]
-  puts [format "%-34s %-5s %8s ns  %s -> %s" $title [dict get {max setup min hold} $delay] $slack $from $to]
+  set verdict ""
+  if {[$worst slack] < 0} {
+    set verdict "  VIOLATED"
+    incr ::negative
+  }
+  puts [format "%-34s %-5s %8s ns  %s -> %s%s" $title [dict get {max setup min hold} $delay] $slack $from $to $verdict]
 }
 
 puts ""
@@ -157,4 +163,8 @@ if {$failed} {
   puts "flat_timing: FAIL, a section has no path"
   exit 1
 }
-puts "flat_timing: every section reported"
+if {$negative} {
+  puts "flat_timing: FAIL, $negative sections below zero slack"
+  exit 1
+}
+puts "flat_timing: every section reported, none below zero slack"
