@@ -258,8 +258,15 @@ the chain's first cell there is the shift mode's hold gate
 0.035 ns of input slew and 1.145 ns in the flat run behind the top's
 0.51 ns at the pin, and the tile's Liberty view gives each input one setup
 value, whatever the slew at its pin. The flat miss is open (section 8);
-it is the flat run's worst setup path, and its script reports the worst
-path of each mode and corner only. In run P11 the move of the reference
+it is the flat run's worst setup path. The script reports the worst path
+of each mode and corner and of each hold and broadcast section, and fails
+when any of them is below zero slack. A limit of 0.15 ns on the slew at
+each data input of the tile's view, which the top's repairs would keep,
+bounded the slews after the top's placement in run P25, but that top's
+first repair round did not route within a session, and the limit is off
+(*Runs T27 and P25: Slew Limit at the Tile Inputs, Flat Timing Judged*).
+Even within such a limit the view's scalar setup values would leave up to
+about 0.11 ns of the hold gate's delay at the slow corner unseen. In run P11 the move of the reference
 itself was 0.561 ns on a hit input and 0.508 ns on an output; the hit
 inputs now go straight into registers at their pins.
 
@@ -485,8 +492,10 @@ off. The following table gives what is open.
        corners (+0.026 ns at the fast corner), and every hold and broadcast
        path into the tiles is met, the broadcast by 0.21 ns and the hold
        into the tiles' clock gates by 0.71 ns at the fast corner. The flat
-       script reports without judging.
-     - T25 and P23
+       script now fails on a section below zero slack, so this miss fails
+       ``make flat-timing`` and is listed; the slew limit tried against it
+       in run P25 is off.
+     - T25 and P23, P25
    * - hold margin
      - +0.026 ns at the fast corner at the top (``buffer_wr_data[31]`` into
        an SRAM's data pin), less than run P22's +0.052 ns; met.

@@ -44,9 +44,14 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $views/${d
 # 0.51 ns of slew, which 700 um of the top's Metal3 gave it, against
 # 0.695 ns in the tile's own run, and the flat timing missed setup there by
 # 0.346 ns where the top's sign-off met it by 0.102 ns. Each data input of
-# the view therefore carries a max_transition of tile_input_slew_ns, which
-# the top's electrical repair keeps and the top's sign-off checks.
-set tile_input_slew_ns 0.15
+# the view can therefore carry a max_transition of tile_input_slew_ns,
+# which the top's electrical repair keeps and the top's sign-off checks.
+# With 0.15 ns (run P25) the top's placement put 6,378 repair buffers
+# against 5,680, its first detailed route left 102 antenna nets and took
+# two further rounds, and the detailed route of its first repair round
+# still held over 5,000 violations after four iterations, so the run was
+# stopped. The limit is off (0) until the top can route with it.
+set tile_input_slew_ns 0
 proc limit_input_slew {file limit} {
   set channel [open $file]
   set lines [split [read $channel] "\n"]
@@ -76,7 +81,11 @@ proc limit_input_slew {file limit} {
   close $channel
   puts "abstract: max_transition $limit ns on $limited input pins of $file"
 }
-limit_input_slew $views/${design}_$corner.lib $tile_input_slew_ns
+if {$tile_input_slew_ns > 0} {
+  limit_input_slew $views/${design}_$corner.lib $tile_input_slew_ns
+} else {
+  puts "abstract: no slew limit on the input pins of $views/${design}_$corner.lib"
+}
 
 # The physical view blocks every routing layer of the tile over its whole
 # outline, whatever the database holds yet, so that the early and the final

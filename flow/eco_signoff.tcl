@@ -56,7 +56,8 @@ set eco_clock_buffer    sg13g2_buf_8
 set eco_delay_buffer    sg13g2_buf_2
 set eco_strong_clock    sg13g2_buf_16
 set eco_weak_slew_ns    0.15
-set eco_tile_pin_slew_ns 0.135
+# Off (0) while the tile's view carries no input slew limit (flow/abstract.tcl)
+set eco_tile_pin_slew_ns 0
 set eco_tile_pin_driver  sg13g2_buf_16
 
 set block [ord::get_db_block]
@@ -319,13 +320,15 @@ print_slack clocks
 # (sg13g2_dlygate4sd3_1) took 1.145 ns behind 0.51 ns of slew at the pin,
 # which 700 um of Metal3 from a buf_4 gave it, against 0.695 ns in the
 # tile's own run; the flat timing missed setup there by 0.346 ns where the
-# level's sign-off met it by 0.102 ns. The tile's view therefore limits
-# each data input to 0.15 ns of slew (flow/abstract.tcl), which the
-# electrical repair of every stage keeps on its own wires. Here, on the
-# extracted wires, the driver of every tile input pin slower than
-# eco_tile_pin_slew_ns, a tenth under the view's limit, is sized up to
-# eco_tile_pin_driver where it is a buffer, which keeps the extracted wires
-# valid; a pin that stays slower is listed in the stage's report.
+# level's sign-off met it by 0.102 ns. With a slew limit in the tile's
+# view (flow/abstract.tcl), which the electrical repair of every stage keeps
+# on its own wires, this step, on the extracted wires, sizes the driver of
+# every tile input pin slower than eco_tile_pin_slew_ns, a tenth under the
+# view's limit, up to eco_tile_pin_driver where it is a buffer, which keeps
+# the extracted wires valid; a pin that stays slower is listed in the
+# stage's report. The step is off (eco_tile_pin_slew_ns 0) while the view
+# has no limit: against P23's slews it would resize dozens of drivers
+# that nothing bounded before.
 proc slow_tile_pins {} {
   set found {}
   set tiles [get_cells -quiet -filter "ref_name == jizera_tile" *]
@@ -344,7 +347,10 @@ proc slow_tile_pins {} {
   return $found
 }
 
-set tile_pins_slow [slow_tile_pins]
+set tile_pins_slow {}
+if {$eco_tile_pin_slew_ns > 0} {
+  set tile_pins_slow [slow_tile_pins]
+}
 set tile_drivers_sized 0
 foreach entry $tile_pins_slow {
   lassign $entry name iterm slew
@@ -373,12 +379,19 @@ foreach entry $tile_pins_slow {
     incr tile_drivers_sized
   }
 }
-set tile_pins_left [slow_tile_pins]
+set tile_pins_left {}
+if {$eco_tile_pin_slew_ns > 0} {
+  set tile_pins_left [slow_tile_pins]
+}
 foreach entry $tile_pins_left {
   puts [format "eco_signoff: tile pin %s still at %.3f ns of slew" [lindex $entry 0] [lindex $entry 2]]
 }
-puts "eco_signoff: [llength $tile_pins_slow] tile input pins over $eco_tile_pin_slew_ns ns of slew,\
-  $tile_drivers_sized drivers sized up, [llength $tile_pins_left] pins left over it"
+if {$eco_tile_pin_slew_ns > 0} {
+  puts "eco_signoff: [llength $tile_pins_slow] tile input pins over $eco_tile_pin_slew_ns ns of slew,\
+    $tile_drivers_sized drivers sized up, [llength $tile_pins_left] pins left over it"
+} else {
+  puts "eco_signoff: tile input slew step off"
+}
 print_slack tile_pins
 
 # ----------------------------------------------------------------------------

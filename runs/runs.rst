@@ -72,6 +72,8 @@ P21    top       second round, critical nets       final      -0.227   -0.23    
 P22    top       outline at 26%, routed views      sign-off   -0.033   -0.03     +0.052     0     12         9.149
 P23    top       sign-off repair stage, chain end  sign-off   +0.102   0.00      +0.026     0     12         9.149
 T26    tile      T25 again, one call               sign-off   +0.133   0.00      0.033      0     2          1.319
+T27    tile      T26 again, one call               sign-off   +0.133   0.00      0.033      0     2          1.319
+P25    top       0.15 ns slew limit at tile pins   eco        -0.265   -0.35     -0.188     0     -          9.149
 =====  ========  ================================  =========  =======  ========  =========  ====  =========  ========
 
 The area is the die area. The die of T03, T04, T13 and T14 was not recorded
@@ -143,6 +145,14 @@ legalization; its figures are those of its sign-off run, and P24 is that
 call's top (*Run P23: Sign-off Repair Stage, Scan Chain Ends and the Empty
 Notch*).
 
+Runs T27 and P25 are one call of ``make signoff`` from an empty build folder
+on commit dedde75, whose tile view limits the slew at each data input to
+0.15 ns. T27 repeated T26, and its figures are those of its sign-off run.
+P25 was stopped in the detailed route of its first repair round, which had
+not converged; its WNS and TNS are those after placement, and its hold is
+the worse of the two corners at global route. It gives no DRC count (*Runs
+T27 and P25: Slew Limit at the Tile Inputs, Flat Timing Judged*).
+
 Runs T22 and P15 to P17 build both levels again on the per-station
 readout, after T21's databases were lost. P15 and P16 give the clock tree's
 figures for setup and hold, and P16's overflow is that of its own global
@@ -171,4 +181,5 @@ P14: The Per-Station Readout Laid Out*, *Runs T22, T23 and P15 to P17:
 Repair Margins, the Spine and the Placer*, *Runs T24 and P18: Multiplicand
 Copies and Weak-Driver Splits*, *Runs T25 and P19 to P22: Registered Bucket
 Clears and Critical-Net Splits*, *Run P23: Sign-off Repair Stage, Scan
-Chain Ends and the Empty Notch* and *Choice of the Lane Count*.
+Chain Ends and the Empty Notch*, *Runs T27 and P25: Slew Limit at the Tile
+Inputs, Flat Timing Judged* and *Choice of the Lane Count*.

@@ -25,15 +25,15 @@ jizera_tile,bench_dropped_seeds,0
 jizera_tile,bench_lanes,2
 jizera_tile,bench_latency_cycles,60
 jizera_tile,bench_seed_interval_cycles,6
-jizera_tile,cell_area_um2,847025
+jizera_tile,cell_area_um2,848132
 jizera_tile,core_area_um2,1.29919e+06
 jizera_tile,die_area_um2,1.31882e+06
 jizera_tile,excepted_endpoints,0
 jizera_tile,exceptions,5
-jizera_tile,hold_slack_ns,0.031828
+jizera_tile,hold_slack_ns,0.033359
 jizera_tile,period_ns,7.2727
-jizera_tile,power_mw,8.5938
-jizera_tile,setup_slack_ns,0.233127
+jizera_tile,power_mw,8.61694
+jizera_tile,setup_slack_ns,0.132956
 jizera_tile,synth_cells,32680
 jizera_tile,timed_endpoints,24322
-jizera_tile,wire_length_um,3.17365e+06
+jizera_tile,wire_length_um,3.17609e+06

@@ -50,7 +50,7 @@ project's own checks ran on their final databases.
 | routing | no marker, no antenna | 0 markers and 0 antenna nets at both levels | T25, P23 |
 | static IR drop | at most 1.5% a level | tile 0.04%, fed at its Metal5 pins, 8.59 mW; top 0.56% on VDD and 0.24% on VSS, fed at the assumed TopMetal2 crossings, 17.12 mW | T25, P23 |
 | metal density | the kit's rules | tile: Metal1 to Metal5 filled, TopMetal1 and TopMetal2 at 0% listed; top, with the notch kept empty: Metal1, Metal4, Metal5 and TopMetal1 at 36.3 to 39.3% over the layout's extent, Metal2 31.3% and Metal3 32.4% (36.9% and 38.2% over the block's L), Activ 30.3% and TopMetal2 0%, the last four listed, and 5 to 8 windows of 800 um over the notch under 25% on Activ and each of Metal1 to Metal5, listed | F01, F03 |
-| flat setup and hold | met in both modes | functional setup -0.346 ns at the slow corner on `scan_in[21]` into `u_tile3`, the path that the top's sign-off meets by +0.102 ns on the tile's view (0.448 ns apart, at a hold gate behind a slow pin); hold met in both modes at both corners (+0.026 ns at the fast corner); every hold and broadcast path into the tiles met | `make flat-timing` on the sign-off views of T25 and P23 |
+| flat setup and hold | met in both modes | functional setup -0.346 ns at the slow corner on `scan_in[21]` into `u_tile3`, the path that the top's sign-off meets by +0.102 ns on the tile's view (0.448 ns apart, at a hold gate behind a slow pin); hold met in both modes at both corners (+0.026 ns at the fast corner); every hold and broadcast path into the tiles met; the script now judges, so `make flat-timing` fails on these views, listed as `flat_timing`; a slew limit at the tile inputs (P25) was tried and taken off | `make flat-timing` on the sign-off views of T25 and P23 |
 | mutants | 85% of 30, 70% of 20 in control logic | top: 28 of 30, 19 of 20 in control logic, none surviving in the readout; tile: 29 of 30, 20 of 20 (`u_select.close_valid` without its reset, not visible at the ports) | T25, P23 |
 | coverage | 90% of lines and branches | passed at both levels | T25, P23 |
 | sign-off | SIGNOFF PASS at every level | tile: SIGNOFF OPEN, 27 checks passed, only the two listed TopMetal density items open; top: SIGNOFF OPEN, 28 checks passed (slack, clocks, antenna, electrical, LVS 14 of 14, goals 7 of 7), only the listed density items open | T25, P23 |
@@ -64,9 +64,10 @@ and the Empty Notch*). The top gets a last repair stage judged one corner a
 session, as sign-off judges it, which closed P22's scan input setup, port
 skew, clock slew and antenna misses; its configuration chain no longer ends
 on a register that loads an input port, so the four-state check passes.
-Every own check passes; flat timing, which its script reports without
-judging, misses functional setup by 0.346 ns at a scan input into
-`u_tile3`, which the top's sign-off meets on the tile's view. The views
+Flat timing misses functional setup by 0.346 ns at a scan input into
+`u_tile3`, which the top's sign-off meets on the tile's view; its script
+now judges, so that own check fails and is listed as `flat_timing`, and
+every other own check passes on P23. The views
 check then found the top's metal fill inside the notch; the fill now keeps
 the notch empty, which leaves Metal2 and Metal3 under the kit's global
 density over the layout's extent and the 800 um windows over the notch
@@ -75,6 +76,14 @@ stages (section 3.1 of its record), not by one call of `make signoff` from
 an empty build folder; that call is recorded in *Runs T25 and P19 to P22*
 for commit c3d317f. Every miss stands with its figure in
 `signoff/pending`.
+
+The latest one call of `make signoff` from an empty build folder, on commit
+dedde75 (*Runs T27 and P25: Slew Limit at the Tile Inputs, Flat Timing
+Judged*), gave a tile (T27) that repeats T26 (+0.133 ns of setup at
+sign-off, SIGNOFF OPEN on the listed TopMetal items), and a top (P25) whose
+tile view limited each data input to 0.15 ns of slew. P25's first repair
+round did not route within the session and the run was stopped there; the
+limit is off again, so that the flow is the one that built P23.
 
 Closed so far:
 
@@ -119,8 +128,11 @@ Open:
   the tile's Liberty view; the chain's first cell in the tile, a shift-mode
   hold gate, takes 0.695 ns at the tile's own input slew and 1.145 ns behind
   the top's 0.51 ns at the pin, and the view's setup values are scalar;
-  22 of 24 tile scan inputs see over 0.1 ns of slew; no repair was tried
-  (*Run P23*, section 5);
+  22 of 24 tile scan inputs see over 0.1 ns of slew (*Run P23*, section
+  5). A 0.15 ns slew limit on the tile view's inputs bounded those slews
+  after placement, but the top's first repair round then did not route
+  within a session (run P25), and the limit is off; listed as
+  `flat_timing`;
 - hold at the top's fast corner is +0.026 ns (P22: +0.052 ns), and the
   last repair stage judges no hold;
 - global placement has run with `-skip_io`, which in this OpenROAD leaves
@@ -164,13 +176,15 @@ Open:
   and the next. `close_valid` loads 0 there, because the issue pipeline
   that drives it is in reset, before any register that reads it leaves
   reset. It stays a survivor, and the mutant score passes its bars;
-- the flow's stages did not repeat exactly at six threads: a one call of
+- the flow's stages did not repeat exactly at six threads: one call of
   `make signoff` on commit 5f756a8 from an empty build folder built a tile
   (T26) that left T25 at its clock tree's legalization (one cell mirrored
   otherwise) and ended at +0.123 ns in the flow against +0.204 ns, and
   SIGNOFF OPEN at sign-off (+0.133 ns) on the listed density items; its top
   (P24) repeated P23's stages to its last repair stage (*Run P23*,
-  section 6);
+  section 6). Two later one-call builds gave T26's tile again (T27 is one),
+  so T25, built in stages, is the one that differs; the top of P23 stands
+  on T25's tile;
 - P23 was not built by one call of `make signoff` from an empty build
   folder: its top was built from synthesis with the tile of T25 carried
   over, its last stages and both sign-off runs came from one `make
@@ -215,7 +229,7 @@ of them in the mutant and coverage runs.
 | `make ci` | the landing checks |
 | `make signoff` | every level from its sources, `signoff run --record` at each level (the tile's while the top is laid out), and the own checks; it fails on any miss that `signoff/pending` does not list |
 | `make clock-report` | insertion delay and skew of the top's registers, SRAM clock pins and tiles against their partner registers |
-| `make scan-shift-tile`, `scan-shift-top`, `four-state`, `flat-timing` | the project's own checks on the newest database of each level |
+| `make scan-shift-tile`, `scan-shift-top`, `four-state`, `flat-timing` | the project's own checks on the newest database of each level; `flat-timing` fails on any section below zero slack, and `flat-timing-fails` shows it failing on a netlist copy with `u_tile3`'s hold pin left open and one with twelve delay cells in front of it |
 | `make readout-probe`, `readout-probe-fails` | the bench's 12 runs on a copy of the testbench that also checks the hit buffers' read ports and the tile broadcast against the bench's schedule reference in every un-held cycle, and each of the probe's expectations shown to stop a run when turned around; in CI |
 | `make clear-proof`, `clear-proof-fails` | the k-induction proof that the bucket store's per-bucket range compares, registered a cycle ahead, clear the same buckets as `clear_q` in every cycle, and the same proof shown to fail on a copy with one compare damaged; in CI |
 | `make views` | the hand-off views in `build/views/` from the final databases of both levels: the block's GDS, LEF with its L outline and antenna areas, Liberty at each corner, netlists with and without physical cells, SPEF at each corner and SDC of each mode, and the tile's abstract |
