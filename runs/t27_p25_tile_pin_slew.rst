@@ -67,8 +67,8 @@ and 1,799 s against 1,094 s and 746 s in a build of the previous commit
 on the same machine without the CI run beside it, so the stage times
 below are not a figure of the flow alone. The top did not reach sign-off:
 its first repair round's detailed route did not converge (section 3.3),
-and the run was stopped in it, 4 h 40 min after the start, so that this
-session could land. The own checks of ``make signoff`` did not run.
+and the run was stopped in it at 00:28 UTC, 5 h 10 min after the start,
+so that this session could land. The own checks of ``make signoff`` did not run.
 
 3.2 Tile, run T27
 -----------------
@@ -131,10 +131,10 @@ first repair round, extracted       -1.065 / -28.09   -
   resized); setup repair resized 61 cells and reached +0.104 ns on its own
   estimate, with hold +0.030 ns at the fast corner. It changed 805 nets
   and destroyed the wires of 475. Its detailed route then found 20,003
-  violations in its first iteration and 6,747, 6,701, 5,233 and 4,696 in
-  the next four, taking 13, 8, 4, 22 and 22 minutes; P23's whole first
-  round took 579 s with 228 cells added. The run was stopped in the sixth
-  iteration.
+  violations in its first iteration and 6,747, 6,701, 5,233, 4,696,
+  4,032, 3,943 and 3,873 in the next seven, taking 13, 8, 4, 22, 22, 15,
+  10 and 12 minutes; P23's whole first round took 579 s with 228 cells added. The
+  run was stopped in the ninth iteration, after 1 h 38 min of routing.
 
 The router writes its violation report only at the end of a route, so the
 places of those violations were not read, and the cause was not found in

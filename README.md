@@ -208,9 +208,9 @@ synthesized top, and the floorplan and scan target check, and ends with a
 line `N passed, N failed`. It also builds the bench with the readout probe
 and runs it, with its failing counterpart, and the proof of the bucket
 store's registered clears (`make clear-proof`) with its failing copy. On a
-clean clone of commit c3d317f with an empty home folder it passed all twelve
-steps in 34 minutes, on a machine shared with a run of `make signoff`, most
-of them in the mutant and coverage runs.
+clean clone of commit 152104f with an empty home folder it passed all twelve
+steps in 45 minutes, on a machine shared with the routing of run P25, most
+of them in the bench's mutant and coverage runs.
 
 ## Building
 
