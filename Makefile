@@ -26,7 +26,7 @@ TOP  := build/jizera_sme
 
 FLOW_COMMON := flow/platform.tcl flow/open.tcl flow/wire_rc.tcl
 TILE_SDC    := flow/constraints/jizera_tile.sdc flow/constraints/jizera_tile_timing.sdc
-TOP_SDC     := flow/constraints/jizera_sme.sdc flow/constraints/jizera_sme_timing.sdc
+TOP_SDC     := flow/constraints/jizera_sme.sdc flow/constraints/jizera_sme_timing.sdc flow/constraints/jizera_sme_flat_margin.sdc
 
 # Runs a stage with its log, prints the log's end on failure and records
 # the stage's run time: $(call run,LEVEL_DIR,STAGE,COMMAND)

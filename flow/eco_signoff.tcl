@@ -45,6 +45,8 @@ set ::clock_tree_built 1
 source flow/wire_rc.tcl
 read_spef -corner $corner $out/eco_wires_$corner.spef
 read_constraints flow/constraints/$design\_func.sdc
+# The flow's margin on the tile scan inputs for the flat timing
+read_constraints flow/constraints/$design\_flat_margin.sdc
 
 # Goals of the specification's clock rules, with a margin for the router
 set eco_clock_slew_ns   0.145

@@ -16,3 +16,6 @@ source flow/constraints/jizera_sme_timing.sdc
 # are signed off in shift mode, where both clocks run at 40 ns, so the flow
 # leaves them out.
 set_false_path -from [get_ports scan_en] -to [get_clocks cfg_clk]
+
+# Margin on the tile scan inputs for the flat timing, in the flow only
+source flow/constraints/jizera_sme_flat_margin.sdc

@@ -29,7 +29,13 @@ set_timing_derate -late  -net_delay  1.05
 # ----------------------------------------------------------------------------
 
 set data_inputs [all_inputs -no_clocks]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
+if {[info exists ::abstract_input_slew]} {
+  # One point of the view's input slew tables (flow/abstract.tcl): the data
+  # inputs get this edge at the pin in place of the driving cell's.
+  set_input_transition $::abstract_input_slew $data_inputs
+} else {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
+}
 set_load 0.020 [all_outputs]
 
 # The abstract is written without a driver on the clock, because the timing
