@@ -233,42 +233,50 @@ The flat timing script (``make flat-timing``) reads the top's netlist with a
 netlist of the tile in each instance and the same constraints, so its
 reference is the mean arrival over the registers of both levels, and each
 tile is timed through its own cells and wires rather than its Liberty view.
-The script does not print its reference. The following table gives one
-path as the top's sign-off of run P23 and ``make flat-timing`` on the
-sign-off views of runs T25 and P23 read it.
+The script does not print its reference. The following table gives the
+flat run's worst setup path at the slow corner in the functional mode, as
+the top's sign-off and ``make flat-timing`` read it on the sign-off views
+of each pair of runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 10 14 14 16
+   :widths: 34 30 12 12
 
-   * - Path
-     - Corner
+   * - Runs
+     - Flat run's worst setup path
      - Top level
      - Flat
-     - Difference
-   * - ``scan_in[21]`` to ``u_tile3``'s chain 3, setup, functional mode
-     - slow
+   * - T25 and P23, scalar tile view
+     - ``scan_in[21]`` to ``u_tile3``'s chain 3
      - +0.102 ns
      - -0.346 ns
-     - 0.448 ns
+   * - T28 and P26, view with input slew tables
+     - ``scan_in[17]`` to ``u_tile2``'s chain 5
+     - at least +0.178 ns
+     - +0.116 ns
 
-On this path the difference lies inside ``u_tile3``, not in the reference:
-the chain's first cell there is the shift mode's hold gate
+The top level's figure of P26 is the worst slack of the whole level; the
+path itself is not in its report. In P23 the two differed mostly inside
+``u_tile3``: the chain's first cell there is the shift mode's hold gate
 (``sg13g2_dlygate4sd3_1``), which takes 0.695 ns in the tile's own run at
 0.035 ns of input slew and 1.145 ns in the flat run behind the top's
-0.51 ns at the pin, and the tile's Liberty view gives each input one setup
-value, whatever the slew at its pin. The flat miss is open (section 8);
-it is the flat run's worst setup path. The script reports the worst path
-of each mode and corner and of each hold and broadcast section, and fails
-when any of them is below zero slack. A limit of 0.15 ns on the slew at
-each data input of the tile's view, which the top's repairs would keep,
-bounded the slews after the top's placement in run P25, but that top's
-first repair round did not route within a session, and the limit is off
-(*Runs T27 and P25: Slew Limit at the Tile Inputs, Flat Timing Judged*).
-Even within such a limit the view's scalar setup values would leave up to
-about 0.11 ns of the hold gate's delay at the slow corner unseen. In run P11 the move of the reference
-itself was 0.561 ns on a hit input and 0.508 ns on an output; the hit
-inputs now go straight into registers at their pins.
+0.51 ns at the pin, and the view then gave each input one setup value,
+whatever the slew at its pin. Since run T28 the tile's view gives each
+input's setup and hold values as tables over the slew at the pin, written
+at six slews from 0.02 to 1.2 ns, so the top's timing and sign-off read
+the tile's cost of the edge that the top gives it. On the routed top of
+run P25 with T27's tile, the flat slack at the 24 tile scan inputs lay
+0.162 to 0.242 ns under the top's own with the scalar view and 0.149 to
+0.157 ns under it with the tables, whatever the slew. That rest was taken
+apart on one pin: the flat reference lies in ``u_tile1`` and is reached
+0.059 ns later than the top's own, the tile's ``clk`` pin is reached
+0.038 ns earlier in the flat run, and 0.058 ns lies between the tile's
+pins and its registers (*Runs T28 and P26: Input Slew Tables in the Tile
+View, Flat Port Margin*, section 1). The top's flow therefore times the 24
+tile scan inputs with 0.20 ns more input delay than the Interface states;
+sign-off and the flat run keep the stated budgets. In run P11 the move of
+the reference itself was 0.561 ns on a hit input and 0.508 ns on an
+output; the hit inputs now go straight into registers at their pins.
 
 The chip should use the block's own reference. It times the block from the
 block's Liberty view, whose arcs count from the block's ``clk`` pin and were
@@ -464,13 +472,13 @@ databases of runs T25 and P23 took 79 s, and ``make views-check`` read all
 8. Open Items
 =============
 
-The latest runs are T25 and P23 (*Run P23: Sign-off Repair Stage, Scan
-Chain Ends and the Empty Notch*). P23's top was built from its synthesis on
-the tile of T25 and judged, with the tile, by one call of ``make signoff``
-on commit 901d47c; its layout was filled again with the notch kept empty
-on commit 5f756a8. Both levels end SIGNOFF OPEN with only the listed
-density items open, and every own check passes. The block is not signed
-off. The following table gives what is open.
+The latest runs are T28 and P26, one call of ``make signoff`` from an empty
+build folder on commit 627235b (*Runs T28 and P26: Input Slew Tables in the
+Tile View, Flat Port Margin*). Both levels' sign-off runs judged the
+listed density items open, as for T25 and P23 before them. The flat timing,
+which missed functional setup by 0.346 ns up to P23, is met in both modes at
+both corners on the views of T28 and P26 (section 3.3). The block is not
+signed off. The following table gives what is open.
 
 .. list-table::
    :header-rows: 1
@@ -485,21 +493,11 @@ off. The following table gives what is open.
        includes the empty notch, and the 800 um windows over the notch
        under 25% on Activ and Metal1 to Metal5 (section 6.2). Listed.
      - T25, P23, F03
-   * - flat timing
-     - Functional setup -0.346 ns at the slow corner on ``scan_in[21]``
-       into ``u_tile3``, which the top's sign-off meets by +0.102 ns on the
-       tile's view (section 3.3); hold is met in both modes at both
-       corners (+0.026 ns at the fast corner), and every hold and broadcast
-       path into the tiles is met, the broadcast by 0.21 ns and the hold
-       into the tiles' clock gates by 0.71 ns at the fast corner. The flat
-       script now fails on a section below zero slack, so this miss fails
-       ``make flat-timing`` and is listed; the slew limit tried against it
-       in run P25 is off.
-     - T25 and P23, P25
    * - hold margin
-     - +0.026 ns at the fast corner at the top (``buffer_wr_data[31]`` into
-       an SRAM's data pin), less than run P22's +0.052 ns; met.
-     - P23
+     - +0.041 ns at the fast corner at the top (``u_result_merge`` line 39
+       to line 40), against +0.026 ns in run P23; met, and the last repair
+       stage judges no hold.
+     - P26
 
 Beyond the list, the top's rule check leaves out the kit's extra rules,
 which run for the tile, and the clock report, on placement estimates, and

@@ -74,6 +74,8 @@ P23    top       sign-off repair stage, chain end  sign-off   +0.102   0.00     
 T26    tile      T25 again, one call               sign-off   +0.133   0.00      0.033      0     2          1.319
 T27    tile      T26 again, one call               sign-off   +0.133   0.00      0.033      0     2          1.319
 P25    top       0.15 ns slew limit at tile pins   eco        -0.265   -0.35     -0.188     0     -          9.149
+T28    tile      T27 again, slew table views       sign-off   +0.133   0.00      0.033      0     2          1.319
+P26    top       slew tables, flat port margin     sign-off   +0.178   0.00      +0.041     0     12         9.149
 =====  ========  ================================  =========  =======  ========  =========  ====  =========  ========
 
 The area is the die area. The die of T03, T04, T13 and T14 was not recorded
@@ -153,6 +155,14 @@ not converged; its WNS and TNS are those after placement, and its hold is
 the worse of the two corners at global route. It gives no DRC count (*Runs
 T27 and P25: Slew Limit at the Tile Inputs, Flat Timing Judged*).
 
+Runs T28 and P26 are one call of ``make signoff`` from an empty build folder
+on commit 627235b, whose tile views give each input's setup and hold values
+as tables over the slew at the pin, and whose top flow times the tile scan
+inputs with 0.20 ns more input delay than sign-off. T28 repeated T27; both
+runs' figures are those of their sign-off runs, and the flat timing on their
+views met every section in both modes at both corners (*Runs T28 and P26:
+Input Slew Tables in the Tile View, Flat Port Margin*).
+
 Runs T22 and P15 to P17 build both levels again on the per-station
 readout, after T21's databases were lost. P15 and P16 give the clock tree's
 figures for setup and hold, and P16's overflow is that of its own global
@@ -182,4 +192,5 @@ Repair Margins, the Spine and the Placer*, *Runs T24 and P18: Multiplicand
 Copies and Weak-Driver Splits*, *Runs T25 and P19 to P22: Registered Bucket
 Clears and Critical-Net Splits*, *Run P23: Sign-off Repair Stage, Scan
 Chain Ends and the Empty Notch*, *Runs T27 and P25: Slew Limit at the Tile
-Inputs, Flat Timing Judged* and *Choice of the Lane Count*.
+Inputs, Flat Timing Judged*, *Runs T28 and P26: Input Slew Tables in the
+Tile View, Flat Port Margin* and *Choice of the Lane Count*.

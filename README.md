@@ -12,7 +12,7 @@ levels: the fit tile `jizera_tile`, placed four times as `u_tile0` to
 
 ![Routed fit tile of run T24, Metal2 to Metal5](runs/pictures/tile_routed_t24.png)
 
-![Routed top of run P23 with its four tiles, Metal2 to Metal5](runs/pictures/top_routed_p23.png)
+![Routed top of run P26 with its four tiles, Metal2 to Metal5](runs/pictures/top_routed_p26.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports,
 registers and timing rules are in [doc/interface.rst](doc/interface.rst), and
@@ -25,65 +25,58 @@ connecting the block in the chip are in
 ## Targets and results
 
 The following table compares the targets of the specification with the
-measured figures. Each figure names its run in [runs/](runs/runs.rst). Run
-T25 built the tile from its sources on commit c3d317f, and run P23 built the
-top from its synthesis on that tile, finished by `make signoff` on commit
-901d47c; each level's sign-off run judged every check in both modes, and the
-project's own checks ran on their final databases.
+measured figures. Each figure names its run in [runs/](runs/runs.rst). Runs
+T28 (tile) and P26 (top) are one call of `make signoff` from an empty build
+folder on a clean clone of commit 627235b, at six threads, started at 01:49
+UTC (*Runs T28 and P26: Input Slew Tables in the Tile View, Flat Port
+Margin*); each level's sign-off run judged every check in both modes.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| tile timing, slow corner with 5% OCV | setup and hold met | sign-off: met, setup +0.233 ns at the slow corner and hold +0.032 ns at the fast corner, in both modes at every corner | T25 (as T24) |
-| top timing | setup and hold met | sign-off: met, setup +0.102 ns at the slow corner (`scan_in[21]` into `u_tile3`), hold +0.026 ns at the fast corner, in both modes at every corner (P22: -0.033 ns at one scan input path) | P23 |
+| tile timing, slow corner with 5% OCV | setup and hold met | sign-off: met, setup +0.133 ns at the slow corner and hold +0.033 ns at the fast corner, in both modes at every corner | T28 (as T26 and T27) |
+| top timing | setup and hold met | sign-off: met, setup +0.178 ns at the slow corner (station 1's bucket store query to `query_fill[2]`), hold +0.041 ns at the fast corner, in both modes at every corner (P23: +0.102 and +0.026 ns) | P26 |
 | latency | at most 60 un-held cycles at 2 lanes | 60, fixed for every result | bench `test=workload` |
 | seed interval | one seed per 6 cycles at 2 lanes, no drop | 6 cycles, 0 dropped | bench `test=workload` |
 | sustained workload with random holds | every result as the model's, at exactly the fixed latency | 21,763 results of 21,770 seeds matched at 60 cycles, under 32,400 held cycles with a table reload, `cfg_rst_n` and `rst_n` in mid-traffic | `make workload-long` (*Long Workload: RTL against the Model*) |
 | seeds dropped with a tile free | none | 0: the bench's 238 drops of 739 random and burst arrivals and the long workload's 6,721 of 21,770 each found every tile busy; none in 3 x 10^6 cycles of the model; no read late in any of the 10,903 reachable states of the readout schedule | bench `test=spacing,orders,arrivals,readout`, `make workload-long`, `make model-long` (*Model of the Per-Station Readout*) |
 | lanes | 2 to 3 | 2, fixed, since the per-station readout is built for 2 | *Choice of the Lane Count* |
-| tile utilization | 58% | 58.4% of the rows | T25 |
-| top utilization | 52% over the top's own area | 51.6% with the SRAMs counted over the core less the notch and the tiles | P23 |
-| global route | no overflow | 0 at both levels (the top with a spine of 51 rows and 10% track reserve on its horizontal layers) | T25, P23 |
-| outline | tile at most 1,324,000 um2, top at most 9,180,000 um2 | tile 1147.68 x 1149.12 um, 1,318,824 um2; top 4708.80 x 1942.92 um, 9,148,873 um2 | T25, P23 |
-| channels between tiles | at most 40 um | 20.16 um | P23 |
-| scan chains | at most 1,000 flops, none shared between tiles | tile 6 chains of 803 to 806; top 7 clk chains of 561 to 615 and 1 cfg_clk chain of 96; every chain shifts at both levels | T25, P23 |
+| tile utilization | 58% | 58.4% of the rows | T28 |
+| top utilization | 52% over the top's own area | 51.6% with the SRAMs counted over the core less the notch and the tiles | P26 |
+| global route | no overflow | 0 at both levels (the top with a spine of 51 rows and 10% track reserve on its horizontal layers) | T28, P26 |
+| outline | tile at most 1,324,000 um2, top at most 9,180,000 um2 | tile 1147.68 x 1149.12 um, 1,318,824 um2; top 4708.80 x 1942.92 um, 9,148,873 um2 | T28, P26 |
+| channels between tiles | at most 40 um | 20.16 um | P26 (floorplan as P23) |
+| scan chains | at most 1,000 flops, none shared between tiles | tile 6 chains of 803 to 806; top 7 clk chains of 561 to 615 and 1 cfg_clk chain of 96; every chain shifts at both levels | T28, P26 (shifting: T25, P23) |
 | clock trees | fanout at most 8; tiles balanced with their partners; port registers within 0.5 ns | top: port skew 0.347 ns for `clk` and 0.062 ns for `cfg_clk` at the slow corner, clock slew 141.1 ps at the typical corner, both passed at sign-off; each tile's mean register arrival -0.045 to +0.036 ns from its partner registers on the tree's estimates (P22); tile: clock checks passed at sign-off | P23, T25 |
-| routing | no marker, no antenna | 0 markers and 0 antenna nets at both levels | T25, P23 |
+| routing | no marker, no antenna | 0 markers and 0 antenna nets at both levels (sign-off's routing and antenna checks passed) | T28, P26 |
 | static IR drop | at most 1.5% a level | tile 0.04%, fed at its Metal5 pins, 8.59 mW; top 0.56% on VDD and 0.24% on VSS, fed at the assumed TopMetal2 crossings, 17.12 mW | T25, P23 |
 | metal density | the kit's rules | tile: Metal1 to Metal5 filled, TopMetal1 and TopMetal2 at 0% listed; top, with the notch kept empty: Metal1, Metal4, Metal5 and TopMetal1 at 36.3 to 39.3% over the layout's extent, Metal2 31.3% and Metal3 32.4% (36.9% and 38.2% over the block's L), Activ 30.3% and TopMetal2 0%, the last four listed, and 5 to 8 windows of 800 um over the notch under 25% on Activ and each of Metal1 to Metal5, listed | F01, F03 |
-| flat setup and hold | met in both modes | functional setup -0.346 ns at the slow corner on `scan_in[21]` into `u_tile3`, the path that the top's sign-off meets by +0.102 ns on the tile's view (0.448 ns apart, at a hold gate behind a slow pin); hold met in both modes at both corners (+0.026 ns at the fast corner); every hold and broadcast path into the tiles met; the script now judges, so `make flat-timing` fails on these views, listed as `flat_timing`; a slew limit at the tile inputs (P25) was tried and taken off | `make flat-timing` on the sign-off views of T25 and P23 |
-| mutants | 85% of 30, 70% of 20 in control logic | top: 28 of 30, 19 of 20 in control logic, none surviving in the readout; tile: 29 of 30, 20 of 20 (`u_select.close_valid` without its reset, not visible at the ports) | T25, P23 |
-| coverage | 90% of lines and branches | passed at both levels | T25, P23 |
-| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF OPEN, 27 checks passed, only the two listed TopMetal density items open; top: SIGNOFF OPEN, 28 checks passed (slack, clocks, antenna, electrical, LVS 14 of 14, goals 7 of 7), only the listed density items open | T25, P23 |
+| flat setup and hold | met in both modes | met: setup +0.116 ns at the slow corner (`scan_in[17]` into `u_tile2`) and hold +0.033 ns at the fast corner (`result_data[17]`'s register to its port), in both modes; every hold and broadcast path into each tile met, the broadcast by 0.204 ns and the hold by 0.679 ns at the fast corner; P23 missed setup by 0.346 ns on the scalar tile view | `make flat-timing` on the sign-off views of T28 and P26 |
+| mutants | 85% of 30, 70% of 20 in control logic | top: 28 of 30, 19 of 20 in control logic, none surviving in the readout; tile: 29 of 30, 20 of 20 (`u_select.close_valid` without its reset, not visible at the ports) | T28, P26 (the same survivors as T25 and P23) |
+| coverage | 90% of lines and branches | passed at both levels | T28, P26 |
+| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF OPEN, 26 checks passed (the lock check not applicable in the build's clone), only the two listed TopMetal density items open; top: its sign-off run had passed 26 checks and judged the rule check open only on listed density items when these figures were taken, its LVS and verdict not read (P23: SIGNOFF OPEN, 28 checks passed, LVS 14 of 14) | T28, P26 |
 
 ## Status
 
-The design is not signed off. Both levels end SIGNOFF OPEN with only the
-listed density items open: the tile of run T25 (27 checks passed) and the
-top of run P23 (28 passed, *Run P23: Sign-off Repair Stage, Scan Chain Ends
-and the Empty Notch*). The top gets a last repair stage judged one corner a
-session, as sign-off judges it, which closed P22's scan input setup, port
-skew, clock slew and antenna misses; its configuration chain no longer ends
-on a register that loads an input port, so the four-state check passes.
-Flat timing misses functional setup by 0.346 ns at a scan input into
-`u_tile3`, which the top's sign-off meets on the tile's view; its script
-now judges, so that own check fails and is listed as `flat_timing`, and
-every other own check passes on P23. The views
-check then found the top's metal fill inside the notch; the fill now keeps
-the notch empty, which leaves Metal2 and Metal3 under the kit's global
-density over the layout's extent and the 800 um windows over the notch
-under the window rules of Metal1 to Metal5, listed with Activ's. P23 was built in
-stages (section 3.1 of its record), not by one call of `make signoff` from
-an empty build folder; that call is recorded in *Runs T25 and P19 to P22*
-for commit c3d317f. Every miss stands with its figure in
-`signoff/pending`.
-
-The latest one call of `make signoff` from an empty build folder, on commit
-dedde75 (*Runs T27 and P25: Slew Limit at the Tile Inputs, Flat Timing
-Judged*), gave a tile (T27) that repeats T26 (+0.133 ns of setup at
-sign-off, SIGNOFF OPEN on the listed TopMetal items), and a top (P25) whose
-tile view limited each data input to 0.15 ns of slew. P25's first repair
-round did not route within the session and the run was stopped there; the
-limit is off again, so that the flow is the one that built P23.
+The design is not signed off. The latest one call of `make signoff` from an
+empty build folder, on commit 627235b (*Runs T28 and P26: Input Slew Tables
+in the Tile View, Flat Port Margin*), built the tile T28, which repeats T26
+and T27 and ends SIGNOFF OPEN with only the two listed TopMetal density
+items open, and the top P26, whose sign-off run, still running when these
+figures were taken, had passed 26 checks (among them slack, clocks,
+antenna, electrical, routing, IR, bench, gate-level simulation, coverage
+and mutants) and found the rule check open only on the listed density
+items; its LVS and its verdict line were not read. The tile's Liberty view now
+gives each input's setup and hold values as tables over the slew at the
+pin, and the top's flow times the tile scan inputs with 0.20 ns more input
+delay than sign-off, for the flat run's reference. With both, the flat
+timing meets every section in both modes at both corners (+0.116 ns setup,
++0.033 ns hold), where P23 missed setup by 0.346 ns on the scalar view,
+and the top's own sign-off reads +0.178 ns of setup and +0.041 ns of hold
+against P23's +0.102 and +0.026 ns. The metal fill keeps the notch empty,
+which leaves Metal2 and Metal3 under the kit's global density over the
+layout's extent and the 800 um windows over the notch under the window
+rules of Activ and Metal1 to Metal5, listed with TopMetal2 and the tile's
+TopMetal1. Every miss stands with its figure in `signoff/pending`.
 
 Closed so far:
 
@@ -123,18 +116,13 @@ Closed so far:
 
 Open:
 
-- flat timing: functional setup -0.346 ns at the slow corner on
-  `scan_in[21]` into `u_tile3`, where the top's sign-off reads +0.102 ns on
-  the tile's Liberty view; the chain's first cell in the tile, a shift-mode
-  hold gate, takes 0.695 ns at the tile's own input slew and 1.145 ns behind
-  the top's 0.51 ns at the pin, and the view's setup values are scalar;
-  22 of 24 tile scan inputs see over 0.1 ns of slew (*Run P23*, section
-  5). A 0.15 ns slew limit on the tile view's inputs bounded those slews
-  after placement, but the top's first repair round then did not route
-  within a session (run P25), and the limit is off; listed as
-  `flat_timing`;
-- hold at the top's fast corner is +0.026 ns (P22: +0.052 ns), and the
-  last repair stage judges no hold;
+- hold at the top's fast corner is +0.041 ns (P26), and the last repair
+  stage judges no hold;
+- the top's flow does not reach its own 0.20 ns margin on the tile scan
+  inputs (-0.153 ns with it after the last repair stage, which sizes
+  only); the flat run meets them by +0.116 ns, and the rest of the flat
+  difference, 0.155 ns at those pins, is carried by that margin rather
+  than modelled (0.058 ns of it lies inside the tile, cause not isolated);
 - global placement has run with `-skip_io`, which in this OpenROAD leaves
   out its timing-driven and routability-driven passes at both levels; the
   tile without it (run T23) placed with more slack but read worse at global
@@ -182,13 +170,8 @@ Open:
   otherwise) and ended at +0.123 ns in the flow against +0.204 ns, and
   SIGNOFF OPEN at sign-off (+0.133 ns) on the listed density items; its top
   (P24) repeated P23's stages to its last repair stage (*Run P23*,
-  section 6). Two later one-call builds gave T26's tile again (T27 is one),
-  so T25, built in stages, is the one that differs; the top of P23 stands
-  on T25's tile;
-- P23 was not built by one call of `make signoff` from an empty build
-  folder: its top was built from synthesis with the tile of T25 carried
-  over, its last stages and both sign-off runs came from one `make
-  signoff`, and its own checks ran one by one after it.
+  section 6). Three later one-call builds gave T26's tile again (T27 and
+  T28 are two), so T25, built in stages, is the one that differs.
 
 ## Tools
 
@@ -208,9 +191,10 @@ synthesized top, and the floorplan and scan target check, and ends with a
 line `N passed, N failed`. It also builds the bench with the readout probe
 and runs it, with its failing counterpart, and the proof of the bucket
 store's registered clears (`make clear-proof`) with its failing copy. On a
-clean clone of commit 152104f with an empty home folder it passed all twelve
-steps in 45 minutes, on a machine shared with the routing of run P25, most
-of them in the bench's mutant and coverage runs.
+clean clone of commit 627235b with an empty home folder it passed all twelve
+steps in 75 minutes at the lowest priority, on a machine shared with runs
+T28 and P26, most of them in the bench's mutant and coverage runs (45
+minutes for commit 152104f).
 
 ## Building
 
@@ -220,7 +204,7 @@ of them in the bench's mutant and coverage runs.
 | `make tile-cts`, `tile-groute`, `tile-route` | the tile's clock tree, global route and detailed route, each from the stage before |
 | `make tile-eco`, `tile-eco-wires` | the tile's timing repair on the extracted wires of the routed database, with an incremental route, and its second round on the first round's own extraction, which buffers weak drivers of long wires |
 | `make tile-final`, `tile-gds` | the tile's final database, DEF, netlist, SPEF and GDS, from the second repair round; the GDS holds the tile's metal fill on Metal1 to Metal5 |
-| `make tile-abstract` | the tile's LEF, with the antenna areas of its pins, and its Liberty at the slow, typical and fast corners, from the routed database, one session a corner |
+| `make tile-abstract` | the tile's LEF, with the antenna areas of its pins, and its Liberty at the slow, typical and fast corners, from the routed database, one session a corner, whose setup and hold values are tables over the slew at each input pin, from six more sessions a corner |
 | `make tile-early` | the same views from the tile's clock tree, on which the top is laid out while the tile is routed |
 | `make top-place`, `top-cts`, `top-groute`, `top-route` | the top through placement, clock tree, global route and detailed route, each from the stage before |
 | `make top-eco`, `top-eco-wires`, `top-eco-signoff`, `top-final` | the top's timing repair on the extracted wires of its routed database, with an incremental route, timed on the routed tile's views; its second round, which splits only the critical nets and those over a slew or capacitance limit; its last round, judged one corner a session with the functional SDC as at sign-off (setup by sizing, clock slew, port skew, antennas); and its final views from it |
