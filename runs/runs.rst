@@ -75,7 +75,7 @@ T26    tile      T25 again, one call               sign-off   +0.133   0.00     
 T27    tile      T26 again, one call               sign-off   +0.133   0.00      0.033      0     2          1.319
 P25    top       0.15 ns slew limit at tile pins   eco        -0.265   -0.35     -0.188     0     -          9.149
 T28    tile      T27 again, slew table views       sign-off   +0.133   0.00      0.033      0     2          1.319
-P26    top       slew tables, flat port margin     sign-off   +0.178   0.00      +0.041     0     12         9.149
+P26    top       slew tables, flat port margin     sign-off   +0.178   0.00      +0.041     0     45         9.149
 =====  ========  ================================  =========  =======  ========  =========  ====  =========  ========
 
 The area is the die area. The die of T03, T04, T13 and T14 was not recorded

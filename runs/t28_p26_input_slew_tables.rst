@@ -152,16 +152,15 @@ final stage                           +0.151 / 0.00      +0.015
   left 0 router markers and 0 antenna nets.
 
 The top's sign-off run (``signoff run signoff/jizera_sme.toml -j 6
---record``) started at 05:19 UTC and was still running at 06:55 UTC, when
-this record was written so that the session could land: by then it had
-passed 26 checks (size, placement, grid, antenna, structure, crossings,
-equivalence, parasitics, electrical, corners, slack, design, routing,
-power, clocks, constrained, exceptions, SDC, RTL, macros, IR, coverage,
-bench 16 of 16, gate-level simulation 24 of 24, mutants with the three
-survivors of P23) and judged the
-rule check open on 10 of its 13 items, each a listed density item; its LVS
-and its verdict line were not read, and the own checks of ``make signoff``
-had not started. Its timing reports give setup +0.178 ns at the slow
+--record``, 05:19 to 07:00 UTC) ended::
+
+   SIGNOFF OPEN jizera_sme (not signed off): 27 passed; open: drc; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+with LVS 14 of 14, the rule check open on 10 of its 13 items, each a
+listed density item, port skew 0.359 ns, clock slew 92.7 ps, IR drop
+0.56%, 17.06 mW, mutants 28 of 30 and 19 of 20 in control logic (the three
+survivors of P23), bench 16 of 16 and gate-level simulation 24 of 24. Its
+timing reports give setup +0.178 ns at the slow
 corner (``query_bucket_q[1]`` to ``query_fill[2]`` in station 1; P23 +0.102 ns on a scan input) and hold
 +0.041 ns at the fast corner (``u_result_merge`` line 39 to line 40; P23
 +0.026 ns), in both modes at every corner.
@@ -200,9 +199,10 @@ worst hold path at the fast corner is the output register of
 sections with their start and end points are kept in
 ``runs/t28_p26_flat_timing.txt``.
 
-The other own checks of ``make signoff`` (scan shift at both levels, the
-four-state check, the clock report, the target check and the readout
-probe) did not run on T28 and P26 before this record was written.
+The own checks of ``make signoff`` started at 07:00 UTC; the target check
+and the tile's scan shift had passed when this record was written, and the
+rest (the top's scan shift, the four-state check, ``make flat-timing``
+itself, the clock report and the readout probe) had not finished.
 
 4. Left open
 ============

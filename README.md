@@ -46,14 +46,14 @@ Margin*); each level's sign-off run judged every check in both modes.
 | outline | tile at most 1,324,000 um2, top at most 9,180,000 um2 | tile 1147.68 x 1149.12 um, 1,318,824 um2; top 4708.80 x 1942.92 um, 9,148,873 um2 | T28, P26 |
 | channels between tiles | at most 40 um | 20.16 um | P26 (floorplan as P23) |
 | scan chains | at most 1,000 flops, none shared between tiles | tile 6 chains of 803 to 806; top 7 clk chains of 561 to 615 and 1 cfg_clk chain of 96; every chain shifts at both levels | T28, P26 (shifting: T25, P23) |
-| clock trees | fanout at most 8; tiles balanced with their partners; port registers within 0.5 ns | top: port skew 0.347 ns for `clk` and 0.062 ns for `cfg_clk` at the slow corner, clock slew 141.1 ps at the typical corner, both passed at sign-off; each tile's mean register arrival -0.045 to +0.036 ns from its partner registers on the tree's estimates (P22); tile: clock checks passed at sign-off | P23, T25 |
+| clock trees | fanout at most 8; tiles balanced with their partners; port registers within 0.5 ns | top: port skew 0.359 ns at the slow corner and clock slew 92.7 ps at the typical corner, both passed at sign-off (P26); each tile's mean register arrival -0.045 to +0.036 ns from its partner registers on the tree's estimates (P22); tile: clock checks passed at sign-off | P26, T28 |
 | routing | no marker, no antenna | 0 markers and 0 antenna nets at both levels (sign-off's routing and antenna checks passed) | T28, P26 |
-| static IR drop | at most 1.5% a level | tile 0.04%, fed at its Metal5 pins, 8.59 mW; top 0.56% on VDD and 0.24% on VSS, fed at the assumed TopMetal2 crossings, 17.12 mW | T25, P23 |
+| static IR drop | at most 1.5% a level | tile 0.04%, fed at its Metal5 pins, 8.62 mW; top 0.56%, fed at the assumed TopMetal2 crossings, 17.06 mW | T28, P26 |
 | metal density | the kit's rules | tile: Metal1 to Metal5 filled, TopMetal1 and TopMetal2 at 0% listed; top, with the notch kept empty: Metal1, Metal4, Metal5 and TopMetal1 at 36.3 to 39.3% over the layout's extent, Metal2 31.3% and Metal3 32.4% (36.9% and 38.2% over the block's L), Activ 30.3% and TopMetal2 0%, the last four listed, and 5 to 8 windows of 800 um over the notch under 25% on Activ and each of Metal1 to Metal5, listed | F01, F03 |
 | flat setup and hold | met in both modes | met: setup +0.116 ns at the slow corner (`scan_in[17]` into `u_tile2`) and hold +0.033 ns at the fast corner (`result_data[17]`'s register to its port), in both modes; every hold and broadcast path into each tile met, the broadcast by 0.204 ns and the hold by 0.679 ns at the fast corner; P23 missed setup by 0.346 ns on the scalar tile view | `make flat-timing` on the sign-off views of T28 and P26 |
 | mutants | 85% of 30, 70% of 20 in control logic | top: 28 of 30, 19 of 20 in control logic, none surviving in the readout; tile: 29 of 30, 20 of 20 (`u_select.close_valid` without its reset, not visible at the ports) | T28, P26 (the same survivors as T25 and P23) |
 | coverage | 90% of lines and branches | passed at both levels | T28, P26 |
-| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF OPEN, 26 checks passed (the lock check not applicable in the build's clone), only the two listed TopMetal density items open; top: its sign-off run had passed 26 checks and judged the rule check open only on listed density items when these figures were taken, its LVS and verdict not read (P23: SIGNOFF OPEN, 28 checks passed, LVS 14 of 14) | T28, P26 |
+| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF OPEN, 26 checks passed (the lock check not applicable in the build's clone), only the two listed TopMetal density items open; top: SIGNOFF OPEN, 27 checks passed (slack, clocks, antenna, electrical, LVS 14 of 14, goals), only the listed density items open | T28, P26 |
 
 ## Status
 
@@ -61,11 +61,8 @@ The design is not signed off. The latest one call of `make signoff` from an
 empty build folder, on commit 627235b (*Runs T28 and P26: Input Slew Tables
 in the Tile View, Flat Port Margin*), built the tile T28, which repeats T26
 and T27 and ends SIGNOFF OPEN with only the two listed TopMetal density
-items open, and the top P26, whose sign-off run, still running when these
-figures were taken, had passed 26 checks (among them slack, clocks,
-antenna, electrical, routing, IR, bench, gate-level simulation, coverage
-and mutants) and found the rule check open only on the listed density
-items; its LVS and its verdict line were not read. The tile's Liberty view now
+items open, and the top P26, which ends SIGNOFF OPEN with 27 checks passed
+(LVS 14 of 14) and only the listed density items open. The tile's Liberty view now
 gives each input's setup and hold values as tables over the slew at the
 pin, and the top's flow times the tile scan inputs with 0.20 ns more input
 delay than sign-off, for the flat run's reference. With both, the flat
