@@ -792,15 +792,20 @@ def build_sparse(lanes):
                    lambda r: [hit[0] for hit in r.captured[1]] == [0, 1, 2]))
     cursor += 40
 
-    # Clears during a station's read. A lone seed reads station s at A + 3 s.
-    clear_cases = [
-        (1000, 0, -1, (4, 0), {0, 1}),
-        (1100, 1, -2, (3, 1), {0}),
-        (1200, 2, -4, (2, 1), set()),
-        (1300, 0, 0, (4, 0), {0, 1, 2}),
-        (1400, 1, 1, (4, 0), {0, 1, 2, 3}),
+    # Writes during a station's read. A lone seed reads station s at A + 3 s.
+    # A hit of the crossing 64 later, on the pins at the read's start plus
+    # the offset, clears the bucket and is written into slot 0 of multilayer
+    # 0 three cycles later. That slot alone is lost, and only when the write
+    # comes from A up to the edge on which slot 0 is read; before A the
+    # sample holds the new word alone.
+    write_cases = [
+        (1000, 0, -3, (4, 0), {(1, 0), (2, 0), (3, 0)}),
+        (1100, 1, -2, (3, 1), {(0, 0), (1, 0), (2, 0), (0, 1)}),
+        (1200, 2, -3, (2, 1), {(1, 0), (0, 1)}),
+        (1300, 0, -4, (4, 0), set()),
+        (1400, 1, -6, (4, 0), {(1, 0), (2, 0), (3, 0)}),
     ]
-    for crossing, station, offset, (ml0, ml1), slots in clear_cases:
+    for crossing, station, offset, (ml0, ml1), slots in write_cases:
         position = builder.track()
         words, roads = builder.muon(crossing, (3, 3, 3))
         layers = list(range(ml0)) + list(range(4, 4 + ml1))
@@ -810,17 +815,18 @@ def build_sparse(lanes):
             builder.place(s, words[s], cursor, cursor + 12)
         arrival = cursor + 20
         start = arrival + 1 + jizera.READ_RELEASES[station]
-        noise_at(start + offset, station, crossing + 64)
+        builder.add_hit(start + offset, station, builder.hit_word(station, crossing + 64, 0, rng.randrange(64),
+                                                                  rng.randint(0, TUBE_RADIUS)))
         seed_at(arrival, crossing, roads)
-        checks.append((f"clear at R{offset:+d}", crossing, arrival,
+        checks.append((f"write at R{offset:+d}", crossing, arrival,
                        lambda r, station=station, start=start, slots=slots:
                        r.reads[station].start == start
-                       and {hit[0] for hit in r.delivered[station]} == slots))
+                       and {(hit[0], hit[1]) for hit in r.delivered[station]} == slots))
         cursor += 40
 
-    # A clear late in the window of a third-position read. Of four seeds in
-    # a row the last reads station 2 at A + 15, and a clear at the end of
-    # A + 17 discards its slots 2 and 3 only.
+    # A write late in the window of a third-position read. Of four seeds in
+    # a row the last reads station 2 at A + 15, and a hit written into slot 0
+    # on the edge of that read discards slot 0 only.
     burst = (1500, 1501, 1502, 1503)
     roads_burst = {crossing: muon_at(crossing, first=cursor, last=cursor + 24) for crossing in burst[:3]}
     position = builder.track()
@@ -832,12 +838,12 @@ def build_sparse(lanes):
     for index, crossing in enumerate(burst):
         seed_at(cursor + 30 + index, crossing, roads_burst[crossing])
     start = cursor + 34 + 15
-    noise_at(start - 1, 2, 1503 + 64)
+    builder.add_hit(start - 3, 2, builder.hit_word(2, 1503 + 64, 0, rng.randrange(64), rng.randint(0, TUBE_RADIUS)))
     checks.append(("third seed of the burst", 1502, cursor + 32,
                    lambda r: all(len(hits) == 3 for hits in r.captured)))
-    checks.append(("clear at R-1 of a third position", 1503, cursor + 33,
+    checks.append(("write at R of a third position", 1503, cursor + 33,
                    lambda r, start=start: r.reads[2].start == start
-                   and [hit[0] for hit in r.delivered[2]] == [0, 1]))
+                   and [hit[0] for hit in r.delivered[2]] == [1, 2, 3]))
     cursor += 70
 
     # newest crossing 2000, a long hold, then traffic behind it at 1000
@@ -943,7 +949,7 @@ def build_sparse(lanes):
         expect(record.drop is None, f"sparse: {label} seed is dropped")
         expect(check(record), f"sparse: {label} fails, delivered {record.delivered}")
     events = case.block.events
-    for name in ("stale_word_masked", "cleared_word_discarded", "late_word_cut_off",
+    for name in ("stale_word_masked", "written_word_discarded", "late_word_cut_off",
                  "clear_across_wrap", "late_hit", "clear_all", "clear_range", "clear_stale",
                  "clear_behind"):
         expect(events[name], f"sparse: no event {name}")

@@ -637,7 +637,7 @@ class Block:
         self.fill = [[[0] * BUCKETS for _ in range(MULTILAYERS)] for _ in range(STATIONS)]
         self.slots = [[[[None] * SLOTS for _ in range(BUCKETS)] for _ in range(MULTILAYERS)]
                       for _ in range(STATIONS)]
-        self.clears = [{} for _ in range(STATIONS)]
+        self.writes = [{} for _ in range(STATIONS)]
 
         self.hits_in_flight = []
         self.arriving = None
@@ -811,10 +811,10 @@ class Block:
                 remaining.append(seed)
         self.readouts = remaining
 
-        # clear log beyond any discard window
+        # write log beyond any discard window
         for station in range(STATIONS):
-            for old in [c for c in self.clears[station] if c < cycle - READ_DEADLINES[-1] - SLOTS]:
-                del self.clears[station][old]
+            for old in [c for c in self.writes[station] if c < cycle - READ_DEADLINES[-1] - SLOTS]:
+                del self.writes[station][old]
         self.cycle += 1
 
     # ------------------------------------------------------------------------
@@ -888,7 +888,6 @@ class Block:
             for multilayer in range(MULTILAYERS):
                 for bucket in cleared:
                     self.fill[station][multilayer][bucket] = 0
-            self.clears[station][cycle] = cleared
             self.newest[station] = word.bcid
 
         bucket = word.bcid % BUCKETS
@@ -900,6 +899,7 @@ class Block:
         self.slots[station][word.ml][bucket][fill] = StoredHit(word.bcid, word.layer, word.tube,
                                                                 hit.radius)
         self.fill[station][word.ml][bucket] = fill + 1
+        self.writes[station].setdefault(cycle, set()).add((word.ml, bucket, fill))
 
     # ------------------------------------------------------------------------
     # Seed dispatch and readout
@@ -939,8 +939,7 @@ class Block:
 
     def _read_slot(self, seed, station, start, slot):
         bucket = seed.seed.bcid % BUCKETS
-        cleared = any(bucket in self.clears[station].get(c, ())
-                      for c in range(seed.accept, start + slot + 1))
+        window = range(seed.accept, start + slot + 1)
         road = seed.seed.roads[station]
         for multilayer in range(MULTILAYERS):
             fill, words = seed.sample[station][multilayer]
@@ -950,12 +949,12 @@ class Block:
                         and live.bcid == seed.seed.bcid):
                     self.events["late_word_cut_off"] += 1
                 continue
-            # The word read is the one sampled at A. A later write to the
-            # same slot needs a clear first, and the discard window covers
-            # every clear that lands before the read.
+            # The word read is the one sampled at A unless a hit has been
+            # written into its slot since, which the discard window covers up
+            # to a write on the edge of the read.
             word = words[slot]
-            if cleared:
-                self.events["cleared_word_discarded"] += 1
+            if any((multilayer, bucket, slot) in self.writes[station].get(c, ()) for c in window):
+                self.events["written_word_discarded"] += 1
                 continue
             if word.bcid != seed.seed.bcid:
                 self.events["stale_word_masked"] += 1

@@ -159,17 +159,19 @@ def deferred_station_2(hits, crossing=100):
 
 
 @pytest.mark.parametrize("clear", range(21, 41))
-def test_clear_in_the_discard_window_of_a_last_position(clear):
+def test_write_in_the_discard_window_of_a_last_position(clear):
     hits = full_station(100, station=2) + [(clear, 2, hit(164, tube=40))]
     entry, _ = deferred_station_2(hits)
-    start = entry.reads[2].start
-    assert {slot for slot, *_ in entry.delivered[2]} == set(range(max(0, min(4, clear + 3 - start))))
+    assert entry.reads[2].start == 39
+    # written into slot 0 three cycles after the pins, read at the start
+    kept = {1, 2, 3} if clear + 3 <= 39 else {0, 1, 2, 3}
+    assert {slot for slot, *_ in entry.delivered[2]} == kept
 
 
-def test_orbit_wrap_clears_the_bucket_of_a_deferred_read():
+def test_orbit_wrap_clear_after_the_read_of_its_slot():
     hits = full_station(3520, station=2)[:3] + [(4, 2, hit(3563, tube=40)), (38, 2, hit(0, tube=40))]
     entry, block = deferred_station_2(hits, crossing=3520)
-    assert [slot for slot, *_ in entry.delivered[2]] == [0, 1]
+    assert [slot for slot, *_ in entry.delivered[2]] == [0, 1, 2]
     assert block.events["clear_range"] == 2
     assert block.events["clear_across_wrap"] == 1
 
@@ -351,15 +353,17 @@ def test_hit_in_flight_across_a_long_hold_is_not_stale():
     assert block.events["clear_stale"] == 1
 
 
-def test_first_hit_after_a_hold_cuts_a_deferred_read():
+def test_first_hit_after_a_hold_keeps_a_deferred_read():
     hits = full_station(100) + [(18, 0, hit(200, tube=40))]
     seeds = [(15, seed(100)), (16, seed(100))]
     block = run(configured(), 50, hits=hits, seeds=seeds, holds={17: held(300)})
     assert len(record(block, 15).captured[0]) == 4
     deferred = record(block, 16)
     assert (deferred.accept, deferred.order, deferred.reads[0].start) == (17, (1, 0, 2), 20)
-    assert [entry[0] for entry in deferred.delivered[0]] == [0]
-    assert block.events["cleared_word_discarded"] == 3
+    assert [entry[0] for entry in deferred.delivered[0]] == [0, 1, 2, 3]
+    # the first hit of the run and the one after the hold
+    assert block.events["clear_stale"] == 2
+    assert block.events["written_word_discarded"] == 0
 
 
 def test_reload_line_counts_as_its_writes():
@@ -396,16 +400,24 @@ def test_deferred_read_keeps_the_sample_of_a():
     assert [layer for layer, _, _ in deferred.captured[0]] == [0, 1]
 
 
-@pytest.mark.parametrize("station", [0, 1, 2])
-@pytest.mark.parametrize("offset, slots", [
-    (-4, set()),
-    (-3, set()),
-    (-2, {0}),
-    (-1, {0, 1}),
-    (0, {0, 1, 2}),
-    (1, {0, 1, 2, 3}),
+# The hit of crossing 164 clears bucket 36 and is written into its slot 0
+# three cycles after the pins. Before A the sample holds it alone; from A up
+# to the edge of slot 0's read it costs slot 0; later it costs nothing.
+@pytest.mark.parametrize("station, offset, slots", [
+    (0, -4, set()),
+    (0, -3, {1, 2, 3}),
+    (0, -2, {0, 1, 2, 3}),
+    (0, 1, {0, 1, 2, 3}),
+    (1, -7, set()),
+    (1, -6, {1, 2, 3}),
+    (1, -4, {1, 2, 3}),
+    (1, -3, {1, 2, 3}),
+    (1, -2, {0, 1, 2, 3}),
+    (2, -9, {1, 2, 3}),
+    (2, -3, {1, 2, 3}),
+    (2, -2, {0, 1, 2, 3}),
 ])
-def test_clear_during_readout_discards_later_slots(station, offset, slots):
+def test_write_during_readout_discards_its_slot(station, offset, slots):
     accept = 11
     start = accept + jizera.READ_RELEASES[station]
     hits = full_station(100, station) + [(start + offset, station, hit(164, tube=40))]

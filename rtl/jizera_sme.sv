@@ -99,6 +99,7 @@ module jizera_sme (
   );
 
   logic        hold;
+  logic        table_select;
   logic [2:0]  hit_seen;
   logic        seed_dropped;
   logic [2:0]  hit_overflow;
@@ -118,6 +119,7 @@ module jizera_sme (
     .rst_n        (rst_sync_n),
     .run_hold     (run_hold),
     .hold         (hold),
+    .table_select (table_select),
     .request      (request),
     .access_write (access_write),
     .access_addr  (access_addr),
@@ -154,9 +156,8 @@ module jizera_sme (
   logic [2:0][7:0]  buffer_wr_addr;
   logic [2:0][31:0] buffer_wr_data;
   logic [2:0][5:0]  query_fill;
-  logic [2:0]       query_clear;
+  logic [2:0][1:0]  store_en;
   logic [3:0][5:0]  track_bucket;
-  logic [2:0][3:0]  track_clear;
   logic [2:0]       read_en;
   logic [2:0][7:0]  read_addr;
   logic [5:0][31:0] buffer_rd_data;
@@ -169,6 +170,7 @@ module jizera_sme (
       .scan_en        (scan_en),
       .hit_valid      (hit_valid[station]),
       .hit_data       (hit_data[station]),
+      .table_select   (table_select),
       .table_write    (radius_write[station]),
       .table_addr     (table_addr),
       .table_data     (table_data),
@@ -180,11 +182,9 @@ module jizera_sme (
       .buffer_wr_en   (buffer_wr_en[station]),
       .buffer_wr_addr (buffer_wr_addr[station]),
       .buffer_wr_data (buffer_wr_data[station]),
+      .store_en       (store_en[station]),
       .query_next     (seed_data[53:48]),
       .query_fill     (query_fill[station]),
-      .query_clear    (query_clear[station]),
-      .track_bucket   (track_bucket),
-      .track_clear    (track_clear[station]),
       .hit_seen       (hit_seen[station]),
       .hit_invalid    (hit_invalid[station]),
       .hit_overflow   (hit_overflow[station])
@@ -301,9 +301,9 @@ module jizera_sme (
     .seed_valid    (seed_valid),
     .seed_data     (seed_data[59:0]),
     .query_fill    (query_fill),
-    .query_clear   (query_clear),
     .track_bucket  (track_bucket),
-    .track_clear   (track_clear),
+    .store_en      (store_en),
+    .store_addr    (buffer_wr_addr),
     .read_en       (read_en),
     .read_addr     (read_addr),
     .reading       (reading),
@@ -494,6 +494,7 @@ module jizera_sme (
     .entry_valid    (entry_valid),
     .entry_dropped  (seed_dropped),
     .entry_bcid     (entry_bcid),
+    .table_select   (table_select),
     .table_write    (pt_write),
     .table_addr     (table_addr),
     .table_data     (table_data[15:0]),

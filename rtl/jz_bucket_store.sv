@@ -22,12 +22,7 @@ module jz_bucket_store (
 
   // seed sample, bucket of the next cycle
   input  logic [5:0]      query_next,
-  output logic [5:0]      query_fill,
-  output logic            query_clear,
-
-  // buckets of the tiles' seeds
-  input  logic [3:0][5:0] track_bucket,
-  output logic [3:0]      track_clear
+  output logic [5:0]      query_fill
 );
 
   localparam logic [11:0] LAST_CROSSING = 12'd3563;
@@ -47,6 +42,8 @@ module jz_bucket_store (
     logic [5:0] second_high;
   } clear_t;
 
+  // Reference form of a range clear. The count update uses the registered
+  // compares below, and the clear proof holds them equal to this function.
   function automatic logic in_clear(input logic [5:0] bucket, input clear_t clear);
     logic above_low;
     logic below_high;
@@ -183,30 +180,20 @@ module jz_bucket_store (
   end
 
   // --------------------------------------------------------------------------
-  // Seed sample and clears of the tiles' buckets
+  // Seed sample
   // --------------------------------------------------------------------------
 
-  // The counts of the queried bucket as they are in this cycle, and whether
-  // the bucket is cleared at its end. Both are registered here, so the
-  // dispatch is one cycle away in each direction.
+  // The counts of the queried bucket as they are in this cycle, registered
+  // here, so the dispatch is one cycle away in each direction.
   logic [5:0] query_bucket_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       query_bucket_q <= '0;
       query_fill     <= '0;
-      query_clear    <= 1'b0;
     end else begin
       query_bucket_q <= query_next;
       query_fill     <= {fill_q[1][query_bucket_q], fill_q[0][query_bucket_q]};
-      query_clear    <= in_clear(query_bucket_q, clear_q);
-    end
-  end
-
-  // Whether each tile's bucket is cleared at the end of this cycle
-  always_comb begin
-    for (int tile = 0; tile < 4; tile++) begin
-      track_clear[tile] = in_clear(track_bucket[tile], clear_q);
     end
   end
 

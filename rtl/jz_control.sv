@@ -12,6 +12,7 @@ module jz_control
   // run control
   input  logic        run_hold,
   output logic        hold,
+  output logic        table_select,
 
   // register port
   input  logic        request,
@@ -66,6 +67,14 @@ module jz_control
     end
   end
 
+  // The table ports' address selects take a copy without reset, which
+  // equals the hold register outside a reset. An asserted rst_n clears the
+  // hold register between clock edges, which would move a table address
+  // under a write strobe that the macro may still see.
+  always_ff @(posedge clk) begin
+    table_select <= run_hold;
+  end
+
   // --------------------------------------------------------------------------
   // Request crossing
   // --------------------------------------------------------------------------
@@ -109,12 +118,18 @@ module jz_control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       command_write_q <= 1'b0;
-      command_addr_q  <= '0;
-      command_data_q  <= '0;
     end else if (request_rise) begin
       command_write_q <= access_write;
-      command_addr_q  <= access_addr;
-      command_data_q  <= access_wdata;
+    end
+  end
+
+  // The address and data drive the table macros' pins directly, so they
+  // have no reset: an asserted rst_n may cut a table write, but cannot
+  // turn it into a write of another entry or of other data.
+  always_ff @(posedge clk) begin
+    if (request_rise) begin
+      command_addr_q <= access_addr;
+      command_data_q <= access_wdata;
     end
   end
 

@@ -14,6 +14,7 @@ module jz_hit_intake (
   input  logic [31:0]     hit_data,
 
   // radius table load
+  input  logic            table_select,
   input  logic            table_write,
   input  logic [7:0]      table_addr,
   input  logic [31:0]     table_data,
@@ -30,12 +31,10 @@ module jz_hit_intake (
   output logic [7:0]      buffer_wr_addr,
   output logic [31:0]     buffer_wr_data,
 
-  // seed sample and clears of the tiles' buckets
+  // buffer write stage, not gated by the hold, and seed sample
+  output logic [1:0]      store_en,
   input  logic [5:0]      query_next,
   output logic [5:0]      query_fill,
-  output logic            query_clear,
-  input  logic [3:0][5:0] track_bucket,
-  output logic [3:0]      track_clear,
 
   // events
   output logic            hit_seen,
@@ -136,10 +135,12 @@ module jz_hit_intake (
   assign hit_invalid = pin_valid_q && !in_orbit;
 
   // Table writes only happen while the hold register is set, when the
-  // pipeline never reads.
+  // pipeline never reads. The address is selected by the unreset copy of
+  // the hold register, so that an asserted rst_n cannot move it while a
+  // write strobe may still be seen at the macro.
   assign radius_en      = (pin_valid_q && !hold) || table_write;
   assign radius_wr      = table_write;
-  assign radius_addr    = hold ? table_addr : pin_data_q[19:12];
+  assign radius_addr    = table_select ? table_addr : pin_data_q[19:12];
   assign radius_wr_data = table_data;
 
   // --------------------------------------------------------------------------
@@ -282,10 +283,7 @@ module jz_hit_intake (
     .write_slot     (write_slot),
     .overflow       (overflow),
     .query_next     (query_next),
-    .query_fill     (query_fill),
-    .query_clear    (query_clear),
-    .track_bucket   (track_bucket),
-    .track_clear    (track_clear)
+    .query_fill     (query_fill)
   );
 
   // --------------------------------------------------------------------------
@@ -319,6 +317,7 @@ module jz_hit_intake (
 
   assign buffer_wr_en   = hold ? 2'b00 : write_en_q;
   assign buffer_wr_addr = write_addr_q;
+  assign store_en       = write_en_q;
   assign buffer_wr_data = {write_bcid_q, 3'b000, write_radius_q, write_hit_q};
 
   // The overflow is registered here, away from the counters, and is counted

@@ -42,15 +42,9 @@ module jz_register_port (
 
   always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
-      req_q        <= 1'b0;
-      access_write <= 1'b0;
-      access_addr  <= '0;
-      access_wdata <= '0;
+      req_q <= 1'b0;
     end else begin
-      req_q        <= reg_req;
-      access_write <= reg_write;
-      access_addr  <= reg_addr;
-      access_wdata <= reg_wdata;
+      req_q <= reg_req;
     end
   end
 
@@ -78,6 +72,20 @@ module jz_register_port (
   // the request is passed again if ready drops.
   state_t     state_q;
   logic [1:0] confirm_q;
+  logic       raise;
+
+  assign raise = state_q == IDLE && req_q && ready_sync && !done_sync;
+
+  // The access fields are taken from the pins when the request is raised
+  // and have no reset. The clk side may still take them after cfg_rst_n
+  // has withdrawn the request, so a reset must not change them.
+  always_ff @(posedge cfg_clk) begin
+    if (raise) begin
+      access_write <= reg_write;
+      access_addr  <= reg_addr;
+      access_wdata <= reg_wdata;
+    end
+  end
 
   always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
@@ -89,7 +97,7 @@ module jz_register_port (
     end else begin
       case (state_q)
         IDLE: begin
-          if (req_q && ready_sync && !done_sync) begin
+          if (raise) begin
             request <= 1'b1;
             state_q <= REQUEST;
           end

@@ -26,6 +26,7 @@ module jz_result_merge
   input  logic [11:0]      entry_bcid,
 
   // pT table load
+  input  logic             table_select,
   input  logic             table_write,
   input  logic [7:0]       table_addr,
   input  logic [15:0]      table_data,
@@ -127,10 +128,11 @@ module jz_result_merge
   // --------------------------------------------------------------------------
 
   // Table writes only happen while the hold register is set, when the
-  // pipeline never reads.
+  // pipeline never reads. The address is selected by the unreset copy of
+  // the hold register, as at the radius tables.
   assign pt_en      = (index_valid_q && !hold) || table_write;
   assign pt_wr      = table_write;
-  assign pt_addr    = hold ? table_addr : index_q;
+  assign pt_addr    = table_select ? table_addr : index_q;
   assign pt_wr_data = table_data;
 
   logic        lookup_valid_q;

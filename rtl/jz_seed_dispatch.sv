@@ -15,11 +15,11 @@ module jz_seed_dispatch
   input  logic              seed_valid,
   input  logic [59:0]       seed_data,
 
-  // bucket stores, per station
+  // bucket stores and buffer write stages, per station
   input  logic [2:0][5:0]   query_fill,
-  input  logic [2:0]        query_clear,
   output logic [3:0][5:0]   track_bucket,
-  input  logic [2:0][3:0]   track_clear,
+  input  logic [2:0][1:0]   store_en,
+  input  logic [2:0][7:0]   store_addr,
 
   // hit buffer reads, per station
   output logic [2:0]        read_en,
@@ -114,15 +114,14 @@ module jz_seed_dispatch
   // A tile's seed is kept from its acceptance until the tile takes the
   // next one, 24 cycles later or more. Its last read starts by its
   // deadline 19 cycles after acceptance, so every read and broadcast beat
-  // of the seed has used these fields by then. The fill counts and the
-  // first clear of the bucket come from the stores a cycle after
-  // acceptance and are taken from there in that cycle.
+  // of the seed has used these fields by then. The fill counts of the
+  // bucket come from the stores a cycle after acceptance and are taken
+  // from there in that cycle.
   logic                 accept_q;
   logic [3:0]           owner_q;
   logic [3:0][11:0]     seed_bcid_q;
   logic [3:0][47:0]     seed_road_q;
   logic [3:0][2:0][5:0] seed_fill_q;
-  logic [3:0][2:0]      seed_cleared_q;
 
   logic [3:0] fresh;
 
@@ -149,24 +148,53 @@ module jz_seed_dispatch
       end
     end
 
-    // Each station's bucket is checked for a clear in every cycle.
     always_ff @(posedge pipe_clk or negedge rst_n) begin
       if (!rst_n) begin
-        seed_fill_q[tile]    <= '0;
-        seed_cleared_q[tile] <= '0;
+        seed_fill_q[tile] <= '0;
       end else if (fresh[tile]) begin
         seed_fill_q[tile] <= query_fill;
-        for (int station = 0; station < 3; station++) begin
-          seed_cleared_q[tile][station] <= query_clear[station] || track_clear[station][tile];
-        end
-      end else begin
-        for (int station = 0; station < 3; station++) begin
-          seed_cleared_q[tile][station] <= seed_cleared_q[tile][station] || track_clear[station][tile];
-        end
       end
     end
 
     assign track_bucket[tile] = seed_bcid_q[tile][5:0];
+  end
+
+  // --------------------------------------------------------------------------
+  // Writes into the seeds' buckets
+  // --------------------------------------------------------------------------
+
+  // Every word written into a tile's bucket after the sample is marked by
+  // multilayer and slot. A write of the buffer write stage reaches the
+  // macro at the end of its cycle, so the first one after the sample comes
+  // a cycle after acceptance, and one in the cycle of a read meets it on
+  // the same edge.
+  logic [3:0][2:0][1:0][3:0] written_now;
+  logic [3:0][2:0][1:0][3:0] seed_written_q;
+
+  always_comb begin
+    for (int tile = 0; tile < 4; tile++) begin
+      for (int station = 0; station < 3; station++) begin
+        for (int ml = 0; ml < 2; ml++) begin
+          for (int slot = 0; slot < 4; slot++) begin
+            written_now[tile][station][ml][slot] = store_en[station][ml]
+                                                && store_addr[station][7:2] == track_bucket[tile]
+                                                && store_addr[station][1:0] == 2'(slot);
+          end
+        end
+      end
+    end
+  end
+
+  for (genvar tile = 0; tile < 4; tile++) begin : g_written
+    always_ff @(posedge pipe_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        seed_written_q[tile] <= '0;
+      end else if (fresh[tile]) begin
+        seed_written_q[tile] <= written_now[tile];
+      end else begin
+        seed_written_q[tile] <= seed_written_q[tile] | written_now[tile];
+      end
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -236,18 +264,20 @@ module jz_seed_dispatch
   // Cut-off
   // --------------------------------------------------------------------------
 
-  // A slot is kept when it is below the sampled count of its buffer and the
-  // station's bucket has not been cleared since the sample, up to the end
-  // of the cycle before the slot is read.
+  // A slot is kept when it is below the sampled count of its buffer and no
+  // hit has been written into it since the sample, up to the end of the
+  // cycle in which it is read.
   for (genvar station = 0; station < 3; station++) begin : g_cutoff
-    logic [5:0] fill;
-    logic       cleared;
+    logic [5:0]      fill;
+    logic [1:0][3:0] written;
 
     assign fill    = fresh[read_tile[station]] ? query_fill[station] : seed_fill_q[read_tile[station]][station];
-    assign cleared = fresh[read_tile[station]] ? query_clear[station] : seed_cleared_q[read_tile[station]][station];
+    assign written = (fresh[read_tile[station]] ? '0 : seed_written_q[read_tile[station]][station])
+                   | written_now[read_tile[station]][station];
 
     for (genvar ml = 0; ml < 2; ml++) begin : g_ml
-      assign read_keep[station][ml] = reading[station] && {1'b0, read_slot[station]} < fill[3*ml +: 3] && !cleared;
+      assign read_keep[station][ml] = reading[station] && {1'b0, read_slot[station]} < fill[3*ml +: 3]
+                                   && !written[ml][read_slot[station]];
     end
 
     assign read_bcid[station]  = seed_bcid_q[read_tile[station]];
