@@ -427,17 +427,17 @@ The findings are listed in the following table.
        other seeds arriving just before it, the same seed's station 2 read
        moves from cycle 17 to 26 and loses its words to a clear that a lone
        seed would not see.
-     - None in this pass. The discard rule of the clear stays as in the
-       plan before the change, now over each station's longer window (up to
-       22 cycles after acceptance against 7). The review proposed
-       discarding a slot only when a hit write lands on that same word from
-       the end of cycle A + 1 to the slot's read, which keeps every intact
-       word and needs, per pending read, a flag per multilayer and slot in
-       place of the clear flag; it is not built.
-     - Model tests of the discard window (a clear in every cycle up to a
-       third-position read) and the bench's bit-exact comparison with the
-       model in every run. The review's long-hold case and its case of
-       other seeds' timing are not tests of their own.
+     - A slot is discarded only when a hit is written into that same slot
+       of that buffer from the end of cycle A + 1 to the end of the slot's
+       read. The dispatch keeps, for each tile's seed, a flag per station,
+       multilayer and slot, set by the writes of the buffer write stages
+       into the seed's bucket, in place of the clear flag of each station.
+       A clear alone discards nothing (specification, section 2.3;
+       interface, section 4.5).
+     - Model tests of the write window (a write in every cycle up to a
+       third-position read, and at each offset of the three stations'
+       reads); the sparse case's writes during reads; HOLD_READ_TEST; the
+       bench's bit-exact comparison with the model in every run.
    * - 31
      - moderate
      - Sections of the specification that the change did not touch still

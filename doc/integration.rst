@@ -319,15 +319,17 @@ following table gives what each reset alone does.
    * - ``rst_n``
      - Every seed and hit in flight is lost, and no result is given for it.
        Fill counts are cleared, and the first in-orbit hit of every station
-       is stale. Configuration registers and counters return to their reset
-       values. The SRAM contents are kept, so the tables stay loaded.
+       is stale. Configuration registers, ``ERROR`` and the counters return
+       to their reset values. The SRAM contents are kept, so the tables stay
+       loaded, and a table write cut by the reset is carried out or not.
        ``result_valid`` is low until the first new result. A register access
        that was not completed is carried out after the reset, perhaps a
        second time, and acknowledged once (Interface, section 6.1).
    * - ``cfg_rst_n``
      - ``reg_ack`` is low and the register-port inputs are ignored. An access
        interrupted by the reset is carried out or not and is never
-       acknowledged, so the host must treat its outcome as unknown. Traffic
+       acknowledged, so the host must treat its outcome as unknown. No other
+       register changes. Traffic
        on ``clk`` is not affected (Interface, section 6.2).
 
 ``test_mode`` must be low in functional operation. While it is high, each

@@ -212,19 +212,20 @@ tiles are busy.
 
 The fill counts of the seed's bucket at every station are sampled as they
 stand during cycle ``A``, before the updates at its end. The sample holds
-exactly the hits that were on the pins up to cycle ``A - 4``. A station's slot ``j`` words are discarded when that
-station's bucket is cleared, by a newer crossing or by a stale hit, at the
-end of any cycle from ``A`` to ``R + j``, with ``R`` the start of that
-station's read, which is by a hit on the pins in cycles ``A - 3`` to
-``R + j - 3``. The window thus runs to each station's own read: with the
-orders above, a station read in the third position can lose words to a clear
-up to 22 cycles after acceptance. Note that a seed accepted before a hold of
-256 cycles or more can lose the words of a station to that station's first
-hit after the hold: if the seed is accepted in the last un-held cycle before
-the hold, ``A``, a hit in the first un-held cycle after it, ``A + 1``, is
-stale, and its clear at the end of ``A + 4`` discards every slot of that
-station read at the end of ``A + 5`` or later, which is slots 1 to 3 of a
-read that starts in ``A + 3`` and every slot of a later one.
+exactly the hits that were on the pins up to cycle ``A - 4``. The word of
+slot ``j`` in one buffer of a station is discarded when a hit is written into
+that slot of that buffer at the end of any cycle from ``A + 1`` to
+``R + 1 + j``, the end of the slot's read, with ``R`` the start of that
+station's read. That is a hit on the pins in cycles ``A - 3`` to ``R + j - 3``
+(section 4.2). Without a clear of the bucket, every hit counted after the
+sample takes a slot at or above the sampled count. After a clear, by a newer
+crossing or by a stale hit, the next hits of that bucket and multilayer take
+slots 0, 1, 2 and 3 in turn, and only those slots are lost. A clear that
+writes nothing into the seed's slots discards nothing. The window runs to
+each station's own read: with the orders above, a station read in the third
+position can lose a word to a write up to 23 cycles after acceptance. A
+seed accepted just before a hold therefore keeps its words when the first
+hit after the hold is stale and belongs to another bucket.
 
 4.6 Results
 -----------
@@ -300,9 +301,17 @@ Address          Name             Access  Reset       Contents
 0x2000-0x20FF    PT_TABLE         HW      undefined   [15:0] pT code
 ===============  ===============  ======  ==========  ===========================================
 
-Unused bits read as 0. ``STATUS.busy`` is set while any accepted or dropped
-seed is waiting for its result. Tables are write-only, because a read would
-change the data on an SRAM output that a held pipeline still has to take.
+Unused bits read as 0. ``STATUS.busy`` is 1 from cycle ``A`` of an accepted
+or dropped seed to the cycle before its result is on the pins. Tables are
+write-only, because a read would change the data on an SRAM output that a
+held pipeline still has to take.
+
+The counters count each event once, in the following cycles. ``DROPPED``
+counts a seed at the end of the clk cycle after its cycle ``A``,
+``HIT_INVALID`` a hit on the pins in un-held cycle ``h`` at the end of the
+clk cycle after un-held cycle ``h + 1``, and ``HIT_OVERFLOW`` at the end of
+the clk cycle after un-held cycle ``h + 4``. An input of held cycle ``k`` is
+counted in ``HELD_INPUTS`` at the end of clk cycle ``k + 2``.
 
 5.3 Refused accesses and the status word
 ----------------------------------------
@@ -346,8 +355,12 @@ A reset of the clk domain alone has the following effects:
 * every seed and hit in flight is lost, and no result is given for it;
 * fill counts are cleared, and the first in-orbit hit of every station is
   stale (section 4.2);
-* configuration registers and counters return to their reset values;
-* SRAM contents are kept, so the tables stay loaded;
+* configuration registers, ``ERROR`` and the counters return to their reset
+  values;
+* SRAM contents are kept, so the tables stay loaded. A table write cut by the
+  reset is carried out or not: the address, the data and the address select
+  at the table macros come from registers that the reset does not change, so
+  no other entry is written;
 * ``result_valid`` is low until the first new result.
 
 A register access that is not completed before ``rst_n`` falls is
@@ -381,8 +394,12 @@ access interrupted by ``cfg_rst_n`` is therefore carried out or not, and never
 acknowledged, so the host must treat its outcome as unknown. The cfg_clk side
 takes inputs again at the third rising edge of ``cfg_clk`` with ``cfg_rst_n``
 high. An access whose request is raised in the first cycle after the reset
-ends, or later, and held is carried out and acknowledged once. Traffic on
-``clk`` is not affected.
+ends, or later, and held is carried out and acknowledged once. A request
+that stays high through the reset is taken as a new access when the reset
+ends. The address, data and direction of an access are taken from the pins
+when its request is raised and are not cleared by ``cfg_rst_n``, so an
+interrupted access is carried out with its own address and data or not at
+all, and no other register changes. Traffic on ``clk`` is not affected.
 
 7. Conflicts
 ============
@@ -398,7 +415,8 @@ hit write and bucket clear in one cycle                the clear comes first, th
 two stations writing in one cycle                      no conflict, each station has its own buffers
 late hit into a bucket reused by a newer crossing      written if there is room, never delivered to the wrong seed
 first hit after a gap of 256 cycles or a reset         stale, clears every bucket of its station, see section 4.2
-readout across a hold and the first hit after it       the words read after the clear are discarded, see section 4.5
+readout across a hold and the first hit after it       words kept unless that hit is written into a slot of the seed, see section 4.5
+bucket clear during a readout                          no word discarded by the clear itself, see section 4.5
 table write and pipeline table read                    no conflict, table writes are refused unless held
 register read of a table                               refused, reason 3
 register access during a clk domain reset              carried out after the reset, perhaps twice, acknowledged once

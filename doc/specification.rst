@@ -107,14 +107,16 @@ accepted. A word is delivered only if all of the following hold:
 
 * its slot is below the sampled fill count of its buffer;
 * its stored crossing equals the seed's crossing;
-* the station's bucket was not cleared from the fill-count sample up to the
-  read of that slot, with the end points stated in the Interface document,
-  section "Bucket cut-off".
+* no hit was written into that slot of that buffer from the fill-count sample
+  up to the read of the slot, with the end points stated in the Interface
+  document, section "Bucket cut-off".
 
 A hit written during its bucket's readout therefore never belongs to that
-seed, and a read that meets a write on the same word is always discarded. The
-exact cycle rules at the pins are given in the Interface document, section
-"Bucket cut-off".
+seed, and a read that meets a write on the same word is always discarded. A
+clear of the bucket writes no word, so a seed keeps every slot into which no
+hit has been written since the sample, whatever clears its station has seen.
+The exact cycle rules at the pins are given in the Interface document,
+section "Bucket cut-off".
 
 2.4 Seed dispatch and broadcast
 -------------------------------
@@ -235,8 +237,9 @@ combination the segment gives its slope and its mean coordinate::
     slope = sat16(trunc(n * B * 4096 / A))       (16-bit signed, 2^-12 units)
     Y     = yt(0) + trunc(Su / n)                (17-bit signed, 1/32 mm)
 
-``sat16`` clamps to -32768 to 32767. The slope is computed only for stations
-0 and 1. A station without a segment has slope 0 and ``Y`` 0.
+``sat16`` clamps to -32768 to 32767. The quotient, the product and the
+differences inside ``sat16``, here and in section 2.7, are exact; only their
+result is saturated. The slope is computed only for stations 0 and 1. A station without a segment has slope 0 and ``Y`` 0.
 
 2.7 Sagitta and deflection
 --------------------------
@@ -382,6 +385,11 @@ Clock      Frequency   Period     Setup uncertainty    Hold uncertainty
 clk        137.5 MHz   7.2727 ns  0.2182 ns (3%)       0.05 ns
 cfg_clk    40 MHz      25 ns      0.75 ns (3%)         0.05 ns
 =========  ==========  =========  ===================  ======================
+
+``cfg_clk`` may run at any frequency up to 40 MHz, in any phase to ``clk``.
+The gap limit of section 2.2 assumes ``clk`` at 137.5 MHz. ``clk`` may stop
+only while ``rst_n`` is low, because the gap count of the hit intake would
+stop while the crossings move on. ``cfg_clk`` may stop at any time.
 
 5.2 Crossings
 -------------

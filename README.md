@@ -124,10 +124,6 @@ Open:
   out its timing-driven and routability-driven passes at both levels; the
   tile without it (run T23) placed with more slack but read worse at global
   route (-0.744 ns) and was not routed;
-- a hit clear discards a station's words of a seed up to that station's
-  own read, up to 22 cycles after acceptance, so a stale hit after a long
-  hold can cost a seed accepted just before it its words (review finding
-  30, with a proposed write-based discard that is not built);
 - the top's rule check leaves out the kit's extra rules, as a release run
   does above 10,000 cells; TopMetal1 at the tile, TopMetal2 at both levels
   and the top's Activ, Metal2 and Metal3 over a layout extent that includes
@@ -176,7 +172,9 @@ The project needs the following tools on the path, as installed on the
 build machine: `signoff` (the project's sign-off command), Yosys with
 `read_slang`, SymbiYosys (`sby`) with Yices, OpenROAD, Verilator, KLayout's Python module (`$PYTHON_EXE`) and
 Python 3 with `pytest`. The IHP SG13G2 kit is read from `$PDK_ROOT`, and the
-stock OpenROAD flow's platform files from `$FLOW_HOME`.
+stock OpenROAD flow's platform files from `$FLOW_HOME`. The `signoff` command
+runs under the Python of `$PYTHON_EXE` and needs NumPy there, which
+`.ci/run` installs when it is missing.
 
 ## Test command
 
