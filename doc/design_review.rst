@@ -23,7 +23,10 @@ held against the requirements, the specification and the interface.
 Findings 30 to 35 come from a review of the specification and interface as
 changed for that readout, against the requirements alone. Findings 36 to 43
 come from a review of the plan as changed for the multiplicand copies of the
-lanes and the tile outline that they need, against the requirements alone. The last column
+lanes and the tile outline that they need, against the requirements alone.
+Findings 44 to 48 come from a review of the specification and interface as
+changed for the written-slot cut-off, the unreset table port and the access
+fields held from the request's rise, against the requirements alone. The last column
 names the test or run that covers the fault. Bench runs are named by their plusargs.
 
 2. Findings
@@ -563,3 +566,61 @@ The findings are listed in the following table.
        of 60.
      - The copies replace the register in the same stage.
      - Bench run ``test=workload`` (``FIGURE latency_cycles``).
+   * - 44
+     - serious
+     - The host writes ``DROPPED`` and sees ``reg_ack`` at cfg_clk cycle 8,
+       but lowers ``reg_req`` only at cycle 15, which the handshake allows.
+       ``cfg_rst_n`` falls at cycle 10. The request, still high when the
+       reset ends, is taken as a new access, so ``DROPPED`` is cleared a
+       second time and its acknowledge comes while the host has already
+       started its next access.
+     - None in the RTL in this pass. The Interface, section 6.2, states
+       that a request held high through the reset is a new access, even
+       after an acknowledge, and that the host must lower ``reg_req``
+       while ``cfg_rst_n`` is low. A fix would take a request as new only
+       when it rises after the reset.
+     - Not covered by a test of its own; listed as open in the README.
+   * - 45
+     - moderate
+     - A table write under hold with ``rst_n`` falling 0.1 ns before the
+       edge at which the macro takes it: with only the address, data and
+       address select out of reset, the chip and write enables still fall
+       inside the macro's setup window, and the entry can end up neither
+       old nor new.
+     - Every table macro input in a write cycle now comes from registers
+       without reset (the command fields, a copy of the execute strobe and
+       a copy of the hold register), so no macro input changes between
+       clock edges under ``rst_n`` and the write is carried out whole.
+     - The reset cut simulation of the table macros' pins, with ``rst_n``
+       falling at swept times inside the write cycle.
+   * - 46
+     - moderate
+     - Seeds on the pins in cycles 0, 2, 3 and 4 with all tiles free: in
+       cycle 5 the station 0 read of the seed accepted in 4 is pending and
+       starts in 5. The sentence that no read starting in ``A`` is counted
+       gives ``L0`` = 0 and the order (0, 1, 2), and the fourth seed's
+       station 0 read then starts in cycle 9 against its deadline of 8.
+     - The Interface, section 4.4, now says that ``n`` includes a pending
+       read that starts in ``A``, as the model and the RTL count it.
+     - Model test ``test_readout_deadlines_all_arrivals`` (every arrival
+       sequence) and the bench's comparison with the model.
+   * - 47
+     - moderate
+     - A corrupt crossing 100 ahead of the newest clears every bucket and
+       becomes ``N``. The true hits after it look late for about 100
+       crossings, so no bucket is cleared, and a bucket reused after 64
+       crossings can fill with two crossings' hits, so hits are lost as
+       overflow.
+     - None in the RTL in this pass. The specification, section 2.2, now
+       states that a corrupt crossing from 1 to 128 ahead is not caught.
+     - Not covered by a test of its own; listed as open in the README.
+   * - 48
+     - minor
+     - A counter's clear and count in one cycle cannot be placed at the
+       pins, because the cycle in which a register write is carried out is
+       not fixed, and ``HELD_INPUTS`` was given in held-cycle numbers,
+       which the Interface does not define.
+     - The Interface, section 5.2, counts held inputs in clk cycles and
+       states that an event within a few cycles of a clear may or may not
+       be kept.
+     - Not a test of its own.

@@ -184,9 +184,9 @@ An accepted seed gets the station order (1, 0, 2) when ``L1 < L0``, and
 ``s`` that are pending (accepted and not started) at the start of cycle ``A``
 with a deadline of at most ``A + 3``, and ``Rs`` the start of the station's
 last read before cycle ``A``; a station that has had no read since reset
-counts 0 for the second term. Both are
-taken at the start of cycle ``A``, so neither a read that starts in ``A``
-nor the seed's own reads are counted.
+counts 0 for the second term. Both are taken at the start of cycle ``A``:
+``n`` includes a pending read that starts in ``A``, ``Rs`` is the start of
+the last read before ``A``, and the seed's own reads are not counted.
 
 The seed's read of the station at position ``p`` of its order (``p`` = 0, 1,
 2) is released in cycle ``A + 3p`` and has the deadline ``A + 3 + 8p``. In
@@ -310,8 +310,11 @@ The counters count each event once, in the following cycles. ``DROPPED``
 counts a seed at the end of the clk cycle after its cycle ``A``,
 ``HIT_INVALID`` a hit on the pins in un-held cycle ``h`` at the end of the
 clk cycle after un-held cycle ``h + 1``, and ``HIT_OVERFLOW`` at the end of
-the clk cycle after un-held cycle ``h + 4``. An input of held cycle ``k`` is
-counted in ``HELD_INPUTS`` at the end of clk cycle ``k + 2``.
+the clk cycle after un-held cycle ``h + 4``. An input of a held cycle is
+counted in ``HELD_INPUTS`` at the end of the second clk cycle after it. A
+counter is cleared in the clk cycle in which its write is carried out,
+which the handshake does not fix, so an event counted within a few cycles
+of a clear may or may not be kept.
 
 5.3 Refused accesses and the status word
 ----------------------------------------
@@ -396,7 +399,11 @@ takes inputs again at the third rising edge of ``cfg_clk`` with ``cfg_rst_n``
 high. An access whose request is raised in the first cycle after the reset
 ends, or later, and held is carried out and acknowledged once. A request
 that stays high through the reset is taken as a new access when the reset
-ends. The address, data and direction of an access are taken from the pins
+ends, even when its access was carried out and acknowledged before the
+reset, so the host must lower ``reg_req`` while ``cfg_rst_n`` is low unless
+it wants the access carried out again. A table write carried out again
+after the hold register has been cleared is refused with reason 2, as in
+section 6.1. The address, data and direction of an access are taken from the pins
 when its request is raised and are not cleared by ``cfg_rst_n``, so an
 interrupted access is carried out with its own address and data or not at
 all, and no other register changes. Traffic on ``clk`` is not affected.

@@ -71,8 +71,11 @@ is cleared. A distance from 3436 to 3563 (a hit up to 128 crossings behind
 to 3435 puts the hit more than 128 crossings behind ``N``, further than any
 drift time or link delay can explain, so ``N`` itself is taken to be wrong:
 every bucket of the station is cleared and ``N`` becomes ``b``. One corrupt
-crossing far ahead then costs two clears, rather than stopping every clear
-until the stream reaches it. The clear comes before the hit's own write in
+crossing more than 128 crossings ahead then costs two clears, rather than
+stopping every clear until the stream reaches it. One from 1 to 128
+crossings ahead is not caught: the true hits after it look late, so the
+station's buckets are not cleared until the stream reaches the corrupt
+crossing, and a reused bucket can then fill with two crossings' hits. The clear comes before the hit's own write in
 the same cycle.
 Because the orbit of 3564 crossings is not a multiple of 64, buckets 0 to 43
 are reused 44 crossings after the last crossing of an orbit, and the clear

@@ -115,21 +115,18 @@ module jz_control
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      command_write_q <= 1'b0;
-    end else if (request_rise) begin
-      command_write_q <= access_write;
-    end
-  end
+  // The command fields and a copy of the execute strobe drive the table
+  // macros' pins, so they have no reset. An asserted rst_n then changes no
+  // macro input between clock edges, and a table write in the cycle in
+  // which it falls is carried out whole.
+  logic table_execute_q;
 
-  // The address and data drive the table macros' pins directly, so they
-  // have no reset: an asserted rst_n may cut a table write, but cannot
-  // turn it into a write of another entry or of other data.
   always_ff @(posedge clk) begin
+    table_execute_q <= request_rise;
     if (request_rise) begin
-      command_addr_q <= access_addr;
-      command_data_q <= access_wdata;
+      command_write_q <= access_write;
+      command_addr_q  <= access_addr;
+      command_data_q  <= access_wdata;
     end
   end
 
@@ -195,11 +192,13 @@ module jz_control
 
   // Only table writes depend on the hold register. Writes to the other
   // writable addresses are never refused, so they skip the reason logic.
+  // Outside a reset the table strobe's unreset registers equal execute_q
+  // and the hold register.
   logic register_write;
   logic table_write;
 
   assign register_write = execute_q && command_write_q;
-  assign table_write    = register_write && hold;
+  assign table_write    = table_execute_q && command_write_q && table_select;
 
   // --------------------------------------------------------------------------
   // Error register

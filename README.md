@@ -124,6 +124,11 @@ Open:
   out its timing-driven and routability-driven passes at both levels; the
   tile without it (run T23) placed with more slack but read worse at global
   route (-0.744 ns) and was not routed;
+- a register request held high through `cfg_rst_n` is taken as a new
+  access when the reset ends, even after its acknowledge, so the host must
+  lower `reg_req` during the reset (review finding 44, no RTL change);
+- a corrupt crossing from 1 to 128 ahead of the newest stops a station's
+  clears until the stream reaches it (review finding 47, no RTL change);
 - the top's rule check leaves out the kit's extra rules, as a release run
   does above 10,000 cells; TopMetal1 at the tile, TopMetal2 at both levels
   and the top's Activ, Metal2 and Metal3 over a layout extent that includes
