@@ -952,13 +952,16 @@ module jizera_sme_tb;
 
   // Each seed of a trial has two hits per station, in slots 0 and 1 of
   // multilayer 0, on one tube and at one radius. All three stations then fit
-  // the same point, S and D are 0 and the seed returns pT entry 0. A hit 64
-  // crossings ahead clears every bucket of its station, and the slots read
-  // from the end of that cycle on are discarded, so the seed keeps its
-  // segment there exactly when the clear ends at R + 2 or later, with R the
-  // station's read start in the reference. One trial clears at R + 2 in
-  // every station and one at R + 1 in each, so each read start shows in the
-  // nofit flags.
+  // the same point, S and D are 0 and the seed returns pT entry 0. A slot is
+  // discarded when a hit has been written into it after the fill-count
+  // sample, up to the edge on which the slot is read. A hit 64 crossings
+  // ahead of a seed, in multilayer 0, clears the seed's bucket and is
+  // written into slot 0, so the seed keeps its segment at that station
+  // exactly when the hit is counted in R + 1 or later, with R the station's
+  // read start in the reference. For each fitted seed, one trial counts such
+  // a hit in R + 1 at every station and one trial per station counts it in
+  // R, so each read start shows in the nofit flags. The other seeds' buckets
+  // may be cleared as well, but nothing is written into them and they fit.
   localparam int          READOUT_PATTERNS = 6;
   localparam int          READOUT_TUBE     = 10;
   localparam logic [15:0] READOUT_ROAD     = 16'(READOUT_TUBE);
@@ -966,6 +969,7 @@ module jizera_sme_tb;
   localparam logic [15:0] READOUT_PT_CODE  = 16'h00C3;
   localparam logic [31:0] READOUT_RADIUS   = 32'h0000_0010;
   localparam int          ORBIT            = 3564;
+  localparam int          BUCKETS          = 64;
   localparam int          CROSSING_STEP    = 200;
 
   int readout_crossing = 0;
@@ -1041,18 +1045,27 @@ module jizera_sme_tb;
   // A - 4, the last cycle that its fill-count sample holds. The next trial
   // starts with every tile free and every read done.
   function automatic void readout_trial(input int offsets[$], input readout_reference plan,
-                                        input int clear_end [3], input int held);
+                                        input int target, input int clear_count [3], input int held);
     logic [175:0] lines[$];
     logic [31:0]  word;
     int           seeds;
     int           first;
     int           length;
     int           bcid;
+    int           clearing;
     int           cycle;
     bit           fits;
 
     seeds  = offsets.size();
     first  = 2 * seeds + 2;
+
+    // The orbit is not a whole number of buckets, so past its end the
+    // crossing 64 ahead of a seed falls in another bucket, and a hit that
+    // reaches the seed's bucket clears every bucket, those of seeds not yet
+    // accepted too. A trial that would cross the end takes the next step.
+    if (readout_crossing + seeds - 1 + BUCKETS >= ORBIT)
+      readout_crossing = (readout_crossing + CROSSING_STEP) % ORBIT;
+
     length = offsets[$] + 1 + tile_busy;
     foreach (plan.seeds[k])
       for (int station = 0; station < 3; station++)
@@ -1074,13 +1087,13 @@ module jizera_sme_tb;
       end
     end
 
-    // clears
-    bcid = (readout_crossing + seeds - 1 + 64) % ORBIT;
+    // clearing hits into the target's slot 0
+    clearing = (target >= 0) ? readout_crossing + target + BUCKETS : -1;
     for (int station = 0; station < 3; station++)
-      if (clear_end[station] >= 0) begin
-        cycle = first + clear_end[station] - 3;
+      if (target >= 0 && clear_count[station] >= 0) begin
+        cycle = first + clear_count[station] - 3;
         lines[cycle][168 + station]           = 1'b1;
-        lines[cycle][72 + 32 * station +: 32] = hit_word(bcid, 1, 3, 63);
+        lines[cycle][72 + 32 * station +: 32] = hit_word(clearing, 0, 3, 63);
       end
 
     // seeds and their results
@@ -1088,9 +1101,13 @@ module jizera_sme_tb;
       bcid = (readout_crossing + k) % ORBIT;
       lines[first + offsets[k]][LINE_SEED_VALID] = 1'b1;
       lines[first + offsets[k]][63:0]            = {4'd0, bcid[11:0], READOUT_ROAD, READOUT_ROAD, READOUT_ROAD};
+      // A clearing hit counted before A leaves only itself in the sample,
+      // which the crossing compare masks, so any count up to R costs the
+      // station's segment.
       fits = 1'b1;
       for (int station = 0; station < 3; station++)
-        if (clear_end[station] >= 0 && clear_end[station] < plan.seeds[k].start[station] + 2)
+        if (clearing >= 0 && clear_count[station] >= 0 && clearing % BUCKETS == bcid % BUCKETS &&
+            clear_count[station] <= plan.seeds[k].start[station])
           fits = 1'b0;
       if (plan.seeds[k].dropped) begin
         word = dropped_word(bcid);
@@ -1121,12 +1138,12 @@ module jizera_sme_tb;
     readout_trials++;
   endfunction
 
-  // Per pattern, plain and with a hold: no clear, then for every fitted
-  // seed one trial at R + 2 and three at R + 1.
+  // Per pattern, plain and with a hold: no clearing hit, then for every
+  // fitted seed one trial at R + 1 and three at R.
   function automatic void build_readout();
     readout_reference plan;
     int               offsets[$];
-    int               clear_end [3];
+    int               clear_count [3];
     int               result;
 
     stim_count       = 0;
@@ -1138,18 +1155,18 @@ module jizera_sme_tb;
       readout_pattern(number, offsets);
       plan = readout_plan(offsets);
       for (int held = 0; held < 2; held++) begin
-        clear_end = '{-1, -1, -1};
-        readout_trial(offsets, plan, clear_end, held * (1 + readout_trials % 4));
+        clear_count = '{-1, -1, -1};
+        readout_trial(offsets, plan, -1, clear_count, held * (1 + readout_trials % 4));
         foreach (plan.seeds[k]) begin
           if (plan.seeds[k].dropped)
             continue;
           for (int station = 0; station < 3; station++)
-            clear_end[station] = plan.seeds[k].start[station] + 2;
-          readout_trial(offsets, plan, clear_end, held * (1 + readout_trials % 4));
+            clear_count[station] = plan.seeds[k].start[station] + 1;
+          readout_trial(offsets, plan, k, clear_count, held * (1 + readout_trials % 4));
           for (int station = 0; station < 3; station++) begin
-            clear_end = '{-1, -1, -1};
-            clear_end[station] = plan.seeds[k].start[station] + 1;
-            readout_trial(offsets, plan, clear_end, held * (1 + readout_trials % 4));
+            clear_count = '{-1, -1, -1};
+            clear_count[station] = plan.seeds[k].start[station];
+            readout_trial(offsets, plan, k, clear_count, held * (1 + readout_trials % 4));
           end
         end
       end
