@@ -609,6 +609,20 @@ readout-probe-fails:
 	$(READOUT_PROBE) --breaks
 
 # ----------------------------------------------------------------------------
+# Reset cut
+# ----------------------------------------------------------------------------
+
+# cfg_rst_n during a register write and rst_n at the end of a table write.
+# The bench watches the command registers and the table macros' pins inside
+# the design, so it is built on its own. RESET_CUT_RTL takes the RTL files
+# from another folder.
+RESET_CUT_RTL ?= rtl
+
+.PHONY: reset-cut
+reset-cut:
+	$(PYTHON) scripts/reset_cut.py --rtl $(RESET_CUT_RTL) --work $(CHECKS)/reset_cut --jobs $(THREADS)
+
+# ----------------------------------------------------------------------------
 # Flat timing
 # ----------------------------------------------------------------------------
 

@@ -73,6 +73,7 @@
       "+test=workload",
       "+test=spacing,orders,arrivals,readout",
       "+test=sparse",
+      "+test=holdstale",
       "+test=threehit",
       "+test=precision,compare",
       "+test=registers",

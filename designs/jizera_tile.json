@@ -61,6 +61,7 @@
       "+test=workload",
       "+test=spacing,orders",
       "+test=sparse",
+      "+test=holdstale",
       "+test=threehit",
       "+test=precision,compare",
       "+test=registers",

@@ -960,6 +960,70 @@ def build_sparse(lanes):
 
 
 # ----------------------------------------------------------------------------
+# Case holdstale
+# ----------------------------------------------------------------------------
+
+STALE_CLEAR_HOLD    = 300
+STALE_CLEAR_SEGMENT = 40
+
+
+def build_holdstale(lanes):
+    """A lone seed accepted in A, a long hold from a cycle between A and the
+    seed's last slot read, and a stale hit of the next crossing in the first
+    un-held cycle after the hold. Its clear writes none of the seed's slots,
+    so the seed keeps every word."""
+    builder = CaseBuilder("holdstale", lanes, 0x5712)
+    rng = builder.rng
+    hold_starts = range(jizera.READ_RELEASES[-1] + jizera.SLOTS + 1)
+    segments = []
+    cursor = 0
+
+    for station in (1, 2):
+        for start in hold_starts:
+            crossing = 500 + 7 * len(segments)
+            counts = tuple(rng.choice((3, 4)) for _ in range(3))
+            words, roads = builder.muon(crossing, counts)
+            for s in range(3):
+                builder.place(s, words[s], cursor, cursor + 5)
+            arrival = cursor + 10
+            accept = arrival + 1
+            builder.add_seed(arrival, builder.seed_word(crossing, roads))
+            builder.hold(accept + start, STALE_CLEAR_HOLD)
+            builder.add_hit(accept + start + 1, station, builder.background(station, crossing + 1))
+            segments.append((station, start, crossing, arrival, counts))
+            cursor += STALE_CLEAR_SEGMENT
+    builder.entry(cursor)
+    case = builder.build()
+
+    # the same un-held lines without the holds
+    plain_lines = [line._replace(run_hold=False) for index, line in enumerate(case.lines)
+                   if not (index and case.lines[index - 1].run_hold)]
+    plain = jizera.simulate(case.writes, plain_lines, (), lanes)
+
+    for station, start, crossing, arrival, counts in segments:
+        label = f"holdstale: station {station}, hold from A + {start}"
+        record = record_of(case, crossing, arrival)[0]
+        reference = next(r for r in plain.seeds if r.seed.bcid == crossing and r.arrival == arrival)
+        expect(record.drop is None and record.accept == arrival + 1, f"{label}: seed not accepted in A")
+        expect(record.order == (0, 1, 2), f"{label}: order {record.order}")
+        expect([len(hits) for hits in record.captured] == list(counts),
+               f"{label}: captured {[len(hits) for hits in record.captured]} of {counts}")
+        expect(record.captured == reference.captured and record.fit == reference.fit
+               and record.result == reference.result, f"{label}: differs from the run without the hold")
+        expect(not record.fit.nofit, f"{label}: nofit")
+
+    # Stale are the first hit of every station, each hit after a hold, and
+    # the first hit of the next segment on the two other stations.
+    events = case.block.events
+    expect(events["clear_stale"] == 3 + len(segments) + 2 * (len(segments) - 1),
+           f"holdstale: {events['clear_stale']} stale clears")
+    expect(events["written_word_discarded"] == 0, "holdstale: a word is discarded")
+    counters = dict.fromkeys(jizera.COUNTER_NAMES, 0)
+    expect(case.block.counters == counters, f"holdstale: counters {case.block.counters}")
+    return case
+
+
+# ----------------------------------------------------------------------------
 # Case threehit
 # ----------------------------------------------------------------------------
 
@@ -2274,6 +2338,7 @@ BUILDERS = {
     "spacing":  build_spacing,
     "orders":   build_orders,
     "sparse":   build_sparse,
+    "holdstale": build_holdstale,
     "threehit": build_threehit,
     "reload":   build_reload,
     "overload": build_overload,

@@ -366,6 +366,30 @@ def test_first_hit_after_a_hold_keeps_a_deferred_read():
     assert block.events["written_word_discarded"] == 0
 
 
+# Four hits of crossing 100 per station, a seed accepted in A = 11 and a hold
+# of 300 cycles from A + start. The first hit after the hold, in A + start + 1,
+# is stale and of crossing 101, so it clears every bucket of its station but
+# writes into none of the seed's slots.
+@pytest.mark.parametrize("station", [1, 2])
+@pytest.mark.parametrize("start", range(11))
+def test_stale_clear_after_a_hold_keeps_the_seed_words(station, start):
+    accept = 11
+    hits = [entry for s in range(3) for entry in full_station(100, station=s)]
+    stale = (accept + start + 1, station, hit(101, tube=40))
+    held_block = run(configured(), 60, hits=hits + [stale], seeds=[(accept - 1, seed(100))],
+                     holds={accept + start: held(300)})
+    plain_block = run(configured(), 60, hits=hits + [stale], seeds=[(accept - 1, seed(100))])
+    held_seed = held_block.seeds[0]
+    plain_seed = plain_block.seeds[0]
+    assert held_seed.accept == accept
+    assert [len(captured) for captured in held_seed.captured] == [4, 4, 4]
+    assert held_seed.captured == plain_seed.captured
+    assert (held_seed.fit, held_seed.result) == (plain_seed.fit, plain_seed.result)
+    # the first hit of each station and the one after the hold
+    assert held_block.events["clear_stale"] == 4
+    assert held_block.events["written_word_discarded"] == 0
+
+
 def test_reload_line_counts_as_its_writes():
     rewrite = [(jizera.ADDRESS_PT_TABLE, 0x0BAD)] * 10
     hits = [(0, 0, hit(100, layer=0)), (10, 0, hit(100, layer=1))]

@@ -2275,6 +2275,7 @@ module jizera_sme_tb;
       "spacing":       test_case("spacing");
       "orders":        test_case("orders");
       "sparse":        test_case("sparse");
+      "holdstale":     test_case("holdstale");
       "threehit":      test_case("threehit");
       "precision":     test_case("precision");
       "reload":        test_case("reload");
