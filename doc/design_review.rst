@@ -439,8 +439,11 @@ The findings are listed in the following table.
        interface, section 4.5).
      - Model tests of the write window (a write in every cycle up to a
        third-position read, and at each offset of the three stations'
-       reads); the sparse case's writes during reads; HOLD_READ_TEST; the
-       bench's bit-exact comparison with the model in every run.
+       reads); the sparse case's writes during reads; the bench's readout
+       test, whose write into a seed's slot 0 shows each read start; bench
+       test ``test=holdstale`` (a 300-cycle hold from each cycle of the
+       seed's reads, then a stale hit on station 1 or 2); the bench's
+       bit-exact comparison with the model in every run.
    * - 31
      - moderate
      - Sections of the specification that the change did not touch still

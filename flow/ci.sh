@@ -43,6 +43,7 @@ top_steps() {
   step probe_fails  make readout-probe-fails
   step clear_proof  make clear-proof
   step clear_bad    make clear-proof-fails
+  step reset_cut    make reset-cut THREADS=2
 }
 
 tile_steps &
@@ -52,4 +53,4 @@ wait
 passed=$(grep -l PASS build/ci/steps/* | wc -l)
 failed=$(grep -l FAIL build/ci/steps/* | wc -l)
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 12 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 13 ]
