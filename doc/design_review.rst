@@ -591,8 +591,9 @@ The findings are listed in the following table.
        without reset (the command fields, a copy of the execute strobe and
        a copy of the hold register), so no macro input changes between
        clock edges under ``rst_n`` and the write is carried out whole.
-     - The reset cut simulation of the table macros' pins, with ``rst_n``
-       falling at swept times inside the write cycle.
+     - The reset cut simulation of every table macro input but the clock,
+       with ``rst_n`` falling at swept times inside the write cycle, and of
+       the entry written.
    * - 46
      - moderate
      - Seeds on the pins in cycles 0, 2, 3 and 4 with all tiles free: in

@@ -418,29 +418,115 @@ module reset_cut_tb;
   string       table_name [TABLES] = '{"u_pttab", "u_rtab_s0", "u_rtab_s1", "u_rtab_s2"};
   logic [31:0] table_mask [TABLES] = '{32'h0000_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
 
-  logic        pin_men  [TABLES];
-  logic        pin_wen  [TABLES];
-  logic [7:0]  pin_addr [TABLES];
-  logic [31:0] pin_din  [TABLES];
+  // Every macro input but A_CLK, the 16-bit macro's fields padded with zeros
+  typedef struct packed {
+    logic        men;
+    logic        wen;
+    logic        ren;
+    logic [7:0]  addr;
+    logic [31:0] din;
+    logic [31:0] bm;
+    logic        dly;
+    logic        bist_clk;
+    logic        bist_en;
+    logic        bist_men;
+    logic        bist_wen;
+    logic        bist_ren;
+    logic [7:0]  bist_addr;
+    logic [31:0] bist_din;
+    logic [31:0] bist_bm;
+  } pins_t;
+
+  pins_t pins [TABLES];
 
   always_comb begin
-    pin_men[0]  = dut.u_pttab.u_mem.A_MEN;
-    pin_wen[0]  = dut.u_pttab.u_mem.A_WEN;
-    pin_addr[0] = dut.u_pttab.u_mem.A_ADDR;
-    pin_din[0]  = {16'h0000, dut.u_pttab.u_mem.A_DIN};
-    pin_men[1]  = dut.u_rtab_s0.u_mem.A_MEN;
-    pin_wen[1]  = dut.u_rtab_s0.u_mem.A_WEN;
-    pin_addr[1] = dut.u_rtab_s0.u_mem.A_ADDR;
-    pin_din[1]  = dut.u_rtab_s0.u_mem.A_DIN;
-    pin_men[2]  = dut.u_rtab_s1.u_mem.A_MEN;
-    pin_wen[2]  = dut.u_rtab_s1.u_mem.A_WEN;
-    pin_addr[2] = dut.u_rtab_s1.u_mem.A_ADDR;
-    pin_din[2]  = dut.u_rtab_s1.u_mem.A_DIN;
-    pin_men[3]  = dut.u_rtab_s2.u_mem.A_MEN;
-    pin_wen[3]  = dut.u_rtab_s2.u_mem.A_WEN;
-    pin_addr[3] = dut.u_rtab_s2.u_mem.A_ADDR;
-    pin_din[3]  = dut.u_rtab_s2.u_mem.A_DIN;
+    pins[0] = '{men:       dut.u_pttab.u_mem.A_MEN,
+                wen:       dut.u_pttab.u_mem.A_WEN,
+                ren:       dut.u_pttab.u_mem.A_REN,
+                addr:      dut.u_pttab.u_mem.A_ADDR,
+                din:       {16'h0000, dut.u_pttab.u_mem.A_DIN},
+                bm:        {16'h0000, dut.u_pttab.u_mem.A_BM},
+                dly:       dut.u_pttab.u_mem.A_DLY,
+                bist_clk:  dut.u_pttab.u_mem.A_BIST_CLK,
+                bist_en:   dut.u_pttab.u_mem.A_BIST_EN,
+                bist_men:  dut.u_pttab.u_mem.A_BIST_MEN,
+                bist_wen:  dut.u_pttab.u_mem.A_BIST_WEN,
+                bist_ren:  dut.u_pttab.u_mem.A_BIST_REN,
+                bist_addr: dut.u_pttab.u_mem.A_BIST_ADDR,
+                bist_din:  {16'h0000, dut.u_pttab.u_mem.A_BIST_DIN},
+                bist_bm:   {16'h0000, dut.u_pttab.u_mem.A_BIST_BM}};
+    pins[1] = '{men:       dut.u_rtab_s0.u_mem.A_MEN,
+                wen:       dut.u_rtab_s0.u_mem.A_WEN,
+                ren:       dut.u_rtab_s0.u_mem.A_REN,
+                addr:      dut.u_rtab_s0.u_mem.A_ADDR,
+                din:       dut.u_rtab_s0.u_mem.A_DIN,
+                bm:        dut.u_rtab_s0.u_mem.A_BM,
+                dly:       dut.u_rtab_s0.u_mem.A_DLY,
+                bist_clk:  dut.u_rtab_s0.u_mem.A_BIST_CLK,
+                bist_en:   dut.u_rtab_s0.u_mem.A_BIST_EN,
+                bist_men:  dut.u_rtab_s0.u_mem.A_BIST_MEN,
+                bist_wen:  dut.u_rtab_s0.u_mem.A_BIST_WEN,
+                bist_ren:  dut.u_rtab_s0.u_mem.A_BIST_REN,
+                bist_addr: dut.u_rtab_s0.u_mem.A_BIST_ADDR,
+                bist_din:  dut.u_rtab_s0.u_mem.A_BIST_DIN,
+                bist_bm:   dut.u_rtab_s0.u_mem.A_BIST_BM};
+    pins[2] = '{men:       dut.u_rtab_s1.u_mem.A_MEN,
+                wen:       dut.u_rtab_s1.u_mem.A_WEN,
+                ren:       dut.u_rtab_s1.u_mem.A_REN,
+                addr:      dut.u_rtab_s1.u_mem.A_ADDR,
+                din:       dut.u_rtab_s1.u_mem.A_DIN,
+                bm:        dut.u_rtab_s1.u_mem.A_BM,
+                dly:       dut.u_rtab_s1.u_mem.A_DLY,
+                bist_clk:  dut.u_rtab_s1.u_mem.A_BIST_CLK,
+                bist_en:   dut.u_rtab_s1.u_mem.A_BIST_EN,
+                bist_men:  dut.u_rtab_s1.u_mem.A_BIST_MEN,
+                bist_wen:  dut.u_rtab_s1.u_mem.A_BIST_WEN,
+                bist_ren:  dut.u_rtab_s1.u_mem.A_BIST_REN,
+                bist_addr: dut.u_rtab_s1.u_mem.A_BIST_ADDR,
+                bist_din:  dut.u_rtab_s1.u_mem.A_BIST_DIN,
+                bist_bm:   dut.u_rtab_s1.u_mem.A_BIST_BM};
+    pins[3] = '{men:       dut.u_rtab_s2.u_mem.A_MEN,
+                wen:       dut.u_rtab_s2.u_mem.A_WEN,
+                ren:       dut.u_rtab_s2.u_mem.A_REN,
+                addr:      dut.u_rtab_s2.u_mem.A_ADDR,
+                din:       dut.u_rtab_s2.u_mem.A_DIN,
+                bm:        dut.u_rtab_s2.u_mem.A_BM,
+                dly:       dut.u_rtab_s2.u_mem.A_DLY,
+                bist_clk:  dut.u_rtab_s2.u_mem.A_BIST_CLK,
+                bist_en:   dut.u_rtab_s2.u_mem.A_BIST_EN,
+                bist_men:  dut.u_rtab_s2.u_mem.A_BIST_MEN,
+                bist_wen:  dut.u_rtab_s2.u_mem.A_BIST_WEN,
+                bist_ren:  dut.u_rtab_s2.u_mem.A_BIST_REN,
+                bist_addr: dut.u_rtab_s2.u_mem.A_BIST_ADDR,
+                bist_din:  dut.u_rtab_s2.u_mem.A_BIST_DIN,
+                bist_bm:   dut.u_rtab_s2.u_mem.A_BIST_BM};
   end
+
+  function automatic string pin_changes(input pins_t now, input pins_t start);
+    string text = "";
+
+    if (now.men !== start.men)             text = {text, $sformatf(" A_MEN %b", now.men)};
+    if (now.wen !== start.wen)             text = {text, $sformatf(" A_WEN %b", now.wen)};
+    if (now.ren !== start.ren)             text = {text, $sformatf(" A_REN %b", now.ren)};
+    if (now.addr !== start.addr)           text = {text, $sformatf(" A_ADDR %02h", now.addr)};
+    if (now.din !== start.din)             text = {text, $sformatf(" A_DIN %08h", now.din)};
+    if (now.bm !== start.bm)               text = {text, $sformatf(" A_BM %08h", now.bm)};
+    if (now.dly !== start.dly)             text = {text, $sformatf(" A_DLY %b", now.dly)};
+    if (now.bist_clk !== start.bist_clk)   text = {text, $sformatf(" A_BIST_CLK %b", now.bist_clk)};
+    if (now.bist_en !== start.bist_en)     text = {text, $sformatf(" A_BIST_EN %b", now.bist_en)};
+    if (now.bist_men !== start.bist_men)   text = {text, $sformatf(" A_BIST_MEN %b", now.bist_men)};
+    if (now.bist_wen !== start.bist_wen)   text = {text, $sformatf(" A_BIST_WEN %b", now.bist_wen)};
+    if (now.bist_ren !== start.bist_ren)   text = {text, $sformatf(" A_BIST_REN %b", now.bist_ren)};
+    if (now.bist_addr !== start.bist_addr) text = {text, $sformatf(" A_BIST_ADDR %02h", now.bist_addr)};
+    if (now.bist_din !== start.bist_din)   text = {text, $sformatf(" A_BIST_DIN %08h", now.bist_din)};
+    if (now.bist_bm !== start.bist_bm)     text = {text, $sformatf(" A_BIST_BM %08h", now.bist_bm)};
+    return text;
+  endfunction
+
+  // The strobe that the macro takes at an edge, from its functional model
+  function automatic logic write_strobe(input pins_t now);
+    return now.bist_en ? (now.bist_men && now.bist_wen) : (now.men && now.wen);
+  endfunction
 
   function automatic logic [31:0] table_word(input int k, input int entry);
     case (k)
@@ -459,19 +545,24 @@ module reset_cut_tb;
         contents[k][entry] = table_word(k, entry);
   endtask
 
-  // Entry TABLE_ENTRY of the written table may hold either value, every
-  // other entry of every table its old one.
-  task automatic check_contents(input contents_t saved, input int written, input logic [31:0] allowed,
-                                input string when);
+  // Entry TABLE_ENTRY of the written table holds the expected word, or
+  // either word where the strobe is not known, every other entry of every
+  // table its old one.
+  task automatic check_contents(input contents_t saved, input int written, input logic [31:0] expected,
+                                input bit decided, input string when);
     logic [31:0] word;
+    logic [31:0] written_word;
 
+    written_word = ENTRY_NEW & table_mask[written];
     for (int k = 0; k < TABLES; k++)
       for (int entry = 0; entry < 256; entry++) begin
         word = table_word(k, entry);
         if (k == written && entry == int'(TABLE_ENTRY)) begin
-          if (word !== saved[k][entry] && word !== (allowed & table_mask[k]))
+          if (decided && word !== expected)
+            miss($sformatf("%s: %s entry %02h holds %08h, not %08h", when, table_name[k], entry, word, expected));
+          else if (!decided && word !== saved[k][entry] && word !== written_word)
             miss($sformatf("%s: %s entry %02h holds %08h, neither %08h nor %08h", when, table_name[k],
-                           entry, word, saved[k][entry], allowed & table_mask[k]));
+                           entry, word, saved[k][entry], written_word));
         end else if (word !== saved[k][entry]) begin
           miss($sformatf("%s: %s entry %02h holds %08h, %08h before", when, table_name[k], entry, word,
                          saved[k][entry]));
@@ -482,8 +573,8 @@ module reset_cut_tb;
   task automatic table_point(input int k, input realtime offset);
     contents_t   saved;
     logic [15:0] address;
-    logic [7:0]  strobe_addr;
-    logic [31:0] strobe_din;
+    pins_t       held;
+    logic        strobe_end;
     logic [31:0] status;
     realtime     start;
     int          waited;
@@ -510,17 +601,19 @@ module reset_cut_tb;
       #0.05;
       if (++waited > STROBE_TIMEOUT)
         fail($sformatf("%s: no write strobe at %s within %0d clk cycles", point_name, table_name[k], STROBE_TIMEOUT));
-    end while (!(pin_men[k] === 1'b1 && pin_wen[k] === 1'b1));
-    start       = $realtime - 0.05;
-    strobe_addr = pin_addr[k];
-    strobe_din  = pin_din[k];
-    if (strobe_addr !== TABLE_ENTRY || strobe_din !== (ENTRY_NEW & table_mask[k]))
-      fail($sformatf("%s: the write strobe comes with address %02h and data %08h", point_name,
-                     strobe_addr, strobe_din));
+    end while (write_strobe(pins[k]) !== 1'b1);
+    start = $realtime - 0.05;
+    held  = pins[k];
+    if (held.addr !== TABLE_ENTRY || held.din !== (ENTRY_NEW & table_mask[k]) || held.bm !== table_mask[k])
+      fail($sformatf("%s: the write strobe comes with address %02h, data %08h and mask %08h", point_name,
+                     held.addr, held.din, held.bm));
 
-    // Address and data are sampled every 50 ps up to 20 ps before the edge
-    // that ends the cycle, with rst_n falling in between.
-    moved = 1'b0;
+    // Every input but the clock is sampled every 50 ps up to 20 ps before
+    // the edge that ends the cycle, with rst_n falling in between. The last
+    // sample follows the fall of rst_n, so it is the strobe that the macro
+    // takes at that edge.
+    moved      = 1'b0;
+    strobe_end = 1'bx;
     fork
       begin
         #(offset - 0.05);
@@ -528,22 +621,30 @@ module reset_cut_tb;
       end
       begin
         while ($realtime < start + CLK_PERIOD_NS - 0.02) begin
-          if (!moved && (pin_addr[k] !== strobe_addr || pin_din[k] !== strobe_din)) begin
-            miss($sformatf("%s address %02h data %08h at %.3f ns into the cycle, %02h and %08h at its start, rst_n %b",
-                           table_name[k], pin_addr[k], pin_din[k], $realtime - start, strobe_addr, strobe_din, rst_n));
+          if (!moved && pins[k] !== held) begin
+            miss($sformatf("%s inputs changed at %.3f ns into the cycle, rst_n %b:%s", table_name[k],
+                           $realtime - start, rst_n, pin_changes(pins[k], held)));
             moved = 1'b1;
           end
+          strobe_end = write_strobe(pins[k]);
           #0.05;
         end
       end
     join
     points++;
 
-    // contents once the cut cycle has ended, and after the access is
-    // carried out again behind the reset
+    // A strobe high at the edge writes the new word whole, a low one
+    // leaves the old word.
     @(posedge clk);
     #0.5;
-    check_contents(saved, k, ENTRY_NEW, "after the cut cycle");
+    if (strobe_end === 1'b1)
+      check_contents(saved, k, ENTRY_NEW & table_mask[k], 1'b1, "after the cut cycle, strobe high");
+    else if (strobe_end === 1'b0)
+      check_contents(saved, k, saved[k][int'(TABLE_ENTRY)], 1'b1, "after the cut cycle, strobe low");
+    else
+      check_contents(saved, k, 'x, 1'b0, $sformatf("after the cut cycle, strobe %b", strobe_end));
+
+    // the access carried out again behind the reset
     repeat (RESET_CYCLES) next_cycle();
     rst_n = 1'b1;
     waited = 0;
@@ -559,10 +660,7 @@ module reset_cut_tb;
     if (status !== {address, 16'h0000})
       miss($sformatf("the write after the reset returned status %08h", status));
     repeat (4) next_cycle();
-    check_contents(saved, k, ENTRY_NEW, "after the acknowledge");
-    if (table_word(k, int'(TABLE_ENTRY)) !== (ENTRY_NEW & table_mask[k]))
-      miss($sformatf("%s entry %02h holds %08h after the acknowledged write", table_name[k], TABLE_ENTRY,
-                     table_word(k, int'(TABLE_ENTRY))));
+    check_contents(saved, k, ENTRY_NEW & table_mask[k], 1'b1, "after the acknowledge");
   endtask
 
   task automatic test_table_reset();
