@@ -72,8 +72,7 @@
     "plusargs": [
       "+test=workload",
       "+test=spacing,orders,arrivals,readout",
-      "+test=sparse",
-      "+test=holdstale",
+      "+test=sparse,holdstale",
       "+test=threehit",
       "+test=precision,compare",
       "+test=registers",

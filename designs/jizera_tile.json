@@ -60,8 +60,7 @@
     "plusargs": [
       "+test=workload",
       "+test=spacing,orders",
-      "+test=sparse",
-      "+test=holdstale",
+      "+test=sparse,holdstale",
       "+test=threehit",
       "+test=precision,compare",
       "+test=registers",

@@ -189,8 +189,12 @@ it needs. It runs the model's tests, the testbench, mutants and coverage under
 through placement, `signoff run --early` on the placed tile and on the
 synthesized top, and the floorplan and scan target check, and ends with a
 line `N passed, N failed`. It also builds the bench with the readout probe
-and runs it, with its failing counterpart, and the proof of the bucket
-store's registered clears (`make clear-proof`) with its failing copy. On a
+and runs it, with its failing counterpart, the proof of the bucket
+store's registered clears (`make clear-proof`) with its failing copy, and
+the reset cut simulation (`make reset-cut`), which asserts `cfg_rst_n` at
+swept times around the clk side's capture of a register write and `rst_n`
+at swept times inside a table-write cycle, and checks the captured fields,
+every table macro input and the table contents. On a
 clean clone of commit 627235b with an empty home folder it passed all twelve
 steps in 75 minutes at the lowest priority, on a machine shared with runs
 T28 and P26, most of them in the bench's mutant and coverage runs (45
@@ -215,6 +219,7 @@ minutes for commit 152104f).
 | `make clock-report` | insertion delay and skew of the top's registers, SRAM clock pins and tiles against their partner registers |
 | `make scan-shift-tile`, `scan-shift-top`, `four-state`, `flat-timing` | the project's own checks on the newest database of each level; `flat-timing` fails on any section below zero slack, and `flat-timing-fails` shows it failing on a netlist copy with `u_tile3`'s hold pin left open and one with twelve delay cells in front of it |
 | `make readout-probe`, `readout-probe-fails` | the bench's 12 runs on a copy of the testbench that also checks the hit buffers' read ports and the tile broadcast against the bench's schedule reference in every un-held cycle, and each of the probe's expectations shown to stop a run when turned around; in CI |
+| `make reset-cut` | the reset cut simulation of the RTL in Verilator: `cfg_rst_n` at 43 points around the clk side's capture of a `SAGITTA_RATIO` write and `rst_n` at 11 points inside a table-write cycle of each of the four table macros; `RESET_CUT_RTL` takes another RTL folder, and on the RTL of commit 3e95749 both runs fail; in CI |
 | `make clear-proof`, `clear-proof-fails` | the k-induction proof that the bucket store's per-bucket range compares, registered a cycle ahead, clear the same buckets as `clear_q` in every cycle, and the same proof shown to fail on a copy with one compare damaged; in CI |
 | `make views` | the hand-off views in `build/views/` from the final databases of both levels: the block's GDS, LEF with its L outline and antenna areas, Liberty at each corner, netlists with and without physical cells, SPEF at each corner and SDC of each mode, and the tile's abstract |
 | `make views-check`, `views-check-fails` | every hand-off view read back in OpenROAD, OpenSTA and KLayout, with the block placed and timed from its LEF and Liberty in a wrapper, and the same check shown to reject damaged copies (run record *Run V01: Hand-off Views and Tile Antenna Data*) |
