@@ -76,6 +76,8 @@ T27    tile      T26 again, one call               sign-off   +0.133   0.00     
 P25    top       0.15 ns slew limit at tile pins   eco        -0.265   -0.35     -0.188     0     -          9.149
 T28    tile      T27 again, slew table views       sign-off   +0.133   0.00      0.033      0     2          1.319
 P26    top       slew tables, flat port margin     sign-off   +0.178   0.00      +0.041     0     45         9.149
+T29    tile      T28's sources, empty build        sign-off   +0.233   0.00      0.032      0     2          1.319
+P27    top       written-slot cut-off, table port  sign-off   -0.341   -0.34     +0.045     0     44         9.149
 =====  ========  ================================  =========  =======  ========  =========  ====  =========  ========
 
 The area is the die area. The die of T03, T04, T13 and T14 was not recorded
@@ -163,6 +165,13 @@ runs' figures are those of their sign-off runs, and the flat timing on their
 views met every section in both modes at both corners (*Runs T28 and P26:
 Input Slew Tables in the Tile View, Flat Port Margin*).
 
+Runs T29 and P27 lay out both levels again for the mended readout cut-off,
+table port and register port fields of the top's RTL. T29, from T28's
+sources, repeats T24's figures. Both figures are those of the sign-off runs;
+P27's setup misses on one tile scan input of ``u_tile3``, and its antenna
+net and three cfg_clk clock pins are listed (*Runs T29 and P27:
+Written-Slot Cut-off, Unreset Table Port and Fields*).
+
 Runs T22 and P15 to P17 build both levels again on the per-station
 readout, after T21's databases were lost. P15 and P16 give the clock tree's
 figures for setup and hold, and P16's overflow is that of its own global
@@ -193,4 +202,5 @@ Copies and Weak-Driver Splits*, *Runs T25 and P19 to P22: Registered Bucket
 Clears and Critical-Net Splits*, *Run P23: Sign-off Repair Stage, Scan
 Chain Ends and the Empty Notch*, *Runs T27 and P25: Slew Limit at the Tile
 Inputs, Flat Timing Judged*, *Runs T28 and P26: Input Slew Tables in the
-Tile View, Flat Port Margin* and *Choice of the Lane Count*.
+Tile View, Flat Port Margin*, *Runs T29 and P27: Written-Slot Cut-off,
+Unreset Table Port and Fields* and *Choice of the Lane Count*.

@@ -12,7 +12,7 @@ levels: the fit tile `jizera_tile`, placed four times as `u_tile0` to
 
 ![Routed fit tile of run T24, Metal2 to Metal5](runs/pictures/tile_routed_t24.png)
 
-![Routed top of run P26 with its four tiles, Metal2 to Metal5](runs/pictures/top_routed_p26.png)
+![Routed top of run P27 with its four tiles, Metal2 to Metal5](runs/pictures/top_routed_p27.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports,
 registers and timing rules are in [doc/interface.rst](doc/interface.rst), and
@@ -26,60 +26,67 @@ connecting the block in the chip are in
 
 The following table compares the targets of the specification with the
 measured figures. Each figure names its run in [runs/](runs/runs.rst). Runs
-T28 (tile) and P26 (top) are one call of `make signoff` from an empty build
-folder on a clean clone of commit 627235b, at six threads, started at 01:49
-UTC (*Runs T28 and P26: Input Slew Tables in the Tile View, Flat Port
-Margin*); each level's sign-off run judged every check in both modes.
+T29 (tile) and P27 (top) built both levels from an empty build folder on
+the RTL of commit 893a625, with the tests of commit 3aa5938, stage by stage
+at fixed thread counts (*Runs T29 and P27: Written-Slot Cut-off, Unreset
+Table Port and Fields*); each level's sign-off run judged every check in
+both modes.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| tile timing, slow corner with 5% OCV | setup and hold met | sign-off: met, setup +0.133 ns at the slow corner and hold +0.033 ns at the fast corner, in both modes at every corner | T28 (as T26 and T27) |
-| top timing | setup and hold met | sign-off: met, setup +0.178 ns at the slow corner (station 1's bucket store query to `query_fill[2]`), hold +0.041 ns at the fast corner, in both modes at every corner (P23: +0.102 and +0.026 ns) | P26 |
+| tile timing, slow corner with 5% OCV | setup and hold met | sign-off: met, setup +0.233 ns at the slow corner and hold +0.032 ns at the fast corner, in both modes at every corner | T29 (as T24 and T25) |
+| top timing | setup and hold met | sign-off: setup missed by 0.341 ns at the slow corner on one endpoint, `scan_in[21]` into `u_tile3`, listed; every other path met in both modes at every corner; hold +0.045 ns at the fast corner (P26: +0.178 and +0.041 ns) | P27 |
 | latency | at most 60 un-held cycles at 2 lanes | 60, fixed for every result | bench `test=workload` |
 | seed interval | one seed per 6 cycles at 2 lanes, no drop | 6 cycles, 0 dropped | bench `test=workload` |
 | sustained workload with random holds | every result as the model's, at exactly the fixed latency | 21,763 results of 21,770 seeds matched at 60 cycles, under 32,400 held cycles with a table reload, `cfg_rst_n` and `rst_n` in mid-traffic | `make workload-long` (*Long Workload: RTL against the Model*) |
 | seeds dropped with a tile free | none | 0: the bench's 238 drops of 739 random and burst arrivals and the long workload's 6,721 of 21,770 each found every tile busy; none in 3 x 10^6 cycles of the model; no read late in any of the 10,903 reachable states of the readout schedule | bench `test=spacing,orders,arrivals,readout`, `make workload-long`, `make model-long` (*Model of the Per-Station Readout*) |
 | lanes | 2 to 3 | 2, fixed, since the per-station readout is built for 2 | *Choice of the Lane Count* |
-| tile utilization | 58% | 58.4% of the rows | T28 |
-| top utilization | 52% over the top's own area | 51.6% with the SRAMs counted over the core less the notch and the tiles | P26 |
-| global route | no overflow | 0 at both levels (the top with a spine of 51 rows and 10% track reserve on its horizontal layers) | T28, P26 |
-| outline | tile at most 1,324,000 um2, top at most 9,180,000 um2 | tile 1147.68 x 1149.12 um, 1,318,824 um2; top 4708.80 x 1942.92 um, 9,148,873 um2 | T28, P26 |
-| channels between tiles | at most 40 um | 20.16 um | P26 (floorplan as P23) |
-| scan chains | at most 1,000 flops, none shared between tiles | tile 6 chains of 803 to 806; top 7 clk chains of 561 to 615 and 1 cfg_clk chain of 96; every chain shifts at both levels | T28, P26 (shifting: T25, P23) |
-| clock trees | fanout at most 8; tiles balanced with their partners; port registers within 0.5 ns | top: port skew 0.359 ns at the slow corner and clock slew 92.7 ps at the typical corner, both passed at sign-off (P26); each tile's mean register arrival -0.045 to +0.036 ns from its partner registers on the tree's estimates (P22); tile: clock checks passed at sign-off | P26, T28 |
-| routing | no marker, no antenna | 0 markers and 0 antenna nets at both levels (sign-off's routing and antenna checks passed) | T28, P26 |
-| static IR drop | at most 1.5% a level | tile 0.04%, fed at its Metal5 pins, 8.62 mW; top 0.56%, fed at the assumed TopMetal2 crossings, 17.06 mW | T28, P26 |
+| tile utilization | 58% | 58.4% of the rows | T29 |
+| top utilization | 52% over the top's own area | 51.6% with the SRAMs counted over the core less the notch and the tiles | P27 |
+| global route | no overflow | 0 at both levels (the top with a spine of 51 rows and 10% track reserve on its horizontal layers) | T29, P27 |
+| outline | tile at most 1,324,000 um2, top at most 9,180,000 um2 | tile 1147.68 x 1149.12 um, 1,318,824 um2; top 4708.80 x 1942.92 um, 9,148,873 um2 | T29, P27 |
+| channels between tiles | at most 40 um | 20.16 um | P27 (floorplan as P23) |
+| scan chains | at most 1,000 flops, none shared between tiles | tile 6 chains of 803 to 806; top 7 clk chains of 545 to 646 and 1 cfg_clk chain of 96; every chain shifts at both levels | T29, P27 |
+| clock trees | fanout at most 8; tiles balanced with their partners; port registers within 0.5 ns | top: port skew 0.332 ns (clk) and 0.394 ns (cfg_clk) at the slow corner, passed; clock slew 202.8 ps at the typical corner on 3 cfg_clk pins behind a clock slew buffer that legalization moved 400 um, listed; each tile's mean register arrival -0.045 to +0.036 ns from its partner registers on the tree's estimates (P22); tile: clock checks passed at sign-off, clock slew 71.1 ps | P27, T29 |
+| routing | no marker, no antenna | 0 markers at both levels; tile 0 antenna nets; top 1 antenna net (`net8967`, ratio 297 against 200), listed | T29, P27 |
+| static IR drop | at most 1.5% a level | tile 0.04%, fed at its Metal5 pins, 8.59 mW; top 0.40%, fed at the assumed TopMetal2 crossings, 17.31 mW | T29, P27 |
 | metal density | the kit's rules | tile: Metal1 to Metal5 filled, TopMetal1 and TopMetal2 at 0% listed; top, with the notch kept empty: Metal1, Metal4, Metal5 and TopMetal1 at 36.3 to 39.3% over the layout's extent, Metal2 31.3% and Metal3 32.4% (36.9% and 38.2% over the block's L), Activ 30.3% and TopMetal2 0%, the last four listed, and 5 to 8 windows of 800 um over the notch under 25% on Activ and each of Metal1 to Metal5, listed | F01, F03 |
-| flat setup and hold | met in both modes | met: setup +0.116 ns at the slow corner (`scan_in[17]` into `u_tile2`) and hold +0.033 ns at the fast corner (`result_data[17]`'s register to its port), in both modes; every hold and broadcast path into each tile met, the broadcast by 0.204 ns and the hold by 0.679 ns at the fast corner; P23 missed setup by 0.346 ns on the scalar tile view | `make flat-timing` on the sign-off views of T28 and P26 |
-| mutants | 85% of 30, 70% of 20 in control logic | top: 28 of 30, 19 of 20 in control logic, none surviving in the readout; tile: 29 of 30, 20 of 20 (`u_select.close_valid` without its reset, not visible at the ports) | T28, P26 (the same survivors as T25 and P23) |
-| coverage | 90% of lines and branches | passed at both levels | T28, P26 |
-| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF OPEN, 26 checks passed (the lock check not applicable in the build's clone), only the two listed TopMetal density items open; top: SIGNOFF OPEN, 27 checks passed (slack, clocks, antenna, electrical, LVS 14 of 14, goals), only the listed density items open | T28, P26 |
+| flat setup and hold | met in both modes | functional setup missed by 0.392 ns at the slow corner (`scan_in[21]` into `u_tile3`), listed; hold met in both modes; every hold and broadcast path into each tile met, the broadcast by 0.243 ns and the hold by 1.149 ns at the fast corner (T28 and P26 met every section) | `make flat-timing` on the sign-off views of T29 and P27 |
+| mutants | 85% of 30, 70% of 20 in control logic | top: 28 of 30, 19 of 20 in control logic, none surviving in the readout; tile: 29 of 30, 20 of 20 (`u_select.close_valid` without its reset, not visible at the ports) | T29, P27 (the same survivors as T25 and P23) |
+| coverage | 90% of lines and branches | passed at both levels | T29, P27 |
+| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF OPEN, 27 checks passed, only the two listed TopMetal density items open; top: SIGNOFF FAIL, 25 checks passed (LVS 14 of 14, bench, gate-level simulation, equivalence, crossings, electrical, goals), failed on slack, clocks and antenna, which are now listed, and the listed density items open | T29, P27 |
 
 ## Status
 
-The design is not signed off. The latest one call of `make signoff` from an
-empty build folder, on commit 627235b (*Runs T28 and P26: Input Slew Tables
-in the Tile View, Flat Port Margin*), built the tile T28, which repeats T26
-and T27 and ends SIGNOFF OPEN with only the two listed TopMetal density
-items open, and the top P26, which ends SIGNOFF OPEN with 27 checks passed
-(LVS 14 of 14) and only the listed density items open. The tile's Liberty view now
-gives each input's setup and hold values as tables over the slew at the
-pin, and the top's flow times the tile scan inputs with 0.20 ns more input
-delay than sign-off, for the flat run's reference. With both, the flat
-timing meets every section in both modes at both corners (+0.116 ns setup,
-+0.033 ns hold), where P23 missed setup by 0.346 ns on the scalar view,
-and the top's own sign-off reads +0.178 ns of setup and +0.041 ns of hold
-against P23's +0.102 and +0.026 ns. The metal fill keeps the notch empty,
-which leaves Metal2 and Metal3 under the kit's global density over the
-layout's extent and the 800 um windows over the notch under the window
-rules of Activ and Metal1 to Metal5, listed with TopMetal2 and the tile's
-TopMetal1. Every miss stands with its figure in `signoff/pending`.
+The design is not signed off. The RTL now discards a seed's slot only when
+a hit has been written into it after the fill-count sample, so a seed
+accepted before a long hold keeps its words; the register port's access
+fields and every table macro input of a write cycle come from registers
+that neither reset changes between clock edges. Both levels were laid out
+again for it (*Runs T29 and P27: Written-Slot Cut-off, Unreset Table Port
+and Fields*). The tile T29 ends SIGNOFF OPEN with only the two listed
+TopMetal density items open. The top P27 ends SIGNOFF FAIL with 25 checks
+passed, LVS 14 of 14 among them: setup misses by 0.341 ns on one tile scan
+input of `u_tile3`, whose wires cross the block, one antenna net is left,
+and three cfg_clk clock pins reach 202.8 ps of slew behind a clock slew
+buffer that legalization moved 400 um. The three are now listed, with the
+flat timing's miss on the same path (-0.392 ns) and one scan output that is
+unknown after reset. The metal fill keeps the notch empty, which leaves
+Metal2 and Metal3 under the kit's global density over the layout's extent
+and the 800 um windows over the notch under the window rules of Activ and
+Metal1 to Metal5, listed with TopMetal2 and the tile's TopMetal1. Every miss
+stands with its figure in `signoff/pending`.
 
 Closed so far:
 
-- the specification, the interface and the review table, now with 35
-  findings, of which 30 to 35 come from a review of the per-station readout
-  against the requirements;
+- the specification, the interface and the review table, now with 48
+  findings, of which 44 to 48 come from a review of the written-slot
+  cut-off and the reset rules of the table and register ports against the
+  requirements;
+- a seed accepted before a long hold keeps its words (bench test
+  `test=holdstale`), and neither reset can change a register port field
+  or a table macro input between clock edges (`make reset-cut`), each test
+  seen to fail on the RTL of commit 3e95749;
 - a seed is dropped only with every tile busy: an exhaustive search of the
   readout schedule over every arrival sequence (10,903 states) finds no
   read late, the bench counts no seed dropped with a tile free, and
@@ -113,12 +120,19 @@ Closed so far:
 
 Open:
 
-- hold at the top's fast corner is +0.041 ns (P26), and the last repair
+- the top's setup on `scan_in[21]` into `u_tile3`: -0.341 ns at sign-off
+  and -0.392 ns flat (P27), behind repeater wires of up to 1,534 um that
+  the last repair stage, which sizes only, cannot shorten; a trial that
+  split every wire over 700 um on the failing paths made the route worse
+  (-1.317 ns) and was not kept;
+- one antenna net and three cfg_clk clock pins over the slew goal at the
+  top (P27), both left by the last repair stage;
+- `scan_out[31]` is unknown after reset until the first register access,
+  because its chain ends at an access field that has no reset (P27);
+- hold at the top's fast corner is +0.045 ns (P27), and the last repair
   stage judges no hold;
-- the top's flow does not reach its own 0.20 ns margin on the tile scan
-  inputs (-0.153 ns with it after the last repair stage, which sizes
-  only); the flat run meets them by +0.116 ns, and the rest of the flat
-  difference, 0.155 ns at those pins, is carried by that margin rather
+- the rest of the flat difference at the tile scan inputs, 0.155 ns on
+  the views of T28 and P26, is carried by the flow's 0.20 ns margin rather
   than modelled (0.058 ns of it lies inside the tile, cause not isolated);
 - global placement has run with `-skip_io`, which in this OpenROAD leaves
   out its timing-driven and routability-driven passes at both levels; the
@@ -169,7 +183,8 @@ Open:
   SIGNOFF OPEN at sign-off (+0.133 ns) on the listed density items; its top
   (P24) repeated P23's stages to its last repair stage (*Run P23*,
   section 6). Three later one-call builds gave T26's tile again (T27 and
-  T28 are two), so T25, built in stages, is the one that differs.
+  T28 are two), so T25, built in stages, is the one that differs. T29,
+  built in stages on another machine, repeats T24 and T25 again.
 
 ## Tools
 
@@ -195,10 +210,10 @@ the reset cut simulation (`make reset-cut`), which asserts `cfg_rst_n` at
 swept times around the clk side's capture of a register write and `rst_n`
 at swept times inside a table-write cycle, and checks the captured fields,
 every table macro input and the table contents. On a
-clean clone of commit 627235b with an empty home folder it passed all twelve
-steps in 75 minutes at the lowest priority, on a machine shared with runs
-T28 and P26, most of them in the bench's mutant and coverage runs (45
-minutes for commit 152104f).
+clean clone of commit 3aa5938 with an empty home folder it passed all
+thirteen steps in 39 minutes at the lowest priority, on a machine shared
+with the sign-off run of T29, most of them in the bench's mutant and
+coverage runs.
 
 ## Building
 
