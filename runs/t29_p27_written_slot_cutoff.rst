@@ -160,10 +160,13 @@ The three failed checks were::
 
 - Setup: the one endpoint is the path of section 3.3.
 - Clock slew: the three pins (``reg_rdata[15]`` and both stages of the
-  cfg_clk reset synchronizer) sit behind ``eco_clock_slew_0``, a
-  ``sg13g2_buf_8`` that the sign-off repair stage put at the centroid of
-  its pins and that legalization left about 400 um above them (at y =
-  1,687.7 um, the pins at 1,283 to 1,287 um).
+  cfg_clk reset synchronizer, at y = 1,283 to 1,287 um) sit behind
+  ``eco_clock_slew_0``, a ``sg13g2_buf_8`` that the sign-off repair stage
+  put at the centroid of the six slow pins of one clock net. The other
+  three (``access_wdata`` registers) lie at y = 1,699 to 1,718 um, 430 um
+  away, and the buffer stands at y = 1,688 um beside them, so the first
+  three hang on a wire of about 400 um. The stage groups pins by net, not
+  by distance.
 - Antenna: the net is the one that the sign-off repair stage's own check
   had left (1 antenna net in its report).
 
@@ -217,7 +220,8 @@ Both are listed in ``signoff/pending``.
 - Setup on ``scan_in[21]`` into ``u_tile3`` (-0.341 ns at sign-off,
   -0.392 ns flat), the antenna net and the three slow cfg_clk clock pins of
   section 3.3. Each needs a change on the routed database that keeps the
-  long scan wires on their layers and the clock slew buffer at its pins.
+  long scan wires on their layers, and a clock slew buffer for each group
+  of nearby pins.
 - ``scan_out[31]`` unknown after reset in the four-state run (section
   3.4).
 - Review findings 44 (a request held high through ``cfg_rst_n`` is taken

@@ -47,7 +47,7 @@ both modes.
 | outline | tile at most 1,324,000 um2, top at most 9,180,000 um2 | tile 1147.68 x 1149.12 um, 1,318,824 um2; top 4708.80 x 1942.92 um, 9,148,873 um2 | T29, P27 |
 | channels between tiles | at most 40 um | 20.16 um | P27 (floorplan as P23) |
 | scan chains | at most 1,000 flops, none shared between tiles | tile 6 chains of 803 to 806; top 7 clk chains of 545 to 646 and 1 cfg_clk chain of 96; every chain shifts at both levels | T29, P27 |
-| clock trees | fanout at most 8; tiles balanced with their partners; port registers within 0.5 ns | top: port skew 0.332 ns (clk) and 0.394 ns (cfg_clk) at the slow corner, passed; clock slew 202.8 ps at the typical corner on 3 cfg_clk pins behind a clock slew buffer that legalization moved 400 um, listed; each tile's mean register arrival -0.045 to +0.036 ns from its partner registers on the tree's estimates (P22); tile: clock checks passed at sign-off, clock slew 71.1 ps | P27, T29 |
+| clock trees | fanout at most 8; tiles balanced with their partners; port registers within 0.5 ns | top: port skew 0.332 ns (clk) and 0.394 ns (cfg_clk) at the slow corner, passed; clock slew 202.8 ps at the typical corner on 3 cfg_clk pins behind a clock slew buffer that also serves pins 430 um away, listed; each tile's mean register arrival -0.045 to +0.036 ns from its partner registers on the tree's estimates (P22); tile: clock checks passed at sign-off, clock slew 71.1 ps | P27, T29 |
 | routing | no marker, no antenna | 0 markers at both levels; tile 0 antenna nets; top 1 antenna net (`net8967`, ratio 297 against 200), listed | T29, P27 |
 | static IR drop | at most 1.5% a level | tile 0.04%, fed at its Metal5 pins, 8.59 mW; top 0.40%, fed at the assumed TopMetal2 crossings, 17.31 mW | T29, P27 |
 | metal density | the kit's rules | tile: Metal1 to Metal5 filled, TopMetal1 and TopMetal2 at 0% listed; top, with the notch kept empty: Metal1, Metal4, Metal5 and TopMetal1 at 36.3 to 39.3% over the layout's extent, Metal2 31.3% and Metal3 32.4% (36.9% and 38.2% over the block's L), Activ 30.3% and TopMetal2 0%, the last four listed, and 5 to 8 windows of 800 um over the notch under 25% on Activ and each of Metal1 to Metal5, listed | F01, F03 |
@@ -69,7 +69,7 @@ TopMetal density items open. The top P27 ends SIGNOFF FAIL with 25 checks
 passed, LVS 14 of 14 among them: setup misses by 0.341 ns on one tile scan
 input of `u_tile3`, whose wires cross the block, one antenna net is left,
 and three cfg_clk clock pins reach 202.8 ps of slew behind a clock slew
-buffer that legalization moved 400 um. The three are now listed, with the
+buffer that also serves a group of pins 430 um away. The three are now listed, with the
 flat timing's miss on the same path (-0.392 ns) and one scan output that is
 unknown after reset. The metal fill keeps the notch empty, which leaves
 Metal2 and Metal3 under the kit's global density over the layout's extent
