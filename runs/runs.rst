@@ -168,8 +168,9 @@ Input Slew Tables in the Tile View, Flat Port Margin*).
 Runs T29 and P27 lay out both levels again for the mended readout cut-off,
 table port and register port fields of the top's RTL. T29, from T28's
 sources, repeats T24's figures. Both figures are those of the sign-off runs;
-P27's setup misses on one tile scan input of ``u_tile3``, and its antenna
-net and three cfg_clk clock pins are listed (*Runs T29 and P27:
+P27's setup misses on one tile scan input of ``u_tile3``; that miss, its
+antenna net and three cfg_clk clock pins are listed, and its second
+sign-off run ends SIGNOFF OPEN (*Runs T29 and P27:
 Written-Slot Cut-off, Unreset Table Port and Fields*).
 
 Runs T22 and P15 to P17 build both levels again on the per-station

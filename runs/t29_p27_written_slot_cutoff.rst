@@ -176,8 +176,11 @@ equivalence, crossings, coverage, mutants 28 of 30 and 19 of 20 in control
 logic (the three survivors of P23 and P26), hold +0.045 ns, port skew
 0.332 ns (clk) and 0.394 ns (cfg_clk) at the slow corner, IR drop 0.40%,
 17.31 mW, goals 7 of 7, and the rule check open on 10 of 13 items, each a
-listed density item. A second sign-off run of the same databases, with the
-three rows listed, was started at 23:48 UTC.
+listed density item. A second sign-off run of the same databases with
+the three rows listed (``-j 14 --record``, 23:48 to 00:34 UTC) gave the
+same figures and ended::
+
+   SIGNOFF OPEN jizera_sme (not signed off): 25 passed; open: antenna, drc, slack, clocks; not applicable: frozen, rebuilt, levels, faults, record
 
 3.4 Flat timing and the own checks
 ----------------------------------

@@ -54,24 +54,25 @@ both modes.
 | flat setup and hold | met in both modes | functional setup missed by 0.392 ns at the slow corner (`scan_in[21]` into `u_tile3`), listed; hold met in both modes; every hold and broadcast path into each tile met, the broadcast by 0.243 ns and the hold by 1.149 ns at the fast corner (T28 and P26 met every section) | `make flat-timing` on the sign-off views of T29 and P27 |
 | mutants | 85% of 30, 70% of 20 in control logic | top: 28 of 30, 19 of 20 in control logic, none surviving in the readout; tile: 29 of 30, 20 of 20 (`u_select.close_valid` without its reset, not visible at the ports) | T29, P27 (the same survivors as T25 and P23) |
 | coverage | 90% of lines and branches | passed at both levels | T29, P27 |
-| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF OPEN, 27 checks passed, only the two listed TopMetal density items open; top: SIGNOFF FAIL, 25 checks passed (LVS 14 of 14, bench, gate-level simulation, equivalence, crossings, electrical, goals), failed on slack, clocks and antenna, which are now listed, and the listed density items open | T29, P27 |
+| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF OPEN, 27 checks passed, only the two listed TopMetal density items open; top: SIGNOFF OPEN, 25 checks passed (LVS 14 of 14, bench, gate-level simulation, equivalence, crossings, electrical, goals), open on slack, clocks and antenna, listed after the first sign-off run failed on them, and on the listed density items | T29, P27 |
 
 ## Status
 
 The design is not signed off. The RTL now discards a seed's slot only when
 a hit has been written into it after the fill-count sample, so a seed
-accepted before a long hold keeps its words; the register port's access
+accepted before a long hold keeps its words. The register port's access
 fields and every table macro input of a write cycle come from registers
 that neither reset changes between clock edges. Both levels were laid out
 again for it (*Runs T29 and P27: Written-Slot Cut-off, Unreset Table Port
 and Fields*). The tile T29 ends SIGNOFF OPEN with only the two listed
-TopMetal density items open. The top P27 ends SIGNOFF FAIL with 25 checks
-passed, LVS 14 of 14 among them: setup misses by 0.341 ns on one tile scan
+TopMetal density items open. The top P27 ends SIGNOFF OPEN with 25 checks
+passed, LVS 14 of 14 among them, once its first sign-off run's three
+failures were listed: setup misses by 0.341 ns on one tile scan
 input of `u_tile3`, whose wires cross the block, one antenna net is left,
 and three cfg_clk clock pins reach 202.8 ps of slew behind a clock slew
-buffer that also serves a group of pins 430 um away. The three are now listed, with the
-flat timing's miss on the same path (-0.392 ns) and one scan output that is
-unknown after reset. The metal fill keeps the notch empty, which leaves
+buffer that also serves a group of pins 430 um away. The three are listed,
+with the flat timing's miss on the same path (-0.392 ns) and one scan
+output that is unknown after reset. The metal fill keeps the notch empty, which leaves
 Metal2 and Metal3 under the kit's global density over the layout's extent
 and the 800 um windows over the notch under the window rules of Activ and
 Metal1 to Metal5, listed with TopMetal2 and the tile's TopMetal1. Every miss
