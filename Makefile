@@ -359,14 +359,16 @@ check-targets: $(TILE)/place.odb
 	$(PYTHON) scripts/check_targets.py $(TILE)/targets.json $(wildcard $(TOP)/targets.json)
 
 # The target check must reject a record that misses its targets: here the
-# tile's own, with one chain over the limit and the cells shrunk by a fifth.
+# tile's own, with one chain over the limit, another ending on a flop that
+# loads an input port, and the cells shrunk by a fifth.
 check-targets-fails: $(TILE)/place.odb
 	@mkdir -p build/ci
-	$(PYTHON) -c 'import json, sys; r = json.load(open(sys.argv[1])); r["scan_chains"][0]["flops"] = 1001; \
+	$(PYTHON) -c 'import json, sys; r = json.load(open(sys.argv[1])); r["scan_chains"][0]["flops"] = 1001; r["scan_chains"][1]["ends_on_input"] = 1; \
 	  r["cell_area_um2"] *= 0.8; json.dump(r, open(sys.argv[2], "w"))' $(TILE)/targets.json build/ci/targets_bad.json
 	! $(PYTHON) scripts/check_targets.py build/ci/targets_bad.json > build/ci/targets_bad.txt
 	grep -q "^FAIL .*chain scan_in" build/ci/targets_bad.txt
 	grep -q "^FAIL .*utilization" build/ci/targets_bad.txt
+	grep -q "^FAIL .*loads an input port" build/ci/targets_bad.txt
 
 ci:
 	@bash flow/ci.sh

@@ -16,7 +16,8 @@
 #   ECO_SIGNOFF_STEP=survey, at the typical corner: lists the register clock
 #     pins over the clock slew goal, which sign-off judges at that corner;
 #   ECO_SIGNOFF_STEP=repair, at the slow corner:
-#     1. a clock buffer beside each group of listed clock pins on one net;
+#     1. a clock buffer at each group of nearby listed clock pins on one
+#        net;
 #     2. port registers whose clock arrival lies further than
 #        eco_port_band_ns from the mean: the clock buffers on an early
 #        register's clock path get a buffer chain at its pin, and the
@@ -53,7 +54,7 @@ set eco_clock_slew_ns   0.145
 set eco_port_band_ns    0.40
 set eco_port_target_ns  0.30
 set eco_setup_margin_ns 0.10
-set eco_antenna_rounds  4
+set eco_antenna_rounds  8
 set eco_clock_buffer    sg13g2_buf_8
 set eco_delay_buffer    sg13g2_buf_2
 set eco_strong_clock    sg13g2_buf_16
@@ -175,19 +176,56 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 
-set clock_buffers 0
-dict for {name iterms} $slow_pins {
-  set sx 0
-  set sy 0
+# The slow pins of one net are grouped by distance, pins within
+# eco_clock_group_um of a group's member joining it, and each group gets a
+# buffer at its centre. One buffer for all slow pins of a net served two
+# groups 430 um apart in run P27 and stood beside one of them, so the other
+# hung on 400 um of wire (202.8 ps of slew at sign-off).
+set eco_clock_group_um 100
+
+proc distance_groups {iterms limit} {
+  set groups {}
   foreach iterm $iterms {
     lassign [[$iterm getInst] getLocation] x y
-    incr sx $x
-    incr sy $y
+    set joined {}
+    set rest {}
+    foreach group $groups {
+      set near 0
+      foreach member $group {
+        lassign [[$member getInst] getLocation] mx my
+        if {abs($mx - $x) + abs($my - $y) <= $limit} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        lappend joined {*}$group
+      } else {
+        lappend rest $group
+      }
+    }
+    set groups [linsert $rest end [concat $joined [list $iterm]]]
   }
-  set count [llength $iterms]
-  buffer_pins $eco_clock_buffer $iterms [expr {$sx / $count}] [expr {$sy / $count}] eco_clock_slew
-  puts "eco_signoff: $count clock pins of $name behind a buffer of their own"
-  incr clock_buffers
+  return $groups
+}
+
+set clock_buffers 0
+set dbu [$block getDbUnitsPerMicron]
+dict for {name iterms} $slow_pins {
+  set groups [distance_groups $iterms [expr {$eco_clock_group_um * $dbu}]]
+  foreach group $groups {
+    set sx 0
+    set sy 0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sx $x
+      incr sy $y
+    }
+    set count [llength $group]
+    buffer_pins $eco_clock_buffer $group [expr {$sx / $count}] [expr {$sy / $count}] eco_clock_slew
+    incr clock_buffers
+  }
+  puts "eco_signoff: [llength $iterms] clock pins of $name in [llength $groups] groups, each behind a buffer of its own"
 }
 
 # ----------------------------------------------------------------------------
@@ -505,19 +543,28 @@ proc antenna_violations {} {
 
 # A diode at the pin did not mend a long Metal2 run in run P22 (net8715,
 # 1.09 mm from its driver to a repeater's input: ten diodes beside the
-# input, ratio 294.94 after each round), so a pin further than
-# eco_antenna_split_um from its driver gets a buffer of the same kind
-# midway, which halves the wire that either gate collects.
+# input, ratio 294.94 after each round), so pins further than
+# eco_antenna_split_um from their driver get a chain of buffers of the same
+# kind at even steps towards it, which cuts the wire that any gate collects
+# to at most that length. Pins of one cell on the net share the chain. A
+# single buffer midway left 400 um of Metal4 that broke the rule again in
+# run P27, and the stage's four rounds ended with one net over it.
 set eco_antenna_split_um 300
 set eco_antenna_buffer   sg13g2_buf_8
-proc split_far_pin {net_name pin_name {apply 1}} {
+proc far_pins {net_name pin_names {apply 1}} {
   set net [$::block findNet $net_name]
-  set slash [string last / $pin_name]
-  set inst [$::block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  if {$net eq "NULL" || $inst eq "NULL"} {
-    error "eco_signoff: no net $net_name or pin $pin_name from the antenna report"
+  if {$net eq "NULL"} {
+    error "eco_signoff: no net $net_name from the antenna report"
   }
-  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  set iterms {}
+  foreach pin_name $pin_names {
+    set slash [string last / $pin_name]
+    set inst [$::block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco_signoff: no pin $pin_name from the antenna report"
+    }
+    lappend iterms [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  }
   set source {}
   foreach other [$net getITerms] {
     if {[$other isOutputSignal]} {
@@ -528,28 +575,49 @@ proc split_far_pin {net_name pin_name {apply 1}} {
     return 0
   }
   lassign $source dx dy
-  lassign [lrange [$iterm getAvgXY] 1 2] sx sy
-  set dbu [$::block getDbUnitsPerMicron]
-  if {abs($dx - $sx) + abs($dy - $sy) < $::eco_antenna_split_um * $dbu} {
+  lassign [lrange [[lindex $iterms 0] getAvgXY] 1 2] sx sy
+  set span [expr {abs($dx - $sx) + abs($dy - $sy)}]
+  set pieces [expr {int(ceil($span / double($::eco_antenna_split_um * [$::block getDbUnitsPerMicron])))}]
+  if {$pieces < 2} {
     return 0
   }
   if {!$apply} {
     return 1
   }
-  buffer_pins $::eco_antenna_buffer [list $iterm] [expr {($dx + $sx) / 2}] [expr {($dy + $sy) / 2}] eco_antenna
-  puts "eco_signoff: $pin_name on $net_name behind a buffer midway to its driver"
+  set loads $iterms
+  for {set step 1} {$step < $pieces} {incr step} {
+    set x [expr {$sx + ($dx - $sx) * $step / $pieces}]
+    set y [expr {$sy + ($dy - $sy) * $step / $pieces}]
+    set buffer [buffer_pins $::eco_antenna_buffer $loads $x $y eco_antenna]
+    set loads [list [$buffer findITerm A]]
+  }
+  puts "eco_signoff: $pin_names on $net_name behind [expr {$pieces - 1}] buffers towards its driver"
   return 1
+}
+
+# {net {pins}} for each cell with violated pins on a net
+proc group_by_cell {violations} {
+  set groups [dict create]
+  foreach violation $violations {
+    lassign $violation net pin
+    dict lappend groups [list $net [string range $pin 0 [string last / $pin]]] $pin
+  }
+  set result {}
+  dict for {key pins} $groups {
+    lappend result [list [lindex $key 0] $pins]
+  }
+  return $result
 }
 
 set violations [antenna_violations]
 set antenna_splits 0
 for {set round 1} {[llength $violations] && $round <= $eco_antenna_rounds} {incr round} {
-  set far [lmap violation $violations {expr {[split_far_pin {*}$violation 0] ? $violation : [continue]}}]
+  set far [lmap group [group_by_cell $violations] {expr {[far_pins {*}$group 0] ? $group : [continue]}}]
   if {[llength $far]} {
     set before [cell_snapshot]
     global_route -start_incremental
-    foreach violation $far {
-      incr antenna_splits [split_far_pin {*}$violation]
+    foreach group $far {
+      incr antenna_splits [far_pins {*}$group]
     }
     legalize_changed $before
   } else {

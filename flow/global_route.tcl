@@ -66,8 +66,12 @@ if {[info exists groute_repair] && $groute_repair} {
   estimate_parasitics -global_routing
   repair_design -slew_margin 20 -cap_margin 20
   # remove_buffers crashes in the global router's net removal here, so
-  # rebuffer chains are kept from forming instead of being removed.
-  repair_timing -setup -skip_buffering -setup_margin [dict get $setup_margins groute] -repair_tns $groute_repair_tns -skip_last_gasp -verbose
+  # rebuffer chains are kept from forming instead of being removed. Buffer
+  # removal is off as well: on the routed estimate it took out wire
+  # repeaters that the detailed route then needed (run P27: two of the
+  # repeaters of scan_in[21] into u_tile3, which left wires of 1,385 and
+  # 1,534 um and a setup miss of 0.341 ns at sign-off).
+  repair_timing -setup -skip_buffering -skip_buffer_removal -setup_margin [dict get $setup_margins groute] -repair_tns $groute_repair_tns -skip_last_gasp -verbose
   repair_timing -hold -hold_margin $hold_margin -verbose
 
   global_route -start_incremental

@@ -173,10 +173,10 @@ set scan_chains     {clk {24 25 26 27 28 29 30} cfg_clk {31}}
 set scan_port_edge  left
 set scan_max_length 1000
 
-# No chain ends on a register that loads an input port in every cycle: in
-# run P22 the configuration chain ended on the register port's
-# access_wdata[7], so scan_out[31] followed reg_wdata[7] and was unknown
-# after both resets while the host left reg_wdata undriven.
+# No chain ends on a register that loads an input port: in run P22 the
+# configuration chain ended on the register port's access_wdata[7], so
+# scan_out[31] followed reg_wdata[7] and was unknown after both resets
+# while the host left reg_wdata undriven.
 set scan_end_off_inputs 1
 
 # ----------------------------------------------------------------------------

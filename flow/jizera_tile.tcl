@@ -84,6 +84,11 @@ set scan_chains     {clk {0 1 2 3 4 5}}
 set scan_port_edge  top
 set scan_max_length 1000
 
+# No chain ends on a flop that loads an input port, as at the top. Up to
+# run T29 chains 0 and 1 ended in the capture's entries, which load the
+# broadcast pins.
+set scan_end_off_inputs 1
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

@@ -104,6 +104,53 @@ proc clock_source {net} {
   return ""
 }
 
+# True when the data pin of the named flop reaches an input port through
+# combinational logic. The search stops at flops, latches, clock gates and
+# macros. Following buffers alone missed the register port's access fields,
+# whose load enable sits in front of the data pin (run P27: the cfg_clk
+# chain ended on access_wdata[1], and scan_out[31] followed reg_wdata[1]).
+proc is_storage {master} {
+  if {[$master isBlock] || [$master isSequential]} {
+    return 1
+  }
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc loads_input_port {name} {
+  set pending [list [[[[ord::get_db_block] findInst $name] findITerm D] getNet]]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return 1
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] || [is_storage [$inst getMaster]]} {
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend pending [$input getNet]
+        }
+      }
+    }
+  }
+  return 0
+}
+
 proc write_stage {name} {
   write_db $::out/$name.odb
 }
@@ -161,13 +208,15 @@ proc remove_buffer_chains {} {
 }
 
 # Setup repair, then the same without buffering once the chains are gone.
-# A level that sets keep_rebuffer_chains gets the plain repair.
+# A level that sets keep_rebuffer_chains gets the plain repair. Neither
+# removes buffers, since the repeaters that repair_design puts on long wires
+# would go too (run P27: two of the five on scan_in[21] into u_tile3).
 proc repair_setup {args} {
-  repair_timing -setup {*}$args
+  repair_timing -setup -skip_buffer_removal {*}$args
   if {[info exists ::keep_rebuffer_chains] && $::keep_rebuffer_chains} {
     return
   }
   remove_buffer_chains
-  repair_timing -setup -skip_buffering {*}$args
+  repair_timing -setup -skip_buffering -skip_buffer_removal {*}$args
 }
 

@@ -285,7 +285,8 @@ foreach {domain bits} $scan_chains {
       flops        $length \
       branches     $branches \
       reaches_out  [reaches_port $net "scan_out\[$bit\]"] \
-      ends_on_pair $ends_on_pair]
+      ends_on_pair $ends_on_pair \
+      ends_on_input [expr {$last ne "" && [loads_input_port [$last getName]]}]]
   }
 }
 

@@ -137,32 +137,10 @@ set stripe_um [expr {4 * $row_height}]
 set chains {}
 
 # A level may keep its chains from ending on a flop that loads an input
-# port, directly or through buffers (scan_end_off_inputs): the chain's scan
-# output would otherwise follow that input in functional operation. The
-# last such segment then trades places with the nearest segment before it
-# that ends on any other flop.
-proc loads_input_port {name} {
-  set net [[[$::block findInst $name] findITerm D] getNet]
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return 1
-      }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-      return 0
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 0
-}
-
+# port (scan_end_off_inputs, test in flow/open.tcl): the chain's scan output
+# would otherwise follow that input in functional operation. The last such
+# segment then trades places with the nearest segment before it that ends
+# on any other flop.
 proc chain_end_off_inputs {order} {
   if {![info exists ::scan_end_off_inputs] || !$::scan_end_off_inputs || ![llength $order]} {
     return $order

@@ -251,6 +251,8 @@ def check_scan(report, record):
             problems.append("does not end on its scan output")
         if chain["ends_on_pair"]:
             problems.append("ends on a synchronizer's first stage")
+        if chain["ends_on_input"]:
+            problems.append("ends on a flop that loads an input port")
         report.item(design, f"chain {name}", not problems and chain["flops"] > 0,
                     f"{chain['flops']} flops on {chain['domain']}" + ("" if not problems else ", " + ", ".join(problems)))
     report.item(design, "chain count", counts == CHAINS[design], f"{counts}, wanted {CHAINS[design]}")
