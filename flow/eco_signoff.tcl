@@ -27,7 +27,9 @@
 #     4. setup repair by sizing only, to eco_setup_margin_ns, so that every
 #        change is judged on the extracted wires (an inserted buffer's nets
 #        have none, EST-0027);
-#     5. legalization of the changed cells, an incremental route, antenna
+#     5. the repeater chains into tile input pins that still miss the
+#        margin rebuilt from inverters;
+#     6. legalization of the changed cells, an incremental route, antenna
 #        rounds until the checker finds no net, fill.
 
 source flow/open.tcl
@@ -210,6 +212,8 @@ proc distance_groups {iterms limit} {
 }
 
 set clock_buffers 0
+set hold_cells 0
+set eco_hold_cell sg13g2_dlygate4sd1_1
 set dbu [$block getDbUnitsPerMicron]
 dict for {name iterms} $slow_pins {
   set groups [distance_groups $iterms [expr {$eco_clock_group_um * $dbu}]]
@@ -224,9 +228,41 @@ dict for {name iterms} $slow_pins {
     set count [llength $group]
     buffer_pins $eco_clock_buffer $group [expr {$sx / $count}] [expr {$sy / $count}] eco_clock_slew
     incr clock_buffers
+
+    # The new buffer delays the clock of its registers, and this session
+    # does not time hold at the fast corner. In run P28 a register whose data
+    # input comes from an input port (reg_wdata[14] into access_wdata[14],
+    # -0.041 ns in a trial) and one whose scan input comes from a register
+    # outside the group (access_wdata[1] into access_wdata[13], -0.024 ns at
+    # sign-off) missed hold there. Each such pin gets a delay cell. The
+    # register port's inputs have a budget of 10 ns in a period of 25 ns,
+    # and a scan input a whole period, which the cell does not approach.
+    set members [lmap iterm $group {[$iterm getInst] getName}]
+    foreach iterm $group {
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] x y
+      if {[$inst findITerm D] ne "NULL" && [loads_input_port [$inst getName]]} {
+        buffer_pins $eco_hold_cell [list [$inst findITerm D]] $x $y eco_clock_hold
+        incr hold_cells
+      }
+      set scan [$inst findITerm SCD]
+      if {$scan ne "NULL" && [$scan getNet] ne "NULL"} {
+        set source ""
+        foreach other [[$scan getNet] getITerms] {
+          if {[$other isOutputSignal]} {
+            set source [[$other getInst] getName]
+          }
+        }
+        if {$source ni $members} {
+          buffer_pins $eco_hold_cell [list $scan] $x $y eco_clock_hold
+          incr hold_cells
+        }
+      }
+    }
   }
   puts "eco_signoff: [llength $iterms] clock pins of $name in [llength $groups] groups, each behind a buffer of its own"
 }
+puts "eco_signoff: $hold_cells delay cells at the data pins of port registers behind a new clock buffer"
 
 # ----------------------------------------------------------------------------
 # 2. Port registers near the mean clock arrival
@@ -447,6 +483,88 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -field
 sta::redirect_file_end
 
 # ----------------------------------------------------------------------------
+# 5. Inverter pairs into the tiles
+# ----------------------------------------------------------------------------
+
+# A repeater chain into a tile input pin that still misses the margin is
+# rebuilt from sg13g2_inv_16: each of its buffers becomes an inverter, about
+# 0.07 ns faster at the slow corner with the same drive. The first buffer
+# stays where the chain has an odd count, so it keeps its polarity. Only
+# paths whose every net from the port has one load (antenna diodes aside)
+# are changed, so that no other path sees an inversion. In run P28 the
+# tile scan inputs of u_tile3 crossed the block in sg13g2_buf_16 every 700
+# to 900 um (1.6 ns, -0.363 ns with the flow's margin).
+set eco_pair_inverter sg13g2_inv_16
+proc signal_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::antenna_diode} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+set chain_buffers {}
+set tiles [get_cells -quiet -filter "ref_name == jizera_tile" *]
+foreach pin [get_pins -of_objects $tiles -filter "direction == input"] {
+  if {[get_property $pin is_clock]} {
+    continue
+  }
+  set paths [find_timing_paths -to $pin -path_delay max]
+  if {![llength $paths] || [get_property [lindex $paths 0] slack] * 1e9 >= $eco_setup_margin_ns} {
+    continue
+  }
+  set buffers {}
+  set chain 1
+  foreach point [get_property [lindex $paths 0] points] {
+    set point_pin [get_property $point pin]
+    if {[get_property $point_pin direction] ne "output"} {
+      continue
+    }
+    if {[get_property $point_pin is_port]} {
+      set net [[$block findBTerm [get_full_name $point_pin]] getNet]
+    } else {
+      set iterm [sta::sta_to_db_pin $point_pin]
+      set net [$iterm getNet]
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+      } else {
+        set chain 0
+      }
+    }
+    if {[llength [signal_loads $net]] != 1} {
+      set chain 0
+    }
+  }
+  if {!$chain} {
+    puts "eco_signoff: [get_full_name $pin] left, its path is not a plain repeater chain"
+    continue
+  }
+  if {[llength $buffers] % 2} {
+    set buffers [lrange $buffers 1 end]
+  }
+  lappend chain_buffers {*}$buffers
+  puts "eco_signoff: [get_full_name $pin] takes [llength $buffers] inverters in its repeater chain"
+}
+set inverter_master [[ord::get_db] findMaster $eco_pair_inverter]
+foreach buffer [lsort -unique $chain_buffers] {
+  set input  [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm X] getNet]
+  lassign [$buffer getLocation] x y
+  set name [$buffer getName]
+  odb::dbInst_destroy $buffer
+  set inverter [odb::dbInst_create $block $inverter_master ${name}_inverted]
+  [$inverter findITerm A] connect $input
+  [$inverter findITerm Y] connect $output
+  $inverter setLocation $x $y
+  $inverter setPlacementStatus PLACED
+  mark_net $input
+  mark_net $output
+}
+puts "eco_signoff: [llength [lsort -unique $chain_buffers]] repeaters turned into inverters"
+
+# ----------------------------------------------------------------------------
 # Legalization and incremental route
 # ----------------------------------------------------------------------------
 
@@ -640,12 +758,14 @@ check_placement -verbose
 
 set channel [open $reports/eco_signoff.txt w]
 puts $channel [format "%-24s %12d" clock_slew_buffers $clock_buffers]
+puts $channel [format "%-24s %12d" clock_hold_cells $hold_cells]
 puts $channel [format "%-24s %12d" clock_delay_buffers $delayed]
 puts $channel [format "%-24s %12d" clock_buffers_sized $sized]
 puts $channel [format "%-24s %12d" port_registers_outside [llength $outside]]
 puts $channel [format "%-24s %12d" tile_pins_slow [llength $tile_pins_slow]]
 puts $channel [format "%-24s %12d" tile_drivers_sized $tile_drivers_sized]
 puts $channel [format "%-24s %12d" tile_pins_slow_left [llength $tile_pins_left]]
+puts $channel [format "%-24s %12d" chain_inverters [llength [lsort -unique $chain_buffers]]]
 puts $channel [format "%-24s %12d" cells_changed $moved]
 puts $channel [format "%-24s %12d" nets_rerouted $rerouted]
 puts $channel [format "%-24s %12d" router_markers $markers]

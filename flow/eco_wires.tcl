@@ -179,6 +179,13 @@ dict for {name net} $split_nets {
     puts "eco_wires: $name left, driven by [expr {[llength $driver] ? [lindex $driver 0] : {nothing}}]"
     continue
   }
+  # The test input trunks are kept as built (flow/port_registers.tcl). With
+  # scan_en free in the flow's constraints its trunk into u_tile1 was among
+  # the critical nets in run P28, and splitting it stopped the stage.
+  if {[$net isDoNotTouch]} {
+    puts "eco_wires: $name left, held as built"
+    continue
+  }
   lassign $driver driver_master x y
   set loads  [net_loads $net]
   set groups [expr {([llength $loads] + $split_max_fanout - 1) / $split_max_fanout}]
