@@ -254,6 +254,10 @@ of each pair of runs.
      - ``scan_in[17]`` to ``u_tile2``'s chain 5
      - at least +0.178 ns
      - +0.116 ns
+   * - T30 and P28, inverter chains on the scan inputs of ``u_tile3``
+     - reset synchronizer to a register of ``u_tile2`` (recovery)
+     - met
+     - -0.056 ns
 
 The top level's figure of P26 is the worst slack of the whole level; the
 path itself is not in its report. In P23 the two differed mostly inside
@@ -347,21 +351,27 @@ The following table gives the chains.
 =====================================================  ===========  ======  ===========  =====
 Bits of ``scan_in`` and ``scan_out``                   Clock        Chains  Flops each   Run
 =====================================================  ===========  ======  ===========  =====
-6k to 6k + 5, tile k (``u_tile0`` to ``u_tile3``)      ``clk``      24      803 to 806   T25
-24 to 30, top                                          ``clk``      7       561 to 615   P23
-31, top                                                ``cfg_clk``  1       96           P23
+6k to 6k + 5, tile k (``u_tile0`` to ``u_tile3``)      ``clk``      24      803 to 806   T30
+24 to 30, top                                          ``clk``      7       545 to 646   P28
+31, top                                                ``cfg_clk``  1       96           P28
 =====================================================  ===========  ======  ===========  =====
 
 In shift mode ``scan_en`` and ``test_mode`` are high, both reset pins are
 high and both clocks run at 25 MHz (40 ns). Every port then has a tester
 budget of 10 ns in and out, a quarter of the shift period, counted from the
 mean arrival of the chain's clock. The scan shift simulation shifted through
-every chain of both levels on the databases of runs T25 and P23
-(``make scan-shift-tile``, ``make scan-shift-top``). No chain of the top
-ends on a register that loads an input port, so that no ``scan_out`` bit
-follows an input in functional operation; the configuration chain ends on
-``reg_rdata[23]``. Capture is not a
-separate sign-off mode. In functional mode ``scan_en`` and ``test_mode`` are
+every chain of both levels on the databases of runs T30 and P28
+(``make scan-shift-tile``, ``make scan-shift-top``). No chain of either
+level ends on a register whose data input is reached from an input port of
+its level through combinational logic, so that no ``scan_out`` bit follows
+an input in functional operation. The configuration chain ends on the
+second stage of the cfg_clk reset synchronizer, which is low in reset and
+high from the second ``cfg_clk`` edge after ``cfg_rst_n`` is released, the
+top's clk chains end on result, merge,
+broadcast and reset synchronizer registers, and the tile's on the
+capture's hit entries (the selected hits passed to station setup) and on
+lane and select registers. Capture is not a separate
+sign-off mode. In functional mode ``scan_en`` and ``test_mode`` are
 tied low.
 
 ``scan_en`` and ``test_mode`` are static and reach all four tiles along the

@@ -434,9 +434,9 @@ never mix the two clocks. Each tile has six chains. The top's clk flops have
 seven and its cfg_clk flops one. The 32 chains are brought out as
 ``scan_in[31:0]`` and ``scan_out[31:0]`` (tile ``k`` on bits ``6k`` to
 ``6k + 5``, the top's clk chains on bits 24 to 30 and its cfg_clk chain on
-bit 31). No chain of the top ends on a flop that loads an input port, so
-that in functional operation no ``scan_out`` bit copies the register of
-an input port.
+bit 31). No chain of either level ends on a flop whose data input is
+reached from an input port of its level through combinational logic, so
+that in functional operation no ``scan_out`` bit follows an input port.
 
 ``test_mode`` and ``scan_en`` are constant in the functional constraints, so
 no repair buffers them. Each runs from its left-edge port through a buffer

@@ -78,6 +78,8 @@ T28    tile      T27 again, slew table views       sign-off   +0.133   0.00     
 P26    top       slew tables, flat port margin     sign-off   +0.178   0.00      +0.041     0     45         9.149
 T29    tile      T28's sources, empty build        sign-off   +0.233   0.00      0.032      0     2          1.319
 P27    top       written-slot cut-off, table port  sign-off   -0.341   -0.34     +0.045     0     44         9.149
+T30    tile      chain ends off input ports        sign-off   +0.210   0.00      0.032      0     2          1.319
+P28    top       chain ends, inverter chains       sign-off   +0.085   0.00      +0.023     0     44         9.149
 =====  ========  ================================  =========  =======  ========  =========  ====  =========  ========
 
 The area is the die area. The die of T03, T04, T13 and T14 was not recorded
@@ -173,6 +175,15 @@ antenna net and three cfg_clk clock pins are listed, and its second
 sign-off run ends SIGNOFF OPEN (*Runs T29 and P27:
 Written-Slot Cut-off, Unreset Table Port and Fields*).
 
+Runs T30 and P28 lay out both levels again with every scan chain ending on
+a flop that no input port reaches through logic, the setup repair keeping
+the repeaters of long wires, and the sign-off repair stage's clock slew
+buffers by pin group, antenna splits in steps and inverter chains on the
+failing tile scan inputs. Both figures are those of the sign-off runs;
+the flat timing misses by 0.056 ns on a reset recovery path inside
+``u_tile2``, listed (*Runs T30 and P28: Chain Ends, Kept Repeaters and
+Inverter Chains*).
+
 Runs T22 and P15 to P17 build both levels again on the per-station
 readout, after T21's databases were lost. P15 and P16 give the clock tree's
 figures for setup and hold, and P16's overflow is that of its own global
@@ -204,4 +215,5 @@ Clears and Critical-Net Splits*, *Run P23: Sign-off Repair Stage, Scan
 Chain Ends and the Empty Notch*, *Runs T27 and P25: Slew Limit at the Tile
 Inputs, Flat Timing Judged*, *Runs T28 and P26: Input Slew Tables in the
 Tile View, Flat Port Margin*, *Runs T29 and P27: Written-Slot Cut-off,
-Unreset Table Port and Fields* and *Choice of the Lane Count*.
+Unreset Table Port and Fields*, *Runs T30 and P28: Chain Ends, Kept
+Repeaters and Inverter Chains* and *Choice of the Lane Count*.

@@ -12,8 +12,11 @@ Long Workload: RTL against the Model
 
 ``make workload-long`` was run on commit d0b6e6a with the one-entry seed
 queue, again on the per-station readout (commit 6850e63 of the RTL,
-bench and model), and a third time on the bucket stores' registered clears
-(commit c3d317f, at four threads, 18 s of run time), outside CI. The
+bench and model), a third time on the bucket stores' registered clears
+(commit c3d317f, at four threads, 18 s of run time), and a fourth time on
+the written-slot cut-off with the unreset table port and access fields
+(commit 5e46ed5, whose RTL, model and bench are those of the runs T29 and
+P27 and of every later run, at four threads, 18 s of run time), outside CI. The
 model's generator (``model/gen_cases.py --long``) wrote four segments into
 ``build/workload_long/cases``, Verilator built the testbench with the kit's
 SRAM models at four threads, and the bench ran its test ``workload_long``.
@@ -48,11 +51,16 @@ the configuration is the same whether or not it was carried out.
 2. Results
 ==========
 
-All three runs passed. The run on the registered bucket clears gave the
-figures of the run on the per-station readout to the last count, and its
-bench lines below are the same. The figures of the run on the per-station
-readout are given in the following table, with the queue's run of commit d0b6e6a in the
-last two columns.
+All four runs passed. The runs on the registered bucket clears and on the
+written-slot cut-off gave the figures of the run on the per-station
+readout to the last count, and their bench lines below are the same. Over
+the four segments the model counted 15 stale clears (6 in segment 1, which
+holds the hold of 600 lines, and 3 in each other segment), and no written
+word discarded, no late word cut off and no stale word masked. The run
+therefore exercises no discard by the cut-off; the bench's ``holdstale``
+and ``sparse`` cases do. The figures of the run on the per-station readout
+are given in the following table, with the queue's run of commit d0b6e6a
+in the last two columns.
 
 =======  ======  =======  =======  ==============  ===========  =======  ============  ==============
 Segment  Seeds   Results  Dropped  With tile free  Held cycles  Latency  Queue: drops  Queue: tile free
@@ -64,7 +72,7 @@ Segment  Seeds   Results  Dropped  With tile free  Held cycles  Latency  Queue: 
 total    21,770  21,763   6,721    0               32,400       60       7,931         3,097
 =======  ======  =======  =======  ==============  ===========  =======  ============  ==============
 
-The bench's own lines of the second and third runs were::
+The bench's own lines of the second, third and fourth runs were::
 
    long_0: cfg_rst_n asserted at line 19268
    long_2: rst_n asserted at line 34816, 4997 results seen, 7 seeds in flight
@@ -86,8 +94,9 @@ seeds in flight at ``rst_n`` gave no result, as the interface requires, and
 no result appeared until the next segment. The held cycles include the
 14,000 or so cycles that the reload's register writes took.
 
-The make target took 17 min 0 s at two threads on a shared machine, most
-of it in the Verilator build.
+The make target took 17 min 0 s at two threads on a shared machine in the
+second run and 6 min 46 s at four threads in the fourth, most of it in the
+Verilator build.
 
 3. Open Items
 =============

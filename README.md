@@ -12,7 +12,7 @@ levels: the fit tile `jizera_tile`, placed four times as `u_tile0` to
 
 ![Routed fit tile of run T24, Metal2 to Metal5](runs/pictures/tile_routed_t24.png)
 
-![Routed top of run P27 with its four tiles, Metal2 to Metal5](runs/pictures/top_routed_p27.png)
+![Routed top of run P28 with its four tiles, Metal2 to Metal5](runs/pictures/top_routed_p28.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports,
 registers and timing rules are in [doc/interface.rst](doc/interface.rst), and
@@ -26,53 +26,52 @@ connecting the block in the chip are in
 
 The following table compares the targets of the specification with the
 measured figures. Each figure names its run in [runs/](runs/runs.rst). Runs
-T29 (tile) and P27 (top) built both levels from an empty build folder on
-the RTL of commit 893a625, with the tests of commit 3aa5938, stage by stage
-at fixed thread counts (*Runs T29 and P27: Written-Slot Cut-off, Unreset
-Table Port and Fields*); each level's sign-off run judged every check in
-both modes.
+T30 (tile) and P28 (top) built both levels on the RTL of commit 893a625
+with the flow of commit 25b90f2, stage by stage at fixed thread counts
+(*Runs T30 and P28: Chain Ends, Kept Repeaters and Inverter Chains*); each
+level's sign-off run judged every check in both modes.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| tile timing, slow corner with 5% OCV | setup and hold met | sign-off: met, setup +0.233 ns at the slow corner and hold +0.032 ns at the fast corner, in both modes at every corner | T29 (as T24 and T25) |
-| top timing | setup and hold met | sign-off: setup missed by 0.341 ns at the slow corner on one endpoint, `scan_in[21]` into `u_tile3`, listed; every other path met in both modes at every corner; hold +0.045 ns at the fast corner (P26: +0.178 and +0.041 ns) | P27 |
+| tile timing, slow corner with 5% OCV | setup and hold met | sign-off: met, setup +0.210 ns at the slow corner and hold +0.032 ns at the fast corner, in both modes at every corner | T30 |
+| top timing | setup and hold met | sign-off: met, setup +0.085 ns at the slow corner and hold +0.023 ns at the fast corner, in both modes at every corner | P28 |
 | latency | at most 60 un-held cycles at 2 lanes | 60, fixed for every result | bench `test=workload` |
 | seed interval | one seed per 6 cycles at 2 lanes, no drop | 6 cycles, 0 dropped | bench `test=workload` |
-| sustained workload with random holds | every result as the model's, at exactly the fixed latency | 21,763 results of 21,770 seeds matched at 60 cycles, under 32,400 held cycles with a table reload, `cfg_rst_n` and `rst_n` in mid-traffic | `make workload-long` (*Long Workload: RTL against the Model*) |
+| sustained workload with random holds | every result as the model's, at exactly the fixed latency | 21,763 results of 21,770 seeds matched at 60 cycles, under 32,400 held cycles with a table reload, `cfg_rst_n` and `rst_n` in mid-traffic, on the RTL and model of commit 5e46ed5 (the written-slot cut-off, as laid out in T30 and P28) | `make workload-long` (*Long Workload: RTL against the Model*) |
 | seeds dropped with a tile free | none | 0: the bench's 238 drops of 739 random and burst arrivals and the long workload's 6,721 of 21,770 each found every tile busy; none in 3 x 10^6 cycles of the model; no read late in any of the 10,903 reachable states of the readout schedule | bench `test=spacing,orders,arrivals,readout`, `make workload-long`, `make model-long` (*Model of the Per-Station Readout*) |
 | lanes | 2 to 3 | 2, fixed, since the per-station readout is built for 2 | *Choice of the Lane Count* |
-| tile utilization | 58% | 58.4% of the rows | T29 |
-| top utilization | 52% over the top's own area | 51.6% with the SRAMs counted over the core less the notch and the tiles | P27 |
-| global route | no overflow | 0 at both levels (the top with a spine of 51 rows and 10% track reserve on its horizontal layers) | T29, P27 |
-| outline | tile at most 1,324,000 um2, top at most 9,180,000 um2 | tile 1147.68 x 1149.12 um, 1,318,824 um2; top 4708.80 x 1942.92 um, 9,148,873 um2 | T29, P27 |
-| channels between tiles | at most 40 um | 20.16 um | P27 (floorplan as P23) |
-| scan chains | at most 1,000 flops, none shared between tiles | tile 6 chains of 803 to 806; top 7 clk chains of 545 to 646 and 1 cfg_clk chain of 96; every chain shifts at both levels | T29, P27 |
-| clock trees | fanout at most 8; tiles balanced with their partners; port registers within 0.5 ns | top: port skew 0.332 ns (clk) and 0.394 ns (cfg_clk) at the slow corner, passed; clock slew 202.8 ps at the typical corner on 3 cfg_clk pins behind a clock slew buffer that also serves pins 430 um away, listed; each tile's mean register arrival -0.045 to +0.036 ns from its partner registers on the tree's estimates (P22); tile: clock checks passed at sign-off, clock slew 71.1 ps | P27, T29 |
-| routing | no marker, no antenna | 0 markers at both levels; tile 0 antenna nets; top 1 antenna net (`net8967`, ratio 297 against 200), listed | T29, P27 |
-| static IR drop | at most 1.5% a level | tile 0.04%, fed at its Metal5 pins, 8.59 mW; top 0.40%, fed at the assumed TopMetal2 crossings, 17.31 mW | T29, P27 |
+| tile utilization | 58% | 58.4% of the rows | T30 |
+| top utilization | 52% over the top's own area | 51.7% with the SRAMs counted over the core less the notch and the tiles | P28 |
+| global route | no overflow | 0 at both levels (the top with a spine of 51 rows and 10% track reserve on its horizontal layers) | T30, P28 |
+| outline | tile at most 1,324,000 um2, top at most 9,180,000 um2 | tile 1147.68 x 1149.12 um, 1,318,824 um2; top 4708.80 x 1942.92 um, 9,148,873 um2 | T30, P28 |
+| channels between tiles | at most 40 um | 20.16 um | P28 (floorplan as P23) |
+| scan chains | at most 1,000 flops, none shared between tiles | tile 6 chains of 803 to 806; top 7 clk chains of 545 to 646 and 1 cfg_clk chain of 96; every chain shifts at both levels, and none ends on a flop that an input port of its level reaches through logic | T30, P28 |
+| clock trees | fanout at most 8; tiles balanced with their partners; port registers within 0.5 ns | top: clock checks passed at sign-off (port skew and clock slew), with one clock slew buffer for each group of slow pins within 100 um; each tile's mean register arrival -0.045 to +0.036 ns from its partner registers on the tree's estimates (P22); tile: clock checks passed at sign-off | P28, T30 |
+| routing | no marker, no antenna | 0 markers and 0 antenna nets at both levels | T30, P28 |
+| static IR drop | at most 1.5% a level | tile 0.04%, fed at its Metal5 pins, 8.60 mW; top 0.38%, fed at the assumed TopMetal2 crossings, 17.37 mW | T30, P28 |
 | metal density | the kit's rules | tile: Metal1 to Metal5 filled, TopMetal1 and TopMetal2 at 0% listed; top, with the notch kept empty: Metal1, Metal4, Metal5 and TopMetal1 at 36.3 to 39.3% over the layout's extent, Metal2 31.3% and Metal3 32.4% (36.9% and 38.2% over the block's L), Activ 30.3% and TopMetal2 0%, the last four listed, and 5 to 8 windows of 800 um over the notch under 25% on Activ and each of Metal1 to Metal5, listed | F01, F03 |
-| flat setup and hold | met in both modes | functional setup missed by 0.392 ns at the slow corner (`scan_in[21]` into `u_tile3`), listed; hold met in both modes; every hold and broadcast path into each tile met, the broadcast by 0.243 ns and the hold by 1.149 ns at the fast corner (T28 and P26 met every section) | `make flat-timing` on the sign-off views of T29 and P27 |
-| mutants | 85% of 30, 70% of 20 in control logic | top: 28 of 30, 19 of 20 in control logic, none surviving in the readout; tile: 29 of 30, 20 of 20 (`u_select.close_valid` without its reset, not visible at the ports) | T29, P27 (the same survivors as T25 and P23) |
-| coverage | 90% of lines and branches | passed at both levels | T29, P27 |
-| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF OPEN, 27 checks passed, only the two listed TopMetal density items open; top: SIGNOFF OPEN, 25 checks passed (LVS 14 of 14, bench, gate-level simulation, equivalence, crossings, electrical, goals), open on slack, clocks and antenna, listed after the first sign-off run failed on them, and on the listed density items | T29, P27 |
+| flat setup and hold | met in both modes | functional recovery missed by 0.056 ns at the slow corner, from the reset synchronizer to reset pins inside `u_tile2`, listed; every other path met in both modes, the tile scan inputs of `u_tile3` by 0.093 ns; every hold and broadcast path into each tile met | `make flat-timing` on the sign-off views of T30 and P28 |
+| mutants | 85% of 30, 70% of 20 in control logic | top: 28 of 30, 19 of 20 in control logic, none surviving in the readout; tile: 29 of 30, 20 of 20 (`u_select.close_valid` without its reset, not visible at the ports) | T30, P28 (the same survivors as T25 and P23) |
+| coverage | 90% of lines and branches | passed at both levels | T30, P28 |
+| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF OPEN, 27 checks passed, only the two listed TopMetal density items open; top: SIGNOFF OPEN, 28 checks passed (slack, clocks, antenna, LVS 14 of 14, bench, gate-level simulation, equivalence, crossings, electrical, IR drop, goals), only the listed density items open | T30, P28 |
 
 ## Status
 
-The design is not signed off. The RTL now discards a seed's slot only when
-a hit has been written into it after the fill-count sample, so a seed
-accepted before a long hold keeps its words. The register port's access
-fields and every table macro input of a write cycle come from registers
-that neither reset changes between clock edges. Both levels were laid out
-again for it (*Runs T29 and P27: Written-Slot Cut-off, Unreset Table Port
-and Fields*). The tile T29 ends SIGNOFF OPEN with only the two listed
-TopMetal density items open. The top P27 ends SIGNOFF OPEN with 25 checks
-passed, LVS 14 of 14 among them, once its first sign-off run's three
-failures were listed: setup misses by 0.341 ns on one tile scan
-input of `u_tile3`, whose wires cross the block, one antenna net is left,
-and three cfg_clk clock pins reach 202.8 ps of slew behind a clock slew
-buffer that also serves a group of pins 430 um away. The three are listed,
-with the flat timing's miss on the same path (-0.392 ns) and one scan
-output that is unknown after reset. The metal fill keeps the notch empty, which leaves
+The design is not signed off. The last layout (*Runs T30 and P28: Chain
+Ends, Kept Repeaters and Inverter Chains*) carries the RTL of the written
+slot cut-off and the unreset table and register port fields. Every scan
+chain of both levels ends on a flop that no input port of its level
+reaches through logic, so every output is known after both resets. The
+setup repair keeps the repeaters of long wires, and the sign-off repair
+stage rebuilds the repeater chains of the tile scan inputs of `u_tile3`
+from inverters, so the top meets setup and hold in both modes at every
+corner. Its antenna rounds leave no net, and each of its clock slew
+buffers serves one group of nearby pins. The tile T30 ends SIGNOFF OPEN
+with only the two listed TopMetal density items open, and the top P28
+ends SIGNOFF OPEN with 28 checks passed and only its listed density
+items open. The flat timing misses by 0.056 ns on one reset recovery
+path inside `u_tile2`, which the top's sign-off meets through the tile's
+view, and is listed. The metal fill keeps the notch empty, which leaves
 Metal2 and Metal3 under the kit's global density over the layout's extent
 and the 800 um windows over the notch under the window rules of Activ and
 Metal1 to Metal5, listed with TopMetal2 and the tile's TopMetal1. Every miss
@@ -84,6 +83,10 @@ Closed so far:
   findings, of which 44 to 48 come from a review of the written-slot
   cut-off and the reset rules of the table and register ports against the
   requirements;
+- the long workload on the RTL and model of the written-slot cut-off
+  (commit 5e46ed5): 21,763 results of 21,770 seeds matched at 60 cycles,
+  with no word discarded by the cut-off in any segment, which the bench's
+  hold-stale and sparse cases cover;
 - a seed accepted before a long hold keeps its words (bench test
   `test=holdstale`), and neither reset can change a register port field
   or a table macro input between clock edges (`make reset-cut`), each test
@@ -109,10 +112,12 @@ Closed so far:
   11 of 11 (run V02 in *Run P23*; the first read found the fill inside the
   notch, now kept out);
 - the top's timing, clocks, antenna and electrical checks at sign-off
-  (P23): setup +0.102 ns and hold +0.026 ns in both modes at every corner,
-  port skew 0.347 ns, clock slew 141.1 ps, no antenna net, LVS 14 of 14,
-  goals 7 of 7; the four-state check finds every output known after both
-  resets;
+  (P28): setup and hold met in both modes at every corner, port skew and
+  clock slew within their goals, no antenna net, LVS 14 of 14, goals 7 of 7;
+  the four-state check finds every output known after both resets, and
+  no chain of either level ends on a flop that an input port of its level
+  reaches through logic (the target check, seen to fail on a record with
+  one such chain);
 - the project's own checks: scan shift through every chain of both levels,
   flat timing with the hold and broadcast report into each tile instance,
   the clock report with the port registers' arrival, the tile's clock
@@ -121,20 +126,22 @@ Closed so far:
 
 Open:
 
-- the top's setup on `scan_in[21]` into `u_tile3`: -0.341 ns at sign-off
-  and -0.392 ns flat (P27), behind repeater wires of up to 1,534 um that
-  the last repair stage, which sizes only, cannot shorten; a trial that
-  split every wire over 700 um on the failing paths made the route worse
-  (-1.317 ns) and was not kept;
-- one antenna net and three cfg_clk clock pins over the slew goal at the
-  top (P27), both left by the last repair stage;
-- `scan_out[31]` is unknown after reset until the first register access,
-  because its chain ends at an access field that has no reset (P27);
-- hold at the top's fast corner is +0.045 ns (P27), and the last repair
-  stage judges no hold;
-- the rest of the flat difference at the tile scan inputs, 0.155 ns on
-  the views of T28 and P26, is carried by the flow's 0.20 ns margin rather
-  than modelled (0.058 ns of it lies inside the tile, cause not isolated);
+- the flat timing's functional recovery at the slow corner misses by
+  0.056 ns (P28) from the top's reset synchronizer through its reset
+  fanout buffers, some of them `sg13g2_buf_1` and `sg13g2_buf_2` at up to
+  0.4 ns of slew, and `u_tile2`'s own reset tree to its registers; the
+  top's sign-off meets it through the recovery value that the tile's view
+  gives at the reset pin, and a trial that sized those buffers up was not
+  kept;
+- the tile scan inputs of `u_tile3` meet setup by 0.093 ns in the flat
+  timing (P28), behind chains of inverters every 700 to 900 um; the flow
+  keeps its 0.20 ns margin on them, set for a flat difference of 0.155 ns
+  on the views of T28 and P26 (0.058 ns of it inside the tile, cause not
+  isolated), while on the views of P28's first repair stage version the
+  flat and top-level figures of `scan_in[23]` differed by 0.010 ns;
+- hold at the top's fast corner is +0.023 ns (P28); the last repair
+  stage does not time the fast corner, and pads only the register pins
+  that its own clock buffers move;
 - global placement has run with `-skip_io`, which in this OpenROAD leaves
   out its timing-driven and routability-driven passes at both levels; the
   tile without it (run T23) placed with more slack but read worse at global
@@ -185,7 +192,8 @@ Open:
   (P24) repeated P23's stages to its last repair stage (*Run P23*,
   section 6). Three later one-call builds gave T26's tile again (T27 and
   T28 are two), so T25, built in stages, is the one that differs. T29,
-  built in stages on another machine, repeats T24 and T25 again.
+  built in stages on another machine, repeats T24 and T25 again, and T30,
+  with the changed chain ends, reaches T29's final slack (+0.204 ns).
 
 ## Tools
 
@@ -211,10 +219,10 @@ the reset cut simulation (`make reset-cut`), which asserts `cfg_rst_n` at
 swept times around the clk side's capture of a register write and `rst_n`
 at swept times inside a table-write cycle, and checks the captured fields,
 every table macro input and the table contents. On a
-clean clone of commit 3aa5938 with an empty home folder it passed all
-thirteen steps in 39 minutes at the lowest priority, on a machine shared
-with the sign-off run of T29, most of them in the bench's mutant and
-coverage runs.
+clean clone of commit 25b90f2 with an empty home folder it passed all
+thirteen steps in 42 minutes at the lowest priority, on a machine shared
+with the top's layout and sign-off runs, most of them in the bench's
+mutant and coverage runs.
 
 ## Building
 
@@ -227,7 +235,7 @@ coverage runs.
 | `make tile-abstract` | the tile's LEF, with the antenna areas of its pins, and its Liberty at the slow, typical and fast corners, from the routed database, one session a corner, whose setup and hold values are tables over the slew at each input pin, from six more sessions a corner |
 | `make tile-early` | the same views from the tile's clock tree, on which the top is laid out while the tile is routed |
 | `make top-place`, `top-cts`, `top-groute`, `top-route` | the top through placement, clock tree, global route and detailed route, each from the stage before |
-| `make top-eco`, `top-eco-wires`, `top-eco-signoff`, `top-final` | the top's timing repair on the extracted wires of its routed database, with an incremental route, timed on the routed tile's views; its second round, which splits only the critical nets and those over a slew or capacitance limit; its last round, judged one corner a session with the functional SDC as at sign-off (setup by sizing, clock slew, port skew, antennas); and its final views from it |
+| `make top-eco`, `top-eco-wires`, `top-eco-signoff`, `top-final` | the top's timing repair on the extracted wires of its routed database, with an incremental route, timed on the routed tile's views; its second round, which splits only the critical nets and those over a slew or capacitance limit; its last round, judged one corner a session with the functional SDC as at sign-off (setup by sizing, clock slew buffers by pin group with delay cells at the pins they move out of hold, port skew, inverter chains on failing tile inputs, antennas); and its final views from it |
 | `make top`, `top-gds` | the top's GDS, with the routed and filled tile's layout in each tile instance, the kit's SRAM layouts, and the top's own metal fill on Metal1 to Metal5 around them and on TopMetal1 |
 | `make top-power-sources` | the feed points of the top's IR-drop run in `signoff/jizera_sme_power.toml`, from the top's grid |
 | `make ci` | the landing checks |
