@@ -84,7 +84,7 @@ $(TILE)/place.odb: $(TILE)/place.hash
 # One session a corner, so that each view keeps its own clock-to-output
 TILE_VIEWS := $(TILE)/abstract/jizera_tile.lef $(foreach corner,slow typ fast,$(TILE)/abstract/jizera_tile_$(corner).lib)
 
-$(TILE)/abstract.hash: $(TILE)/final.odb $(TILE)/final_slow.spef flow/abstract.tcl flow/abstract_antenna.tcl flow/jizera_tile.tcl \
+$(TILE)/abstract.hash: $(TILE)/final.odb $(TILE)/final_slow.spef flow/abstract.tcl flow/view_derate.tcl flow/abstract_antenna.tcl flow/jizera_tile.tcl \
                        $(TILE_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(TILE_VIEWS) &: $(TILE)/abstract.hash
@@ -97,7 +97,7 @@ $(TILE_VIEWS) &: $(TILE)/abstract.hash
 # flow/abstract.tcl blocks every routing layer in both physical views.
 TILE_EARLY := $(TILE)/abstract_cts/jizera_tile.lef $(foreach corner,slow typ fast,$(TILE)/abstract_cts/jizera_tile_$(corner).lib)
 
-$(TILE)/abstract_cts.hash: $(TILE)/cts.odb flow/abstract.tcl flow/abstract_antenna.tcl flow/jizera_tile.tcl \
+$(TILE)/abstract_cts.hash: $(TILE)/cts.odb flow/abstract.tcl flow/view_derate.tcl flow/abstract_antenna.tcl flow/jizera_tile.tcl \
                            $(TILE_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(TILE_EARLY) &: $(TILE)/abstract_cts.hash
@@ -424,7 +424,7 @@ TOP_SPEF  := $(foreach corner,$(VIEW_CORNERS),$(TOP)/final_$(corner).spef)
 TILE_SPEF := $(foreach corner,$(VIEW_CORNERS),$(TILE)/final_$(corner).spef)
 
 # Liberty, one session a corner
-$(VIEWS)/timing.hash: $(TOP)/final.odb $(TOP_SPEF) $(TILE_VIEWS) flow/views_timing.tcl flow/platform.tcl $(TOP_SDC) FORCE
+$(VIEWS)/timing.hash: $(TOP)/final.odb $(TOP_SPEF) $(TILE_VIEWS) flow/views_timing.tcl flow/view_derate.tcl flow/platform.tcl $(TOP_SDC) FORCE
 	$(stamp)
 $(VIEW_LIBS) &: $(VIEWS)/timing.hash
 	$(call run,$(VIEWS),timing_slow,$(VIEWS_ENV) CORNER=slow $(OPENROAD) flow/views_timing.tcl)

@@ -39,10 +39,19 @@ if {$source eq "final"} {
 }
 
 file mkdir $views
+
+# Variation inside the view (flow/view_derate.tcl)
+# The early views from the clock tree, which place the top, are written
+# without the derate shifts.
+source flow/view_derate.tcl
+
 if {[info exists ::abstract_input_slew]} {
   set point $views/slews/${design}_${corner}_$::abstract_input_slew.lib
   write_timing_model -library_name ${design}_$corner -cell_name $design $point
   puts "abstract: wrote $point at $::abstract_input_slew ns of input slew"
+  if {$source eq "final"} {
+    add_shifts $point [derate_shifts]
+  }
   exit 0
 }
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
