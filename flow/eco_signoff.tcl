@@ -27,9 +27,11 @@
 #     4. setup repair by sizing only, to eco_setup_margin_ns, so that every
 #        change is judged on the extracted wires (an inserted buffer's nets
 #        have none, EST-0027);
-#     5. the repeater chains into tile input pins that still miss the
+#     5. buffers ahead of the clock tap of a tile whose inputs miss the
+#        margin while its outputs have slack to spare;
+#     6. the repeater chains into tile input pins that still miss the
 #        margin rebuilt from inverters;
-#     6. legalization of the changed cells, an incremental route, antenna
+#     7. legalization of the changed cells, an incremental route, antenna
 #        rounds until the checker finds no net, fill.
 
 source flow/open.tcl
@@ -144,6 +146,7 @@ proc buffer_pins {master iterms x y prefix} {
   set net [[lindex $iterms 0] getNet]
   set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] ${prefix}_$::eco_index]
   set output [odb::dbNet_create $::block ${prefix}_net_$::eco_index]
+  $output setSigType [$net getSigType]
   incr ::eco_index
   foreach iterm $iterms {
     $iterm disconnect
@@ -483,7 +486,75 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -field
 sta::redirect_file_end
 
 # ----------------------------------------------------------------------------
-# 5. Inverter pairs into the tiles
+# 5. Clock delay at a tile
+# ----------------------------------------------------------------------------
+
+# Each tile's setup and hold values count from its clock pin, which a tap
+# of the top's tree drives. Where a tile's inputs miss the margin and its
+# outputs have slack to spare, buffers go ahead of that tap one at a time,
+# so that the tile's registers are clocked later, while the tile's worst
+# input path is under the margin, its worst output path would keep
+# eco_tile_clock_room_ns over the margin after one more buffer, and the
+# delay at the tile's clock pin would stay within eco_tile_clock_delay_ns.
+# The step runs ahead of the inverter chains, whose new cells leave their
+# nets without extracted wires. With the derates of the tile's own
+# constraints in its view, the top of run P29 read u_tile3's scan inputs
+# 0.275 ns under zero on the flow's extraction after the inverter chains,
+# where the chains cross the block in 1.45 ns, while the tile's outputs had
+# 0.51 ns to spare and its inputs 0.74 ns of hold at the fast corner. This
+# stage times the slow corner only; hold at the fast corner is judged at
+# sign-off.
+set eco_tile_clock_buffer   sg13g2_buf_2
+set eco_tile_clock_delay_ns 0.35
+set eco_tile_clock_room_ns  0.05
+proc worst_setup {args} {
+  set worst 1e30
+  foreach end [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1 {*}$args] {
+    set worst [expr {min($worst, [get_property $end slack])}]
+  }
+  return $worst
+}
+set tile_clock_buffers 0
+foreach tile [get_cells -quiet -filter "ref_name == jizera_tile" *] {
+  set name [get_full_name $tile]
+  set inputs [lmap pin [get_pins -of_objects $tile -filter "direction == input"] {
+    expr {[get_property $pin is_clock] ? [continue] : $pin}
+  }]
+  set clock_pin [get_pins $name/clk]
+  set clock_net [[[$block findInst $name] findITerm clk] getNet]
+  set tap ""
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tap [$iterm getInst]
+    }
+  }
+  if {$tap eq "" || ![string match sg13g2_buf_* [[$tap getMaster] getName]]} {
+    error "eco_signoff: the clock pin of $name is not driven by a buffer"
+  }
+  set arrival [get_property $clock_pin arrival_max_rise]
+  set input_slack [worst_setup -to $inputs]
+  set output_slack [worst_setup -from $tile]
+  set added 0
+  set buffer_delay 0
+  while {$input_slack < $eco_setup_margin_ns
+         && $output_slack - $buffer_delay > $eco_setup_margin_ns + $eco_tile_clock_room_ns
+         && [get_property $clock_pin arrival_max_rise] - $arrival + $buffer_delay <= $eco_tile_clock_delay_ns} {
+    set before [get_property $clock_pin arrival_max_rise]
+    lassign [$tap getLocation] x y
+    buffer_pins $eco_tile_clock_buffer [list [$tap findITerm A]] $x $y eco_tile_clock
+    incr added
+    set buffer_delay [expr {[get_property $clock_pin arrival_max_rise] - $before}]
+    set input_slack [worst_setup -to $inputs]
+    set output_slack [worst_setup -from $tile]
+  }
+  incr tile_clock_buffers $added
+  puts [format "eco_signoff: %s clock %d buffers later by %.3f ns, inputs at %.3f ns, outputs at %.3f ns" \
+    $name $added [expr {[get_property $clock_pin arrival_max_rise] - $arrival}] $input_slack $output_slack]
+}
+print_slack tile_clocks
+
+# ----------------------------------------------------------------------------
+# 6. Inverter pairs into the tiles
 # ----------------------------------------------------------------------------
 
 # A repeater chain into a tile input pin that still misses the margin is
@@ -511,7 +582,7 @@ foreach pin [get_pins -of_objects $tiles -filter "direction == input"] {
     continue
   }
   set paths [find_timing_paths -to $pin -path_delay max]
-  if {![llength $paths] || [get_property [lindex $paths 0] slack] * 1e9 >= $eco_setup_margin_ns} {
+  if {![llength $paths] || [get_property [lindex $paths 0] slack] >= $eco_setup_margin_ns} {
     continue
   }
   set buffers {}
@@ -664,7 +735,11 @@ proc antenna_violations {} {
 # input, ratio 294.94 after each round), so pins further than
 # eco_antenna_split_um from their driver get a chain of buffers of the same
 # kind at even steps towards it, which cuts the wire that any gate collects
-# to at most that length. Pins of one cell on the net share the chain. A
+# to at most that length. Pins of one cell on the net share the chain.
+# Clock nets get diodes only: in run P29 a chain of three buffers on the
+# wire from a leaf driver of u_result_merge's gated clock to a clock slew
+# buffer 1 mm away delayed four registers by 0.64 ns and broke hold into
+# them by 0.074 ns at the slow corner. A
 # single buffer midway left 400 um of Metal4 that broke the rule again in
 # run P27, and the stage's four rounds ended with one net over it.
 set eco_antenna_split_um 300
@@ -673,6 +748,9 @@ proc far_pins {net_name pin_names {apply 1}} {
   set net [$::block findNet $net_name]
   if {$net eq "NULL"} {
     error "eco_signoff: no net $net_name from the antenna report"
+  }
+  if {[$net getSigType] eq "CLOCK"} {
+    return 0
   }
   set iterms {}
   foreach pin_name $pin_names {
@@ -766,6 +844,7 @@ puts $channel [format "%-24s %12d" tile_pins_slow [llength $tile_pins_slow]]
 puts $channel [format "%-24s %12d" tile_drivers_sized $tile_drivers_sized]
 puts $channel [format "%-24s %12d" tile_pins_slow_left [llength $tile_pins_left]]
 puts $channel [format "%-24s %12d" chain_inverters [llength [lsort -unique $chain_buffers]]]
+puts $channel [format "%-24s %12d" tile_clock_buffers $tile_clock_buffers]
 puts $channel [format "%-24s %12d" cells_changed $moved]
 puts $channel [format "%-24s %12d" nets_rerouted $rerouted]
 puts $channel [format "%-24s %12d" router_markers $markers]
