@@ -424,7 +424,7 @@ TOP_SPEF  := $(foreach corner,$(VIEW_CORNERS),$(TOP)/final_$(corner).spef)
 TILE_SPEF := $(foreach corner,$(VIEW_CORNERS),$(TILE)/final_$(corner).spef)
 
 # Liberty, one session a corner
-$(VIEWS)/timing.hash: $(TOP)/final.odb $(TOP_SPEF) $(TILE_VIEWS) flow/views_timing.tcl flow/view_derate.tcl flow/platform.tcl $(TOP_SDC) FORCE
+$(VIEWS)/timing.hash: $(TOP)/final.odb $(TOP_SPEF) $(TILE_VIEWS) flow/views_timing.tcl flow/platform.tcl $(TOP_SDC) FORCE
 	$(stamp)
 $(VIEW_LIBS) &: $(VIEWS)/timing.hash
 	$(call run,$(VIEWS),timing_slow,$(VIEWS_ENV) CORNER=slow $(OPENROAD) flow/views_timing.tcl)

@@ -48,12 +48,6 @@ foreach clock {clk cfg_clk} {
 set text "mean register clock arrival in ns: [join $arrivals {, }]"
 puts "views_timing: $corner $text"
 
-# The derates of the block's constraints, which write_timing_model leaves
-# out of the setup and hold values (flow/view_derate.tcl), once the mean
-# arrivals above are read with them
-source flow/view_derate.tcl
-add_shifts $views/${design}_$corner.lib [derate_shifts]
-
 set channel [open $views/${design}_$corner.lib]
 set library [read $channel]
 close $channel
