@@ -26,7 +26,11 @@ come from a review of the plan as changed for the multiplicand copies of the
 lanes and the tile outline that they need, against the requirements alone.
 Findings 44 to 48 come from a review of the specification and interface as
 changed for the written-slot cut-off, the unreset table port and the access
-fields held from the request's rise, against the requirements alone. The last column
+fields held from the request's rise, against the requirements alone.
+Findings 49 to 53 come from a review of the plan's clock paragraph as
+changed for the sign-off repair stage's tile clock delay (*Run P29:
+Derated Tile Views and a Tile Clock Delay*), against the requirements
+alone; the review was held after the change had been laid out. The last column
 names the test or run that covers the fault. Bench runs are named by their plusargs.
 
 2. Findings
@@ -628,3 +632,44 @@ The findings are listed in the following table.
        states that an event within a few cycles of a clear may or may not
        be kept.
      - Not a test of its own.
+   * - 49
+     - moderate
+     - The functional mode holds ``scan_en`` at 0, so a path from a scan
+       port into a tile captures nothing there, yet the functional
+       constraints give the scan ports half the period, and the clock
+       delay was added to meet that budget.
+     - None: the budget is the Interface's, and its paths are still met
+       at sign-off (+0.126 ns at ``u_tile3/scan_in[5]``, run P29).
+     - Top sign-off, slack check, in both modes.
+   * - 50
+     - moderate
+     - With 0.10 ns of margin and 0.35 ns of delay at most, a miss of
+       0.28 ns cannot be closed by the clock delay alone.
+     - The inverter chains after the clock delay close the rest; P29 meets
+       setup at sign-off by 0.126 ns.
+     - Top sign-off, slack check.
+   * - 51
+     - major
+     - A later tile clock worsens hold into that tile at the fast corner,
+       and the stage that adds it times only the slow corner and is the
+       last repair stage.
+     - None in the stage. P29's hold into ``u_tile2`` and ``u_tile3`` is
+       met at sign-off and in the flat run (the worst hold of each is a
+       top-level path, +0.0035 ns and +0.004 ns).
+     - Top sign-off, slack check at the fast corner; ``make flat-timing``.
+   * - 52
+     - major
+     - The clock section balances tile registers with the top's, and all
+       four tiles share one view and one set of port budgets, so a tile
+       clocked 0.19 or 0.23 ns late departs from the plan and can pass at
+       the top while a flat run fails.
+     - None in the plan; the specification's clock section states the
+       delay. The flat run is the check.
+     - ``make flat-timing`` (passed on P29).
+   * - 53
+     - minor
+     - The derates might be applied twice, once in the tile's view and
+       once by the top.
+     - None needed: the shifts go only into check values, and the top
+       sets no ``-cell_check`` derate; its derates reach only delay arcs.
+     - Flat against top-level slack at ``u_tile2/rst_n``.

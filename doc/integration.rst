@@ -258,9 +258,20 @@ of each pair of runs.
      - reset synchronizer to a register of ``u_tile2`` (recovery)
      - met
      - -0.056 ns
+   * - T30 and P29, views with the tile's derates, tile clock delay
+     - a configuration register to ``u_control``'s error address
+     - +0.126 ns
+     - +0.144 ns
 
 The top level's figure of P26 is the worst slack of the whole level; the
-path itself is not in its report. In P23 the two differed mostly inside
+path itself is not in its report. In P28 the flat miss was on the reset recovery
+into ``u_tile2``: the tile's view left the 5% derates of the tile's own
+constraints out of its setup value at ``rst_n``, 1.137 ns against 1.340 ns
+in the flat run. Since run P29 every setup and hold value of the tile's
+view carries them, 0.10 to 0.22 ns more at the slow corner. The top's
+worst path of P29 is ``scan_in[23]`` into ``u_tile3``, whose clock the
+sign-off repair stage delays by 0.234 ns; the block's own hand-off view
+does not yet carry the derates. In P23 the two differed mostly inside
 ``u_tile3``: the chain's first cell there is the shift mode's hold gate
 (``sg13g2_dlygate4sd3_1``), which takes 0.695 ns in the tile's own run at
 0.035 ns of input slew and 1.145 ns in the flat run behind the top's

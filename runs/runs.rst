@@ -80,6 +80,7 @@ T29    tile      T28's sources, empty build        sign-off   +0.233   0.00     
 P27    top       written-slot cut-off, table port  sign-off   -0.341   -0.34     +0.045     0     44         9.149
 T30    tile      chain ends off input ports        sign-off   +0.210   0.00      0.032      0     2          1.319
 P28    top       chain ends, inverter chains       sign-off   +0.085   0.00      +0.023     0     44         9.149
+P29    top       derated views, tile clock delay   sign-off   +0.126   0.00      +0.004     0     44         9.149
 =====  ========  ================================  =========  =======  ========  =========  ====  =========  ========
 
 The area is the die area. The die of T03, T04, T13 and T14 was not recorded
@@ -184,6 +185,13 @@ the flat timing misses by 0.056 ns on a reset recovery path inside
 ``u_tile2``, listed (*Runs T30 and P28: Chain Ends, Kept Repeaters and
 Inverter Chains*).
 
+Run P29 repeats P28's repair stages from its routed database on the tile
+views of T30 with the derates of the tile's constraints in their check
+values, and the sign-off repair stage delays the clocks of ``u_tile3`` and
+``u_tile2``. Its figures are those of the sign-off run, whose hold is
++0.0035 ns; the WNS column gives sign-off setup here, not placement
+(*Run P29: Derated Tile Views and a Tile Clock Delay*).
+
 Runs T22 and P15 to P17 build both levels again on the per-station
 readout, after T21's databases were lost. P15 and P16 give the clock tree's
 figures for setup and hold, and P16's overflow is that of its own global
@@ -216,4 +224,5 @@ Chain Ends and the Empty Notch*, *Runs T27 and P25: Slew Limit at the Tile
 Inputs, Flat Timing Judged*, *Runs T28 and P26: Input Slew Tables in the
 Tile View, Flat Port Margin*, *Runs T29 and P27: Written-Slot Cut-off,
 Unreset Table Port and Fields*, *Runs T30 and P28: Chain Ends, Kept
-Repeaters and Inverter Chains* and *Choice of the Lane Count*.
+Repeaters and Inverter Chains*, *Run P29: Derated Tile Views and a Tile
+Clock Delay* and *Choice of the Lane Count*.

@@ -12,7 +12,7 @@ levels: the fit tile `jizera_tile`, placed four times as `u_tile0` to
 
 ![Routed fit tile of run T24, Metal2 to Metal5](runs/pictures/tile_routed_t24.png)
 
-![Routed top of run P28 with its four tiles, Metal2 to Metal5](runs/pictures/top_routed_p28.png)
+![Routed top of run P29 with its four tiles, Metal2 to Metal5](runs/pictures/top_routed_p29.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports,
 registers and timing rules are in [doc/interface.rst](doc/interface.rst), and
@@ -28,13 +28,16 @@ The following table compares the targets of the specification with the
 measured figures. Each figure names its run in [runs/](runs/runs.rst). Runs
 T30 (tile) and P28 (top) built both levels on the RTL of commit 893a625
 with the flow of commit 25b90f2, stage by stage at fixed thread counts
-(*Runs T30 and P28: Chain Ends, Kept Repeaters and Inverter Chains*); each
-level's sign-off run judged every check in both modes.
+(*Runs T30 and P28: Chain Ends, Kept Repeaters and Inverter Chains*). Run
+P29 repeated the top's repair stages from P28's routed database on T30's
+views with the tile's derates in their check values, with the flow of
+commit 7188503 (*Run P29: Derated Tile Views and a Tile Clock Delay*);
+each level's sign-off run judged every check in both modes.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | tile timing, slow corner with 5% OCV | setup and hold met | sign-off: met, setup +0.210 ns at the slow corner and hold +0.032 ns at the fast corner, in both modes at every corner | T30 |
-| top timing | setup and hold met | sign-off: met, setup +0.085 ns at the slow corner and hold +0.023 ns at the fast corner, in both modes at every corner | P28 |
+| top timing | setup and hold met | sign-off: met, setup +0.126 ns at the slow corner and hold +0.0035 ns at the fast corner, in both modes at every corner, on tile views with the tile's derates | P29 |
 | latency | at most 60 un-held cycles at 2 lanes | 60, fixed for every result | bench `test=workload` |
 | seed interval | one seed per 6 cycles at 2 lanes, no drop | 6 cycles, 0 dropped | bench `test=workload` |
 | sustained workload with random holds | every result as the model's, at exactly the fixed latency | 21,763 results of 21,770 seeds matched at 60 cycles, under 32,400 held cycles with a table reload, `cfg_rst_n` and `rst_n` in mid-traffic, on the RTL and model of commit 5e46ed5 (the written-slot cut-off, as laid out in T30 and P28) | `make workload-long` (*Long Workload: RTL against the Model*) |
@@ -42,47 +45,48 @@ level's sign-off run judged every check in both modes.
 | lanes | 2 to 3 | 2, fixed, since the per-station readout is built for 2 | *Choice of the Lane Count* |
 | tile utilization | 58% | 58.4% of the rows | T30 |
 | top utilization | 52% over the top's own area | 51.7% with the SRAMs counted over the core less the notch and the tiles | P28 |
-| global route | no overflow | 0 at both levels (the top with a spine of 51 rows and 10% track reserve on its horizontal layers) | T30, P28 |
-| outline | tile at most 1,324,000 um2, top at most 9,180,000 um2 | tile 1147.68 x 1149.12 um, 1,318,824 um2; top 4708.80 x 1942.92 um, 9,148,873 um2 | T30, P28 |
+| global route | no overflow | 0 at both levels (the top with a spine of 51 rows and 10% track reserve on its horizontal layers) | T30, P29 |
+| outline | tile at most 1,324,000 um2, top at most 9,180,000 um2 | tile 1147.68 x 1149.12 um, 1,318,824 um2; top 4708.80 x 1942.92 um, 9,148,873 um2 | T30, P29 |
 | channels between tiles | at most 40 um | 20.16 um | P28 (floorplan as P23) |
-| scan chains | at most 1,000 flops, none shared between tiles | tile 6 chains of 803 to 806; top 7 clk chains of 545 to 646 and 1 cfg_clk chain of 96; every chain shifts at both levels, and none ends on a flop that an input port of its level reaches through logic | T30, P28 |
-| clock trees | fanout at most 8; tiles balanced with their partners; port registers within 0.5 ns | top: clock checks passed at sign-off (port skew and clock slew), with one clock slew buffer for each group of slow pins within 100 um; each tile's mean register arrival -0.045 to +0.036 ns from its partner registers on the tree's estimates (P22); tile: clock checks passed at sign-off | P28, T30 |
-| routing | no marker, no antenna | 0 markers and 0 antenna nets at both levels | T30, P28 |
-| static IR drop | at most 1.5% a level | tile 0.04%, fed at its Metal5 pins, 8.60 mW; top 0.38%, fed at the assumed TopMetal2 crossings, 17.37 mW | T30, P28 |
+| scan chains | at most 1,000 flops, none shared between tiles | tile 6 chains of 803 to 806; top 7 clk chains of 545 to 646 and 1 cfg_clk chain of 96; every chain shifts at both levels, and none ends on a flop that an input port of its level reaches through logic | T30, P29 (chains as P28) |
+| clock trees | fanout at most 8; tiles balanced with their partners; port registers within 0.5 ns | top: clock checks passed at sign-off (port skew and clock slew), with one clock slew buffer for each group of slow pins within 100 um; each tile's mean register arrival -0.045 to +0.036 ns from its partner registers on the tree's estimates (P22), after which the last repair stage clocks `u_tile3` 0.234 ns and `u_tile2` 0.190 ns later (P29) to meet setup at their inputs, a departure from the balance (review findings 49 to 53); tile: clock checks passed at sign-off | P29, T30 |
+| routing | no marker, no antenna | 0 markers and 0 antenna nets at both levels | T30, P29 |
+| static IR drop | at most 1.5% a level | tile 0.04%, fed at its Metal5 pins, 8.60 mW; top 0.38%, fed at the assumed TopMetal2 crossings, 17.39 mW | T30, P29 |
 | metal density | the kit's rules | tile: Metal1 to Metal5 filled, TopMetal1 and TopMetal2 at 0% listed; top, with the notch kept empty: Metal1, Metal4, Metal5 and TopMetal1 at 36.3 to 39.3% over the layout's extent, Metal2 31.3% and Metal3 32.4% (36.9% and 38.2% over the block's L), Activ 30.3% and TopMetal2 0%, the last four listed, and 5 to 8 windows of 800 um over the notch under 25% on Activ and each of Metal1 to Metal5, listed | F01, F03 |
-| flat setup and hold | met in both modes | functional recovery missed by 0.056 ns at the slow corner, from the reset synchronizer to reset pins inside `u_tile2`, listed; every other path met in both modes, the tile scan inputs of `u_tile3` by 0.093 ns; every hold and broadcast path into each tile met | `make flat-timing` on the sign-off views of T30 and P28 |
-| mutants | 85% of 30, 70% of 20 in control logic | top: 28 of 30, 19 of 20 in control logic, none surviving in the readout; tile: 29 of 30, 20 of 20 (`u_select.close_valid` without its reset, not visible at the ports) | T30, P28 (the same survivors as T25 and P23) |
-| coverage | 90% of lines and branches | passed at both levels | T30, P28 |
-| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF OPEN, 27 checks passed, only the two listed TopMetal density items open; top: SIGNOFF OPEN, 28 checks passed (slack, clocks, antenna, LVS 14 of 14, bench, gate-level simulation, equivalence, crossings, electrical, IR drop, goals), only the listed density items open | T30, P28 |
+| flat setup and hold | met in both modes | met in both modes at both corners: setup +0.144 ns at the slow corner, hold +0.004 ns at the fast corner; every hold and broadcast path into each tile met | `make flat-timing` on the sign-off views of T30 and P29 |
+| mutants | 85% of 30, 70% of 20 in control logic | top: 28 of 30, 19 of 20 in control logic, none surviving in the readout; tile: 29 of 30, 20 of 20 (`u_select.close_valid` without its reset, not visible at the ports) | T30, P29 (the same survivors as T25 and P23) |
+| coverage | 90% of lines and branches | passed at both levels | T30, P29 |
+| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF OPEN, 27 checks passed, only the two listed TopMetal density items open; top: SIGNOFF OPEN, 28 checks passed (slack, clocks, antenna, LVS 14 of 14, bench, gate-level simulation, equivalence, crossings, electrical, IR drop, goals), only the listed density items open | T30, P29 |
 
 ## Status
 
-The design is not signed off. The last layout (*Runs T30 and P28: Chain
-Ends, Kept Repeaters and Inverter Chains*) carries the RTL of the written
-slot cut-off and the unreset table and register port fields. Every scan
-chain of both levels ends on a flop that no input port of its level
-reaches through logic, so every output is known after both resets. The
-setup repair keeps the repeaters of long wires, and the sign-off repair
-stage rebuilds the repeater chains of the tile scan inputs of `u_tile3`
-from inverters, so the top meets setup and hold in both modes at every
-corner. Its antenna rounds leave no net, and each of its clock slew
-buffers serves one group of nearby pins. The tile T30 ends SIGNOFF OPEN
-with only the two listed TopMetal density items open, and the top P28
-ends SIGNOFF OPEN with 28 checks passed and only its listed density
-items open. The flat timing misses by 0.056 ns on one reset recovery
-path inside `u_tile2`, which the top's sign-off meets through the tile's
-view, and is listed. The metal fill keeps the notch empty, which leaves
-Metal2 and Metal3 under the kit's global density over the layout's extent
-and the 800 um windows over the notch under the window rules of Activ and
-Metal1 to Metal5, listed with TopMetal2 and the tile's TopMetal1. Every miss
-stands with its figure in `signoff/pending`.
+The design is not signed off. The last layout of the tile is T30 and that
+of the top P29 (*Runs T30 and P28: Chain Ends, Kept Repeaters and
+Inverter Chains*, *Run P29: Derated Tile Views and a Tile Clock Delay*),
+on the RTL of the written-slot cut-off and the unreset table and register
+port fields. Every scan chain of both levels ends on a flop that no input
+port of its level reaches through logic, so every output is known after
+both resets. The tile's Liberty views carry the derates of the tile's own
+constraints in every setup and hold value, which the timing model left
+out; the top's last repair stage rebuilds the tile scan input chains of
+`u_tile3` and `u_tile2` from inverters and clocks those two tiles later,
+so the top meets setup and hold in both modes at every corner, at
+sign-off and in the flat timing. Its antenna rounds leave no net, and each
+of its clock slew buffers serves one group of nearby pins. The tile T30
+ends SIGNOFF OPEN with only the two listed TopMetal density items open,
+and the top P29 ends SIGNOFF OPEN with 28 checks passed and only its
+listed density items open. The metal fill keeps the notch empty, which
+leaves Metal2 and Metal3 under the kit's global density over the layout's
+extent and the 800 um windows over the notch under the window rules of
+Activ and Metal1 to Metal5, listed with TopMetal2 and the tile's
+TopMetal1. Every miss stands with its figure in `signoff/pending`.
 
 Closed so far:
 
-- the specification, the interface and the review table, now with 48
+- the specification, the interface and the review table, now with 53
   findings, of which 44 to 48 come from a review of the written-slot
   cut-off and the reset rules of the table and register ports against the
-  requirements;
+  requirements, and 49 to 53 from a review of the tile clock delay;
 - the long workload on the RTL and model of the written-slot cut-off
   (commit 5e46ed5): 21,763 results of 21,770 seeds matched at 60 cycles,
   with no word discarded by the cut-off in any segment, which the bench's
@@ -112,12 +116,12 @@ Closed so far:
   11 of 11 (run V02 in *Run P23*; the first read found the fill inside the
   notch, now kept out);
 - the top's timing, clocks, antenna and electrical checks at sign-off
-  (P28): setup and hold met in both modes at every corner, port skew and
+  (P29): setup and hold met in both modes at every corner, port skew and
   clock slew within their goals, no antenna net, LVS 14 of 14, goals 7 of 7;
-  the four-state check finds every output known after both resets, and
-  no chain of either level ends on a flop that an input port of its level
-  reaches through logic (the target check, seen to fail on a record with
-  one such chain);
+  the flat timing met in both modes at both corners; the four-state check
+  finds every output known after both resets, and no chain of either level
+  ends on a flop that an input port of its level reaches through logic
+  (the target check, seen to fail on a record with one such chain);
 - the project's own checks: scan shift through every chain of both levels,
   flat timing with the hold and broadcast report into each tile instance,
   the clock report with the port registers' arrival, the tile's clock
@@ -126,22 +130,21 @@ Closed so far:
 
 Open:
 
-- the flat timing's functional recovery at the slow corner misses by
-  0.056 ns (P28) from the top's reset synchronizer through its reset
-  fanout buffers, some of them `sg13g2_buf_1` and `sg13g2_buf_2` at up to
-  0.4 ns of slew, and `u_tile2`'s own reset tree to its registers; the
-  top's sign-off meets it through the recovery value that the tile's view
-  gives at the reset pin, and a trial that sized those buffers up was not
-  kept;
-- the tile scan inputs of `u_tile3` meet setup by 0.093 ns in the flat
-  timing (P28), behind chains of inverters every 700 to 900 um; the flow
-  keeps its 0.20 ns margin on them, set for a flat difference of 0.155 ns
-  on the views of T28 and P26 (0.058 ns of it inside the tile, cause not
-  isolated), while on the views of P28's first repair stage version the
-  flat and top-level figures of `scan_in[23]` differed by 0.010 ns;
-- hold at the top's fast corner is +0.023 ns (P28); the last repair
-  stage does not time the fast corner, and pads only the register pins
-  that its own clock buffers move;
+- hold at the top's fast corner is +0.0035 ns at sign-off and +0.004 ns
+  in the flat timing (P29), from `reg_wdata[14]` to `access_wdata[14]`; the
+  last repair stage does not time the fast corner, and pads only the
+  register pins that its own clock buffers move;
+- the last repair stage clocks `u_tile3` 0.234 ns and `u_tile2` 0.190 ns
+  later than the balance of the specification's clock section (P29), to
+  meet the half-period functional budget of the scan inputs, whose chains
+  cross the block at about 0.32 ns/mm; review findings 49 to 53 state what
+  that departure costs, and the clock report reads the tree before it;
+- the block's hand-off Liberty views leave the derates of the block's own
+  constraints out of their setup and hold values, as the tile's did until
+  P29, and are still those of P23;
+- the tile scan inputs keep the flow's 0.20 ns margin for the flat timing,
+  set on the views of T28 and P26; with the derated views the top's own
+  figure at `u_tile3/scan_in[5]` (+0.126 ns) now lies under the flat one;
 - global placement has run with `-skip_io`, which in this OpenROAD leaves
   out its timing-driven and routability-driven passes at both levels; the
   tile without it (run T23) placed with more slack but read worse at global
@@ -232,7 +235,7 @@ mutant and coverage runs.
 | `make tile-cts`, `tile-groute`, `tile-route` | the tile's clock tree, global route and detailed route, each from the stage before |
 | `make tile-eco`, `tile-eco-wires` | the tile's timing repair on the extracted wires of the routed database, with an incremental route, and its second round on the first round's own extraction, which buffers weak drivers of long wires |
 | `make tile-final`, `tile-gds` | the tile's final database, DEF, netlist, SPEF and GDS, from the second repair round; the GDS holds the tile's metal fill on Metal1 to Metal5 |
-| `make tile-abstract` | the tile's LEF, with the antenna areas of its pins, and its Liberty at the slow, typical and fast corners, from the routed database, one session a corner, whose setup and hold values are tables over the slew at each input pin, from six more sessions a corner |
+| `make tile-abstract` | the tile's LEF, with the antenna areas of its pins, and its Liberty at the slow, typical and fast corners, from the routed database, one session a corner, whose setup and hold values are tables over the slew at each input pin, from six more sessions a corner; each value carries the derates of the tile's constraints (`flow/view_derate.tcl`) |
 | `make tile-early` | the same views from the tile's clock tree, on which the top is laid out while the tile is routed |
 | `make top-place`, `top-cts`, `top-groute`, `top-route` | the top through placement, clock tree, global route and detailed route, each from the stage before |
 | `make top-eco`, `top-eco-wires`, `top-eco-signoff`, `top-final` | the top's timing repair on the extracted wires of its routed database, with an incremental route, timed on the routed tile's views; its second round, which splits only the critical nets and those over a slew or capacitance limit; its last round, judged one corner a session with the functional SDC as at sign-off (setup by sizing, clock slew buffers by pin group with delay cells at the pins they move out of hold, port skew, inverter chains on failing tile inputs, antennas); and its final views from it |
