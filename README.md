@@ -222,10 +222,10 @@ the reset cut simulation (`make reset-cut`), which asserts `cfg_rst_n` at
 swept times around the clk side's capture of a register write and `rst_n`
 at swept times inside a table-write cycle, and checks the captured fields,
 every table macro input and the table contents. On a
-clean clone of commit 25b90f2 with an empty home folder it passed all
-thirteen steps in 42 minutes at the lowest priority, on a machine shared
-with the top's layout and sign-off runs, most of them in the bench's
-mutant and coverage runs.
+clean clone of commit 2abc6ff with an empty home folder it passed all
+thirteen steps in 34 minutes at the lowest priority, most of it in the
+bench's mutant and coverage runs (1,661 s); the later commit changes only
+documents, run records and `signoff/pending`.
 
 ## Building
 
