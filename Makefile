@@ -118,7 +118,7 @@ $(TILE)/cts.hash: $(TILE)/place.odb flow/cts.tcl $(TILE_BACK) FORCE
 $(TILE)/cts.odb: $(TILE)/cts.hash
 	$(call run,$(TILE),cts,$(TILE_ENV) $(OPENROAD) flow/cts.tcl)
 
-$(TILE)/groute.hash: $(TILE)/cts.odb flow/global_route.tcl $(TILE_BACK) FORCE
+$(TILE)/groute.hash: $(TILE)/cts.odb flow/global_route.tcl flow/block_diodes.tcl $(TILE_BACK) FORCE
 	$(stamp)
 $(TILE)/groute.odb: $(TILE)/groute.hash
 	$(call run,$(TILE),groute,$(TILE_ENV) $(OPENROAD) flow/global_route.tcl)
@@ -143,7 +143,7 @@ $(TILE)/eco.odb: $(TILE)/eco.hash
 
 # A second round on the repaired database's own extraction buffers the weak
 # drivers that the first left on long wires.
-ECO_WIRES := flow/eco_wires.tcl flow/extract_db.tcl flow/extract_corners.tcl
+ECO_WIRES := flow/eco_wires.tcl flow/block_diodes.tcl flow/extract_db.tcl flow/extract_corners.tcl
 
 $(TILE)/eco_wires.hash: $(TILE)/eco.odb $(ECO_WIRES) $(TILE_BACK) FORCE
 	$(stamp)
@@ -224,7 +224,7 @@ $(TOP)/cts.hash: $(TOP)/place.odb flow/cts.tcl flow/top_clock.tcl $(TOP_BACK) FO
 $(TOP)/cts.odb: $(TOP)/cts.hash
 	$(call run,$(TOP),cts,$(TOP_ENV) $(OPENROAD) flow/cts.tcl)
 
-$(TOP)/groute.hash: $(TOP)/cts.odb flow/global_route.tcl $(TOP_BACK) FORCE
+$(TOP)/groute.hash: $(TOP)/cts.odb flow/global_route.tcl flow/block_diodes.tcl $(TOP_BACK) FORCE
 	$(stamp)
 $(TOP)/groute.odb: $(TOP)/groute.hash
 	$(call run,$(TOP),groute,$(TOP_ENV) $(OPENROAD) flow/global_route.tcl)
@@ -262,7 +262,7 @@ $(TOP)/eco_wires.odb: $(TOP)/eco_wires.hash
 # The last round judges the top one corner a session, with the functional
 # SDC read after the extracted wires, as sign-off does (run P22: the final
 # stage read +0.080 ns on the scan input into u_tile3, sign-off -0.033 ns).
-$(TOP)/eco_signoff.hash: $(TOP)/eco_wires.odb $(TILE_VIEWS) flow/eco_signoff.tcl flow/extract_db.tcl \
+$(TOP)/eco_signoff.hash: $(TOP)/eco_wires.odb $(TILE_VIEWS) flow/eco_signoff.tcl flow/block_diodes.tcl flow/extract_db.tcl \
                          flow/extract_corners.tcl flow/constraints/jizera_sme_func.sdc $(TOP_BACK) FORCE
 	$(stamp)
 $(TOP)/eco_signoff.odb: $(TOP)/eco_signoff.hash

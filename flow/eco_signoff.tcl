@@ -31,7 +31,9 @@
 #        margin while its outputs have slack to spare;
 #     6. the repeater chains into tile input pins that still miss the
 #        margin rebuilt from inverters;
-#     7. legalization of the changed cells, an incremental route, antenna
+#     7. a diode beside each hard block pin, and each gate that a block
+#        drives, that has lost its own;
+#     8. legalization of the changed cells, an incremental route, antenna
 #        rounds until the checker finds no net, fill.
 
 source flow/open.tcl
@@ -682,6 +684,13 @@ proc legalize_changed {before} {
   return [list $moved $rerouted]
 }
 
+# A diode beside each hard block pin and each gate that a block drives
+# where the repair rounds moved the old one onto another net (a buffer put
+# between the pin and it) or took it out with its buffer; the global route
+# stage placed the first (flow/block_diodes.tcl). Legalized below.
+source flow/block_diodes.tcl
+lassign [add_block_diodes $block_diode_um 0] block_diodes block_diodes_tied block_diodes_crowded
+
 lassign [legalize_changed $cells_before] moved rerouted
 
 proc route_markers {label} {
@@ -845,6 +854,8 @@ puts $channel [format "%-24s %12d" tile_drivers_sized $tile_drivers_sized]
 puts $channel [format "%-24s %12d" tile_pins_slow_left [llength $tile_pins_left]]
 puts $channel [format "%-24s %12d" chain_inverters [llength [lsort -unique $chain_buffers]]]
 puts $channel [format "%-24s %12d" tile_clock_buffers $tile_clock_buffers]
+puts $channel [format "%-24s %12d" block_diodes $block_diodes]
+puts $channel [format "%-24s %12d" block_diodes_fanout $block_diodes_crowded]
 puts $channel [format "%-24s %12d" cells_changed $moved]
 puts $channel [format "%-24s %12d" nets_rerouted $rerouted]
 puts $channel [format "%-24s %12d" router_markers $markers]

@@ -219,6 +219,16 @@ if {$hold_worst < $hold_margin} {
   print_slack hold
 }
 
+# A diode beside each hard block pin, and each gate that a block drives,
+# whose own diode the repair rounds have moved onto another net (a buffer
+# put between the pin and it). The diodes' nets are routed here, ahead of
+# the clock slew survey of the sign-off repair stage: added in that stage
+# alone, in run P30, their routes raised the coupling of a result merge
+# clock net by 37 fF and its slew from 120 to 154 ps, over the goal. A
+# level without hard blocks gets none (flow/block_diodes.tcl).
+source flow/block_diodes.tcl
+lassign [add_block_diodes $block_diode_um 0] block_diodes block_diodes_tied block_diodes_crowded
+
 # ----------------------------------------------------------------------------
 # Legalization and incremental route
 # ----------------------------------------------------------------------------
@@ -306,6 +316,7 @@ check_placement -verbose
 set channel [open $reports/eco_wires.txt w]
 puts $channel [format "%-22s %12d" nets_split $split]
 puts $channel [format "%-22s %12d" nets_rerouted $rerouted]
+puts $channel [format "%-22s %12d" block_diodes $block_diodes]
 puts $channel [format "%-22s %12d" router_markers $markers]
 puts $channel [format "%-22s %12d" antenna_nets $antennas]
 close $channel

@@ -25,6 +25,15 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # ----------------------------------------------------------------------------
+# Antenna diodes at the hard blocks
+# ----------------------------------------------------------------------------
+
+# Before the first route, so that the router joins each diode on the lowest
+# metal (flow/block_diodes.tcl). A level without hard blocks gets none.
+source flow/block_diodes.tcl
+lassign [add_block_diodes $block_diode_um 1] block_diodes block_diodes_tied block_diodes_crowded
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 
@@ -121,6 +130,9 @@ if {[catch {estimate_parasitics -global_routing} message]} {
 }
 set channel [open $reports/global_route.txt w]
 puts $channel [format "%-18s %10d" overflow $overflow]
+puts $channel [format "%-18s %10d" block_diodes $block_diodes]
+puts $channel [format "%-18s %10d" block_diodes_tied $block_diodes_tied]
+puts $channel [format "%-18s %10d" block_diodes_fanout $block_diodes_crowded]
 puts $channel [format "%-18s %10s" estimate $estimate]
 if {[info exists congested]} {
   puts $channel [format "%-18s %10d" final_congested $congested]
