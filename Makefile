@@ -380,7 +380,7 @@ ci:
 # check may fail only under its key there.
 OWN_CHECKS := check-targets:top_utilization scan-shift-tile:scan_shift scan-shift-top:scan_shift \
               four-state:four_state flat-timing:flat_timing clock-report:clock_report \
-              readout-probe:readout_probe
+              readout-probe:readout_probe antenna-strict:antenna_strict
 
 .PHONY: signoff-tile signoff-top
 signoff-tile: tile-gds tile-abstract
@@ -665,6 +665,38 @@ flat-timing-fails: level-parasitics
 	grep -q "^hold into u_tile3 .* setup .* VIOLATED" $(CHECKS)/flat_timing_fails/func_slow_delay.log
 	grep -q "^flat_timing: FAIL, .* below zero slack" $(CHECKS)/flat_timing_fails/func_slow_delay.log
 	@echo "flat-timing-fails: the run with u_tile3's hold pin behind delay cells failed"
+
+# ----------------------------------------------------------------------------
+# Antenna check across block edges
+# ----------------------------------------------------------------------------
+
+# The sign-off antenna check sees a tile or an SRAM only through its LEF, so
+# a net across a block edge can break the antenna rule on the layout while
+# it passes. This check reads the top's GDS, the metal and gates inside the
+# blocks included, and counts a diode or a driver only from the metal that
+# joins it (scripts/antenna_strict.py). It takes about half an hour.
+.PHONY: antenna-strict antenna-strict-cases
+antenna-strict: $(TOP)/final.gds
+	$(PYTHON) scripts/antenna_strict.py --gds $(TOP)/final.gds --top jizera_sme --out $(CHECKS)/antenna_strict \
+	  --threads $(THREADS)
+
+# The check must fail on a gate under 300 um2 of Metal1 with no diffusion,
+# and on the same gate with a diffusion joined only through Metal2, and
+# pass it with the diffusion joined on Metal1.
+ANTENNA_CASES := $(CHECKS)/antenna_cases
+antenna-strict-cases:
+	@mkdir -p $(ANTENNA_CASES)
+	$(PYTHON_EXE) scripts/antenna_test_layout.py $(ANTENNA_CASES)
+	! $(PYTHON) scripts/antenna_strict.py --gds $(ANTENNA_CASES)/bad.gds --top antenna_case --out $(ANTENNA_CASES)/bad \
+	  --threads 2 > $(ANTENNA_CASES)/bad.txt
+	grep -q "^marker  Ant.b_Metal1 .* ratio 300.0," $(ANTENNA_CASES)/bad.txt
+	! $(PYTHON) scripts/antenna_strict.py --gds $(ANTENNA_CASES)/high.gds --top antenna_case --out $(ANTENNA_CASES)/high \
+	  --threads 2 > $(ANTENNA_CASES)/high.txt
+	grep -q "^marker  Ant.b_Metal1 .* ratio 300.0," $(ANTENNA_CASES)/high.txt
+	$(PYTHON) scripts/antenna_strict.py --gds $(ANTENNA_CASES)/good.gds --top antenna_case --out $(ANTENNA_CASES)/good \
+	  --threads 2 > $(ANTENNA_CASES)/good.txt
+	grep -q "^antenna_strict: PASS, 0 markers" $(ANTENNA_CASES)/good.txt
+	@echo "antenna-strict-cases: the check failed both bad layouts and passed the protected one"
 
 # ----------------------------------------------------------------------------
 # Bucket clear proof

@@ -44,6 +44,7 @@ top_steps() {
   step clear_proof  make clear-proof
   step clear_bad    make clear-proof-fails
   step reset_cut    make reset-cut THREADS=2
+  step antenna_cases make antenna-strict-cases
 }
 
 tile_steps &
@@ -53,4 +54,4 @@ wait
 passed=$(grep -l PASS build/ci/steps/* | wc -l)
 failed=$(grep -l FAIL build/ci/steps/* | wc -l)
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 13 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 14 ]
