@@ -43,7 +43,7 @@ endef
 stamp = @$(PYTHON) flow/stamp.py $@ $(filter-out FORCE,$^)
 
 .PHONY: tile-clock-report
-.PHONY: all tile top top-power-sources top-place top-cts top-groute top-route top-eco top-eco-wires top-eco-signoff top-final top-gds clock-report clock-report-fails tile-early tile-global tile-abstract tile-cts tile-groute tile-route tile-eco tile-eco-wires tile-final tile-gds top-synth top-picture ci signoff check-targets check-targets-fails clean FORCE
+.PHONY: all tile top top-power-sources top-place top-cts top-groute top-route top-eco top-eco-wires top-eco-signoff top-eco-clock top-final top-gds clock-report clock-report-fails tile-early tile-global tile-abstract tile-cts tile-groute tile-route tile-eco tile-eco-wires tile-final tile-gds top-synth top-picture ci signoff check-targets check-targets-fails clean FORCE
 all: tile top
 
 # ----------------------------------------------------------------------------
@@ -271,10 +271,22 @@ $(TOP)/eco_signoff.odb: $(TOP)/eco_signoff.hash
 	$(call run,$(TOP),eco_signoff_survey,$(TOP_ROUTED_ENV) CORNERS=typ ECO_SIGNOFF_STEP=survey $(OPENROAD) flow/eco_signoff.tcl)
 	$(call run,$(TOP),eco_signoff,$(TOP_ROUTED_ENV) CORNERS=slow THREADS=8 $(OPENROAD) flow/eco_signoff.tcl)
 
-$(TOP)/final.hash: $(TOP)/eco_signoff.odb $(TILE_VIEWS) flow/finish.tcl flow/extract_corners.tcl $(TOP_BACK) FORCE
+# Its clock slew step runs once more on its own extraction, since its
+# route can raise a clock net's coupling after the survey (run P30).
+$(TOP)/eco_clock.hash: $(TOP)/eco_signoff.odb $(TILE_VIEWS) flow/eco_signoff.tcl flow/block_diodes.tcl flow/extract_db.tcl \
+                       flow/extract_corners.tcl flow/constraints/jizera_sme_func.sdc $(TOP_BACK) FORCE
+	$(stamp)
+$(TOP)/eco_clock.odb: $(TOP)/eco_clock.hash
+	$(call run,$(TOP),extract_eco_signoff,$(TOP_ENV) EXTRACT_DB=$(TOP)/eco_signoff.odb EXTRACT_PREFIX=$(TOP)/eco_signoff \
+	  $(OPENROAD) flow/extract_db.tcl)
+	$(call run,$(TOP),eco_clock_survey,$(TOP_ROUTED_ENV) ECO_STAGE=eco_clock CORNERS=typ ECO_SIGNOFF_STEP=survey \
+	  $(OPENROAD) flow/eco_signoff.tcl)
+	$(call run,$(TOP),eco_clock,$(TOP_ROUTED_ENV) ECO_STAGE=eco_clock CORNERS=slow THREADS=8 $(OPENROAD) flow/eco_signoff.tcl)
+
+$(TOP)/final.hash: $(TOP)/eco_clock.odb $(TILE_VIEWS) flow/finish.tcl flow/extract_corners.tcl $(TOP_BACK) FORCE
 	$(stamp)
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final_slow.spef &: $(TOP)/final.hash
-	$(call run,$(TOP),final,$(TOP_ROUTED_ENV) FINAL_INPUT=eco_signoff $(OPENROAD) flow/finish.tcl)
+	$(call run,$(TOP),final,$(TOP_ROUTED_ENV) FINAL_INPUT=eco_clock $(OPENROAD) flow/finish.tcl)
 
 # The top's layout takes the SRAMs' layouts from the kit and the tile's from
 # its own final stage.
@@ -340,6 +352,7 @@ top-route: $(TOP)/route.odb
 top-eco: $(TOP)/eco.odb
 top-eco-wires: $(TOP)/eco_wires.odb
 top-eco-signoff: $(TOP)/eco_signoff.odb
+top-eco-clock: $(TOP)/eco_clock.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 top: top-gds

@@ -35,6 +35,10 @@
 #        drives, that has lost its own;
 #     8. legalization of the changed cells, an incremental route, antenna
 #        rounds until the checker finds no net, fill.
+#
+# With ECO_STAGE=eco_clock the same steps but 2 to 6 run again on the
+# database and extraction that the stage above wrote: the survey, the clock
+# buffers of step 1, the diodes of step 7 and step 8.
 
 source flow/open.tcl
 
@@ -47,10 +51,28 @@ if {[llength $corners] != 1} {
 }
 set corner [lindex $corners 0]
 
-read_db $out/eco_wires.odb
+# The stage that the session serves. eco_signoff repairs the database of the
+# second repair round. eco_clock repeats the clock slew step alone on
+# eco_signoff's own extraction, since that stage's route can raise a clock
+# net's coupling after its survey: in run P30 the inverter step rerouted the
+# scan input chain net2214 beside a result merge clock net for 770 um,
+# which added 62 fF of coupling and took four clock pins from 120 to 154 ps
+# of slew at the typical corner, over the goal.
+set stage eco_signoff
+set input eco_wires
+if {[info exists ::env(ECO_STAGE)]} {
+  set stage $::env(ECO_STAGE)
+}
+if {$stage eq "eco_clock"} {
+  set input eco_signoff
+} elseif {$stage ne "eco_signoff"} {
+  error "eco_signoff: unknown stage $stage"
+}
+
+read_db $out/$input.odb
 set ::clock_tree_built 1
 source flow/wire_rc.tcl
-read_spef -corner $corner $out/eco_wires_$corner.spef
+read_spef -corner $corner $out/$input\_$corner.spef
 read_constraints flow/constraints/$design\_func.sdc
 # The flow's margin on the tile scan inputs for the flat timing
 read_constraints flow/constraints/$design\_flat_margin.sdc
@@ -70,7 +92,7 @@ set eco_tile_pin_slew_ns 0
 set eco_tile_pin_driver  sg13g2_buf_16
 
 set block [ord::get_db_block]
-set slew_list $reports/eco_signoff_clock_slew.txt
+set slew_list $reports/$stage\_clock_slew.txt
 
 proc inst_of {pin} {
   return [sta::get_full_name [$pin instance]]
@@ -145,6 +167,10 @@ global_route -start_incremental
 # A buffer whose output takes the given pins off their net, placed at xy
 set eco_index 0
 proc buffer_pins {master iterms x y prefix} {
+  # The clock stage runs on a database that has the first stage's names
+  while {[$::block findInst ${prefix}_$::eco_index] ne "NULL" || [$::block findNet ${prefix}_net_$::eco_index] ne "NULL"} {
+    incr ::eco_index
+  }
   set net [[lindex $iterms 0] getNet]
   set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] ${prefix}_$::eco_index]
   set output [odb::dbNet_create $::block ${prefix}_net_$::eco_index]
@@ -268,6 +294,10 @@ dict for {name iterms} $slow_pins {
   puts "eco_signoff: [llength $iterms] clock pins of $name in [llength $groups] groups, each behind a buffer of its own"
 }
 puts "eco_signoff: $hold_cells delay cells at the data pins of port registers behind a new clock buffer"
+
+# Steps 2 to 6 belong to the sign-off repair stage alone; the clock stage
+# repeats step 1 and the diodes.
+if {$stage eq "eco_signoff"} {
 
 # ----------------------------------------------------------------------------
 # 2. Port registers near the mean clock arrival
@@ -483,7 +513,7 @@ if {[sta::worst_slack_scene $corner max] * 1e9 < $eco_setup_margin_ns} {
   repair_timing -setup -setup_margin $eco_setup_margin_ns -sequence sizeup -verbose
 }
 print_slack sized
-sta::redirect_file_begin $reports/eco_signoff_paths.txt
+sta::redirect_file_begin $reports/$stage\_paths.txt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3
 sta::redirect_file_end
 
@@ -637,6 +667,17 @@ foreach buffer [lsort -unique $chain_buffers] {
 }
 puts "eco_signoff: [llength [lsort -unique $chain_buffers]] repeaters turned into inverters"
 
+} else {
+  set delayed 0
+  set sized 0
+  set outside {}
+  set tile_pins_slow {}
+  set tile_drivers_sized 0
+  set tile_pins_left {}
+  set chain_buffers {}
+  set tile_clock_buffers 0
+}
+
 # ----------------------------------------------------------------------------
 # Legalization and incremental route
 # ----------------------------------------------------------------------------
@@ -680,7 +721,7 @@ proc legalize_changed {before} {
   }
   set ::changed_nets [dict create]
   puts "eco_signoff: $moved new, resized or moved cells, $rerouted wires destroyed"
-  global_route -end_incremental -congestion_report_file $::reports/congestion_eco_signoff.rpt
+  global_route -end_incremental -congestion_report_file $::reports/congestion_$::stage.rpt
   return [list $moved $rerouted]
 }
 
@@ -695,7 +736,7 @@ lassign [legalize_changed $cells_before] moved rerouted
 
 proc route_markers {label} {
   utl::teeStringBegin
-  detailed_route -output_drc $::reports/eco_signoff_drc_$label.rpt -droute_end_iter $::route_end_iter -verbose 1
+  detailed_route -output_drc $::reports/$::stage\_drc_$label.rpt -droute_end_iter $::route_end_iter -verbose 1
   set log [utl::teeStringEnd]
   set counts [regexp -all -inline {Number of violations = (\d+)} $log]
   if {![llength $counts]} {
@@ -711,7 +752,7 @@ set markers [route_markers 0]
 
 # {net pin} of each pin over an antenna rule, from the checker's report
 proc antenna_violations {} {
-  set report $::reports/eco_signoff_antennas.rpt
+  set report $::reports/$::stage\_antennas.rpt
   utl::teeStringBegin
   check_antennas -report_file $report
   set log [utl::teeStringEnd]
@@ -843,7 +884,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
 
-set channel [open $reports/eco_signoff.txt w]
+set channel [open $reports/$stage.txt w]
 puts $channel [format "%-24s %12d" clock_slew_buffers $clock_buffers]
 puts $channel [format "%-24s %12d" clock_hold_cells $hold_cells]
 puts $channel [format "%-24s %12d" clock_delay_buffers $delayed]
@@ -865,4 +906,4 @@ close $channel
 puts "eco_signoff: $clock_buffers clock slew buffers, $delayed delay buffers, $sized clock buffers sized,\
   $moved cells changed, $rerouted nets rerouted, $markers router markers, $antennas antenna nets"
 
-write_stage eco_signoff
+write_stage $stage
