@@ -268,10 +268,12 @@ path itself is not in its report. In P28 the flat miss was on the reset recovery
 into ``u_tile2``: the tile's view left the 5% derates of the tile's own
 constraints out of its setup value at ``rst_n``, 1.137 ns against 1.340 ns
 in the flat run. Since run P29 every setup and hold value of the tile's
-view carries them, 0.10 to 0.22 ns more at the slow corner. The top's
-worst path of P29 is ``scan_in[23]`` into ``u_tile3``, whose clock the
-sign-off repair stage delays by 0.234 ns; the block's own hand-off view
-does not yet carry the derates. In P23 the two differed mostly inside
+view carries them, 0.10 to 0.22 ns more at the slow corner. In P29 the
+top's worst path was ``scan_in[23]`` into ``u_tile3``; in P30 the
+sign-off repair stage delays that tile's clock by 0.334 ns, and the
+top's worst path at sign-off (+0.128 ns) lies inside the top, from the
+seed dispatch to ``bcast_swap``. The block's own hand-off view does not
+yet carry the derates. In P23 the two differed mostly inside
 ``u_tile3``: the chain's first cell there is the shift mode's hold gate
 (``sg13g2_dlygate4sd3_1``), which takes 0.695 ns in the tile's own run at
 0.035 ns of input slew and 1.145 ns in the flat run behind the top's
@@ -434,14 +436,29 @@ tile.
 The tile's LEF gives each input pin the summed ``ANTENNAGATEAREA`` of the
 gates that its net reaches, and each output pin the ``ANTENNADIFFAREA`` of
 its driver, both read from the kit's cell LEF (``flow/abstract_antenna.tcl``).
-The top's antenna repair therefore sees the tile inputs and places diodes
-only on nets that break the rule. Runs P10 and P11 still placed a diode at
-every tile pin (932 in run P10), and the antenna check of run P11 passed
-without seeing the tile inputs. With the tile's antenna areas, the
-antenna checks of runs T25 and P23 find no net over a rule. Where a diode
-does not mend a long Metal2 run to a gate far from its driver, the top's
-last repair stage buffers the net midway (one net in run P23). The block's own LEF carries the same areas for its
-pins, so the chip's antenna check can see the block's inputs.
+The top's antenna check and repair therefore see the tile inputs. They do
+not see the tile's or an SRAM's own metal on a net across the block's edge,
+nor the layer on which a gate or a driver inside the block joins that net,
+so such a net can break the antenna rule on the layout while the check
+passes. Before its first global route the top therefore places an
+``sg13g2_antennanp`` beside each input pin of a tile or an SRAM and beside
+each of its own gates that a tile or an SRAM output drives
+(``flow/block_diodes.tcl``). Placed before the route, the diode is
+joined on a low metal and protects the net on every layer from there up.
+A pin that a tie cell drives has a tie cell of its own, whose diffusion
+does the same. The two routed repair rounds and the clock stage put back a
+diode where a repair buffer has taken the old one onto another net.
+``make antenna-strict`` checks the top's GDS with the kit's antenna rules,
+counting a diode or a driver only from the metal that joins it; its
+figures are in *Runs T31 and P30: Antenna Diodes at the Hard Blocks and
+the Clock Stage*.
+
+Where a diode does not mend a long Metal2 run to a gate far from its
+driver, the top's last repair stage buffers the net midway (one net in run
+P23). The block's own LEF carries the gate and diffusion areas of its
+pins, so the chip's antenna check can see the block's inputs, but not the
+block's own metal on them: the block places no diode at its own input
+ports.
 
 7. Hand-off Views
 =================

@@ -554,8 +554,8 @@ balanced with the registers that capture their read data.
 
 The sign-off repair stage may then delay a tile's clock. Where a tile's
 inputs miss setup and its outputs have slack to spare, it puts buffers
-ahead of that tile's tap, up to 0.35 ns at the slow corner. In run P29
-``u_tile3`` is clocked 0.234 ns later and ``u_tile2`` 0.190 ns later than
+ahead of that tile's tap, up to 0.35 ns at the slow corner. In run P30
+``u_tile3`` is clocked 0.334 ns later and ``u_tile2`` 0.288 ns later than
 the balance above. Sign-off and the flat timing judge the result.
 
 Every pipeline register sits behind a clock gate of its unit, which the hold

@@ -81,6 +81,8 @@ P27    top       written-slot cut-off, table port  sign-off   -0.341   -0.34    
 T30    tile      chain ends off input ports        sign-off   +0.210   0.00      0.032      0     2          1.319
 P28    top       chain ends, inverter chains       sign-off   +0.085   0.00      +0.023     0     44         9.149
 P29    top       derated views, tile clock delay   sign-off   +0.126   0.00      +0.004     0     44         9.149
+T31    tile      T30's sources, empty build        sign-off   +0.210   0.00      0.032      0     2          1.319
+P30    top       block diodes, clock stage         sign-off   +0.128   0.00      +0.037     0     44         9.149
 =====  ========  ================================  =========  =======  ========  =========  ====  =========  ========
 
 The area is the die area. The die of T03, T04, T13 and T14 was not recorded
@@ -192,6 +194,15 @@ values, and the sign-off repair stage delays the clocks of ``u_tile3`` and
 +0.0035 ns; the WNS column gives sign-off setup here, not placement
 (*Run P29: Derated Tile Views and a Tile Clock Delay*).
 
+Runs T31 and P30 build both levels again from an empty build folder. T31
+repeats T30. P30 places an antenna diode beside each tile and SRAM input
+pin and each gate that a block output drives, and repeats the clock slew
+step on the sign-off repair stage's own extraction; its figures are those
+of the sign-off run, the WNS column giving sign-off setup. The stricter
+antenna check on its GDS finds one net inside the tile at 201.0 against
+200, listed (*Runs T31 and P30: Antenna Diodes at the Hard Blocks and the
+Clock Stage*).
+
 Runs T22 and P15 to P17 build both levels again on the per-station
 readout, after T21's databases were lost. P15 and P16 give the clock tree's
 figures for setup and hold, and P16's overflow is that of its own global
@@ -225,4 +236,5 @@ Inputs, Flat Timing Judged*, *Runs T28 and P26: Input Slew Tables in the
 Tile View, Flat Port Margin*, *Runs T29 and P27: Written-Slot Cut-off,
 Unreset Table Port and Fields*, *Runs T30 and P28: Chain Ends, Kept
 Repeaters and Inverter Chains*, *Run P29: Derated Tile Views and a Tile
-Clock Delay* and *Choice of the Lane Count*.
+Clock Delay*, *Runs T31 and P30: Antenna Diodes at the Hard Blocks and the
+Clock Stage* and *Choice of the Lane Count*.

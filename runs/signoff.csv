@@ -5,21 +5,21 @@ jizera_sme,bench_free_tile_drops,0
 jizera_sme,bench_lanes,2
 jizera_sme,bench_latency_cycles,60
 jizera_sme,bench_seed_interval_cycles,6
-jizera_sme,cell_area_um2,597887
+jizera_sme,cell_area_um2,606445
 jizera_sme,core_area_um2,9.11322e+06
 jizera_sme,die_area_um2,9.14882e+06
 jizera_sme,excepted_endpoints,348
 jizera_sme,exceptions,16
-jizera_sme,hold_slack_ns,0.003545
+jizera_sme,hold_slack_ns,0.037459
 jizera_sme,latency_margin_cycles,0
 jizera_sme,max_delays_ns,7.2727
 jizera_sme,period_ns,7.2727
-jizera_sme,power_mw,17.386
+jizera_sme,power_mw,17.4177
 jizera_sme,seed_interval_margin_cycles,0
-jizera_sme,setup_slack_ns,0.125926
+jizera_sme,setup_slack_ns,0.128364
 jizera_sme,synth_cells,16633
 jizera_sme,timed_endpoints,23751
-jizera_sme,wire_length_um,3.68042e+06
+jizera_sme,wire_length_um,3.70526e+06
 jizera_tile,bench_cycles,17907
 jizera_tile,bench_dropped_seeds,0
 jizera_tile,bench_lanes,2

@@ -12,7 +12,7 @@ levels: the fit tile `jizera_tile`, placed four times as `u_tile0` to
 
 ![Routed fit tile of run T24, Metal2 to Metal5](runs/pictures/tile_routed_t24.png)
 
-![Routed top of run P29 with its four tiles, Metal2 to Metal5](runs/pictures/top_routed_p29.png)
+![Routed top of run P30 with its four tiles, Metal2 to Metal5](runs/pictures/top_routed_p30.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports,
 registers and timing rules are in [doc/interface.rst](doc/interface.rst), and
@@ -31,13 +31,19 @@ with the flow of commit 25b90f2, stage by stage at fixed thread counts
 (*Runs T30 and P28: Chain Ends, Kept Repeaters and Inverter Chains*). Run
 P29 repeated the top's repair stages from P28's routed database on T30's
 views with the tile's derates in their check values, with the flow of
-commit 7188503 (*Run P29: Derated Tile Views and a Tile Clock Delay*);
-each level's sign-off run judged every check in both modes.
+commit 7188503 (*Run P29: Derated Tile Views and a Tile Clock Delay*).
+Runs T31 and P30 built both levels again from an empty build folder with
+the flow of commit 04763aa: T31 repeats T30, and P30 places an antenna
+diode beside each tile and SRAM input pin and each gate that a block
+output drives, and repeats the clock slew step on the last repair stage's
+own extraction (*Runs T31 and P30: Antenna Diodes at the Hard Blocks and
+the Clock Stage*). Each level's sign-off run judged every check in both
+modes.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| tile timing, slow corner with 5% OCV | setup and hold met | sign-off: met, setup +0.210 ns at the slow corner and hold +0.032 ns at the fast corner, in both modes at every corner | T30 |
-| top timing | setup and hold met | sign-off: met, setup +0.126 ns at the slow corner and hold +0.0035 ns at the fast corner, in both modes at every corner, on tile views with the tile's derates | P29 |
+| tile timing, slow corner with 5% OCV | setup and hold met | sign-off: met, setup +0.210 ns at the slow corner and hold +0.032 ns at the fast corner, in both modes at every corner | T31 (as T30) |
+| top timing | setup and hold met | sign-off: met, setup +0.128 ns at the slow corner and hold +0.037 ns at the fast corner, in both modes at every corner, on tile views with the tile's derates | P30 |
 | latency | at most 60 un-held cycles at 2 lanes | 60, fixed for every result | bench `test=workload` |
 | seed interval | one seed per 6 cycles at 2 lanes, no drop | 6 cycles, 0 dropped | bench `test=workload` |
 | sustained workload with random holds | every result as the model's, at exactly the fixed latency | 21,763 results of 21,770 seeds matched at 60 cycles, under 32,400 held cycles with a table reload, `cfg_rst_n` and `rst_n` in mid-traffic, on the RTL and model of commit 5e46ed5 (the written-slot cut-off, as laid out in T30 and P28) | `make workload-long` (*Long Workload: RTL against the Model*) |
@@ -45,26 +51,25 @@ each level's sign-off run judged every check in both modes.
 | lanes | 2 to 3 | 2, fixed, since the per-station readout is built for 2 | *Choice of the Lane Count* |
 | tile utilization | 58% | 58.4% of the rows | T30 |
 | top utilization | 52% over the top's own area | 51.7% with the SRAMs counted over the core less the notch and the tiles | P28 |
-| global route | no overflow | 0 at both levels (the top with a spine of 51 rows and 10% track reserve on its horizontal layers) | T30, P29 |
-| outline | tile at most 1,324,000 um2, top at most 9,180,000 um2 | tile 1147.68 x 1149.12 um, 1,318,824 um2; top 4708.80 x 1942.92 um, 9,148,873 um2 | T30, P29 |
+| global route | no overflow | 0 at both levels (the top with a spine of 51 rows and 10% track reserve on its horizontal layers) | T31, P30 |
+| outline | tile at most 1,324,000 um2, top at most 9,180,000 um2 | tile 1147.68 x 1149.12 um, 1,318,824 um2; top 4708.80 x 1942.92 um, 9,148,873 um2 | T31, P30 |
 | channels between tiles | at most 40 um | 20.16 um | P28 (floorplan as P23) |
-| scan chains | at most 1,000 flops, none shared between tiles | tile 6 chains of 803 to 806; top 7 clk chains of 545 to 646 and 1 cfg_clk chain of 96; every chain shifts at both levels, and none ends on a flop that an input port of its level reaches through logic | T30, P29 (chains as P28) |
-| clock trees | fanout at most 8; tiles balanced with their partners; port registers within 0.5 ns | top: clock checks passed at sign-off (port skew and clock slew), with one clock slew buffer for each group of slow pins within 100 um; each tile's mean register arrival -0.045 to +0.036 ns from its partner registers on the tree's estimates (P22), after which the last repair stage clocks `u_tile3` 0.234 ns and `u_tile2` 0.190 ns later (P29) to meet setup at their inputs, a departure from the balance (review findings 49 to 53); tile: clock checks passed at sign-off | P29, T30 |
-| routing | no marker, no antenna | 0 markers and 0 antenna nets at both levels | T30, P29 |
-| static IR drop | at most 1.5% a level | tile 0.04%, fed at its Metal5 pins, 8.60 mW; top 0.38%, fed at the assumed TopMetal2 crossings, 17.39 mW | T30, P29 |
+| scan chains | at most 1,000 flops, none shared between tiles | tile 6 chains of 803 to 806; top 7 clk chains of 545 to 646 and 1 cfg_clk chain of 96; every chain shifts at both levels, and none ends on a flop that an input port of its level reaches through logic | T31, P30 (chains as P28) |
+| clock trees | fanout at most 8; tiles balanced with their partners; port registers within 0.5 ns | top: clock checks passed at sign-off (port skew and clock slew), with one clock slew buffer for each group of slow pins within 100 um; each tile's mean register arrival -0.045 to +0.036 ns from its partner registers on the tree's estimates (P22), after which the last repair stage clocks `u_tile3` 0.334 ns and `u_tile2` 0.288 ns later (P30) to meet setup at their inputs, a departure from the balance (review findings 49 to 53); clock slew 141.98 ps at the typical corner after the clock stage; tile: clock checks passed at sign-off | P30, T31 |
+| routing | no marker, no antenna | 0 markers and 0 antenna nets at both levels by `check_antennas`; on the top's GDS, by the kit's antenna rules counting a diode or driver only from the metal that joins it (`make antenna-strict`), every net across a tile or SRAM edge passes and one net inside the tile stands at 201.0 against 200, listed | T31, P30 |
+| static IR drop | at most 1.5% a level | tile 0.04%, fed at its Metal5 pins, 8.60 mW; top 0.38%, fed at the assumed TopMetal2 crossings, 17.42 mW | T31, P30 |
 | metal density | the kit's rules | tile: Metal1 to Metal5 filled, TopMetal1 and TopMetal2 at 0% listed; top, with the notch kept empty: Metal1, Metal4, Metal5 and TopMetal1 at 36.3 to 39.3% over the layout's extent, Metal2 31.3% and Metal3 32.4% (36.9% and 38.2% over the block's L), Activ 30.3% and TopMetal2 0%, the last four listed, and 5 to 8 windows of 800 um over the notch under 25% on Activ and each of Metal1 to Metal5, listed | F01, F03 |
-| flat setup and hold | met in both modes | met in both modes at both corners: setup +0.144 ns at the slow corner, hold +0.004 ns at the fast corner; every hold and broadcast path into each tile met | `make flat-timing` on the sign-off views of T30 and P29 |
-| mutants | 85% of 30, 70% of 20 in control logic | top: 28 of 30, 19 of 20 in control logic, none surviving in the readout; tile: 29 of 30, 20 of 20 (`u_select.close_valid` without its reset, not visible at the ports) | T30, P29 (the same survivors as T25 and P23) |
-| coverage | 90% of lines and branches | passed at both levels | T30, P29 |
-| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF OPEN, 27 checks passed, only the two listed TopMetal density items open; top: SIGNOFF OPEN, 28 checks passed (slack, clocks, antenna, LVS 14 of 14, bench, gate-level simulation, equivalence, crossings, electrical, IR drop, goals), only the listed density items open | T30, P29 |
+| flat setup and hold | met in both modes | met in both modes at both corners: setup +0.128 ns at the slow corner, hold +0.016 ns at the fast corner; every hold and broadcast path into each tile met | `make flat-timing` on the sign-off views of T31 and P30 |
+| mutants | 85% of 30, 70% of 20 in control logic | top: 28 of 30, 19 of 20 in control logic, none surviving in the readout; tile: 29 of 30, 20 of 20 (`u_select.close_valid` without its reset, not visible at the ports) | T31, P30 (the same survivors as T25 and P23) |
+| coverage | 90% of lines and branches | passed at both levels | T31, P30 |
+| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF OPEN, 27 checks passed, only the two listed TopMetal density items open; top: SIGNOFF OPEN, 28 checks passed (slack, clocks, antenna, LVS 14 of 14, bench, gate-level simulation, equivalence, crossings, electrical, IR drop, goals), only the listed density items open; the own antenna check `make antenna-strict` open on one listed net inside the tile | T31, P30 |
 
 ## Status
 
-The design is not signed off. The last layout of the tile is T30 and that
-of the top P29 (*Runs T30 and P28: Chain Ends, Kept Repeaters and
-Inverter Chains*, *Run P29: Derated Tile Views and a Tile Clock Delay*),
-on the RTL of the written-slot cut-off and the unreset table and register
-port fields. Every scan chain of both levels ends on a flop that no input
+The design is not signed off. The last layout of the tile is T31, a
+repeat of T30, and that of the top P30 (*Runs T31 and P30: Antenna Diodes
+at the Hard Blocks and the Clock Stage*), on the RTL of the written-slot
+cut-off and the unreset table and register port fields. Every scan chain of both levels ends on a flop that no input
 port of its level reaches through logic, so every output is known after
 both resets. The tile's Liberty views carry the derates of the tile's own
 constraints in every setup and hold value, which the timing model left
@@ -72,10 +77,16 @@ out; the top's last repair stage rebuilds the tile scan input chains of
 `u_tile3` and `u_tile2` from inverters and clocks those two tiles later,
 so the top meets setup and hold in both modes at every corner, at
 sign-off and in the flat timing. Its antenna rounds leave no net, and each
-of its clock slew buffers serves one group of nearby pins. The tile T30
-ends SIGNOFF OPEN with only the two listed TopMetal density items open,
-and the top P29 ends SIGNOFF OPEN with 28 checks passed and only its
-listed density items open. The metal fill keeps the notch empty, which
+of its clock slew buffers serves one group of nearby pins; a clock stage
+repeats that step on the last repair stage's own extraction. An antenna
+diode stands beside each tile and SRAM input pin and each gate that a
+block output drives, since the sign-off antenna check sees a block only
+through its LEF; the own check of the GDS (`make antenna-strict`) stands
+in for nets across block edges, all of which pass, and leaves one net
+inside the tile at 201.0 against 200, listed. The tile T31 ends SIGNOFF
+OPEN with only the two listed TopMetal density items open, and the top
+P30 ends SIGNOFF OPEN with 28 checks passed and only its listed density
+items open. The metal fill keeps the notch empty, which
 leaves Metal2 and Metal3 under the kit's global density over the layout's
 extent and the 800 um windows over the notch under the window rules of
 Activ and Metal1 to Metal5, listed with TopMetal2 and the tile's
@@ -116,8 +127,15 @@ Closed so far:
   11 of 11 (run V02 in *Run P23*; the first read found the fill inside the
   notch, now kept out);
 - the top's timing, clocks, antenna and electrical checks at sign-off
-  (P29): setup and hold met in both modes at every corner, port skew and
+  (P30): setup and hold met in both modes at every corner, port skew and
   clock slew within their goals, no antenna net, LVS 14 of 14, goals 7 of 7;
+- the antenna rule on nets across the edges of the tiles and SRAMs: a
+  diode beside each block input pin and each gate that a block output
+  drives (1,677 at the top's global route, put back by the later stages
+  where a repair buffer took one onto another net), and the own check of
+  the top's GDS with the kit's antenna rules counting a diode or driver
+  only from the metal that joins it, seen to fail on two one-gate layouts
+  (`make antenna-strict-cases`, in CI);
   the flat timing met in both modes at both corners; the four-state check
   finds every output known after both resets, and no chain of either level
   ends on a flop that an input port of its level reaches through logic
@@ -130,12 +148,20 @@ Closed so far:
 
 Open:
 
-- hold at the top's fast corner is +0.0035 ns at sign-off and +0.004 ns
-  in the flat timing (P29), from `reg_wdata[14]` to `access_wdata[14]`; the
-  last repair stage does not time the fast corner, and pads only the
-  register pins that its own clock buffers move;
-- the last repair stage clocks `u_tile3` 0.234 ns and `u_tile2` 0.190 ns
-  later than the balance of the specification's clock section (P29), to
+- one net inside the tile, `net5167` into `_31218_/A2`, stands at 201.0
+  against 200 by `make antenna-strict` on P30's GDS, with its metal
+  summed from Metal1 to Metal4; the tile's own antenna check reads it at
+  199.62 and repairs only nets over the limit (listed as
+  `antenna_strict`). The sign-off command's antenna check reads a tile or
+  SRAM only through its LEF and so cannot judge nets across block edges;
+  the own check stands in for them. The block's own input ports carry no
+  diode;
+- hold at the top's fast corner is +0.037 ns at sign-off and +0.016 ns
+  in the flat timing (P30); the last repair stages do not time the fast
+  corner, and pad only the register pins that their own clock buffers
+  move;
+- the last repair stage clocks `u_tile3` 0.334 ns and `u_tile2` 0.288 ns
+  later than the balance of the specification's clock section (P30), to
   meet the half-period functional budget of the scan inputs, whose chains
   cross the block at about 0.32 ns/mm; review findings 49 to 53 state what
   that departure costs, and the clock report reads the tree before it;
@@ -143,8 +169,7 @@ Open:
   constraints out of their setup and hold values, as the tile's did until
   P29, and are still those of P23;
 - the tile scan inputs keep the flow's 0.20 ns margin for the flat timing,
-  set on the views of T28 and P26; with the derated views the top's own
-  figure at `u_tile3/scan_in[5]` (+0.126 ns) now lies under the flat one;
+  set on the views of T28 and P26;
 - global placement has run with `-skip_io`, which in this OpenROAD leaves
   out its timing-driven and routability-driven passes at both levels; the
   tile without it (run T23) placed with more slack but read worse at global
@@ -196,17 +221,22 @@ Open:
   section 6). Three later one-call builds gave T26's tile again (T27 and
   T28 are two), so T25, built in stages, is the one that differs. T29,
   built in stages on another machine, repeats T24 and T25 again, and T30,
-  with the changed chain ends, reaches T29's final slack (+0.204 ns).
+  with the changed chain ends, reaches T29's final slack (+0.204 ns). T31,
+  from an empty build folder on another machine, repeats T30.
 
 ## Tools
 
 The project needs the following tools on the path, as installed on the
 build machine: `signoff` (the project's sign-off command), Yosys with
-`read_slang`, SymbiYosys (`sby`) with Yices, OpenROAD, Verilator, KLayout's Python module (`$PYTHON_EXE`) and
-Python 3 with `pytest`. The IHP SG13G2 kit is read from `$PDK_ROOT`, and the
+`read_slang`, SymbiYosys (`sby`) with Yices, OpenROAD, Verilator, KLayout
+(`klayout`, for `make antenna-strict`) and its Python module
+(`$PYTHON_EXE`) and Python 3 with `pytest`. The IHP SG13G2 kit is read from `$PDK_ROOT`, and the
 stock OpenROAD flow's platform files from `$FLOW_HOME`. The `signoff` command
 runs under the Python of `$PYTHON_EXE` and needs NumPy there, which
-`.ci/run` installs when it is missing.
+`.ci/run` installs when it is missing. Its antenna check reads a tile or an SRAM only
+through its LEF, without the block's own metal on a net across its edge,
+so it cannot judge those nets; `make antenna-strict` stands in for them,
+and `make signoff` runs it among the own checks.
 
 ## Test command
 
@@ -221,11 +251,13 @@ store's registered clears (`make clear-proof`) with its failing copy, and
 the reset cut simulation (`make reset-cut`), which asserts `cfg_rst_n` at
 swept times around the clk side's capture of a register write and `rst_n`
 at swept times inside a table-write cycle, and checks the captured fields,
-every table macro input and the table contents. On a
-clean clone of commit 2abc6ff with an empty home folder it passed all
-thirteen steps in 34 minutes at the lowest priority, most of it in the
-bench's mutant and coverage runs (1,661 s); the later commit changes only
-documents, run records and `signoff/pending`.
+every table macro input and the table contents, and the stricter antenna
+check on its three one-gate layouts (`make antenna-strict-cases`). On a
+clean clone of commit 04763aa with an empty home folder it passed all
+fourteen steps in 38 minutes at the lowest priority, beside the top's
+sign-off run, most of it in the bench's mutant and coverage runs
+(2,076 s); the later commits change only documents, run records, a
+picture and `signoff/pending`.
 
 ## Building
 
@@ -238,7 +270,7 @@ documents, run records and `signoff/pending`.
 | `make tile-abstract` | the tile's LEF, with the antenna areas of its pins, and its Liberty at the slow, typical and fast corners, from the routed database, one session a corner, whose setup and hold values are tables over the slew at each input pin, from six more sessions a corner; each value carries the derates of the tile's constraints (`flow/view_derate.tcl`) |
 | `make tile-early` | the same views from the tile's clock tree, on which the top is laid out while the tile is routed |
 | `make top-place`, `top-cts`, `top-groute`, `top-route` | the top through placement, clock tree, global route and detailed route, each from the stage before |
-| `make top-eco`, `top-eco-wires`, `top-eco-signoff`, `top-final` | the top's timing repair on the extracted wires of its routed database, with an incremental route, timed on the routed tile's views; its second round, which splits only the critical nets and those over a slew or capacitance limit; its last round, judged one corner a session with the functional SDC as at sign-off (setup by sizing, clock slew buffers by pin group with delay cells at the pins they move out of hold, port skew, inverter chains on failing tile inputs, antennas); and its final views from it |
+| `make top-eco`, `top-eco-wires`, `top-eco-signoff`, `top-eco-clock`, `top-final` | the top's timing repair on the extracted wires of its routed database, with an incremental route, timed on the routed tile's views; its second round, which splits only the critical nets and those over a slew or capacitance limit; its last round, judged one corner a session with the functional SDC as at sign-off (setup by sizing, clock slew buffers by pin group with delay cells at the pins they move out of hold, port skew, inverter chains on failing tile inputs, antennas); its clock stage, which repeats the clock slew buffers on the last round's own extraction; and its final views from it. The global route stage and the routed rounds place an antenna diode beside each tile and SRAM input pin and each gate that a block output drives |
 | `make top`, `top-gds` | the top's GDS, with the routed and filled tile's layout in each tile instance, the kit's SRAM layouts, and the top's own metal fill on Metal1 to Metal5 around them and on TopMetal1 |
 | `make top-power-sources` | the feed points of the top's IR-drop run in `signoff/jizera_sme_power.toml`, from the top's grid |
 | `make ci` | the landing checks |
@@ -247,6 +279,7 @@ documents, run records and `signoff/pending`.
 | `make scan-shift-tile`, `scan-shift-top`, `four-state`, `flat-timing` | the project's own checks on the newest database of each level; `flat-timing` fails on any section below zero slack, and `flat-timing-fails` shows it failing on a netlist copy with `u_tile3`'s hold pin left open and one with twelve delay cells in front of it |
 | `make readout-probe`, `readout-probe-fails` | the bench's 12 runs on a copy of the testbench that also checks the hit buffers' read ports and the tile broadcast against the bench's schedule reference in every un-held cycle, and each of the probe's expectations shown to stop a run when turned around; in CI |
 | `make reset-cut` | the reset cut simulation of the RTL in Verilator: `cfg_rst_n` at 43 points around the clk side's capture of a `SAGITTA_RATIO` write and `rst_n` at 11 points inside a table-write cycle of each of the four table macros; `RESET_CUT_RTL` takes another RTL folder, and on the RTL of commit 3e95749 both runs fail; in CI |
+| `make antenna-strict`, `antenna-strict-cases` | the kit's antenna rules on the top's GDS, from a run-time copy of the kit's deck that counts a diode or a driver only from the metal that joins it and holds every net to the ratio without a protection diode; it fails on any marker and takes about 25 minutes at four threads; the cases show it failing on two one-gate layouts and passing a third; the cases in CI |
 | `make clear-proof`, `clear-proof-fails` | the k-induction proof that the bucket store's per-bucket range compares, registered a cycle ahead, clear the same buckets as `clear_q` in every cycle, and the same proof shown to fail on a copy with one compare damaged; in CI |
 | `make views` | the hand-off views in `build/views/` from the final databases of both levels: the block's GDS, LEF with its L outline and antenna areas, Liberty at each corner, netlists with and without physical cells, SPEF at each corner and SDC of each mode, and the tile's abstract |
 | `make views-check`, `views-check-fails` | every hand-off view read back in OpenROAD, OpenSTA and KLayout, with the block placed and timed from its LEF and Liberty in a wrapper, and the same check shown to reject damaged copies (run record *Run V01: Hand-off Views and Tile Antenna Data*) |
